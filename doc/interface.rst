@@ -1,0 +1,150 @@
+Interface specification
+=======================
+
+This is what the panel-replay compressor shows at its ports and registers.
+A testbench can be written from it and from the coded format and scheduling
+rules of the specification.
+
+Ports
+-----
+
+============================== ===== ===== ========= ==========================================
+port                           dir   width clock     meaning
+============================== ===== ===== ========= ==========================================
+``clk_pix``                    in    1               pixel clock, up to 475 MHz, may stop
+``rst_pix_n``                  in    1     async     pixel side reset, active low
+``pix_valid``                  in    1     clk_pix   four pixels this cycle
+``pix_frame_start``            in    1     clk_pix   first valid cycle of a frame
+``pix_line_start``             in    1     clk_pix   first valid cycle of a line
+``pix_data``                   in    120   clk_pix   two pixels of each half
+``clk_tl``                     in    1               transport clock, 625 MHz
+``rst_tl_n``                   in    1     async     transport side reset, active low
+``tl_valid``                   out   1     clk_tl    word offered
+``tl_ready``                   in    1     clk_tl    word taken when high with ``tl_valid``
+``tl_start``                   out   1     clk_tl    header word of a packet
+``tl_end``                     out   1     clk_tl    last word of a packet
+``tl_data``                    out   128   clk_tl    packet word
+``clk_cfg``                    in    1               register clock, 200 MHz
+``rst_cfg_n``                  in    1     async     register side reset, active low
+``cfg_req``                    in    1     clk_cfg   request, held until acknowledged
+``cfg_write``                  in    1     clk_cfg   write when high, read when low
+``cfg_addr``                   in    10    clk_cfg   byte address of a 32-bit register
+``cfg_wdata``                  in    32    clk_cfg   write data
+``cfg_ack``                    out   1     clk_cfg   one-cycle acknowledge
+``cfg_rdata``                  out   32    clk_cfg   read data, valid with ``cfg_ack``
+``cfg_irq``                    out   1     clk_cfg   interrupt, level
+``clk_core``                   in    1               core clock, 850 MHz
+``rst_core_n``                 in    1     async     core reset, active low
+``scan_en``                    in    1     test      shift enable, opens every clock gate
+``scan_in``                    in    16    test      chain inputs
+``scan_out``                   out   16    test      chain outputs
+============================== ===== ===== ========= ==========================================
+
+``pix_``, ``tl_`` and ``cfg_`` inputs are sampled on the rising edge of their
+clock. In functional mode ``scan_en`` is low and ``scan_in`` is ignored.
+
+Pixel port
+----------
+
+The pixel port has no ready. Every kept cycle is written into the input
+FIFO, which the core reads as fast as it is written. Pixels are dropped
+(never stored) while the pixel side or the core is in reset, while the pixel
+side waits for its configuration, and from a pixel side reset until the next
+``pix_frame_start``. The pixel stream must keep the timing rules of the
+specification (4 us between the active regions of two frames).
+
+Transport port
+--------------
+
+A word moves when ``tl_valid`` and ``tl_ready`` are both high at a rising
+edge of ``clk_tl``. While ``tl_valid`` is high and the word has not moved,
+``tl_data``, ``tl_start`` and ``tl_end`` hold. ``tl_ready`` may stay low for
+any time; the block then abandons lines as the specification says and never
+loses a signature. Packets follow each other with no gap required and never
+interleave.
+
+Register port
+-------------
+
+A request is presented by raising ``cfg_req`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``, held until ``cfg_ack``. ``cfg_ack`` is high
+for exactly one cycle, two cycles after the first cycle in which ``cfg_req``
+is high, and a read's ``cfg_rdata`` is valid in that cycle (zero otherwise).
+The requester drops ``cfg_req`` in the cycle after ``cfg_ack`` for at least
+one cycle before the next request. Addresses outside the map read zero and
+ignore writes; address bits 1:0 are ignored.
+
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+Registers
+---------
+
+Configuration registers (marked C) are sent to the core and the pixel side
+by the configuration transfer and take effect at each side's next frame
+start. Status registers (S) are copied from the core by the status transfer,
+so they lag the core by a few ``clk_cfg`` cycles.
+
+======= ================= ==== ======= ===========================================================
+address name              kind reset   fields
+======= ================= ==== ======= ===========================================================
+0x000   ``ID``            RO   see     ``0x5052_0001``
+0x004   ``CONTROL``       C    0       [0] ``full_update``: write 1 to mark every tile dirty in
+                                       the next frame; reads 0
+0x008   ``STATUS``        S    0       [0] ``list_pending``, [1] ``core_configured``,
+                                       [2] ``pix_configured``
+0x00C   ``IRQ_STATUS``    W1C  0       [0] ``pending``: ``list_pending`` rose,
+                                       [1] ``abandon``: an encoder abandoned a tile row
+0x010   ``IRQ_ENABLE``    RW   0       [1:0] as ``IRQ_STATUS``
+0x014   ``WINDOW_X``      C    0       [10:0] first active pixel of each half, even
+0x018   ``WINDOW_WIDTH``  C    1920    [10:0] active pixels of each half ``W``, even, 2 to 1920
+0x01C   ``WINDOW_Y``      C    0       [12:0] first active line
+0x020   ``WINDOW_HEIGHT`` C    1080    [12:0] active lines ``H``, 1 to 4096
+0x024   ``GRANT``         C    0       [15:0] granted rate in 1/64 bit a core cycle
+0x028   ``LINE_PERIOD``   S    0       [15:0] ``P_line`` of the last selection, core cycles
+0x02C   ``FRAME_PERIOD``  S    0       [25:0] ``P_frame`` of the last selection, 0 if unknown
+0x030   ``ABANDON_COUNT`` S    0       [15:0] tile rows abandoned, saturating
+0x034   ``LIST_INFO``     S    0       [3:0] rectangles in the last list, [15:8] its bit rate,
+                                       [23:16] its list number
+0x038   ``WAKE_CYCLES``   S    0       [7:0] largest wake latency seen since the last core reset
+0x03C   ``FRAME_COUNT``   S    0       [15:0] frames whose last row was reported
+======= ================= ==== ======= ===========================================================
+
+A configuration register written twice before a transfer sends only the
+last value. A configuration write that arrives while a transfer is in
+progress is sent by the next transfer; the order between the two writes is
+kept. A write of ``CONTROL.full_update`` while the previous one has not been
+sent yet counts once.
+
+Requests that meet
+------------------
+
+========================================================= ===================================================
+case                                                      outcome
+========================================================= ===================================================
+``GRANT`` written in mid-frame                            the list being coded keeps the grant it was fitted
+                                                          to; the next selection samples the new one
+``WINDOW_*`` written in mid-frame                         takes effect at the next frame start of each side;
+                                                          that frame is a full update
+``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set
+``tl_ready`` low during an update                         queues fill, encoders abandon tile rows, the rows
+                                                          are sent again by a later list
+``clk_pix`` stopped while ``list_pending`` is set          the pending list is kept; it is coded in the next
+                                                          frame that arrives
+a core reset while a packet is open on ``tl_``             the offered word is kept until taken, then a word
+                                                          of zeros with ``tl_end`` closes the packet
+a pixel or transport reset during an update               the update is abandoned; the next frame is a full
+                                                          update
+any reset during a configuration transfer                 the transfer restarts from the register file once
+                                                          both ends are out of reset
+========================================================= ===================================================
+
+Resets
+------
+
+The minimum length of each reset and what a reset of one domain alone does
+are given in the specification. No port accepts a transfer while the logic
+behind it is in reset: during ``rst_cfg_n`` no request is acknowledged,
+during ``rst_tl_n`` ``tl_valid`` is low, and pixels are dropped as said
+above. The first request after ``rst_cfg_n`` is released may start in the
+first cycle after the release and is acknowledged once the reset synchronizer
+has released (at most 3 cycles later than usual).

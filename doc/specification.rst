@@ -1,0 +1,452 @@
+Panel-replay compressor specification
+=====================================
+
+The panel-replay compressor sits in the display path of a USB4 host router,
+one instance per DisplayPort tunnel. It receives the pixel stream of one
+tunnel, finds the 128x64-pixel tiles that changed since the previous frame,
+and sends only those regions into the transport layer, coded at 8 to 12 bits
+per pixel and paced at the bandwidth that the connection manager grants. It
+holds no frame store: coding lags detection by one frame.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The floorplan and clocking are in the
+implementation plan, the port protocol and register map in the interface
+specification.
+
+Terms
+-----
+
+* Half: the left or right half of every line. Half 0 is the left half and is
+  coded by encoder 0, half 1 the right half, coded by encoder 1.
+* Active region: the window of each half that the block looks at. Pixels
+  outside it are dropped at the input.
+* Tile: 128x64 pixels of one half, counted from the top left corner of the
+  active region. A half has ``C = ceil(W/128)`` tile columns and the frame has
+  ``R = ceil(H/64)`` tile rows, where ``W`` and ``H`` are the active width of
+  a half and the active height. The last column and row may be partial.
+* Global column: tile columns of both halves numbered left to right, half 0
+  as ``0 .. C-1`` and half 1 as ``C .. 2C-1``.
+* Rectangle: an inclusive range of global columns ``c0 .. c1`` and tile rows
+  ``r0 .. r1``.
+* Segment: the part of one rectangle that lies in one half, on one line. A
+  rectangle that spans both halves has two segments on each of its lines.
+* List: at most 8 disjoint rectangles, with one bit rate, that the encoders
+  code in one frame.
+
+Pixel format and geometry
+-------------------------
+
+A pixel is 30 bits, ``{R[9:0], G[9:0], B[9:0]}`` with R in bits 29:20.
+Every ``clk_pix`` cycle with ``pix_valid`` carries four pixels, two of each
+half: ``pix_data[29:0]`` is the pixel at even x of half 0, ``[59:30]`` the
+pixel at the next x, ``[89:60]`` and ``[119:90]`` the same pair of half 1.
+
+Position counters run in the ``clk_pix`` domain. ``pix_line_start`` marks the
+first valid cycle of a line, whose pairs sit at x = 0 and 1 of each half.
+``pix_frame_start`` marks the first valid cycle of a frame and implies a line
+start; that line is y = 0. Each further valid cycle advances x by 2. A
+valid cycle is kept when ``WINDOW_Y <= y < WINDOW_Y + H`` and
+``WINDOW_X <= x < WINDOW_X + W``. Both halves use the same window.
+``WINDOW_X`` and ``W`` are even, so a pair is kept or dropped whole.
+
+Limits: ``2 <= W <= 1920`` and even, ``1 <= H <= 4096``, ``WINDOW_X + W``
+at most 2047, ``WINDOW_Y + H`` at most 8191. At most 2,048 tiles are held
+(``R`` at most 64, ``C`` at most 15).
+
+Timing rules for the pixel stream (the testbench keeps to them):
+
+* ``pix_valid`` may be high in every cycle. Between the last kept word of a
+  line and the first of the next there is no minimum gap.
+* Between the last kept word of a frame and the first of the next frame there
+  are at least 4 us, in which the scheduler fits the next list.
+
+Input FIFO word
+---------------
+
+Each kept cycle writes one 122-bit word into the input FIFO:
+
+======== ======================================================
+bits     contents
+======== ======================================================
+119:0    the four pixels, as on ``pix_data``
+120      ``sol``: the first kept word of an active line
+121      ``sof``: the first kept word of a frame (with ``sol``)
+======== ======================================================
+
+The read side takes one word in every core cycle in which one is present,
+and never waits. In the core, ``x`` (pair index within the half, counted
+from 0 at ``sol``) and ``y`` (active line, counted from 0 at ``sof``) are
+derived from these flags by each consumer.
+
+Tile signatures
+---------------
+
+Each tile gets a CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+shifted most significant bit first, no final inversion) over its pixels in
+raster order. Each FIFO word feeds 60 bits to each half's engine, the pixel
+at odd x in bits 59:30 and the pixel at even x in bits 29:0, processed from
+bit 59 down to bit 0.
+
+The CRCs of the previous frame are held in the 256x256 memory. Tile
+``(r, h, c)`` (row, half, column within the half) lives in word
+``{r[5:0], h, c[3]}`` at bits ``32*c[2:0] + 31 .. 32*c[2:0]``.
+
+When the last pair of a tile has been absorbed (line ``64r + 63`` or the last
+active line, and the last pair of the column), its CRC is compared with the
+stored one and written back. A tile is dirty when the two differ, or when
+the signature unit is in full-update state. At the end of each tile row the
+unit reports the row number and a 30-bit mask whose bit ``g`` is set for a
+dirty tile in global column ``g``.
+
+Full-update state is set by a core reset, by a reset of the pixel or
+transport side seen by the core, by a write of ``CONTROL.full_update`` and by
+a change of ``W`` or ``H``. It holds for the next frame that starts after it
+was set and ends with that frame's last row, so every tile of that frame is
+reported dirty and its CRC written.
+
+Scheduler
+---------
+
+The scheduler keeps one building list of up to 8 rectangles in slots 0 to
+7, each with an age (frames waited, 4 bits, saturating at 15). Slot 8 is a
+temporary slot.
+
+Insertion of a rectangle X (the same procedure serves every step below):
+
+1. If X is one tile row high and some slot holds a rectangle with
+   ``r1 = X.r0 - 1`` and the same ``c0`` and ``c1``, that rectangle gets
+   ``r1 = X.r0`` and its age becomes the larger of the two. The lowest such
+   slot is taken. Stop.
+2. X goes into the lowest free slot of 0 to 7. If none is free, X goes into
+   slot 8, and the pair of occupied slots ``(i, j)``, ``i < j``, among 0 to
+   8 whose merge adds the least area is merged. The added area is the
+   bounding box's tile count less the two rectangles' tile counts. Pairs are
+   taken in the order (0,1), (0,2) .. (0,8), (1,2) .. (7,8), and a later pair
+   replaces the best only with a strictly smaller added area. The bounding
+   box goes into slot ``i`` with the larger age, slot ``j`` is freed, and
+   if slot 8 is still occupied its rectangle moves to slot ``j``.
+3. Absorption: while some other occupied slot ``k`` (lowest first)
+   overlaps the rectangle in the slot that was written in step 2, the two
+   become their bounding box in that slot (larger age) and ``k`` is freed.
+   The scan restarts from slot 0 after each absorption. If X itself went to
+   a free slot, the slot written is X's.
+
+The list therefore stays disjoint after every insertion.
+
+During a frame, each reported row ``r`` is split into runs of consecutive
+set bits of its mask, lowest column first, and each run ``(c0, c1, r, r)``
+is inserted with age 0. Rows arrive in order, so a run extends a rectangle
+that ended on the row above with exactly its columns.
+
+At the end of a frame (after the last row was inserted) three steps follow:
+
+1. Redo: for each tile row ``r`` in ascending order and each half ``h`` whose
+   encoder abandoned row ``r`` during this frame, every rectangle of the
+   current coding list that crosses row ``r`` gives a rectangle
+   ``(max(c0, lo_h), min(c1, hi_h), r, r)`` with age 0, which is inserted.
+   ``lo_h .. hi_h`` are half ``h``'s global columns.
+2. Selection, which splits the building list into the next coding list and
+   the remainder (below).
+3. The remainder, each of its rectangles a year older (age plus one,
+   saturating), becomes the new building list, inserted piece by piece into
+   an empty list in the order the selection produced them.
+
+Line cost. For a tile row ``r`` and a set of rectangles, ``T_r`` is the
+number of tiles of the rectangles in that row, and ``K_r`` the number of
+segments (a rectangle that spans both halves counts twice). At bit rate
+``b`` (in 1/16 bit per pixel, 128 to 192) one line of that row costs, in
+bits::
+
+    cost_r(b) = floor(T_r * 128 * b * 17 / 256) + 1152 * K_r
+
+The factor 17/16 covers the packet header word that precedes every 16
+payload words, and 1,152 bits a segment cover the rate-control overshoot, the
+padding of the line's last word and the packet that carries the end of the
+line.
+
+Budgets. ``G`` is ``GRANT`` (1/64 bit per core cycle), sampled once when the
+selection starts. ``P_line`` is the shortest interval between two
+consecutive active line starts seen in the frame, in core cycles, rounded
+down to a multiple of 32. ``P_frame`` is the interval between the last two
+frame starts, rounded down to a multiple of 1,024, or none after a core reset
+until two frame starts have been seen. Then::
+
+    B_line  = floor(G * P_line / 64)
+    B_frame = floor(G * P_frame / 64)
+
+Selection. Slots are visited in order of descending age, and by ascending
+slot index within one age. Each visited rectangle is admitted at the lowest
+rate, ``b = 128``, against the rows' costs of what was admitted before it:
+
+1. If every row of the rectangle fits (``cost_r(128) <= B_line`` with the
+   rectangle added), it is admitted whole.
+2. Otherwise, if its first rows fit, the largest band ``r0 .. r0+k-1``
+   (``k >= 1``) in which every row fits at full width is admitted. The rest
+   ``(c0, c1, r0+k, r1)`` goes to the remainder.
+3. Otherwise the largest column span ``c0 .. c0+m-1`` (``m >= 1``) of row
+   ``r0`` that fits is admitted. The rest of the row ``(c0+m, c1, r0, r0)``
+   and the rows below ``(c0, c1, r0+1, r1)`` go to the remainder, in that
+   order, where not empty.
+4. If nothing fits, the rectangle goes to the remainder whole.
+
+Admitted pieces become the coding list's rectangles 0, 1, ... in the order
+of admission. The list's bit rate is the largest ``b`` from 128 to 192 for
+which every row's ``cost_r(b) <= B_line`` and, where ``P_frame`` is known,
+``sum_r L_r * cost_r(b) <= B_frame``, with ``L_r`` the active lines of row
+``r``. If even ``b = 128`` fails the frame bound (only possible with a
+shorter frame than the lines imply), the list is sent at 128.
+
+The selection admits at least one tile a frame whenever ``B_line`` is at
+least 2,240 bits (one tile column at 8 bits per pixel plus one segment), and
+the oldest rectangle is visited first. A dirty tile is therefore sent within
+``N + 1`` frames of the frame in which it was found, where ``N`` is the
+number of tiles in the building list at that time (at most 1,920), and within
+one frame whenever the whole list fits.
+
+Rows that do not fit are split as above, never deferred whole when a part
+fits, and the remainder keeps its age, so a rectangle that is dirty in every
+frame cannot hold back an older one.
+
+The new coding list, with its bit rate, ``G`` and an 8-bit list number (0
+after a core reset, plus one for each list that is not empty), becomes the
+active list at the next frame start. An empty list codes nothing.
+
+Status: ``list_pending`` is set by a selection that leaves a non-empty coding
+list or remainder, and cleared by one that leaves neither. Its rising edge
+sets the interrupt cause ``IRQ_STATUS.pending``. While it is set the display
+engine must send at least one more frame before it stops ``clk_pix``.
+
+Encoders
+--------
+
+Encoder ``h`` codes, on every active line ``y`` of the frame, each segment
+of the active list's rectangles in row ``r = y >> 6`` that lies in half
+``h``, in order of increasing x. A segment starts at pixel ``x_s = 128 * c``
+of its first half-local column and has ``n = min(128 * (c_last + 1), W) -
+x_s`` pixels. Pixels outside the segments are skipped.
+
+Groups. The segment's pixels ``p[0] .. p[n-1]`` form ``G = ceil(n/3)``
+groups of three. Positions at ``n`` and above are padding and copy ``p[n-1]``;
+they are coded like other pixels and not written to the line buffer.
+
+Line above. ``A[x]`` is the reconstructed pixel of the same half at x on
+line ``y - 1``. It exists when ``y`` is not a multiple of 64 (the first line
+of a tile row has none). For padding positions ``A`` is ``A[x_s + n - 1]``,
+and for ``x = x_s`` the above-left pixel is ``A[x_s]``.
+
+Prediction, per component, for pixel ``i`` of group ``g`` at ``x = x_s + 3g + i``:
+
+* ``a`` is the reconstructed last pixel (index 2) of group ``g-1``. For
+  ``g = 0`` it is ``A[x_s]`` where the line above exists, else 512.
+* Without a line above the prediction is ``a``.
+* Otherwise, with ``b = A[x]`` and ``c = A[x-1]``, the prediction is the
+  median-adaptive ``min(a, b)`` if ``c >= max(a, b)``, ``max(a, b)`` if
+  ``c <= min(a, b)``, else ``a + b - c``.
+
+Every pixel of a group is predicted from the line above and the previous
+group only.
+
+Quantizer ``q`` (0 to 11). The residual ``e = p - pred`` (11-bit signed) is
+quantized to ``e_q = e`` for ``q = 0`` and otherwise
+``e_q = sign(e) * ((|e| + 2^(q-1)) >> q)``. The reconstruction is
+``clamp(pred + e_q * 2^q, 0, 1023)``. At ``q = 11`` every ``e_q`` is zero.
+
+Color cache. 128 entries of a pixel and a valid bit, indexed by
+``hash(p) = p[6:0] ^ p[13:7] ^ p[20:14] ^ p[27:21] ^ {5'b0, p[29:28]}``.
+All entries are invalid at the start of each segment. Pixel ``i`` is a hit
+when entry ``hash(p)`` is valid and equals ``p``; its reconstruction is ``p``
+itself. The cache that group ``g`` sees holds the writes of groups 0 to
+``g-1``. After group ``g``, if its pixel 2 was not a hit, its reconstruction
+``v`` is written into entry ``hash(v)``.
+
+Group code, most significant bit first:
+
+1. three hit flags, pixel 0 first;
+2. for each hit, its 7-bit index;
+3. if any pixel missed: three 4-bit sizes ``sR``, ``sG``, ``sB``, then for
+   each missed pixel its ``e_q`` of R, G and B in ``sR``, ``sG`` and ``sB``
+   bits, two's complement.
+
+The size of a component is the largest, over the missed pixels, of the
+smallest two's-complement width of ``e_q``: 0 for 0, 1 for -1, 2 for 1 and
+-2, and so on up to 11. A group takes 3 to 114 bits.
+
+Rate control. ``F`` is the fullness in 1/16 bits, 0 at the start of each
+segment. After group ``g`` with ``B_g`` coded bits,
+``F = max(0, F + 16 * B_g - 3 * b)``, with ``b`` the list's bit rate. Group
+``g`` uses ``q_g = min(11, F_{g-2} >> 9)``, where ``F_{g-2}`` is the
+fullness after group ``g - 2`` and ``F_{-1} = F_{-2} = 0``. The fullness
+stays below about 700 bits, so a segment's code exceeds ``n * b / 16`` bits
+by less than that, which the line cost above covers.
+
+Line stream. For each segment the encoder sends one descriptor word and then
+the segment's code, packed most significant bit first from bit 127 of its
+first word, the last word padded with zeros. The descriptor holds the
+packet header fields of the segment (below) with chunk, count and flags zero.
+
+Every segment is decoded from its own code and the reconstructed line above
+it, which lies in the same tile row.
+
+Abandon. Each slice queue in the rate buffer keeps one entry in reserve.
+When the encoder must write a word and only the reserve is free, it writes
+that word into the reserve marked as the line's end and abandoned, drops the
+rest of the line, and skips every segment of the following lines up to the
+end of the tile row. The scheduler is told the row and half (redo above),
+and ``ABANDON_COUNT`` counts it. The next tile row starts afresh.
+
+Rate buffer, pacer and packets
+------------------------------
+
+Each encoder writes into its own queue of 128 words of the 256x128 memory
+(half 0 at addresses 0 to 127, half 1 at 128 to 255), with three tags per
+word held beside the memory: descriptor, line end, abandoned.
+
+The pacer sends packets, each one header word followed by 1 to 16 payload
+words of one queue. It starts a packet from a queue only when the packet is
+complete in that queue: either 16 payload words follow, or a line end lies
+among the next 16. A descriptor word is not sent itself; it sets the line
+that the following packets carry. When both queues have a packet ready, the
+queues take turns, packet by packet.
+
+Pacing: a credit counter, in 1/64 bit, gains the list's ``G`` every core
+cycle, up to 16 words' worth (131,072), and each word sent, header or
+payload, costs 8,192. A word is sent only with enough credit. The pacer uses
+the ``G`` of the list being coded, so a grant written in mid-frame takes
+effect with the next list.
+
+Packet header word:
+
+========= ====================================================
+bits      field
+========= ====================================================
+127:124   kind, 4'b0001
+123:116   list number
+115       half
+114:112   rectangle index in the list
+111:100   line y (active line)
+99:89     x of the segment's first pixel within the half
+88:78     segment width ``n`` in pixels
+77:70     bit rate ``b``, 1/16 bit per pixel
+69:64     chunk index within the line, from 0
+63:59     payload words in this packet, 1 to 16
+58        last packet of the line
+57        line abandoned: the payload is cut short and the rest of
+          the tile row in this half is not sent
+56:0      zero
+========= ====================================================
+
+``tl_start`` marks the header word and ``tl_end`` the last payload word. A
+receiver that sees a packet whose length differs from 1 plus its payload
+count discards it; that happens only after a core reset closes an open packet
+(interface specification, resets).
+
+Clocking and idle
+-----------------
+
+The core clock passes a root gate and then one gate for each region:
+``input`` (the FIFO read side and the signature unit), ``encoder_0``,
+``encoder_1``, ``scheduler`` and ``rate``. A small always-on set runs on an
+ungated branch: the FIFO write-pointer synchronizer and the reset handshake
+of both FIFOs, the configuration request synchronizer, the line and frame
+start measurement, the wake counter, the root enable and the core reset
+synchronizer.
+
+Every gate enable is a register, reset to open:
+
+* root: FIFO not empty, or any region busy, or a configuration transfer or
+  FIFO reset in progress;
+* input: FIFO not empty, or a frame in progress (from ``sof`` to the report
+  of its last row), or the signature unit busy;
+* encoder h: a list active and a frame in progress, or the encoder's pipeline
+  or queue writes busy;
+* scheduler: a row report, a redo or a selection pending, or a
+  configuration or status transfer;
+* rate: a queue not empty, or the output FIFO not empty, or a write from an
+  encoder in flight.
+
+With ``clk_pix`` stopped and no update in flight every region is idle and
+the root gate closes. A word written into the empty FIFO is seen by the
+always-on synchronizer two cycles later, the root enable rises in the next
+cycle, the gated clock runs one cycle after that, and the word is read in
+the next: five core cycles, against six allowed.
+
+``WAKE_CYCLES`` reports the largest wake latency seen since it was last
+read: core cycles from the first edge that samples a changed write pointer
+to the edge that reads the first word, plus one for the part cycle in which
+the pixel was written.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its domain. Every flop resets
+synchronously except the synchronizers and the FIFOs' reset catchers
+(below). A synchronized core reset opens every core clock gate, so gated
+regions see clock edges while in reset.
+
+Minimum lengths, long enough for each domain's synchronizer, enable
+register, gate latch and longest reset pipeline:
+
+============= =================== =================
+reset         minimum             what it must clear
+============= =================== =================
+rst_core_n    16 clk_core cycles  synchronizer 2, enable register 1, gate 1, pipelines up to 8
+rst_pix_n     8 clk_pix cycles    synchronizer 2, pipelines up to 4
+rst_tl_n      8 clk_tl cycles     synchronizer 2, output register 1
+rst_cfg_n     8 clk_cfg cycles    synchronizer 2, register file 1
+============= =================== =================
+
+FIFO reset. Either side's reset empties both sides of a FIFO. Each side
+holds a reset catcher, a flop set asynchronously by either reset input and
+cleared synchronously by its own clock. The catcher is read only through a
+two-flop synchronizer, so running logic never sees an asynchronous change.
+While its synchronized catcher is set, a side treats the FIFO as empty (read
+side) or full (write side), clears its own pointer and flags, and stays so
+until both reset inputs are released and the other side's pointer, seen
+through its synchronizer, is zero. A side whose clock is stopped keeps its
+catcher set and clears when its clock runs, and the other side treats the
+FIFO as empty meanwhile.
+
+Reset of one domain alone:
+
+* ``rst_core_n``: both FIFOs empty, all core state returns to reset, every
+  tile is dirty in the next frame, the lists and the remainder are empty.
+  The core takes a configuration transfer and ignores the pixel stream until
+  it has arrived and a frame starts. The ``clk_tl`` side keeps the word it
+  offers until it is accepted; if a packet was open it then sends one word of
+  zeros with ``tl_end``, and only then a new packet.
+* ``rst_pix_n``: the input FIFO empties, the pixel side takes a
+  configuration transfer and drops pixels until it has arrived and a frame
+  starts. The core abandons the frame in progress (no further coding, no row
+  reports), and every tile is dirty in the next frame.
+* ``rst_tl_n``: the output FIFO and the ``tl_`` outputs clear at once. The
+  core empties both queues, abandons the frame in progress, and every tile is
+  dirty in the next frame.
+* ``rst_cfg_n``: registers return to their reset values, and the core and
+  pixel sides receive them by a configuration transfer.
+
+Configuration and status transfers
+----------------------------------
+
+Configuration goes from ``clk_cfg`` to the core and to the pixel side over
+two four-phase handshakes (request and acknowledge levels, each through a
+two-flop synchronizer), with the data held stable while the request is high.
+The register port starts a transfer when a configuration register was written
+or reset since the last transfer, or when the destination reports that it
+holds no configuration. The destination takes the data at its next frame
+start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset on
+either end returns its half of the handshake to idle, which the other end
+follows, so no transfer is lost and none is repeated with old data.
+
+Status goes from the core to ``clk_cfg`` the same way, as a snapshot of the
+status registers and of the event flags collected since the last snapshot.
+
+Throughput
+----------
+
+The FIFO carries two pixels of each half a core cycle. Each encoder codes a
+group of three every two core cycles, 1.5 pixels a cycle, or 1.275 Gpixel/s
+at 850 MHz. At 475 MHz with ``pix_valid`` high in every cycle a half
+delivers 950 Mpixel/s, 1.12 pixels a core cycle, so the two encoders absorb
+the full 1.9 Gpixel/s. Each encoder's input buffer holds 16 pairs, enough for
+the burst that collects during a wake.

@@ -1,0 +1,85 @@
+Verification plan
+=================
+
+The block is verified by one self-checking testbench, ``tb/replay_compressor_tb.sv``,
+that drives the ports alone and compares every transport word with the
+packets that the reference model (``model/``) computes from the
+specification. The model writes one folder of test cases for each run into
+``tests/cases/``; ``make model`` regenerates them.
+
+Clocks in the testbench: ``clk_core`` 1.176 ns, ``clk_pix`` 2.105 ns,
+``clk_tl`` 1.600 ns and ``clk_cfg`` 5.000 ns, all started with unrelated
+phases. The run named ``workload`` is the sustained workload that gives the
+activity for power.
+
+Runs
+----
+
+============== ===============================================================================
+run            what it shows
+============== ===============================================================================
+workload       a 3,840 x 64 stripe at 475 MHz with ``pix_valid`` high in every cycle, coded as
+               a full update; ``FIGURE pixel_rate_mpps``; then an idle stretch with ``clk_pix``
+               stopped, a one-word wake, and ``FIGURE max_wake_cycles`` from ``WAKE_CYCLES``
+basic          small frames with a window offset, changing tiles and register accesses;
+               every packet compared
+many_regions   more than 8 dirty regions in one frame: merging and disjointness
+narrow_grant   full-width rows at a grant below 15 Gbit/s (review R1) and a first frame after
+               reset that does not fit at 8 bits per pixel (R3): split, oldest first, bound
+backpressure   ``tl_ready`` held low in mid-update (R2): signatures stay right, abandoned rows
+               are sent again
+pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
+grant_change   the grant lowered in mid-frame (R5)
+reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
+               the first cycle after it (R7); a core reset with a packet open on ``tl_``
+reset_pix      pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
+reset_tl       transport reset alone in mid-packet
+reset_cfg      register-side reset alone; configuration is sent again
+reset_random   all resets at their minimum lengths, alone and together, from a random start
+               state and at each cycle of a transfer between clocks
+============== ===============================================================================
+
+Case files
+----------
+
+Every case folder ``tests/cases/NAME/`` holds these files, written by the
+model and read by the testbench with ``$readmemh``:
+
+``params.mem``
+    32-bit words: 0 frames sent; 1 ``W``; 2 ``H``; 3 ``WINDOW_X``;
+    4 ``WINDOW_Y``; 5 valid cycles a line; 6 blank cycles after each line;
+    7 lines a frame; 8 blank cycles after each frame; 9 pixel seed;
+    10 expected words of half 0; 11 expected words of half 1;
+    12 register writes; 13 expected ``P_line``; 14 expected bit rate of the
+    first non-empty list.
+``versions.mem``
+    one 120-bit line for each frame ``f``, tile row ``r`` (0 to 63) and half
+    ``h``, at line ``(64 f + r) * 2 + h``: byte ``c`` (bits ``8c+7 .. 8c``) is
+    the version of tile column ``c``.
+``writes.mem``
+    80-bit lines ``{frame[15:0], line[15:0], address[15:0], data[31:0]}``:
+    the testbench writes the register before the frame starts when ``line``
+    is 0xFFFF, else when that frame's line starts.
+``expected_h0.mem``, ``expected_h1.mem``
+    132-bit lines ``{2'b0, start, end, data[127:0]}``: the transport words of
+    each half's packets in order. The testbench sorts each received packet
+    by its header's half bit.
+
+Pixel pattern
+-------------
+
+A pixel at active position ``x`` (within the half), line ``y``, half ``h`` of
+a tile with version ``v`` (seed ``s``) is, with ``t = v mod 4`` and 32-bit
+unsigned arithmetic:
+
+* ``t = 0``, flat blocks: ``k = ((x >> 4) ^ (y >> 4)) & 1``;
+  ``R = k ? (37 v) mod 1024 : 200``, ``G = (53 v + 300) mod 1024``,
+  ``B = k ? 900 : (11 v) mod 1024``.
+* ``t = 1``, gradient: ``R = (x + 13 v) mod 1024``, ``G = (4 y + 7 v) mod 1024``,
+  ``B = (2 (x + y) + s) mod 1024``.
+* ``t = 2``, noise: ``n = x * 2654435761 + y * 40503 + v * 977 + s`` (mod 2^32);
+  ``R = (n >> 4) mod 1024``, ``G = (n >> 14) mod 1024``, ``B = (n >> 22) mod 1024``.
+* ``t = 3``, text: ``R = G = B = (x mod 7 < 2 or y mod 9 = 0) ? 60 : 980``.
+
+Pixels outside the window use pattern ``t = 2`` with ``v = 255`` at their
+raw position.
