@@ -291,7 +291,9 @@ Abandon. Each slice queue in the rate buffer keeps one entry in reserve.
 When the encoder must write a word and only the reserve is free, it writes
 that word into the reserve marked as the line's end and abandoned, drops the
 rest of the line, and skips every segment of the following lines up to the
-end of the tile row. The scheduler is told the row and half (redo above),
+end of the tile row. When a tile row starts with no credit left at all (the
+reserve still taken), its first segment's descriptor cannot be written and
+the row is abandoned with no word sent. The scheduler is told the row and half (redo above),
 and ``ABANDON_COUNT`` counts it. The next tile row starts afresh.
 
 Rate buffer, pacer and packets
@@ -418,9 +420,11 @@ Reset of one domain alone:
 * ``rst_pix_n``: the input FIFO empties, the pixel side takes a
   configuration transfer and drops pixels until it has arrived and a frame
   starts. The core abandons the frame in progress (no further coding, no row
-  reports), and every tile is dirty in the next frame.
+  reports, no selection at its end), empties the building list and the
+  remainder, and every tile is dirty in the next frame.
 * ``rst_tl_n``: the output FIFO and the ``tl_`` outputs clear at once. The
-  core empties both queues, abandons the frame in progress, and every tile is
+  core empties both queues, abandons the frame in progress and empties the
+  building list and the remainder as for a pixel reset, and every tile is
   dirty in the next frame.
 * ``rst_cfg_n``: registers return to their reset values, and the core and
   pixel sides receive them by a configuration transfer.
@@ -433,7 +437,8 @@ two four-phase handshakes (request and acknowledge levels, each through a
 two-flop synchronizer), with the data held stable while the request is high.
 The register port starts a transfer when a configuration register was written
 or reset since the last transfer, or when the destination reports that it
-holds no configuration. The destination takes the data at its next frame
+holds no configuration. The destination copies the data into a shadow
+register and acknowledges at once, and applies the shadow at its next frame
 start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset on
 either end returns its half of the handshake to idle, which the other end
 follows, so no transfer is lost and none is repeated with old data.

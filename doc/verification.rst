@@ -60,10 +60,22 @@ model and read by the testbench with ``$readmemh``:
     80-bit lines ``{frame[15:0], line[15:0], address[15:0], data[31:0]}``:
     the testbench writes the register before the frame starts when ``line``
     is 0xFFFF, else when that frame's line starts.
+``events.mem``
+    64-bit lines ``{frame[15:0], line[15:0], kind[15:0], argument[15:0]}``,
+    applied when that frame's line starts (line 0xFFFF: in the blanking after
+    the frame). Kinds: 1 core reset, 2 pixel reset, 3 transport reset,
+    4 register reset (argument: length in cycles of that clock, 0 for the
+    minimum); 5 ``tl_ready`` low until the event of kind 6; 6 ``tl_ready``
+    high again; 7 ``clk_pix`` stopped for ``argument`` microseconds; 8 all four
+    resets together at their minimum lengths. A line of zeros ends the list.
 ``expected_h0.mem``, ``expected_h1.mem``
-    132-bit lines ``{2'b0, start, end, data[127:0]}``: the transport words of
-    each half's packets in order. The testbench sorts each received packet
-    by its header's half bit.
+    132-bit lines ``{1'b0, cut, start, end, data[127:0]}``: the transport words
+    of each half's packets in order. The testbench sorts each received packet
+    by its header's half bit. ``cut`` marks the packets of a list that an
+    event may cut short: such a packet may be missing, together with every
+    later packet of the same list and half, or may arrive shortened with the
+    abandoned flag, after which the rest of that tile row of that half is
+    missing. Every other packet must arrive exactly.
 
 Pixel pattern
 -------------
