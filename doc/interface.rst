@@ -128,9 +128,9 @@ case                                                      outcome
 ``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set
 ``tl_ready`` low during an update                         queues fill, encoders abandon tile rows, the rows
                                                           are sent again by a later list
-``clk_pix`` stopped while ``list_pending`` is set          the pending list is kept; it is coded in the next
+``clk_pix`` stopped while ``list_pending`` is set         the pending list is kept; it is coded in the next
                                                           frame that arrives
-a core reset while a packet is open on ``tl_``             the offered word is kept until taken, then a word
+a core reset while a packet is open on ``tl_``            the offered word is kept until taken, then a word
                                                           of zeros with ``tl_end`` closes the packet
 a pixel or transport reset during an update               the update is abandoned; the next frame is a full
                                                           update

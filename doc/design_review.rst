@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second set of cases was worked
+through later against the specification. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Runs are those of the verification plan.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A full-width tile row at a 10 Gbit/s grant is fitted to the frame at 12 bits per pixel; each line codes 46 kbit against 20 kbit paced, the rate buffer fills in line 2 and pixels are lost.
+     - Bit rate fitted to every line's cost against the grant times the line period, with the frame as a second bound; rows that do not fit are split.
+     - narrow_grant (full-width rows below 15 Gbit/s, no pixel lost)
+   * - R2
+     - high
+     - ``tl_ready`` low fills a slice queue; if the encoders stall the shared FIFO read, the 8-word FIFO overflows and signatures are corrupted.
+     - The FIFO read never waits; an encoder with a full queue abandons the rest of its tile row, which is redone by the next list.
+     - backpressure (signatures stay right, abandoned rows sent again)
+   * - R3
+     - high
+     - After a core reset a 66 Mbit full frame never fits a 3 Gbit/s grant and is deferred for ever.
+     - Split into bands and column spans, oldest first, with a stated bound on frames.
+     - narrow_grant (first frame after reset below 8 bits per pixel)
+   * - R4
+     - high
+     - A tile changed in the last frame before ``clk_pix`` stops is never coded, or a pending list keeps the root gate open.
+     - ``list_pending`` status and interrupt; the display engine sends one more frame; no gate is held open by a pending list.
+     - pending_idle
+   * - R5
+     - medium
+     - A grant lowered in mid-frame paces a list fitted to the old one; the rate buffer overflows.
+     - The grant is sampled at the selection and travels with the list.
+     - grant_change
+   * - R6
+     - high
+     - Always-on flops on a short branch arrive 150 to 280 ps before gated leaves, against 80 ps of skew.
+     - Always-on set on an ungated branch delayed to the leaf insertion.
+     - trunk report on the routed layout
+   * - R7
+     - high
+     - A core reset while the root gate is closed leaves gated regions unreset (flops reset synchronously).
+     - The synchronized core reset opens every gate; enables reset to open; minimum reset length covers the gate path.
+     - reset_core (reset in idle), reset_random, gate-level runs from random starts
+   * - R8
+     - high
+     - A FIFO side with a stopped clock misses a reset pulse; its pointer later jumps and the other side reads stale words.
+     - Reset catchers on both sides hold the reset until that side's clock runs; the   ` other side treats the FIFO as empty.
+     - reset_pix (pixel reset with `clk_pix`` stopped)
+   * - R9
+     - medium
+     - Region gates at 180 ps and a 184 ps leaf tree give 364 ps of insertion against 350.
+     - Gates budgeted at 150 ps, leaf trees at   t 190 ps, taps at the centre of leaves.
+     - rial tree on the first placement, trunk report
+   * - R10
+     - medium
+     - Colour caches side by side leave 3 to 5 um in front of their pins for about 720 hold buffers.
+     - Caches stacked, pin edges facing 15 um    f channels.
+     - loorplan check in CI
+
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - An encoder abandons lines 40 to 63 of a row but has already updated its line buffer and cache; the receiver decodes line 64 from other values and rows 1 to 3 stay wrong on the panel.
+     - Every segment line is coded on its own: cache and rate control restart at each segment, prediction uses only the line above within the tile row, and an abandon drops the rest of the tile row.
+     - backpressure, with the model's independent decoder checking every expected packet
+   * - S2
+     - high
+     - Merging the pair with the least added area makes a bounding box that overlaps a third rectangle; its pixels are counted twice in the line budget.
+     - After each merge, every rectangle that overlaps the new box is absorbed until the list is disjoint.
+     - many_regions; the testbench checks that the rectangles of every list are disjoint
+   * - S3
+     - high
+     - A transport or pixel reset alone drops coded words of tiles whose CRCs are already stored, so they are never sent again.
+     - A reset of either side seen by the core abandons the update and makes the next frame a full update.
+     - reset_pix, reset_tl
+   * - S4
+     - medium
+     - Toggle handshakes: after an even number of configuration transfers a core reset leaves the core with reset values while the registers read back the programmed ones.
+     - Four-phase level handshakes; each end returns to idle on its reset, and the register port resends while the far end reports it holds no configuration.
+     - reset_core, reset_cfg
+   * - S5
+     - high
+     - A pixel reset asynchronously clears core-side FIFO flags while the core runs, so registers sampling them can disagree or a gate enable can glitch.
+     - Reset catchers are read only through synchronizers; pointers and flags clear synchronously in each domain.
+     - reset_random; the crossing check on the netlist
+   * - S6
+     - medium
+     - A core reset in mid-packet withdraws the offered word; the open packet never ends and the next packet joins it.
+     - The ``clk_tl`` side keeps the offered word and a packet-open flag across a core reset and closes the packet with a word of zeros and ``tl_end``.
+     - reset_core (reset with a packet open)
+
