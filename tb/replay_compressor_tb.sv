@@ -1,0 +1,1320 @@
+// Self-checking testbench of the panel-replay compressor, driven from the case files.
+`timescale 1ns/1ps
+
+module replay_compressor_tb;
+
+  // CASE FILE LIMITS
+  localparam int MAX_FRAMES  = 256;
+  localparam int MAX_WRITES  = 4096;
+  localparam int MAX_EVENTS  = 1024;
+  localparam int MAX_WORDS   = 1 << 18;
+  localparam int MAX_PACKETS = 1 << 17;
+
+  // REGISTER MAP
+  localparam logic [9:0] REG_ID            = 10'h000;
+  localparam logic [9:0] REG_CONTROL       = 10'h004;
+  localparam logic [9:0] REG_STATUS        = 10'h008;
+  localparam logic [9:0] REG_IRQ_STATUS    = 10'h00C;
+  localparam logic [9:0] REG_IRQ_ENABLE    = 10'h010;
+  localparam logic [9:0] REG_WINDOW_X      = 10'h014;
+  localparam logic [9:0] REG_WINDOW_WIDTH  = 10'h018;
+  localparam logic [9:0] REG_WINDOW_Y      = 10'h01C;
+  localparam logic [9:0] REG_WINDOW_HEIGHT = 10'h020;
+  localparam logic [9:0] REG_GRANT         = 10'h024;
+  localparam logic [9:0] REG_LINE_PERIOD   = 10'h028;
+  localparam logic [9:0] REG_FRAME_PERIOD  = 10'h02C;
+  localparam logic [9:0] REG_ABANDON_COUNT = 10'h030;
+  localparam logic [9:0] REG_LIST_INFO     = 10'h034;
+  localparam logic [9:0] REG_WAKE_CYCLES   = 10'h038;
+  localparam logic [9:0] REG_FRAME_COUNT   = 10'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5052_0001;
+
+  // EVENT KINDS
+  localparam int EVENT_CORE_RESET = 1;
+  localparam int EVENT_PIX_RESET  = 2;
+  localparam int EVENT_TL_RESET   = 3;
+  localparam int EVENT_CFG_RESET  = 4;
+  localparam int EVENT_READY_LOW  = 5;
+  localparam int EVENT_READY_HIGH = 6;
+  localparam int EVENT_PIX_STOP   = 7;
+  localparam int EVENT_ALL_RESETS = 8;
+  localparam logic [15:0] BLANKING = 16'hFFFF;
+
+  // PORTS
+  logic         clk_pix = 1'b0;
+  logic         rst_pix_n = 1'b1;
+  logic         pix_valid = 1'b0;
+  logic         pix_frame_start = 1'b0;
+  logic         pix_line_start = 1'b0;
+  logic [119:0] pix_data = '0;
+  logic         clk_tl = 1'b0;
+  logic         rst_tl_n = 1'b1;
+  logic         tl_ready = 1'b1;
+  wire          tl_valid;
+  wire          tl_start;
+  wire          tl_end;
+  wire  [127:0] tl_data;
+  logic         clk_cfg = 1'b0;
+  logic         rst_cfg_n = 1'b1;
+  logic         cfg_req = 1'b0;
+  logic         cfg_write = 1'b0;
+  logic [9:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  wire          cfg_ack;
+  wire  [31:0]  cfg_rdata;
+  wire          cfg_irq;
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  replay_compressor dut (
+    .clk_pix         (clk_pix),
+    .rst_pix_n       (rst_pix_n),
+    .pix_valid       (pix_valid),
+    .pix_frame_start (pix_frame_start),
+    .pix_line_start  (pix_line_start),
+    .pix_data        (pix_data),
+    .clk_tl          (clk_tl),
+    .rst_tl_n        (rst_tl_n),
+    .tl_valid        (tl_valid),
+    .tl_ready        (tl_ready),
+    .tl_start        (tl_start),
+    .tl_end          (tl_end),
+    .tl_data         (tl_data),
+    .clk_cfg         (clk_cfg),
+    .rst_cfg_n       (rst_cfg_n),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .cfg_irq         (cfg_irq),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n)
+  );
+
+  // FAILURES
+  int errors = 0;
+  bit checks_on = 1'b0;  // outputs are judged only once the first reset has acted
+
+  task automatic fail(input string text);
+    errors++;
+    $error("%s", text);
+  endtask
+
+  // CASE DATA
+  string        test_name;
+  string        case_dir;
+  logic [31:0]  params [0:15];
+  logic [119:0] versions [0:128*MAX_FRAMES-1];
+  logic [79:0]  writes [0:MAX_WRITES-1];
+  logic [63:0]  events [0:MAX_EVENTS-1];
+  logic [131:0] expected_h0 [0:MAX_WORDS-1];
+  logic [131:0] expected_h1 [0:MAX_WORDS-1];
+  bit           write_done [0:MAX_WRITES-1];
+  bit           event_done [0:MAX_EVENTS-1];
+
+  int frame_count;
+  int active_width;
+  int active_height;
+  int valid_cycles;
+  int line_blank;
+  int lines_per_frame;
+  int frame_blank;
+  int unsigned pixel_seed;
+  int expected_words [0:1];
+  int write_count;
+  int event_count;
+  bit random_resets;
+  int reset_event_index = 0;
+
+  int  window_x;
+  int  window_width;
+  int  window_y;
+  int  window_height;
+  int  frame_started = -1;
+  real frame_first_valid [0:MAX_FRAMES-1];
+  real frame_last_valid [0:MAX_FRAMES-1];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic need_file(input string name);
+    if (!file_exists({case_dir, "/", name})) fail($sformatf("case file %s/%s is missing", case_dir, name));
+  endtask
+
+  task automatic load_case();
+    case_dir = {"tests/cases/", test_name};
+    need_file("params.mem");
+    need_file("versions.mem");
+    need_file("writes.mem");
+    need_file("events.mem");
+    need_file("expected_h0.mem");
+    need_file("expected_h1.mem");
+    if (errors != 0) return;
+
+    // Unwritten entries keep a marker so that short files are caught.
+    foreach (params[i]) params[i] = 32'hFFFF_FFFF;
+    foreach (writes[i]) writes[i] = '1;
+    foreach (events[i]) events[i] = '0;
+    foreach (expected_h0[i]) expected_h0[i] = {1'b1, 131'b0};
+    foreach (expected_h1[i]) expected_h1[i] = {1'b1, 131'b0};
+    $readmemh({case_dir, "/params.mem"}, params);
+    $readmemh({case_dir, "/versions.mem"}, versions);
+    $readmemh({case_dir, "/writes.mem"}, writes);
+    $readmemh({case_dir, "/events.mem"}, events);
+    $readmemh({case_dir, "/expected_h0.mem"}, expected_h0);
+    $readmemh({case_dir, "/expected_h1.mem"}, expected_h1);
+
+    for (int i = 0; i < 15; i++)
+      if (params[i] === 32'hFFFF_FFFF || $isunknown(params[i]))
+        fail($sformatf("params.mem has no word %0d", i));
+    frame_count       = params[0];
+    active_width      = params[1];
+    active_height     = params[2];
+    valid_cycles      = params[5];
+    line_blank        = params[6];
+    lines_per_frame   = params[7];
+    frame_blank       = params[8];
+    pixel_seed        = params[9];
+    expected_words[0] = params[10];
+    expected_words[1] = params[11];
+    write_count       = params[12];
+
+    if (frame_count < 1 || frame_count > MAX_FRAMES)
+      fail($sformatf("params.mem gives %0d frames", frame_count));
+    if (expected_words[0] > MAX_WORDS || expected_words[1] > MAX_WORDS)
+      fail("expected words exceed the testbench's arrays");
+    if (write_count > MAX_WRITES)
+      fail("register writes exceed the testbench's array");
+    for (int i = 0; i < write_count && i < MAX_WRITES; i++)
+      if (writes[i] === '1 || $isunknown(writes[i]))
+        fail($sformatf("writes.mem has no line %0d", i));
+    if (write_count < MAX_WRITES && writes[write_count] !== '1)
+      fail($sformatf("writes.mem holds more than %0d writes", write_count));
+    event_count = 0;
+    while (event_count < MAX_EVENTS && events[event_count] !== 64'b0) event_count++;
+    if (event_count == MAX_EVENTS) fail("events.mem has no closing line of zeros");
+    for (int i = 0; i < MAX_WRITES; i++) write_done[i] = 1'b0;
+    for (int i = 0; i < MAX_EVENTS; i++) event_done[i] = 1'b0;
+  endtask
+
+  // CLOCKS
+  int  core_period_ps = 0;
+  real pix_period_ns = 2.105;
+  real pix_stop_until = 0.0;  // clk_pix is held low until this time
+  bit  pix_halted = 1'b0;     // clk_pix is held low until cleared
+
+  function automatic real half_ns(input int period_ps, input bit high);
+    int first;
+    first = (period_ps + 1) / 2;
+    return (high ? first : period_ps - first) / 1000.0;
+  endfunction
+
+  initial begin
+    wait (core_period_ps != 0);
+    #(($urandom % core_period_ps) / 1000.0);
+    forever begin
+      clk_core = 1'b1;
+      #(half_ns(core_period_ps, 1'b1));
+      clk_core = 1'b0;
+      #(half_ns(core_period_ps, 1'b0));
+    end
+  end
+
+  initial begin
+    #(($urandom % 1600) / 1000.0);
+    forever begin
+      clk_tl = 1'b1;
+      #0.8;
+      clk_tl = 1'b0;
+      #0.8;
+    end
+  end
+
+  initial begin
+    #(($urandom % 5000) / 1000.0);
+    forever begin
+      clk_cfg = 1'b1;
+      #2.5;
+      clk_cfg = 1'b0;
+      #2.5;
+    end
+  end
+
+  // Stops take effect at the end of the low phase, so clk_pix never glitches.
+  initial begin
+    #(($urandom % 2105) / 1000.0);
+    forever begin
+      clk_pix = 1'b1;
+      #1.053;
+      clk_pix = 1'b0;
+      #1.052;
+      if (pix_stop_until > $realtime) #(pix_stop_until - $realtime);
+      if (pix_halted) wait (!pix_halted);
+    end
+  end
+
+  function automatic bit pix_stopped();
+    return pix_halted || pix_stop_until > $realtime;
+  endfunction
+
+  // REGISTER SHADOW
+  logic [31:0] shadow [0:15];  // what the register file should hold
+
+  function automatic logic [31:0] reset_value(input int index);
+    case (index)
+      0:       return ID_VALUE;
+      6:       return 32'd1920;
+      8:       return 32'd1080;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_mask(input int index);
+    case (index)
+      4:       return 32'h0000_0003;
+      5, 6:    return 32'h0000_07FF;
+      7, 8:    return 32'h0000_1FFF;
+      9:       return 32'h0000_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // IRQ_STATUS.pending must be set once STATUS.list_pending was read low after
+  // the last clear and then read high.
+  bit pending_low_seen = 1'b1;
+  bit pending_must_be_set = 1'b0;
+
+  task automatic reset_shadow();
+    for (int i = 0; i < 16; i++) shadow[i] = reset_value(i);
+    pending_low_seen = 1'b0;
+    pending_must_be_set = 1'b0;
+  endtask
+
+  // REGISTER PORT DRIVER
+  bit cfg_busy = 1'b0;
+
+  task automatic take_port();
+    while (cfg_busy) @(negedge clk_cfg);
+    cfg_busy = 1'b1;
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [9:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic irq);
+    int waited;
+    take_port();
+    @(negedge clk_cfg);
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 16);
+    rdata = cfg_rdata;
+    irq   = cfg_irq;
+    @(negedge clk_cfg);
+    cfg_req   = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+    cfg_busy  = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    logic irq;
+    cfg_access(1'b0, address, 32'b0, data, irq);
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic irq;
+    cfg_access(1'b1, address, data, ignored, irq);
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  // Case writes are read back, because every writable field reads its value.
+  task automatic case_write(input logic [9:0] address, input logic [31:0] data);
+    int index;
+    index = address[9:2];
+    reg_write(address, data);
+    if (address[9:6] != 0) return;
+    if (index == 3 && data[0]) begin
+      pending_low_seen = 1'b0;
+      pending_must_be_set = 1'b0;
+    end else if (index == 1) begin
+      expect_register(address, 32'b0, "CONTROL after a write");
+    end else if (field_mask(index) != 0) begin
+      shadow[index] = data & field_mask(index);
+      expect_register(address, shadow[index], "read back");
+    end
+  endtask
+
+  // STATUS READS
+  bit list_info_seen = 1'b0;
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    if (status[31:3] !== 0) fail($sformatf("STATUS reads 0x%08h", status));
+    if (status[0] === 1'b0) begin
+      pending_low_seen = 1'b1;
+    end else if (status[0] === 1'b1 && pending_low_seen) begin
+      pending_must_be_set = 1'b1;
+    end
+  endtask
+
+  task automatic read_irq_status(output logic [31:0] irq_status);
+    logic irq;
+    logic [31:0] again;
+    cfg_access(1'b0, REG_IRQ_STATUS, 32'b0, irq_status, irq);
+    if (irq_status[31:2] !== 0) fail($sformatf("IRQ_STATUS reads 0x%08h", irq_status));
+    if (pending_must_be_set && irq_status[0] !== 1'b1)
+      fail("IRQ_STATUS.pending is clear although STATUS.list_pending rose since it was cleared");
+    if ((irq_status & shadow[4]) != 0 && irq !== 1'b1)
+      fail($sformatf("cfg_irq is low with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq_status, shadow[4]));
+    if ((irq_status & shadow[4]) == 0 && irq !== 1'b0) begin
+      // A cause may have been set since the read was taken, so ask again.
+      cfg_access(1'b0, REG_IRQ_STATUS, 32'b0, again, irq);
+      if ((again & shadow[4]) == 0 && irq !== 1'b0)
+        fail($sformatf("cfg_irq is high with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", again, shadow[4]));
+    end
+  endtask
+
+  task automatic check_list_info();
+    logic [31:0] info, line_period;
+    reg_read(REG_LIST_INFO, info);
+    if (info[3:0] > 8 || info[7:4] != 0 || info[31:24] != 0)
+      fail($sformatf("LIST_INFO reads 0x%08h", info));
+    if (list_info_seen || info[3:0] == 0) return;
+    list_info_seen = 1'b1;
+    reg_read(REG_LINE_PERIOD, line_period);
+    if (params[14] != 0 && info[15:8] != params[14][7:0])
+      fail($sformatf("bit rate of the first list is %0d, expected %0d", info[15:8], params[14]));
+    if (params[14] != 0 && line_period != params[13])
+      fail($sformatf("LINE_PERIOD is %0d, expected %0d", line_period, params[13]));
+  endtask
+
+  bit w1c_tested = 1'b0;
+
+  // Once a run: clear IRQ_STATUS.pending with IRQ_ENABLE open, and see cfg_irq follow.
+  task automatic test_interrupt();
+    logic [31:0] earlier, later;
+    logic irq;
+    read_irq_status(earlier);
+    if (earlier[0] !== 1'b1) return;
+    w1c_tested = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    cfg_access(1'b0, REG_IRQ_STATUS, 32'b0, earlier, irq);
+    if (irq !== 1'b1) fail("cfg_irq stays low with IRQ_STATUS.pending enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    pending_low_seen = 1'b0;
+    pending_must_be_set = 1'b0;
+    cfg_access(1'b0, REG_IRQ_STATUS, 32'b0, later, irq);
+    if (later[0] !== 1'b0) fail("IRQ_STATUS.pending is not cleared by writing 1");
+    if (earlier[1] === 1'b1 && later[1] !== 1'b1) fail("IRQ_STATUS.abandon is cleared by writing 0");
+    if (later[0] === 1'b0 && later[1] === 1'b0 && irq !== 1'b0)
+      fail("cfg_irq stays high after IRQ_STATUS was cleared");
+    reg_write(REG_IRQ_ENABLE, shadow[4]);
+    expect_register(REG_IRQ_ENABLE, shadow[4], "IRQ_ENABLE restored");
+  endtask
+
+  task automatic poll_status();
+    logic [31:0] status, irq_status;
+    read_status(status);
+    read_irq_status(irq_status);
+    check_list_info();
+    if (!w1c_tested && irq_status[0] === 1'b1) test_interrupt();
+  endtask
+
+  // REGISTER PORT MONITOR
+  int cfg_cycle = 0;
+  int request_first = -100;
+  int release_cycle = -100;
+  bit request_previous = 1'b0;
+  bit request_acked = 1'b0;
+  bit cfg_reset_previous = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    int latest;
+    cfg_cycle++;
+    if (rst_cfg_n && !cfg_reset_previous) release_cycle = cfg_cycle;
+    if (checks_on) begin
+      if ($isunknown({cfg_ack, cfg_irq})) fail("cfg_ack or cfg_irq is unknown");
+      if (cfg_ack !== 1'b1 && cfg_rdata !== 32'b0) fail("cfg_rdata is not zero outside an acknowledge");
+      if (!rst_cfg_n) begin
+        if (cfg_ack !== 1'b0) fail("cfg_ack during the register reset");
+      end else begin
+        if (cfg_req && !request_previous) begin
+          request_first = cfg_cycle;
+          request_acked = 1'b0;
+        end
+        // The first request after a register reset may wait for the synchronizer.
+        latest = request_first + ((request_first - release_cycle <= 3) ? 5 : 2);
+        if (cfg_ack === 1'b1) begin
+          if (!cfg_req || request_acked || cfg_cycle < request_first + 2 || cfg_cycle > latest)
+            fail($sformatf("cfg_ack %0d cycles after the first cycle of the request",
+                           cfg_cycle - request_first));
+          request_acked = 1'b1;
+        end else if (cfg_req && !request_acked && cfg_cycle >= latest) begin
+          fail($sformatf("no cfg_ack for the request to 0x%03h", cfg_addr));
+          request_acked = 1'b1;
+        end
+      end
+    end
+    request_previous   = rst_cfg_n && cfg_req;
+    cfg_reset_previous = rst_cfg_n;
+  end
+
+  // EXPECTED PACKETS
+  int  packet_first [0:1][0:MAX_PACKETS-1];
+  int  packet_words [0:1][0:MAX_PACKETS-1];
+  int  packet_total [0:1];
+  int  next_packet [0:1];
+  int  disturbed_end [0:1];  // packets below this index belong to a list that an event has cut
+  bit  any_cut = 1'b0;
+
+  function automatic logic [131:0] expected_word(input int half, input int index);
+    return half != 0 ? expected_h1[index] : expected_h0[index];
+  endfunction
+
+  function automatic logic [127:0] expected_header(input int half, input int packet);
+    logic [131:0] word;
+    word = expected_word(half, packet_first[half][packet]);
+    return word[127:0];
+  endfunction
+
+  function automatic bit expected_cut(input int half, input int packet);
+    logic [131:0] word;
+    word = expected_word(half, packet_first[half][packet]);
+    return word[130];
+  endfunction
+
+  task automatic parse_expected(input int half);
+    int index, packets, count;
+    logic [131:0] word, payload;
+    index = 0;
+    packets = 0;
+    while (index < expected_words[half]) begin
+      word = expected_word(half, index);
+      count = word[63:59];
+      if ($isunknown(word) || word[131] || !word[129] || word[128] || word[115] != half[0]
+          || count == 0 || count > 16 || index + count >= expected_words[half]) begin
+        fail($sformatf("expected_h%0d.mem: no packet header at line %0d", half, index));
+        break;
+      end
+      if (word[130]) any_cut = 1'b1;
+      for (int j = 1; j <= count; j++) begin
+        payload = expected_word(half, index + j);
+        if ($isunknown(payload) || payload[131] || payload[129] || payload[128] != (j == count))
+          fail($sformatf("expected_h%0d.mem: bad payload flags at line %0d", half, index + j));
+      end
+      packet_first[half][packets] = index;
+      packet_words[half][packets] = count + 1;
+      packets++;
+      index += count + 1;
+    end
+    if (expected_word(half, expected_words[half]) !== {1'b1, 131'b0})
+      fail($sformatf("expected_h%0d.mem holds more than %0d words", half, expected_words[half]));
+    packet_total[half] = packets;
+    next_packet[half] = 0;
+    disturbed_end[half] = 0;
+  endtask
+
+  // RECEIVED PACKET
+  logic [127:0] received [0:17];
+  int  received_length = 0;
+  bit  packet_open = 1'b0;
+  bit  closing_allowed = 1'b0;  // a core reset hit an open packet
+  int  packets_checked = 0;
+  int  words_checked = 0;
+  int  packets_shortened = 0;
+  int  packets_skipped = 0;
+  int  packets_closed = 0;
+  int  packets_dropped = 0;
+
+  // Pixels of fully received segments, for the workload figure.
+  bit  header_seen = 1'b0;
+  logic [7:0] counted_list;
+  int  coded_frame = -1;
+  bit  segment_ok [0:1];
+  int  segment_chunk [0:1];
+  longint segment_pixels = 0;
+
+  function automatic bit received_equals(input int half, input int packet);
+    logic [131:0] word;
+    if (packet_words[half][packet] != received_length) return 1'b0;
+    for (int i = 0; i < received_length; i++) begin
+      word = expected_word(half, packet_first[half][packet] + i);
+      if (received[i] !== word[127:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // An abandoned packet keeps the expected one's fields and leading payload.
+  function automatic bit received_shortened(input int half, input int packet);
+    logic [127:0] header, got;
+    logic [131:0] word;
+    header = expected_header(half, packet);
+    got = received[0];
+    if (!expected_cut(half, packet) || got[57] !== 1'b1 || got[58] !== 1'b1) return 1'b0;
+    if ({got[127:64], got[56:0]} !== {header[127:64], header[56:0]}) return 1'b0;
+    if (received_length > packet_words[half][packet]) return 1'b0;
+    for (int i = 1; i < received_length; i++) begin
+      word = expected_word(half, packet_first[half][packet] + i);
+      if (received[i] !== word[127:0]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [7:0] packet_list(input int half, input int packet);
+    logic [127:0] header;
+    header = expected_header(half, packet);
+    return header[123:116];
+  endfunction
+
+  function automatic int packet_row(input int half, input int packet);
+    logic [127:0] header;
+    header = expected_header(half, packet);
+    return header[111:106];
+  endfunction
+
+  task automatic disturb(input int half);
+    int last;
+    logic [7:0] list;
+    last = next_packet[half];
+    list = packet_list(half, last);
+    while (last < packet_total[half] && packet_list(half, last) == list) last++;
+    disturbed_end[half] = last;
+  endtask
+
+  task automatic skip_row(input int half);
+    logic [7:0] list;
+    int row;
+    list = packet_list(half, next_packet[half]);
+    row = packet_row(half, next_packet[half]);
+    while (next_packet[half] < packet_total[half] && packet_list(half, next_packet[half]) == list
+           && packet_row(half, next_packet[half]) == row) begin
+      next_packet[half]++;
+      packets_skipped++;
+    end
+  endtask
+
+  task automatic count_segment(input int half);
+    logic [127:0] header;
+    header = received[0];
+    if (header[69:64] == 0) begin
+      segment_ok[half] = 1'b1;
+      segment_chunk[half] = 1;
+    end else if (segment_ok[half] && header[69:64] == segment_chunk[half]) begin
+      segment_chunk[half]++;
+    end else begin
+      segment_ok[half] = 1'b0;
+    end
+    if (header[58] && segment_ok[half] && header[123:116] == counted_list)
+      segment_pixels += header[88:78];
+  endtask
+
+  task automatic report_mismatch(input int half, input int packet);
+    logic [131:0] word;
+    if (received[0] !== expected_header(half, packet) || received_length != packet_words[half][packet]) begin
+      fail($sformatf("half %0d packet %0d: received header %032h with %0d words, expected %032h with %0d",
+                     half, packet, received[0], received_length, expected_header(half, packet),
+                     packet_words[half][packet]));
+      return;
+    end
+    for (int i = 1; i < received_length; i++) begin
+      word = expected_word(half, packet_first[half][packet] + i);
+      if (received[i] !== word[127:0]) begin
+        fail($sformatf("half %0d packet %0d, header %032h: payload word %0d is %032h, expected %032h",
+                       half, packet, received[0], i, received[i], word[127:0]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic match_packet(input int half);
+    int packet;
+    forever begin
+      packet = next_packet[half];
+      if (packet >= packet_total[half]) begin
+        fail($sformatf("unexpected packet of half %0d, header %032h", half, received[0]));
+        return;
+      end
+      if (received_equals(half, packet)) begin
+        next_packet[half]++;
+        packets_checked++;
+        words_checked += received_length;
+        count_segment(half);
+        return;
+      end
+      if (received_shortened(half, packet)) begin
+        disturb(half);
+        skip_row(half);
+        packets_skipped--;
+        packets_shortened++;
+        words_checked += received_length;
+        segment_ok[half] = 1'b0;
+        return;
+      end
+      // A cut packet may be missing, with the rest of its list in this half.
+      if (expected_cut(half, packet) || packet < disturbed_end[half]) begin
+        if (packet >= disturbed_end[half]) disturb(half);
+        skip_row(half);
+        segment_ok[half] = 1'b0;
+        continue;
+      end
+      report_mismatch(half, packet);
+      segment_ok[half] = 1'b0;
+      for (int later = packet + 1; later < packet_total[half] && later <= packet + 64; later++)
+        if (received_equals(half, later)) begin
+          next_packet[half] = later + 1;
+          packets_checked++;
+          words_checked += received_length;
+          return;
+        end
+      return;
+    end
+  endtask
+
+  task automatic packet_done();
+    logic [127:0] header;
+    logic [4:0] count;
+    int half;
+    header = received[0];
+    count = header[63:59];
+    half = header[115];
+    // A core reset closes an open packet with a word of zeros, and the receiver drops it.
+    if (closing_allowed && received[received_length-1] === 128'b0
+        && (received_length != count + 1 || next_packet[half] >= packet_total[half]
+            || !received_equals(half, next_packet[half]))) begin
+      packets_closed++;
+      closing_allowed = 1'b0;
+      return;
+    end
+    closing_allowed = 1'b0;
+    if (header[127:124] !== 4'b0001 || count == 0 || received_length != count + 1) begin
+      fail($sformatf("packet of %0d words with header %032h", received_length, header));
+      return;
+    end
+    match_packet(half);
+  endtask
+
+  task automatic finish_expected();
+    int packet;
+    for (int half = 0; half < 2; half++) begin
+      while (next_packet[half] < packet_total[half]) begin
+        packet = next_packet[half];
+        if (expected_cut(half, packet) || packet < disturbed_end[half]) begin
+          if (packet >= disturbed_end[half]) disturb(half);
+          skip_row(half);
+        end else begin
+          fail($sformatf("half %0d: %0d packets missing from packet %0d, header %032h", half,
+                         packet_total[half] - packet, packet, expected_header(half, packet)));
+          next_packet[half] = packet_total[half];
+        end
+      end
+    end
+  endtask
+
+  // TRANSPORT PORT MONITOR
+  bit           word_held = 1'b0;
+  logic [129:0] held_word;
+  real          last_word_time = 0.0;
+
+  always @(posedge clk_tl) begin
+    if (checks_on) begin
+      if ($isunknown({tl_valid, tl_start, tl_end})) fail("tl_valid, tl_start or tl_end is unknown");
+      if (!rst_tl_n) begin
+        if (tl_valid !== 1'b0) fail("tl_valid during the transport reset");
+        word_held = 1'b0;
+        if (packet_open) packets_dropped++;
+        packet_open = 1'b0;
+      end else begin
+        if (word_held && (tl_valid !== 1'b1 || {tl_start, tl_end, tl_data} !== held_word))
+          fail("tl_ word changed before it was taken");
+        word_held = 1'b0;
+        if (tl_valid === 1'b1 && tl_ready) begin
+          last_word_time = $realtime;
+          take_word();
+        end else if (tl_valid === 1'b1) begin
+          word_held = 1'b1;
+          held_word = {tl_start, tl_end, tl_data};
+        end
+      end
+    end
+  end
+
+  task automatic take_word();
+    if ($isunknown(tl_data)) fail("tl_data is unknown in a word taken");
+    if (tl_start) begin
+      if (packet_open) fail("a packet starts inside another");
+      packet_open = 1'b1;
+      received_length = 0;
+      if (!header_seen) begin
+        header_seen = 1'b1;
+        counted_list = tl_data[123:116];
+        coded_frame = frame_started;
+      end
+    end else if (!packet_open) begin
+      fail("a word outside any packet");
+      return;
+    end
+    if (received_length == 18) begin
+      fail("a packet longer than 17 words");
+      packet_open = 1'b0;
+      return;
+    end
+    received[received_length] = tl_data;
+    received_length++;
+    if (tl_end) begin
+      packet_open = 1'b0;
+      packet_done();
+    end
+  endtask
+
+  // PIXEL PATTERN
+  function automatic logic [29:0] pattern(input int unsigned x, input int unsigned y,
+                                          input int unsigned version, input int unsigned seed);
+    int unsigned red, green, blue, noise, block;
+    case (version % 4)
+      0: begin
+        block = ((x >> 4) ^ (y >> 4)) & 1;
+        red   = block != 0 ? (37 * version) % 1024 : 200;
+        green = (53 * version + 300) % 1024;
+        blue  = block != 0 ? 900 : (11 * version) % 1024;
+      end
+      1: begin
+        red   = (x + 13 * version) % 1024;
+        green = (4 * y + 7 * version) % 1024;
+        blue  = (2 * (x + y) + seed) % 1024;
+      end
+      2: begin
+        noise = x * 32'd2654435761 + y * 32'd40503 + version * 32'd977 + seed;
+        red   = (noise >> 4) % 1024;
+        green = (noise >> 14) % 1024;
+        blue  = (noise >> 22) % 1024;
+      end
+      default: begin
+        red   = (x % 7 < 2 || y % 9 == 0) ? 60 : 980;
+        green = red;
+        blue  = red;
+      end
+    endcase
+    return {red[9:0], green[9:0], blue[9:0]};
+  endfunction
+
+  function automatic logic [29:0] pixel(input int frame, input int half, input int x, input int y);
+    int active_x, active_y;
+    logic [119:0] row_versions;
+    if (y >= window_y && y < window_y + window_height && x >= window_x && x < window_x + window_width) begin
+      active_x = x - window_x;
+      active_y = y - window_y;
+      row_versions = versions[(64 * frame + (active_y >> 6)) * 2 + half];
+      return pattern(active_x, active_y, row_versions[8 * (active_x >> 7) +: 8], pixel_seed);
+    end
+    return pattern(x, y, 255, pixel_seed);
+  endfunction
+
+  function automatic logic [119:0] pixel_word(input int frame, input int line, input int cycle);
+    int x;
+    x = 2 * cycle;
+    return {pixel(frame, 1, x + 1, line), pixel(frame, 1, x, line),
+            pixel(frame, 0, x + 1, line), pixel(frame, 0, x, line)};
+  endfunction
+
+  function automatic bit word_kept(input int line, input int cycle);
+    return line >= window_y && line < window_y + window_height
+           && 2 * cycle >= window_x && 2 * cycle < window_x + window_width;
+  endfunction
+
+  // A frame has a dirty tile when a version changed inside the window.
+  function automatic bit frame_changed(input int frame);
+    int rows, columns;
+    logic [119:0] current_row, previous_row;
+    if (frame == 0) return 1'b1;
+    rows = (window_height + 63) / 64;
+    columns = (window_width + 127) / 128;
+    for (int row = 0; row < rows && row < 64; row++)
+      for (int half = 0; half < 2; half++) begin
+        current_row  = versions[(64 * frame + row) * 2 + half];
+        previous_row = versions[(64 * (frame - 1) + row) * 2 + half];
+        for (int column = 0; column < columns; column++)
+          if (current_row[8 * column +: 8] != previous_row[8 * column +: 8]) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit resets_near(input int frame);
+    logic [63:0] entry;
+    for (int i = 0; i < event_count; i++) begin
+      entry = events[i];
+      if ((entry[63:48] == frame || entry[63:48] + 1 == frame)
+          && entry[31:16] != EVENT_READY_LOW && entry[31:16] != EVENT_READY_HIGH
+          && entry[31:16] != EVENT_PIX_STOP)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // RESETS
+  task automatic pulse_reset(input int which, input int cycles);
+    case (which)
+      EVENT_CORE_RESET: begin
+        if (packet_open || tl_valid === 1'b1) closing_allowed = 1'b1;
+        rst_core_n = 1'b0;
+        repeat (cycles) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      EVENT_PIX_RESET: begin
+        rst_pix_n = 1'b0;
+        repeat (cycles) @(posedge clk_pix);
+        @(negedge clk_pix);
+        rst_pix_n = 1'b1;
+      end
+      EVENT_TL_RESET: begin
+        rst_tl_n = 1'b0;
+        repeat (cycles) @(posedge clk_tl);
+        @(negedge clk_tl);
+        rst_tl_n = 1'b1;
+      end
+      default: begin
+        rst_cfg_n = 1'b0;
+        reset_shadow();
+        repeat (cycles) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  function automatic int minimum_cycles(input int which);
+    return which == EVENT_CORE_RESET ? 16 : 8;
+  endfunction
+
+  // Resets that checkers watch are asserted on a falling edge of their own clock.
+  task automatic apply_reset(input int kind, input int argument);
+    logic [31:0] id;
+    if (kind == EVENT_CFG_RESET || kind == EVENT_ALL_RESETS) take_port();
+    if (kind == EVENT_TL_RESET || kind == EVENT_ALL_RESETS) @(negedge clk_tl);
+    if (kind == EVENT_CFG_RESET) @(negedge clk_cfg);
+    if (kind == EVENT_ALL_RESETS) begin
+      if (packet_open || tl_valid === 1'b1) closing_allowed = 1'b1;
+      fork
+        pulse_reset(EVENT_CORE_RESET, 16);
+        pulse_reset(EVENT_PIX_RESET, 8);
+        pulse_reset(EVENT_TL_RESET, 8);
+        pulse_reset(EVENT_CFG_RESET, 8);
+      join
+    end else begin
+      pulse_reset(kind, argument != 0 ? argument : minimum_cycles(kind));
+    end
+    if (kind == EVENT_CFG_RESET || kind == EVENT_ALL_RESETS) begin
+      cfg_busy = 1'b0;
+      expect_register(REG_ID, ID_VALUE, "first access after the register reset");
+    end
+    if (kind == EVENT_CORE_RESET) reg_write(REG_GRANT, shadow[9]);
+  endtask
+
+  // EVENTS AND WRITES
+  task automatic run_event(input int index, input bit in_blanking, input real line_time);
+    logic [63:0] entry;
+    int kind, argument;
+    real offset;
+    entry = events[index];
+    kind = entry[31:16];
+    argument = entry[15:0];
+    event_done[index] = 1'b1;
+    case (kind)
+      EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_ALL_RESETS: begin
+        // In reset_random every reset lands at a new point of a transfer between
+        // clocks, a FIFO write within a line or a configuration transfer in blanking.
+        if (random_resets) begin
+          offset = (reset_event_index * 0.6180339887) - $floor(reset_event_index * 0.6180339887);
+          reset_event_index++;
+          if (in_blanking) begin
+            reg_write(REG_GRANT, shadow[9]);
+            #(offset * 60.0);
+          end else begin
+            if ($realtime < line_time + offset * 8.0) #(line_time + offset * 8.0 - $realtime);
+          end
+        end
+        apply_reset(kind, argument);
+      end
+      EVENT_READY_LOW: begin
+        @(negedge clk_tl);
+        tl_ready = 1'b0;
+      end
+      EVENT_READY_HIGH: begin
+        @(negedge clk_tl);
+        tl_ready = 1'b1;
+      end
+      EVENT_PIX_STOP: begin
+        if (pix_stop_until < $realtime + argument * 1000.0) pix_stop_until = $realtime + argument * 1000.0;
+      end
+      default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
+    endcase
+  endtask
+
+  task automatic run_events(input int frame, input logic [15:0] line);
+    logic [63:0] entry;
+    real line_time;
+    line_time = $realtime;
+    for (int i = 0; i < event_count; i++) begin
+      entry = events[i];
+      if (entry[63:48] == frame && entry[47:32] == line) run_event(i, line == BLANKING, line_time);
+    end
+  endtask
+
+  task automatic run_writes(input int frame, input logic [15:0] line);
+    logic [79:0] entry;
+    for (int i = 0; i < write_count; i++) begin
+      entry = writes[i];
+      if (entry[79:64] == frame && entry[63:48] == line) begin
+        write_done[i] = 1'b1;
+        case_write(entry[41:32], entry[31:0]);
+      end
+    end
+  endtask
+
+  function automatic bit line_has_work(input int frame, input int line);
+    for (int i = 0; i < event_count; i++)
+      if (events[i][63:48] == frame && events[i][47:32] == line) return 1'b1;
+    for (int i = 0; i < write_count; i++)
+      if (writes[i][79:64] == frame && writes[i][63:48] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic line_job(input int frame, input int line);
+    fork
+      run_events(frame, 16'(line));
+      run_writes(frame, 16'(line));
+    join
+  endtask
+
+  // BLANKING
+  bit blanking_closing = 1'b0;
+  bit blanking_done = 1'b1;
+  real frame_end_time = 0.0;
+
+  // While clk_pix is stopped after a changed frame, STATUS.list_pending must
+  // be seen high once the selection has had its 4 us.
+  task automatic watch_pending(input int frame);
+    logic [31:0] status, irq_status;
+    bit expect_pending, seen, judged;
+    expect_pending = frame_changed(frame) && !resets_near(frame);
+    seen = 1'b0;
+    judged = 1'b0;
+    while (pix_stopped()) begin
+      read_status(status);
+      read_irq_status(irq_status);
+      if ($realtime > frame_end_time + 4500.0) judged = 1'b1;
+      if (status[0] === 1'b1) seen = 1'b1;
+      else if (seen && expect_pending) fail("STATUS.list_pending fell while clk_pix was stopped");
+      repeat (100) if (pix_stopped()) @(negedge clk_cfg);
+    end
+    if (expect_pending && judged && !seen)
+      fail($sformatf("STATUS.list_pending stayed low while clk_pix was stopped after frame %0d", frame));
+  endtask
+
+  task automatic blanking_job(input int frame);
+    run_events(frame, BLANKING);
+    run_writes(frame + 1, BLANKING);
+    if (pix_stopped()) watch_pending(frame);
+    while (!blanking_closing) begin
+      poll_status();
+      for (int i = 0; i < 200 && !blanking_closing; i++) @(negedge clk_cfg);
+    end
+    blanking_done = 1'b1;
+  endtask
+
+  // PIXEL STREAM
+  task automatic start_frame_window();
+    window_x      = shadow[5];
+    window_width  = shadow[6];
+    window_y      = shadow[7];
+    window_height = shadow[8];
+  endtask
+
+  task automatic drive_stream();
+    for (int frame = 0; frame < frame_count; frame++) begin
+      start_frame_window();
+      if (frame == 0 && (window_width != active_width || window_height != active_height
+                         || window_x != params[3] || window_y != params[4]))
+        fail("the window written before the first frame differs from params.mem");
+      for (int line = 0; line < lines_per_frame; line++) begin
+        for (int cycle = 0; cycle < valid_cycles; cycle++) begin
+          @(negedge clk_pix);
+          pix_valid       = 1'b1;
+          pix_line_start  = cycle == 0;
+          pix_frame_start = cycle == 0 && line == 0;
+          pix_data        = pixel_word(frame, line, cycle);
+          if (cycle == 0 && line == 0) begin
+            frame_started = frame;
+            frame_first_valid[frame] = $realtime;
+          end
+          frame_last_valid[frame] = $realtime;
+          if (word_kept(line, cycle)) frame_end_time = $realtime;
+          if (cycle == 0 && line_has_work(frame, line))
+            fork
+              line_job(frame, line);
+            join_none
+        end
+        repeat (line_blank) begin
+          @(negedge clk_pix);
+          idle_pixels();
+        end
+      end
+
+      blanking_closing = 1'b0;
+      blanking_done = 1'b0;
+      fork
+        blanking_job(frame);
+      join_none
+      for (int cycle = 0; cycle < frame_blank; cycle++) begin
+        @(negedge clk_pix);
+        idle_pixels();
+        if (cycle == frame_blank - 60 || frame_blank < 60) blanking_closing = 1'b1;
+      end
+      blanking_closing = 1'b1;
+      if (!blanking_done) begin
+        fail($sformatf("the events and writes after frame %0d outlast its blanking", frame));
+        wait (blanking_done);
+      end
+    end
+  endtask
+
+  task automatic idle_pixels();
+    pix_valid       = 1'b0;
+    pix_line_start  = 1'b0;
+    pix_frame_start = 1'b0;
+    pix_data        = '0;
+  endtask
+
+  // Random inputs before the first reset leave the block in an arbitrary state.
+  task automatic random_start();
+    repeat (150) begin
+      @(negedge clk_pix);
+      pix_valid       = 1'($urandom % 2);
+      pix_line_start  = ($urandom % 8) == 0;
+      pix_frame_start = ($urandom % 32) == 0;
+      pix_data        = 120'({$urandom, $urandom, $urandom, $urandom});
+      tl_ready        = 1'($urandom % 2);
+    end
+    idle_pixels();
+    tl_ready = 1'b1;
+  endtask
+
+  // START
+  task automatic initial_reset();
+    #((1 + $urandom % 1000) / 1000.0);
+    if (random_resets) random_start();
+    @(negedge clk_tl);
+    fork
+      pulse_reset(EVENT_CORE_RESET, 16);
+      pulse_reset(EVENT_PIX_RESET, 8);
+      pulse_reset(EVENT_TL_RESET, 8);
+      pulse_reset(EVENT_CFG_RESET, 8);
+    join
+    pending_low_seen = 1'b1;
+    checks_on = 1'b1;
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] status;
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(10'h003, ID_VALUE, "ID at an unaligned address");
+    for (int index = 1; index < 16; index++)
+      if (index != 2) expect_register(10'(index * 4), reset_value(index), "reset value");
+    read_status(status);
+    if (status[0] !== 1'b0) fail("STATUS.list_pending is set after reset");
+    expect_register(10'h040, 32'b0, "address outside the map");
+    expect_register(10'h3FC, 32'b0, "address outside the map");
+    reg_write(10'h040, 32'hFFFF_FFFF);
+    expect_register(10'h040, 32'b0, "write outside the map");
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE fields");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    pending_low_seen = 1'b0;
+    pending_must_be_set = 1'b0;
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    if (cfg_irq !== 1'b0) fail("cfg_irq is high with nothing enabled");
+  endtask
+
+  task automatic wait_configured();
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + 20000.0;
+    do begin
+      read_status(status);
+      if (status[2:1] === 2'b11) break;
+      repeat (20) @(negedge clk_cfg);
+    end while ($realtime < limit);
+    if (status[2:1] !== 2'b11) fail($sformatf("STATUS reads 0x%0h, not configured after 20 us", status));
+    #1000.0;
+  endtask
+
+  // END OF RUN
+  task automatic drain();
+    real start;
+    start = $realtime;
+    last_word_time = $realtime;
+    while ($realtime - start < 200000.0) begin
+      if (next_packet[0] >= packet_total[0] && next_packet[1] >= packet_total[1] && !packet_open) break;
+      if ($realtime - last_word_time > 5000.0 && tl_valid !== 1'b1) break;
+      #100.0;
+    end
+    #2000.0;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    if (event_count != 0) return;
+    if (lines_per_frame >= params[4] + params[2]) begin
+      reg_read(REG_FRAME_COUNT, value);
+      if (value != frame_count) fail($sformatf("FRAME_COUNT is %0d after %0d frames", value, frame_count));
+    end
+    if (!any_cut) begin
+      expect_register(REG_ABANDON_COUNT, 32'b0, "ABANDON_COUNT with tl_ready high");
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[1] !== 1'b0) fail("IRQ_STATUS.abandon is set with tl_ready high");
+    end
+    if (params[14] != 0 && !list_info_seen) fail("no list was ever reported in LIST_INFO");
+  endtask
+
+  task automatic workload_figures();
+    real stretch;
+    logic [31:0] wake, best;
+    bit done;
+    if (coded_frame < 0) begin
+      fail("no packet arrived, so the pixel rate cannot be measured");
+      return;
+    end
+    stretch = frame_last_valid[coded_frame] - frame_first_valid[coded_frame] + pix_period_ns;
+    $display("FIGURE pixel_rate_mpps %0.1f", segment_pixels * 1000.0 / stretch);
+
+    // Idle with clk_pix stopped, tl_ready high and the register port quiet.
+    @(negedge clk_pix);
+    pix_halted = 1'b1;
+    #3000.0;
+    pix_halted = 1'b0;
+
+    // Wake with the first kept word of a new frame.
+    start_frame_window();
+    done = 1'b0;
+    for (int line = 0; line < lines_per_frame && !done; line++)
+      for (int cycle = 0; cycle < valid_cycles && !done; cycle++) begin
+        @(negedge clk_pix);
+        pix_valid       = 1'b1;
+        pix_line_start  = cycle == 0;
+        pix_frame_start = cycle == 0 && line == 0;
+        pix_data        = pixel_word(frame_count - 1, line, cycle);
+        done = word_kept(line, cycle);
+      end
+    @(negedge clk_pix);
+    idle_pixels();
+
+    best = 0;
+    repeat (20) begin
+      #100.0;
+      reg_read(REG_WAKE_CYCLES, wake);
+      if (wake[31:8] !== 0) fail($sformatf("WAKE_CYCLES reads 0x%08h", wake));
+      if (wake[7:0] > best) best = wake[7:0];
+    end
+    if (best == 0) fail("WAKE_CYCLES stays zero after the wake");
+    $display("FIGURE max_wake_cycles %0d", best);
+  endtask
+
+  task automatic check_all_applied();
+    for (int i = 0; i < write_count; i++)
+      if (!write_done[i]) fail($sformatf("writes.mem line %0d was never reached", i));
+    for (int i = 0; i < event_count; i++)
+      if (!event_done[i]) fail($sformatf("events.mem line %0d was never reached", i));
+  endtask
+
+  task automatic summary();
+    $display("%s: %0d packets and %0d words checked, %0d packets shortened, %0d skipped, %0d closed by a core reset, %0d dropped by a transport reset",
+             test_name, packets_checked, words_checked, packets_shortened, packets_skipped,
+             packets_closed, packets_dropped);
+    if (errors != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  task automatic watchdog();
+    real limit;
+    real frame_time;
+    frame_time = ((valid_cycles + line_blank) * lines_per_frame + frame_blank) * pix_period_ns;
+    limit = 2.0 * (frame_count * frame_time) + 400000.0;
+    for (int i = 0; i < event_count; i++)
+      if (events[i][31:16] == EVENT_PIX_STOP) limit += 2000.0 * events[i][15:0];
+    #(limit);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
+    summary();
+  endtask
+
+  // MAIN
+  initial begin
+    real core_period;
+    core_period = 1.176;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+      summary();
+    end
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("RUN %s", test_name);
+    random_resets = test_name == "reset_random";
+    load_case();
+    if (errors != 0) summary();
+    parse_expected(0);
+    parse_expected(1);
+    reset_shadow();
+    for (int half = 0; half < 2; half++) begin
+      segment_ok[half] = 1'b0;
+      segment_chunk[half] = 0;
+    end
+
+    core_period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    fork
+      watchdog();
+    join_none
+
+    initial_reset();
+    check_reset_values();
+    run_writes(0, BLANKING);
+    wait_configured();
+    drive_stream();
+    drain();
+    finish_expected();
+    check_all_applied();
+    check_counters();
+    if (test_name == "workload") workload_figures();
+    summary();
+  end
+
+endmodule
