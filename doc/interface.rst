@@ -130,8 +130,9 @@ case                                                      outcome
                                                           are sent again by a later list
 ``clk_pix`` stopped while ``list_pending`` is set         the pending list is kept; it is coded in the next
                                                           frame that arrives
-a core reset while a packet is open on ``tl_``            the offered word is kept until taken, then a word
-                                                          of zeros with ``tl_end`` closes the packet
+a core reset while a packet is open on ``tl_``            the offered word is kept until taken, then one or
+                                                          two words of zeros with ``tl_end`` close the packet
+                                                          with a length that differs from its header's
 a pixel or transport reset during an update               the update is abandoned; the next frame is a full
                                                           update
 any reset during a configuration transfer                 the transfer restarts from the register file once

@@ -349,22 +349,25 @@ The core clock passes a root gate and then one gate for each region:
 ``input`` (the FIFO read side and the signature unit), ``encoder_0``,
 ``encoder_1``, ``scheduler`` and ``rate``. A small always-on set runs on an
 ungated branch: the FIFO write-pointer synchronizer and the reset handshake
-of both FIFOs, the configuration request synchronizer, the line and frame
-start measurement, the wake counter, the root enable and the core reset
-synchronizer.
+of both FIFOs, the configuration request synchronizer, the frame period
+counter, the wake counter, the gate enables and the core reset synchronizer.
+The line period is measured in the input region, which runs through a
+frame.
 
-Every gate enable is a register, reset to open:
+Every gate enable is a register, reset to open, and holds for one cycle
+after its terms fall, so that a last pulse into the region is sampled:
 
 * root: FIFO not empty, or any region busy, or a configuration transfer or
   FIFO reset in progress;
-* input: FIFO not empty, or a frame in progress (from ``sof`` to the report
-  of its last row), or the signature unit busy;
-* encoder h: a list active and a frame in progress, or the encoder's pipeline
-  or queue writes busy;
-* scheduler: a row report, a redo or a selection pending, or a
-  configuration or status transfer;
-* rate: a queue not empty, or the output FIFO not empty, or a write from an
-  encoder in flight.
+* input: FIFO not empty or a word still in the read register or a copy, or
+  a frame in progress (from ``sof`` to the report of its last row), or the
+  signature unit busy;
+* encoder h and scheduler: the input region running, or the unit's own busy
+  (row reports, redo and selection, configuration and status transfers for
+  the scheduler; pipeline, input buffer and queue writes for an encoder);
+* rate: either encoder busy, a queue not empty, or the output FIFO not
+  empty;
+* every region: a FIFO reset in progress.
 
 With ``clk_pix`` stopped and no update in flight every region is idle and
 the root gate closes. A word written into the empty FIFO is seen by the
@@ -372,8 +375,8 @@ always-on synchronizer two cycles later, the root enable rises in the next
 cycle, the gated clock runs one cycle after that, and the word is read in
 the next: five core cycles, against six allowed.
 
-``WAKE_CYCLES`` reports the largest wake latency seen since it was last
-read: core cycles from the first edge that samples a changed write pointer
+``WAKE_CYCLES`` reports the largest wake latency seen since the last core
+reset: core cycles from the first edge that samples a changed write pointer
 to the edge that reads the first word, plus one for the part cycle in which
 the pixel was written.
 
@@ -381,9 +384,11 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in its domain. Every flop resets
-synchronously except the synchronizers and the FIFOs' reset catchers
-(below). A synchronized core reset opens every core clock gate, so gated
+released through a two-flop synchronizer in its domain. Every control flop
+resets synchronously except the synchronizers and the FIFOs' reset catchers
+(below). Datapath storage whose contents are only used under a control bit
+that resets (FIFO words, read registers and their copies, open-tile CRCs,
+pipeline data) has no reset. A synchronized core reset opens every core clock gate, so gated
 regions see clock edges while in reset.
 
 Minimum lengths, long enough for each domain's synchronizer, enable
@@ -407,7 +412,9 @@ side) or full (write side), clears its own pointer and flags, and stays so
 until both reset inputs are released and the other side's pointer, seen
 through its synchronizer, is zero. A side whose clock is stopped keeps its
 catcher set and clears when its clock runs, and the other side treats the
-FIFO as empty meanwhile.
+FIFO as empty meanwhile. The two sides leave the reset by a handshake
+through their synchronizers, so that neither writes or reads before the
+other has cleared its pointer, whichever clock is faster.
 
 Reset of one domain alone:
 
@@ -415,8 +422,10 @@ Reset of one domain alone:
   tile is dirty in the next frame, the lists and the remainder are empty.
   The core takes a configuration transfer and ignores the pixel stream until
   it has arrived and a frame starts. The ``clk_tl`` side keeps the word it
-  offers until it is accepted; if a packet was open it then sends one word of
-  zeros with ``tl_end``, and only then a new packet.
+  offers until it is accepted; if a packet was open it then closes it with a
+  word of zeros and ``tl_end``, or with two such words where one would give
+  the packet exactly its stated length, and only then starts a new packet.
+  A packet closed so is always shorter or longer than its header says.
 * ``rst_pix_n``: the input FIFO empties, the pixel side takes a
   configuration transfer and drops pixels until it has arrived and a frame
   starts. The core abandons the frame in progress (no further coding, no row
