@@ -207,9 +207,10 @@ Rows that do not fit are split as above, never deferred whole when a part
 fits, and the remainder keeps its age, so a rectangle that is dirty in every
 frame cannot hold back an older one.
 
-The new coding list, with its bit rate, ``G`` and an 8-bit list number (0
-after a core reset, plus one for each list that is not empty), becomes the
-active list at the next frame start. An empty list codes nothing.
+The new coding list, with its bit rate, ``G`` and an 8-bit list number,
+becomes the active list at the next frame start. The first list that is not
+empty after a core reset is number 1, and each later list that is not empty
+takes the next number, wrapping from 255 to 0. An empty list codes nothing.
 
 Status: ``list_pending`` is set by a selection that leaves a non-empty coding
 list or remainder, and cleared by one that leaves neither. Its rising edge
