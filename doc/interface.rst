@@ -96,7 +96,7 @@ address name              kind reset   fields
                                        [1] ``abandon``: an encoder abandoned a tile row
 0x010   ``IRQ_ENABLE``    RW   0       [1:0] as ``IRQ_STATUS``
 0x014   ``WINDOW_X``      C    0       [10:0] first active pixel of each half, even
-0x018   ``WINDOW_WIDTH``  C    1920    [10:0] active pixels of each half ``W``, even, 2 to 1920
+0x018   ``WINDOW_WIDTH``  C    1920    [10:0] active pixels of each half ``W``, even, 64 to 1920
 0x01C   ``WINDOW_Y``      C    0       [12:0] first active line
 0x020   ``WINDOW_HEIGHT`` C    1080    [12:0] active lines ``H``, 1 to 4096
 0x024   ``GRANT``         C    0       [15:0] granted rate in 1/64 bit a core cycle

@@ -49,7 +49,7 @@ valid cycle is kept when ``WINDOW_Y <= y < WINDOW_Y + H`` and
 ``WINDOW_X <= x < WINDOW_X + W``. Both halves use the same window.
 ``WINDOW_X`` and ``W`` are even, so a pair is kept or dropped whole.
 
-Limits: ``2 <= W <= 1920`` and even, ``1 <= H <= 4096``, ``WINDOW_X + W``
+Limits: ``64 <= W <= 1920`` and even, ``1 <= H <= 4096``, ``WINDOW_X + W``
 at most 2047, ``WINDOW_Y + H`` at most 8191. At most 2,048 tiles are held
 (``R`` at most 64, ``C`` at most 15).
 
@@ -294,7 +294,9 @@ that word into the reserve marked as the line's end and abandoned, drops the
 rest of the line, and skips every segment of the following lines up to the
 end of the tile row. When a tile row starts with no credit left at all (the
 reserve still taken), its first segment's descriptor cannot be written and
-the row is abandoned with no word sent. The scheduler is told the row and half (redo above),
+the row is abandoned with no word sent. When the word that takes the reserve
+is a descriptor, it is tagged as descriptor, line end and abandoned, and the
+pacer sends no packet for that line. The scheduler is told the row and half (redo above),
 and ``ABANDON_COUNT`` counts it. The next tile row starts afresh.
 
 Rate buffer, pacer and packets
