@@ -122,9 +122,12 @@ Requests that meet
 case                                                      outcome
 ========================================================= ===================================================
 ``GRANT`` written in mid-frame                            the list being coded keeps the grant it was fitted
-                                                          to; the next selection samples the new one
+                                                          to; the core takes the new grant at its next frame
+                                                          start, and the selection at the end of that frame
+                                                          uses it
 ``WINDOW_*`` written in mid-frame                         takes effect at the next frame start of each side;
-                                                          that frame is a full update
+                                                          a change of ``W`` or ``H`` empties the lists and
+                                                          makes that frame a full update
 ``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set
 ``tl_ready`` low during an update                         queues fill, encoders abandon tile rows, the rows
                                                           are sent again by a later list

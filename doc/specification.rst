@@ -85,7 +85,7 @@ Each tile gets a CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
 shifted most significant bit first, no final inversion) over its pixels in
 raster order. Each FIFO word feeds 60 bits to each half's engine, the pixel
 at odd x in bits 59:30 and the pixel at even x in bits 29:0, processed from
-bit 59 down to bit 0.
+bit 59 down to bit 0, so the pixel at odd x enters first within each word.
 
 The CRCs of the previous frame are held in the 256x256 memory. Tile
 ``(r, h, c)`` (row, half, column within the half) lives in word
@@ -100,7 +100,8 @@ dirty tile in global column ``g``.
 
 Full-update state is set by a core reset, by a reset of the pixel or
 transport side seen by the core, by a write of ``CONTROL.full_update`` and by
-a change of ``W`` or ``H``. It holds for the next frame that starts after it
+a change of ``W`` or ``H``, which also empties the building list, the
+remainder and the coding list that was selected for the next frame. It holds for the next frame that starts after it
 was set and ends with that frame's last row, so every tile of that frame is
 reported dirty and its CRC written.
 
@@ -116,20 +117,19 @@ Insertion of a rectangle X (the same procedure serves every step below):
 1. If X is one tile row high and some slot holds a rectangle with
    ``r1 = X.r0 - 1`` and the same ``c0`` and ``c1``, that rectangle gets
    ``r1 = X.r0`` and its age becomes the larger of the two. The lowest such
-   slot is taken. Stop.
-2. X goes into the lowest free slot of 0 to 7. If none is free, X goes into
-   slot 8, and the pair of occupied slots ``(i, j)``, ``i < j``, among 0 to
+   slot is taken, and absorption (step 3) follows.
+2. Otherwise X goes into the lowest free slot of 0 to 7. If none is free, X
+   goes into slot 8, and the pair of slots ``(i, j)``, ``i < j``, among 0 to
    8 whose merge adds the least area is merged. The added area is the
-   bounding box's tile count less the two rectangles' tile counts. Pairs are
-   taken in the order (0,1), (0,2) .. (0,8), (1,2) .. (7,8), and a later pair
-   replaces the best only with a strictly smaller added area. The bounding
-   box goes into slot ``i`` with the larger age, slot ``j`` is freed, and
-   if slot 8 is still occupied its rectangle moves to slot ``j``.
-3. Absorption: while some other occupied slot ``k`` (lowest first)
-   overlaps the rectangle in the slot that was written in step 2, the two
-   become their bounding box in that slot (larger age) and ``k`` is freed.
-   The scan restarts from slot 0 after each absorption. If X itself went to
-   a free slot, the slot written is X's.
+   bounding box's tile count less the two rectangles' tile counts (negative
+   where X overlaps the other rectangle). Pairs are taken in the order (0,1),
+   (0,2) .. (0,8), (1,2) .. (7,8), and a later pair replaces the best only
+   with a strictly smaller added area. The bounding box goes into slot ``i``
+   with the larger age, slot ``j`` is freed, and if slot 8 is still occupied
+   its rectangle moves to slot ``j``.
+3. Absorption: while two occupied slots overlap, the first overlapping pair
+   ``(p, q)`` in the order (0,1), (0,2) .. (6,7) becomes their bounding box in
+   slot ``p``, with the larger age, and ``q`` is freed.
 
 The list therefore stays disjoint after every insertion.
 
@@ -270,7 +270,7 @@ Group code, most significant bit first:
 
 The size of a component is the largest, over the missed pixels, of the
 smallest two's-complement width of ``e_q``: 0 for 0, 1 for -1, 2 for 1 and
--2, and so on up to 11. A group takes 3 to 114 bits.
+-2, and so on up to 11. A group takes 15 to 114 bits (24 when all three pixels hit).
 
 Rate control. ``F`` is the fullness in 1/16 bits, 0 at the start of each
 segment. After group ``g`` with ``B_g`` coded bits,
@@ -306,8 +306,8 @@ Each encoder writes into its own queue of 128 words of the 256x128 memory
 (half 0 at addresses 0 to 127, half 1 at 128 to 255), with three tags per
 word held beside the memory: descriptor, line end, abandoned.
 
-The pacer sends packets, each one header word followed by 1 to 16 payload
-words of one queue. It starts a packet from a queue only when the packet is
+A line here is one segment's line stream. The pacer sends packets, each one
+header word followed by 1 to 16 payload words of one queue. It starts a packet from a queue only when the packet is
 complete in that queue: either 16 payload words follow, or a line end lies
 among the next 16. A descriptor word is not sent itself; it sets the line
 that the following packets carry. When both queues have a packet ready, the
@@ -365,9 +365,11 @@ after its terms fall, so that a last pulse into the region is sampled:
 * input: FIFO not empty or a word still in the read register or a copy, or
   a frame in progress (from ``sof`` to the report of its last row), or the
   signature unit busy;
-* encoder h and scheduler: the input region running, or the unit's own busy
-  (row reports, redo and selection, configuration and status transfers for
-  the scheduler; pipeline, input buffer and queue writes for an encoder);
+* encoder h: the input region running, the rate region busy (queue credits
+  come back from it), or the encoder's own busy (pipeline, input buffer and
+  queue writes);
+* scheduler: the input region running, either encoder busy, or its own busy
+  (row reports, redo and selection, configuration and status transfers);
 * rate: either encoder busy, a queue not empty, or the output FIFO not
   empty;
 * every region: a FIFO reset in progress.

@@ -49,7 +49,9 @@ module core_clocking (
     // Each region also stays open for one cycle after its condition falls,
     // so that the last pulse sent into it by another region is sampled. The
     // encoders and the scheduler run whenever the input region does, because
-    // the words and row reports that start their work arrive from it.
+    // the words and row reports that start their work arrive from it. The
+    // encoders also run while the rate region is busy, so that no queue credit
+    // returned during a drain is lost.
     wire transfer    = core_config_request_synced != core_config_ack;
     wire fifo_reset  = pix_reset_seen || tl_reset_seen;
     wire input_work  = fifo_not_empty || input_busy;
@@ -57,8 +59,8 @@ module core_clocking (
 
     wire [4:0] condition;
     assign condition[0] = input_work || fifo_reset;
-    assign condition[1] = input_work || encoder_busy_0 || fifo_reset;
-    assign condition[2] = input_work || encoder_busy_1 || fifo_reset;
+    assign condition[1] = input_work || encoder_busy_0 || rate_busy || fifo_reset;
+    assign condition[2] = input_work || encoder_busy_1 || rate_busy || fifo_reset;
     assign condition[3] = input_work || encoder_any || scheduler_busy || transfer || fifo_reset;
     assign condition[4] = encoder_any || rate_busy || fifo_reset;
 
