@@ -287,6 +287,7 @@ class BuildingList:
                     slot.r1 = rect.r0
                     slot.age = max(slot.age, rect.age)
                     self.stats["extended"] += 1
+                    self.absorb()
                     self.check_disjoint("extension")
                     return
 
@@ -294,7 +295,6 @@ class BuildingList:
         free = next((i for i in range(SLOTS) if slots[i] is None), None)
         if free is not None:
             slots[free] = rect
-            written = free
         else:
             slots[SLOTS] = rect
             best = None
@@ -312,21 +312,28 @@ class BuildingList:
             if slots[SLOTS] is not None:
                 slots[j] = slots[SLOTS]
                 slots[SLOTS] = None
-            written = i
             self.stats["merged"] += 1
 
-        # Absorption
+        self.absorb()
+        self.check_disjoint("insertion")
+
+    def absorb(self):
+        # The first overlapping pair in pair order merges into its lower slot,
+        # then the scan starts again, until no two slots overlap.
+        slots = self.slots
         restart = True
         while restart:
             restart = False
-            for k in range(SLOTS):
-                if k != written and slots[k] is not None and slots[k].overlaps(slots[written]):
-                    slots[written] = slots[written].bound(slots[k])
-                    slots[k] = None
-                    self.stats["absorbed"] += 1
-                    restart = True
+            for p in range(SLOTS):
+                for q in range(p + 1, SLOTS):
+                    if slots[p] is not None and slots[q] is not None and slots[p].overlaps(slots[q]):
+                        slots[p] = slots[p].bound(slots[q])
+                        slots[q] = None
+                        self.stats["absorbed"] += 1
+                        restart = True
+                        break
+                if restart:
                     break
-        self.check_disjoint("insertion")
 
     def check_disjoint(self, step):
         held = [s for s in self.slots if s is not None]
@@ -656,7 +663,7 @@ class Run:
         self.building = BuildingList()
         self.full_update = True
         self.pending = None
-        self.number = 0
+        self.number = 1
         self.frame_starts = []
         self.tl_low = False
 
@@ -730,7 +737,7 @@ class Run:
             self.registers = dict(REGISTER_RESET)
             self.full_update_request = False
         if kind in (EVENT_CORE_RESET, EVENT_ALL_RESETS):
-            self.number = 0
+            self.number = 1
             self.frame_starts = []
             self.pending = None
         if kind in ABORTS:
