@@ -428,15 +428,17 @@ Reset of one domain alone:
   The core takes a configuration transfer and ignores the pixel stream until
   it has arrived and a frame starts. The ``clk_tl`` side keeps the word it
   offers until it is accepted; if a packet was open it then closes it with a
-  word of zeros and ``tl_end``, or with two such words where one would give
-  the packet exactly its stated length, and only then starts a new packet.
+  word of zeros and ``tl_end``, or, where one word would give the packet
+  exactly its stated length, with two words of zeros of which the second
+  carries ``tl_end``, and only then starts a new packet.
   A packet closed so is always shorter or longer than its header says.
 * ``rst_pix_n``: the input FIFO empties, the pixel side takes a
   configuration transfer and drops pixels until it has arrived and a frame
   starts. The core abandons the frame in progress (no further coding, no row
   reports, no selection at its end), empties the building list and the
   remainder, and every tile is dirty in the next frame.
-* ``rst_tl_n``: the output FIFO and the ``tl_`` outputs clear at once. The
+* ``rst_tl_n``: the output FIFO clears, and ``tl_valid`` falls as soon as
+  the reset is asserted. The
   core empties both queues, abandons the frame in progress and empties the
   building list and the remainder as for a pixel reset, and every tile is
   dirty in the next frame.

@@ -88,7 +88,7 @@ module rate_buffer (
     );
 
     // PACER
-    wire [2:0]   fifo_count;
+    wire [2:0]   fifo_read_seen;
     wire         fifo_write;
     wire [129:0] fifo_write_data;
     wire         pacer_idle;
@@ -108,7 +108,7 @@ module rate_buffer (
         .read_enable     (read_enable),
         .read_queue      (read_queue),
         .read_data       (read_data),
-        .fifo_count      (fifo_count),
+        .fifo_read_seen  (fifo_read_seen),
         .fifo_write      (fifo_write),
         .fifo_data       (fifo_write_data),
         .idle            (pacer_idle)
@@ -135,7 +135,7 @@ module rate_buffer (
         .rst_core_n  (rst_core_n),
         .write       (fifo_write),
         .write_data  (fifo_write_data),
-        .count       (fifo_count),
+        .read_seen   (fifo_read_seen),
         .core_empty  (fifo_empty),
         .core_caught (tl_reset_seen),
         .clk_tl      (clk_tl),

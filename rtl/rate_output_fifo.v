@@ -9,7 +9,7 @@ module rate_output_fifo #(
     input  wire         rst_core_n,
     input  wire         write,
     input  wire [129:0] write_data,
-    output wire [2:0]   count,
+    output wire [$clog2(DEPTH):0] read_seen,   // read pointer through the synchronizer, binary
     output wire         core_empty,
     output wire         core_caught,
 
@@ -49,15 +49,9 @@ module rate_output_fifo #(
     wire [POINTER_BITS-1:0] read_gray_synced;
     wire [POINTER_BITS-1:0] read_binary_synced = to_binary(read_gray_synced);
 
-    integer e;
-
     always @(posedge clk_rate) begin
-        if (core_reset) begin
-            for (e = 0; e < DEPTH; e = e + 1)
-                storage[e] <= 130'b0;
-        end else if (write && !core_caught) begin
+        if (write && !core_caught)
             storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
-        end
     end
 
     always @(posedge clk_rate) begin
@@ -76,7 +70,7 @@ module rate_output_fifo #(
         .sync_out (read_gray_synced)
     );
 
-    assign count      = write_binary - read_binary_synced;
+    assign read_seen  = read_binary_synced;
     assign core_empty = write_gray == read_gray_synced;
 
     // RESET HANDSHAKE

@@ -28,10 +28,26 @@ module rate_queues (
     output wire         empty
 );
 
-    // TAG BITS
-    localparam DESCRIPTOR = 0;
-    localparam LINE_END   = 1;
-    localparam ABANDONED  = 2;
+    // TAG CODES
+    // Abandoned always comes with line end, so two bits a word are enough. A
+    // descriptor written into the reserve also carries line end and abandoned,
+    // but the scanner never reads those flags on a descriptor, so it keeps the
+    // descriptor code alone.
+    localparam [1:0] TAG_PLAIN      = 2'b00;
+    localparam [1:0] TAG_LINE_END   = 2'b01;
+    localparam [1:0] TAG_DESCRIPTOR = 2'b10;
+    localparam [1:0] TAG_ABANDONED  = 2'b11;   // line end and abandoned
+
+    function [1:0] tag_code(input [2:0] tag);
+        if (tag[0])
+            tag_code = TAG_DESCRIPTOR;
+        else if (tag[2])
+            tag_code = TAG_ABANDONED;
+        else if (tag[1])
+            tag_code = TAG_LINE_END;
+        else
+            tag_code = TAG_PLAIN;
+    endfunction
 
     // STAGING
     // A word that finds the memory port taken waits in its queue's staging
@@ -39,7 +55,7 @@ module rate_queues (
     // held off, so reads fill the cycles in between.
     reg [1:0]   staged;
     reg [127:0] staged_data [0:1];
-    reg [2:0]   staged_tag  [0:1];
+    reg [1:0]   staged_tag  [0:1];
 
     wire [1:0] incoming = {queue_valid_1, queue_valid_0};
 
@@ -71,9 +87,9 @@ module rate_queues (
     assign read_ready = ~write_now;
 
     wire [127:0] incoming_data = write_queue ? queue_data_1 : queue_data_0;
-    wire [2:0]   incoming_tag  = write_queue ? queue_tag_1  : queue_tag_0;
+    wire [1:0]   incoming_tag  = tag_code(write_queue ? queue_tag_1 : queue_tag_0);
     wire [127:0] write_data    = write_from_stage ? staged_data[write_queue] : incoming_data;
-    wire [2:0]   write_tag     = write_from_stage ? staged_tag[write_queue]  : incoming_tag;
+    wire [1:0]   write_tag     = write_from_stage ? staged_tag[write_queue]  : incoming_tag;
 
     integer q;
 
@@ -91,26 +107,21 @@ module rate_queues (
     end
 
     always @(posedge clk) begin
-        if (reset) begin
-            staged_data[0] <= 128'b0;
-            staged_data[1] <= 128'b0;
-            staged_tag[0]  <= 3'b0;
-            staged_tag[1]  <= 3'b0;
-        end else begin
-            if (queue_valid_0) begin
-                staged_data[0] <= queue_data_0;
-                staged_tag[0]  <= queue_tag_0;
-            end
-            if (queue_valid_1) begin
-                staged_data[1] <= queue_data_1;
-                staged_tag[1]  <= queue_tag_1;
-            end
+        if (queue_valid_0) begin
+            staged_data[0] <= queue_data_0;
+            staged_tag[0]  <= tag_code(queue_tag_0);
+        end
+        if (queue_valid_1) begin
+            staged_data[1] <= queue_data_1;
+            staged_tag[1]  <= tag_code(queue_tag_1);
         end
     end
 
     // POINTERS
     reg [7:0] write_pointer [0:1];
     reg [7:0] read_pointer  [0:1];
+
+    wire [7:0] write_address = {write_queue, write_pointer[write_queue][6:0]};
 
     always @(posedge clk) begin
         if (reset || clear) begin
@@ -143,29 +154,28 @@ module rate_queues (
     reg         memory_write;
     reg [7:0]   memory_address;
     reg [127:0] memory_write_data;
+    reg [1:0]   memory_tag;
     reg         memory_read_done;
     wire [127:0] memory_read_data;
 
     always @(posedge clk) begin
         if (reset || clear) begin
-            memory_enable  <= 1'b0;
-            memory_write   <= 1'b0;
-            memory_address <= 8'd0;
+            memory_enable <= 1'b0;
+            memory_write  <= 1'b0;
         end else begin
             memory_enable <= write_now || read_enable;
             memory_write  <= write_now;
-            if (write_now)
-                memory_address <= {write_queue, write_pointer[write_queue][6:0]};
-            else if (read_enable)
-                memory_address <= {read_queue, read_pointer[read_queue][6:0]};
         end
     end
 
     always @(posedge clk) begin
-        if (reset)
-            memory_write_data <= 128'b0;
-        else if (write_now)
+        if (write_now) begin
+            memory_address    <= write_address;
             memory_write_data <= write_data;
+            memory_tag        <= write_tag;
+        end else if (read_enable) begin
+            memory_address    <= {read_queue, read_pointer[read_queue][6:0]};
+        end
     end
 
     always @(posedge clk) begin
@@ -176,9 +186,7 @@ module rate_queues (
     end
 
     always @(posedge clk) begin
-        if (reset)
-            read_data <= 128'b0;
-        else if (memory_read_done)
+        if (memory_read_done)
             read_data <= memory_read_data;
     end
 
@@ -192,21 +200,23 @@ module rate_queues (
     );
 
     // TAGS
-    reg [255:0] tag_descriptor;
-    reg [255:0] tag_line_end;
-    reg [255:0] tag_abandoned;
-
-    wire [7:0] tag_address = {write_queue, write_pointer[write_queue][6:0]};
+    // The tag array is written from the memory port's registers, a cycle
+    // after the write pointer moves, to keep the encoders' strobes off its
+    // write decode. Its own pointers count the words whose tags are in.
+    reg [1:0] tag_memory  [0:255];
+    reg [7:0] tag_pointer [0:1];
 
     always @(posedge clk) begin
-        if (reset) begin
-            tag_descriptor <= 256'b0;
-            tag_line_end   <= 256'b0;
-            tag_abandoned  <= 256'b0;
-        end else if (write_now) begin
-            tag_descriptor[tag_address] <= write_tag[DESCRIPTOR];
-            tag_line_end[tag_address]   <= write_tag[LINE_END];
-            tag_abandoned[tag_address]  <= write_tag[ABANDONED];
+        if (memory_write)
+            tag_memory[memory_address] <= memory_tag;
+    end
+
+    always @(posedge clk) begin
+        if (reset || clear) begin
+            tag_pointer[0] <= 8'd0;
+            tag_pointer[1] <= 8'd0;
+        end else if (memory_write) begin
+            tag_pointer[memory_address[7]] <= tag_pointer[memory_address[7]] + 8'd1;
         end
     end
 
@@ -219,6 +229,8 @@ module rate_queues (
     // waits for a free slot rather than for the take in the same cycle, to
     // keep the port arbitration out of the scanner's path.
     reg [7:0] scan_pointer [0:1];
+    reg [7:0] scan_next    [0:1];    // scan pointer plus one
+    reg [1:0] scan_tag     [0:1];    // tag of the word at the scan pointer, once written
     reg [4:0] scan_length  [0:1];
     reg [1:0] ready;
     reg [1:0] ready_descriptor;
@@ -229,44 +241,61 @@ module rate_queues (
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_scanner
-            wire [7:0] address = {h[0], scan_pointer[h][6:0]};
-            wire is_descriptor = tag_descriptor[address];
-            wire is_line_end   = tag_line_end[address];
-            wire is_abandoned  = tag_abandoned[address];
+            wire is_descriptor = scan_tag[h] == TAG_DESCRIPTOR;
+            wire is_line_end   = scan_tag[h] == TAG_LINE_END || scan_tag[h] == TAG_ABANDONED;
+            wire is_abandoned  = scan_tag[h] == TAG_ABANDONED;
 
-            wire present   = scan_pointer[h] != write_pointer[h];
+            wire present   = scan_pointer[h] != tag_pointer[h];
             wire slot_free = !ready[h];
             wire [4:0] next_length = scan_length[h] + 5'd1;
             wire opens_line   = scan_length[h] == 5'd0 && is_descriptor;
             wire cut          = scan_length[h] != 5'd0 && is_descriptor;
             wire closes_item  = opens_line || cut || is_line_end || next_length == 5'd16;
             wire advance      = present && (slot_free || !closes_item);
+            wire step         = advance && !cut;
 
             always @(posedge clk) begin
                 if (reset || clear) begin
-                    scan_pointer[h]     <= 8'd0;
-                    scan_length[h]      <= 5'd0;
-                    ready[h]            <= 1'b0;
-                    ready_descriptor[h] <= 1'b0;
-                    ready_length[h]     <= 5'd0;
-                    ready_last[h]       <= 1'b0;
-                    ready_abandoned[h]  <= 1'b0;
+                    scan_pointer[h] <= 8'd0;
+                    scan_next[h]    <= 8'd1;
+                    scan_length[h]  <= 5'd0;
+                    ready[h]        <= 1'b0;
                 end else begin
                     if (item_take[h])
                         ready[h] <= 1'b0;
+                    if (step) begin
+                        scan_pointer[h] <= scan_next[h];
+                        scan_next[h]    <= scan_next[h] + 8'd1;
+                    end
                     if (advance) begin
-                        if (!cut)
-                            scan_pointer[h] <= scan_pointer[h] + 8'd1;
                         scan_length[h] <= closes_item ? 5'd0 : next_length;
-                        if (closes_item) begin
-                            ready[h]            <= 1'b1;
-                            ready_descriptor[h] <= opens_line;
-                            ready_length[h]     <= opens_line ? 5'd0 : cut ? scan_length[h] : next_length;
-                            ready_last[h]       <= cut || (!opens_line && is_line_end);
-                            ready_abandoned[h]  <= cut || (!opens_line && is_abandoned);
-                        end
+                        if (closes_item)
+                            ready[h] <= 1'b1;
                     end
                 end
+            end
+
+            always @(posedge clk) begin
+                if (advance && closes_item) begin
+                    ready_descriptor[h] <= opens_line;
+                    ready_length[h]     <= opens_line ? 5'd0 : cut ? scan_length[h] : next_length;
+                    ready_last[h]       <= cut || (!opens_line && is_line_end);
+                    ready_abandoned[h]  <= cut || (!opens_line && is_abandoned);
+                end
+            end
+
+            // The tag of the next word is looked up a cycle early, so that the
+            // tag array's read stays out of the scanner's decision. A tag
+            // written in this cycle at the position the scanner moves to is
+            // taken from the memory port instead.
+            wire [1:0] following_tag = tag_memory[{h[0], scan_next[h][6:0]}];
+            wire       tag_written   = memory_write && memory_address[7] == h[0];
+
+            always @(posedge clk) begin
+                if (step)
+                    scan_tag[h] <= tag_written && tag_pointer[h] == scan_next[h] ? memory_tag : following_tag;
+                else if (tag_written && tag_pointer[h] == scan_pointer[h])
+                    scan_tag[h] <= memory_tag;
             end
         end
     endgenerate
