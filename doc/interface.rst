@@ -51,7 +51,7 @@ FIFO, which the core reads as fast as it is written. Pixels are dropped
 (never stored) while the pixel side or the core is in reset, while the pixel
 side waits for its configuration, and from a pixel side reset until the next
 ``pix_frame_start``. The pixel stream must keep the timing rules of the
-specification (4 us between the active regions of two frames).
+specification (10 us between the active regions of two frames).
 
 Transport port
 --------------

@@ -58,7 +58,7 @@ Timing rules for the pixel stream (the testbench keeps to them):
 * ``pix_valid`` may be high in every cycle. Between the last kept word of a
   line and the first of the next there is no minimum gap.
 * Between the last kept word of a frame and the first of the next frame there
-  are at least 4 us, in which the scheduler fits the next list.
+  are at least 10 us, in which the scheduler fits the next list.
 
 Input FIFO word
 ---------------
