@@ -58,7 +58,12 @@ Timing rules for the pixel stream (the testbench keeps to them):
 * ``pix_valid`` may be high in every cycle. Between the last kept word of a
   line and the first of the next there is no minimum gap.
 * Between the last kept word of a frame and the first of the next frame there
-  are at least 10 us, in which the scheduler fits the next list.
+  are at least 10 us, in which the scheduler fits the next list. The
+  end-of-frame work took at most 1,876 core cycles (2.2 us) in every case
+  searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
+  full list with every row of both halves abandoned. A selection that has
+  not finished when the next frame starts leaves that frame with an empty
+  list, and the selected list waits for the frame after.
 
 Input FIFO word
 ---------------
@@ -101,7 +106,8 @@ dirty tile in global column ``g``.
 Full-update state is set by a core reset, by a reset of the pixel or
 transport side seen by the core, by a write of ``CONTROL.full_update`` and by
 a change of ``W`` or ``H``, which also empties the building list, the
-remainder and the coding list that was selected for the next frame. It holds for the next frame that starts after it
+remainder and the coding list that was selected for the next frame, and
+stops any end-of-frame work still running. It holds for the next frame that starts after it
 was set and ends with that frame's last row, so every tile of that frame is
 reported dirty and its CRC written.
 

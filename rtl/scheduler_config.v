@@ -11,6 +11,7 @@ module scheduler_config (
     output reg  [12:0] window_height,
     output reg  [15:0] grant,
     output wire        apply_full,
+    output wire        apply_geometry,
     output wire        transfer_busy
 );
 
@@ -24,8 +25,8 @@ module scheduler_config (
     wire take = request_synced && !config_ack;
     wire apply = frame_start && shadow_valid;
 
-    assign apply_full = apply && (shadow_full || shadow_width != window_width ||
-                                  shadow_height != window_height);
+    assign apply_geometry = apply && (shadow_width != window_width || shadow_height != window_height);
+    assign apply_full = apply_geometry || (apply && shadow_full);
     assign transfer_busy = request_synced != config_ack;
 
     // HANDSHAKE
@@ -46,10 +47,6 @@ module scheduler_config (
     always @(posedge clk) begin
         if (reset) begin
             shadow_valid <= 1'b0;
-            shadow_width <= 11'd0;
-            shadow_height <= 13'd0;
-            shadow_grant <= 16'd0;
-            shadow_full <= 1'b0;
         end else if (take) begin
             shadow_valid <= 1'b1;
             shadow_width <= config_data[10:0];

@@ -90,22 +90,31 @@ module scheduler_rows (
     wire [4:0] redo_c0 = (match_c0 < half_lo) ? half_lo : match_c0;
     wire [4:0] redo_c1 = (match_c1 > half_hi) ? half_hi : match_c1;
 
+    // A redo only follows a frame start, which clears these bits, so they
+    // need neither the reset nor the clear.
+    always @(posedge clk) begin
+        if (frame_start)
+            abandoned <= 128'd0;
+        else begin
+            if (abandon_accept_0)
+                abandoned[{abandon_row_0, 1'b0}] <= 1'b1;
+            if (abandon_accept_1)
+                abandoned[{abandon_row_1, 1'b1}] <= 1'b1;
+        end
+    end
+
     assign idle = !piece_valid && (work_mask == 30'd0) && !redo_active;
 
     always @(posedge clk) begin
         if (reset) begin
             piece_valid <= 1'b0;
-            piece_entry <= 26'd0;
             work_mask <= 30'd0;
-            work_row <= 6'd0;
-            abandoned <= 128'd0;
             redo_active <= 1'b0;
             redo_slot <= 7'd0;
             redo_done <= 8'd0;
         end else if (clear) begin
             piece_valid <= 1'b0;
             work_mask <= 30'd0;
-            abandoned <= 128'd0;
             redo_active <= 1'b0;
         end else begin
             if (piece_ready)
@@ -120,15 +129,6 @@ module scheduler_rows (
                 piece_valid <= 1'b1;
                 piece_entry <= {4'd0, run_c0, run_c1, work_row, work_row};
                 work_mask <= work_mask & (below_run + 30'd1);
-            end
-
-            if (frame_start)
-                abandoned <= 128'd0;
-            else begin
-                if (abandon_accept_0)
-                    abandoned[{abandon_row_0, 1'b0}] <= 1'b1;
-                if (abandon_accept_1)
-                    abandoned[{abandon_row_1, 1'b1}] <= 1'b1;
             end
 
             if (redo_start) begin

@@ -216,12 +216,7 @@ module scheduler_select (
     always @(posedge clk) begin
         if (reset) begin
             budget_state <= B_IDLE;
-            sample_grant <= 16'd0;
-            sample_line <= 16'd0;
-            sample_frame <= 26'd0;
             sample_frame_valid <= 1'b0;
-            budget_line <= 26'd0;
-            budget_frame <= 36'd0;
         end else if (abort) begin
             budget_state <= B_IDLE;
         end else begin
@@ -257,8 +252,6 @@ module scheduler_select (
         if (reset || abort) begin
             mul_run <= 1'b0;
             mul_count <= 5'd0;
-            mul_cand <= 26'd0;
-            mul_prod <= 43'd0;
         end else if (mul_start_line) begin
             mul_run <= 1'b1;
             mul_count <= 5'd0;
@@ -292,8 +285,8 @@ module scheduler_select (
             state <= S_IDLE;
             list_clear <= 1'b0;
             piece_valid <= 1'b0;
-            piece_entry <= 26'd0;
-            next_rects <= 184'd0;
+            for (k = 0; k < 8; k = k + 1)
+                next_rects[23*k+22] <= 1'b0;
             next_rate <= 8'd0;
             next_number <= 8'd0;
             next_grant <= 16'd0;
@@ -304,41 +297,19 @@ module scheduler_select (
             info_line_period <= 16'd0;
             info_frame_period <= 26'd0;
             source_valid <= 8'd0;
-            source_entries <= 208'd0;
             visited <= 8'd0;
             pick_age <= 4'd0;
-            cand_c0 <= 5'd0;
-            cand_c1 <= 5'd0;
-            cand_r0 <= 6'd0;
-            cand_r1 <= 6'd0;
-            cand_age <= 4'd0;
-            cand_width <= 6'd0;
-            cand_split <= 1'b0;
             issuing <= 1'b0;
-            issue <= 6'd0;
             admit_valid <= 1'b0;
-            admit_rect <= 22'd0;
             remainder_count <= 2'd0;
-            remainder_0 <= 22'd0;
-            remainder_1 <= 22'd0;
             count <= 4'd0;
             remainder_any <= 1'b0;
             tk_valid <= 1'b0;
-            tk_tag <= 6'd0;
-            tk_tiles <= 9'd0;
-            tk_segs <= 5'd0;
-            rate <= 8'd0;
-            fit_row <= 6'd0;
-            product <= 17'd0;
-            lines_tiles <= 21'd0;
-            lines_odd <= 13'd0;
-            lines_segments <= 17'd0;
-            tiles_17 <= 25'd0;
-            frame_cost <= 33'd0;
         end else if (abort) begin
             // A selection cut short leaves no list behind.
-            if (state != S_IDLE) begin
-                next_rects <= 184'd0;
+            if (state != S_IDLE || next_clear) begin
+                for (k = 0; k < 8; k = k + 1)
+                    next_rects[23*k+22] <= 1'b0;
                 count <= 4'd0;
             end
             state <= S_IDLE;
@@ -372,7 +343,8 @@ module scheduler_select (
                         pick_age <= 4'd15;
                         count <= 4'd0;
                         remainder_any <= 1'b0;
-                        next_rects <= 184'd0;
+                        for (k = 0; k < 8; k = k + 1)
+                            next_rects[23*k+22] <= 1'b0;
                         state <= S_COPY;
                     end
 

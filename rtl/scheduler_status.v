@@ -64,7 +64,6 @@ module scheduler_status (
     always @(posedge clk) begin
         if (reset) begin
             status_request <= 1'b0;
-            status_data <= 106'd0;
             event_pending <= 1'b0;
             event_abandon <= 1'b0;
             snapshot_owed <= 1'b1;

@@ -63,6 +63,7 @@ module update_scheduler (
 
     wire        config_busy;
     wire        apply_full;
+    wire        apply_geometry;
     wire [15:0] grant;
 
     wire        rows_piece_valid;
@@ -140,7 +141,10 @@ module update_scheduler (
                 else if (done_accept)
                     full_update <= 1'b0;
 
-                case (phase)
+                // A new W or H ends any work left from the previous frame.
+                if (apply_geometry)
+                    phase <= P_IDLE;
+                else case (phase)
                     P_IDLE:
                         if (done_accept)
                             phase <= P_ROWS;
@@ -183,16 +187,19 @@ module update_scheduler (
     end
 
     // ACTIVE LIST
+    // Rectangle fields are only read under their valid bits.
+    integer k;
     always @(posedge clk) begin
         if (reset) begin
-            list_rects <= 184'd0;
+            for (k = 0; k < 8; k = k + 1)
+                list_rects[23*k+22] <= 1'b0;
             list_rate <= 8'd0;
             list_number <= 8'd0;
             list_grant <= 16'd0;
         end else if (frame_start_read) begin
             // A frame that starts before the selection has finished codes
             // nothing; the selection's list waits for the following frame.
-            list_rects <= (phase == P_IDLE) ? next_rects : 184'd0;
+            list_rects <= (phase == P_IDLE && !apply_geometry) ? next_rects : 184'd0;
             list_rate <= next_rate;
             list_number <= next_number;
             list_grant <= next_grant;
@@ -223,13 +230,14 @@ module update_scheduler (
         .window_height  (window_height),
         .grant          (grant),
         .apply_full     (apply_full),
+        .apply_geometry (apply_geometry),
         .transfer_busy  (config_busy)
     );
 
     scheduler_rows u_rows (
         .clk              (clk),
         .reset            (reset),
-        .clear            (reset_seen),
+        .clear            (reset_seen || apply_geometry),
         .frame_start      (frame_accept),
         .row_accept       (row_accept),
         .row_index        (row_index),
@@ -250,7 +258,7 @@ module update_scheduler (
     scheduler_list u_list (
         .clk          (clk),
         .reset        (reset),
-        .clear        (reset_seen || select_list_clear),
+        .clear        (reset_seen || apply_geometry || select_list_clear),
         .insert_valid (rows_piece_valid || select_piece_valid),
         .insert_entry (rows_piece_valid ? rows_piece : select_piece),
         .insert_ready (list_ready),
@@ -262,10 +270,10 @@ module update_scheduler (
     scheduler_select u_select (
         .clk                (clk),
         .reset              (reset),
-        .abort              (reset_seen),
+        .abort              (reset_seen || apply_geometry),
         .budget_start       (budget_start),
         .select_start       (select_start),
-        .next_clear         (frame_start_read && phase == P_IDLE),
+        .next_clear         (frame_start_read && (phase == P_IDLE || apply_geometry)),
         .grant              (grant),
         .line_period        (line_period),
         .frame_period       (frame_period),
