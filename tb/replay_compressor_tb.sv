@@ -920,12 +920,7 @@ module replay_compressor_tb;
     if (kind == EVENT_CFG_RESET) @(negedge clk_cfg);
     if (kind == EVENT_ALL_RESETS) begin
       if (packet_open || tl_valid === 1'b1) closing_allowed = 1'b1;
-      fork
-        pulse_reset(EVENT_CORE_RESET, 16);
-        pulse_reset(EVENT_PIX_RESET, 8);
-        pulse_reset(EVENT_TL_RESET, 8);
-        pulse_reset(EVENT_CFG_RESET, 8);
-      join
+      pulse_all_resets();
     end else begin
       pulse_reset(kind, argument != 0 ? argument : minimum_cycles(kind));
     end
@@ -1008,8 +1003,10 @@ module replay_compressor_tb;
   task automatic line_job(input int frame, input int line);
     fork
       run_events(frame, 16'(line));
+    join_none
+    fork
       run_writes(frame, 16'(line));
-    join
+    join_none
   endtask
 
   // BLANKING
@@ -1125,17 +1122,49 @@ module replay_compressor_tb;
     tl_ready = 1'b1;
   endtask
 
+  // ALL RESETS TOGETHER
+  // Each reset runs in a process of its own, so that every one is released
+  // after its own minimum length. Processes started by an event, rather than
+  // a fork with join, keep the bench within what every simulator build takes.
+  event      all_resets_start;
+  bit  [3:0] all_resets_done;
+
+  always begin
+    @(all_resets_start);
+    pulse_reset(EVENT_CORE_RESET, 16);
+    all_resets_done[0] = 1'b1;
+  end
+
+  always begin
+    @(all_resets_start);
+    pulse_reset(EVENT_PIX_RESET, 8);
+    all_resets_done[1] = 1'b1;
+  end
+
+  always begin
+    @(all_resets_start);
+    pulse_reset(EVENT_TL_RESET, 8);
+    all_resets_done[2] = 1'b1;
+  end
+
+  always begin
+    @(all_resets_start);
+    pulse_reset(EVENT_CFG_RESET, 8);
+    all_resets_done[3] = 1'b1;
+  end
+
+  task automatic pulse_all_resets();
+    all_resets_done = 4'b0;
+    -> all_resets_start;
+    wait (all_resets_done == 4'b1111);
+  endtask
+
   // START
   task automatic initial_reset();
     #((1 + $urandom % 1000) / 1000.0);
     if (random_resets) random_start();
     @(negedge clk_tl);
-    fork
-      pulse_reset(EVENT_CORE_RESET, 16);
-      pulse_reset(EVENT_PIX_RESET, 8);
-      pulse_reset(EVENT_TL_RESET, 8);
-      pulse_reset(EVENT_CFG_RESET, 8);
-    join
+    pulse_all_resets();
     pending_low_seen = 1'b1;
     checks_on = 1'b1;
   endtask
