@@ -1,0 +1,147 @@
+source $::env(FLOW_DIR)/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# READ
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
+read_verilog $results/1_synth.v
+link_design $::env(DESIGN_TOP)
+read_sdc $results/1_synth.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Cells count at the size of their scan twin, since the swap follows, and the
+# taps are estimated from the rows they will fill.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    foreach {pattern twin} $scan_twin_map {
+        if {[regsub $pattern [$master getName] $twin twin_name]} {
+            set twin_master [[ord::get_db] findMaster $twin_name]
+            set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set row_height [expr {double([$tap getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# Two passes: the tap count depends on the outline it fills
+for {set pass 0} {$pass < 2} {incr pass} {
+    set core_height [expr {sqrt($core_area / $core_aspect)}]
+    set core_width [expr {$core_height * $core_aspect}]
+    set rows [expr {$core_height / $row_height}]
+    set taps [expr {$rows * (2 + $core_width / (2.0 * $tap_distance))}]
+    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+}
+
+# Snap to whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL" && $site_object ne ""} { break }
+}
+set site_width [expr {double([$site_object getWidth]) / $dbu}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin $core_margin
+initialize_floorplan \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
+    -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set W [expr {double([$core dx]) / $dbu}]
+set H [expr {double([$core dy]) / $dbu}]
+set sx [expr {$W / $reference_width}]
+
+# MACROS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach entry $macro_plan {
+    lassign $entry pattern orient x_expr y_expr
+    set found {}
+    foreach inst $macros {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "macro plan: $pattern matches [llength $found] macros"
+    }
+    set inst [lindex $found 0]
+    set x [expr {$core_x + [expr $x_expr]}]
+    set y [expr {$core_y + [expr $y_expr]}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set halo [expr {round($macro_halo * $dbu)}]
+    $inst setHalo $halo $halo $halo $halo
+}
+foreach inst $macros {
+    if {![$inst isPlaced]} { error "macro [$inst getName] has no place in the plan" }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Die coordinates: the core starts at the margin
+set signature_bottom [expr {$core_y + $H - 84 - $macro_halo}]
+set rate_top [expr {$core_y + 84 + $macro_halo}]
+set north_start [expr {$core_x + 60 * $sx + 38 + 16.72 + 8.36 + $pin_channel_min}]
+set die_width [expr {$W + 2 * $margin}]
+set die_height [expr {$H + 2 * $margin}]
+set middle [expr {$die_width / 2.0}]
+
+set_io_pin_constraint -pin_names {pix_valid pix_frame_start pix_line_start pix_data* clk_pix rst_pix_n} \
+    -region left:[expr {$core_y + 5}]-$signature_bottom
+set_io_pin_constraint -pin_names {tl_valid tl_ready tl_start tl_end tl_data* clk_tl rst_tl_n} \
+    -region right:$rate_top-[expr {$die_height - 5}]
+set_io_pin_constraint -pin_names {cfg_* clk_cfg rst_cfg_n scan_en scan_in* scan_out*} \
+    -region top:$north_start-[expr {$die_width - 5}]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$middle - 0.48}] 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle + 0.48}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# POWER
+source $::env(FLOW_DIR)/pdn.tcl
+
+# SCAN FLOPS
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# REPORT
+set cell_area 0.0
+set tap_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    if {[$master getName] eq $tap_master} { incr tap_count }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set report [open $reports/floorplan.rpt w]
+puts $report [format "core %.3f x %.3f um, aspect %.3f" $W $H [expr {$W / $H}]]
+puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+puts $report [format "standard cells and taps %.1f um2 (%d taps)" $cell_area $tap_count]
+puts $report [format "macros %.1f um2" $macro_area]
+puts $report [format "utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($W * $H)}]]
+close $report
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

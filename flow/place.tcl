@@ -1,0 +1,78 @@
+source $::env(FLOW_DIR)/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set step $::env(PLACE_STEP)
+
+foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
+if {$step eq "global"} {
+    read_db $results/2_floorplan.odb
+} else {
+    read_db $results/3_place_global.odb
+}
+read_sdc $results/1_synth.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+# The placer fences in every region that it is given, so the plan's regions
+# guide as start places instead: each unit's cells start spread over its box
+# and are free to leave it.
+if {$step eq "global"} {
+    set core [$block getCoreArea]
+    expr {srand($place_seed)}
+    set guided 0
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] || [[$inst getMaster] isBlock]} { continue }
+        set box {0.25 0.25 0.75 0.75}
+        foreach entry $region_plan {
+            lassign $entry name patterns region_box
+            if {1 in [lmap pattern $patterns {string match $pattern [$inst getName]}]} {
+                set box $region_box
+                incr guided
+                break
+            }
+        }
+        lassign $box fx0 fy0 fx1 fy1
+        set x [expr {[$core xMin] + round(($fx0 + rand() * ($fx1 - $fx0)) * [$core dx])}]
+        set y [expr {[$core yMin] + round(($fy0 + rand() * ($fy1 - $fy0)) * [$core dy])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "placement guides: $guided cells start in their unit's region"
+    global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+    write_db $results/3_place_global.odb
+    write_def $results/3_place_global.def
+    exit
+}
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+set report [open $reports/place_timing.rpt w]
+puts $report "# clock  worst slack (ps)  total negative slack (ps)  failing endpoints"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set failing [find_timing_paths -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+    set worst [get_property [lindex [find_timing_paths -path_group $name] 0] slack]
+    puts $report [format "%-8s %10.1f %12.1f %8d" $name $worst $total [llength $failing]]
+}
+close $report
+report_checks -path_delay max -group_path_count 2 > $reports/place_paths.rpt
+report_design_area > $reports/place_area.rpt
+
+write_db $results/3_place.odb
+write_def $results/3_place.def

@@ -1,0 +1,108 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Slow corner, RVT first: the first flavour gives flops and clock buffers
+set vt_flavours {RVT LVT SLVT}
+set cell_libs {}
+foreach vt $vt_flavours {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                   SEQ_%s_SS_nldm_220123.lib} {
+        lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+
+# Small drive strengths crowd the pins; plain flops with Q have no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 0.52
+set core_aspect 1.4                ;# width over height
+set core_margin 2.16               ;# die edge to core, 8 rows
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0                 ;# rows are cut this far round each macro
+set pin_channel_min 15.0
+
+# Macro arrangement of the plan, drawn on a core 220 um wide. Each entry gives
+# the instance pattern, orientation, and x and y from the core's lower left as
+# expressions of the real core (W, H) and the horizontal scale sx = W / 220.
+# Macros on an edge stay on it, and the 21 um channel between line buffers
+# keeps its width.
+set reference_width 220.0
+set macro_plan {
+    {*u_signature*u_crc_memory*           MY {0}                   {$H - 84}}
+    {*u_encoder_0*u_line_buffer_even*     MY {60 * $sx}            {$H - 84}}
+    {*u_encoder_0*u_line_buffer_odd*      R0 {60 * $sx + 38}       {$H - 84}}
+    {*u_encoder_0*u_cache_copy_0*         MY {60 * $sx + 54.72}    {$H - 56}}
+    {*u_encoder_0*u_cache_copy_1*         MY {60 * $sx + 54.72}    {$H - 28}}
+    {*u_encoder_1*u_line_buffer_even*     MY {122 * $sx}           {0}}
+    {*u_encoder_1*u_line_buffer_odd*      R0 {122 * $sx + 38}      {0}}
+    {*u_encoder_1*u_cache_copy_0*         MY {60 * $sx}            {0}}
+    {*u_encoder_1*u_cache_copy_1*         MY {60 * $sx}            {28}}
+    {*u_rate*u_queue_memory*              R0 {$W - 16.72}          {0}}
+}
+
+# Unit regions as fractions of the core (x0 y0 x1 y1), west to east with the data
+set region_plan {
+    {input      {u_input.* u_signature.* u_registers.*} {0.00 0.00 0.30 1.00}}
+    {scheduler  {u_scheduler.* u_clocking.*}            {0.22 0.30 0.50 0.70}}
+    {encoder_0  {*u_encoder_0.*}                        {0.30 0.50 0.75 1.00}}
+    {encoder_1  {*u_encoder_1.*}                        {0.30 0.00 0.75 0.50}}
+    {rate       {u_rate.*}                              {0.72 0.00 1.00 1.00}}
+}
+
+# Pins: horizontal layer on the west and east edges, vertical on north and south
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER
+set power_net VDD
+set ground_net VSS
+set bump_pitch 50.0
+
+# ROUTING
+# M1 holds pins and rails, so the router starts at M2
+set min_signal_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+set power_only_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 42
+
+# SCAN
+# Plain flop to scan twin; both store D and give QN, so polarity holds
+set scan_twin_map {
+    {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}
+    {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFLx\1_ASAP7_75t_\2}
+}
+set scan_chains {clk_core 12 clk_pix 2 clk_tl 1 clk_cfg 1}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+
+# CLOCK TREE TRIAL
+# LVT clock cells: RVT trees missed the insertion budget by about 100 ps
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_wire_layer M5
+set budget_root_gate_ps 60
+set budget_region_gate_ps 150
+set limit_region_gate_ps 180
+set budget_leaf_ps 350
+set budget_skew_ps 80
