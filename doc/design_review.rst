@@ -22,12 +22,12 @@ Plan review
    * - R1
      - high
      - A full-width tile row at a 10 Gbit/s grant is fitted to the frame at 12 bits per pixel; each line codes 46 kbit against 20 kbit paced, the rate buffer fills in line 2 and pixels are lost.
-     - Bit rate fitted to every line's cost against the grant times the line period, with the frame as a second bound; rows that do not fit are split.
+     - The bit rate is fitted to every line's cost against the grant times the line period, with the frame as a second bound; rows that do not fit are split.
      - narrow_grant (full-width rows below 15 Gbit/s, no pixel lost)
    * - R2
      - high
      - ``tl_ready`` low fills a slice queue; if the encoders stall the shared FIFO read, the 8-word FIFO overflows and signatures are corrupted.
-     - The FIFO read never waits; an encoder with a full queue abandons the rest of its tile row, which is redone by the next list.
+     - The FIFO read never waits; an encoder with a full queue abandons the rest of its tile row, which the next list sends again.
      - backpressure (signatures stay right, abandoned rows sent again)
    * - R3
      - high
@@ -41,35 +41,34 @@ Plan review
      - pending_idle
    * - R5
      - medium
-     - A grant lowered in mid-frame paces a list fitted to the old one; the rate buffer overflows.
+     - A grant lowered in mid-frame paces a list fitted to the old one, and the rate buffer overflows.
      - The grant is sampled at the selection and travels with the list.
      - grant_change
    * - R6
      - high
      - Always-on flops on a short branch arrive 150 to 280 ps before gated leaves, against 80 ps of skew.
-     - Always-on set on an ungated branch delayed to the leaf insertion.
+     - The always-on set has an ungated branch delayed to the leaf insertion.
      - trunk report on the routed layout
    * - R7
      - high
-     - A core reset while the root gate is closed leaves gated regions unreset (flops reset synchronously).
-     - The synchronized core reset opens every gate; enables reset to open; minimum reset length covers the gate path.
+     - A core reset while the root gate is closed leaves gated regions unreset, because flops reset synchronously.
+     - The synchronized core reset opens every gate, enables reset to open, and the minimum reset length covers the gate path.
      - reset_core (reset in idle), reset_random, gate-level runs from random starts
    * - R8
      - high
-     - A FIFO side with a stopped clock misses a reset pulse; its pointer later jumps and the other side reads stale words.
-     - Reset catchers on both sides hold the reset until that side's clock runs; the   ` other side treats the FIFO as empty.
-     - reset_pix (pixel reset with `clk_pix`` stopped)
+     - A FIFO side whose clock is stopped misses a reset pulse; its pointer later jumps and the other side reads stale words.
+     - Reset catchers on both sides hold the reset until that side's clock runs, and the other side treats the FIFO as empty.
+     - reset_pix (pixel reset with ``clk_pix`` stopped)
    * - R9
      - medium
      - Region gates at 180 ps and a 184 ps leaf tree give 364 ps of insertion against 350.
-     - Gates budgeted at 150 ps, leaf trees at   t 190 ps, taps at the centre of leaves.
-     - rial tree on the first placement, trunk report
+     - Gates budgeted at 150 ps, leaf trees at 190 ps, taps at the centre of their leaves.
+     - trial tree on the first placement, trunk report
    * - R10
      - medium
      - Colour caches side by side leave 3 to 5 um in front of their pins for about 720 hold buffers.
-     - Caches stacked, pin edges facing 15 um    f channels.
-     - loorplan check in CI
-
+     - Caches stacked, each pin edge facing a channel of at least 15 um.
+     - floorplan check in CI
 
 Specification review
 --------------------
@@ -91,7 +90,7 @@ Specification review
    * - S2
      - high
      - Merging the pair with the least added area makes a bounding box that overlaps a third rectangle; its pixels are counted twice in the line budget.
-     - After each merge, every rectangle that overlaps the new box is absorbed until the list is disjoint.
+     - After every insertion, the first overlapping pair of slots is merged into the lower slot, repeatedly, until no two slots overlap.
      - many_regions; the testbench checks that the rectangles of every list are disjoint
    * - S3
      - high

@@ -39,6 +39,16 @@ reset_random   all resets at their minimum lengths, alone and together, from a r
                state and at each cycle of a transfer between clocks
 ============== ===============================================================================
 
+Checks beyond the expected packets
+----------------------------------
+
+Besides comparing every word, the testbench checks the port protocol, the
+registers, that no control output is unknown after reset, and that the
+rectangles of each list are disjoint: every first packet of a segment line
+is compared with the other segments of its list on the same line and half.
+That last check was seen to fail on a bad input, a copy of the testbench
+that entered each header a second time under another rectangle index.
+
 Case files
 ----------
 

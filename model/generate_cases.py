@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import decoder  # noqa: E402
 from replay_model import (  # noqa: E402
-    Case, ModelError, Run, BuildingList, Rect, mask_runs, self_test_crc,
+    Case, ModelError, Run, BuildingList, Rect, line_cost, mask_runs, self_test_crc, RATE_MIN,
     REG_CONTROL, REG_IRQ_ENABLE, REG_WINDOW_X, REG_WINDOW_WIDTH, REG_WINDOW_Y, REG_WINDOW_HEIGHT, REG_GRANT,
-    IN_BLANK, PIX_PERIOD_PS,
+    IN_BLANK, PIX_PERIOD_PS, RESET_CLEARANCE_PS,
     EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_TL_LOW, EVENT_TL_HIGH,
     EVENT_PIX_STOP, EVENT_ALL_RESETS,
 )
@@ -21,15 +21,25 @@ MAX_COLUMNS = 15
 
 
 # STREAM TIMING
-# Small frames: a 512-pixel half with a 64-pixel offset, 24 blank cycles a line.
-SMALL = dict(width=512, window_x=64, window_y=4, valid_cycles=296, blank_cycles=24, frame_blank=1902)
-FRAME_BLANK_LONG = 10000  # 21 us, for a reset in the blanking
+FRAME_BLANK = 4760  # 10.0 us, the vertical blanking that the specification requires
+RESET_BLANK = 9520  # 20.0 us, for a reset in the blanking
 
 
-def timing(height, extra_lines=2, **changes):
-    settings = dict(SMALL, height=height, lines=SMALL["window_y"] + height + extra_lines)
+def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
+           frame_blank=FRAME_BLANK):
+    return dict(width=width, height=height, window_x=window_x, window_y=window_y,
+                valid_cycles=(window_x + width) // 2 + right, blank_cycles=line_blank,
+                lines=window_y + height + lines_after, frame_blank=frame_blank)
+
+
+# One tile column a half, two tile rows, 74 cycles a line (P_line 128).
+# Four lines after the window let the end-of-frame selection finish before the status polls
+# of the blanking. After a register reset, a poll that comes before the next snapshot reads
+# list_pending at its reset value, and the testbench takes the next read for a rising edge.
+def narrow(**changes):
+    settings = dict(lines_after=4)
     settings.update(changes)
-    return settings
+    return stream(128, 128, 10, **settings)
 
 
 # TILE VERSIONS
@@ -88,6 +98,8 @@ def rewrite(settings, grant, frame, line):
 
 
 def make_case(name, settings, frames, versions, grant, writes=None, events=None, seed=0x5EED0001):
+    if settings["frame_blank"] < FRAME_BLANK:
+        raise ModelError(f"{name}: frame blanking shorter than 10 us")
     all_writes = setup_writes(settings, grant) + (writes or [])
     return Case(name=name, seed=seed, frames=frames, versions=versions, writes=all_writes,
                 events=events or [], **settings)
@@ -96,51 +108,63 @@ def make_case(name, settings, frames, versions, grant, writes=None, events=None,
 # RUNS
 def workload():
     settings = dict(width=1920, height=64, window_x=0, window_y=0, valid_cycles=960, blank_cycles=0,
-                    lines=64, frame_blank=1902)
+                    lines=64, frame_blank=FRAME_BLANK)
     versions = base_versions(3)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 10)]
     return make_case("workload", settings, 2, [versions, versions], 2048, events=events)
 
 
 def basic():
-    settings = timing(192)
+    settings = stream(256, 128, 4, window_x=32, window_y=2, right=2, lines_after=1)
     start = base_versions(1)
     changes = {
-        1: [(0, 0, 1), (0, 1, 3), (1, 1, 0), (1, 2, 0), (1, 2, 1)],
-        2: [(0, 0, 2), (0, 1, 2), (0, 2, 2), (1, 0, 3)],
-        3: [(1, 2, 3)],
+        1: [(0, 0, 1), (0, 1, 0), (1, 0, 0), (1, 0, 1), (1, 1, 1)],
+        2: [(0, 1, 1), (1, 1, 0)],
+        3: [(0, 0, 0)],
     }
-    versions = sequence(5, start, changes)
+    versions = sequence(4, start, changes)
     writes = [
-        (2, 100, REG_CONTROL, 1),
+        (1, 70, REG_CONTROL, 1),
         (3, IN_BLANK, REG_IRQ_ENABLE, 1),
     ]
-    return make_case("basic", settings, 5, versions, 1600, writes=writes)
+    return make_case("basic", settings, 4, versions, 1800, writes=writes)
 
 
 def many_regions_pattern(columns, rows):
-    # Search, with a fixed seed, for a frame of dirty tiles whose runs overflow the list, force a
-    # merge whose bounding box overlaps a third rectangle, and leave the list disjoint.
+    # Search, with a fixed seed, for a frame of dirty tiles whose runs overflow the list and
+    # force a merge whose bounding box overlaps a third rectangle, which the same insertion
+    # then absorbs. Of those found, the one that leaves the most rectangles is taken.
     generator = random.Random(7)
+    best = None
     for _ in range(20000):
         masks = [generator.getrandbits(2 * columns) for _ in range(rows)]
         building = BuildingList()
         runs = 0
+        resolved = 0
         try:
             for row, mask in enumerate(masks):
                 for c0, c1 in mask_runs(mask, 2 * columns):
+                    before = dict(building.stats)
                     building.insert(Rect(c0, c1, row, row))
                     runs += 1
+                    if (building.stats["merge_overlaps"] > before["merge_overlaps"]
+                            and building.stats["absorbed"] > before["absorbed"]):
+                        resolved += 1
         except ModelError:
             continue
-        if runs >= 9 and building.stats["merge_overlaps"] >= 1 and building.stats["absorbed"] >= 1:
-            return masks
-    raise ModelError("no many_regions pattern found")
+        left = len(building.occupied())
+        if runs >= 9 and resolved and (best is None or left > best[0]):
+            best = (left, masks)
+    if best is None:
+        raise ModelError("no many_regions pattern found")
+    return best[1]
 
 
 def many_regions():
-    settings = timing(192, width=640, valid_cycles=360)
-    columns = 5
+    # Partial last column (16 pixels) and row (8 lines) give four columns and three rows
+    # in a short frame.
+    settings = stream(400, 136, 4)
+    columns = 4
     masks = many_regions_pattern(columns, 3)
     tiles = []
     for row, mask in enumerate(masks):
@@ -148,107 +172,112 @@ def many_regions():
             if mask >> g & 1:
                 tiles.append((g // columns, row, g % columns))
     versions = sequence(3, base_versions(2), {1: tiles})
-    return make_case("many_regions", settings, 3, versions, 2000)
+    return make_case("many_regions", settings, 3, versions, 2400)
 
 
 def narrow_grant():
-    settings = timing(192)
-    changes = {1: [(1, 1, 2)], 3: [(0, 2, 0), (0, 2, 1)]}
-    versions = sequence(5, base_versions(4), changes)
-    return make_case("narrow_grant", settings, 5, versions, 1000)
+    settings = stream(256, 128, 4)
+    changes = {1: [(1, 1, 0)], 2: [(0, 0, 0), (0, 0, 1)]}
+    versions = sequence(4, base_versions(4), changes)
+    return make_case("narrow_grant", settings, 4, versions, 1000)
 
 
 def backpressure():
-    settings = timing(192)
+    settings = narrow()
     changes = {
-        1: [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1), (1, 1, 2), (1, 2, 3)],
-        2: [(0, 2, 3), (1, 0, 0)],
+        1: [(0, 0, 0), (1, 1, 0)],
+        2: [(0, 1, 0), (1, 0, 0)],
     }
-    versions = sequence(5, base_versions(5), changes)
-    events = [(2, 0, EVENT_TL_LOW, 0), (2, IN_BLANK, EVENT_TL_HIGH, 0)]
-    return make_case("backpressure", settings, 5, versions, 1600, events=events)
+    versions = sequence(4, base_versions(5), changes)
+    events = [(1, 0, EVENT_TL_LOW, 0), (1, IN_BLANK, EVENT_TL_HIGH, 0)]
+    return make_case("backpressure", settings, 4, versions, 3000, events=events)
 
 
 def pending_idle():
-    settings = timing(192)
-    changes = {1: [(0, 1, 1), (0, 1, 2), (1, 0, 3)]}
+    settings = narrow()
+    changes = {1: [(0, 1, 0), (1, 0, 0)]}
     versions = sequence(3, base_versions(6), changes)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 30), (2, IN_BLANK, EVENT_PIX_STOP, 20)]
-    return make_case("pending_idle", settings, 3, versions, 1600, events=events)
+    return make_case("pending_idle", settings, 3, versions, 3000, events=events)
 
 
 def grant_change():
-    settings = timing(192)
+    settings = narrow()
     changes = {
-        1: global_tiles(4, 0, 0, 7) + global_tiles(4, 2, 2, 5),
-        2: global_tiles(4, 1, 0, 7) + global_tiles(4, 2, 0, 1),
+        1: global_tiles(1, 0, 0, 1) + global_tiles(1, 1, 1, 1),
+        2: global_tiles(1, 1, 0, 1) + global_tiles(1, 0, 0, 0),
     }
     versions = sequence(4, base_versions(7), changes)
-    writes = [(1, 100, REG_GRANT, 1000)]
-    return make_case("grant_change", settings, 4, versions, 1800, writes=writes)
+    writes = [(1, 64, REG_GRANT, 2400)]
+    return make_case("grant_change", settings, 4, versions, 3000, writes=writes)
 
 
 def reset_core():
-    settings = timing(128, frame_blank=FRAME_BLANK_LONG)
-    versions = sequence(6, base_versions(8), {4: [(1, 0, 1)]})
+    settings = narrow(frame_blank=RESET_BLANK)
+    versions = sequence(6, base_versions(8), {4: [(1, 0, 0)]})
     events = [
         (1, 60, EVENT_TL_LOW, 0),
         (1, 62, EVENT_CORE_RESET, 0),
         (1, 64, EVENT_TL_HIGH, 0),
         (3, IN_BLANK, EVENT_CORE_RESET, 0),
     ]
-    return make_case("reset_core", settings, 6, versions, 1600, events=events)
+    return make_case("reset_core", settings, 6, versions, 3000, events=events)
 
 
 def reset_pix():
-    settings = timing(128)
-    changes = {2: [(0, 0, 0)], 3: [(1, 1, 1)]}
+    settings = narrow()
+    changes = {2: [(0, 0, 0)], 3: [(1, 1, 0)]}
     versions = sequence(6, base_versions(9), changes)
     events = [
         (1, 40, EVENT_PIX_RESET, 0),
         (3, 50, EVENT_PIX_STOP, 25),
         (3, 50, EVENT_PIX_RESET, 0),
     ]
-    return make_case("reset_pix", settings, 6, versions, 1600, events=events)
+    return make_case("reset_pix", settings, 6, versions, 3000, events=events)
 
 
 def reset_tl():
-    settings = timing(128)
-    versions = sequence(4, base_versions(10), {2: [(0, 1, 3)]})
+    settings = narrow()
+    versions = sequence(4, base_versions(10), {2: [(0, 1, 0)]})
     events = [
         (1, 60, EVENT_TL_LOW, 0),
         (1, 61, EVENT_TL_RESET, 0),
         (1, 62, EVENT_TL_HIGH, 0),
     ]
-    return make_case("reset_tl", settings, 4, versions, 1600, events=events)
+    return make_case("reset_tl", settings, 4, versions, 3000, events=events)
 
 
 def reset_cfg():
-    settings = timing(128)
-    versions = sequence(4, base_versions(11), {1: [(0, 0, 2), (1, 1, 2)]})
+    settings = narrow()
+    versions = sequence(4, base_versions(11), {1: [(0, 0, 0), (1, 1, 0)]})
     events = [(1, 40, EVENT_CFG_RESET, 0)]
-    writes = rewrite(settings, 1600, 1, 42)
-    return make_case("reset_cfg", settings, 4, versions, 1600, writes=writes, events=events)
+    writes = rewrite(settings, 3000, 1, 42)
+    return make_case("reset_cfg", settings, 4, versions, 3000, writes=writes, events=events)
 
 
 def reset_random():
     # Resets strike in frames 1, 4 and 7, so the frames between them code whole lists.
-    settings = timing(128)
+    settings = narrow()
     generator = random.Random(20250)
     frames = 9
-    grant = 1600
+    grant = 3000
     events = []
     writes = []
     changes = {}
     kinds = [EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_ALL_RESETS]
     generator.shuffle(kinds)
     struck = {1: kinds[0:2], 4: kinds[2:4], 7: kinds[4:]}
-    last_line = settings["lines"] - 40
+
+    # Every reset must leave 20 us before the next frame starts.
+    line_ps = (settings["valid_cycles"] + settings["blank_cycles"]) * PIX_PERIOD_PS
+    blank_ps = settings["frame_blank"] * PIX_PERIOD_PS
+    lines_needed = (RESET_CLEARANCE_PS - blank_ps + line_ps - 1) // line_ps
+    last_line = settings["lines"] - lines_needed - 2
     for frame in range(1, frames - 1):
-        changes[frame] = [(generator.randrange(2), generator.randrange(2), generator.randrange(4))
+        changes[frame] = [(generator.randrange(2), generator.randrange(2), 0)
                           for _ in range(1 + generator.randrange(3))]
         for kind in struck.get(frame, []):
-            line = generator.randrange(0, last_line - 4)
+            line = generator.randrange(0, last_line)
             events.append((frame, line, kind, 0))
             if kind in (EVENT_CFG_RESET, EVENT_ALL_RESETS):
                 writes += rewrite(settings, grant, frame, line + 2)
@@ -275,10 +304,11 @@ PURPOSE = {
     "workload": lambda run: len(run.lists) == 1 and run.lists[0]["list"].rate == 192
     and run.selections[0]["full_update"] and not run.selections[0]["remainder"],
     "basic": lambda run: len(run.lists) >= 3 and any(s["full_update"] for s in run.selections[1:]),
-    "many_regions": lambda run: selections_where(
+    "many_regions": lambda run: not run.selections[0]["remainder"] and selections_where(
         run, lambda s: s["runs"] >= 9 and s["stats"]["merge_overlaps"] and s["stats"]["absorbed"]),
     "narrow_grant": lambda run: run.selections[0]["grant"] * 850 // 64 < 15000
-    and run.selections[0]["remainder"] and run.selections[0]["line_budget"] < 8 * 1088 + 2 * 1152,
+    and run.selections[0]["remainder"]
+    and run.selections[0]["line_budget"] < line_cost(2 * run.geometry.columns, 2, RATE_MIN),
     "backpressure": lambda run: any(r["abandoned"] for r in run.lists) and len(run.lists) >= 3,
     "pending_idle": lambda run: run.selections[1]["pending"] and not run.selections[2]["pending"],
     "grant_change": lambda run: run.selections[2]["grant"] < run.selections[1]["grant"]

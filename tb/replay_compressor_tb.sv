@@ -764,10 +764,46 @@ module replay_compressor_tb;
     end
   end
 
+  // DISJOINT RECTANGLES
+  // The segments of one list's rectangles must never share a pixel, so every
+  // first packet of a segment line is checked against the others of its list.
+  logic [7:0] disjoint_list = 8'hff;
+  logic [10:0] segment_start [int][$];
+  logic [10:0] segment_end   [int][$];
+  logic [2:0]  segment_rect  [int][$];
+
+  task automatic check_disjoint(input logic [127:0] header);
+    int key;
+    logic [10:0] first, last;
+    if (header[69:64] != 6'd0) return;
+    if (header[123:116] != disjoint_list) begin
+      segment_start.delete();
+      segment_end.delete();
+      segment_rect.delete();
+      disjoint_list = header[123:116];
+    end
+    key = {header[115], header[111:100]};
+    first = header[99:89];
+    last = header[99:89] + header[88:78] - 11'd1;
+    if (segment_start.exists(key)) begin
+      foreach (segment_start[key][index]) begin
+        if (segment_rect[key][index] != header[114:112] &&
+            first <= segment_end[key][index] && segment_start[key][index] <= last)
+          fail($sformatf("list %0d: rectangles %0d and %0d overlap on line %0d of half %0d",
+                         header[123:116], segment_rect[key][index], header[114:112],
+                         header[111:100], header[115]));
+      end
+    end
+    segment_start[key].push_back(first);
+    segment_end[key].push_back(last);
+    segment_rect[key].push_back(header[114:112]);
+  endtask
+
   task automatic take_word();
     if ($isunknown(tl_data)) fail("tl_data is unknown in a word taken");
     if (tl_start) begin
       if (packet_open) fail("a packet starts inside another");
+      check_disjoint(tl_data);
       packet_open = 1'b1;
       received_length = 0;
       if (!header_seen) begin
