@@ -207,9 +207,9 @@ module encoder_color_cache (
     reg  [6:0]  stored_hash [0:2];
     reg  [2:0]  stored_valid;
     reg         hit;
-    integer i, j;
 
-    always @(*) begin
+    always @(*) begin : check_hits_find
+        integer i, j;
         stored[0]       = entry_0;
         stored[1]       = captured_0;
         stored[2]       = captured_1;
@@ -232,7 +232,8 @@ module encoder_color_cache (
     // LOOP STAGE
     wire [6:0] last_hash = pixel_hash(last_value);
 
-    always @(*) begin
+    always @(*) begin : loop_hits_find
+        integer i;
         for (i = 0; i < 3; i = i + 1) begin
             if (!loop_first && last_wrote && last_hash == loop_hashes[7*i +: 7])
                 loop_hits[i] = last_value == loop_pixels[30*i +: 30];

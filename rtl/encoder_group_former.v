@@ -120,11 +120,11 @@ module encoder_group_former #(
     reg  [44:0] map_owner;
     reg  [14:0] map_start;
     reg  [14:0] map_end;
-    integer col, rect;
     reg  [4:0]  global_col;
     reg  [22:0] entry;
 
-    always @(*) begin
+    always @(*) begin : owner_map
+        integer col, rect;
         map_owned = 15'b0;
         map_owner = 45'b0;
         for (col = 0; col < 15; col = col + 1) begin
@@ -141,7 +141,8 @@ module encoder_group_former #(
         end
     end
 
-    always @(*) begin
+    always @(*) begin : owner_edges
+        integer col;
         for (col = 0; col < 15; col = col + 1) begin
             if (col == 0)
                 map_start[col] = owned[col];
@@ -205,11 +206,17 @@ module encoder_group_former #(
     reg  [3:0]  find_start;
     reg  [3:0]  find_end;
     reg         find_end_hit;
-    always @(*) begin
+    reg  [2:0]  find_rect;
+    always @(*) begin : segment_find
+        integer col;
         find_start = 4'd0;
         for (col = 14; col >= 0; col = col - 1)
             if (segments_left[col])
                 find_start = col[3:0];
+        find_rect = 3'd0;
+        for (col = 0; col < 15; col = col + 1)
+            if (find_start == col)
+                find_rect = owner[3*col +: 3];
         find_end = 4'd14;
         find_end_hit = 1'b0;
         for (col = 0; col < 15; col = col + 1)
@@ -255,8 +262,8 @@ module encoder_group_former #(
 
     // pixels of the group, padding copies the last real pixel
     reg  [29:0] group_pixel [0:2];
-    integer k;
-    always @(*) begin
+    always @(*) begin : pad_pixels
+        integer k;
         for (k = 0; k < 3; k = k + 1) begin
             if (k < group_real)
                 group_pixel[k] = pixel_window[30*k +: 30];
@@ -274,7 +281,8 @@ module encoder_group_former #(
     wire [10:0]  above_last  = above_left - 11'd1;
     reg  [2:0]   above_index [0:3];
     reg  [29:0]  above_pixel [0:3];
-    always @(*) begin
+    always @(*) begin : above_select
+        integer k;
         for (k = 0; k < 4; k = k + 1) begin
             if (group_first)
                 above_index[k] = (k == 0) ? 3'd0 : k[2:0] - 3'd1;
@@ -428,10 +436,11 @@ module encoder_group_former #(
     end
 
     // Segment fields, the pixel window and the above words are used only while a segment is open.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : segment_data
+        integer slot;
         if (seg_state == SEG_FIND && segments_left != 15'b0 && !row_skip) begin
             seg_column        <= find_start;
-            seg_rect          <= owner[3*find_start +: 3];
+            seg_rect          <= find_rect;
             seg_start         <= find_x;
             seg_end           <= find_x_end;
             seg_width         <= find_x_end - find_x;
@@ -458,8 +467,9 @@ module encoder_group_former #(
                 above_left <= above_left - 11'd4;
         end
 
-        if (read_valid)
-            above_queue[120*above_tail +: 120] <= read_data;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (read_valid && above_tail == slot)
+                above_queue[120*slot +: 120] <= read_data;
     end
 
     // ITEM REGISTER

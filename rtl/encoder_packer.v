@@ -58,9 +58,12 @@ module encoder_packer #(
         end
     end
 
-    always @(posedge clk)
-        if (desc_push)
-            desc_queue[60*desc_write +: 60] <= desc_info;
+    always @(posedge clk) begin : desc_store
+        integer slot;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (desc_push && desc_write == slot)
+                desc_queue[60*slot +: 60] <= desc_info;
+    end
 
     wire [59:0]  desc_head = desc_queue[60*desc_read +: 60];
     wire [127:0] desc_word = {4'b0001, desc_head[7:0], HALF[0] ? 1'b1 : 1'b0, desc_head[52:50],
@@ -71,7 +74,6 @@ module encoder_packer #(
     reg         s1_valid, s1_desc, s1_last;
     reg  [2:0]  s1_hits;
     reg  [20:0] s1_hashes;
-    integer n;
 
     always @(posedge clk) begin
         if (reset || flush)
@@ -80,7 +82,8 @@ module encoder_packer #(
             s1_valid <= group_valid;
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : signed_residuals
+        integer n;
         for (n = 0; n < 9; n = n + 1)
             residuals[11*n +: 11] <= group_negatives[n] ? 11'd0 - group_magnitudes[11*n +: 11]
                                                         : group_magnitudes[11*n +: 11];
@@ -113,7 +116,8 @@ module encoder_packer #(
             s2_valid <= s1_valid;
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : block_pack
+        integer n;
         for (n = 0; n < 3; n = n + 1)
             blocks[33*n +: 33] <= ({22'b0, residuals[33*n+22 +: 11] & mask_r} << shift_r) |
                                   ({22'b0, residuals[33*n+11 +: 11] & mask_g} << size_b) |
@@ -143,7 +147,8 @@ module encoder_packer #(
 
     reg  [28:0] header;
     reg  [4:0]  header_length;
-    always @(*) begin
+    always @(*) begin : header_build
+        integer n;
         header        = {26'b0, hit_flags};
         header_length = 5'd3;
         for (n = 0; n < 3; n = n + 1)

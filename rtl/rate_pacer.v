@@ -185,9 +185,8 @@ module rate_pacer #(
         end
     end
 
-    integer s;
-
-    always @(posedge clk) begin
+    always @(posedge clk) begin : kind_pipe
+        integer s;
         if (reset || clear) begin
             for (s = 1; s <= 3; s = s + 1)
                 stage_kind[s] <= KIND_NONE;
@@ -198,7 +197,8 @@ module rate_pacer #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : field_pipe
+        integer s;
         stage_queue[1]     <= issue_queue;
         stage_end[1]       <= issue_end;
         stage_chunk[1]     <= chunk[pick];

@@ -91,9 +91,8 @@ module rate_queues (
     wire [127:0] write_data    = write_from_stage ? staged_data[write_queue] : incoming_data;
     wire [1:0]   write_tag     = write_from_stage ? staged_tag[write_queue]  : incoming_tag;
 
-    integer q;
-
-    always @(posedge clk) begin
+    always @(posedge clk) begin : stage_update
+        integer q;
         if (reset || clear) begin
             staged <= 2'b00;
         end else begin
@@ -123,7 +122,8 @@ module rate_queues (
 
     wire [7:0] write_address = {write_queue, write_pointer[write_queue][6:0]};
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : pointer_update
+        integer q;
         if (reset || clear) begin
             write_pointer[0] <= 8'd0;
             write_pointer[1] <= 8'd0;

@@ -16,8 +16,6 @@ module scheduler_list (
     localparam S_APPLY  = 2'd2;
     localparam S_ABSORB = 2'd3;
 
-    integer s;
-
     // SLOTS
     reg       valid [0:8];
     reg [4:0] c0    [0:8];
@@ -62,7 +60,8 @@ module scheduler_list (
 
     reg [7:0] hit_0;
     reg [7:0] hit_1;
-    always @(*) begin
+    always @(*) begin : probe_hits
+        integer s;
         for (s = 0; s < 8; s = s + 1) begin
             hit_0[s] = valid[s] && (idle || dirty_0 != s[2:0]) &&
                        c0[s] <= probe_0[16:12] && probe_0[21:17] <= c1[s] &&
@@ -78,7 +77,8 @@ module scheduler_list (
 
     reg [2:0]  hit_0_index, hit_1_index;
     reg [25:0] hit_0_entry, hit_1_entry;
-    always @(*) begin
+    always @(*) begin : first_hits
+        integer s;
         hit_0_index = 3'd0;
         hit_1_index = 3'd0;
         hit_0_entry = 26'd0;
@@ -98,7 +98,8 @@ module scheduler_list (
     // EXTENSION, CONTAINMENT AND FREE SLOT
     reg [7:0] extend_hit;
     reg [7:0] free_slot;
-    always @(*) begin
+    always @(*) begin : extend_slots
+        integer s;
         for (s = 0; s < 8; s = s + 1) begin
             extend_hit[s] = valid[s] && (x_r0 == x_r1) && (x_r0 != 6'd0) &&
                             (r1[s] == x_r0 - 6'd1) && (c0[s] == x_c0) && (c1[s] == x_c1);
@@ -110,7 +111,8 @@ module scheduler_list (
     wire [7:0] free_first   = free_slot & (~free_slot + 8'd1);
 
     reg [2:0] extend_index, free_index;
-    always @(*) begin
+    always @(*) begin : extend_first_slot
+        integer s;
         extend_index = 3'd0;
         free_index = 3'd0;
         for (s = 0; s < 8; s = s + 1) begin
@@ -142,8 +144,29 @@ module scheduler_list (
     wire [3:0] scan_i = (state == S_APPLY) ? best_i : pair_i;
     wire [3:0] scan_j = (state == S_APPLY) ? best_j : pair_j;
 
-    wire [21:0] rect_i = {c0[scan_i], c1[scan_i], r0[scan_i], r1[scan_i]};
-    wire [21:0] rect_j = {c0[scan_j], c1[scan_j], r0[scan_j], r1[scan_j]};
+    // The scan indices run one past slot 8 after the last pair, so the reads
+    // are decoded against the nine slots and give zero beyond them.
+    reg [21:0] rect_i;
+    reg [21:0] rect_j;
+    reg [3:0]  age_i;
+    reg [3:0]  age_j;
+    always @(*) begin : pair_read
+        integer s;
+        rect_i = 22'd0;
+        rect_j = 22'd0;
+        age_i  = 4'd0;
+        age_j  = 4'd0;
+        for (s = 0; s < 9; s = s + 1) begin
+            if (scan_i == s)
+                rect_i = {c0[s], c1[s], r0[s], r1[s]};
+            if (scan_j == s)
+                rect_j = {c0[s], c1[s], r0[s], r1[s]};
+            if (best_i == s)
+                age_i = age[s];
+            if (best_j == s)
+                age_j = age[s];
+        end
+    end
 
     function [21:0] bounding_box(input [21:0] a, input [21:0] b);
         bounding_box = {(a[21:17] < b[21:17]) ? a[21:17] : b[21:17],
@@ -170,7 +193,7 @@ module scheduler_list (
     wire signed [13:0] added = $signed({3'b0, area_box}) - $signed({3'b0, area_i})
                                - $signed({3'b0, area_j});
 
-    wire [3:0] merge_age = (age[best_i] > age[best_j]) ? age[best_i] : age[best_j];
+    wire [3:0] merge_age = (age_i > age_j) ? age_i : age_j;
 
     // ABSORPTION PAIR
     // The first overlapping pair in list order involves a probed slot and the
@@ -195,7 +218,8 @@ module scheduler_list (
                                                                        : absorb_probe_age;
 
     // CONTROL
-    always @(posedge clk) begin
+    always @(posedge clk) begin : list_update
+        integer s;
         if (reset) begin
             state <= S_IDLE;
             dirty_1_valid <= 1'b0;

@@ -20,8 +20,6 @@ module scheduler_rows (
     output wire         idle
 );
 
-    integer k;
-
     // PIECE HAND-OFF
     wire piece_free = !piece_valid || piece_ready;
 
@@ -34,7 +32,8 @@ module scheduler_rows (
 
     reg [4:0] run_c0;
     reg [4:0] run_after;
-    always @(*) begin
+    always @(*) begin : run_find
+        integer k;
         run_c0 = 5'd0;
         for (k = 29; k >= 0; k = k - 1)
             if (work_mask[k])
@@ -63,7 +62,8 @@ module scheduler_rows (
     wire [4:0] half_hi = redo_half ? {columns, 1'b0} - 5'd1 : {1'b0, columns} - 5'd1;
 
     reg [7:0] redo_match;
-    always @(*) begin
+    always @(*) begin : redo_find
+        integer k;
         for (k = 0; k < 8; k = k + 1)
             redo_match[k] = active_rects[23*k+22] && redo_row_abandoned && !redo_done[k] &&
                             (active_rects[23*k+11 -: 6] <= redo_row) &&
@@ -77,7 +77,8 @@ module scheduler_rows (
 
     reg [4:0] match_c0;
     reg [4:0] match_c1;
-    always @(*) begin
+    always @(*) begin : match_find
+        integer k;
         match_c0 = 5'd0;
         match_c1 = 5'd0;
         for (k = 0; k < 8; k = k + 1)

@@ -33,8 +33,6 @@ module scheduler_select (
     output wire         busy
 );
 
-    integer k;
-
     localparam B_IDLE  = 2'd0;
     localparam B_LINE  = 2'd1;
     localparam B_FRAME = 2'd2;
@@ -124,7 +122,8 @@ module scheduler_select (
 
     reg [5:0] entry_tiles    [0:7];
     reg [1:0] entry_segments [0:7];
-    always @(*) begin
+    always @(*) begin : entry_sizes
+        integer k;
         for (k = 0; k < 8; k = k + 1) begin
             entry_tiles[k] = 6'd0;
             entry_segments[k] = 2'd0;
@@ -193,14 +192,17 @@ module scheduler_select (
 
     // PICK ORDER
     reg [7:0] pick_match;
-    always @(*)
+    always @(*) begin : pick_find
+        integer k;
         for (k = 0; k < 8; k = k + 1)
             pick_match[k] = source_valid[k] && !visited[k] && source_entries[26*k+25 -: 4] == pick_age;
+    end
 
     wire [7:0] pick_first = pick_match & (~pick_match + 8'd1);
 
     reg [25:0] pick_entry;
-    always @(*) begin
+    always @(*) begin : pick_select
+        integer k;
         pick_entry = 26'd0;
         for (k = 0; k < 8; k = k + 1)
             if (pick_first[k])
@@ -280,7 +282,8 @@ module scheduler_select (
     end
 
     // SELECTION AND FIT
-    always @(posedge clk) begin
+    always @(posedge clk) begin : selection
+        integer k;
         if (reset) begin
             state <= S_IDLE;
             list_clear <= 1'b0;
@@ -438,7 +441,9 @@ module scheduler_select (
                 S_ISSUE: begin
                     if (admit_valid) begin
                         admit_valid <= 1'b0;
-                        next_rects[23*count +: 23] <= {1'b1, admit_rect};
+                        for (k = 0; k < 8; k = k + 1)
+                            if (count == k)
+                                next_rects[23*k +: 23] <= {1'b1, admit_rect};
                         count <= count + 4'd1;
                     end else if (remainder_count == 2'd0) begin
                         state <= S_PICK;

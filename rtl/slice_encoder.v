@@ -84,9 +84,17 @@ module slice_encoder #(
         end
     end
 
-    always @(posedge clk)
-        if (accept)
-            pairs[62*(kill ? 4'd0 : pair_write) +: 62] <= word;
+    // Each slot is written under its own enable. A store through a part-select
+    // with a variable base becomes a shift with negative offsets in the Yosys
+    // netlist, which Verilator evaluates wrongly, so every store uses constant offsets.
+    wire [3:0] write_slot = kill ? 4'd0 : pair_write;
+
+    always @(posedge clk) begin : pair_store
+        integer slot;
+        for (slot = 0; slot < 16; slot = slot + 1)
+            if (accept && write_slot == slot)
+                pairs[62*slot +: 62] <= word;
+    end
 
     wire        head_valid = pair_count != 5'd0;
     wire [61:0] head_word  = pairs[62*pair_read +: 62];
