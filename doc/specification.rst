@@ -467,6 +467,14 @@ follows, so no transfer is lost and none is repeated with old data.
 
 Status goes from the core to ``clk_cfg`` the same way, as a snapshot of the
 status registers and of the event flags collected since the last snapshot.
+The core sends a snapshot whenever a field changes or an event is pending,
+and after every configuration transfer that it takes, so that the status
+registers are refreshed after a register-side reset (which also starts a
+configuration transfer). Until then they read their reset values.
+
+The register side sets ``IRQ_STATUS.pending`` when a snapshot carries the
+event that ``list_pending`` rose, or when its own copy of ``list_pending``
+goes from 0 to 1, as it can after a register-side reset.
 
 Throughput
 ----------

@@ -223,7 +223,11 @@ module register_port (
     // A cause that arrives in the cycle of its clear stays set.
     reg  [1:0] irq_status;
     wire [1:0] irq_clear  = (write && request_index == IRQ_STATUS) ? request_data[1:0] : 2'b00;
-    wire [1:0] irq_cause  = status_capture ? status_data[3:2] : 2'b00;
+    // A snapshot also raises the pending cause when it turns this side's copy
+    // of list_pending from 0 to 1, which after a reset of this side is the
+    // only sign of a list the core flagged before.
+    wire       pending_copy_rose = status_capture && status_data[0] && !list_pending;
+    wire [1:0] irq_cause  = status_capture ? {status_data[3], status_data[2] || pending_copy_rose} : 2'b00;
     wire [1:0] irq_status_next = (irq_status & ~irq_clear) | irq_cause;
     wire [1:0] irq_enable_next = (write && request_index == IRQ_ENABLE) ? request_data[1:0] : irq_enable;
 

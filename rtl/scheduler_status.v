@@ -14,6 +14,7 @@ module scheduler_status (
     input  wire [7:0]   list_rate,
     input  wire [7:0]   list_number,
     input  wire [7:0]   wake_cycles,
+    input  wire         config_ack,
     output reg          status_request,
     output reg  [105:0] status_data,
     input  wire         status_ack,
@@ -49,6 +50,7 @@ module scheduler_status (
     reg event_pending;
     reg event_abandon;
     reg snapshot_owed;     // one snapshot after reset brings the register side to reset values
+    reg config_ack_seen;
 
     wire [105:0] live = {frame_count, wake_cycles, list_number, list_rate, list_count,
                          abandon_count, frame_period, line_period,
@@ -59,7 +61,8 @@ module scheduler_status (
                 (changed || event_pending || event_abandon || snapshot_owed);
 
     assign busy = status_request || ack_synced || changed ||
-                  event_pending || event_abandon || snapshot_owed;
+                  event_pending || event_abandon || snapshot_owed ||
+                  (config_ack && !config_ack_seen);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -67,7 +70,9 @@ module scheduler_status (
             event_pending <= 1'b0;
             event_abandon <= 1'b0;
             snapshot_owed <= 1'b1;
+            config_ack_seen <= 1'b0;
         end else begin
+            config_ack_seen <= config_ack;
             if (send) begin
                 status_data <= live;
                 status_request <= 1'b1;
@@ -78,6 +83,11 @@ module scheduler_status (
                 event_pending <= event_pending || pending_rose;
                 event_abandon <= event_abandon || abandon_0 || abandon_1;
             end
+
+            // Every configuration transfer taken is answered by a snapshot,
+            // so the register side is refreshed after a reset of its own.
+            if (config_ack && !config_ack_seen)
+                snapshot_owed <= 1'b1;
 
             if (status_request && ack_synced)
                 status_request <= 1'b0;

@@ -316,6 +316,7 @@ module update_scheduler (
         .list_rate       (next_rate),
         .list_number     (next_number),
         .wake_cycles     (wake_cycles),
+        .config_ack      (core_config_ack),
         .status_request  (status_request),
         .status_data     (status_data),
         .status_ack      (status_ack),
