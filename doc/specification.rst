@@ -383,11 +383,11 @@ after its terms fall, so that a last pulse into the region is sampled:
 With ``clk_pix`` stopped and no update in flight every region is idle and
 the root gate closes. A word written into the empty FIFO is seen by the
 always-on synchronizer two cycles later, the root enable rises in the next
-cycle, the gated clock runs one cycle after that, and the word is read in
-the next: five core cycles, against six allowed.
+cycle, and the word is read on the first edge of the gated clock: four core
+cycles, against six allowed.
 
 ``WAKE_CYCLES`` reports the largest wake latency seen since the last core
-reset: core cycles from the first edge that samples a changed write pointer
+reset, counted from the synchronizer's output and adding its two stages: core cycles from the first edge that samples a changed write pointer
 to the edge that reads the first word, plus one for the part cycle in which
 the pixel was written.
 
