@@ -387,9 +387,11 @@ cycle, and the word is read on the first edge of the gated clock: four core
 cycles, against six allowed.
 
 ``WAKE_CYCLES`` reports the largest wake latency seen since the last core
-reset, counted from the synchronizer's output and adding its two stages: core cycles from the first edge that samples a changed write pointer
+reset: core cycles from the first edge that samples a changed write pointer
 to the edge that reads the first word, plus one for the part cycle in which
-the pixel was written.
+the pixel was written. The counter starts at the synchronizer's output and
+adds its two stages, so it assumes the two-flop synchronizer that the design
+has. The wake measurement of our own observes the FIFO itself.
 
 Resets
 ------
