@@ -21,19 +21,22 @@ run            what it shows
 workload       a 3,840 x 64 stripe at 475 MHz with ``pix_valid`` high in every cycle, coded as
                a full update; ``FIGURE pixel_rate_mpps``; then an idle stretch with ``clk_pix``
                stopped, a one-word wake, and ``FIGURE max_wake_cycles`` from ``WAKE_CYCLES``
-basic          small frames with a window offset, changing tiles and register accesses;
-               every packet compared
-many_regions   more than 8 dirty regions in one frame: merging and disjointness
+basic          short frames of eight columns a half with a window offset, gaps in ``pix_valid``
+               inside the window, changing tiles, register accesses and a window moved between
+               frames; every packet compared
+many_regions   more than 8 dirty regions in one frame of 19 tile rows: merging, absorption and
+               disjointness, with rectangles below tile row 16
 narrow_grant   full-width rows at a grant below 15 Gbit/s (review R1) and a first frame after
                reset that does not fit at 8 bits per pixel (R3): split, oldest first, bound
-backpressure   ``tl_ready`` held low in mid-update (R2): signatures stay right, abandoned rows
-               are sent again
+backpressure   ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
+               right, abandoned rows are sent again, each rebuilt from its own columns
 pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
 grant_change   the grant lowered in mid-frame (R5)
 reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
-               the first cycle after it (R7); a core reset with a packet open on ``tl_``
+               the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
+               lacks exactly one word, so it is closed with two
 reset_pix      pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
-reset_tl       transport reset alone in mid-packet
+reset_tl       transport reset alone in mid-packet, with the queues full
 reset_cfg      register-side reset alone; configuration is sent again
 reset_random   all resets at their minimum lengths, alone and together, from a random start
                state and at each cycle of a transfer between clocks
@@ -43,7 +46,8 @@ Checks beyond the expected packets
 ----------------------------------
 
 Besides comparing every word, the testbench checks the port protocol, the
-registers, that no control output is unknown after reset, and that the
+registers, that no control output is unknown after reset, that a packet
+closed by a core reset never has the length its header states, and that the
 rectangles of each list are disjoint: every first packet of a segment line
 is compared with the other segments of its list on the same line and half.
 That last check was seen to fail on a bad input, a copy of the testbench
@@ -61,7 +65,9 @@ model and read by the testbench with ``$readmemh``:
     7 lines a frame; 8 blank cycles after each frame; 9 pixel seed;
     10 expected words of half 0; 11 expected words of half 1;
     12 register writes; 13 expected ``P_line``; 14 expected bit rate of the
-    first non-empty list.
+    first non-empty list; 15 idle cycles inside the window of every line,
+    spread evenly and taken from the blank cycles after it, so the line period
+    stays the same.
 ``versions.mem``
     one 120-bit line for each frame ``f``, tile row ``r`` (0 to 63) and half
     ``h``, at line ``(64 f + r) * 2 + h``: byte ``c`` (bits ``8c+7 .. 8c``) is
@@ -75,7 +81,9 @@ model and read by the testbench with ``$readmemh``:
     applied when that frame's line starts (line 0xFFFF: in the blanking after
     the frame). Kinds: 1 core reset, 2 pixel reset, 3 transport reset,
     4 register reset (argument: length in cycles of that clock, 0 for the
-    minimum); 5 ``tl_ready`` low until the event of kind 6; 6 ``tl_ready``
+    minimum); 5 ``tl_ready`` low until the event of kind 6 (argument 1: from
+    the first word offered after which one more word completes its packet,
+    seen within 200 ns); 6 ``tl_ready``
     high again; 7 ``clk_pix`` stopped for ``argument`` microseconds; 8 all four
     resets together at their minimum lengths. A line of zeros ends the list.
 ``expected_h0.mem``, ``expected_h1.mem``
@@ -104,4 +112,6 @@ unsigned arithmetic:
 * ``t = 3``, text: ``R = G = B = (x mod 7 < 2 or y mod 9 = 0) ? 60 : 980``.
 
 Pixels outside the window use pattern ``t = 2`` with ``v = 255`` at their
-raw position.
+raw position. The testbench takes the window from its own register writes at
+each frame start, so a window that moves but keeps its size carries the same
+active pixels.

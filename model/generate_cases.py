@@ -26,10 +26,10 @@ RESET_BLANK = 9520  # 20.0 us, for a reset in the blanking
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
-           frame_blank=FRAME_BLANK):
+           frame_blank=FRAME_BLANK, line_gaps=0):
     return dict(width=width, height=height, window_x=window_x, window_y=window_y,
                 valid_cycles=(window_x + width) // 2 + right, blank_cycles=line_blank,
-                lines=window_y + height + lines_after, frame_blank=frame_blank)
+                lines=window_y + height + lines_after, frame_blank=frame_blank, line_gaps=line_gaps)
 
 
 # One tile column a half, two tile rows, 74 cycles a line (P_line 128).
@@ -115,7 +115,9 @@ def workload():
 
 
 def basic():
-    settings = stream(256, 128, 4, window_x=32, window_y=2, right=2, lines_after=1)
+    # Eight columns a half, the last one 104 pixels wide, and a partial second row.
+    # Column 5 stays unchanged through frame 1, so its stored signature must hold.
+    settings = stream(1000, 72, 4, window_x=32, window_y=2, right=2, lines_after=1, line_gaps=2)
     start = base_versions(1)
     changes = {
         1: [(0, 0, 1), (0, 1, 0), (1, 0, 0), (1, 0, 1), (1, 1, 1)],
@@ -123,56 +125,67 @@ def basic():
         3: [(0, 0, 0)],
     }
     versions = sequence(4, start, changes)
+    # The window moves before frame 3 but keeps its size, so the same frame must be coded.
     writes = [
         (1, 70, REG_CONTROL, 1),
         (3, IN_BLANK, REG_IRQ_ENABLE, 1),
+        (3, IN_BLANK, REG_WINDOW_X, 34),
+        (3, IN_BLANK, REG_WINDOW_Y, 3),
     ]
     return make_case("basic", settings, 4, versions, 1800, writes=writes)
 
 
-def many_regions_pattern(columns, rows):
+def many_regions_pattern(columns, low_rows, high_rows):
     # Search, with a fixed seed, for a frame of dirty tiles whose runs overflow the list and
     # force a merge whose bounding box overlaps a third rectangle, which the same insertion
-    # then absorbs. Of those found, the one that leaves the most rectangles is taken.
+    # then absorbs. Some of the rows lie at tile row 16 or further, and an absorption of
+    # other slots must find such a rectangle in slot 5 and leave it in place there, because
+    # the slots that an absorption does not write must keep every bit of their rows. Of those
+    # found, the one that leaves such rectangles untouched in the most slots is taken.
     generator = random.Random(7)
     best = None
     for _ in range(20000):
-        masks = [generator.getrandbits(2 * columns) for _ in range(rows)]
+        rows = sorted(generator.sample(range(low_rows), generator.randrange(low_rows // 2))) + high_rows
+        masks = {row: generator.getrandbits(2 * columns) for row in rows}
         building = BuildingList()
         runs = 0
         resolved = 0
+        kept = set()
         try:
-            for row, mask in enumerate(masks):
-                for c0, c1 in mask_runs(mask, 2 * columns):
+            for row in rows:
+                for c0, c1 in mask_runs(masks[row], 2 * columns):
                     before = dict(building.stats)
+                    high = [(i, slot.key()) for i, slot in building.occupied() if slot.r0 >= 16]
                     building.insert(Rect(c0, c1, row, row))
                     runs += 1
+                    if building.stats["absorbed"] > before["absorbed"]:
+                        kept |= {i for i, key in high
+                                 if building.slots[i] is not None and building.slots[i].key() == key}
                     if (building.stats["merge_overlaps"] > before["merge_overlaps"]
                             and building.stats["absorbed"] > before["absorbed"]):
                         resolved += 1
         except ModelError:
             continue
-        left = len(building.occupied())
-        if runs >= 9 and resolved and (best is None or left > best[0]):
-            best = (left, masks)
+        if runs >= 9 and resolved and 5 in kept and (best is None or len(kept) > best[0]):
+            best = (len(kept), masks)
     if best is None:
         raise ModelError("no many_regions pattern found")
     return best[1]
 
 
 def many_regions():
-    # Partial last column (16 pixels) and row (8 lines) give four columns and three rows
-    # in a short frame.
-    settings = stream(400, 136, 4)
-    columns = 4
-    masks = many_regions_pattern(columns, 3)
+    # Two columns a half, the second only 2 pixels wide, and 19 tile rows, the last one line
+    # high. The rows stay short so that the tall frame costs little.
+    settings = stream(130, 1153, 2)
+    columns = 2
+    masks = many_regions_pattern(columns, 16, [16, 17, 18])
     tiles = []
-    for row, mask in enumerate(masks):
+    for row, mask in masks.items():
         for g in range(2 * columns):
             if mask >> g & 1:
                 tiles.append((g // columns, row, g % columns))
     versions = sequence(3, base_versions(2), {1: tiles})
-    return make_case("many_regions", settings, 3, versions, 2400)
+    return make_case("many_regions", settings, 3, versions, 6000)
 
 
 def narrow_grant():
@@ -189,7 +202,9 @@ def backpressure():
         2: [(0, 1, 0), (1, 0, 0)],
     }
     versions = sequence(4, base_versions(5), changes)
-    events = [(1, 0, EVENT_TL_LOW, 0), (1, IN_BLANK, EVENT_TL_HIGH, 0)]
+    # tl_ready is low through frame 2, which codes the two rectangles of frame 1's changes, so
+    # the redo must rebuild each one from its own columns.
+    events = [(2, 0, EVENT_TL_LOW, 0), (2, IN_BLANK, EVENT_TL_HIGH, 0)]
     return make_case("backpressure", settings, 4, versions, 3000, events=events)
 
 
@@ -215,8 +230,10 @@ def grant_change():
 def reset_core():
     settings = narrow(frame_blank=RESET_BLANK)
     versions = sequence(6, base_versions(8), {4: [(1, 0, 0)]})
+    # tl_ready falls on a word after which one more word completes its packet, so the core
+    # reset must close that packet with two words.
     events = [
-        (1, 60, EVENT_TL_LOW, 0),
+        (1, 60, EVENT_TL_LOW, 1),
         (1, 62, EVENT_CORE_RESET, 0),
         (1, 64, EVENT_TL_HIGH, 0),
         (3, IN_BLANK, EVENT_CORE_RESET, 0),
@@ -239,8 +256,9 @@ def reset_pix():
 def reset_tl():
     settings = narrow()
     versions = sequence(4, base_versions(10), {2: [(0, 1, 0)]})
+    # The queues fill well before the reset, which must hand the encoders back all their credits.
     events = [
-        (1, 60, EVENT_TL_LOW, 0),
+        (1, 20, EVENT_TL_LOW, 0),
         (1, 61, EVENT_TL_RESET, 0),
         (1, 62, EVENT_TL_HIGH, 0),
     ]
@@ -373,7 +391,7 @@ def write_case(run, folder):
     params = [
         case.frames, case.width, case.height, case.window_x, case.window_y, case.valid_cycles,
         case.blank_cycles, case.lines, case.frame_blank, case.seed, len(run.expected[0]),
-        len(run.expected[1]), len(case.writes), run.line_period(), first_rate,
+        len(run.expected[1]), len(case.writes), run.line_period(), first_rate, case.line_gaps,
     ]
     write_mem(os.path.join(folder, "params.mem"), [f"{p:08x}" for p in params])
 

@@ -615,7 +615,7 @@ def round_measured(period, step, guard, what):
 # CASE RUN
 class Case:
     def __init__(self, name, width, height, window_x, window_y, valid_cycles, blank_cycles, lines,
-                 frame_blank, seed, frames, versions, writes, events):
+                 frame_blank, seed, frames, versions, writes, events, line_gaps=0):
         self.name = name
         self.width = width
         self.height = height
@@ -630,6 +630,7 @@ class Case:
         self.versions = versions
         self.writes = writes
         self.events = events
+        self.line_gaps = line_gaps
 
     def window(self):
         return {
@@ -678,6 +679,9 @@ class Run:
             raise ModelError("valid cycles a line do not cover the window")
         if case.lines < case.window_y + case.height:
             raise ModelError("lines a frame do not cover the window")
+        # Gaps inside a line are taken from its blank, so the line period stays.
+        if case.line_gaps > case.blank_cycles:
+            raise ModelError("more gaps inside a line than blank cycles after it")
         if case.frame_blank * PIX_PERIOD_PS < 4_000_000:
             raise ModelError("frame blanking shorter than 4 us")
         for position, (frame, line, kind, _) in enumerate(case.events):
@@ -779,8 +783,16 @@ class Run:
 
         # Frame start on both sides
         window = {a: self.registers[a] for a in case.window()}
+        if (window[REG_WINDOW_WIDTH], window[REG_WINDOW_HEIGHT]) != (case.width, case.height):
+            raise ModelError(f"window size at frame {frame} differs from the case's window")
         if window != case.window():
-            raise ModelError(f"window registers at frame {frame} differ from the case's window")
+            # Pixels follow the active position, so a moved window codes the same frame. Event
+            # lines are counted from the case's window, so the two do not mix.
+            if case.events:
+                raise ModelError(f"window moved at frame {frame} in a case with events")
+            if (window[REG_WINDOW_X] % 2 or 2 * case.valid_cycles < window[REG_WINDOW_X] + case.width
+                    or case.lines < window[REG_WINDOW_Y] + case.height):
+                raise ModelError(f"window at frame {frame} leaves the stream")
         grant = self.registers[REG_GRANT]
         frame_full = self.full_update or self.full_update_request
         self.full_update = False

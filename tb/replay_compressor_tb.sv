@@ -125,6 +125,7 @@ module replay_compressor_tb;
   int active_height;
   int valid_cycles;
   int line_blank;
+  int line_gaps;
   int lines_per_frame;
   int frame_blank;
   int unsigned pixel_seed;
@@ -177,7 +178,7 @@ module replay_compressor_tb;
     $readmemh({case_dir, "/expected_h0.mem"}, expected_h0);
     $readmemh({case_dir, "/expected_h1.mem"}, expected_h1);
 
-    for (int i = 0; i < 15; i++)
+    for (int i = 0; i < 16; i++)
       if (params[i] === 32'hFFFF_FFFF || $isunknown(params[i]))
         fail($sformatf("params.mem has no word %0d", i));
     frame_count       = params[0];
@@ -191,6 +192,7 @@ module replay_compressor_tb;
     expected_words[0] = params[10];
     expected_words[1] = params[11];
     write_count       = params[12];
+    line_gaps         = params[15];
 
     if (frame_count < 1 || frame_count > MAX_FRAMES)
       fail($sformatf("params.mem gives %0d frames", frame_count));
@@ -198,6 +200,8 @@ module replay_compressor_tb;
       fail("expected words exceed the testbench's arrays");
     if (write_count > MAX_WRITES)
       fail("register writes exceed the testbench's array");
+    if (line_gaps > line_blank)
+      fail($sformatf("params.mem gives %0d gaps a line with %0d blank cycles", line_gaps, line_blank));
     for (int i = 0; i < write_count && i < MAX_WRITES; i++)
       if (writes[i] === '1 || $isunknown(writes[i]))
         fail($sformatf("writes.mem has no line %0d", i));
@@ -707,6 +711,9 @@ module replay_compressor_tb;
     if (closing_allowed && received[received_length-1] === 128'b0
         && (received_length != count + 1 || next_packet[half] >= packet_total[half]
             || !received_equals(half, next_packet[half]))) begin
+      if (received_length == count + 1)
+        fail($sformatf("a packet closed after a core reset has the %0d words its header states, header %032h",
+                       received_length, header));
       packets_closed++;
       closing_allowed = 1'b0;
       return;
@@ -993,7 +1000,8 @@ module replay_compressor_tb;
         apply_reset(kind, argument);
       end
       EVENT_READY_LOW: begin
-        @(negedge clk_tl);
+        if (argument == 1) wait_one_word_left();
+        else @(negedge clk_tl);
         tl_ready = 1'b0;
       end
       EVENT_READY_HIGH: begin
@@ -1005,6 +1013,25 @@ module replay_compressor_tb;
       end
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
+  endtask
+
+  // Returns at the falling edge of clk_tl before a word is offered after which
+  // exactly one word completes its packet.
+  task automatic wait_one_word_left();
+    real limit;
+    int taken;
+    limit = $realtime + 200.0;
+    forever begin
+      @(negedge clk_tl);
+      taken = tl_start ? 1 : received_length + 1;
+      if (tl_valid === 1'b1 && (tl_start || packet_open)
+          && taken == (tl_start ? tl_data[63:59] : received[0][63:59]))
+        return;
+      if ($realtime > limit) begin
+        fail("no packet offered its last word but one within 200 ns");
+        return;
+      end
+    end
   endtask
 
   task automatic run_events(input int frame, input logic [15:0] line);
@@ -1097,6 +1124,10 @@ module replay_compressor_tb;
         fail("the window written before the first frame differs from params.mem");
       for (int line = 0; line < lines_per_frame; line++) begin
         for (int cycle = 0; cycle < valid_cycles; cycle++) begin
+          if (gap_before(cycle)) begin
+            @(negedge clk_pix);
+            idle_pixels();
+          end
           @(negedge clk_pix);
           pix_valid       = 1'b1;
           pix_line_start  = cycle == 0;
@@ -1113,7 +1144,7 @@ module replay_compressor_tb;
               line_job(frame, line);
             join_none
         end
-        repeat (line_blank) begin
+        repeat (line_blank - line_gaps) begin
           @(negedge clk_pix);
           idle_pixels();
         end
@@ -1136,6 +1167,17 @@ module replay_compressor_tb;
       end
     end
   endtask
+
+  // Gaps inside the window move no position, and the line period stays as
+  // the case states because each gap is taken from the blank after the line.
+  function automatic bit gap_before(input int cycle);
+    int first, span;
+    first = window_x / 2;
+    span = window_width / 2;
+    for (int gap = 1; gap <= line_gaps; gap++)
+      if (cycle == first + gap * span / (line_gaps + 1)) return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic idle_pixels();
     pix_valid       = 1'b0;
