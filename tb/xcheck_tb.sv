@@ -4,15 +4,16 @@
 module xcheck_tb;
 
     // CLOCKS
+    // Unrelated phases, as in the main testbench
     logic clk_core = 1'b0;
     logic clk_pix  = 1'b0;
     logic clk_tl   = 1'b0;
     logic clk_cfg  = 1'b0;
 
-    always #0.588 clk_core = ~clk_core;
-    always #1.0525 clk_pix = ~clk_pix;
-    always #0.8 clk_tl = ~clk_tl;
-    always #2.5 clk_cfg = ~clk_cfg;
+    initial begin #0.21; forever #0.588 clk_core = ~clk_core; end
+    initial begin #0.67; forever #1.0525 clk_pix = ~clk_pix; end
+    initial begin #0.43; forever #0.8 clk_tl = ~clk_tl; end
+    initial begin #1.19; forever #2.5 clk_cfg = ~clk_cfg; end
 
     // PORTS
     logic         rst_core_n = 1'b0;
@@ -70,68 +71,157 @@ module xcheck_tb;
         .rst_core_n      (rst_core_n)
     );
 
-    // CHECK WINDOW
+    // RESETS
+    // Every reset is asserted from the start, with every flop unknown, and
+    // held for exactly its minimum length in cycles of its own clock.
+    localparam int CORE_RESET_CYCLES = 16;
+    localparam int PIX_RESET_CYCLES  = 8;
+    localparam int TL_RESET_CYCLES   = 8;
+    localparam int CFG_RESET_CYCLES  = 8;
+
+    initial begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        rst_core_n <= 1'b1;
+    end
+
+    initial begin
+        repeat (PIX_RESET_CYCLES) @(posedge clk_pix);
+        rst_pix_n <= 1'b1;
+    end
+
+    initial begin
+        repeat (TL_RESET_CYCLES) @(posedge clk_tl);
+        rst_tl_n <= 1'b1;
+    end
+
+    initial begin
+        repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
+        rst_cfg_n <= 1'b1;
+    end
+
+    // CHECKS
+    // Each port's control outputs are checked at every edge of its clock
+    // from the release of its own reset on.
+    localparam int REPORT_LIMIT = 10;          // unknown samples reported one by one
+
     int failures = 0;
-    int samples = 0;
-    logic checking = 1'b0;
+    int tl_samples = 0;
+    int cfg_samples = 0;
 
     always @(posedge clk_tl) begin
-        if (checking) begin
-            samples++;
+        if (rst_tl_n) begin
+            tl_samples++;
             if ($isunknown({tl_valid, tl_start, tl_end})) begin
                 failures++;
-                $error("tl control output unknown at %0t: valid %b start %b end %b", $time, tl_valid, tl_start, tl_end);
+                if (failures <= REPORT_LIMIT)
+                    $error("tl control output unknown at %0.3f ns: valid %b start %b end %b", $realtime,
+                           tl_valid, tl_start, tl_end);
             end
         end
     end
 
     always @(posedge clk_cfg) begin
-        if (checking) begin
-            samples++;
+        if (rst_cfg_n) begin
+            cfg_samples++;
             if ($isunknown({cfg_ack, cfg_irq, cfg_rdata})) begin
                 failures++;
-                $error("cfg output unknown at %0t: ack %b irq %b rdata %h", $time, cfg_ack, cfg_irq, cfg_rdata);
+                if (failures <= REPORT_LIMIT)
+                    $error("cfg output unknown at %0.3f ns: ack %b irq %b rdata %h", $realtime,
+                           cfg_ack, cfg_irq, cfg_rdata);
             end
         end
     end
 
+    // HANDSHAKES
+    // After the resets the register side sends the configuration to the core
+    // and the pixel side, the core answers with a status snapshot, and both
+    // FIFO reset handshakes clear their catchers. All is done once every
+    // level is low and both sides are configured.
+    localparam int  IDLE_CYCLES = 64;          // clk_cfg cycles every level must stay low
+    localparam real HANDSHAKE_LIMIT = 20000.0;  // ns
+
+    int   status_transfers = 0;
+    logic status_ack_before = 1'b0;
+
+    always @(posedge clk_cfg) begin
+        if (dut.status_ack === 1'b1 && status_ack_before === 1'b0)
+            status_transfers++;
+        status_ack_before <= dut.status_ack;
+    end
+
+    function automatic bit handshakes_idle();
+        return {dut.core_needs_config, dut.pix_needs_config,
+                dut.core_config_request, dut.core_config_ack,
+                dut.pix_config_request, dut.pix_config_ack,
+                dut.status_request, dut.status_ack,
+                dut.pix_reset_seen, dut.tl_reset_seen} === '0;
+    endfunction
+
+    task automatic wait_for_handshakes();
+        int quiet = 0;
+        while (quiet < IDLE_CYCLES || status_transfers == 0) begin
+            @(posedge clk_cfg);
+            quiet = handshakes_idle() ? quiet + 1 : 0;
+            if ($realtime > HANDSHAKE_LIMIT) begin
+                failures++;
+                $error("handshakes not finished after %0.0f ns: %0d status transfers, levels %b", HANDSHAKE_LIMIT,
+                       status_transfers,
+                       {dut.core_needs_config, dut.pix_needs_config,
+                        dut.core_config_request, dut.core_config_ack,
+                        dut.pix_config_request, dut.pix_config_ack,
+                        dut.status_request, dut.status_ack,
+                        dut.pix_reset_seen, dut.tl_reset_seen});
+                return;
+            end
+        end
+        $display("xcheck: handshakes done at %0.1f ns after %0d status transfers", $realtime, status_transfers);
+    endtask
+
     // REGISTER READ
-    task automatic read_register(input logic [9:0] address);
+    localparam int ACK_LIMIT = 8;              // clk_cfg cycles
+
+    task automatic read_register(input logic [9:0] address, output logic [31:0] value);
+        int waited = 0;
         @(posedge clk_cfg);
         cfg_req <= 1'b1;
         cfg_write <= 1'b0;
         cfg_addr <= address;
-        do @(posedge clk_cfg); while (!cfg_ack);
+        do begin
+            @(posedge clk_cfg);
+            waited++;
+        end while (cfg_ack !== 1'b1 && waited < ACK_LIMIT);
+        value = cfg_rdata;
+        if (cfg_ack !== 1'b1) begin
+            failures++;
+            $error("no acknowledge for a read of 0x%03h in %0d cycles", address, ACK_LIMIT);
+        end
         cfg_req <= 1'b0;
         @(posedge clk_cfg);
     endtask
 
     // SEQUENCE
     initial begin
-        // Resets at their minimum lengths, released in an order no domain relies on
-        #20;
-        rst_cfg_n = 1'b1;
-        #3;
-        rst_tl_n = 1'b1;
-        #7;
-        rst_pix_n = 1'b1;
-        #5;
-        rst_core_n = 1'b1;
+        logic [31:0] value;
 
-        // Allow every synchronizer, gate and handshake to settle
-        #200;
-        checking = 1'b1;
+        wait (rst_core_n && rst_pix_n && rst_tl_n && rst_cfg_n);
+        $display("xcheck: resets released by %0.1f ns", $realtime);
+        wait_for_handshakes();
 
-        read_register(10'h000);
-        read_register(10'h008);
-        read_register(10'h00C);
+        // Every register once, so that unknown read data shows at cfg_rdata
+        for (int index = 0; index < 16; index++) begin
+            read_register(10'(4 * index), value);
+            if (index == 2 && value[2:1] !== 2'b11) begin
+                failures++;
+                $error("STATUS reads %h: a side is not configured after the handshakes", value);
+            end
+        end
         #2000;
 
-        if (samples == 0) begin
-            $error("no samples taken");
+        if (tl_samples == 0 || cfg_samples == 0) begin
             failures++;
+            $error("no samples taken: tl %0d, cfg %0d", tl_samples, cfg_samples);
         end
-        $display("xcheck: %0d samples, %0d unknown", samples, failures);
+        $display("xcheck: %0d tl and %0d cfg samples, %0d failures", tl_samples, cfg_samples, failures);
         if (failures != 0)
             $display("XCHECK FAIL");
         else
