@@ -6,7 +6,7 @@ LOGS := $(BUILD)/logs
 include tools/tools.mk
 
 .PHONY: all synth floorplan place place_global cts_trial check-floorplan test-floorplan-check \
-        image ci-flow clean-flow FORCE
+        cts route eco finish gds layout image layout-image ci-flow clean-flow FORCE
 all: ci-flow
 
 # SOURCES
@@ -47,6 +47,16 @@ $(BUILD)/.place.stamp: $(BUILD)/3_place_global.odb FORCE
 	$(call stamp,$(BUILD)/3_place_global.odb $(BUILD)/1_synth.sdc flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
 $(BUILD)/.cts_trial.stamp: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb $(BUILD)/1_synth.sdc flow/cts_trial.tcl $(SETTINGS))
+$(BUILD)/.cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(BUILD)/1_synth.sdc flow/cts.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(BUILD)/1_synth.sdc flow/route.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.eco.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.finish.stamp: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_eco.odb $(BUILD)/1_synth.sdc flow/finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.gds.stamp: $(BUILD)/6_final.def FORCE
+	$(call stamp,$(BUILD)/6_final.def flow/gds.py $(SETTINGS))
 
 # STAGES
 $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(BUILD)/.synth.stamp
@@ -66,11 +76,34 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/.place.stamp
 $(BUILD)/4_cts_trial.odb: $(BUILD)/.cts_trial.stamp
 	$(PNR_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1 || { tail -20 $(LOGS)/4_cts_trial.log; exit 1; }
 
+$(BUILD)/4_cts.odb: $(BUILD)/.cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
+$(BUILD)/5_route.odb: $(BUILD)/.route.stamp
+	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+$(BUILD)/5_eco.odb: $(BUILD)/.eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+
+# The DEF and database are written before any extraction
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/.finish.stamp
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+
+$(BUILD)/6_final.gds: $(BUILD)/.gds.stamp
+	$(GDS_RUN) flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
+	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place_global: $(BUILD)/3_place_global.odb
 place: $(BUILD)/3_place.odb
 cts_trial: $(BUILD)/4_cts_trial.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+finish: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+layout: gds layout-image
 
 # CHECKS
 # Utilization is judged on the floorplan, the rest on the placed design
@@ -102,6 +135,12 @@ doc/images/placed.png: $(BUILD)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(BUILD)/3_place.def IMAGE=$@ \
 	    $(VIEWER) -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
 
+layout-image: doc/images/layout.png
+doc/images/layout.png: $(BUILD)/6_final.def flow/layout_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(BUILD)/6_final.def IMAGE=$@ \
+	    $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 || { tail $(LOGS)/layout_image.log; exit 1; }
+
 ci-flow: $(BUILD)/3_place.def check-floorplan test-floorplan-check
 
 clean-flow:
@@ -114,3 +153,42 @@ clean-flow:
 # SIGNOFF
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after another has failed, so that one run shows all
+# that is broken. Steps that read the placed design are skipped, and counted
+# as failed, once placement has failed.
+include tools/equiv.mk
+
+CI_LOGS := build/ci/logs
+CI_STEPS := bench place check-floorplan test-floorplan-check equiv early \
+            figure-wake test-figure-wake test-figure-trunk
+CI_AFTER_PLACE := check-floorplan equiv early
+CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk
+FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/figures.mk
+
+.PHONY: bench early ci
+
+bench:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci_early
+
+ci:
+	@mkdir -p $(CI_LOGS); failed=""; placed=yes; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    case " $(CI_AFTER_PLACE) " in *" $$step "*) if [ $$placed = no ]; then \
+	        printf 'ci %-22s SKIP  placement failed\n' $$step; failed="$$failed $$step"; continue; fi ;; esac; \
+	    case " $(CI_FIGURE_STEPS) " in *" $$step "*) run="$(FIGURE_MAKE)" ;; *) run="$(MAKE) --no-print-directory" ;; esac; \
+	    if $$run $$step > $(CI_LOGS)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    printf 'ci %-22s %s %5d s\n' $$step $$result $$(($$(date +%s) - start)); \
+	    if [ $$result = FAIL ]; then \
+	        failed="$$failed $$step"; [ $$step = place ] && placed=no; \
+	        tail -25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	[ -z "$$failed" ] && result=PASS || result=FAIL; \
+	printf 'ci %-22s %s %5d s\n' total $$result $$(($$(date +%s) - begin)); \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi

@@ -129,3 +129,71 @@ enables leave a register one cycle before the access. The register file
 model in ``models/`` has the macro's real ports (the kit's model does not).
 The fakeram models write a whole word; the kit's model ORs it into the old
 one, which ours does not.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. Cells count at the size of
+their scan twins, taps at the count the outline needs, and macros in full:
+
+=========================== ============
+item                        area (um2)
+=========================== ============
+standard cells and taps     14,586
+macros                      10,752
+total at 52% utilization    48,727
+core, 1.4:1                 261.0 x 186.6
+=========================== ============
+
+The die adds a margin of 2.16 um (eight rows) round the core. Macros are
+placed by script from the data flow, west to east, and found by their
+masters and instance names:
+
+=============================== ====== ============= ===== ====================================
+macro                           x (um) y (um)        orien faces
+=============================== ====== ============= ===== ====================================
+signature CRCs (256x256)          0.0  102.5         MY    signature logic to its east
+encoder 0 line buffer, even      71.2  102.5         MY    a 21 um channel with the odd buffer
+encoder 0 line buffer, odd      109.2  102.5         R0    the same channel
+encoder 0 cache copies          125.9  130.5, 158.5  MY    encoder 0's datapath to the east
+encoder 1 cache copies           71.2  0.0, 28.1     MY    encoder 1's datapath to the east
+encoder 1 line buffer, even     144.8  0.0           MY    a 21 um channel with the odd buffer
+encoder 1 line buffer, odd      182.8  0.0           R0    the same channel
+rate buffer (256x128)           244.3  0.0           R0    the pacer to its west
+=============================== ====== ============= ===== ====================================
+
+Coordinates are from the core's lower left corner. Every pin edge faces at
+least 15 um of free channel, which holds the hold buffers that the fakeram
+inputs need. The two 84 um macros of a column cannot stand one above the
+other in a 187 um core with room for logic between them, so the north and
+south rows are staggered.
+
+Pins follow the interfaces: ``pix_`` on the west edge below the signature
+macro, ``tl_`` on the east edge above the rate buffer, ``cfg_`` and
+``scan_`` on the north edge clear of the macros, and ``clk_core`` with
+``rst_core_n`` at the middle of the south edge, beside the root gate.
+
+Units start spread over their regions of the data flow but are free to
+leave them, since the placer fences every region it is given.
+
+Power grid: M1 and M2 rails along the rows, M5 and M6 straps (also over the
+macros, whose supply pins are on M4), an M8 and M9 mesh with M7 used only
+for via landings. Supplies enter on M9 at feed points on a 50 um grid, power
+and ground offset by 25 um, which stand for the bumps above the block.
+
+Clocking
+--------
+
+The root gate sits 2.3 um from the ``clk_core`` pin. A trunk of placed
+buffers on M6 and M7, with a double-width and double-spacing rule, feeds the
+five region gates, each placed at the centre of its region's leaves. Each
+gate's leaf tree is built on that gate's net alone. The always-on flops sit
+beside the root gate on a branch taken off before it and delayed to the leaf
+insertion.
+
+Budget at the slow corner: region gates at 150 ps (limit 180), leaf trees at
+190 ps, so that every leaf is reached by 350 ps. An enable launched at a leaf
+at up to 350 ps and captured at a region gate clocked at 150 ps has
+1,176 - 350 + 150 ps less the gate's setup, uncertainty and derate, about
+790 ps; at the root gate clocked at 10 ps, about 670 ps. Both are derived in
+the constraints note.

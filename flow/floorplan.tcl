@@ -8,7 +8,15 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
 read_verilog $results/1_synth.v
 link_design $::env(DESIGN_TOP)
+
+# A constraint whose objects are missing is only a warning in the timer, so
+# the read is captured and such a warning stops the stage.
+utl::teeStringBegin
 read_sdc $results/1_synth.sdc
+set sdc_log [utl::teeStringEnd]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|does nothing|names nothing)} $sdc_log]
+if {$unmatched} { error "$unmatched constraints match nothing" }
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -76,6 +84,13 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# Origins snap to the M4 track pitch, where the macros' pins then lie on
+# tracks; pins off the tracks leave the detailed router no access point.
+# Macros on a core edge go first, and one that would overlap a macro placed
+# before it, or come closer than the 72 nm that M4 asks between wide shapes,
+# moves away from it by whole pitches.
+set pin_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitchY]) / $dbu}]
+set targets {}
 foreach entry $macro_plan {
     lassign $entry pattern orient x_expr y_expr
     set found {}
@@ -85,9 +100,37 @@ foreach entry $macro_plan {
     if {[llength $found] != 1} {
         error "macro plan: $pattern matches [llength $found] macros"
     }
-    set inst [lindex $found 0]
     set x [expr {$core_x + [expr $x_expr]}]
     set y [expr {$core_y + [expr $y_expr]}]
+    lappend targets [list [lindex $found 0] $orient $x $y]
+}
+set core_top [expr {$core_y + $H}]
+set ordered {}
+foreach target $targets {
+    lassign $target inst orient x y
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    lappend ordered [list {*}$target [expr {min($y - $core_y, $core_top - $y - $height)}]]
+}
+set placed_boxes {}
+foreach target [lsort -real -index 4 $ordered] {
+    lassign $target inst orient x y
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {round($y / $pin_pitch) * $pin_pitch}]
+    if {$y + $height > $core_top + 1e-6} { set y [expr {$y - $pin_pitch}] }
+    if {$y < $core_y - 1e-6} { set y [expr {$y + $pin_pitch}] }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach box $placed_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x1 - 1e-6 && $x0 < $x + $width - 1e-6 && $y < $y1 + 0.072 && $y0 < $y + $height + 0.072} {
+                set y [expr {$y + $height / 2 < ($y0 + $y1) / 2 ? $y - $pin_pitch : $y + $pin_pitch}]
+                set moved 1
+            }
+        }
+    }
+    lappend placed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set halo [expr {round($macro_halo * $dbu)}]
@@ -96,6 +139,44 @@ foreach entry $macro_plan {
 foreach inst $macros {
     if {![$inst isPlaced]} { error "macro [$inst getName] has no place in the plan" }
 }
+
+# MACRO LEGALITY
+set core_box [$block getCoreArea]
+set illegal 0
+foreach inst $macros {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+        || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        puts "macro $name lies outside the core"
+        incr illegal
+    }
+    set orient [$inst getOrient]
+    set allowed [expr {
+        $orient eq "R0"
+        || ($orient eq "MX" && [$master getSymmetryX])
+        || ($orient eq "MY" && [$master getSymmetryY])
+        || ($orient eq "R180" && [$master getSymmetryX] && [$master getSymmetryY])
+        || ($orient in {R90 R270 MXR90 MYR90} && [$master getSymmetryR90])}]
+    if {!$allowed} {
+        puts "macro $name: orientation $orient is not allowed by [$master getName]"
+        incr illegal
+    }
+    if {![$inst isFixed]} {
+        puts "macro $name is not fixed"
+        incr illegal
+    }
+    foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            puts "macro $name overlaps [$other getName]"
+            incr illegal
+        }
+    }
+}
+if {$illegal} { error "$illegal macro placement faults" }
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -125,6 +206,24 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 # SCAN FLOPS
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# SUPPLY CHECKS
+# The swapped flops are new instances and start with their supply pins open
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            if {[incr unconnected] <= 10} { puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open" }
+        }
+    }
+}
+if {$unconnected} { error "$unconnected supply pins are not on their supply net" }
+check_power_grid -net $power_net -floorplanning
+check_power_grid -net $ground_net -floorplanning
 
 # REPORT
 set cell_area 0.0

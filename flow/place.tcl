@@ -9,7 +9,15 @@ if {$step eq "global"} {
 } else {
     read_db $results/3_place_global.odb
 }
+
+# A constraint whose objects are missing is only a warning in the timer, so
+# the read is captured and such a warning stops the stage.
+utl::teeStringBegin
 read_sdc $results/1_synth.sdc
+set sdc_log [utl::teeStringEnd]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|does nothing|names nothing)} $sdc_log]
+if {$unmatched} { error "$unmatched constraints match nothing" }
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -58,6 +66,31 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# STAGE CHECKS
+# Stitching and repair add buffers whose supply pins start open
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            if {[incr unconnected] <= 10} { puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open" }
+        }
+    }
+}
+if {$unconnected} { error "$unconnected supply pins are not on their supply net" }
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+# The reset inputs carry only their set_max_delay bounds, so input delays are
+# not asked for.
+if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
+        -loops -generated_clocks -clock_gating]} {
+    error "the constraints leave gaps, see check_setup above"
+}
+
 # REPORT
 estimate_parasitics -placement
 set report [open $reports/place_timing.rpt w]
@@ -76,3 +109,4 @@ report_design_area > $reports/place_area.rpt
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
+write_verilog $results/3_place.v

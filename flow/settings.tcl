@@ -80,9 +80,17 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
 set power_only_layers {M8 M9}
+set route_adjustments {M2-M7 0.25}    ;# global routing capacity held back for the detailed router
+set route_congestion_rounds 60
+set route_slack_limit_ps 20           ;# detailed routing starts only within this of closure
+set antenna_margin 10
+set route_time_limit_s 3600
+set route_seed 7
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour fills beside its own implant
 
 # PLACEMENT
-set place_density 0.62
+# Cells spread over most of the free core; 0.70 crowded the macro corners at global route
+set place_density 0.55
 set place_seed 42
 
 # SCAN
@@ -106,3 +114,46 @@ set budget_region_gate_ps 150
 set limit_region_gate_ps 180
 set budget_leaf_ps 350
 set budget_skew_ps 80
+
+# CLOCK TREE
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Fast corner for hold; the macros have a typical view only, which serves both corners
+set fast_cell_libs {}
+foreach vt $vt_flavours {
+    foreach group {INVBUF_%s_FF_nldm_220122.lib.gz AO_%s_FF_nldm_211120.lib.gz
+                   OA_%s_FF_nldm_211120.lib.gz SIMPLE_%s_FF_nldm_211120.lib.gz
+                   SEQ_%s_FF_nldm_220123.lib} {
+        lappend fast_cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+set rc_rules $platform_dir/rcx_patterns.rules
+set root_gate_master ICGx8DC_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_pad_buffer BUFx4f_ASAP7_75t_L
+set trunk_spacing 90.0             ;# um of wire a trunk buffer drives at most
+set trunk_layers M6-M7
+set trunk_spread_ps 12             ;# gate arrivals are padded to within this
+set leaf_pad_buffer BUFx6f_ASAP7_75t_L
+set leaf_spread_ps 12              ;# region and always-on means are padded to within this
+set always_on_buffer BUFx12f_ASAP7_75t_L
+set always_on_pad_buffer BUFx2_ASAP7_75t_L
+set leaf_max_skew_ps 30
+
+# TIMING REPAIR
+set setup_margin_ps 10
+set hold_margin_ps 10
+# The memories have a typical view only; their inputs keep this much more hold at every corner
+set macro_hold_margin_ps 50
+set max_slvt_share 0.25
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin_ps 5
+set eco_time_limit_s 1200
+
+# GDS
+# The memories ship no layout and stay empty cells in the merge
+set cell_gds {}
+foreach flavour {R L SL} { lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }
+set layer_map_tech $platform_dir/KLayout/asap7.lyt
