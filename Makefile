@@ -146,11 +146,39 @@ ci-flow: $(BUILD)/3_place.def check-floorplan test-floorplan-check
 clean-flow:
 	rm -rf $(BUILD)
 
-# BENCH
-
 # MODEL
+# The cases are committed; this regenerates them from the reference model.
+.PHONY: model
+model:
+	python3 model/generate_cases.py --out tests/cases
 
 # SIGNOFF
+# The whole sign-off from a clean build: the layout, the sign-off command,
+# then the project's own checks on the final layout and netlist.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power \
+              test-figure-wake test-figure-scan test-figure-xcheck test-figure-trunk
+OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk \
+           TRUNK_DEF=$(BUILD)/6_final.def TRUNK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+           POWER_NETLIST=$(BUILD)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
+           SCAN_NETLIST=$(BUILD)/6_final.v
+
+.PHONY: signoff signoff-run own-checks
+signoff: layout
+	$(MAKE) --no-print-directory signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    if $(OWN_MAKE) $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	    printf 'own %-22s %s\n' $$check $$result; \
+	done; \
+	CHECK_ONLY=outline,macros,channels,halos,pins,layers,scan DEF=$(BUILD)/6_final.def \
+	    $(VIEW_RUN) scripts/check_floorplan.tcl > build/own_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
+	DEF=$(BUILD)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > build/own_design_figures.log 2>&1 || failed="$$failed design-figures"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 FORCE:
 

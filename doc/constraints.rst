@@ -42,7 +42,68 @@ A register-to-register path in one core region at the slow corner (SS,
 0.63 V, 100 C), with scan flops (``SDFHx1``) and the leaf trees below a region
 gate not shared by launch and capture (about 170 ps each):
 
-==========Each exception has its reason in a comment above it in the SDC. What covers
+=============================================== ==========
+item                                            ps
+=============================================== ==========
+period                                          1,176
+setup uncertainty                               -35
+clock to output and setup of the scan flops     about -90
+skew between launch and capture leaves          about -30
+5% derate on the path and the unshared tree     about -60
+left for logic and wire                         about 960
+=============================================== ==========
+
+The macros take about 240 ps from clock to output with their 10% derate, so
+their read data is registered beside them and their inputs leave a register
+one cycle ahead.
+
+Port budgets
+------------
+
+Outside delays count from the mean arrival of the port's clock at its
+registers, so each port keeps the rest of the period inside the block, less
+the setup uncertainty:
+
+========= ============ ============= ================
+ports     period (ps)  outside (ps)  inside (ps)
+========= ============ ============= ================
+``pix_``  2,105        950           about 1,090
+``tl_``   1,600        640           about 910
+``cfg_``  5,000        2,750         about 2,100
+``scan_`` 10,000       5,000 (shift) about 4,700
+========= ============ ============= ================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` (clocks by
+``BUFx8_ASAP7_75t_R``) and every output drives 10 fF. Each port meets a
+buffer in the layout before any logic.
+
+Crossing bounds
+---------------
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
+the period of the faster clock of the two, with ``set_false_path -hold`` on
+the same paths: 1,176 ps between ``clk_core`` and each of the other clocks,
+and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The reset inputs are
+bounded at the faster of their own clock and the capturing clock. The bound
+keeps a Gray pointer's bits within one period of each other at the
+synchronizer, and keeps the data of a handshake or a FIFO word settled before
+the synchronized request or pointer that qualifies it.
+
+Gate enables
+------------
+
+Every gate enable is a register on the always-on branch, whose flops reach
+about 325 ps on the routed tree. The root gate's clock pin is reached at
+8 ps and the region gates' at 123 to 139 ps. An enable therefore has
+1,176 + 8 - 325 ps at the root gate and 1,176 + 123 - 325 ps at the earliest
+region gate, less the flop's clock to output, the gate's setup of about
+68 ps, the uncertainty and the derate: about 670 ps and 790 ps. The enables
+are shallow OR terms of registered busy levels and need far less.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment above it in the SDC. What covers
 each one:
 
 * ``scan_en`` held at 0 in ``func``: functional mode never shifts. The final

@@ -66,6 +66,14 @@ set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin $core_margin
+
+# Frozen outline
+puts [format "sized core %.3f x %.3f um at %.0f%% utilization" $core_width $core_height [expr {100 * $core_utilization}]]
+if {[info exists frozen_die]} {
+    lassign $frozen_die frozen_width frozen_height
+    set core_width [expr {round(($frozen_width - 2 * $margin) / $site_width) * $site_width}]
+    set core_height [expr {round(($frozen_height - 2 * $margin) / $row_height) * $row_height}]
+}
 initialize_floorplan \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \

@@ -32,6 +32,10 @@ set site asap7sc7p5t
 set core_utilization 0.52
 set core_aspect 1.4                ;# width over height
 set core_margin 2.16               ;# die edge to core, 8 rows
+
+# The outline was frozen at RTL freeze from the 52% sizing of that synthesis:
+# 691 rows and 4,869 sites give a die of exactly 1.4:1.
+set frozen_die {267.246 190.890}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0                 ;# rows are cut this far round each macro

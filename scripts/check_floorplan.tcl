@@ -49,6 +49,11 @@ if {"utilization" in $groups} {
 if {"outline" in $groups} {
     set aspect [expr {$W / $H}]
     result outline [expr {abs($aspect - 1.4) <= 0.02}] [format "core %.2f x %.2f um, %.3f:1 (1.4:1)" $W $H $aspect]
+    set die [$block getDieArea]
+    set die_width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
+    set die_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+    set die_aspect [expr {$die_width / $die_height}]
+    result outline [expr {abs($die_aspect - 1.4) <= 0.002}] [format "die %.3f x %.3f um, %.4f:1 (1.4:1)" $die_width $die_height $die_aspect]
 }
 
 # MACROS
