@@ -190,15 +190,17 @@ include tools/equiv.mk
 
 CI_LOGS := build/ci/logs
 CI_STEPS := bench place check-floorplan test-floorplan-check equiv early \
-            figure-wake test-figure-wake test-figure-trunk
-CI_AFTER_PLACE := check-floorplan equiv early
-CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk
-FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/figures.mk
+            figure-wake test-figure-wake test-figure-trunk \
+            figure-xcheck test-figure-xcheck figure-scan test-figure-scan
+CI_AFTER_PLACE := check-floorplan equiv early figure-scan test-figure-scan
+CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk \
+                   figure-xcheck test-figure-xcheck figure-scan test-figure-scan
+FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v
 
 .PHONY: bench early ci
 
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci_early

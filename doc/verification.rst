@@ -115,3 +115,34 @@ Pixels outside the window use pattern ``t = 2`` with ``v = 255`` at their
 raw position. The testbench takes the window from its own register writes at
 each frame start, so a window that moves but keeps its size carries the same
 active pixels.
+
+Checks of our own
+-----------------
+
+The sign-off command judges the testbench, coverage, mutants and the layout.
+What it does not measure is covered by short checks of our own, each seen to
+fail once on a bad input kept under ``tests/cases/figures``:
+
+=================== ================================================= =========================================
+check               what it measures                                  bad input it fails on
+=================== ================================================= =========================================
+wake latency        core cycles from a word written into the empty    a synchronizer of five stages
+                    FIFO to its read, over 48 write phases, against
+                    6; also compared with ``WAKE_CYCLES``
+idle-to-load power  standard-cell power of the ``clk_pix``-stopped    every clock gate held open through its
+                    stretch of the workload over that of the coded    test enable
+                    frame, against 15%
+trunk report        root and region gate arrivals, each region's      region flops 300 um from their gate with
+                    insertion and skew, all core leaves together      no buffer
+scan shift          a pattern through each of the 16 chains of the    two stages of one chain swapped
+                    final netlist, length and inversion checked
+four-state reset    no control output unknown once every reset has    a control output register without reset
+                    acted, at the resets' minimum lengths
+floorplan           outline, utilization, macro places and            a macro turned to R180
+                    orientations, channels, halos, pin sides,
+                    routing layers, chains
+=================== ================================================= =========================================
+
+``make ci`` runs the wake check, the floorplan check and the failing inputs
+of the wake, trunk and floorplan checks; ``make signoff`` runs all of them on
+the final layout.
