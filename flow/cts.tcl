@@ -24,18 +24,15 @@ proc centre_of {iterms} {
 }
 
 # PORTS
-# Every port that meets logic directly gets a buffer of its own
+# Every signal port gets a buffer of its own. A port that met only buffers was
+# once left alone, but timing repair later merged three such buffers into
+# logic, so none is skipped now.
 keep_port_buffers
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
     if {[$bterm getName] in {clk_core clk_pix clk_tl clk_cfg}} { continue }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![is_buffer [$iterm getInst]]} { set bare 1 }
-    }
-    if {!$bare} { continue }
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
     incr port_buffers
 }
@@ -207,7 +204,7 @@ read_sdc $results/1_synth.sdc
 hold_margin_at_macros
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

@@ -21,7 +21,7 @@ if {$short > 0} { error "global route leaves $short gcell edges short of tracks"
 # Repair on the routes, then route the touched nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

@@ -146,6 +146,11 @@ set leaf_max_skew_ps 30
 
 # TIMING REPAIR
 set setup_margin_ps 10
+# Slew and load are repaired with a margin, because the sign-off extraction
+# read 15 pins of the scan-enable tree and of repair buffers up to 31 ps over
+# the library's 320 ps at the slow corner.
+set slew_margin_pct 15
+set cap_margin_pct 10
 set hold_margin_ps 10
 # The memories have a typical view only; their inputs keep this much more hold at every corner
 set macro_hold_margin_ps 50

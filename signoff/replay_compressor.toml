@@ -126,3 +126,14 @@ workload = "test=workload"
 # nearest M9 strap of its net
 sources.VDD = [["M9", 19.360, 27.160], ["M9", 62.560, 27.160], ["M9", 116.560, 27.160], ["M9", 159.760, 27.160], ["M9", 213.760, 27.160], ["M9", 19.360, 77.160], ["M9", 62.560, 77.160], ["M9", 116.560, 77.160], ["M9", 159.760, 77.160], ["M9", 213.760, 77.160], ["M9", 19.360, 127.160], ["M9", 62.560, 127.160], ["M9", 116.560, 127.160], ["M9", 159.760, 127.160], ["M9", 213.760, 127.160], ["M9", 19.360, 177.160], ["M9", 62.560, 177.160], ["M9", 116.560, 177.160], ["M9", 159.760, 177.160], ["M9", 213.760, 177.160]]
 sources.VSS = [["M9", 35.560, 27.160], ["M9", 89.560, 27.160], ["M9", 143.560, 27.160], ["M9", 186.760, 27.160], ["M9", 240.760, 27.160], ["M9", 35.560, 77.160], ["M9", 89.560, 77.160], ["M9", 143.560, 77.160], ["M9", 186.760, 77.160], ["M9", 240.760, 77.160], ["M9", 35.560, 127.160], ["M9", 89.560, 127.160], ["M9", 143.560, 127.160], ["M9", 186.760, 127.160], ["M9", 240.760, 127.160], ["M9", 35.560, 177.160], ["M9", 89.560, 177.160], ["M9", 143.560, 177.160], ["M9", 186.760, 177.160], ["M9", 240.760, 177.160]]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address of a 32-bit register: bits 1:0 are ignored, as the interface specification's register port says"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field lies above bit 15 (the widest is GRANT[15:0]), so these write data bits are stored nowhere"
