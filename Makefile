@@ -182,6 +182,84 @@ own-checks:
 
 FORCE:
 
+# HAND-OFF
+# Views of the final layout for chip integration. The layout is named by its
+# absolute path, so make takes it as it stands and never reaches the layout's
+# stamps, which would rebuild it for another THREADS. Each timing view is
+# written in a session of its own, because with several corners loaded the
+# fast view gets the slow clock-to-output. The views' SDC has no
+# set_driving_cell, which would count the clock port's driver into every arc.
+include tools/handoff.mk
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SPEF_DIR ?=
+HANDOFF_FROM := $(CURDIR)/$(BUILD)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef .sdc) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README.txt
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FROM)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_FROM)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/README.txt:
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	    "$(DESIGN).sdc serves both modes: SIGNOFF_MODE, as a Tcl or environment variable," \
+	    "selects func (the default) or shift. The Liberty views of each mode were timed" \
+	    "from a copy without set_driving_cell (work/views.sdc)." > $@
+
+$(HANDOFF_DIR)/work/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; rm -f $@; exit 1; fi
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=lef $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/lef.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "no LEF written"; exit 1; }
+
+# The extraction rules hold one model, so the three corners get the same wires;
+# with HANDOFF_SPEF_DIR the sign-off run's SS.spef, TT.spef and FF.spef are
+# taken instead
+ifeq ($(HANDOFF_SPEF_DIR),)
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_LAYOUT) flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=spef HANDOFF_CORNER=$* HANDOFF_SPEF=$@ $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_spef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$*_spef.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "no SPEF written for $*"; exit 1; }
+else
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_SPEF_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
+define handoff_lib
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/work/views.sdc \
+        flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=lib HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc \
+	    SIGNOFF_MODE=$(1) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)_$$*.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "no Liberty written for $(1) at $$*"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_lib,$(mode))))
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, so that one run shows all
 # that is broken. Steps that read the placed design are skipped, and counted
