@@ -180,6 +180,20 @@ own-checks:
 	DEF=$(BUILD)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > build/own_design_figures.log 2>&1 || failed="$$failed design-figures"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# The layout figures must fail on a layout whose cells are all SLVT and whose
+# flops do not trace to the root gate.
+.PHONY: design-figures test-design-figures
+design-figures: $(BUILD)/3_place.def
+	DEF=$(BUILD)/3_place.def $(VIEW_RUN) scripts/design_figures.tcl > $(REPORTS)/design_figures.rpt 2>&1; \
+	    status=$$?; grep -A20 '^die_um' $(REPORTS)/design_figures.rpt; exit $$status
+
+test-design-figures: $(BUILD)/3_place.def
+	@mkdir -p build/figures/design
+	tests/cases/figures/figures_slvt_bypass/make_bad.sh $(BUILD)/3_place.def build/figures/design/bad.def
+	@if DEF=build/figures/design/bad.def $(VIEW_RUN) scripts/design_figures.tcl > build/figures/design/bad.log 2>&1; then \
+	    echo "the bad layout passed the layout figures"; exit 1; fi
+	@grep '^FIGURES FAIL' build/figures/design/bad.log
+
 FORCE:
 
 # HAND-OFF
@@ -269,8 +283,10 @@ include tools/equiv.mk
 CI_LOGS := build/ci/logs
 CI_STEPS := bench place check-floorplan test-floorplan-check equiv early \
             figure-wake test-figure-wake test-figure-trunk \
-            figure-xcheck test-figure-xcheck figure-scan test-figure-scan
-CI_AFTER_PLACE := check-floorplan equiv early figure-scan test-figure-scan
+            figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
+            design-figures test-design-figures
+CI_AFTER_PLACE := check-floorplan equiv early figure-scan test-figure-scan \
+                  design-figures test-design-figures
 CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk \
                    figure-xcheck test-figure-xcheck figure-scan test-figure-scan
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v
