@@ -4,8 +4,10 @@ Runs
 One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
-for r1 and of the final layout after that. r2's slack is the sign-off
-command's, r3's the flow's own until its sign-off run ends. A dash means the stage that gives the figure
+for r1 and of the final layout after that. r2's and r4's slack is the sign-off
+command's, r3's the flow's own. DRC counts the rule-deck markers that stock
+blocks do not have (r2 ran no deck); the router's own markers were 0 in
+every routed run. A dash means the stage that gives the figure
 was not reached.
 
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
@@ -14,8 +16,10 @@ run  commit   stage reached                WNS     TNS    hold   overflow DRC   
 r1   b53c6b0  placement, trial clock tree  +38.0   0      \-     \-       \-    90,284     first full-size synthesis,
                                                                                            record "Run r1"
 r2   43aca7d  GDS, layout sign-off groups  +55.9   0      +7.4   0        0     108,474    first route, record "Run r2"
-r3   966b7dd  GDS, whole sign-off          +39.5   0      +11.9  0        0     109,410    frozen outline, record
+r3   966b7dd  GDS, whole sign-off (cut)    +39.5   0      +11.9  0        23260 109,410    frozen outline, record
                                                                                            "Run r3"
+r4   5ca848a  GDS, whole sign-off          +51.8   0      +7.3   0        35    108,143    sign-off FAIL on 3 checks,
+                                                                                           record "Run r4"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
