@@ -80,3 +80,9 @@ min = 1900.0
 [[goal]]
 figure = "bench_max_wake_cycles"
 max = 6.0
+
+# OUTLINE (fixed at RTL freeze: 267.246 x 190.890 um, 1.4:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 51014.0
+max = 51015.0
