@@ -6,7 +6,7 @@ LOGS := $(BUILD)/logs
 include tools/tools.mk
 
 .PHONY: all synth floorplan place place_global cts_trial check-floorplan test-floorplan-check \
-        cts route eco finish gds layout image layout-image ci-flow clean-flow FORCE
+        cts route eco limits finish final-limits gds layout image layout-image ci-flow clean-flow FORCE
 all: ci-flow
 
 # SOURCES
@@ -53,8 +53,14 @@ $(BUILD)/.route.stamp: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb $(BUILD)/1_synth.sdc flow/route.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
 $(BUILD)/.eco.stamp: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/1_synth.sdc flow/eco.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
-$(BUILD)/.finish.stamp: $(BUILD)/5_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_eco.odb $(BUILD)/1_synth.sdc flow/finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.eco_limits.stamp: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_eco.def $(BUILD)/1_synth.sdc flow/limits.tcl $(SETTINGS))
+$(BUILD)/.limits.stamp: $(BUILD)/5_eco_limits.txt FORCE
+	$(call stamp,$(BUILD)/5_eco.odb $(BUILD)/5_eco_limits.txt $(BUILD)/1_synth.sdc flow/limits_eco.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.finish.stamp: $(BUILD)/5_limits.odb FORCE
+	$(call stamp,$(BUILD)/5_limits.odb $(BUILD)/1_synth.sdc flow/finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+$(BUILD)/.final_limits.stamp: $(BUILD)/6_final.def FORCE
+	$(call stamp,$(BUILD)/6_final.def $(BUILD)/1_synth.sdc flow/limits.tcl $(SETTINGS))
 $(BUILD)/.gds.stamp: $(BUILD)/6_final.def FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/gds.py $(SETTINGS))
 
@@ -82,12 +88,26 @@ $(BUILD)/4_cts.odb: $(BUILD)/.cts.stamp
 $(BUILD)/5_route.odb: $(BUILD)/.route.stamp
 	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 
-$(BUILD)/5_eco.odb: $(BUILD)/.eco.stamp
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/.eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+
+# Slew and load are judged in sign-off's timer on sign-off's extraction, and
+# the nets that it lists are mended on the routed database
+$(BUILD)/5_eco_limits.txt: $(BUILD)/.eco_limits.stamp
+	LIMITS_STAGE=5_eco $(VIEW_RUN) flow/limits.tcl > $(LOGS)/5_eco_limits.log 2>&1 || { tail -20 $(LOGS)/5_eco_limits.log; exit 1; }
+
+$(BUILD)/5_limits.odb: $(BUILD)/.limits.stamp
+	$(PNR_RUN) flow/limits_eco.tcl > $(LOGS)/5_limits.log 2>&1 || { tail -20 $(LOGS)/5_limits.log; exit 1; }
 
 # The DEF and database are written before any extraction
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/.finish.stamp
 	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+
+# The final layout must be within every slew limit in sign-off's timer
+$(BUILD)/6_final_limits.txt: $(BUILD)/.final_limits.stamp
+	LIMITS_STAGE=6_final $(VIEW_RUN) flow/limits.tcl > $(LOGS)/6_final_limits.log 2>&1 || { tail -20 $(LOGS)/6_final_limits.log; exit 1; }
+	@grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(REPORTS)/6_final_limits.rpt \
+	    || { cat $(REPORTS)/6_final_limits.rpt; rm -f $@; exit 1; }
 
 $(BUILD)/6_final.gds: $(BUILD)/.gds.stamp
 	$(GDS_RUN) flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
@@ -101,9 +121,11 @@ cts_trial: $(BUILD)/4_cts_trial.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+limits: $(BUILD)/5_limits.odb
 finish: $(BUILD)/6_final.def
+final-limits: $(BUILD)/6_final_limits.txt
 gds: $(BUILD)/6_final.gds
-layout: gds layout-image
+layout: gds final-limits layout-image
 
 # CHECKS
 # Utilization is judged on the floorplan, the rest on the placed design

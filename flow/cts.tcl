@@ -66,6 +66,29 @@ foreach gate $gates { $gate setPlacementStatus PLACED }
 detailed_placement
 foreach gate $gates { $gate setPlacementStatus FIRM }
 
+# The gates have moved, so each test enable joins the nearest leaf of the
+# scan enable tree
+set enable_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_leaf_* [$inst getName]]} { lappend enable_leaves $inst }
+}
+foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest ""
+    foreach leaf $enable_leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+    }
+    set enable [$gate findITerm SE]
+    set old_net [$enable getNet]
+    set new_net [[$nearest findITerm Y] getNet]
+    foreach net [list $old_net $new_net] { $net setDoNotTouch 0 }
+    $enable disconnect
+    $enable connect $new_net
+    foreach net [list $old_net $new_net] { $net setDoNotTouch 1 }
+}
+
 # ALWAYS-ON BRANCH
 # The flops on clk_core itself get a branch of their own, so that the port
 # net holds only the root gate and a short wire.

@@ -11,6 +11,7 @@ set cells_before [llength [$block getInsts]]
 # The routed database goes on unchanged when extraction finds nothing to mend.
 # Extraction drops the router's patches, so the copy is written first.
 write_db $results/5_eco.odb
+write_def $results/5_eco.def
 
 # EXTRACTED TIMING
 proc limit_violations {} {
@@ -54,3 +55,4 @@ puts $report "router markers $markers"
 close $report
 if {$markers > 0} { error "$markers router markers remain after the ECO" }
 write_db $results/5_eco.odb
+write_def $results/5_eco.def

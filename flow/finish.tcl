@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_design $results/5_eco.odb
+read_design $results/5_limits.odb
 connect_supplies
 check_placement
 

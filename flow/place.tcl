@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set step $::env(PLACE_STEP)

@@ -99,59 +99,111 @@ foreach entry $chains {
 close $report
 
 # SCAN ENABLE TREE
-# Enable pins are split by location into groups of at most scan_fanout, each
-# group behind a buffer at its centre, level by level up to the port.
-proc split_by_location {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
-    set xs {}
-    set ys {}
-    foreach item $items {
-        lappend xs [lindex $item 1]
-        lappend ys [lindex $item 2]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
+# The enable is a planned tree rather than left to repair, which once gave it
+# a weak port buffer on a long net that broke the slew limit at sign-off. Every
+# load of the port (scan flops and the clock gates' test enables) sits behind a
+# leaf buffer with at most scan_leaf_fanout pins within scan_leaf_span um. Leaf
+# buffers are grouped by location, scan_branch_fanout at a time, level by level
+# up to one branch buffer, which the root at the port reaches through repeaters.
+# The upper levels route on the upper layers, and repair keeps off the tree.
+proc split_by_location {items limit {span 0}} {
+    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] <= $limit && ($span == 0 || $width + $height <= $span)} { return [list $items] }
+    if {[llength $items] == 1} { return [list $items] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_location [lrange $sorted $half end] $limit]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
-set enable_master [[ord::get_db] findMaster $scan_buffer]
+set tree_insts {}
+set tree_nets {}
+proc enable_buffer {master name x y loads} {
+    global block tree_insts tree_nets
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree_insts $buffer
+    lappend tree_nets $net
+    return [list [$buffer findITerm A] $x $y]
+}
+
+proc centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set scan_en_port [$block findBTerm scan_en]
+set scan_en_net [$scan_en_port getNet]
 set loads {}
+foreach iterm [$scan_en_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+}
+set gate_enables [llength $loads]
 foreach entry $chains {
     foreach inst [lindex $entry 2] {
         lassign [$inst getLocation] x y
         lappend loads [list [$inst findITerm SE] $x $y]
     }
 }
+set enable_pins [llength $loads]
+
+set next {}
+set index 0
+foreach group [split_by_location $loads $scan_leaf_fanout [expr {round($scan_leaf_span * $dbu)}]] {
+    lappend next [enable_buffer $scan_leaf_buffer "scan_en_leaf_$index" {*}[centre $group] $group]
+    incr index
+}
+set leaves $index
+set loads $next
+
 set level 0
-while {[llength $loads] > $scan_fanout} {
+while {[llength $loads] > 1} {
+    incr level
     set next {}
-    set group_index 0
-    foreach group [split_by_location $loads $scan_fanout] {
-        set name "scan_en_buffer_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $enable_master $name]
-        set net [odb::dbNet_create $block "scan_en_${level}_$group_index"]
-        [$buffer findITerm Y] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            [lindex $load 0] connect $net
-            incr sum_x [lindex $load 1]
-            incr sum_y [lindex $load 2]
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr group_index
+    set index 0
+    foreach group [split_by_location $loads $scan_branch_fanout] {
+        lappend next [enable_buffer $scan_branch_buffer "scan_en_branch_${level}_$index" {*}[centre $group] $group]
+        incr index
     }
     set loads $next
-    incr level
 }
-set scan_en_net [[$block findBTerm scan_en] getNet]
-foreach load $loads { [lindex $load 0] connect $scan_en_net }
-puts "scan: [llength $chains] chains, scan enable tree of $level levels"
+set branch_nets [lrange $tree_nets $leaves end]
+
+# Root and repeaters from the port to the top branch buffer
+set core [$block getCoreArea]
+lassign [$scan_en_port getFirstPinLocation] found pin_x pin_y
+lassign [lindex $loads 0] top_pin top_x top_y
+set pin_y [expr {min($pin_y, [$core yMax] - [[[ord::get_db] findMaster $scan_root_buffer] getHeight])}]
+set distance [expr {abs($top_x - $pin_x) + abs($top_y - $pin_y)}]
+set steps [expr {int(ceil(double($distance) / ($scan_repeater_spacing * $dbu)))}]
+for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
+    set x [expr {$pin_x + ($top_x - $pin_x) * $k / $steps}]
+    set y [expr {$pin_y + ($top_y - $pin_y) * $k / $steps}]
+    set loads [list [enable_buffer $scan_branch_buffer "scan_en_repeater_$k" $x $y $loads]]
+    lappend branch_nets [lindex $tree_nets end]
+}
+set loads [list [enable_buffer $scan_root_buffer scan_en_root $pin_x $pin_y $loads]]
+lappend branch_nets [lindex $tree_nets end]
+[lindex $loads 0 0] connect $scan_en_net
+
+foreach inst $tree_insts { $inst setDoNotTouch 1 }
+foreach net $tree_nets { $net setDoNotTouch 1 }
+foreach net $branch_nets { keep_on_layers [$net getName] $scan_branch_layers }
+puts "scan: [llength $chains] chains; enable tree of $leaves leaves, $level branch levels and\
+    [expr {$steps - 1}] repeaters over $enable_pins pins, $gate_enables of them clock gates"

@@ -105,7 +105,14 @@ set scan_twin_map {
 }
 set scan_chains {clk_core 12 clk_pix 2 clk_tl 1 clk_cfg 1}
 set scan_buffer BUFx4_ASAP7_75t_R
-set scan_fanout 24
+set scan_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 24
+set scan_leaf_span 30.0            ;# um, width plus height of a leaf's pins
+set scan_branch_buffer BUFx8_ASAP7_75t_R
+set scan_branch_fanout 4
+set scan_root_buffer BUFx12f_ASAP7_75t_R
+set scan_repeater_spacing 60.0     ;# um from the port to the top branch
+set scan_branch_layers M4-M7
 
 # CLOCK TREE TRIAL
 # LVT clock cells: RVT trees missed the insertion budget by about 100 ps
@@ -157,6 +164,12 @@ set macro_hold_margin_ps 50
 set max_slvt_share 0.25
 
 # ECO
+# Slew is judged in sign-off's timer, and pins within the margin of the cells'
+# limit at the slow corner are repaired
+set max_slew_ps 320.0
+set eco_slew_margin_pct 10
+set limit_buffer BUFx6f_ASAP7_75t_R
+set limit_drive_steps {BUF {4 4f 6f 8 12f 16f 24} INV {4 6 8 11 13}}
 set eco_rounds 3
 set eco_setup_margin_ps 5
 set eco_time_limit_s 1200
