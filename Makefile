@@ -194,6 +194,42 @@ test-design-figures: $(BUILD)/3_place.def
 	    echo "the bad layout passed the layout figures"; exit 1; fi
 	@grep '^FIGURES FAIL' build/figures/design/bad.log
 
+# ENCODER COUNT
+# The RTL builds encoders only for ENCODER_COUNT = 2. Every reader must take 2
+# and refuse 1 with the RTL's message. Verilator runs with -Wno-fatal, as the
+# testbench build does, under which an elaboration $fatal is only a warning.
+ELAB_DIR := build/tests/encoder_count
+ELAB_READERS := synthesis slang verilator simulator
+ELAB_MODELS := models/fakeram7_256x256.v models/fakeram_256x128.v models/fakeregfile_64x64.v \
+               tests/fixtures/clock_gate_cell.v
+ELAB_REFUSAL := ENCODER_COUNT is 1, but the RTL builds only 2 encoders
+
+elaborate_synthesis = $(call SYNTH_ELAB,ENCODER_COUNT=$(1))
+elaborate_slang = yosys -p 'read_slang --top $(DESIGN) -G ENCODER_COUNT=$(1) $(RTL_FILES) $(ELAB_MODELS)'
+elaborate_verilator = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(DESIGN) \
+                      -GENCODER_COUNT=$(1) $(RTL_FILES) $(ELAB_MODELS)
+elaborate_simulator = $(call SIM_ELAB,ENCODER_COUNT=$(1),$(ELAB_MODELS))
+
+.PHONY: test-encoder-count
+test-encoder-count:
+	@mkdir -p $(ELAB_DIR)
+	@failed=""; \
+	$(foreach reader,$(ELAB_READERS), \
+	    if ! $(call elaborate_$(reader),2) > $(ELAB_DIR)/$(reader)_2.log 2>&1; then \
+	        echo "$(reader): ENCODER_COUNT=2 did not elaborate"; tail -5 $(ELAB_DIR)/$(reader)_2.log; \
+	        failed="$$failed $(reader)"; \
+	    fi; \
+	    if $(call elaborate_$(reader),1) > $(ELAB_DIR)/$(reader)_1.log 2>&1; then \
+	        echo "$(reader): ENCODER_COUNT=1 elaborated"; failed="$$failed $(reader)"; \
+	    elif grep -q -F "$(ELAB_REFUSAL)" $(ELAB_DIR)/$(reader)_1.log; then \
+	        grep -m 1 -F "$(ELAB_REFUSAL)" $(ELAB_DIR)/$(reader)_1.log | sed 's/^/$(reader): /'; \
+	    else \
+	        echo "$(reader): ENCODER_COUNT=1 stopped without the RTL's message"; tail -5 $(ELAB_DIR)/$(reader)_1.log; \
+	        failed="$$failed $(reader)"; \
+	    fi;) \
+	if [ -n "$$failed" ]; then echo "encoder count check failed:$$failed"; exit 1; fi; \
+	echo "encoder count check: 2 elaborates and 1 is refused in every reader"
+
 FORCE:
 
 # HAND-OFF

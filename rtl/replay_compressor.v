@@ -1,6 +1,6 @@
 // Panel-replay compressor of one DisplayPort tunnel.
 module replay_compressor #(
-    parameter ENCODER_COUNT = 2
+    parameter ENCODER_COUNT = 2     // no other value is built
 ) (
     // PIXEL PORT (WEST)
     input  wire         clk_pix,
@@ -300,6 +300,13 @@ module replay_compressor #(
                 .abandon_row   (abandon_row_1),
                 .busy          (encoder_busy_1)
             );
+        end else begin : g_unsupported
+            // An elaboration $fatal is only a warning in Verilator under -Wno-fatal, so there the
+            // branch also instantiates a module that does not exist.
+            $fatal(1, "ENCODER_COUNT is %0d, but the RTL builds only 2 encoders", ENCODER_COUNT);
+`ifdef VERILATOR
+            encoder_count_must_be_2 u_unsupported ();
+`endif
         end
     endgenerate
 
