@@ -257,8 +257,20 @@ module replay_compressor #(
         .busy                       (scheduler_busy)
     );
 
+    // ENCODERS
+    // The count is checked in a constant function because a $fatal in a generate block is only a
+    // warning in Verilator under -Wno-fatal, whereas a failed constant function stops every reader.
+    function integer checked_encoder_count;
+        input integer count;
+        begin
+            if (count != 2)
+                $fatal(1, "ENCODER_COUNT is %0d, but the RTL builds only 2 encoders", count);
+            checked_encoder_count = count;
+        end
+    endfunction
+
     generate
-        if (ENCODER_COUNT == 2) begin : g_encoders
+        if (checked_encoder_count(ENCODER_COUNT) == 2) begin : g_encoders
             slice_encoder #(.HALF(0)) u_encoder_0 (
                 .clk           (clk_encoder_0),
                 .reset         (core_reset),
@@ -300,13 +312,6 @@ module replay_compressor #(
                 .abandon_row   (abandon_row_1),
                 .busy          (encoder_busy_1)
             );
-        end else begin : g_unsupported
-            // An elaboration $fatal is only a warning in Verilator under -Wno-fatal, so there the
-            // branch also instantiates a module that does not exist.
-            $fatal(1, "ENCODER_COUNT is %0d, but the RTL builds only 2 encoders", ENCODER_COUNT);
-`ifdef VERILATOR
-            encoder_count_must_be_2 u_unsupported ();
-`endif
         end
     endgenerate
 
