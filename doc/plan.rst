@@ -130,6 +130,90 @@ model in ``models/`` has the macro's real ports (the kit's model does not).
 The fakeram models write a whole word; the kit's model ORs it into the old
 one, which ours does not.
 
+Size and encoder count
+----------------------
+
+We planned the block at about 50,000 cells and set ``ENCODER_COUNT`` from
+the first synthesis: two encoders, unless one brought the count nearer
+50,000. That synthesis (run r1, commit b53c6b0) counted 90,284 cells:
+
+=============== =======
+unit            cells
+=============== =======
+u_encoder_0      27,857
+u_encoder_1      28,424
+u_scheduler      12,351
+u_rate            7,727
+u_signature       6,948
+u_input           5,661
+u_registers       1,157
+u_clocking          137
+top                  22
+total            90,284
+=============== =======
+
+Taking one encoder away gives about 62,000, but a single encoder would not
+be the present one alone. Both halves of a line arrive together, two pixels
+of each in every FIFO word, and the block holds no frame store, so one
+datapath would have to code the segments of both halves in turn, group by
+group, with a slice context for each half. From the RTL of the slice
+encoder:
+
+* one per context, so doubled: the input buffer (16 pairs, 992 flops), the
+  group former's line, row and segment state with its pixel window and the
+  four words of the line above (about 900 flops), the cache's 128 valid bits
+  and write history, the fullness and quantizers of the rate control, the
+  left neighbour, the packer's descriptor queue and partial word (about 380
+  flops), the line buffer's word assembly, and the queue credits and abandon
+  state;
+* shared behind a context select: the nine component predictors with their
+  plane terms, the cache compare, the size logic, the packer's code builder
+  and shifter, and the pipeline registers between them, which would carry
+  the context;
+* memories, as specified above: each half still needs its own line above (up
+  to 1,920 pixels, one pair of line buffers) and its own 128-entry cache (two
+  register-file copies), so all ten macros stay and are addressed by context
+  instead of by encoder.
+
+That is about 2,700 flops more than one encoder holds now, or about 9,000
+cells with the selection, at the three cells a register seen in r1. We
+estimate a one-encoder block at about 71,000 cells. This figure is read from
+the RTL and was not synthesized.
+
+The encoder takes one group of three pixels every two core cycles. The left
+neighbour of a group is the reconstruction of the group before it, cache
+copy 0 reads two entries for each group, and the packer appends a group's
+header and its tail in two cycles through one shifter. At 1.5 pixels a cycle
+and 850 MHz an encoder codes 1,275 Mpixel/s, however many contexts it
+serves, which agrees with the throughput stated in the specification
+(Panel-replay compressor specification, Throughput). The workload delivers
+four pixels in every ``clk_pix`` cycle at 475 MHz, 1,900 Mpixel/s, which is
+the locked goal of the sign-off limits. One encoder would code at most 1,275
+Mpixel/s of it, two thirds. Filling the free cycle with the other context
+would need a second cache read path and a second packer shifter, which is
+most of a second encoder.
+
+We keep two encoders, because the throughput goal needs them, although the
+size rule alone would have picked one. The planned size is corrected to the
+first synthesis, about 90,000 cells, within the 100,000 of the sign-off
+limits. The layouts count more (108,143 cells in r4) with their buffers,
+clock trees and taps.
+
+The generate block of the top built encoders only for ``ENCODER_COUNT`` = 2,
+and a design review found that every other value elaborated a block without
+encoders. After the RTL freeze at commit 9b18a42 the top therefore gained a
+check that stops elaboration at any other value with the message
+"ENCODER_COUNT is 1, but the RTL builds only 2 encoders" (for the value 1).
+``make test-encoder-count`` shows the value 1 refused in synthesis, in Yosys
+with read_slang, in Verilator and in the simulator, and 2 accepted. The
+two-encoder design is unchanged. A synthesis of the RTL of commit 3e564cd
+gave a netlist identical, byte for byte, to r4's synthesized netlist. We
+proved r4's final netlist, with its scan chains and ``scan_en`` held at 0,
+equivalent to that RTL, and the sign-off command's design and testbench
+checks passed on it (18 of 18 testbench items, 1,900.2 Mpixel/s). Its lock
+check had nothing to compare there, and its other checks were not run on the
+change.
+
 Floorplan
 ---------
 
