@@ -158,7 +158,9 @@ set setup_margin_ps 10
 # the library's 320 ps at the slow corner.
 set slew_margin_pct 15
 set cap_margin_pct 10
-set hold_margin_ps 10
+# Sign-off read hold 0.2 ps below the flow's own figure in r4 (+7.3 ps); a
+# 15 ps margin cost 2,500 buffers (1.2% of cell area) and gave +16 ps here.
+set hold_margin_ps 15
 # The memories have a typical view only; their inputs keep this much more hold at every corner
 set macro_hold_margin_ps 50
 set max_slvt_share 0.25
