@@ -37,7 +37,10 @@ reset_core     core reset in idle and in mid-traffic, at its minimum length, wit
                lacks exactly one word, so it is closed with two
 reset_pix      pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
 reset_tl       transport reset alone in mid-packet, with the queues full
-reset_cfg      register-side reset alone; configuration is sent again
+reset_cfg      register-side reset alone; configuration is sent again; a second register reset in
+               the last blanking, with no status field changing, after which the status
+               registers read their reset values until the snapshot that follows the
+               configuration transfer
 reset_random   all resets at their minimum lengths, alone and together, from a random start
                state and at each cycle of a transfer between clocks
 ============== ===============================================================================
@@ -52,6 +55,13 @@ rectangles of each list are disjoint: every first packet of a segment line
 is compared with the other segments of its list on the same line and half.
 That last check was seen to fail on a bad input, a copy of the testbench
 that entered each header a second time under another rectangle index.
+
+A packet must also not arrive before the frame that its list codes has
+started, because the encoders code each list from that frame's pixels. The
+check was seen to fail on a copy of the ``grant_change`` case that gave
+list 2 to frame 3 instead of frame 2::
+
+    half 0 packet 128 of list 2 arrived in frame 2, before frame 3 that codes it
 
 Case files
 ----------
@@ -85,10 +95,14 @@ model and read by the testbench with ``$readmemh``:
     the first word offered after which one more word completes its packet,
     seen within 200 ns); 6 ``tl_ready``
     high again; 7 ``clk_pix`` stopped for ``argument`` microseconds; 8 all four
-    resets together at their minimum lengths. A line of zeros ends the list.
+    resets together at their minimum lengths; 9 a register reset at its minimum
+    length 1 us into the blanking, whose first access must read
+    ``FRAME_COUNT`` as 0 and after which ``FRAME_COUNT`` must read its earlier
+    value again within 2 us. A line of zeros ends the list.
 ``expected_h0.mem``, ``expected_h1.mem``
-    132-bit lines ``{1'b0, cut, start, end, data[127:0]}``: the transport words
-    of each half's packets in order. The testbench sorts each received packet
+    148-bit lines ``{frame[15:0], 1'b0, cut, start, end, data[127:0]}``: the
+    transport words of each half's packets in order, each with the frame whose
+    pixels its list codes. The testbench sorts each received packet
     by its header's half bit. ``cut`` marks the packets of a list that an
     event may cut short: such a packet may be missing, together with every
     later packet of the same list and half, or may arrive shortened with the

@@ -51,6 +51,7 @@ EVENT_TL_LOW = 5
 EVENT_TL_HIGH = 6
 EVENT_PIX_STOP = 7
 EVENT_ALL_RESETS = 8
+EVENT_QUIET_CFG_RESET = 9
 IN_BLANK = 0xFFFF
 
 # CODED FORMAT
@@ -641,7 +642,8 @@ class Case:
         }
 
 
-RESETS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_ALL_RESETS)
+RESETS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_ALL_RESETS,
+          EVENT_QUIET_CFG_RESET)
 ABORTS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_ALL_RESETS)
 
 
@@ -737,7 +739,7 @@ class Run:
             self.tl_low = True
         elif kind == EVENT_TL_HIGH:
             self.tl_low = False
-        if kind in (EVENT_CFG_RESET, EVENT_ALL_RESETS):
+        if kind in (EVENT_CFG_RESET, EVENT_ALL_RESETS, EVENT_QUIET_CFG_RESET):
             self.registers = dict(REGISTER_RESET)
             self.full_update_request = False
         if kind in (EVENT_CORE_RESET, EVENT_ALL_RESETS):
@@ -774,7 +776,7 @@ class Run:
                 for start, end, data in record["coded"][half]["packets"]:
                     if start:
                         cut = 1 if cut_from is not None and (data >> 100) & 0xFFF >= cut_from else 0
-                    self.expected[half].append((cut, start, end, data))
+                    self.expected[half].append((record["frame"], cut, start, end, data))
         return self
 
     def frame(self, frame, writes_at, events_at):

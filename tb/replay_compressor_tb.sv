@@ -38,6 +38,7 @@ module replay_compressor_tb;
   localparam int EVENT_READY_HIGH = 6;
   localparam int EVENT_PIX_STOP   = 7;
   localparam int EVENT_ALL_RESETS = 8;
+  localparam int EVENT_QUIET_CFG_RESET = 9;
   localparam logic [15:0] BLANKING = 16'hFFFF;
 
   // PORTS
@@ -115,8 +116,8 @@ module replay_compressor_tb;
   logic [119:0] versions [0:128*MAX_FRAMES-1];
   logic [79:0]  writes [0:MAX_WRITES-1];
   logic [63:0]  events [0:MAX_EVENTS-1];
-  logic [131:0] expected_h0 [0:MAX_WORDS-1];
-  logic [131:0] expected_h1 [0:MAX_WORDS-1];
+  logic [147:0] expected_h0 [0:MAX_WORDS-1];
+  logic [147:0] expected_h1 [0:MAX_WORDS-1];
   bit           write_done [0:MAX_WRITES-1];
   bit           event_done [0:MAX_EVENTS-1];
 
@@ -169,8 +170,8 @@ module replay_compressor_tb;
     foreach (params[i]) params[i] = 32'hFFFF_FFFF;
     foreach (writes[i]) writes[i] = '1;
     foreach (events[i]) events[i] = '0;
-    foreach (expected_h0[i]) expected_h0[i] = {1'b1, 131'b0};
-    foreach (expected_h1[i]) expected_h1[i] = {1'b1, 131'b0};
+    foreach (expected_h0[i]) expected_h0[i] = {1'b1, 147'b0};
+    foreach (expected_h1[i]) expected_h1[i] = {1'b1, 147'b0};
     $readmemh({case_dir, "/params.mem"}, params);
     $readmemh({case_dir, "/versions.mem"}, versions);
     $readmemh({case_dir, "/writes.mem"}, writes);
@@ -497,31 +498,37 @@ module replay_compressor_tb;
   int  disturbed_end [0:1];  // packets below this index belong to a list that an event has cut
   bit  any_cut = 1'b0;
 
-  function automatic logic [131:0] expected_word(input int half, input int index);
+  function automatic logic [147:0] expected_word(input int half, input int index);
     return half != 0 ? expected_h1[index] : expected_h0[index];
   endfunction
 
   function automatic logic [127:0] expected_header(input int half, input int packet);
-    logic [131:0] word;
+    logic [147:0] word;
     word = expected_word(half, packet_first[half][packet]);
     return word[127:0];
   endfunction
 
   function automatic bit expected_cut(input int half, input int packet);
-    logic [131:0] word;
+    logic [147:0] word;
     word = expected_word(half, packet_first[half][packet]);
     return word[130];
   endfunction
 
+  function automatic int expected_frame(input int half, input int packet);
+    logic [147:0] word;
+    word = expected_word(half, packet_first[half][packet]);
+    return word[146:132];
+  endfunction
+
   task automatic parse_expected(input int half);
     int index, packets, count;
-    logic [131:0] word, payload;
+    logic [147:0] word, payload;
     index = 0;
     packets = 0;
     while (index < expected_words[half]) begin
       word = expected_word(half, index);
       count = word[63:59];
-      if ($isunknown(word) || word[131] || !word[129] || word[128] || word[115] != half[0]
+      if ($isunknown(word) || word[147] || word[131] || !word[129] || word[128] || word[115] != half[0]
           || count == 0 || count > 16 || index + count >= expected_words[half]) begin
         fail($sformatf("expected_h%0d.mem: no packet header at line %0d", half, index));
         break;
@@ -529,7 +536,8 @@ module replay_compressor_tb;
       if (word[130]) any_cut = 1'b1;
       for (int j = 1; j <= count; j++) begin
         payload = expected_word(half, index + j);
-        if ($isunknown(payload) || payload[131] || payload[129] || payload[128] != (j == count))
+        if ($isunknown(payload) || payload[147] || payload[131] || payload[129] || payload[128] != (j == count)
+            || payload[146:132] != word[146:132])
           fail($sformatf("expected_h%0d.mem: bad payload flags at line %0d", half, index + j));
       end
       packet_first[half][packets] = index;
@@ -537,7 +545,7 @@ module replay_compressor_tb;
       packets++;
       index += count + 1;
     end
-    if (expected_word(half, expected_words[half]) !== {1'b1, 131'b0})
+    if (expected_word(half, expected_words[half]) !== {1'b1, 147'b0})
       fail($sformatf("expected_h%0d.mem holds more than %0d words", half, expected_words[half]));
     packet_total[half] = packets;
     next_packet[half] = 0;
@@ -565,7 +573,7 @@ module replay_compressor_tb;
   longint segment_pixels = 0;
 
   function automatic bit received_equals(input int half, input int packet);
-    logic [131:0] word;
+    logic [147:0] word;
     if (packet_words[half][packet] != received_length) return 1'b0;
     for (int i = 0; i < received_length; i++) begin
       word = expected_word(half, packet_first[half][packet] + i);
@@ -577,7 +585,7 @@ module replay_compressor_tb;
   // An abandoned packet keeps the expected one's fields and leading payload.
   function automatic bit received_shortened(input int half, input int packet);
     logic [127:0] header, got;
-    logic [131:0] word;
+    logic [147:0] word;
     header = expected_header(half, packet);
     got = received[0];
     if (!expected_cut(half, packet) || got[57] !== 1'b1 || got[58] !== 1'b1) return 1'b0;
@@ -639,7 +647,7 @@ module replay_compressor_tb;
   endtask
 
   task automatic report_mismatch(input int half, input int packet);
-    logic [131:0] word;
+    logic [147:0] word;
     if (received[0] !== expected_header(half, packet) || received_length != packet_words[half][packet]) begin
       fail($sformatf("half %0d packet %0d: received header %032h with %0d words, expected %032h with %0d",
                      half, packet, received[0], received_length, expected_header(half, packet),
@@ -656,6 +664,16 @@ module replay_compressor_tb;
     end
   endtask
 
+  // Coding needs the frame's own pixels, so no packet can arrive before the
+  // frame that codes its list has started.
+  int header_frame = -1;  // the frame being driven when the last header was taken
+
+  task automatic check_frame(input int half, input int packet);
+    if (header_frame < expected_frame(half, packet))
+      fail($sformatf("half %0d packet %0d of list %0d arrived in frame %0d, before frame %0d that codes it",
+                     half, packet, packet_list(half, packet), header_frame, expected_frame(half, packet)));
+  endtask
+
   task automatic match_packet(input int half);
     int packet;
     forever begin
@@ -665,6 +683,7 @@ module replay_compressor_tb;
         return;
       end
       if (received_equals(half, packet)) begin
+        check_frame(half, packet);
         next_packet[half]++;
         packets_checked++;
         words_checked += received_length;
@@ -672,6 +691,7 @@ module replay_compressor_tb;
         return;
       end
       if (received_shortened(half, packet)) begin
+        check_frame(half, packet);
         disturb(half);
         skip_row(half);
         packets_skipped--;
@@ -691,6 +711,7 @@ module replay_compressor_tb;
       segment_ok[half] = 1'b0;
       for (int later = packet + 1; later < packet_total[half] && later <= packet + 64; later++)
         if (received_equals(half, later)) begin
+          check_frame(half, later);
           next_packet[half] = later + 1;
           packets_checked++;
           words_checked += received_length;
@@ -813,6 +834,7 @@ module replay_compressor_tb;
       check_disjoint(tl_data);
       packet_open = 1'b1;
       received_length = 0;
+      header_frame = frame_started;
       if (!header_seen) begin
         header_seen = 1'b1;
         counted_list = tl_data[123:116];
@@ -974,6 +996,28 @@ module replay_compressor_tb;
     if (kind == EVENT_CORE_RESET) reg_write(REG_GRANT, shadow[9]);
   endtask
 
+  // With no status field changing, the status registers keep their reset
+  // values after a register reset until the core's snapshot that follows the
+  // configuration transfer. The first access may start in the cycle after the
+  // release, ahead of that snapshot.
+  task automatic quiet_register_reset();
+    logic [31:0] counted, refreshed;
+    real limit;
+    #1000.0;
+    reg_read(REG_FRAME_COUNT, counted);
+    if (counted == 0) fail("FRAME_COUNT reads 0 before the quiet register reset");
+    take_port();
+    @(negedge clk_cfg);
+    pulse_reset(EVENT_CFG_RESET, minimum_cycles(EVENT_CFG_RESET));
+    cfg_busy = 1'b0;
+    expect_register(REG_FRAME_COUNT, 32'b0, "first access after a quiet register reset");
+    limit = $realtime + 2000.0;
+    do reg_read(REG_FRAME_COUNT, refreshed);
+    while (refreshed != counted && $realtime < limit);
+    if (refreshed != counted)
+      fail($sformatf("FRAME_COUNT reads %0d 2 us after the register reset, %0d before it", refreshed, counted));
+  endtask
+
   // EVENTS AND WRITES
   task automatic run_event(input int index, input bit in_blanking, input real line_time);
     logic [63:0] entry;
@@ -1011,6 +1055,7 @@ module replay_compressor_tb;
       EVENT_PIX_STOP: begin
         if (pix_stop_until < $realtime + argument * 1000.0) pix_stop_until = $realtime + argument * 1000.0;
       end
+      EVENT_QUIET_CFG_RESET: quiet_register_reset();
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
   endtask
