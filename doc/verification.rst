@@ -31,7 +31,9 @@ narrow_grant   full-width rows at a grant below 15 Gbit/s (review R1) and a firs
 backpressure   ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
                right, abandoned rows are sent again, each rebuilt from its own columns
 pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
-grant_change   the grant lowered in mid-frame (R5)
+grant_change   the grant lowered in mid-frame (R5); then a blanking of 0.13 us after frame 4,
+               shorter than its selection, so frame 5 must code nothing and frame 6 the
+               list selected after frame 4
 reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
                the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
                lacks exactly one word, so it is closed with two
@@ -62,6 +64,37 @@ check was seen to fail on a copy of the ``grant_change`` case that gave
 list 2 to frame 3 instead of frame 2::
 
     half 0 packet 128 of list 2 arrived in frame 2, before frame 3 that codes it
+
+Late selection
+--------------
+
+The specification bounds the end-of-frame work by reasoning only, at about
+29,000 core cycles against the 8,500 of the required 10 us of blanking, and
+states what a late selection does: the frame that starts during it codes
+nothing, and the selected list waits for the frame after. ``grant_change``
+ends with such a frame. The first word of frame 5 reaches the pixel port
+61 ``clk_pix`` cycles (128 ns) after the last kept word of frame 4, and the
+model codes the list selected after frame 4 in frame 6. Frames 5 and 6
+change no tile, so their own selections find an empty building list, and the
+model refuses a case in which another list is selected while a late one
+waits, which the specification leaves open. It also leaves open what
+``list_pending`` shows meanwhile, and the testbench does not check it there.
+
+The RTL fails the case, and it stands as an open item of the sign-off:
+
+* frame 5 (from 144.24 us at the pixel port) codes nothing, as specified;
+* frame 6 (from 174.82 us) is to send list 4 at bit rate 146, 128 packets
+  (1,472 words) in half 0 from header ``10400000002024806400000000000000``
+  and 64 packets (832 words) in half 1 from
+  ``10480000002024806400000000000000``;
+* after list 3 no word appears on ``tl_``, and the run ends at 212.5 us with
+  ``half 0: 128 packets missing from packet 320``.
+
+The waiting list is lost when frame 5's own selection ends and leaves an
+empty coding list in its place. The coverage and mutant checks of the
+sign-off need every run to pass, so they stop at this run until the RTL keeps
+a late list. Their last figures are those of run b3, taken just before the
+case went in.
 
 Case files
 ----------
@@ -98,7 +131,10 @@ model and read by the testbench with ``$readmemh``:
     resets together at their minimum lengths; 9 a register reset at its minimum
     length 1 us into the blanking, whose first access must read
     ``FRAME_COUNT`` as 0 and after which ``FRAME_COUNT`` must read its earlier
-    value again within 2 us. A line of zeros ends the list.
+    value again within 2 us; 10 a short blanking: the next frame starts
+    ``argument`` ``clk_pix`` cycles after the last valid cycle of the frame's
+    last window line, and the lines below the window are left out. A line of
+    zeros ends the list.
 ``expected_h0.mem``, ``expected_h1.mem``
     148-bit lines ``{frame[15:0], 1'b0, cut, start, end, data[127:0]}``: the
     transport words of each half's packets in order, each with the frame whose

@@ -52,6 +52,7 @@ EVENT_TL_HIGH = 6
 EVENT_PIX_STOP = 7
 EVENT_ALL_RESETS = 8
 EVENT_QUIET_CFG_RESET = 9
+EVENT_SHORT_BLANK = 10
 IN_BLANK = 0xFFFF
 
 # CODED FORMAT
@@ -351,6 +352,7 @@ class CodingList:
         self.grant = grant
         self.number = number
         self.cut_from = None
+        self.waited = False
 
 
 def select(building, geometry, grant, line_period, frame_period):
@@ -654,6 +656,7 @@ class Run:
         self.source = Source(self.geometry, case.seed)
         self.line_pix = case.valid_cycles + case.blank_cycles
         self.frame_pix = case.lines * self.line_pix + case.frame_blank
+        self.short_blanks = {f: a for f, line, kind, a in case.events if kind == EVENT_SHORT_BLANK}
         self.check_stream()
         self.lists = []
         self.selections = []
@@ -666,6 +669,7 @@ class Run:
         self.building = BuildingList()
         self.full_update = True
         self.pending = None
+        self.late = False
         self.number = 1
         self.frame_starts = []
         self.tl_low = False
@@ -686,6 +690,7 @@ class Run:
             raise ModelError("more gaps inside a line than blank cycles after it")
         if case.frame_blank * PIX_PERIOD_PS < 4_000_000:
             raise ModelError("frame blanking shorter than 4 us")
+        self.check_short_blanks()
         for position, (frame, line, kind, _) in enumerate(case.events):
             if kind not in RESETS or frame + 1 >= case.frames:
                 continue
@@ -693,6 +698,26 @@ class Run:
             clearance = self.frame_start_ps(frame + 1) - self.event_ps(frame, line, slot)
             if clearance < RESET_CLEARANCE_PS:
                 raise ModelError(f"reset in frame {frame} line {line} is {clearance / 1e6:.1f} us before the next frame")
+
+    # A short blanking follows the last valid cycle of the frame's last window line, and the
+    # lines after the window are left out. Nothing else may happen in that frame or the next,
+    # so that the late selection alone decides what the two frames code.
+    def check_short_blanks(self):
+        case = self.case
+        for frame, cycles in self.short_blanks.items():
+            if cycles < 1 or frame + 2 >= case.frames or frame + 1 in self.short_blanks:
+                raise ModelError(f"short blanking after frame {frame} is not followed by two frames")
+            if any(f in (frame, frame + 1) and kind != EVENT_SHORT_BLANK for f, _, kind, _ in case.events):
+                raise ModelError(f"events beside the short blanking after frame {frame}")
+            if any(f == frame + 1 and line == IN_BLANK for f, line, _, _ in case.writes):
+                raise ModelError(f"register writes in the short blanking after frame {frame}")
+
+    def frame_cycles(self, frame):
+        case = self.case
+        if frame in self.short_blanks:
+            return ((case.window_y + case.height - 1) * self.line_pix + case.valid_cycles + case.line_gaps
+                    + self.short_blanks[frame])
+        return self.frame_pix
 
     def stops(self, frame, before_line=None):
         total = 0
@@ -702,7 +727,7 @@ class Run:
         return total
 
     def frame_start_ps(self, frame):
-        return sum(self.frame_pix * PIX_PERIOD_PS + self.stops(f) for f in range(frame))
+        return sum(self.frame_cycles(f) * PIX_PERIOD_PS + self.stops(f) for f in range(frame))
 
     def event_ps(self, frame, line, slot):
         start = self.frame_start_ps(frame)
@@ -800,8 +825,12 @@ class Run:
         self.full_update = False
         self.full_update_request = False
         self.frame_starts.append(frame)
-        active = self.pending
-        self.pending = None
+        if self.late:
+            active = None
+            self.late = False
+        else:
+            active = self.pending
+            self.pending = None
         versions = case.versions[frame]
 
         # Lines
@@ -840,13 +869,21 @@ class Run:
                 cut_from = min(self.cut_line(aborted), case.height if cut_from is None else cut_from)
             abandoned.sort()
             record = {"frame": frame, "list": active, "coded": coded, "cut_from": cut_from,
-                      "abandoned": abandoned, "versions": versions,
+                      "abandoned": abandoned, "versions": versions, "waited": active.waited,
                       "queue_peak": self.check_queues(active, coded)}
             self.lists.append(record)
 
         # Row reports, redo and selection
         if aborted is None:
             self.end_of_frame(frame, versions, frame_full, active, abandoned, grant)
+
+        # The next frame starts before this selection has finished, so it codes nothing and the
+        # selected list waits for the frame after it.
+        if frame in self.short_blanks:
+            if self.pending is None:
+                raise ModelError(f"the short blanking after frame {frame} follows a selection with no list")
+            self.pending.waited = True
+            self.late = True
 
         # Events in the blanking
         for kind in events_at.get((frame, IN_BLANK), []):
@@ -888,6 +925,9 @@ class Run:
             rect.age = min(15, rect.age + 1)
             building.insert(rect)
         number = None
+        if admitted and self.pending is not None:
+            raise ModelError(f"frame {frame} selects a list while a late one still waits, which the "
+                             "specification leaves open")
         if admitted:
             number = self.number
             self.pending = CodingList(admitted, rate, grant, number)
@@ -897,7 +937,7 @@ class Run:
             "admitted": [r.key() for r in admitted], "remainder": remainder_keys, "rate": rate,
             "grant": grant, "line_period": line_period, "frame_period": frame_period,
             "line_budget": line_budget, "frame_budget": frame_budget, "full_update": frame_full,
-            "pending": bool(admitted or remainder), "number": number,
+            "pending": bool(admitted or remainder), "number": number, "late": frame in self.short_blanks,
             "stats": {k: building.stats[k] - stats_before[k] for k in building.stats},
         })
 

@@ -39,6 +39,7 @@ module replay_compressor_tb;
   localparam int EVENT_PIX_STOP   = 7;
   localparam int EVENT_ALL_RESETS = 8;
   localparam int EVENT_QUIET_CFG_RESET = 9;
+  localparam int EVENT_SHORT_BLANK = 10;
   localparam logic [15:0] BLANKING = 16'hFFFF;
 
   // PORTS
@@ -935,7 +936,7 @@ module replay_compressor_tb;
       entry = events[i];
       if ((entry[63:48] == frame || entry[63:48] + 1 == frame)
           && entry[31:16] != EVENT_READY_LOW && entry[31:16] != EVENT_READY_HIGH
-          && entry[31:16] != EVENT_PIX_STOP)
+          && entry[31:16] != EVENT_PIX_STOP && entry[31:16] != EVENT_SHORT_BLANK)
         return 1'b1;
     end
     return 1'b0;
@@ -1056,6 +1057,7 @@ module replay_compressor_tb;
         if (pix_stop_until < $realtime + argument * 1000.0) pix_stop_until = $realtime + argument * 1000.0;
       end
       EVENT_QUIET_CFG_RESET: quiet_register_reset();
+      EVENT_SHORT_BLANK: ;  // applied by the stream itself
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
   endtask
@@ -1161,13 +1163,27 @@ module replay_compressor_tb;
     window_height = shadow[8];
   endtask
 
+  // A short blanking starts right after the last valid cycle of the frame's
+  // last window line, leaving out the lines below the window.
+  function automatic int short_blank(input int frame);
+    for (int i = 0; i < event_count; i++)
+      if (events[i][63:48] == frame && events[i][31:16] == EVENT_SHORT_BLANK) return events[i][15:0];
+    return -1;
+  endfunction
+
   task automatic drive_stream();
+    int blank, last_line;
+    bit cut_short;
     for (int frame = 0; frame < frame_count; frame++) begin
       start_frame_window();
       if (frame == 0 && (window_width != active_width || window_height != active_height
                          || window_x != params[3] || window_y != params[4]))
         fail("the window written before the first frame differs from params.mem");
-      for (int line = 0; line < lines_per_frame; line++) begin
+      blank = short_blank(frame);
+      cut_short = blank >= 0;
+      last_line = cut_short ? window_y + window_height - 1 : lines_per_frame - 1;
+      if (!cut_short) blank = frame_blank;
+      for (int line = 0; line <= last_line; line++) begin
         for (int cycle = 0; cycle < valid_cycles; cycle++) begin
           if (gap_before(cycle)) begin
             @(negedge clk_pix);
@@ -1189,21 +1205,23 @@ module replay_compressor_tb;
               line_job(frame, line);
             join_none
         end
-        repeat (line_blank - line_gaps) begin
-          @(negedge clk_pix);
-          idle_pixels();
-        end
+        if (line < last_line || !cut_short)
+          repeat (line_blank - line_gaps) begin
+            @(negedge clk_pix);
+            idle_pixels();
+          end
       end
 
-      blanking_closing = 1'b0;
+      // A blanking too short for register accesses runs its events alone.
+      blanking_closing = blank < 200;
       blanking_done = 1'b0;
       fork
         blanking_job(frame);
       join_none
-      for (int cycle = 0; cycle < frame_blank; cycle++) begin
+      for (int cycle = 0; cycle < blank; cycle++) begin
         @(negedge clk_pix);
         idle_pixels();
-        if (cycle == frame_blank - 60 || frame_blank < 60) blanking_closing = 1'b1;
+        if (cycle == blank - 60) blanking_closing = 1'b1;
       end
       blanking_closing = 1'b1;
       if (!blanking_done) begin
@@ -1344,7 +1362,8 @@ module replay_compressor_tb;
 
   task automatic check_counters();
     logic [31:0] value;
-    if (event_count != 0) return;
+    for (int i = 0; i < event_count; i++)
+      if (events[i][31:16] != EVENT_SHORT_BLANK) return;
     if (lines_per_frame >= params[4] + params[2]) begin
       reg_read(REG_FRAME_COUNT, value);
       if (value != frame_count) fail($sformatf("FRAME_COUNT is %0d after %0d frames", value, frame_count));
