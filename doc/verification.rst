@@ -65,6 +65,55 @@ list 2 to frame 3 instead of frame 2::
 
     half 0 packet 128 of list 2 arrived in frame 2, before frame 3 that codes it
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, of which the testbench must catch 26 and 14. Run b3
+caught 27 of 30 and 18 of 20 on commit 6aaef22, just before the late
+selection went into ``grant_change``. One more mutant of the control draw was
+proved equivalent and replaced. These survived:
+
+=============================== ========================================== ============================================
+survivor in run b3              what it changes                            disposition
+=============================== ========================================== ============================================
+12, a root enable term stuck    the root gate stays open while every       caught by the wake check of our own, whose
+at 1                            region is idle, and nothing else           gates must all close with ``clk_pix``
+                                                                           stopped; the sign-off testbench may not look
+                                                                           inside the design
+22, the pixel side's            the acknowledge falls and rises again      no effect at the ports: each rise reloads
+configuration acknowledge       while the request is held                  the same held data, and the next transfer
+                                                                           moves by a cycle or two of ``clk_cfg``,
+                                                                           which only a frame start inside those cycles
+                                                                           could show
+26, bit 18 of a CRC engine's    every word enters the CRC with one data    equivalent: the CRC is linear, so a tile's
+data register inverted          bit inverted                               signature moves by the same constant in
+                                                                           every frame and every comparison holds
+102, a hold counter's reset     the counter starts at 8 after a reset or   equivalent within the specified widths: it
+value                           flush                                      reaches 0 within 8 cycles of the encoder's
+                                                                           clock, and the first read of a line above
+                                                                           needs at least 32 more, because every word up
+                                                                           to the next sof is dropped, the first line of
+                                                                           a frame has no line above and W is at least 64
+110, a group-emit flag stuck    ``item_has_above`` is loaded in every      equivalent: the pipeline copies the item
+at 1 on pipeline data           cycle                                      register only in the cycle after a group is
+                                                                           emitted, when both values agree, and no
+                                                                           descriptor item uses the flag
+=============================== ========================================== ============================================
+
+Survivor 24 of run r4 (one bit of the status change compare stuck at 1)
+sends the same status snapshot again and again while ``list_pending`` is
+low. ``reset_cfg`` now catches it: after its quiet register reset the first
+access reads ``FRAME_COUNT`` as 4 instead of 0. It also keeps the scheduler
+and root gates open, which the wake check sees too.
+
+A check of every clock gate in the workload's idle stretch was first written
+into the testbench, with a probe bound to the clock gate cells. The
+sign-off's design check refuses that as reaching inside the design, so gate
+activity is left to the wake check, which waits for every core gate to close
+and fails after 100 us. It was seen to fail so on copies of the RTL with
+survivor 12 or 24 written in by hand.
+
 Late selection
 --------------
 
