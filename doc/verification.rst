@@ -31,13 +31,18 @@ narrow_grant   full-width rows at a grant below 15 Gbit/s (review R1) and a firs
 backpressure   ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
                right, abandoned rows are sent again, each rebuilt from its own columns
 pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
-grant_change   the grant lowered in mid-frame (R5)
+grant_change   the grant lowered in mid-frame (R5); then a blanking of 0.13 us after frame 4,
+               shorter than its selection, so frame 5 must code nothing and frame 6 the
+               list selected after frame 4
 reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
                the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
                lacks exactly one word, so it is closed with two
 reset_pix      pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
 reset_tl       transport reset alone in mid-packet, with the queues full
-reset_cfg      register-side reset alone; configuration is sent again
+reset_cfg      register-side reset alone; configuration is sent again; a second register reset in
+               the last blanking, with no status field changing, after which the status
+               registers read their reset values until the snapshot that follows the
+               configuration transfer
 reset_random   all resets at their minimum lengths, alone and together, from a random start
                state and at each cycle of a transfer between clocks
 ============== ===============================================================================
@@ -52,6 +57,93 @@ rectangles of each list are disjoint: every first packet of a segment line
 is compared with the other segments of its list on the same line and half.
 That last check was seen to fail on a bad input, a copy of the testbench
 that entered each header a second time under another rectangle index.
+
+A packet must also not arrive before the frame that its list codes has
+started, because the encoders code each list from that frame's pixels. The
+check was seen to fail on a copy of the ``grant_change`` case that gave
+list 2 to frame 3 instead of frame 2::
+
+    half 0 packet 128 of list 2 arrived in frame 2, before frame 3 that codes it
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, of which the testbench must catch 26 and 14. Run b3
+caught 27 of 30 and 18 of 20 on commit 6aaef22, just before the late
+selection went into ``grant_change``. One more mutant of the control draw was
+proved equivalent and replaced. These survived:
+
+=============================== ========================================== ============================================
+survivor in run b3              what it changes                            disposition
+=============================== ========================================== ============================================
+12, a root enable term stuck    the root gate stays open while every       caught by the wake check of our own, whose
+at 1                            region is idle, and nothing else           gates must all close with ``clk_pix``
+                                                                           stopped; the sign-off testbench may not look
+                                                                           inside the design
+22, the pixel side's            the acknowledge falls and rises again      no effect at the ports: each rise reloads
+configuration acknowledge       while the request is held                  the same held data, and the next transfer
+                                                                           moves by a cycle or two of ``clk_cfg``,
+                                                                           which only a frame start inside those cycles
+                                                                           could show
+26, bit 18 of a CRC engine's    every word enters the CRC with one data    equivalent: the CRC is linear, so a tile's
+data register inverted          bit inverted                               signature moves by the same constant in
+                                                                           every frame and every comparison holds
+102, a hold counter's reset     the counter starts at 8 after a reset or   equivalent within the specified widths: it
+value                           flush                                      reaches 0 within 8 cycles of the encoder's
+                                                                           clock, and the first read of a line above
+                                                                           needs at least 32 more, because every word up
+                                                                           to the next sof is dropped, the first line of
+                                                                           a frame has no line above and W is at least 64
+110, a group-emit flag stuck    ``item_has_above`` is loaded in every      equivalent: the pipeline copies the item
+at 1 on pipeline data           cycle                                      register only in the cycle after a group is
+                                                                           emitted, when both values agree, and no
+                                                                           descriptor item uses the flag
+=============================== ========================================== ============================================
+
+Survivor 24 of run r4 (one bit of the status change compare stuck at 1)
+sends the same status snapshot again and again while ``list_pending`` is
+low. ``reset_cfg`` now catches it: after its quiet register reset the first
+access reads ``FRAME_COUNT`` as 4 instead of 0. It also keeps the scheduler
+and root gates open, which the wake check sees too.
+
+A check of every clock gate in the workload's idle stretch was first written
+into the testbench, with a probe bound to the clock gate cells. The
+sign-off's design check refuses that as reaching inside the design, so gate
+activity is left to the wake check, which waits for every core gate to close
+and fails after 100 us. It was seen to fail so on copies of the RTL with
+survivor 12 or 24 written in by hand.
+
+Late selection
+--------------
+
+The specification bounds the end-of-frame work by reasoning only, at about
+29,000 core cycles against the 8,500 of the required 10 us of blanking, and
+states what a late selection does: the frame that starts during it codes
+nothing, and the selected list waits for the frame after. ``grant_change``
+ends with such a frame. The first word of frame 5 reaches the pixel port
+61 ``clk_pix`` cycles (128 ns) after the last kept word of frame 4, and the
+model codes the list selected after frame 4 in frame 6. Frames 5 and 6
+change no tile, so their own selections find an empty building list, and the
+model refuses a case in which another list is selected while a late one
+waits, which the specification leaves open. It also leaves open what
+``list_pending`` shows meanwhile, and the testbench does not check it there.
+
+The RTL fails the case, and it stands as an open item of the sign-off:
+
+* frame 5 (from 144.24 us at the pixel port) codes nothing, as specified;
+* frame 6 (from 174.82 us) is to send list 4 at bit rate 146, 128 packets
+  (1,472 words) in half 0 from header ``10400000002024806400000000000000``
+  and 64 packets (832 words) in half 1 from
+  ``10480000002024806400000000000000``;
+* after list 3 no word appears on ``tl_``, and the run ends at 212.5 us with
+  ``half 0: 128 packets missing from packet 320``.
+
+The waiting list is lost when frame 5's own selection ends and leaves an
+empty coding list in its place. The coverage and mutant checks of the
+sign-off need every run to pass, so they stop at this run until the RTL keeps
+a late list. Their last figures are those of run b3, taken just before the
+case went in.
 
 Case files
 ----------
@@ -85,10 +177,17 @@ model and read by the testbench with ``$readmemh``:
     the first word offered after which one more word completes its packet,
     seen within 200 ns); 6 ``tl_ready``
     high again; 7 ``clk_pix`` stopped for ``argument`` microseconds; 8 all four
-    resets together at their minimum lengths. A line of zeros ends the list.
+    resets together at their minimum lengths; 9 a register reset at its minimum
+    length 1 us into the blanking, whose first access must read
+    ``FRAME_COUNT`` as 0 and after which ``FRAME_COUNT`` must read its earlier
+    value again within 2 us; 10 a short blanking: the next frame starts
+    ``argument`` ``clk_pix`` cycles after the last valid cycle of the frame's
+    last window line, and the lines below the window are left out. A line of
+    zeros ends the list.
 ``expected_h0.mem``, ``expected_h1.mem``
-    132-bit lines ``{1'b0, cut, start, end, data[127:0]}``: the transport words
-    of each half's packets in order. The testbench sorts each received packet
+    148-bit lines ``{frame[15:0], 1'b0, cut, start, end, data[127:0]}``: the
+    transport words of each half's packets in order, each with the frame whose
+    pixels its list codes. The testbench sorts each received packet
     by its header's half bit. ``cut`` marks the packets of a list that an
     event may cut short: such a packet may be missing, together with every
     later packet of the same list and half, or may arrive shortened with the
