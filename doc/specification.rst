@@ -63,7 +63,10 @@ Timing rules for the pixel stream (the testbench keeps to them):
   searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
   full list with every row of both halves abandoned. A selection that has
   not finished when the next frame starts leaves that frame with an empty
-  list, and the selected list waits for the frame after.
+  list, and the selected list waits for the frame after. While a non-empty
+  list waits, the end of the frame that it missed starts no selection, so
+  that frame's changes stay in the building list, with their ages, for the
+  next selection, and ``list_pending`` stays set.
 
 Input FIFO word
 ---------------

@@ -99,6 +99,15 @@ module update_scheduler (
     wire done_accept = frame_done && in_frame && !reset_seen;
     wire abandon_window = (in_frame || phase == P_ROWS || phase == P_DRAIN) && !frame_abort && !reset_seen;
 
+    // LATE LIST
+    // A frame start clears the next list once it has been taken, so a list
+    // found there at the end of a frame was selected after that frame began
+    // and still waits for its own. The selection is then skipped, because it
+    // would overwrite the list, and the frame's changes stay in the building
+    // list for the next one.
+    wire list_waiting = next_rects[22] || next_rects[45] || next_rects[68] || next_rects[91] ||
+                        next_rects[114] || next_rects[137] || next_rects[160] || next_rects[183];
+
     // GEOMETRY
     wire [11:0] columns_wide = {1'b0, window_width} + 12'd127;
     wire [3:0]  columns = columns_wide[10:7];
@@ -164,8 +173,12 @@ module update_scheduler (
                     end
                     P_REDO:
                         if (!redo_start && rows_idle && list_idle) begin
-                            select_start <= 1'b1;
-                            phase <= P_SELECT;
+                            if (list_waiting) begin
+                                phase <= P_IDLE;
+                            end else begin
+                                select_start <= 1'b1;
+                                phase <= P_SELECT;
+                            end
                         end
                     default:
                         if (select_done)
