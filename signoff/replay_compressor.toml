@@ -1,4 +1,4 @@
-include = "signoff/replay_compressor.limits.toml"
+include = ["signoff/replay_compressor.limits.toml", "signoff/replay_compressor.power.toml"]
 design = "design.json"
 
 [files]
@@ -122,10 +122,6 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
-# Bumps on a 50 um grid, the two nets in a checkerboard, each fed onto the
-# nearest M9 strap of its net
-sources.VDD = [["M9", 19.360, 27.160], ["M9", 62.560, 27.160], ["M9", 116.560, 27.160], ["M9", 159.760, 27.160], ["M9", 213.760, 27.160], ["M9", 19.360, 77.160], ["M9", 62.560, 77.160], ["M9", 116.560, 77.160], ["M9", 159.760, 77.160], ["M9", 213.760, 77.160], ["M9", 19.360, 127.160], ["M9", 62.560, 127.160], ["M9", 116.560, 127.160], ["M9", 159.760, 127.160], ["M9", 213.760, 127.160], ["M9", 19.360, 177.160], ["M9", 62.560, 177.160], ["M9", 116.560, 177.160], ["M9", 159.760, 177.160], ["M9", 213.760, 177.160]]
-sources.VSS = [["M9", 35.560, 27.160], ["M9", 89.560, 27.160], ["M9", 143.560, 27.160], ["M9", 186.760, 27.160], ["M9", 240.760, 27.160], ["M9", 35.560, 77.160], ["M9", 89.560, 77.160], ["M9", 143.560, 77.160], ["M9", 186.760, 77.160], ["M9", 240.760, 77.160], ["M9", 35.560, 127.160], ["M9", 89.560, 127.160], ["M9", 143.560, 127.160], ["M9", 186.760, 127.160], ["M9", 240.760, 127.160], ["M9", 35.560, 177.160], ["M9", 89.560, 177.160], ["M9", 143.560, 177.160], ["M9", 186.760, 177.160], ["M9", 240.760, 177.160]]
 
 # UNREAD INPUTS
 [[allow]]
