@@ -45,9 +45,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 # FEED POINTS
-# Bumps stand on a square grid, the two nets in a checkerboard, each fed onto
-# the nearest M9 strap of its net. The list is the sign-off configuration's
-# power sources, one point a line.
+# Each net's bumps stand on a square grid, the other net's 25 um away along
+# the same rows, and each bump feeds the nearest M9 strap of its net. The
+# list is the sign-off configuration's power sources, one point a line.
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set sources {}
 foreach net_name [list $power_net $ground_net] {
