@@ -24,7 +24,7 @@ ports                                     edge   layer pins  span (um)
 ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 183.9 to 262.2
 ``scan_en``, ``scan_in``, ``scan_out``    north  M5    33    x 152.0 to 260.5
 ``clk_core``, ``rst_core_n``              south  M5    2     x 133.2 and 134.1
-``VDD``, ``VSS``                          top    M9    2     24 straps each
+``VDD``, ``VSS``                          top    M9    2     49 straps each
 ========================================= ====== ===== ===== ===================
 
 The abstract blocks every layer that the block uses, M1 to M9, over the whole
@@ -103,15 +103,19 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power switch. Both
-nets are pins on M9 straps 1.6 um wide on a pitch of 10.8 um, the two nets
-interleaved 5.4 um apart. The chip feeds them at discrete points that stand
-for the bumps above the block:
+nets are pins on M9 straps 1.6 um wide on a pitch of 5.4 um, the two nets
+interleaved 2.7 um apart.
 
-* the points lie on a 50 um grid, in rows 25 um above the core's lower edge
-  and every 50 um after;
-* ``VSS`` points are offset by 25 um in x from the ``VDD`` points, which
-  start 12.5 um from the core's west edge;
-* each point is moved onto the nearest M9 strap of its net.
+We assume that each net's bumps stand on a 50 um square grid over the
+block, in rows 25 um above the core's lower edge and every 50 um after, with
+``VDD`` from 12.5 um east of the core's west edge and ``VSS`` 25 um east of
+each ``VDD`` bump, so that the two nets alternate along every row. Each bump
+feeds the nearest M9 strap of its net at one point, 24 points on ``VDD`` and
+20 on ``VSS``, listed in the sign-off configuration's generated feed-point
+file. The chip's grid must land on every listed point with vias that cover
+the strap's 1.6 um width over at least 1.6 um of its length, each able to
+carry 10.2 mA, the most that one point carried in run r5 (121 mA a rail in
+all).
 
 The static IR drop limit is 3% of the supply a rail, and the block takes the
 whole of it on its own grid with ideal sources at these points. The chip's

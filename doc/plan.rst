@@ -176,10 +176,103 @@ macro, ``tl_`` on the east edge above the rate buffer, ``cfg_`` and
 Units start spread over their regions of the data flow but are free to
 leave them, since the placer fences every region it is given.
 
-Power grid: M1 and M2 rails along the rows, M5 and M6 straps (also over the
-macros, whose supply pins are on M4), an M8 and M9 mesh with M7 used only
-for via landings. Supplies enter on M9 at feed points on a 50 um grid, power
-and ground offset by 25 um, which stand for the bumps above the block.
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``. Supplies enter on M9 at feed
+points on a 50 um grid, power and ground offset by 25 um, which stand for the
+bumps above the block (the integration notes give the points). The straps
+of the two nets alternate at half the pitch:
+
+====== ========== ========== ================ ===============================
+layer  direction  width (um) pitch a net (um) use
+====== ========== ========== ================ ===============================
+M1, M2 horizontal 0.018      0.54             rails along the cell rows
+M5     vertical   0.12       5.4, and 2.16    joins the rails and the macros'
+                             over the         M4 supply bars to M8
+                             register files
+M6     horizontal 0.288      5.4              spreads current between the M5
+                                              straps, in the gaps between the
+                                              M8 straps
+M7     \-         \-         \-                via landings only
+M8     horizontal 1.6        5.4              mesh
+M9     vertical   1.6        5.4              mesh and pins
+====== ========== ========== ================ ===============================
+
+The layers are joined as follows:
+
+* M1 to M2 along the rails, and M2 to M5 and M5 to M6 at every crossing.
+* M4 to M5 on every supply bar of a macro.
+* M5 to M8 by a stacked via wherever an M5 strap crosses an M8 strap of its
+  net, with one column of cuts at a 0.078 um pitch, four rows in the core
+  and eight over the register files.
+* M8 to M9 by 14 x 14 cuts at a 0.114 um pitch.
+
+M8 is joined to M5 and not to M6. M6 and M8 both run horizontally, so a via
+between them lands on M7 along the whole overlap, while M7 runs vertically
+and the rule deck allows no M7 shape wider than 0.64 um in x (rule M7.W.2,
+35 markers in run r4). Where M5 crosses M8 the landings are only as large as
+the cut arrays, 0.054 x 0.288 um on M6 and 0.032 x 0.288 um on M7 in the
+core. M6 allows no more than 0.64 um of vertical width (M6.W.2), which the
+eight-row stacks over the register files meet at 0.6 um. The deck wants V6
+and V7 cuts 45 nm apart, where the technology LEF allows V6 at 34 nm, hence
+the 0.078 um cut pitch. Vertical M7 straps of 0.544 um would meet the same
+rules, but with their spacing each would take about 11 M7 tracks, 13% of M7
+at a 10.8 um pitch, and M7 carries signals and the clock trunk. The stacks
+leave M7 open along its length. Their M6 landings cut a few of the M6
+tracks under each M8 strap every 5.4 um, and with eight rows in the core
+the global route's overflow nearly doubled (738 tracks against 393 with
+four).
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of 0.7 V, 21 mV a rail. Resistances are the kit's: 0.463
+ohm a square on M5, 0.380 on M6 and 0.401 on M7 to M9, and 11.8 ohm a cut on
+V4 and V5 and 8.2 on V6 and V7. The power is that of the workload at
+the typical corner in run r4, each macro's Liberty power plus the part that
+the limits count on top of it:
+
+================== ======= ======== ========== ============ ==============
+macro              Liberty on top   area (um2) density      current a rail
+                   (mW)    (mW)                (W/mm2)      (mA)
+================== ======= ======== ========== ============ ==============
+fakeregfile_64x64  4.30    1.0      234        22.6         7.57
+fakeram_256x128    2.22    3.0      1,404      3.7          7.46
+fakeram7_256x256   2.21    5.0      2,793      2.6          10.3
+logic, all         \-      \-       38,302     0.79         43.4
+================== ======= ======== ========== ============ ==============
+
+The whole block takes 84.8 mW, 121 mA a rail, or 6.2 mA for each feed
+point's 50 x 50 um square. We estimate the drop in three parts.
+
+* Mesh. M8 and M9 each give a net 1.6 um in 5.4 um, a sheet resistance of
+  0.401 x 5.4 / 1.6 = 1.35 ohm a square in each direction. A feed point of
+  6.2 mA on a 1.6 um square drops about I R ln(25 / 0.8) / 2 pi = 4.6 mV to
+  the middle of its square. At run r4's 10.8 um pitch this was 9.2 mV, and
+  r4 read up to 10 mV away from the macros.
+* Concentration. The two copies of a color cache draw 15.1 mA from
+  8.36 x 56 um, which adds about I R (ln(25 / 12.2) + 1/2) / 2 pi = 4.0 mV
+  in the mesh around them (12.2 um is the radius of a circle of their
+  area).
+* Path from the macro's M4 bars to M8. With n M5 straps of a net over a
+  register file, its 7.57 mA crosses 18 n vias of two V4 cuts (2.5 / n mV),
+  runs along the M5 straps to the stacks 5.4 um apart (I / 28 um / n x
+  3.86 ohm/um x 5.4^2 / 8 = 3.8 / n mV) and rises through 5 n eight-row
+  stacks of 3.5 ohm (5.3 / n mV), 11.6 / n mV in all.
+
+The mesh parts give 8.6 mV at the register files. We aim at 2% there
+(14 mV), which leaves a third of the limit for the error of the estimates,
+so the register file's own path may take 5.4 mV and needs n of at least
+2.2. Four straps of each net at a 2.16 um pitch fit the 8.36 um width and
+give 2.9 mV, 11.5 mV (1.6%) in all. One core strap, as in run r4, gave
+23.1 mV there. The other macros keep the core's 5.4 um pitch with four-row
+stacks of 7.05 ohm: a 256x128 (three straps of a net, 109 bars, 16 stacks a
+strap) takes 1.7 mV on its own path and the 256x256 (six straps) 1.2 mV.
+The logic's rails and stacks take under 0.5 mV.
+
+The sign-off run of r5 read 1.68% (11.7 mV) on ``VSS`` and 1.59% (11.1 mV)
+on ``VDD``, both at register files, and mostly 3 to 7 mV elsewhere.
 
 Clocking
 --------
