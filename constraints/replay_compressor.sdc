@@ -83,20 +83,19 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} {
 }
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers: the bare clock before the tree, a register
-# near the mean after it.
+# Outside delays count from the mean arrival of the port's clock at its registers.
+
+# The helper gives the bare clock before the tree and a register near the mean after it.
 source /opt/signoff/sdc.tcl
 
-proc port_budget {ports outside budget} {
-    set inputs [get_ports -quiet $ports -filter "direction == input"]
-    set outputs [get_ports -quiet $ports -filter "direction == output"]
+proc port_budget {outside inputs outputs budget} {
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max $budget $inputs
-        set_input_delay {*}$outside -min 0 $inputs
+        set_input_delay {*}$outside -max $budget [get_ports $inputs]
+        set_input_delay {*}$outside -min 0 [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -max $budget $outputs
-        set_output_delay {*}$outside -min 0 $outputs
+        set_output_delay {*}$outside -max $budget [get_ports $outputs]
+        set_output_delay {*}$outside -min 0 [get_ports $outputs]
     }
 }
 
@@ -105,105 +104,150 @@ foreach clock [dict keys $clock_periods] {
     dict set arrivals $clock [at_mean_arrival $clock]
 }
 
-set pixel_ports {pix_valid pix_frame_start pix_line_start pix_data*}
-set transport_ports {tl_ready tl_valid tl_start tl_end tl_data*}
-set register_ports {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_irq}
-
-# chains 0 to 11 run on clk_core, 12 and 13 on clk_pix, 14 on clk_tl and 15 on clk_cfg
-set scan_ports {
-    clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-              scan_in[8] scan_in[9] scan_in[10] scan_in[11]
-              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-              scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
-    clk_pix  {scan_in[12] scan_in[13] scan_out[12] scan_out[13]}
-    clk_tl   {scan_in[14] scan_out[14]}
-    clk_cfg  {scan_in[15] scan_out[15]}
+if {$timing_mode eq "func"} {
+    set interface_budgets {pixel 950 transport 640 register 2750}
+} else {
+    set interface_budgets {pixel 5000 transport 5000 register 5000}
 }
 
-if {$timing_mode eq "func"} {
-    port_budget $pixel_ports [dict get $arrivals clk_pix] 950
-    port_budget $transport_ports [dict get $arrivals clk_tl] 640
-    port_budget $register_ports [dict get $arrivals clk_cfg] 2750
-} else {
-    port_budget $pixel_ports [dict get $arrivals clk_pix] 5000
-    port_budget $transport_ports [dict get $arrivals clk_tl] 5000
-    port_budget $register_ports [dict get $arrivals clk_cfg] 5000
+foreach {interface clock inputs outputs} {
+    pixel     clk_pix {pix_valid pix_frame_start pix_line_start pix_data*} {}
+    transport clk_tl  {tl_ready} {tl_valid tl_start tl_end tl_data*}
+    register  clk_cfg {cfg_req cfg_write cfg_addr* cfg_wdata*} {cfg_ack cfg_rdata* cfg_irq}
+} {
+    port_budget [dict get $arrivals $clock] $inputs $outputs [dict get $interface_budgets $interface]
 }
 
 # Scan ports get half the period in both modes. In func they still reach the scan inputs, whose
-# setup and hold arcs do not depend on scan_en.
-dict for {clock ports} $scan_ports {
-    port_budget $ports [dict get $arrivals $clock] [expr {[dict get $clock_periods $clock] / 2.0}]
+# setup and hold arcs do not depend on scan_en. Chains 0 to 11 run on clk_core, 12 and 13 on
+# clk_pix, 14 on clk_tl and 15 on clk_cfg.
+foreach {clock first last} {clk_core 0 11 clk_pix 12 13 clk_tl 14 14 clk_cfg 15 15} {
+    set inputs {}
+    set outputs {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend inputs "scan_in\[$chain\]"
+        lappend outputs "scan_out\[$chain\]"
+    }
+    port_budget [dict get $arrivals $clock] $inputs $outputs [expr {[dict get $clock_periods $clock] / 2.0}]
 }
 
 # CROSSINGS
 # Every crossing is bounded at the period of the faster clock of the two, with clock latency ignored,
-# and has no hold check. Paths between clocks that no rule below names stay timed as synchronous, so a
-# crossing that the design did not intend shows up as a violation.
+# and has no hold check. Each bound names the launching and the capturing registers of one scheme, so
+# a path between clocks that the design did not intend, even inside the same units, stays timed as
+# synchronous and shows up as a violation.
 proc crossing_bound {launch capture periods} {
     expr {min([dict get $periods $launch], [dict get $periods $capture])}
 }
 
-proc capture_pins {clock include {exclude ""}} {
+# Pins of the registers on one clock whose flat instance names match one of the patterns: clock pins,
+# D pins or asynchronous set and clear pins. Synthesis names the cells of a kept unit with a slash
+# after the unit, so a slash counts as a dot. An empty match stops the read, because a bound that
+# names nothing would leave its crossing timed as synchronous.
+proc register_pins {clock kind patterns} {
     set pins {}
-    foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
-        set name [get_full_name $pin]
-        if {[regexp $include $name] && ($exclude eq "" || ![regexp $exclude $name])} {
-            lappend pins $pin
+    foreach pin [all_registers -clock [get_clocks $clock] $kind] {
+        regexp {^(.*)/([^/]*)$} [get_full_name $pin] -> cell pin_name
+        if {$kind eq "-data_pins" && $pin_name ne "D"} {
+            continue
+        }
+        set cell [string map {/ .} $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $cell]} {
+                lappend pins $pin
+                break
+            }
         }
     }
     if {![llength $pins]} {
-        error "no register input on $clock matches $include"
+        error "no register on $clock matches $patterns"
     }
     return $pins
 }
 
-set first_stage {[./]stage_1[^./]*/D$}
-
-# Synchronizer first stages. Each takes one level from the other domain: a Gray-coded FIFO pointer, a
-# configuration or status request, or an acknowledge. The bound keeps the skew between the bits of a
-# pointer under one period of its source clock.
-foreach {launch capture} {
-    clk_pix clk_core  clk_tl clk_core  clk_cfg clk_core
-    clk_core clk_pix  clk_cfg clk_pix
-    clk_core clk_tl
-    clk_core clk_cfg  clk_pix clk_cfg
+# Synchronizer first stages, each from the one register whose level it takes: a Gray-coded FIFO
+# pointer, a level of the output FIFO's reset handshake, a configuration or status request, or an
+# acknowledge. The bound keeps the skew between the bits of a pointer under one period of its source
+# clock.
+foreach {launch capture from to} {
+    clk_pix  clk_core u_input.u_fifo_write.write_pointer*
+                      u_input.u_fifo_read.u_write_pointer_sync.stage_1*
+    clk_core clk_pix  u_input.u_fifo_read.read_pointer*
+                      u_input.u_fifo_write.u_read_pointer_sync.stage_1*
+    clk_core clk_tl   u_rate.u_output_fifo.write_gray*
+                      u_rate.u_output_fifo.u_write_pointer_sync.stage_1*
+    clk_tl   clk_core u_rate.u_output_fifo.read_gray*
+                      u_rate.u_output_fifo.u_read_pointer_sync.stage_1*
+    clk_core clk_tl   u_rate.u_output_fifo.far_seen*
+                      u_rate.u_output_fifo.u_far_seen_sync.stage_1*
+    clk_tl   clk_core u_rate.u_output_fifo.u_tl_catcher.u_sync.stage_2*
+                      u_rate.u_output_fifo.u_far_caught_sync.stage_1*
+    clk_cfg  clk_core u_registers.u_core_link.request*
+                      u_clocking.u_request_sync.stage_1*
+    clk_core clk_cfg  {u_scheduler.u_config.config_ack* u_scheduler.u_config.needs_config*}
+                      u_registers.u_core_link.u_sync.stage_1*
+    clk_cfg  clk_pix  u_registers.u_pix_link.request*
+                      u_input.u_config.u_request_sync.stage_1*
+    clk_pix  clk_cfg  {u_input.u_config.ack* u_input.u_config.needs_config*}
+                      u_registers.u_pix_link.u_sync.stage_1*
+    clk_core clk_cfg  u_scheduler.u_status.status_request*
+                      u_registers.u_status_link.u_sync.stage_1*
+    clk_cfg  clk_core u_registers.u_status_link.ack*
+                      u_scheduler.u_status.u_ack_sync.stage_1*
 } {
-    set stages [capture_pins $capture $first_stage]
-    set_max_delay [crossing_bound $launch $capture $clock_periods] -ignore_clock_latency -from [get_clocks $launch] -to $stages
-    set_false_path -hold -from [get_clocks $launch] -to $stages
+    set starts [register_pins $launch -clock_pins $from]
+    set stages [register_pins $capture -data_pins $to]
+    set_max_delay [crossing_bound $launch $capture $clock_periods] -ignore_clock_latency -from $starts -to $stages
+    set_false_path -hold -from $starts -to $stages
 }
 
-# Qualified data, read only once a synchronized level shows that it is stable. FIFO words are read two
-# capture cycles after their pointer, configuration data is held while its request is high, and the
-# status snapshot while the status request is high. The bound makes the data arrive before the level
-# that qualifies it.
-foreach {launch capture unit} {
-    clk_pix  clk_core u_input
-    clk_core clk_tl   u_rate
-    clk_cfg  clk_core u_scheduler
-    clk_cfg  clk_pix  u_input
-    clk_core clk_cfg  u_registers
+# Qualified data, each from its holding registers to the registers that take it once a synchronized
+# level shows that it is stable. FIFO words are read two capture cycles after their pointer, the
+# configuration words are held while their request is high, and so is the status snapshot, which
+# also raises the interrupt causes. The bound makes the data arrive before the level that qualifies
+# it.
+foreach {launch capture from to} {
+    clk_pix  clk_core u_input.u_fifo_write.entry*
+                      {u_input.u_fifo_read.read_word* u_input.u_fifo_read.frame_start_read*}
+    clk_core clk_tl   u_rate.u_output_fifo.storage*
+                      {u_rate.u_tl_port.tl_data* u_rate.u_tl_port.tl_start* u_rate.u_tl_port.tl_end*
+                       u_rate.u_tl_port.packet_open* u_rate.u_tl_port.words_owed*}
+    clk_cfg  clk_core u_registers.u_core_link.data*
+                      {u_scheduler.u_config.shadow_width* u_scheduler.u_config.shadow_height*
+                       u_scheduler.u_config.shadow_grant* u_scheduler.u_config.shadow_full*}
+    clk_cfg  clk_pix  u_registers.u_pix_link.data*
+                      u_input.u_config.shadow_*
+    clk_core clk_cfg  u_scheduler.u_status.status_data*
+                      {u_registers.list_pending* u_registers.core_configured* u_registers.line_period*
+                       u_registers.frame_period* u_registers.abandon_count* u_registers.list_rectangles*
+                       u_registers.list_rate* u_registers.list_number* u_registers.wake_cycles*
+                       u_registers.frame_count* u_registers.irq_status* u_registers.cfg_irq*}
 } {
-    set held [capture_pins $capture "^${unit}\[./\]" $first_stage]
-    set_max_delay [crossing_bound $launch $capture $clock_periods] -ignore_clock_latency -from [get_clocks $launch] -to $held
-    set_false_path -hold -from [get_clocks $launch] -to $held
+    set held [register_pins $launch -clock_pins $from]
+    set takers [register_pins $capture -data_pins $to]
+    set_max_delay [crossing_bound $launch $capture $clock_periods] -ignore_clock_latency -from $held -to $takers
+    set_false_path -hold -from $held -to $takers
 }
 
 # RESETS
-# A reset input asserts asynchronously and reaches only reset synchronizers and FIFO reset catchers,
-# which release it in their own domains. Each path is bounded at the period of the faster clock of
-# the reset's own domain and the register's.
+# A reset input asserts asynchronously and reaches only the set pins of reset synchronizers and FIFO
+# reset catchers, which release it in their own domains. Each path is bounded at the period of the
+# faster clock of the reset's own domain and the register's.
 if {$timing_mode eq "func"} {
-    foreach {port own captures} {
-        rst_core_n clk_core {clk_core clk_pix clk_tl}
-        rst_pix_n  clk_pix  {clk_pix clk_core}
-        rst_tl_n   clk_tl   {clk_tl clk_core}
-        rst_cfg_n  clk_cfg  {clk_cfg}
+    foreach {port own capture registers} {
+        rst_core_n clk_core clk_core {u_clocking.u_core_reset_sync.stage_*
+                                      u_input.u_fifo_read.u_catcher.catch_flop*
+                                      u_rate.u_output_fifo.u_core_catcher.catch_flop*}
+        rst_core_n clk_core clk_pix  u_input.u_fifo_write.u_catcher.catch_flop*
+        rst_core_n clk_core clk_tl   u_rate.u_output_fifo.u_tl_catcher.catch_flop*
+        rst_pix_n  clk_pix  clk_pix  {u_input.u_pix_reset.stage_* u_input.u_fifo_write.u_catcher.catch_flop*}
+        rst_pix_n  clk_pix  clk_core u_input.u_fifo_read.u_catcher.catch_flop*
+        rst_tl_n   clk_tl   clk_tl   {u_rate.u_tl_reset_sync.stage_* u_rate.u_output_fifo.u_tl_catcher.catch_flop*}
+        rst_tl_n   clk_tl   clk_core u_rate.u_output_fifo.u_core_catcher.catch_flop*
+        rst_cfg_n  clk_cfg  clk_cfg  u_registers.u_reset_sync.stage_*
     } {
-        foreach capture $captures {
-            set_max_delay [crossing_bound $own $capture $clock_periods] -ignore_clock_latency -from [get_ports $port] -to [get_clocks $capture]
-        }
-        set_false_path -hold -from [get_ports $port]
+        set reset_pins [register_pins $capture -async_pins $registers]
+        set_max_delay [crossing_bound $own $capture $clock_periods] -ignore_clock_latency -from [get_ports $port] -to $reset_pins
+        set_false_path -hold -from [get_ports $port] -to $reset_pins
     }
 }

@@ -83,11 +83,102 @@ Crossing bounds
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
 the period of the faster clock of the two, with ``set_false_path -hold`` on
 the same paths: 1,176 ps between ``clk_core`` and each of the other clocks,
-and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The reset inputs are
-bounded at the faster of their own clock and the capturing clock. The bound
-keeps a Gray pointer's bits within one period of each other at the
-synchronizer, and keeps the data of a handshake or a FIFO word settled before
-the synchronized request or pointer that qualifies it.
+and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The bound keeps a Gray
+pointer's bits within one period of each other at the synchronizer, and keeps
+the data of a handshake or a FIFO word settled before the synchronized
+request or pointer that qualifies it.
+
+Every bound runs from the launching registers of one scheme to its capturing
+registers, named by their flat instance names, and never covers a whole unit
+or a whole clock. A path between clocks that no scheme intends is then timed
+as synchronous and fails, even where it starts and ends in units that have
+intended crossings. The SDC stops with an error when a name matches no
+register on its clock. The crossing declarations of the sign-off
+configuration name the same registers, one entry for each handshake or FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - launching registers
+     - capturing registers
+     - bound (ps)
+   * - input FIFO pointers
+     - ``u_input.u_fifo_write.write_pointer`` (pix),
+       ``u_input.u_fifo_read.read_pointer`` (core)
+     - ``stage_1`` of ``u_input.u_fifo_read.u_write_pointer_sync`` (core)
+       and ``u_input.u_fifo_write.u_read_pointer_sync`` (pix)
+     - 1,176
+   * - output FIFO pointers
+     - ``u_rate.u_output_fifo.write_gray`` (core), ``read_gray`` (tl)
+     - ``stage_1`` of ``u_rate.u_output_fifo.u_write_pointer_sync`` (tl)
+       and ``u_read_pointer_sync`` (core)
+     - 1,176
+   * - output FIFO reset handshake
+     - ``u_rate.u_output_fifo.far_seen`` (core),
+       ``u_rate.u_output_fifo.u_tl_catcher.u_sync.stage_2`` (tl)
+     - ``stage_1`` of ``u_rate.u_output_fifo.u_far_seen_sync`` (tl) and
+       ``u_far_caught_sync`` (core)
+     - 1,176
+   * - core configuration handshake
+     - ``u_registers.u_core_link.request`` (cfg),
+       ``u_scheduler.u_config.config_ack`` and ``needs_config`` (core)
+     - ``u_clocking.u_request_sync.stage_1`` (core),
+       ``u_registers.u_core_link.u_sync.stage_1`` (cfg)
+     - 1,176
+   * - pixel configuration handshake
+     - ``u_registers.u_pix_link.request`` (cfg),
+       ``u_input.u_config.ack`` and ``needs_config`` (pix)
+     - ``u_input.u_config.u_request_sync.stage_1`` (pix),
+       ``u_registers.u_pix_link.u_sync.stage_1`` (cfg)
+     - 2,105
+   * - status handshake
+     - ``u_scheduler.u_status.status_request`` (core),
+       ``u_registers.u_status_link.ack`` (cfg)
+     - ``u_registers.u_status_link.u_sync.stage_1`` (cfg),
+       ``u_scheduler.u_status.u_ack_sync.stage_1`` (core)
+     - 1,176
+   * - input FIFO words
+     - ``u_input.u_fifo_write.entry`` (pix)
+     - ``u_input.u_fifo_read.read_word`` and ``frame_start_read`` (core)
+     - 1,176
+   * - output FIFO words
+     - ``u_rate.u_output_fifo.storage`` (core)
+     - ``u_rate.u_tl_port.tl_data``, ``tl_start``, ``tl_end``,
+       ``packet_open`` and ``words_owed`` (tl)
+     - 1,176
+   * - core configuration word
+     - ``u_registers.u_core_link.data`` (cfg)
+     - ``u_scheduler.u_config.shadow_width``, ``shadow_height``,
+       ``shadow_grant`` and ``shadow_full`` (core)
+     - 1,176
+   * - pixel configuration word
+     - ``u_registers.u_pix_link.data`` (cfg)
+     - ``u_input.u_config.shadow_*`` (pix)
+     - 2,105
+   * - status snapshot
+     - ``u_scheduler.u_status.status_data`` (core)
+     - the ten snapshot copies in ``u_registers`` (``list_pending`` to
+       ``frame_count``), ``irq_status`` and ``cfg_irq`` (cfg)
+     - 1,176
+
+Each reset input is bounded in ``func`` from its port to the set pins of its
+own reset synchronizer and of the FIFO reset catchers that it sets, at the
+faster of its own clock and the catcher's:
+
+============== ================================================ ==========
+reset          set pins of                                      bound (ps)
+============== ================================================ ==========
+``rst_core_n`` ``u_clocking.u_core_reset_sync``, the catchers   1,176
+               of both FIFOs
+``rst_pix_n``  ``u_input.u_pix_reset``,                         2,105
+               ``u_input.u_fifo_write.u_catcher``
+``rst_pix_n``  ``u_input.u_fifo_read.u_catcher``                1,176
+``rst_tl_n``   ``u_rate.u_tl_reset_sync``,                      1,600
+               ``u_rate.u_output_fifo.u_tl_catcher``
+``rst_tl_n``   ``u_rate.u_output_fifo.u_core_catcher``          1,176
+``rst_cfg_n``  ``u_registers.u_reset_sync``                     5,000
+============== ================================================ ==========
 
 Gate enables
 ------------
@@ -121,7 +212,8 @@ each one:
 * Bound and no hold check into the configuration and status shadows: the data
   is held while the request is high and taken after the synchronized request.
   The crossing check (qualified data) covers it.
-* Bound and no removal check from the reset ports in ``func``: assertion is
+* Bound and no removal check from the reset ports to the set pins of the
+  reset synchronizers and FIFO reset catchers in ``func``: assertion is
   asynchronous and release goes through a synchronizer. The crossing check
   (reset scheme) and the reset runs of the testbench cover it.
 
