@@ -180,6 +180,13 @@ reset          set pins of                                      bound (ps)
 ``rst_cfg_n``  ``u_registers.u_reset_sync``                     5,000
 ============== ================================================ ==========
 
+The narrowing was seen to catch a bad input. ``tests/fixtures/unintended_crossing.tcl``
+rewires, in a copy of the run r4 layout, the first stage of the far-seen
+synchronizer (``clk_tl``) to the output FIFO's binary write count
+(``clk_core``), a crossing inside ``u_rate`` that no scheme intends. The
+crossing check passed it under the former unit-wide declarations and failed
+it as unlisted under the narrowed ones.
+
 Gate enables
 ------------
 
