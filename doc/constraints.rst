@@ -10,7 +10,8 @@ set). Times are in ps and loads in fF, the units of the ASAP7 libraries.
 The same file serves the flow before the clock tree (ideal clocks) and after
 it (propagated clocks, ``clock_tree_built`` set to 1). Port budgets count from
 the mean clock arrival at the registers, so the flow must source the SDC again
-once the tree is built.
+once the tree is built. Chip integration gets a stand-alone copy for each
+mode, written from this file (section Stand-alone SDCs).
 
 Clocks
 ------
@@ -233,3 +234,86 @@ The FIFO pointer registers must survive synthesis as their own flops. The top
 bit of a Gray pointer equals the top bit of the binary count, and a synthesis
 that merges the two launches the crossing from the count, which the crossing
 check then reports.
+
+Stand-alone SDCs
+----------------
+
+Chip integration gets one SDC for each mode that stands alone:
+``replay_compressor_func.sdc`` and ``replay_compressor_shift.sdc``. Each is
+written from the sign-off SDC by::
+
+    tclsh scripts/standalone_sdc.tcl MODE OUTPUT
+
+with MODE ``func`` or ``shift``. The generator reads the sign-off SDC in a Tcl
+interpreter of its own, with the mode fixed and the tree taken as built, and
+writes each constraint as one plain SDC command under the heading and reason
+comment of the sign-off SDC. The copy sources nothing and reads no variable
+of the build machine, and the generator takes no other input. The copy starts with a comment that names its generator and a
+``set_units`` line (ps and fF). Every ``set_driving_cell`` stands alone on its
+line, so the copy that the timing views are made from can drop them by line.
+
+The sign-off SDC keeps the helper. The sign-off command counts each port
+budget from the mean clock arrival of the tree that the layout actually has,
+at each corner, and the same file serves synthesis and placement, where the
+budgets count from the bare clock. Numbers written into that file would hold
+for one layout at one corner only and would have to be measured again after
+every change of the tree. The stand-alone copies serve a layout that no
+longer changes, so they carry the numbers of that layout.
+
+The helper gives each port delay a reference pin: the clock pin of the
+register whose arrival, taken midway between early and late, lies nearest
+the mean of its clock. The timer then counts a ``-max`` delay from that pin's
+late arrival and a ``-min`` delay from its early arrival. The copies add
+these arrivals to each input delay and subtract them from each output delay,
+the late arrival at SS for ``-max`` and the early arrival at FF for ``-min``,
+the corners where setup and hold bind. The figures below were measured on
+the layout of run r4 with that run's sign-off parasitics: the means by the
+helper, the arrivals at the register from ``report_checks`` on the port paths
+of the sign-off SDC. Both modes give the same figures.
+
+========== =========== ============ ============ ============ ============
+clock      registers   SS mean (ps) SS late at   FF mean (ps) FF early at
+                                    register                  register
+========== =========== ============ ============ ============ ============
+clk_core   18,306      298.0        324.1        185.7        170.7
+clk_pix    1,247       115.7        125.0        70.6         65.0
+clk_tl     157         66.2         72.1         40.1         36.9
+clk_cfg    338         147.2        157.6        92.2         85.6
+========== =========== ============ ============ ============ ============
+
+The mean of ``clk_core`` stays under the 350 ps leaf insertion that the
+trunk is planned for, and its late arrival agrees with the 325 ps at which
+the always-on flops are reached (section Gate enables). Its registers spread
+over 288 to 307 ps at SS, midway between early and late. For example,
+``pix_*`` get ``-max 1075.0`` (950 + 125.0) and ``tl_*`` outputs
+``-max 567.9`` (640 - 72.1) and ``-min -36.9``.
+
+Setup at FF and hold at SS are checked against the other corner's arrival,
+so there the copies differ from the sign-off SDC by up to the spread between
+the two corners (153 ps for ``clk_core``, 60 ps for ``clk_pix``, 35 ps for
+``clk_tl`` and 72 ps for ``clk_cfg``), towards more margin on inputs and
+less on outputs. The chip must take the copies for setup at SS and hold at
+FF. After a new layout the table in the generator must be measured again,
+because the copies carry the figures of run r4.
+
+Each copy was read in OpenSTA (``sta``) on the final netlist of run r4 with
+its sign-off parasitics, without the helper, and gave no warning. Against the
+sign-off SDC read in the same way, ``report_checks`` from and to 18 ports,
+into a pointer synchronizer and from ``rst_core_n`` gave the same slack
+within 0.05 ps, setup at SS and hold at FF, in both modes. Some of them:
+
+================= ============== ============== ============== ==============
+``func``, ps      setup at SS                   hold at FF
+----------------- ----------------------------- -----------------------------
+path              sign-off       stand-alone    sign-off       stand-alone
+================= ============== ============== ============== ==============
+from pix_valid    868.35         868.31         20.65          20.65
+from tl_ready     377.52         377.55         42.65          42.67
+from cfg_req      1,883.08       1,883.04       69.49          69.52
+from scan_in[0]   141.70         141.72         114.39         114.42
+to tl_data[0]     738.69         738.66         62.87          62.84
+to cfg_rdata[5]   1,835.42       1,835.46       124.80         124.77
+to scan_out[15]   2,117.38       2,117.42       91.15          91.12
+pointer crossing  1,000.44       1,000.44       no path        no path
+from rst_core_n   755.55         755.55         no path        no path
+================= ============== ============== ============== ==============
