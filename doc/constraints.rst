@@ -317,3 +317,54 @@ to scan_out[15]   2,117.38       2,117.42       91.15          91.12
 pointer crossing  1,000.44       1,000.44       no path        no path
 from rst_core_n   755.55         755.55         no path        no path
 ================= ============== ============== ============== ==============
+
+Constraints outside the timing views
+------------------------------------
+
+A Liberty view of the block keeps only the arcs between its pins, timed with
+the block's case analysis and exceptions, and drops every path that starts
+and ends inside it. The constraints below are not carried by the
+views, and the chip must apply them itself. The SDC has no exception with
+``-through``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - what the views hold
+     - what the chip must apply
+   * - crossing bounds on synchronizer first stages and qualified data
+       (section Crossing bounds), ``set_max_delay -ignore_clock_latency``
+       with ``set_false_path -hold`` from register to register
+     - nothing, the paths lie inside the block and were closed at its
+       sign-off
+     - nothing when the block is timed by its views. When the chip times the
+       block's netlist flat, the CROSSINGS section of the stand-alone SDC,
+       with every pin under the block's instance, or the crossings are timed
+       as synchronous between unrelated clocks
+   * - reset bounds in ``func``, ``set_max_delay -ignore_clock_latency``
+       from each ``rst_*_n`` to set pins, with ``set_false_path -hold``
+     - a setup check of each reset pin against each clock that captures it,
+       and no hold check
+     - ``set_false_path -hold`` to each reset pin, and a
+       ``set_max_delay -ignore_clock_latency`` from the chip's reset source
+       to the pin no larger than the block's bound for that reset, in place
+       of a synchronous check against the block's clocks, to which the reset
+       is asynchronous
+   * - ``set_case_analysis 0`` on ``scan_en`` in ``func``
+     - no arc from ``scan_en`` in either mode
+     - ``scan_en`` held at 0 in functional timing, and settled before the
+       first shift edge and held while the chains shift
+   * - ``set_case_analysis 1`` on ``scan_en`` and every ``rst_*_n`` in
+       ``shift``
+     - the shift views are timed with the gates forced open and no reset
+       asserted
+     - ``scan_en`` and every reset held at 1 while the tester shifts
+   * - 5% early and late derates on cells and nets, 10% on the memories
+     - no derate. A view written by OpenSTA's ``write_timing_model`` from the
+       ``func`` copy at SS came out the same with these derates, without them
+       and with a late derate of 2
+     - a cell derate of at least 5% early and late on the block's own arcs
+
+The port budgets, drivers and loads are the chip's own side of the
+interface, given in the chip integration notes, section Port budgets.
