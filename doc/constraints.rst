@@ -10,7 +10,8 @@ set). Times are in ps and loads in fF, the units of the ASAP7 libraries.
 The same file serves the flow before the clock tree (ideal clocks) and after
 it (propagated clocks, ``clock_tree_built`` set to 1). Port budgets count from
 the mean clock arrival at the registers, so the flow must source the SDC again
-once the tree is built.
+once the tree is built. Chip integration gets a stand-alone copy for each
+mode, written from this file (section Stand-alone SDCs).
 
 Clocks
 ------
@@ -83,11 +84,109 @@ Crossing bounds
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
 the period of the faster clock of the two, with ``set_false_path -hold`` on
 the same paths: 1,176 ps between ``clk_core`` and each of the other clocks,
-and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The reset inputs are
-bounded at the faster of their own clock and the capturing clock. The bound
-keeps a Gray pointer's bits within one period of each other at the
-synchronizer, and keeps the data of a handshake or a FIFO word settled before
-the synchronized request or pointer that qualifies it.
+and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The bound keeps a Gray
+pointer's bits within one period of each other at the synchronizer, and keeps
+the data of a handshake or a FIFO word settled before the synchronized
+request or pointer that qualifies it.
+
+Every bound runs from the launching registers of one scheme to its capturing
+registers, named by their flat instance names, and never covers a whole unit
+or a whole clock. A path between clocks that no scheme intends is then timed
+as synchronous and fails, even where it starts and ends in units that have
+intended crossings. The SDC stops with an error when a name matches no
+register on its clock. The crossing declarations of the sign-off
+configuration name the same registers, one entry for each handshake or FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - launching registers
+     - capturing registers
+     - bound (ps)
+   * - input FIFO pointers
+     - ``u_input.u_fifo_write.write_pointer`` (pix),
+       ``u_input.u_fifo_read.read_pointer`` (core)
+     - ``stage_1`` of ``u_input.u_fifo_read.u_write_pointer_sync`` (core)
+       and ``u_input.u_fifo_write.u_read_pointer_sync`` (pix)
+     - 1,176
+   * - output FIFO pointers
+     - ``u_rate.u_output_fifo.write_gray`` (core), ``read_gray`` (tl)
+     - ``stage_1`` of ``u_rate.u_output_fifo.u_write_pointer_sync`` (tl)
+       and ``u_read_pointer_sync`` (core)
+     - 1,176
+   * - output FIFO reset handshake
+     - ``u_rate.u_output_fifo.far_seen`` (core),
+       ``u_rate.u_output_fifo.u_tl_catcher.u_sync.stage_2`` (tl)
+     - ``stage_1`` of ``u_rate.u_output_fifo.u_far_seen_sync`` (tl) and
+       ``u_far_caught_sync`` (core)
+     - 1,176
+   * - core configuration handshake
+     - ``u_registers.u_core_link.request`` (cfg),
+       ``u_scheduler.u_config.config_ack`` and ``needs_config`` (core)
+     - ``u_clocking.u_request_sync.stage_1`` (core),
+       ``u_registers.u_core_link.u_sync.stage_1`` (cfg)
+     - 1,176
+   * - pixel configuration handshake
+     - ``u_registers.u_pix_link.request`` (cfg),
+       ``u_input.u_config.ack`` and ``needs_config`` (pix)
+     - ``u_input.u_config.u_request_sync.stage_1`` (pix),
+       ``u_registers.u_pix_link.u_sync.stage_1`` (cfg)
+     - 2,105
+   * - status handshake
+     - ``u_scheduler.u_status.status_request`` (core),
+       ``u_registers.u_status_link.ack`` (cfg)
+     - ``u_registers.u_status_link.u_sync.stage_1`` (cfg),
+       ``u_scheduler.u_status.u_ack_sync.stage_1`` (core)
+     - 1,176
+   * - input FIFO words
+     - ``u_input.u_fifo_write.entry`` (pix)
+     - ``u_input.u_fifo_read.read_word`` and ``frame_start_read`` (core)
+     - 1,176
+   * - output FIFO words
+     - ``u_rate.u_output_fifo.storage`` (core)
+     - ``u_rate.u_tl_port.tl_data``, ``tl_start``, ``tl_end``,
+       ``packet_open`` and ``words_owed`` (tl)
+     - 1,176
+   * - core configuration word
+     - ``u_registers.u_core_link.data`` (cfg)
+     - ``u_scheduler.u_config.shadow_width``, ``shadow_height``,
+       ``shadow_grant`` and ``shadow_full`` (core)
+     - 1,176
+   * - pixel configuration word
+     - ``u_registers.u_pix_link.data`` (cfg)
+     - ``u_input.u_config.shadow_*`` (pix)
+     - 2,105
+   * - status snapshot
+     - ``u_scheduler.u_status.status_data`` (core)
+     - the ten snapshot copies in ``u_registers`` (``list_pending`` to
+       ``frame_count``), ``irq_status`` and ``cfg_irq`` (cfg)
+     - 1,176
+
+Each reset input is bounded in ``func`` from its port to the set pins of its
+own reset synchronizer and of the FIFO reset catchers that it sets, at the
+faster of its own clock and the catcher's:
+
+============== ================================================ ==========
+reset          set pins of                                      bound (ps)
+============== ================================================ ==========
+``rst_core_n`` ``u_clocking.u_core_reset_sync``, the catchers   1,176
+               of both FIFOs
+``rst_pix_n``  ``u_input.u_pix_reset``,                         2,105
+               ``u_input.u_fifo_write.u_catcher``
+``rst_pix_n``  ``u_input.u_fifo_read.u_catcher``                1,176
+``rst_tl_n``   ``u_rate.u_tl_reset_sync``,                      1,600
+               ``u_rate.u_output_fifo.u_tl_catcher``
+``rst_tl_n``   ``u_rate.u_output_fifo.u_core_catcher``          1,176
+``rst_cfg_n``  ``u_registers.u_reset_sync``                     5,000
+============== ================================================ ==========
+
+The narrowing was seen to catch a bad input. ``tests/fixtures/unintended_crossing.tcl``
+rewires, in a copy of the run r4 layout, the first stage of the far-seen
+synchronizer (``clk_tl``) to the output FIFO's binary write count
+(``clk_core``), a crossing inside ``u_rate`` that no scheme intends. The
+crossing check passed it under the former unit-wide declarations and failed
+it as unlisted under the narrowed ones.
 
 Gate enables
 ------------
@@ -121,7 +220,8 @@ each one:
 * Bound and no hold check into the configuration and status shadows: the data
   is held while the request is high and taken after the synchronized request.
   The crossing check (qualified data) covers it.
-* Bound and no removal check from the reset ports in ``func``: assertion is
+* Bound and no removal check from the reset ports to the set pins of the
+  reset synchronizers and FIFO reset catchers in ``func``: assertion is
   asynchronous and release goes through a synchronizer. The crossing check
   (reset scheme) and the reset runs of the testbench cover it.
 
@@ -134,3 +234,137 @@ The FIFO pointer registers must survive synthesis as their own flops. The top
 bit of a Gray pointer equals the top bit of the binary count, and a synthesis
 that merges the two launches the crossing from the count, which the crossing
 check then reports.
+
+Stand-alone SDCs
+----------------
+
+Chip integration gets one SDC for each mode that stands alone:
+``replay_compressor_func.sdc`` and ``replay_compressor_shift.sdc``. Each is
+written from the sign-off SDC by::
+
+    tclsh scripts/standalone_sdc.tcl MODE OUTPUT
+
+with MODE ``func`` or ``shift``. The generator reads the sign-off SDC in a Tcl
+interpreter of its own, with the mode fixed and the tree taken as built, and
+writes each constraint as one plain SDC command under the heading and reason
+comment of the sign-off SDC. The copy sources nothing and reads no variable
+of the build machine, and the generator takes no other input. The copy starts with a comment that names its generator and a
+``set_units`` line (ps and fF). Every ``set_driving_cell`` stands alone on its
+line, so the copy that the timing views are made from can drop them by line.
+
+The sign-off SDC keeps the helper. The sign-off command counts each port
+budget from the mean clock arrival of the tree that the layout actually has,
+at each corner, and the same file serves synthesis and placement, where the
+budgets count from the bare clock. Numbers written into that file would hold
+for one layout at one corner only and would have to be measured again after
+every change of the tree. The stand-alone copies serve a layout that no
+longer changes, so they carry the numbers of that layout.
+
+The helper gives each port delay a reference pin: the clock pin of the
+register whose arrival, taken midway between early and late, lies nearest
+the mean of its clock. The timer then counts a ``-max`` delay from that pin's
+late arrival and a ``-min`` delay from its early arrival. The copies add
+these arrivals to each input delay and subtract them from each output delay,
+the late arrival at SS for ``-max`` and the early arrival at FF for ``-min``,
+the corners where setup and hold bind. The figures below were measured on
+the layout of run r4 with that run's sign-off parasitics: the means by the
+helper, the arrivals at the register from ``report_checks`` on the port paths
+of the sign-off SDC. Both modes give the same figures.
+
+========== =========== ============ ============ ============ ============
+clock      registers   SS mean (ps) SS late at   FF mean (ps) FF early at
+                                    register                  register
+========== =========== ============ ============ ============ ============
+clk_core   18,306      298.0        324.1        185.7        170.7
+clk_pix    1,247       115.7        125.0        70.6         65.0
+clk_tl     157         66.2         72.1         40.1         36.9
+clk_cfg    338         147.2        157.6        92.2         85.6
+========== =========== ============ ============ ============ ============
+
+The mean of ``clk_core`` stays under the 350 ps leaf insertion that the
+trunk is planned for, and its late arrival agrees with the 325 ps at which
+the always-on flops are reached (section Gate enables). Its registers spread
+over 288 to 307 ps at SS, midway between early and late. For example,
+``pix_*`` get ``-max 1075.0`` (950 + 125.0) and ``tl_*`` outputs
+``-max 567.9`` (640 - 72.1) and ``-min -36.9``.
+
+Setup at FF and hold at SS are checked against the other corner's arrival,
+so there the copies differ from the sign-off SDC by up to the spread between
+the two corners (153 ps for ``clk_core``, 60 ps for ``clk_pix``, 35 ps for
+``clk_tl`` and 72 ps for ``clk_cfg``), towards more margin on inputs and
+less on outputs. The chip must take the copies for setup at SS and hold at
+FF. After a new layout the table in the generator must be measured again,
+because the copies carry the figures of run r4.
+
+Each copy was read in OpenSTA (``sta``) on the final netlist of run r4 with
+its sign-off parasitics, without the helper, and gave no warning. Against the
+sign-off SDC read in the same way, ``report_checks`` from and to 18 ports,
+into a pointer synchronizer and from ``rst_core_n`` gave the same slack
+within 0.05 ps, setup at SS and hold at FF, in both modes. Some of them:
+
+================= ============== ============== ============== ==============
+``func``, ps      setup at SS                   hold at FF
+----------------- ----------------------------- -----------------------------
+path              sign-off       stand-alone    sign-off       stand-alone
+================= ============== ============== ============== ==============
+from pix_valid    868.35         868.31         20.65          20.65
+from tl_ready     377.52         377.55         42.65          42.67
+from cfg_req      1,883.08       1,883.04       69.49          69.52
+from scan_in[0]   141.70         141.72         114.39         114.42
+to tl_data[0]     738.69         738.66         62.87          62.84
+to cfg_rdata[5]   1,835.42       1,835.46       124.80         124.77
+to scan_out[15]   2,117.38       2,117.42       91.15          91.12
+pointer crossing  1,000.44       1,000.44       no path        no path
+from rst_core_n   755.55         755.55         no path        no path
+================= ============== ============== ============== ==============
+
+Constraints outside the timing views
+------------------------------------
+
+A Liberty view of the block keeps only the arcs between its pins, timed with
+the block's case analysis and exceptions, and drops every path that starts
+and ends inside it. The constraints below are not carried by the
+views, and the chip must apply them itself. The SDC has no exception with
+``-through``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - what the views hold
+     - what the chip must apply
+   * - crossing bounds on synchronizer first stages and qualified data
+       (section Crossing bounds), ``set_max_delay -ignore_clock_latency``
+       with ``set_false_path -hold`` from register to register
+     - nothing, the paths lie inside the block and were closed at its
+       sign-off
+     - nothing when the block is timed by its views. When the chip times the
+       block's netlist flat, the CROSSINGS section of the stand-alone SDC,
+       with every pin under the block's instance, or the crossings are timed
+       as synchronous between unrelated clocks
+   * - reset bounds in ``func``, ``set_max_delay -ignore_clock_latency``
+       from each ``rst_*_n`` to set pins, with ``set_false_path -hold``
+     - a setup check of each reset pin against each clock that captures it,
+       and no hold check
+     - ``set_false_path -hold`` to each reset pin, and a
+       ``set_max_delay -ignore_clock_latency`` from the chip's reset source
+       to the pin no larger than the block's bound for that reset, in place
+       of a synchronous check against the block's clocks, to which the reset
+       is asynchronous
+   * - ``set_case_analysis 0`` on ``scan_en`` in ``func``
+     - no arc from ``scan_en`` in either mode
+     - ``scan_en`` held at 0 in functional timing, and settled before the
+       first shift edge and held while the chains shift
+   * - ``set_case_analysis 1`` on ``scan_en`` and every ``rst_*_n`` in
+       ``shift``
+     - the shift views are timed with the gates forced open and no reset
+       asserted
+     - ``scan_en`` and every reset held at 1 while the tester shifts
+   * - 5% early and late derates on cells and nets, 10% on the memories
+     - no derate. A view written by OpenSTA's ``write_timing_model`` from the
+       ``func`` copy at SS came out the same with these derates, without them
+       and with a late derate of 2
+     - a cell derate of at least 5% early and late on the block's own arcs
+
+The port budgets, drivers and loads are the chip's own side of the
+interface, given in the chip integration notes, section Port budgets.
