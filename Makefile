@@ -278,41 +278,70 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_lib,$(mode))))
 # Every step runs even after another has failed, so that one run shows all
 # that is broken. Steps that read the placed design are skipped, and counted
 # as failed, once placement has failed.
-include tools/equiv.mk
+include tools/equiv.mk tools/ci.mk
 
 CI_LOGS := build/ci/logs
-CI_STEPS := bench place check-floorplan test-floorplan-check equiv early \
-            figure-wake test-figure-wake test-figure-trunk \
-            figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
-            design-figures test-design-figures
+CI_THREADS := 4
+CI_FIGURE_THREADS := 2
+
+# The bench step needs only the sources and sets the length of a run, so it
+# runs beside the flow lane. Every tool in a lane is given CI_THREADS threads
+# (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
+# machine. The mutant check in a sign-off run of its own was no faster,
+# because the bench and coverage checks already run beside it within one run.
+CI_BENCH_LANE := bench
+CI_FLOW_LANE := place check-floorplan test-floorplan-check equiv early \
+                figure-wake test-figure-wake test-figure-trunk \
+                figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
+                design-figures test-design-figures
+CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_AFTER_PLACE := check-floorplan equiv early figure-scan test-figure-scan \
                   design-figures test-design-figures
 CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk \
                    figure-xcheck test-figure-xcheck figure-scan test-figure-scan
-FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v
+CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
+FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
+              FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench early ci
+.PHONY: bench early ci ci-tools
 
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci_early
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
+ci-tools:
+	@echo signoff $(TOOL_COMMANDS) verilator yosys python3
+
+# Lines are printed as steps end, the lanes mixed; the ends of the failed
+# logs follow once both lanes are done, in step order.
 ci:
-	@mkdir -p $(CI_LOGS); failed=""; placed=yes; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; begin=$$(date +%s); \
+	printf 'ci %-22s %s\n' load "$$(cut -d' ' -f1-3 /proc/loadavg)"; \
+	run_step() { \
 	    start=$$(date +%s); \
-	    case " $(CI_AFTER_PLACE) " in *" $$step "*) if [ $$placed = no ]; then \
-	        printf 'ci %-22s SKIP  placement failed\n' $$step; failed="$$failed $$step"; continue; fi ;; esac; \
-	    case " $(CI_FIGURE_STEPS) " in *" $$step "*) run="$(FIGURE_MAKE)" ;; *) run="$(MAKE) --no-print-directory" ;; esac; \
-	    if $$run $$step > $(CI_LOGS)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	    printf 'ci %-22s %s %5d s\n' $$step $$result $$(($$(date +%s) - start)); \
-	    if [ $$result = FAIL ]; then \
-	        failed="$$failed $$step"; [ $$step = place ] && placed=no; \
-	        tail -25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
-	    fi; \
+	    case " $(CI_AFTER_PLACE) " in *" $$1 "*) if ! grep -qx PASS $(CI_LOGS)/place.result 2>/dev/null; then \
+	        printf 'ci %-22s SKIP  placement failed\n' $$1; echo 'skipped: placement failed' > $(CI_LOGS)/$$1.log; \
+	        echo SKIP > $(CI_LOGS)/$$1.result; return; fi ;; esac; \
+	    case " $(CI_FIGURE_STEPS) " in *" $$1 "*) run="$(FIGURE_MAKE)" ;; *) run="$(CI_MAKE)" ;; esac; \
+	    if $$run $$1 > $(CI_LOGS)/$$1.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo $$result > $(CI_LOGS)/$$1.result; \
+	    printf 'ci %-22s %s %5d s\n' $$1 $$result $$(($$(date +%s) - start)); \
+	}; \
+	run_lane() { for step in "$$@"; do run_step $$step; done; }; \
+	run_lane $(CI_BENCH_LANE) & bench_lane=$$!; \
+	run_lane $(CI_FLOW_LANE); wait $$bench_lane; \
+	failed=""; for step in $(CI_STEPS); do \
+	    case "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" in \
+	    PASS) ;; \
+	    FAIL) failed="$$failed $$step"; echo "ci $$step failed, end of $(CI_LOGS)/$$step.log:"; \
+	        tail -25 $(CI_LOGS)/$$step.log | sed 's/^/    /' ;; \
+	    SKIP) failed="$$failed $$step" ;; \
+	    *) failed="$$failed $$step"; echo "ci $$step gave no result" ;; \
+	    esac; \
 	done; \
+	printf 'ci %-22s %s\n' load "$$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	[ -z "$$failed" ] && result=PASS || result=FAIL; \
 	printf 'ci %-22s %s %5d s\n' total $$result $$(($$(date +%s) - begin)); \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
