@@ -379,12 +379,14 @@ CI_FIGURE_THREADS := 2
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
 CI_BENCH_LANE := bench
-CI_FLOW_LANE := place check-floorplan test-floorplan-check equiv early \
+CI_FLOW_LANE := test-encoder-count place check-floorplan test-floorplan-check \
+                check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
                 design-figures test-design-figures
 CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
-CI_AFTER_PLACE := check-floorplan equiv early figure-scan test-figure-scan \
+CI_AFTER_PLACE := check-floorplan check-power-sources test-power-sources equiv early \
+                  figure-scan test-figure-scan \
                   design-figures test-design-figures
 CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk \
                    figure-xcheck test-figure-xcheck figure-scan test-figure-scan
