@@ -214,6 +214,34 @@ checks passed on it (18 of 18 testbench items, 1,900.2 Mpixel/s). Its lock
 check had nothing to compare there, and its other checks were not run on the
 change.
 
+A second change after the freeze went into the scheduler, because the
+overrun case of the testbench run ``grant_change`` failed. A frame that
+starts during a late selection codes nothing, but its own end-of-frame
+selection then dropped the waiting list, so the frame after it sent nothing
+either. The end of such a frame now starts no selection while the list waits
+(Panel-replay compressor specification, Timing rules for the pixel stream).
+Synthesis of commit d91b915 against its parent 7e37e6f, with the same
+settings and four threads:
+
+=============== ======== ========
+unit            7e37e6f  d91b915
+=============== ======== ========
+u_encoder_0      27,749   27,742
+u_encoder_1      28,464   28,246
+u_scheduler      12,418   12,416
+u_rate            7,724    7,697
+u_signature       6,985    6,962
+u_input           5,678    5,672
+u_registers       1,161    1,166
+u_clocking          146      138
+top                  22       22
+total            90,347   90,061
+=============== ======== ========
+
+Every unit holds the same registers in both (20,048 in all). Only the
+scheduler's RTL changed, and the other units differ in the mapping and Vt
+choice of unchanged logic, which the synthesis re-times as a whole.
+
 Floorplan
 ---------
 
