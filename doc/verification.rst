@@ -129,21 +129,25 @@ model refuses a case in which another list is selected while a late one
 waits, which the specification leaves open. It also leaves open what
 ``list_pending`` shows meanwhile, and the testbench does not check it there.
 
-The RTL fails the case, and it stands as an open item of the sign-off:
+The RTL first failed the case. Frame 5 coded nothing, as specified, but its
+own end-of-frame selection started from an empty building list and left an
+empty coding list in place of list 4, so after list 3 no word appeared on
+``tl_`` and the run ended at 212.5 us with ``half 0: 128 packets missing from
+packet 320``. The scheduler now starts no selection while a late list waits
+(commit d91b915), and frame 6 sends list 4 at bit rate 146: 128 packets
+(1,472 words) in half 0 from header ``10400000002024806400000000000000`` and
+64 packets (832 words) in half 1 from ``10480000002024806400000000000000``.
+With the case passing, coverage read 98.1% of lines and 96.9% of branches,
+and the mutant check caught 27 of 30 and 18 of 20.
 
-* frame 5 (from 144.24 us at the pixel port) codes nothing, as specified;
-* frame 6 (from 174.82 us) is to send list 4 at bit rate 146, 128 packets
-  (1,472 words) in half 0 from header ``10400000002024806400000000000000``
-  and 64 packets (832 words) in half 1 from
-  ``10480000002024806400000000000000``;
-* after list 3 no word appears on ``tl_``, and the run ends at 212.5 us with
-  ``half 0: 128 packets missing from packet 320``.
-
-The waiting list is lost when frame 5's own selection ends and leaves an
-empty coding list in its place. The coverage and mutant checks of the
-sign-off need every run to pass, so they stop at this run until the RTL keeps
-a late list. Their last figures are those of run b3, taken just before the
-case went in.
+Two weaknesses of a late frame were found by reading the RTL and are not
+covered by any run. A frame that starts during the redo empties the active
+list that the redo reads, and it clears the record of abandoned rows, so a
+late frame after a frame with abandoned rows loses those tiles instead of
+sending them late. ``grant_change`` abandons no row, so it cannot show this.
+A building list that holds rectangles none of which fits the budget also
+differs in detail: the model ages them and reports no pending list, while
+the RTL keeps their ages and ``list_pending``. No case reaches that either.
 
 Case files
 ----------
