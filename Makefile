@@ -197,82 +197,141 @@ test-design-figures: $(BUILD)/3_place.def
 FORCE:
 
 # HAND-OFF
-# Views of the final layout for chip integration. The layout is named by its
-# absolute path, so make takes it as it stands and never reaches the layout's
-# stamps, which would rebuild it for another THREADS. Each timing view is
-# written in a session of its own, because with several corners loaded the
-# fast view gets the slow clock-to-output. The views' SDC has no
-# set_driving_cell, which would count the clock port's driver into every arc.
+# Views of one final layout for chip integration. The GDS, netlist and
+# DEF come from the folder of HANDOFF_LAYOUT, and the parasitics from the
+# sign-off run on that layout. The layout is named by its absolute path,
+# so make takes it as it stands and never reaches the layout's stamps,
+# which would rebuild it for another THREADS.
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SPEF_DIR ?=
-HANDOFF_FROM := $(CURDIR)/$(BUILD)
+HANDOFF_FROM := $(patsubst %/,%,$(dir $(HANDOFF_LAYOUT)))
+HANDOFF_SPEF_DIR ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
+HANDOFF_SIGNOFF_REPORT ?= $(abspath $(HANDOFF_SPEF_DIR)/../report.json)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef .sdc) \
+STANDALONE_SDC ?= scripts/standalone_sdc.tcl
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
+HANDOFF_JUDGED := views
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports/views.rpt
+HANDOFF_ENV = HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README.txt
+.PHONY: handoff handoff-views handoff-reports test-handoff-check
+handoff: handoff-views handoff-reports $(HANDOFF_DIR)/SHA256SUMS
+	@failed=""; for report in $(HANDOFF_REPORTS); do \
+	    verdict=$$(grep -E '^[A-Z]+ (PASS|FAIL|OPEN|PARTIAL)' $$report | tail -1); \
+	    printf '%-44s %s\n' $$report "$$verdict"; \
+	    case " $(HANDOFF_JUDGED) " in *" $$(basename $$report .rpt) "*) \
+	        case "$$verdict" in *PASS) ;; *) failed="$$failed $$(basename $$report .rpt)" ;; esac ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off misses:$$failed"; exit 1; fi
 
+handoff-views: $(HANDOFF_VIEWS)
+handoff-reports: $(HANDOFF_REPORTS)
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+
+# Inputs that the hand-off reads and never builds
+$(HANDOFF_FROM)/6_final.%:
+	@echo "no final layout file $@: HANDOFF_LAYOUT names the final database, beside its DEF, netlist and GDS"; exit 1
+
+$(HANDOFF_SPEF_DIR)/%.spef:
+	@echo "no sign-off parasitics $@: run the sign-off on this layout, or set HANDOFF_SPEF_DIR"; exit 1
+
+$(STANDALONE_SDC):
+	@echo "$@ is missing. It writes the stand-alone SDC of each mode, from which the SDC and Liberty views are made."; exit 1
+
+# VIEWS
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_FROM)/6_final.gds
 	@mkdir -p $(@D)
-	cp $< $@
+	install -m 644 $< $@
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_FROM)/6_final.v
 	@mkdir -p $(@D)
-	cp $< $@
+	install -m 644 $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/README.txt:
-	@mkdir -p $(@D)
-	@printf '%s\n' \
-	    "$(DESIGN).sdc serves both modes: SIGNOFF_MODE, as a Tcl or environment variable," \
-	    "selects func (the default) or shift. The Liberty views of each mode were timed" \
-	    "from a copy without set_driving_cell (work/views.sdc)." > $@
-
-$(HANDOFF_DIR)/work/views.sdc: $(SDC)
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; rm -f $@; exit 1; fi
-
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=lef $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/lef.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/logs/lef.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "no LEF written"; exit 1; }
-
-# The extraction rules hold one model, so the three corners get the same wires;
-# with HANDOFF_SPEF_DIR the sign-off run's SS.spef, TT.spef and FF.spef are
-# taken instead
-ifeq ($(HANDOFF_SPEF_DIR),)
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_LAYOUT) flow/handoff.tcl flow/settings.tcl
-	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=spef HANDOFF_CORNER=$* HANDOFF_SPEF=$@ $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*_spef.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/logs/$*_spef.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "no SPEF written for $*"; exit 1; }
-else
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_SPEF_DIR)/%.spef
 	@mkdir -p $(@D)
-	cp $< $@
-endif
+	install -m 644 $< $@
 
-define handoff_lib
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/work/views.sdc \
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=lef HANDOFF_LEF=$@ $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/logs/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/lef.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "no LEF written"; exit 1; }
+
+# The Liberty views are timed without the ports' driving cells, which the
+# model would count into every arc. A set_driving_cell command is dropped
+# with its continued lines, and one that is left inside another command
+# stops the rule.
+DROP_DRIVING_CELLS = awk '/^[[:space:]]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }'
+
+define handoff_mode
+$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(STANDALONE_SDC) $(SDC)
+	@mkdir -p $$(@D)
+	tclsh $(STANDALONE_SDC) $(1) $$@.new || { rm -f $$@.new; exit 1; }
+	@test -s $$@.new || { echo "no SDC written for $(1)"; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/$(1)_views.sdc: $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc
+	@mkdir -p $$(@D)
+	$$(DROP_DRIVING_CELLS) $$< > $$@
+	@if grep -n set_driving_cell $$@; then echo "set_driving_cell is left in $$@"; rm -f $$@; exit 1; fi
+
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/$(1)_views.sdc $(HANDOFF_LAYOUT) \
         flow/handoff.tcl flow/settings.tcl
-	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=lib HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc \
-	    SIGNOFF_MODE=$(1) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(1)_$$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)_$$*.log; rm -f $$@; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=lib HANDOFF_MODE=$(1) HANDOFF_CORNER=$$* HANDOFF_SPEF=$$< \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_views.sdc HANDOFF_LIB=$$@ \
+	    $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/logs/$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$(1)_$$*.log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "no Liberty written for $(1) at $$*"; exit 1; }
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_lib,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+# The views check must fail a hand-off whose abstract lacks the M3
+# obstruction and covers the M4 pins, whose FF view in func is the SS one,
+# whose netlist names a build folder and whose func SDC sources a file.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+test-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $(HANDOFF_SIGNOFF_REPORT) scripts/check_views.tcl
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$view; done
+	rm $(HANDOFF_BAD)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN).v $(HANDOFF_BAD)/$(DESIGN)_func.sdc $(HANDOFF_BAD)/$(DESIGN)_func_FF.lib
+	awk '/^  SIZE/ { width = $$2; height = $$4 } /^  OBS/ { obs = 1 } obs && /LAYER/ { layer = $$2 } \
+	    obs && layer == "M3" { next } { print } obs && /LAYER M4 ;/ { print "      RECT 0 0 " width " " height " ;" }' \
+	    $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	{ echo "// from /work/layout/6_final.v"; cat $(HANDOFF_DIR)/$(DESIGN).v; } > $(HANDOFF_BAD)/$(DESIGN).v
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/$(DESIGN)_func.sdc; } > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	sed 's/$(DESIGN)_func_SS/$(DESIGN)_func_FF/' $(HANDOFF_DIR)/$(DESIGN)_func_SS.lib > $(HANDOFF_BAD)/$(DESIGN)_func_FF.lib
+	@if tclsh scripts/check_views.tcl -dir $(HANDOFF_BAD) -design $(DESIGN) -layout $(HANDOFF_FROM) \
+	    -report $(HANDOFF_SIGNOFF_REPORT) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/check.log; echo "the bad hand-off passed the views check"; exit 1; fi
+	@grep '^MISS' $(HANDOFF_BAD)/check.log
+	@for item in lef/obstruction/M3 lef/obstruction/M4 lib/func_FF/corner lib/func/corners sdc/func paths; do \
+	    grep -q "^MISS $$item " $(HANDOFF_BAD)/check.log || { echo "the views check missed $$item"; exit 1; }; \
+	done
+	@grep -q '^VIEWS FAIL$$' $(HANDOFF_BAD)/check.log
+	@echo "views check: the bad hand-off fails"
+
+# REPORTS
+# A check that misses still leaves its report; one that gives no verdict
+# leaves none.
+$(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $(HANDOFF_SIGNOFF_REPORT) scripts/check_views.tcl
+	@mkdir -p $(@D)
+	-tclsh scripts/check_views.tcl -dir $(HANDOFF_DIR) -design $(DESIGN) -layout $(HANDOFF_FROM) \
+	    -report $(HANDOFF_SIGNOFF_REPORT) -corners "$(HANDOFF_CORNERS)" -modes "$(HANDOFF_MODES)" > $@.new 2>&1
+	@grep -q '^VIEWS \(PASS\|FAIL\)$$' $@.new || { cat $@.new; rm -f $@.new; echo "the views check gave no verdict"; exit 1; }
+	@mv $@.new $@; grep '^MISS' $@ || true
+
+$(HANDOFF_SIGNOFF_REPORT):
+	@echo "no sign-off report $@: run the sign-off on this layout, or set HANDOFF_SPEF_DIR"; exit 1
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, so that one run shows all
