@@ -197,10 +197,10 @@ test-design-figures: $(BUILD)/3_place.def
 FORCE:
 
 # HAND-OFF
-# Views of one final layout for chip integration. The GDS, netlist and
-# DEF come from the folder of HANDOFF_LAYOUT, and the parasitics from the
-# sign-off run on that layout. The layout is named by its absolute path,
-# so make takes it as it stands and never reaches the layout's stamps,
+# Views and figures of one final layout for chip integration. The GDS,
+# netlist and DEF come from the folder of HANDOFF_LAYOUT, and the parasitics
+# from the sign-off run on that layout. The layout is named by its absolute
+# path, so make takes it as it stands and never reaches the layout's stamps,
 # which would rebuild it for another THREADS.
 include tools/handoff.mk
 
@@ -217,11 +217,11 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_JUDGED := views
-HANDOFF_REPORTS := $(HANDOFF_DIR)/reports/views.rpt
+HANDOFF_JUDGED := views trunk power wake design_figures
+HANDOFF_REPORTS := $(foreach report,$(HANDOFF_JUDGED) signoff,$(HANDOFF_DIR)/reports/$(report).rpt)
 HANDOFF_ENV = HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
-.PHONY: handoff handoff-views handoff-reports test-handoff-check
+.PHONY: handoff handoff-views handoff-reports test-handoff-check handoff-excerpts
 handoff: handoff-views handoff-reports $(HANDOFF_DIR)/SHA256SUMS
 	@failed=""; for report in $(HANDOFF_REPORTS); do \
 	    verdict=$$(grep -E '^[A-Z]+ (PASS|FAIL|OPEN|PARTIAL)' $$report | tail -1); \
@@ -321,8 +321,9 @@ test-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $(HANDOFF_SIGNO
 	@echo "views check: the bad hand-off fails"
 
 # REPORTS
-# A check that misses still leaves its report; one that gives no verdict
-# leaves none.
+# The views check, the project's own figures on the final layout with the
+# sign-off parasitics, and a summary of the sign-off run. A figure that
+# misses still leaves its report; one that gives no verdict leaves none.
 $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $(HANDOFF_SIGNOFF_REPORT) scripts/check_views.tcl
 	@mkdir -p $(@D)
 	-tclsh scripts/check_views.tcl -dir $(HANDOFF_DIR) -design $(DESIGN) -layout $(HANDOFF_FROM) \
@@ -330,8 +331,68 @@ $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $
 	@grep -q '^VIEWS \(PASS\|FAIL\)$$' $@.new || { cat $@.new; rm -f $@.new; echo "the views check gave no verdict"; exit 1; }
 	@mv $@.new $@; grep '^MISS' $@ || true
 
+HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures \
+    TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
+    POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef
+
+# $(call handoff_figure,target,log to read,lines to keep,verdict word)
+define handoff_figure
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	rm -f $(2)
+	-$(HANDOFF_FIGURES) $(1) > $(HANDOFF_WORK)/logs/$(1).log 2>&1
+	@test -f $(2) || { tail -20 $(HANDOFF_WORK)/logs/$(1).log; echo "$(1) wrote no $(2)"; exit 1; }
+	$(3) $(2) > $@.new
+	@grep -q '^$(4) \(PASS\|FAIL\)$$' $@.new || { tail -20 $(HANDOFF_WORK)/logs/$(1).log; rm -f $@.new; echo "$(1) gave no verdict"; exit 1; }
+	@mv $@.new $@
+endef
+
+$(HANDOFF_DIR)/reports/trunk.rpt: $(HANDOFF_FROM)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_SS.spef scripts/trunk_report.tcl $(SDC)
+	$(call handoff_figure,figure-trunk,$(HANDOFF_WORK)/figures/trunk/trunk.log,awk '/^clk_core trunk/ { keep = 1 } keep',TRUNK)
+
+$(HANDOFF_DIR)/reports/power.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(DESIGN)_TT.spef tb/replay_compressor_tb.sv \
+        tb/power_windows.sv scripts/power_ratio.py scripts/power_window.tcl scripts/saif_pins.py $(SDC)
+	$(call handoff_figure,figure-power,$(HANDOFF_WORK)/figures/power/ratio.rpt,cat,POWER)
+
+$(HANDOFF_DIR)/reports/wake.rpt: $(RTL_FILES) tb/wake_tb.sv
+	$(call handoff_figure,figure-wake,$(HANDOFF_WORK)/figures/wake/wake.log,awk '/^(wake|WAKE)/ && !/^wake [0-9]/',WAKE)
+
+$(HANDOFF_DIR)/reports/design_figures.rpt: $(HANDOFF_FROM)/6_final.def scripts/design_figures.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	-DEF=$(HANDOFF_FROM)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > $(HANDOFF_WORK)/logs/design_figures.log 2>&1
+	sed -n '/^die_um/,/^FIGURES/p' $(HANDOFF_WORK)/logs/design_figures.log > $@.new
+	@grep -q '^FIGURES \(PASS\|FAIL\)' $@.new || { tail -20 $(HANDOFF_WORK)/logs/design_figures.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/reports/signoff.rpt: $(HANDOFF_SIGNOFF_REPORT) scripts/signoff_summary.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/signoff_summary.tcl $< > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 $(HANDOFF_SIGNOFF_REPORT):
 	@echo "no sign-off report $@: run the sign-off on this layout, or set HANDOFF_SPEF_DIR"; exit 1
+
+# RUN EXCERPTS
+# After the final run, make handoff-excerpts RUN=r5 writes runs/r5_handoff.rst
+# from the hand-off reports, for the lead to commit with the run's record.
+# Absolute folders are cut from the lines.
+HANDOFF_EXCERPTS := views:Views trunk:Clock_trunk power:Idle-to-load_cell_power \
+                    design_figures:Layout_figures wake:Wake_latency signoff:Sign-off
+
+handoff-excerpts: $(HANDOFF_REPORTS)
+	@test -n "$(RUN)" || { echo "name the run: make handoff-excerpts RUN=r5"; exit 1; }
+	@{ title="Run $(RUN): hand-off reports"; echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; \
+	    echo "Generated by make handoff-excerpts RUN=$(RUN) from the reports of make handoff."; \
+	    for entry in $(HANDOFF_EXCERPTS); do \
+	        report=$(HANDOFF_DIR)/reports/$${entry%%:*}.rpt; title=$$(echo $${entry#*:} | tr _ ' '); \
+	        case $${entry%%:*} in \
+	            views) keep='^(MISS|note|VIEWS)' ;; \
+	            signoff) keep='^(failed|figure|SIGNOFF)' ;; \
+	            *) keep='.' ;; \
+	        esac; \
+	        printf '\n%s\n%s\n\n::\n\n' "$$title" "$$(echo "$$title" | sed 's/./-/g')"; \
+	        grep -E "$$keep" $$report | sed -E -e 's#(^|[[:space:]("])/[^[:space:]]*/#\1#g' -e 's/^/    /'; \
+	    done; } > runs/$(RUN)_handoff.rst
+	@echo "wrote runs/$(RUN)_handoff.rst"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, so that one run shows all
