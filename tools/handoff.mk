@@ -3,3 +3,6 @@
 # and HANDOFF_LAYOUT to the final DEF.
 HANDOFF_RUN = $(PNR_RUN)
 HANDOFF_LAYOUT ?= $(CURDIR)/$(BUILD)/6_final.odb
+
+# The README picture is drawn in KLayout's batch mode
+LAYOUT_IMAGE_RUN = $(KLAYOUT) -zz -r
