@@ -135,11 +135,17 @@ doc/images/placed.png: $(BUILD)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(BUILD)/3_place.def IMAGE=$@ \
 	    $(VIEWER) -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
 
+# The README picture of the final layout; LAYOUT_IMAGE_DEF names another DEF
+LAYOUT_IMAGE_DEF ?= $(BUILD)/6_final.def
+LAYOUT_IMAGE_LIMIT := 153600
+
 layout-image: doc/images/layout.png
-doc/images/layout.png: $(BUILD)/6_final.def flow/layout_image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(BUILD)/6_final.def IMAGE=$@ \
-	    $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1 || { tail $(LOGS)/layout_image.log; exit 1; }
+doc/images/layout.png: $(LAYOUT_IMAGE_DEF) flow/layout_image.py flow/settings.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(LAYOUT_IMAGE_RUN) flow/layout_image.py -rd def_file=$(LAYOUT_IMAGE_DEF) -rd image_file=$@ \
+	    > $(LOGS)/layout_image.log 2>&1 || { tail $(LOGS)/layout_image.log; exit 1; }
+	@tail -1 $(LOGS)/layout_image.log
+	@size=$$(stat -c %s $@); [ $$size -le $(LAYOUT_IMAGE_LIMIT) ] || { echo "$@ is $$size bytes, over $(LAYOUT_IMAGE_LIMIT)"; exit 1; }
 
 ci-flow: $(BUILD)/3_place.def check-floorplan test-floorplan-check
 
