@@ -223,7 +223,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_JUDGED := views trunk power wake design_figures
+HANDOFF_JUDGED := views trunk power wake scan design_figures
 HANDOFF_REPORTS := $(foreach report,$(HANDOFF_JUDGED) signoff,$(HANDOFF_DIR)/reports/$(report).rpt)
 HANDOFF_ENV = HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
@@ -339,7 +339,8 @@ $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $
 
 HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures \
     TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
-    POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef
+    POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef \
+    SCAN_NETLIST=$(HANDOFF_FROM)/6_final.v SCAN_REPORT=$(HANDOFF_FROM)/reports/scan_chains.rpt
 
 # $(call handoff_figure,target,log to read,lines to keep,verdict word)
 define handoff_figure
@@ -362,6 +363,9 @@ $(HANDOFF_DIR)/reports/power.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(DES
 $(HANDOFF_DIR)/reports/wake.rpt: $(RTL_FILES) tb/wake_tb.sv
 	$(call handoff_figure,figure-wake,$(HANDOFF_WORK)/figures/wake/wake.log,awk '/^(wake|WAKE)/ && !/^wake [0-9]/',WAKE)
 
+$(HANDOFF_DIR)/reports/scan.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_FROM)/reports/scan_chains.rpt tb/scan_shift_tb.sv
+	$(call handoff_figure,figure-scan,$(HANDOFF_WORK)/figures/scan/scan.log,awk '/^(chain|scan shift|SCAN)/',SCAN)
+
 $(HANDOFF_DIR)/reports/design_figures.rpt: $(HANDOFF_FROM)/6_final.def scripts/design_figures.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	-DEF=$(HANDOFF_FROM)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > $(HANDOFF_WORK)/logs/design_figures.log 2>&1
@@ -381,8 +385,8 @@ $(HANDOFF_SIGNOFF_REPORT):
 # After the final run, make handoff-excerpts RUN=r5 writes runs/r5_handoff.rst
 # from the hand-off reports, for the lead to commit with the run's record.
 # Absolute folders are cut from the lines.
-HANDOFF_EXCERPTS := views:Views trunk:Clock_trunk power:Idle-to-load_cell_power \
-                    design_figures:Layout_figures wake:Wake_latency signoff:Sign-off
+HANDOFF_EXCERPTS := views:Views trunk:Clock_trunk power:Idle-to-load_cell_power wake:Wake_latency \
+                    scan:Scan_chains design_figures:Layout_figures signoff:Sign-off
 
 handoff-excerpts: $(HANDOFF_REPORTS)
 	@test -n "$(RUN)" || { echo "name the run: make handoff-excerpts RUN=r5"; exit 1; }
