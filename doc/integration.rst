@@ -2,190 +2,434 @@ Chip integration notes
 ======================
 
 ``replay_compressor`` is hardened as one flat ASAP7 block with ten SRAM
-macros, and the chip places it as a hard macro. These notes give what the
-chip needs to place, supply, clock, time and test it, and how the hand-off
-views are built from the final layout. The ports and their protocol are in
-the interface specification, the timing budgets in the timing constraints
-note.
+macros, and the chip places it as a hard macro, one instance for each
+DisplayPort tunnel. These notes give what the chip needs to place, supply,
+clock, time and test the block from its hand-off views alone. The port
+protocol and the register map are in the *Interface specification*.
 
-Outline and pins
-----------------
+Every figure below names the run that made it. Run r4 is the last routed
+layout (commit 5ca848a) with its whole sign-off run. The figures stand in
+tables so that they can be updated from the reports of the final run.
+
+Outline and placement
+---------------------
 
 The die is 267.246 x 190.890 um with its origin at the lower left corner.
-The core sits 2.16 um inside the die edge on every side. Signal pins lie on
-the die edge, on M4 on the west and east edges and on M5 on the north and
-south edges. Each pin is 0.024 um wide and reaches 0.084 um into the die.
+The core sits 2.16 um inside the die edge on every side, so no standard cell
+of the block lies in that margin. The block is placed in N orientation or
+mirrored (FN, FS, S). It must not be turned by 90 degrees, because the pins
+of the west and east edges are on M4 and those of the north and south edges
+on M5, each in its preferred direction. The abstract allows exactly these
+orientations (``SYMMETRY X Y``).
+
+The GDS holds the ten memories as empty cells, since the kit ships no layout
+for them, so the chip's merge must supply their layouts.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
+die from its edge. Positions are pin centres in um from the die origin, r4.
 
 ========================================= ====== ===== ===== ===================
 ports                                     edge   layer pins  span (um)
 ========================================= ====== ===== ===== ===================
-``clk_pix``, ``rst_pix_n``, ``pix_*``     west   M4    125   y 55.5 to 102.7
-``clk_tl``, ``rst_tl_n``, ``tl_*``        east   M4    134   y 88.2 to 101.0
-``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 183.9 to 262.2
-``scan_en``, ``scan_in``, ``scan_out``    north  M5    33    x 152.0 to 260.5
-``clk_core``, ``rst_core_n``              south  M5    2     x 133.2 and 134.1
-``VDD``, ``VSS``                          top    M9    2     24 straps each
+``clk_pix``, ``rst_pix_n``, ``pix_*``     west   M4    125   y 55.45 to 102.68
+``clk_tl``, ``rst_tl_n``, ``tl_*``        east   M4    134   y 88.19 to 100.96
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 183.90 to 262.24
+``scan_en``, ``scan_in``, ``scan_out``    north  M5    33    x 152.03 to 260.51
+``clk_core``, ``rst_core_n``              south  M5    2     x 133.16 and 134.12
+``VDD``, ``VSS``                          top    M8,M9 2     41 and 43 straps
 ========================================= ====== ===== ===== ===================
 
-The abstract blocks every layer that the block uses, M1 to M9, over the whole
-die except the pin shapes. The chip must therefore route no signal across
-the block, and it reaches each pin from outside the die edge on the pin's own
-layer.
+The ``cfg_`` and ``scan_`` pins share the north edge and interleave between
+x 183.9 and 260.5 um. The clock and reset pins sit at these places:
+
+========== ====== ===== ==============  ============= ====== ===== ==============
+pin        edge   layer position (um)   pin           edge   layer position (um)
+========== ====== ===== ==============  ============= ====== ===== ==============
+clk_core   south  M5    x 133.164       rst_core_n    south  M5    x 134.124
+clk_pix    west   M4    y 85.116        rst_pix_n     west   M4    y 102.396
+clk_tl     east   M4    y 96.060        rst_tl_n      east   M4    y 95.004
+clk_cfg    north  M5    x 193.212       rst_cfg_n     north  M5    x 193.404
+========== ====== ===== ==============  ============= ====== ===== ==============
+
+``scan_en`` is at x 187.836 um on the north edge.
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on M1 to M7. M6 and M7 carry the ``clk_core``
+trunk, and M7 also the landings of the supply vias. M8 and M9 carry only the
+supply mesh:
+
+* M8 straps run east to west across the core, 1.6 um wide;
+* M9 straps run south to north across the core, 1.6 um wide;
+* on both layers the two nets alternate every 5.4 um, so each net repeats
+  every 10.8 um.
+
+In the abstract, M1 to M7 are blocked over the whole die except for a hole
+round each signal pin, one spacing of its layer wider than the pin. The M8
+and M9 straps are the shapes of the ``VDD`` and ``VSS`` pins, and nothing
+else on M8 or M9 is blocked, so that the chip's grid can land on the straps.
+This puts three rules on the chip:
+
+* No chip wire may cross the block on M1 to M7.
+* No chip signal may cross the block on M8 or M9 either, although the
+  abstract leaves those layers open. The block was timed with no coupling
+  from wires above it, so the chip must place a signal routing blockage on
+  M8 and M9 over the die.
+* Each pin is reached from outside the die edge, on the pin's own layer.
+  The tracks in front of the pin spans must be kept free for those wires.
+
+The block needs no placement halo of its own, because its rows stop 2.16 um
+inside the die edge.
 
 Clocks
 ------
 
 Each clock enters at its own pin and drives its own tree inside the block.
-The insertion delays below are the clock tree paths of the Liberty views, at the
-smallest input slew, and are what the chip's clock tree must balance
-against.
-
-========== ============ ============== ====== ============== ==============
-clock      func period  shift period   edge   insertion SS   insertion FF
-========== ============ ============== ====== ============== ==============
-clk_core   1,176 ps     10 ns          south  269 to 307 ps  162 to 197 ps
-clk_pix    2,105 ps     10 ns          west   99 to 110 ps   61 to 71 ps
-clk_tl     1,600 ps     10 ns          east   52 to 59 ps    33 to 38 ps
-clk_cfg    5,000 ps     10 ns          north  116 to 126 ps  75 to 85 ps
-========== ============ ============== ====== ============== ==============
-
-``clk_pix`` may stop between frames, as the interface specification allows.
-The four clocks are asynchronous to each other. Every crossing is
+The four clocks are asynchronous to each other and every crossing is
 synchronized inside the block, so the chip needs no relation between them.
+``clk_pix`` may stop between frames, as the *Interface specification* allows.
+
+========== ============ ============ ============ ============= ============
+clock      func period  shift period mean arrival mean arrival  mean arrival
+                                     SS (ps)      TT (ps)       FF (ps)
+========== ============ ============ ============ ============= ============
+clk_core   1,176 ps     10 ns        298.0        225.9         185.7
+clk_pix    2,105 ps     10 ns        115.6        86.6          70.6
+clk_tl     1,600 ps     10 ns        66.2         49.3          40.1
+clk_cfg    5,000 ps     10 ns        147.2        111.7         92.2
+========== ============ ============ ============ ============= ============
+
+The mean arrival is the sign-off run's mean clock latency at the block's
+registers (r4), which the port budgets count from. The Liberty views carry
+the spread of the tree as clock tree paths. At the smallest input slew they
+read as follows (r4, func and shift alike):
+
+========== =================== =================== ===================
+clock      SS (ps)             TT (ps)             FF (ps)
+========== =================== =================== ===================
+clk_core   268.8 to 304.5      201.1 to 234.4      161.7 to 196.4
+clk_pix    98.1 to 109.3       74.1 to 84.4        61.0 to 70.6
+clk_tl     52.5 to 58.8        40.3 to 45.6        33.4 to 38.3
+clk_cfg    121.6 to 132.6      96.1 to 106.7       80.4 to 91.1
+========== =================== =================== ===================
+
+The chip's tree must balance its own registers against these insertions,
+or the ports' hold and setup margins move by the difference. The block was
+signed off with every clock port driven by ``BUFx8_ASAP7_75t_R``. The views
+give each clock pin its capacitance, slew limit, minimum pulse width and
+minimum period.
 
 Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously and
 released through a two-flop synchronizer in its domain, so the chip may
-release it at any time. The minimum lengths come from the specification,
-section Resets:
+release it at any time. The clock of the domain must run for the whole
+minimum length, which the *Panel-replay compressor specification* derives in
+its section Resets.
 
-============= ===================
-reset         minimum length
-============= ===================
-rst_core_n    16 clk_core cycles
-rst_pix_n     8 clk_pix cycles
-rst_tl_n      8 clk_tl cycles
-rst_cfg_n     8 clk_cfg cycles
-============= ===================
+============= =================== ===============================================================
+reset         minimum length      while it is asserted, and after
+============= =================== ===============================================================
+rst_core_n    16 clk_core cycles  Both FIFOs empty and all core state returns to reset. Every core
+                                  clock gate opens, so the core runs at full clock power. The
+                                  ``clk_tl`` side keeps offering its word. A packet left open is
+                                  closed with one or two words of zeros and ``tl_end``, with a
+                                  length that differs from its header's. After the release the
+                                  core waits for a configuration transfer and a frame start, and
+                                  that frame is a full update.
+rst_pix_n     8 clk_pix cycles    The input FIFO empties and pixels are dropped. The core
+                                  abandons the frame in progress and empties its lists. After the
+                                  release the pixel side waits for a configuration transfer and
+                                  a frame start, and the next frame is a full update.
+rst_tl_n      8 clk_tl cycles     ``tl_valid`` falls at once and the output FIFO clears. The core
+                                  empties both queues, abandons the frame in progress and empties
+                                  its lists, and the next frame is a full update.
+rst_cfg_n     8 clk_cfg cycles    No request is acknowledged. The registers return to their reset
+                                  values and are sent to the core and the pixel side again. The
+                                  first request may start in the first cycle after the release,
+                                  and its acknowledge comes at most 3 cycles later than usual.
+============= =================== ===============================================================
 
-The clock of the domain must run for the whole length. In the views each
-reset carries a setup check against every clock that captures it and no hold
-check.
+The resets may be asserted together and released in any order, each after
+its own minimum length. The block then returns to its reset state as a
+whole: ``tl_valid``, ``cfg_ack`` and ``cfg_irq`` are low, every register
+reads its reset value and ``STATUS.list_pending`` is 0. Once all are
+released the configuration reaches both sides and the first frame is a full
+update. A side whose clock is stopped, such as the pixel side with
+``clk_pix`` off, stays in its FIFO reset until its clock runs again, and the
+other side treats the FIFO as empty meanwhile.
+
+The testbench runs each reset alone in mid-traffic and all of them together,
+at these minimum lengths, from a random start state (sign-off r4, testbench
+check).
 
 Port budgets
 ------------
 
-Outside delays count from the mean arrival of the port's clock at the block's
-registers. The chip must deliver each input, and take each output, within
-the outside share below (timing constraints note, section Port budgets):
+Outside delays count from the mean arrival of the port's clock at the
+block's registers (table above). The chip's path into an input may take the
+outside share, counted from the edge at the block's registers, and its path
+from an output to its capturing register gets the outside share before the
+next edge. The minimum outside delay is 0 for every port. The Liberty views
+carry these relations as setup and hold arcs against the clock pin, so the
+chip's timing applies them without the table:
 
-========= ============ ============= ================
-ports     period (ps)  outside (ps)  inside (ps)
-========= ============ ============= ================
-``pix_``  2,105        950           about 1,090
-``tl_``   1,600        640           about 910
-``cfg_``  5,000        2,750         about 2,100
-``scan_`` 10,000       5,000 (shift) about 4,700
-========= ============ ============= ================
+========= ============ ============= ================ =========================
+ports     period (ps)  outside (ps)  inside (ps)      mode
+========= ============ ============= ================ =========================
+``pix_``  2,105        950           about 1,090      func
+``tl_``   1,600        640           about 910        func
+``cfg_``  5,000        2,750         about 2,100      func
+all above 10,000       5,000         about 4,700      shift
+``scan_`` 10,000       5,000         about 4,700      both, on the chain's clock
+========= ============ ============= ================ =========================
 
-The block was closed with every input driven by ``BUFx4_ASAP7_75t_R``, every
-clock by ``BUFx8_ASAP7_75t_R`` and every output loaded with 10 fF. Each port
-meets a buffer inside the block before any logic. The views carry the
-block's own input capacitance and output tables, so the chip times its own
-drivers and loads against them.
+*Timing constraints* derives these shares in its section Port budgets. The
+block was closed with every input driven by ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 10 fF, and each port meets a buffer inside the block
+before any logic. The views carry each pin's
+capacitance, slew limit and output tables, so the chip times its own drivers
+and loads against them.
 
 The address bits ``cfg_addr[1:0]`` and the write data bits
 ``cfg_wdata[31:16]`` are not read, so the views have no check on them.
 
+Display engine and software
+---------------------------
+
+The block holds no frame store, so the display engine must keep to the
+pixel timing rules of the *Panel-replay compressor specification* (section
+Pixel format and geometry):
+
+* Between the last kept word of a frame and the first of the next there
+  must be at least 10 us of vertical blanking. The scheduler fits the next
+  list in that time. A selection that has not finished when the next frame
+  starts leaves that frame with an empty list, and the list waits one frame.
+* ``pix_valid`` may be high in every cycle, with no gap between lines.
+
+Before the display engine stops ``clk_pix`` for panel self-refresh, it must
+see that no update is pending. ``STATUS.list_pending`` is set while a list
+or a remainder waits to be coded, and its rising edge sets
+``IRQ_STATUS.pending``, which drives ``cfg_irq`` when ``IRQ_ENABLE[0]`` is
+set. While ``list_pending`` is set the display engine must send at least one
+more frame. Once it is clear and ``clk_pix`` stops, every region is idle and
+the root clock gate closes. The first pixel after a wake is accepted 4 core
+cycles after it is written into the empty input FIFO, against 6 allowed
+(the project's wake measurement on the RTL, 48 wakes from closed gates).
+
+Power
+-----
+
+The power figures rest on the memories' typical views and the stated macro
+power, so they are estimates. They are taken at the typical corner (TT,
+0.70 V) on the testbench's workload.
+
+==================================================== ============== ========
+figure                                               value          run
+==================================================== ============== ========
+standard cells, sustained workload window            37.6 mW        r4
+macros (Liberty), sustained workload window          33.4 mW        r4
+standard cells, idle (``clk_pix`` stopped)           1.70 mW        r4
+macros (Liberty), idle                               1.29 mW        r4
+idle-to-load standard-cell power (limit 15%)         4.53%          r4
+whole workload, sign-off: standard cells             30.4 mW        r4
+whole workload, sign-off: macros, Liberty and stated 54.5 mW        r4
+whole workload, sign-off: total                      84.8 mW        r4
+==================================================== ============== ========
+
+The window figures are the project's own power measurement on the final
+netlist with the sign-off parasitics. The sign-off figures average the whole
+workload run.
+
+The block's sign-off limits state a power for each macro that the supply
+must carry on top of what the macros' Liberty views give. The sign-off run
+adds it to both the power and the IR drop:
+
+======================= ======= ============ ========
+macro                   count   stated each  stated
+======================= ======= ============ ========
+``fakeram7_256x256``    1       5 mW         5 mW
+``fakeram_256x128``     5       3 mW         15 mW
+``fakeregfile_64x64``   4       1 mW         4 mW
+all macros              10                   24 mW
+======================= ======= ============ ========
+
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, with no power switch. Both
-nets are pins on M9 straps 1.6 um wide on a pitch of 10.8 um, the two nets
-interleaved 5.4 um apart. The chip feeds them at discrete points that stand
-for the bumps above the block:
+The block has one supply, ``VDD`` and ``VSS``, with no power switch. The
+chip joins its grid to the M9 straps (the pins of the abstract). The IR drop
+of the block was taken with these assumptions:
 
-* the points lie on a 50 um grid, in rows 25 um above the core's lower edge
-  and every 50 um after;
-* ``VSS`` points are offset by 25 um in x from the ``VDD`` points, which
-  start 12.5 um from the core's west edge;
-* each point is moved onto the nearest M9 strap of its net.
+* ideal sources at discrete feed points that stand for the bumps above the
+  block, each a 1.6 x 1.6 um patch on an M9 strap of its net;
+* 20 ``VDD`` and 20 ``VSS`` points on a 50 um grid, in rows at y 27.16,
+  77.16, 127.16 and 177.16 um;
+* ``VDD`` points at x 19.36, 62.56, 116.56, 159.76 and 213.76 um, and
+  ``VSS`` points at x 35.56, 89.56, 143.56, 186.76 and 240.76 um, each the
+  nearest strap of its net to the bump;
+* 0.70 V at the sources, and the power of the whole workload (84.8 mW,
+  stated macro power included) drawn by each instance at its place;
+* the block takes the whole limit of 3% a rail on its own grid.
 
-The static IR drop limit is 3% of the supply a rail, and the block takes the
-whole of it on its own grid with ideal sources at these points. The chip's
-own grid and bump drop up to the feed points comes on top, so the chip must
-budget that drop separately and keep the feed points where they are listed.
+The chip's grid and bump drop up to the feed points comes on top, so the
+chip must budget it apart and keep its bumps where the points stand.
+
+============ ======================= ============ ========
+rail         worst drop              limit        run
+============ ======================= ============ ========
+``VDD``      2.97% (20.8 mV)         3%           r4
+``VSS``      3.29% (23.1 mV), missed 3%           r4
+============ ======================= ============ ========
+
+Both worst points lie at the encoder 1 cache copy 0 macro. The grid of r4
+was laid out for a sixth column of ``VDD`` points at x 256.96 um, which the
+sign-off run does not feed, so its ``VDD`` figure is conservative.
+
+Power grid
+~~~~~~~~~~
 
 Scan
 ----
 
 The block has 16 scan chains of scan flops (``SDFHx1``), stitched by domain.
-``scan_en`` high opens every clock gate through its test enable and selects
-the scan inputs. Shift runs at 10 ns on all four clock ports, each chain on
-its own clock, with every reset held inactive.
+Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number.
 
-======= ========== ==============
-chains  clock      flops a chain
-======= ========== ==============
-0 to 11 clk_core   1,523 or 1,524
-12, 13  clk_pix    616
-14      clk_tl     144
-15      clk_cfg    326
-======= ========== ==============
+======= ========== ============== ========
+chains  clock      flops a chain  run
+======= ========== ============== ========
+0, 1    clk_core   1,524          r4
+2 to 11 clk_core   1,523          r4
+12, 13  clk_pix    616            r4
+14      clk_tl     144            r4
+15      clk_cfg    326            r4
+======= ========== ============== ========
 
-The scan flop gives only QN, so every stage inverts the shifted data. Each
-chain's ``scan_in`` and ``scan_out`` bit has the same number as the chain.
-``scan_en`` is held by case analysis in both modes, so no view checks it. It
-must be settled before the first shift edge and held while the chains shift.
+Shift runs with these conditions:
+
+* ``scan_en`` high opens every clock gate through its test enable and
+  selects the scan inputs;
+* the tester's 10 ns clock drives all four clock ports, each chain on its
+  own clock, so the longest chain loads in 1,524 cycles (15.24 us);
+* every reset is held inactive;
+* ``scan_en`` must settle before the first shift edge and hold while the
+  chains shift, because no view checks it (it is held by case analysis in
+  both modes).
+
+The scan flop gives only QN, so every stage inverts the data, and a chain of
+odd length (1,523) returns its input inverted. In functional mode
+``scan_en`` must be held low. The project's scan shift simulation passes
+all 16 chains of the final netlist at these lengths (r4).
+
+Constraints outside the Liberty views
+-------------------------------------
+
+A Liberty view carries arcs and checks at the ports, not the exceptions and
+settings behind them. The chip must apply these itself:
+
+* Reset bounds. The views give each reset a setup check against every clock
+  that captures it (``rst_core_n`` against ``clk_core``, ``clk_pix`` and
+  ``clk_tl``, ``rst_pix_n`` against ``clk_pix`` and ``clk_core``,
+  ``rst_tl_n`` against ``clk_tl`` and ``clk_core``, ``rst_cfg_n`` against
+  ``clk_cfg``) and no hold check. The block's own sign-off bounds each of
+  these paths at the period of the faster of the reset's own clock and the
+  capturing clock, with clock latency ignored and no removal check.
+* Crossing bounds. The bounds and the missing hold checks between the four
+  clocks lie wholly inside the block. The chip needs none of them, but must
+  not time a path between two of the block's clocks.
+* Modes. The ``func`` views assume ``scan_en`` at 0, and the ``shift`` views
+  ``scan_en`` and every reset at 1. The chip holds the same values by case
+  analysis in each mode and times each mode with its own views.
+* Derates and uncertainty. The arcs of the views carry no derate and no
+  clock uncertainty. The block was signed off with 5% early and late derate
+  on cells and nets, 10% on the memories' delays and checks, 3% of each
+  period as setup uncertainty and 8 ps as hold uncertainty. The chip applies
+  its own derates and uncertainty to the block's arcs.
+
+*Timing constraints* gives each of these with the command that the chip's
+SDC needs, in its section Constraints for the chip.
 
 Hand-off views
 --------------
 
-The views are built from the final layout into ``build/handoff`` by::
+The views and reports are built from one final layout and its sign-off run
+by::
 
-    make handoff
+    make handoff HANDOFF_LAYOUT=FOLDER/6_final.odb HANDOFF_SPEF_DIR=SIGNOFF/parasitics
 
-``HANDOFF_DIR`` names another folder. With
-``HANDOFF_SPEF_DIR=build/signoff/replay_compressor/parasitics`` the timing
-views take the sign-off run's parasitics in place of an extraction of their
-own. The target reads the final layout as it stands and never rebuilds it.
+``HANDOFF_LAYOUT`` defaults to the layout of the build and
+``HANDOFF_SPEF_DIR`` to the parasitics of its sign-off run. The GDS, netlist
+and DEF are taken from the folder of ``HANDOFF_LAYOUT``, and the target
+reads the layout as it stands and never rebuilds it. The views go to
+``build/handoff`` (``HANDOFF_DIR`` names another folder). On r4 the target
+took 21 minutes with three jobs, most of it in the power measurement.
 
 ======================================= ============================================
 file                                    contents
 ======================================= ============================================
-``replay_compressor.gds``               the final layout
+``replay_compressor.gds``               the final layout, merged with the cells'
+                                        layouts, the memories as empty cells
 ``replay_compressor.v``                 the final netlist, flat, without fill and
                                         tap cells
-``replay_compressor.lef``               the abstract, with pins and obstructions
-``replay_compressor.sdc``               the block's constraints for both modes
-``replay_compressor_CORNER.spef``       parasitics of the routed wires
-``replay_compressor_func_CORNER.lib``   Liberty view in ``func`` mode
-``replay_compressor_shift_CORNER.lib``  Liberty view in ``shift`` mode
-``README.txt``                          a note on the modes of the SDC
+``replay_compressor.lef``               the abstract: pins, obstructions on M1 to
+                                        M7, the supply straps as pins
+``replay_compressor_MODE.sdc``          the stand-alone constraints of ``func`` and
+                                        of ``shift``
+``replay_compressor_CORNER.spef``       the sign-off run's parasitics
+``replay_compressor_MODE_CORNER.lib``   the timing view of each mode at SS, TT and
+                                        FF
+``SHA256SUMS``                          the digest of every view
+``reports/``                            the checks and figures below
 ======================================= ============================================
-
-CORNER is SS, TT or FF. The SDC sources the
-sign-off helper that finds the mean clock arrival (``/opt/signoff/sdc.tcl``),
-and ``SIGNOFF_MODE``, as a Tcl or environment variable, selects ``func`` (the
-default) or ``shift``.
 
 How the views are made:
 
+* The SDC of each mode is written by the generator of the constraints
+  (``scripts/standalone_sdc.tcl``) and reads no other file. The target stops
+  with a plain message while that generator is missing.
 * Each Liberty view is written in a session that loads only its own corner.
   With several corners loaded, the fast view took the slow clock-to-output
   and would hide hold misses at the chip.
-* The views are timed from a copy of the SDC without its
+* The Liberty views are timed from the stand-alone SDC without its
   ``set_driving_cell`` lines, because the model would otherwise count the
   clock port's driver into every arc.
-* Path exceptions with ``-through`` or ``-to`` are left out of the models.
-  Of those at the ports only the reset bounds are affected, so the chip times
-  each reset as an ordinary input of every clock that captures it, where the
-  block's own sign-off bounds it by the faster clock's period.
-* The extraction rules hold one model, so the three SPEF files hold the same
-  wires. The sign-off extraction read about 8% less total capacitance than
-  ours, so views made with ``HANDOFF_SPEF_DIR`` match the sign-off timing
-  more closely.
-* The GDS holds the ten memories as empty cells, since the kit ships no
-  layout for them. The chip's merge must supply them.
+* The extraction rules hold one model, so the three SPEF files are the same.
+* The abstract is written from the layout database, since the place-and-route
+  tool's own abstract blocked the pins of M4 and M5 and every layer above.
+
+The views check (``reports/views.rpt``) reads every view. It compares the
+abstract's size and pins with the DEF and the netlist, and wants each of M1
+to M7 blocked over the die without touching a pin and the supply pins on M8
+and M9. It wants each Liberty view at its corner's operating point, with
+every port bit, and every clock-to-output arc slower at SS than at TT and at
+TT than at FF by at least 5%. It wants SDC files that read no other file and
+whose views have the four clock ports as clocks, a sign-off run that read
+this DEF and GDS, and no view that names a path on the build machine.
+``make test-handoff-check`` shows the check failing on a hand-off whose
+abstract lacks the M3 obstruction and covers the M4 pins, whose FF view in
+``func`` is the SS one, and whose netlist and ``func`` SDC name files on the
+build machine.
+
+The other reports are the project's own figures on the final layout, with
+the sign-off parasitics where they need wires:
+
+======================= ===================================================== ======
+report                  figure                                                 r4
+======================= ===================================================== ======
+``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass
+                        each region and of all regions together (SS)
+``power.rpt``           idle-to-load standard-cell power on the workload (TT) pass
+``wake.rpt``            wake latency from the input FIFO                      pass
+``scan.rpt``            shift through every chain of the final netlist        pass
+``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass
+                        (99.48%)
+``signoff.rpt``         the sign-off run's checks, failures and main figures  FAIL
+======================= ===================================================== ======
+
+After the final run, ``make handoff-excerpts RUN=NAME`` writes short
+excerpts of these reports to the runs folder for the run's record.
