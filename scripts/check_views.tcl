@@ -176,9 +176,10 @@ for {set level 1} {$level <= $top_level} {incr level} {
         [format "%d rectangles over %.2f %% of the die%s" [llength $rects] $covered \
             [expr {[llength $touched] ? ", over pins [lrange $touched 0 4]" : ""}]]
 }
-set above [lsort [lmap layer [dict keys $obstructions] {
-    expr {[regexp {^M(\d+)$} $layer -> level] && $level <= $top_level ? [continue] : $layer}
-}]]
+set above {}
+foreach layer [lsort [dict keys $obstructions]] {
+    if {![regexp {^M(\d+)$} $layer -> level] || $level > $top_level} { lappend above $layer }
+}
 result lef/obstruction/above [expr {![llength $above]}] \
     [expr {[llength $above] ? "obstructions on $above" : "none above $max_routing_layer"}]
 
@@ -251,7 +252,10 @@ foreach mode $modes {
                         && [dict get $view temperature] ne "" && abs([dict get $view temperature] - $temperature) < 1e-6}]
         result lib/${mode}_$corner/corner $pass \
             "library [dict get $view library], [dict get $view voltage] V, [dict get $view temperature] C (kit $voltage V, $temperature C)"
-        set absent [lmap port [dict keys $ports] { expr {$port in [dict get $view pins] ? [continue] : $port} }]
+        set absent {}
+        foreach port [dict keys $ports] {
+            if {$port ni [dict get $view pins]} { lappend absent $port }
+        }
         result lib/${mode}_$corner/pins [expr {![llength $absent]}] \
             [expr {[llength $absent] ? "no pin for [lrange $absent 0 9]" : "every port bit, [llength [dict get $view clocks]] clocks"}]
     }
@@ -295,9 +299,10 @@ foreach mode $modes {
 # CONSTRAINTS
 # A stand-alone SDC reads no other file. Its clocks show in the Liberty views
 # timed from it, which must all have the clock ports of the netlist.
-set clock_ports [lsort [lmap port [dict keys $ports] {
-    expr {[dict get $ports $port] eq "input" && [string match clk_* $port] ? $port : [continue]}
-}]]
+set clock_ports {}
+foreach port [lsort [dict keys $ports]] {
+    if {[dict get $ports $port] eq "input" && [string match clk_* $port]} { lappend clock_ports $port }
+}
 set texts {}
 foreach mode $modes {
     set text [slurp $dir/${design}_$mode.sdc]
