@@ -70,7 +70,7 @@ foreach gate $gates { $gate setPlacementStatus FIRM }
 # scan enable tree
 set enable_leaves {}
 foreach inst [$block getInsts] {
-    if {[string match scan_en_leaf_* [$inst getName]]} { lappend enable_leaves $inst }
+    if {[string match scan_en_leaf_*_buffer [$inst getName]]} { lappend enable_leaves $inst }
 }
 foreach gate $gates {
     lassign [$gate getLocation] gate_x gate_y

@@ -123,7 +123,7 @@ set tree_insts {}
 set tree_nets {}
 proc enable_buffer {master name x y loads} {
     global block tree_insts tree_nets
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     foreach load $loads {
