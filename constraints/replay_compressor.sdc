@@ -142,8 +142,9 @@ proc crossing_bound {launch capture periods} {
 
 # Pins of the registers on one clock whose flat instance names match one of the patterns: clock pins,
 # D pins or asynchronous set and clear pins. Synthesis names the cells of a kept unit with a slash
-# after the unit, so a slash counts as a dot. An empty match stops the read, because a bound that
-# names nothing would leave its crossing timed as synchronous.
+# after the unit, so a slash counts as a dot. An empty match is an error, because a bound that
+# names nothing would leave its crossing timed as synchronous. The stand-alone generator writes
+# get_pins on the same patterns in place of this proc.
 proc register_pins {clock kind patterns} {
     set pins {}
     foreach pin [all_registers -clock [get_clocks $clock] $kind] {
