@@ -4,8 +4,8 @@ Runs
 One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
-for r1 and of the final layout after that. r2's and r4's slack is the sign-off
-command's, r3's the flow's own. DRC counts the rule-deck markers that stock
+for r1 and of the final layout after that. r2's, r4's and r7's slack is the sign-off
+command's, r3's, r5's and r6's the flow's own. DRC counts the rule-deck markers that stock
 blocks do not have (r2 ran no deck); the router's own markers were 0 in
 every routed run. A dash means the stage that gives the figure
 was not reached.
@@ -20,6 +20,13 @@ r3   966b7dd  GDS, whole sign-off (cut)    +39.5   0      +11.9  0        23260 
                                                                                            "Run r3"
 r4   5ca848a  GDS, whole sign-off          +51.8   0      +7.3   0        35    108,143    sign-off FAIL on 3 checks,
                                                                                            record "Run r4"
+r5   2789743  GDS, drc, power and ir only  +38.0   0      \-     0        0     \-         new grid, VSS drop 1.68%,
+                                                                                           record "Run r5"
+r6   e994004  GDS, own slew check          +37.7   0      +7.5   0        \-    108,641    slew in sign-off's timer,
+                                                                                           record "Run r6"
+r7   1b111d9  GDS, whole sign-off          +52.2   0      +12.3  0        0     108,084    FAIL on exceptions alone
+                                                                                           (SDC edited mid-run),
+                                                                                           record "Run r7"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
