@@ -242,19 +242,20 @@ check then reports.
 Stand-alone SDCs
 ----------------
 
-Chip integration gets one SDC for each mode that stands alone:
+Chip integration takes one SDC for each mode that stands alone,
 ``replay_compressor_func.sdc`` and ``replay_compressor_shift.sdc``. Each is
 written from the sign-off SDC by::
 
     tclsh scripts/standalone_sdc.tcl MODE OUTPUT
 
-with MODE ``func`` or ``shift``. The generator reads the sign-off SDC in a Tcl
-interpreter of its own, with the mode fixed and the tree taken as built, and
-writes each constraint as one plain SDC command under the heading and reason
-comment of the sign-off SDC. The copy sources nothing and reads no variable
-of the build machine, and the generator takes no other input. The copy starts with a comment that names its generator and a
-``set_units`` line (ps and fF). Every ``set_driving_cell`` stands alone on its
-line, so the copy that the timing views are made from can drop them by line.
+with MODE ``func`` or ``shift``. The generator takes no other input. It reads
+the sign-off SDC in a Tcl interpreter of its own, with the mode fixed and the
+tree taken as built, and writes each constraint as one plain SDC command under
+the heading and reason comment of the sign-off SDC. The copy sources nothing
+and reads no variable of the build machine. It starts with a comment that
+names its generator and a ``set_units`` line (ps and fF). Every
+``set_driving_cell`` stands alone on its line, so the copy that the timing
+views are made from can drop them by line.
 
 The sign-off SDC keeps the helper. The sign-off command counts each port
 budget from the mean clock arrival of the tree that the layout actually has,
@@ -272,8 +273,9 @@ these arrivals to each input delay and subtract them from each output delay,
 the late arrival at SS for ``-max`` and the early arrival at FF for ``-min``,
 the corners where setup and hold bind. The figures below were measured on
 the layout of run r4 with that run's sign-off parasitics: the means by the
-helper, the arrivals at the register from ``report_checks`` on the port paths
-of the sign-off SDC. Both modes give the same figures.
+helper (the sign-off command's ``clock_arrival`` figures agree), the arrivals
+at the register from ``report_checks`` on the port paths of the sign-off SDC.
+Both modes give the same figures.
 
 ========== =========== ============ ============ ============ ============
 clock      registers   SS mean (ps) SS late at   FF mean (ps) FF early at
