@@ -354,7 +354,7 @@ settings behind them. The chip must apply these itself:
   its own derates and uncertainty to the block's arcs.
 
 *Timing constraints* gives each of these with the command that the chip's
-SDC needs, in its section Constraints for the chip.
+SDC needs, in its section Constraints outside the timing views.
 
 Hand-off views
 --------------
