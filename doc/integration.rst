@@ -340,7 +340,9 @@ settings behind them. The chip must apply these itself:
   ``rst_tl_n`` against ``clk_tl`` and ``clk_core``, ``rst_cfg_n`` against
   ``clk_cfg``) and no hold check. The block's own sign-off bounds each of
   these paths at the period of the faster of the reset's own clock and the
-  capturing clock, with clock latency ignored and no removal check.
+  capturing clock, with clock latency ignored and no removal check. The chip
+  bounds the path from its reset driver to the port the same way and sets no
+  hold check on it.
 * Crossing bounds. The bounds and the missing hold checks between the four
   clocks lie wholly inside the block. The chip needs none of them, but must
   not time a path between two of the block's clocks.
