@@ -472,7 +472,7 @@ $(HANDOFF_SIGNOFF_REPORT):
 
 # RUN EXCERPTS
 # After the final run, make handoff-excerpts RUN=r5 writes runs/r5_handoff.rst
-# from the hand-off reports, for the lead to commit with the run's record.
+# from the hand-off reports, to be committed with the run's record.
 # Absolute folders are cut from the lines.
 HANDOFF_EXCERPTS := views:Views trunk:Clock_trunk power:Idle-to-load_cell_power wake:Wake_latency \
                     scan:Scan_chains design_figures:Layout_figures signoff:Sign-off

@@ -7,8 +7,9 @@ DisplayPort tunnel. These notes give what the chip needs to place, supply,
 clock, time and test the block from its hand-off views alone. The port
 protocol and the register map are in the *Interface specification*.
 
-Every figure below names the run that made it. Run r4 is the last routed
-layout (commit 5ca848a) with its whole sign-off run. The figures stand in
+Every figure below names the run that made it. Run r8 is the release run
+(commit 23c63f6): the final layout built from a clean clone, its whole
+sign-off run and ``make handoff`` on it. The figures stand in
 tables so that they can be updated from the reports of the final run.
 
 Outline and placement
@@ -29,32 +30,32 @@ Pins
 ----
 
 Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
-die from its edge. Positions are pin centres in um from the die origin, r4.
+die from its edge. Positions are pin centres in um from the die origin, r8.
 
 ========================================= ====== ===== ===== ===================
 ports                                     edge   layer pins  span (um)
 ========================================= ====== ===== ===== ===================
-``clk_pix``, ``rst_pix_n``, ``pix_*``     west   M4    125   y 55.45 to 102.68
+``clk_pix``, ``rst_pix_n``, ``pix_*``     west   M4    125   y 69.18 to 102.68
 ``clk_tl``, ``rst_tl_n``, ``tl_*``        east   M4    134   y 88.19 to 100.96
-``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 183.90 to 262.24
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 201.56 to 262.24
 ``scan_en``, ``scan_in``, ``scan_out``    north  M5    33    x 152.03 to 260.51
 ``clk_core``, ``rst_core_n``              south  M5    2     x 133.16 and 134.12
 ``VDD``, ``VSS``                          top    M9    2     49 straps each
 ========================================= ====== ===== ===== ===================
 
 The ``cfg_`` and ``scan_`` pins share the north edge and interleave between
-x 183.9 and 260.5 um. The clock and reset pins sit at these places:
+x 201.6 and 260.5 um. The clock and reset pins sit at these places:
 
 ========== ====== ===== ==============  ============= ====== ===== ==============
 pin        edge   layer position (um)   pin           edge   layer position (um)
 ========== ====== ===== ==============  ============= ====== ===== ==============
 clk_core   south  M5    x 133.164       rst_core_n    south  M5    x 134.124
-clk_pix    west   M4    y 85.116        rst_pix_n     west   M4    y 102.396
-clk_tl     east   M4    y 96.060        rst_tl_n      east   M4    y 95.004
-clk_cfg    north  M5    x 193.212       rst_cfg_n     north  M5    x 193.404
+clk_pix    west   M4    y 94.332        rst_pix_n     west   M4    y 102.396
+clk_tl     east   M4    y 99.228        rst_tl_n      east   M4    y 97.500
+clk_cfg    north  M5    x 209.148       rst_cfg_n     north  M5    x 206.556
 ========== ====== ===== ==============  ============= ====== ===== ==============
 
-``scan_en`` is at x 187.836 um on the north edge.
+``scan_en`` is at x 205.884 um on the north edge.
 
 Layers and keep-outs
 --------------------
@@ -97,24 +98,24 @@ synchronized inside the block, so the chip needs no relation between them.
 clock      func period  shift period mean arrival mean arrival  mean arrival
                                      SS (ps)      TT (ps)       FF (ps)
 ========== ============ ============ ============ ============= ============
-clk_core   1,176 ps     10 ns        298.0        225.9         185.7
-clk_pix    2,105 ps     10 ns        115.6        86.6          70.6
-clk_tl     1,600 ps     10 ns        66.2         49.3          40.1
-clk_cfg    5,000 ps     10 ns        147.2        111.7         92.2
+clk_core   1,176 ps     10 ns        298.0        222.6         180.7
+clk_pix    2,105 ps     10 ns        111.0        81.7          65.5
+clk_tl     1,600 ps     10 ns        63.6         46.8          37.5
+clk_cfg    5,000 ps     10 ns        160.6        121.7         100.5
 ========== ============ ============ ============ ============= ============
 
 The mean arrival is the sign-off run's mean clock latency at the block's
-registers (r4), which the port budgets count from. The Liberty views carry
+registers (r8), which the port budgets count from. The Liberty views carry
 the spread of the tree as clock tree paths. At the smallest input slew they
-read as follows (r4, func and shift alike):
+read as follows (r8, func and shift alike):
 
 ========== =================== =================== ===================
 clock      SS (ps)             TT (ps)             FF (ps)
 ========== =================== =================== ===================
-clk_core   268.8 to 304.5      201.1 to 234.4      161.7 to 196.4
-clk_pix    98.1 to 109.3       74.1 to 84.4        61.0 to 70.6
-clk_tl     52.5 to 58.8        40.3 to 45.6        33.4 to 38.3
-clk_cfg    121.6 to 132.6      96.1 to 106.7       80.4 to 91.1
+clk_core   267.5 to 307.0      197.2 to 231.1      158.0 to 190.7
+clk_pix    92.2 to 103.0       69.6 to 78.4        56.9 to 65.1
+clk_tl     51.0 to 57.0        38.6 to 43.0        31.4 to 35.3
+clk_cfg    136.4 to 151.8      105.6 to 119.7      86.8 to 101.5
 ========== =================== =================== ===================
 
 The chip's tree must balance its own registers against these insertions,
@@ -165,7 +166,7 @@ update. A side whose clock is stopped, such as the pixel side with
 other side treats the FIFO as empty meanwhile.
 
 The testbench runs each reset alone in mid-traffic and all of them together,
-at these minimum lengths, from a random start state (sign-off r4, testbench
+at these minimum lengths, from a random start state (sign-off r8, testbench
 check).
 
 Port budgets
@@ -232,14 +233,14 @@ power, so they are estimates. They are taken at the typical corner (TT,
 ==================================================== ============== ========
 figure                                               value          run
 ==================================================== ============== ========
-standard cells, sustained workload window            37.6 mW        r4
-macros (Liberty), sustained workload window          33.4 mW        r4
-standard cells, idle (``clk_pix`` stopped)           1.70 mW        r4
-macros (Liberty), idle                               1.29 mW        r4
-idle-to-load standard-cell power (limit 15%)         4.53%          r4
-whole workload, sign-off: standard cells             30.4 mW        r4
-whole workload, sign-off: macros, Liberty and stated 54.5 mW        r4
-whole workload, sign-off: total                      84.8 mW        r4
+standard cells, sustained workload window            37.5 mW        r8
+macros (Liberty), sustained workload window          33.4 mW        r8
+standard cells, idle (``clk_pix`` stopped)           1.70 mW        r8
+macros (Liberty), idle                               1.29 mW        r8
+idle-to-load standard-cell power (limit 15%)         4.54%          r8
+whole workload, sign-off: standard cells             30.3 mW        r8
+whole workload, sign-off: macros, Liberty and stated 54.5 mW        r8
+whole workload, sign-off: total                      84.8 mW        r8
 ==================================================== ============== ========
 
 The window figures are the project's own power measurement on the final
@@ -305,11 +306,11 @@ Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number.
 ======= ========== ============== ========
 chains  clock      flops a chain  run
 ======= ========== ============== ========
-0, 1    clk_core   1,524          r4
-2 to 11 clk_core   1,523          r4
-12, 13  clk_pix    616            r4
-14      clk_tl     144            r4
-15      clk_cfg    326            r4
+0, 1    clk_core   1,524          r8
+2 to 11 clk_core   1,523          r8
+12, 13  clk_pix    616            r8
+14      clk_tl     144            r8
+15      clk_cfg    326            r8
 ======= ========== ============== ========
 
 Shift runs with these conditions:
@@ -326,7 +327,7 @@ Shift runs with these conditions:
 The scan flop gives only QN, so every stage inverts the data, and a chain of
 odd length (1,523) returns its input inverted. In functional mode
 ``scan_en`` must be held low. The project's scan shift simulation passes
-all 16 chains of the final netlist at these lengths (r4).
+all 16 chains of the final netlist at these lengths (r8).
 
 Constraints outside the Liberty views
 -------------------------------------
@@ -370,8 +371,8 @@ by::
 ``HANDOFF_SPEF_DIR`` to the parasitics of its sign-off run. The GDS, netlist
 and DEF are taken from the folder of ``HANDOFF_LAYOUT``, and the target
 reads the layout as it stands and never rebuilds it. The views go to
-``build/handoff`` (``HANDOFF_DIR`` names another folder). On r4 the target
-took 21 minutes with three jobs, most of it in the power measurement.
+``build/handoff`` (``HANDOFF_DIR`` names another folder). On r8 the target
+took 13 minutes, most of it in the power measurement.
 
 ======================================= ============================================
 file                                    contents
@@ -423,7 +424,7 @@ The other reports are the project's own figures on the final layout, with
 the sign-off parasitics where they need wires:
 
 ======================= ===================================================== ======
-report                  figure                                                 r4
+report                  figure                                                 r8
 ======================= ===================================================== ======
 ``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass
                         each region and of all regions together (SS)
@@ -432,7 +433,7 @@ report                  figure                                                 r
 ``scan.rpt``            shift through every chain of the final netlist        pass
 ``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass
                         (99.48%)
-``signoff.rpt``         the sign-off run's checks, failures and main figures  FAIL
+``signoff.rpt``         the sign-off run's checks, failures and main figures  PASS
 ======================= ===================================================== ======
 
 After the final run, ``make handoff-excerpts RUN=NAME`` writes short
