@@ -271,38 +271,55 @@ the mean of its clock. The timer then counts a ``-max`` delay from that pin's
 late arrival and a ``-min`` delay from its early arrival. The copies add
 these arrivals to each input delay and subtract them from each output delay,
 the late arrival at SS for ``-max`` and the early arrival at FF for ``-min``,
-the corners where setup and hold bind. The figures below were measured on
-the layout of run r4 with that run's sign-off parasitics: the means by the
-helper (the sign-off command's ``clock_arrival`` figures agree), the arrivals
-at the register from ``report_checks`` on the port paths of the sign-off SDC.
-Both modes give the same figures.
+the corners where setup and hold bind. Each corner is timed in a session of
+its own, so the helper picks its register at each corner separately.
+
+The figures below were measured on the final layout of run r8 with that run's
+sign-off parasitics, and ``scripts/reference_arrival.tcl`` printed them. It
+reads the final netlist, one corner's SPEF and the sign-off SDC in OpenSTA,
+and prints for each clock its registers, the lowest, mean and highest of
+their arrivals (midway between early and late, as the helper takes them) and
+the early and late arrival at the register that the helper picks. The netlist
+is the one that the sign-off command writes from the final DEF::
+
+    CORNER=SS NETLIST=final.v SPEF=SS.spef SEQUENTIAL_LIB=DIR \
+        sta -exit scripts/reference_arrival.tcl
+
+``SEQUENTIAL_LIB`` names the folder of the sign-off command's copies of the
+ASAP7 sequential libraries. The means agree with the sign-off command's
+``clock_arrival`` figures of run r8 at SS, TT and FF, and the arrivals agree
+with the clock network delay that ``report_checks`` gives on the port paths
+of the sign-off SDC. In ``shift`` those port paths show the same arrivals.
 
 ========== =========== ============ ============ ============ ============
 clock      registers   SS mean (ps) SS late at   FF mean (ps) FF early at
                                     register                  register
 ========== =========== ============ ============ ============ ============
-clk_core   18,306      298.0        324.1        185.7        170.7
-clk_pix    1,247       115.7        125.0        70.6         65.0
-clk_tl     157         66.2         72.1         40.1         36.9
-clk_cfg    338         147.2        157.6        92.2         85.6
+clk_core   18,316      297.99       323.49       180.67       166.27
+clk_pix    1,247       110.96       120.55       65.54        60.28
+clk_tl     157         63.62        69.37        37.54        34.49
+clk_cfg    338         160.62       171.42       100.54       93.33
 ========== =========== ============ ============ ============ ============
 
 The mean of ``clk_core`` stays under the 350 ps leaf insertion that the
 trunk is planned for, and its late arrival agrees with the 325 ps at which
 the always-on flops are reached (section Gate enables). Its registers spread
-over 288 to 307 ps at SS, midway between early and late. For example,
-``pix_*`` get ``-max 1075.0`` (950 + 125.0) and ``tl_*`` outputs
-``-max 567.9`` (640 - 72.1) and ``-min -36.9``.
+over 287 to 310 ps at SS, midway between early and late. For
+example, ``pix_*`` get ``-max 1070.55`` (950 + 120.55) and ``tl_*`` outputs
+``-max 570.63`` (640 - 69.37) and ``-min -34.49``. The arrivals are written
+to 0.01 ps, so the copies keep to the sign-off slack within the 0.05 ps that
+the check below allows.
 
 Setup at FF and hold at SS are checked against the other corner's arrival,
 so there the copies differ from the sign-off SDC by up to the spread between
-the two corners (153 ps for ``clk_core``, 60 ps for ``clk_pix``, 35 ps for
-``clk_tl`` and 72 ps for ``clk_cfg``), towards more margin on inputs and
+the two corners (157 ps for ``clk_core``, 60 ps for ``clk_pix``, 35 ps for
+``clk_tl`` and 78 ps for ``clk_cfg``), towards more margin on inputs and
 less on outputs. The chip must take the copies for setup at SS and hold at
-FF. After a new layout the table in the generator must be measured again,
-because the copies carry the figures of run r4.
+FF. After a new layout the table in the generator must be measured again
+with ``scripts/reference_arrival.tcl``, because the copies carry the figures
+of run r8.
 
-Each copy was read in OpenSTA (``sta``) on the final netlist of run r4 with
+Each copy was read in OpenSTA (``sta``) on the final netlist of run r8 with
 its sign-off parasitics, without the helper, and gave no warning. Against the
 sign-off SDC read in the same way, ``report_checks`` from and to 18 ports,
 into a pointer synchronizer and from ``rst_core_n`` gave the same slack
@@ -313,15 +330,15 @@ within 0.05 ps, setup at SS and hold at FF, in both modes. Some of them:
 ----------------- ----------------------------- -----------------------------
 path              sign-off       stand-alone    sign-off       stand-alone
 ================= ============== ============== ============== ==============
-from pix_valid    868.35         868.31         20.65          20.65
-from tl_ready     377.52         377.55         42.65          42.67
-from cfg_req      1,883.08       1,883.04       69.49          69.52
-from scan_in[0]   141.70         141.72         114.39         114.42
-to tl_data[0]     738.69         738.66         62.87          62.84
-to cfg_rdata[5]   1,835.42       1,835.46       124.80         124.77
-to scan_out[15]   2,117.38       2,117.42       91.15          91.12
-pointer crossing  1,000.44       1,000.44       no path        no path
-from rst_core_n   755.55         755.55         no path        no path
+from pix_valid    878.72         878.71         23.67          23.67
+from tl_ready     390.85         390.85         36.21          36.21
+from cfg_req      1,899.83       1,899.83       56.97          56.97
+from scan_in[0]   114.51         114.50         128.14         128.15
+to tl_data[0]     722.35         722.35         68.84          68.84
+to cfg_rdata[5]   1,850.46       1,850.46       95.47          95.47
+to scan_out[15]   2,124.23       2,124.23       94.49          94.49
+pointer crossing  1,003.90       1,003.90       no path        no path
+from rst_core_n   766.71         766.71         no path        no path
 ================= ============== ============== ============== ==============
 
 Constraints outside the timing views

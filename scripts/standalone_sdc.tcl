@@ -9,15 +9,15 @@ set sdc_name constraints/replay_compressor.sdc
 set sdc_path [file join $root $sdc_name]
 
 # CLOCK ARRIVAL
-# Clock arrival at the register that the sign-off helper picks near the mean, in run r4 with its
+# Clock arrival at the register that the sign-off helper picks near the mean, in run r8 with its
 # sign-off parasitics, in ps, as the timer reads it there: late at the slow corner for -max budgets
-# and early at the fast corner for -min budgets, where setup and hold bind. The timing constraints
-# note derives them. They hold for that layout only.
+# and early at the fast corner for -min budgets, where setup and hold bind. scripts/reference_arrival.tcl
+# measures them and the timing constraints note derives them. They hold for that layout only.
 set reference_arrival {
-    clk_core {-max 324.1 -min 170.7}
-    clk_pix  {-max 125.0 -min 65.0}
-    clk_tl   {-max 72.1 -min 36.9}
-    clk_cfg  {-max 157.6 -min 85.6}
+    clk_core {-max 323.49 -min 166.27}
+    clk_pix  {-max 120.55 -min 60.28}
+    clk_tl   {-max 69.37 -min 34.49}
+    clk_cfg  {-max 171.42 -min 93.33}
 }
 
 # Library pins for the register pins that the sign-off SDC asks for. Every register that a reset
@@ -221,7 +221,7 @@ proc port_delay {command args} {
         }
         set arrival [dict get $::reference_arrival $reference_clock $side]
         set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-        set delay [format %.1f [expr {$delay + $sign * $arrival}]]
+        set delay [format %.2f [expr {$delay + $sign * $arrival}]]
         place
         if {!$::arrival_noted} {
             set ::arrival_noted 1
