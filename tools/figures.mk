@@ -13,12 +13,12 @@ MACRO_MODELS := $(addprefix -v ,models/fakeram7_256x256.v models/fakeram_256x128
 FIGURE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: figures figure-wake figure-power figure-trunk \
-        test-figures test-figure-wake test-figure-power test-figure-trunk
+        test-figures test-figure-wake test-figure-wake-root-enable test-figure-power test-figure-trunk
 
 # Each figure-* target exits non-zero on a miss, and each test-figure-* target
 # shows its measurement failing on a bad input.
 figures: figure-wake figure-power figure-trunk
-test-figures: test-figure-wake test-figure-power test-figure-trunk
+test-figures: test-figure-wake test-figure-wake-root-enable test-figure-power test-figure-trunk
 
 # WAKE LATENCY
 # RTL with the kit's clock gate model
@@ -39,6 +39,19 @@ test-figure-wake:
 	@grep '^wake max' $(FIGURES)/wake/slow_sync.log
 	@awk '/^wake max/ { found = 1; over = $$3 > 6 } END { exit !(found && over) }' $(FIGURES)/wake/slow_sync.log
 	@echo "wake check: the slow synchronizer fails"
+
+# The rate region's root enable term held at 1, which no port shows, must
+# keep the core gates open and fail the check.
+test-figure-wake-root-enable:
+	@mkdir -p $(FIGURES)/wake
+	sed 's/root_enable       <= |(condition | condition_delayed);/root_enable       <= |(condition | condition_delayed | 5'"'"'b10000);/' \
+	    rtl/core_clocking.v > $(FIGURES)/wake/core_clocking.v
+	@if cmp -s rtl/core_clocking.v $(FIGURES)/wake/core_clocking.v; then echo "the root enable term was not found"; exit 1; fi
+	@if $(WAKE_SIM) $(filter-out rtl/core_clocking.v,$(FIGURE_RTL)) $(FIGURES)/wake/core_clocking.v \
+	    > $(FIGURES)/wake/root_enable.log 2>&1; then \
+	    echo "the root enable held at 1 passed the wake check"; exit 1; fi
+	@grep -m 1 -i 'still open' $(FIGURES)/wake/root_enable.log
+	@echo "wake check: the root enable held at 1 fails"
 
 # IDLE-TO-LOAD POWER
 # The workload runs on the netlist three times: once to find the windows,
