@@ -216,7 +216,8 @@ model:
 # then the project's own checks on the final layout and netlist.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power \
-              test-figure-wake test-figure-scan test-figure-xcheck test-figure-trunk
+              test-figure-wake test-figure-wake-root-enable test-figure-scan test-figure-xcheck \
+              test-figure-trunk
 OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk \
            TRUNK_DEF=$(BUILD)/6_final.def TRUNK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
            POWER_NETLIST=$(BUILD)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
@@ -511,14 +512,14 @@ CI_FIGURE_THREADS := 2
 CI_BENCH_LANE := bench
 CI_FLOW_LANE := test-encoder-count place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
-                figure-wake test-figure-wake test-figure-trunk \
+                figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
                 design-figures test-design-figures
 CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_AFTER_PLACE := check-floorplan check-power-sources test-power-sources equiv early \
                   figure-scan test-figure-scan \
                   design-figures test-design-figures
-CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-trunk \
+CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                    figure-xcheck test-figure-xcheck figure-scan test-figure-scan
 CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \

@@ -112,7 +112,9 @@ into the testbench, with a probe bound to the clock gate cells. The
 sign-off's design check refuses that as reaching inside the design, so gate
 activity is left to the wake check, which waits for every core gate to close
 and fails after 100 us. It was seen to fail so on copies of the RTL with
-survivor 12 or 24 written in by hand.
+survivor 12 or 24 written in by hand. The target
+``test-figure-wake-root-enable`` writes survivor 12 into a copy of the RTL
+and wants the wake check to fail on it; CI and ``make signoff`` run it.
 
 Late selection
 --------------
