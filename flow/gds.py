@@ -44,8 +44,11 @@ top = layout.top_cell()
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
                 if layout.cell(inst.cell_index).is_empty()})
 missing = [name for name in empty if not name.startswith("fake")]
+# KLayout exits with 0 on sys.exit with a message, so the message is printed
+# and the exit status given apart.
 if missing:
-    sys.exit(f"cells without layout: {', '.join(missing[:20])}")
+    print(f"cells without layout: {', '.join(missing[:20])}", file=sys.stderr)
+    sys.exit(1)
 print(f"top cell {top.name}, {top.child_instances()} instances, empty cells: {', '.join(empty)}")
 
 # WRITE
