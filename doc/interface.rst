@@ -104,7 +104,8 @@ address name              kind reset   fields
 0x02C   ``FRAME_PERIOD``  S    0       [25:0] ``P_frame`` of the last selection, 0 if unknown
 0x030   ``ABANDON_COUNT`` S    0       [15:0] tile rows abandoned, saturating
 0x034   ``LIST_INFO``     S    0       [3:0] rectangles in the last list, [15:8] its bit rate,
-                                       [23:16] its list number
+                                       0 if it is empty, [23:16] its list number, or that
+                                       of the last list that was not empty
 0x038   ``WAKE_CYCLES``   S    0       [7:0] largest wake latency seen since the last core reset
 0x03C   ``FRAME_COUNT``   S    0       [15:0] frames whose last row was reported
 ======= ================= ==== ======= ===========================================================
@@ -131,6 +132,13 @@ case                                                      outcome
 ``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set
 ``tl_ready`` low during an update                         queues fill, encoders abandon tile rows, the rows
                                                           are sent again by a later list
+a frame start before the end-of-frame work has finished   that frame codes nothing; the redo and the
+                                                          selection go on with the ended frame's list and
+                                                          abandoned rows, and the selected list is coded one
+                                                          frame later
+``GRANT`` too small for one tile column                   the selection admits nothing and keeps every
+                                                          rectangle, one frame older; ``list_pending`` is
+                                                          set and ``LIST_INFO`` reads count 0, bit rate 0
 ``clk_pix`` stopped while ``list_pending`` is set         the pending list is kept; it is coded in the next
                                                           frame that arrives
 a core reset while a packet is open on ``tl_``            the offered word is kept until taken, then one or

@@ -87,7 +87,8 @@ frame_abort                    1        u_scheduler  level: drop the frame in pr
                                                      next ``sof``
 list_rects                     184      u_scheduler  active list, rectangle k in bits 23k+22 .. 23k:
                                                      [22] valid, [21:17] c0, [16:12] c1, [11:6] r0,
-                                                     [5:0] r1
+                                                     [5:0] r1; the encoders see the valid bits
+                                                     cleared during a late frame (release 1.1)
 list_rate, list_number         8, 8     u_scheduler  active list's bit rate and number
 list_grant                     16       u_scheduler  the grant the active list was fitted to
 queue_valid_h, _data_h, _tag_h 1,128,3  u_encoder_h  a word for queue h, tags [0] descriptor,

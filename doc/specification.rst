@@ -61,12 +61,9 @@ Timing rules for the pixel stream (the testbench keeps to them):
   are at least 10 us, in which the scheduler fits the next list. The
   end-of-frame work took at most 1,876 core cycles (2.2 us) in every case
   searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
-  full list with every row of both halves abandoned. A selection that has
-  not finished when the next frame starts leaves that frame with an empty
-  list, and the selected list waits for the frame after. While a non-empty
-  list waits, the end of the frame that it missed starts no selection, so
-  that frame's changes stay in the building list, with their ages, for the
-  next selection, and ``list_pending`` stays set.
+  full list with every row of both halves abandoned. A shorter blanking is
+  handled as a late frame (scheduler section), which sends nothing and
+  delays the next list by one frame.
 
 Input FIFO word
 ---------------
@@ -151,14 +148,19 @@ At the end of a frame (after the last row was inserted) three steps follow:
 
 1. Redo: for each tile row ``r`` in ascending order and each half ``h`` whose
    encoder abandoned row ``r`` during this frame, every rectangle of the
-   current coding list that crosses row ``r`` gives a rectangle
+   list that this frame coded that crosses row ``r`` gives a rectangle
    ``(max(c0, lo_h), min(c1, hi_h), r, r)`` with age 0, which is inserted.
    ``lo_h .. hi_h`` are half ``h``'s global columns.
 2. Selection, which splits the building list into the next coding list and
    the remainder (below).
-3. The remainder, each of its rectangles a year older (age plus one,
-   saturating), becomes the new building list, inserted piece by piece into
-   an empty list in the order the selection produced them.
+3. The remainder, each of its rectangles one frame older (age plus one,
+   saturating at 15), becomes the new building list, inserted piece by piece
+   into an empty list in the order the selection produced them.
+
+An abandon counts for the redo when an encoder reports it during the frame
+or within 64 core cycles after the runs of the frame's last row are
+inserted, since the encoders finish the last lines behind the signature
+unit.
 
 Line cost. For a tile row ``r`` and a set of rectangles, ``T_r`` is the
 number of tiles of the rectangles in that row, and ``K_r`` the number of
@@ -173,8 +175,9 @@ payload words, and 1,152 bits a segment cover the rate-control overshoot, the
 padding of the line's last word and the packet that carries the end of the
 line.
 
-Budgets. ``G`` is ``GRANT`` (1/64 bit per core cycle), sampled once when the
-selection starts. ``P_line`` is the shortest interval between two
+Budgets. ``G`` is ``GRANT`` (1/64 bit per core cycle) as the core holds it
+when the end-of-frame work starts, sampled once after the frame's last row
+report. ``P_line`` is the shortest interval between two
 consecutive active line starts seen in the frame, in core cycles, rounded
 down to a multiple of 32. ``P_frame`` is the interval between the last two
 frame starts, rounded down to a multiple of 1,024, or none after a core reset
@@ -210,7 +213,9 @@ least 2,240 bits (one tile column at 8 bits per pixel plus one segment), and
 the oldest rectangle is visited first. A dirty tile is therefore sent within
 ``N + 1`` frames of the frame in which it was found, where ``N`` is the
 number of tiles in the building list at that time (at most 1,920), and within
-one frame whenever the whole list fits.
+one frame whenever the whole list fits. A tile of a row that an encoder
+abandoned counts as found in the frame that abandoned it. Each late frame
+in between adds one frame to the bound.
 
 Rows that do not fit are split as above, never deferred whole when a part
 fits, and the remainder keeps its age, so a rectangle that is dirty in every
@@ -225,6 +230,41 @@ Status: ``list_pending`` is set by a selection that leaves a non-empty coding
 list or remainder, and cleared by one that leaves neither. Its rising edge
 sets the interrupt cause ``IRQ_STATUS.pending``. While it is set the display
 engine must send at least one more frame before it stops ``clk_pix``.
+``LIST_INFO`` gives the last selection's rectangle count, its bit rate and
+the list number. A selection that admits nothing gives a count of 0 and a
+bit rate of 0, and the number of the last list that was not empty.
+
+A building list that no budget fits. With ``B_line`` below the cost of one
+tile column and one segment (2,240 bits at ``b = 128``), no rectangle fits,
+and the selection admits nothing. Every rectangle then goes to the
+remainder whole, one frame older, in visiting order, so ages keep counting
+the frames that a rectangle has waited, and the next frame codes nothing.
+``list_pending`` is set, since the remainder is not empty, and
+``IRQ_STATUS.pending`` is set once, where ``list_pending`` rises. The
+rectangles wait until a selection's budget fits them, which needs a larger
+``GRANT`` or a longer line period, taken at a frame start. The display
+engine keeps sending frames while ``list_pending`` is set, as for any list.
+
+Late frame. A frame that starts while the end-of-frame work of the previous
+frame is still running (the runs of its last row, the 64-cycle abandon
+window, the redo or the selection) is late, and codes nothing. Unless that
+frame start takes a new ``W`` or ``H``, which stops the work as a change of
+geometry does, the work goes on unchanged: the redo reads the list that the ended frame coded and the rows
+abandoned in it, which the late frame start neither clears nor replaces, and
+the selection's list waits for the frame after the late one. While a
+non-empty list waits, the end of the late frame starts no selection, so that
+frame's changes and every rectangle of the building list stay there with
+their ages unchanged, for the next selection, and ``list_pending`` and
+``LIST_INFO`` keep the values of the selection whose list waits. Where the
+late frame reports a row before the redo ends, the runs of that row are
+inserted ahead of the redo's remaining pieces, so the merges depend on when
+the report comes, but every tile of both stays in the building list. A late
+frame that follows a selection whose list is empty ends as a frame on time,
+with its own redo (of nothing) and selection. Each late frame delays the
+lists after it by one frame, so the bound below grows by one frame for each
+late frame in between. Two late frames in a row each code nothing, and the
+waiting list is coded in the first frame that starts after the end-of-frame
+work has finished.
 
 Encoders
 --------
