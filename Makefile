@@ -113,6 +113,21 @@ $(BUILD)/6_final.gds: $(BUILD)/.gds.stamp
 	$(GDS_RUN) flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
+# The merge must pass a layout of library cells and fail one that names a
+# cell with no layout
+GDS_CASES := tests/cases/gds_missing_cell
+
+.PHONY: test-gds-check
+test-gds-check:
+	@mkdir -p build/tests/gds
+	$(GDS_RUN) flow/gds.py -rd def_file=$(GDS_CASES)/good.def -rd gds_file=build/tests/gds/good.gds \
+	    > build/tests/gds/good.log 2>&1 || { cat build/tests/gds/good.log; echo "the good layout failed the merge"; exit 1; }
+	@if $(GDS_RUN) flow/gds.py -rd def_file=$(GDS_CASES)/missing_cell.def -rd gds_file=build/tests/gds/missing_cell.gds \
+	    > build/tests/gds/missing_cell.log 2>&1; then \
+	    echo "the layout with a cell missing from the merge passed"; exit 1; fi
+	@grep '^cells without layout: NO_LAYOUT_CELL_X1' build/tests/gds/missing_cell.log
+	@echo "GDS merge check: the library cells pass, a cell without layout fails"
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place_global: $(BUILD)/3_place_global.odb
@@ -510,7 +525,7 @@ CI_FIGURE_THREADS := 2
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
 CI_BENCH_LANE := bench
-CI_FLOW_LANE := test-encoder-count place check-floorplan test-floorplan-check \
+CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \

@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN gds_check ;
+UNITS DISTANCE MICRONS 4000 ;
+DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+COMPONENTS 2 ;
+    - kept INVx1_ASAP7_75t_R + PLACED ( 4320 4320 ) N ;
+    - unmerged NO_LAYOUT_CELL_X1 + PLACED ( 12960 4320 ) N ;
+END COMPONENTS
+END DESIGN
