@@ -10,7 +10,11 @@ FIGURE_PNR = $(PNR) -threads $(FIGURE_THREADS) -no_init -no_splash -exit
 
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(addprefix -v ,models/fakeram7_256x256.v models/fakeram_256x128.v models/fakeregfile_64x64.v)
-FIGURE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+FIGURE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# A file of the list by its name, wherever the list keeps it
+figure_file = $(filter %/$(1),$(FIGURE_RTL))
 
 .PHONY: figures figure-wake figure-power figure-trunk \
         test-figures test-figure-wake test-figure-wake-root-enable test-figure-power test-figure-trunk
@@ -33,7 +37,7 @@ figure-wake:
 # A five-flop synchronizer on the FIFO pointers must fail, at 7 cycles today.
 test-figure-wake:
 	@mkdir -p $(FIGURES)/wake
-	@if $(WAKE_SIM) $(filter-out rtl/sync_flop.v,$(FIGURE_RTL)) $(FIGURE_CASES)/wake_slow_sync/sync_flop.v \
+	@if $(WAKE_SIM) $(filter-out $(call figure_file,sync_flop.v),$(FIGURE_RTL)) $(FIGURE_CASES)/wake_slow_sync/sync_flop.v \
 	    > $(FIGURES)/wake/slow_sync.log 2>&1; then \
 	    echo "the slow synchronizer passed the wake check"; exit 1; fi
 	@grep '^wake max' $(FIGURES)/wake/slow_sync.log
@@ -45,9 +49,9 @@ test-figure-wake:
 test-figure-wake-root-enable:
 	@mkdir -p $(FIGURES)/wake
 	sed 's/root_enable       <= |(condition | condition_delayed);/root_enable       <= |(condition | condition_delayed | 5'"'"'b10000);/' \
-	    rtl/core_clocking.v > $(FIGURES)/wake/core_clocking.v
-	@if cmp -s rtl/core_clocking.v $(FIGURES)/wake/core_clocking.v; then echo "the root enable term was not found"; exit 1; fi
-	@if $(WAKE_SIM) $(filter-out rtl/core_clocking.v,$(FIGURE_RTL)) $(FIGURES)/wake/core_clocking.v \
+	    $(call figure_file,core_clocking.v) > $(FIGURES)/wake/core_clocking.v
+	@if cmp -s $(call figure_file,core_clocking.v) $(FIGURES)/wake/core_clocking.v; then echo "the root enable term was not found"; exit 1; fi
+	@if $(WAKE_SIM) $(filter-out $(call figure_file,core_clocking.v),$(FIGURE_RTL)) $(FIGURES)/wake/core_clocking.v \
 	    > $(FIGURES)/wake/root_enable.log 2>&1; then \
 	    echo "the root enable held at 1 passed the wake check"; exit 1; fi
 	@grep -m 1 -i 'still open' $(FIGURES)/wake/root_enable.log

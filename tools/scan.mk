@@ -75,7 +75,7 @@ figure-xcheck:
 # tl_end left out of the transport reset must stay unknown and fail.
 test-figure-xcheck:
 	@mkdir -p $(FIGURES)/xcheck
-	@if $(XCHECK_SIM) $(filter-out rtl/rate_tl_port.v,$(FIGURE_RTL)) $(FIGURE_CASES)/xcheck_tl_end_unreset/rate_tl_port.v \
+	@if $(XCHECK_SIM) $(filter-out $(call figure_file,rate_tl_port.v),$(FIGURE_RTL)) $(FIGURE_CASES)/xcheck_tl_end_unreset/rate_tl_port.v \
 	    > $(FIGURES)/xcheck/tl_end_unreset.log 2>&1; then \
 	    echo "tl_end without a reset passed the four-state check"; exit 1; fi
 	@grep -m 3 'tl control output unknown' $(FIGURES)/xcheck/tl_end_unreset.log
