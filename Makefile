@@ -226,6 +226,15 @@ clean-flow:
 model:
 	python3 model/generate_cases.py --out tests/cases
 
+# RELEASE DATABASE
+# The frozen RTL and layout scripts must rebuild release 1.0's final DEF and
+# netlist exactly, since the ECO starts from that database.
+RELEASE_DIGESTS := eco/release_1.0.sha256
+
+.PHONY: check-release
+check-release: $(BUILD)/6_final.def $(BUILD)/6_final.v
+	@sha256sum -c $(RELEASE_DIGESTS) || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
+
 # SIGNOFF
 # The whole sign-off from a clean build: the layout, the sign-off command,
 # then the project's own checks on the final layout and netlist.

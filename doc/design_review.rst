@@ -113,3 +113,74 @@ Specification review
      - The ``clk_tl`` side keeps the offered word and a packet-open flag across a core reset and closes the packet with a word of zeros and ``tl_end``.
      - reset_core (reset with a packet open)
 
+
+Late-frame review (release 1.1)
+-------------------------------
+
+The specification's change for release 1.1 (a late frame keeps the ended
+frame's list and abandoned rows for the redo, and a building list that no
+budget fits) was read against the requirements and the plan before the RTL
+was changed, by working abandoned rows before a late frame, two late frames
+in a row, each domain's reset during the redo, a grant change during it, a
+frame with every row of both halves abandoned, a list that no budget fits
+and a change of ``W`` or ``H`` at a late frame start through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - Frames with a blanking of a few cycles after a late frame: the late frame's own end (row runs, abandon window, redo) makes the next frame late too, and the waiting list is never coded while such blankings follow.
+     - The specification states that a late frame's end takes a few hundred core cycles, so within the 10 us blanking the next frame is never late, and that the list is coded after the first blanking longer than that work. No change of logic.
+     - late_abandon and grant_change (one late frame each); two late frames in a row are not run
+   * - L2
+     - high
+     - A full-width change repeated in every frame at a budget below one row: the same first columns of row 0 are admitted each frame and row 1 is never sent, against the bound of ``N + 1`` frames.
+     - The bound now states that it counts tiles that are not made dirty again while they wait. The selection is unchanged (release 1.0 behaviour).
+     - none; narrow_grant splits a row once
+   * - L3
+     - medium
+     - A row of the late frame reported during the redo or the selection, and a frame end that arrives while the previous frame's work runs, had no stated outcome.
+     - The specification states both: the row's runs are inserted ahead of the pieces still to come (merges then depend on timing, no tile is lost), and such a frame end starts no work of its own.
+     - none; the model refuses changes in a late frame
+   * - L4
+     - medium
+     - ``P_line`` and ``P_frame`` of a selection that runs into a late frame: a late ``sof`` read would restart the line period and shorten the frame period.
+     - ``G``, ``P_line`` and ``P_frame`` are sampled together when the runs of the last row are inserted, which within the 10 us blanking is before the next frame starts.
+     - late_abandon (late start after the sampling)
+   * - L5
+     - medium
+     - When a frame is late cannot be told from the text: the start event is not named, and 10 us is shorter than the reasoned bound of the end-of-frame work.
+     - A frame starts when the core reads its ``sof`` word; the Timing rules now say that a frame is late wherever the work is longer than the blanking. No register reports a late frame.
+     - late_abandon, grant_change
+   * - L6
+     - medium
+     - A pixel or transport reset during the end-of-frame work: whether the redo and selection go on was not stated.
+     - Such a reset stops the work; a list whose selection has not finished is dropped and one already selected still waits. A transport reset inside the abandon window while an encoder finishes its last line is not covered.
+     - reset_pix and reset_tl strike in mid-frame only; a reset during the redo is not run
+   * - L7
+     - medium
+     - A rectangle of the coded list that crosses an abandoned row but lies in the other half gave an inverted redo rectangle by the text.
+     - The redo takes only rectangles with a column in the abandoned half, as the RTL and the model already did.
+     - backpressure, late_abandon
+   * - L8
+     - medium
+     - A tile found in a late frame is selected one frame later than the bound said.
+     - Such a tile counts as found in the frame after the late one.
+     - none
+   * - L9
+     - medium
+     - A ``W`` write that reaches the pixel side after its frame start but the core before it reads that ``sof`` makes the two sides use different widths for one frame (release 1.0 behaviour).
+     - None in release 1.1: the two sides take their configuration over separate handshakes. Software writes ``W`` and ``H`` in the blanking, as the integration notes ask.
+     - none
+   * - L10
+     - low
+     - Wording: the grant row of the interface table for a late frame, the empty list's bit rate, ages over a late frame, the abandon window's end, the plan's note on when the active list changes.
+     - Each sentence rewritten.
+     - none

@@ -124,8 +124,9 @@ case                                                      outcome
 ========================================================= ===================================================
 ``GRANT`` written in mid-frame                            the list being coded keeps the grant it was fitted
                                                           to; the core takes the new grant at its next frame
-                                                          start, and the selection at the end of that frame
-                                                          uses it
+                                                          start, and the next selection that starts after
+                                                          that frame's end uses it (one frame later where
+                                                          that frame is late and a list waits)
 ``WINDOW_*`` written in mid-frame                         takes effect at the next frame start of each side;
                                                           a change of ``W`` or ``H`` empties the lists and
                                                           makes that frame a full update
@@ -135,12 +136,13 @@ case                                                      outcome
 a frame start before the end-of-frame work has finished   that frame codes nothing; the redo and the
                                                           selection go on with the ended frame's list and
                                                           abandoned rows, and the selected list is coded one
-                                                          frame later
-``GRANT`` too small for one tile column                   the selection admits nothing and keeps every
+                                                          frame later; a new ``W`` or ``H`` taken at that
+                                                          start stops the work instead
+``B_line`` below one tile column (2,240 bits)             the selection admits nothing and keeps every
                                                           rectangle, one frame older; ``list_pending`` is
                                                           set and ``LIST_INFO`` reads count 0, bit rate 0
 ``clk_pix`` stopped while ``list_pending`` is set         the pending list is kept; it is coded in the next
-                                                          frame that arrives
+                                                          frame that arrives, unless no budget fits it
 a core reset while a packet is open on ``tl_``            the offered word is kept until taken, then one or
                                                           two words of zeros with ``tl_end`` close the packet
                                                           with a length that differs from its header's

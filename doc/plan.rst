@@ -101,9 +101,10 @@ abandon_valid_h, abandon_row_h 1, 6     u_encoder_h  pulse: tile row abandoned
 wake_cycles                    8        u_clocking   largest wake latency seen
 ============================== ======== ============ ==============================================
 
-The active list changes in the cycle after ``frame_start_read``. Encoders
-read it at the first line of each tile row, at least two cycles after the
-``sof`` word reaches them.
+The active list changes in the cycle after ``frame_start_read``, or, at a
+late frame start, keeps the ended frame's list for the redo while the
+encoders see its valid bits cleared. Encoders read it at the first line of
+each tile row, at least two cycles after the ``sof`` word reaches them.
 
 Queue credits. Each encoder starts with 127 credits for normal words, keeps
 one more for the abandon word, spends one for each word it sends and gets
@@ -220,7 +221,7 @@ overrun case of the testbench run ``grant_change`` failed. A frame that
 starts during a late selection codes nothing, but its own end-of-frame
 selection then dropped the waiting list, so the frame after it sent nothing
 either. The end of such a frame now starts no selection while the list waits
-(Panel-replay compressor specification, Timing rules for the pixel stream).
+(Panel-replay compressor specification, Scheduler, late frame).
 Synthesis of commit d91b915 against its parent 7e37e6f, with the same
 settings and four threads:
 

@@ -61,9 +61,9 @@ Timing rules for the pixel stream (the testbench keeps to them):
   are at least 10 us, in which the scheduler fits the next list. The
   end-of-frame work took at most 1,876 core cycles (2.2 us) in every case
   searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
-  full list with every row of both halves abandoned. A shorter blanking is
-  handled as a late frame (scheduler section), which sends nothing and
-  delays the next list by one frame.
+  full list with every row of both halves abandoned. Where the work is
+  longer than the blanking, the next frame is late (scheduler section): it
+  codes nothing, and the next list is coded one frame later.
 
 Input FIFO word
 ---------------
@@ -148,9 +148,10 @@ At the end of a frame (after the last row was inserted) three steps follow:
 
 1. Redo: for each tile row ``r`` in ascending order and each half ``h`` whose
    encoder abandoned row ``r`` during this frame, every rectangle of the
-   list that this frame coded that crosses row ``r`` gives a rectangle
-   ``(max(c0, lo_h), min(c1, hi_h), r, r)`` with age 0, which is inserted.
-   ``lo_h .. hi_h`` are half ``h``'s global columns.
+   list that this frame coded that crosses row ``r`` and has a column in
+   half ``h`` gives a rectangle ``(max(c0, lo_h), min(c1, hi_h), r, r)``
+   with age 0, which is inserted, in the list's order. ``lo_h .. hi_h`` are
+   half ``h``'s global columns.
 2. Selection, which splits the building list into the next coding list and
    the remainder (below).
 3. The remainder, each of its rectangles one frame older (age plus one,
@@ -158,9 +159,10 @@ At the end of a frame (after the last row was inserted) three steps follow:
    into an empty list in the order the selection produced them.
 
 An abandon counts for the redo when an encoder reports it during the frame
-or within 64 core cycles after the runs of the frame's last row are
+or until 64 core cycles after the runs of the frame's last row are
 inserted, since the encoders finish the last lines behind the signature
-unit.
+unit (at most the 16 pairs of their input buffer and 8 pipeline stages,
+about 31 cycles).
 
 Line cost. For a tile row ``r`` and a set of rectangles, ``T_r`` is the
 number of tiles of the rectangles in that row, and ``K_r`` the number of
@@ -176,8 +178,10 @@ padding of the line's last word and the packet that carries the end of the
 line.
 
 Budgets. ``G`` is ``GRANT`` (1/64 bit per core cycle) as the core holds it
-when the end-of-frame work starts, sampled once after the frame's last row
-report. ``P_line`` is the shortest interval between two
+when the end-of-frame work starts. ``G``, ``P_line`` and ``P_frame`` are
+sampled together, once, when the runs of the frame's last row have been
+inserted, which within the 10 us blanking is always before the next frame
+starts. ``P_line`` is the shortest interval between two
 consecutive active line starts seen in the frame, in core cycles, rounded
 down to a multiple of 32. ``P_frame`` is the interval between the last two
 frame starts, rounded down to a multiple of 1,024, or none after a core reset
@@ -214,8 +218,12 @@ the oldest rectangle is visited first. A dirty tile is therefore sent within
 ``N + 1`` frames of the frame in which it was found, where ``N`` is the
 number of tiles in the building list at that time (at most 1,920), and within
 one frame whenever the whole list fits. A tile of a row that an encoder
-abandoned counts as found in the frame that abandoned it. Each late frame
-in between adds one frame to the bound.
+abandoned counts as found in the frame that abandoned it, and a tile found
+in a late frame as found in the frame after it. Each late frame in between
+adds one frame to the bound. The bound counts tiles that are not made dirty
+again while they wait: a rectangle that is dirty again in every frame and
+wider than ``B_line`` allows is admitted from its first row and columns in
+each frame, so its lower rows wait as long as the change goes on.
 
 Rows that do not fit are split as above, never deferred whole when a part
 fits, and the remainder keeps its age, so a rectangle that is dirty in every
@@ -227,27 +235,33 @@ empty after a core reset is number 1, and each later list that is not empty
 takes the next number, wrapping from 255 to 0. An empty list codes nothing.
 
 Status: ``list_pending`` is set by a selection that leaves a non-empty coding
-list or remainder, and cleared by one that leaves neither. Its rising edge
+list or remainder, and cleared by one that leaves neither, and keeps its
+value while no selection runs. Its rising edge
 sets the interrupt cause ``IRQ_STATUS.pending``. While it is set the display
 engine must send at least one more frame before it stops ``clk_pix``.
 ``LIST_INFO`` gives the last selection's rectangle count, its bit rate and
 the list number. A selection that admits nothing gives a count of 0 and a
-bit rate of 0, and the number of the last list that was not empty.
+bit rate of 0, and the number of the last list that was not empty. (Such a
+list is sent at no rate, and the bit-rate rule above applies only to a list
+with rectangles.)
 
 A building list that no budget fits. With ``B_line`` below the cost of one
 tile column and one segment (2,240 bits at ``b = 128``), no rectangle fits,
 and the selection admits nothing. Every rectangle then goes to the
-remainder whole, one frame older, in visiting order, so ages keep counting
-the frames that a rectangle has waited, and the next frame codes nothing.
-``list_pending`` is set, since the remainder is not empty, and
-``IRQ_STATUS.pending`` is set once, where ``list_pending`` rises. The
-rectangles wait until a selection's budget fits them, which needs a larger
-``GRANT`` or a longer line period, taken at a frame start. The display
-engine keeps sending frames while ``list_pending`` is set, as for any list.
+remainder whole, one frame older, in visiting order, as any remainder does
+after a selection, and the next frame codes nothing. ``list_pending`` is
+set, since the remainder is not empty, and ``IRQ_STATUS.pending`` is set
+once, where ``list_pending`` rises. The rectangles wait until a selection's
+budget fits them, which needs a larger ``GRANT`` (taken at a frame start) or
+longer lines. ``STATUS.list_pending`` at 1 with ``LIST_INFO`` at count 0 tells
+software that the update waits for bandwidth. The display engine keeps
+sending frames while ``list_pending`` is set, as for any list, so software
+that finds the update waiting raises the grant or accepts the cost.
 
-Late frame. A frame that starts while the end-of-frame work of the previous
-frame is still running (the runs of its last row, the 64-cycle abandon
-window, the redo or the selection) is late, and codes nothing. Unless that
+Late frame. A frame starts when the core reads its ``sof`` word. A frame
+that starts while the end-of-frame work of the previous frame is still
+running (the runs of its last row, the 64-cycle abandon window, the redo,
+the selection and step 3) is late, and codes nothing. Unless that
 frame start takes a new ``W`` or ``H``, which stops the work as a change of
 geometry does, the work goes on unchanged: the redo reads the list that the ended frame coded and the rows
 abandoned in it, which the late frame start neither clears nor replaces, and
@@ -257,14 +271,23 @@ frame's changes and every rectangle of the building list stay there with
 their ages unchanged, for the next selection, and ``list_pending`` and
 ``LIST_INFO`` keep the values of the selection whose list waits. Where the
 late frame reports a row before the redo ends, the runs of that row are
-inserted ahead of the redo's remaining pieces, so the merges depend on when
-the report comes, but every tile of both stays in the building list. A late
+inserted ahead of the pieces that the redo and step 3 have still to insert,
+so the merges depend on when the report comes, but every tile of both stays
+in the building list. A frame end that arrives while the previous frame's
+work still runs starts no work of its own, and its changes stay in the
+building list for the next end of frame. A pixel or transport reset seen by
+the core stops the work still running; a list whose selection has not
+finished is dropped, and one already selected still waits. A late
 frame that follows a selection whose list is empty ends as a frame on time,
 with its own redo (of nothing) and selection. Each late frame delays the
 lists after it by one frame, so the bound below grows by one frame for each
-late frame in between. Two late frames in a row each code nothing, and the
-waiting list is coded in the first frame that starts after the end-of-frame
-work has finished.
+late frame in between. The end-of-frame work of a late frame (its row runs,
+the abandon window and a redo that finds nothing) takes a few hundred core
+cycles, so within the 10 us blanking the frame after a late frame is never
+late. With shorter blankings two late frames in a row each code nothing,
+and the waiting list is coded in the first frame that starts after the
+end-of-frame work has finished, which needs one blanking longer than that
+work.
 
 Encoders
 --------
@@ -486,8 +509,9 @@ Reset of one domain alone:
 * ``rst_pix_n``: the input FIFO empties, the pixel side takes a
   configuration transfer and drops pixels until it has arrived and a frame
   starts. The core abandons the frame in progress (no further coding, no row
-  reports, no selection at its end), empties the building list and the
-  remainder, and every tile is dirty in the next frame.
+  reports, no selection at its end), stops end-of-frame work still running,
+  empties the building list and the remainder, and every tile is dirty in
+  the next frame.
 * ``rst_tl_n``: the output FIFO clears, and ``tl_valid`` falls as soon as
   the reset is asserted. The
   core empties both queues, abandons the frame in progress and empties the
