@@ -392,10 +392,30 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl flow/settings.t
 # stops the rule.
 DROP_DRIVING_CELLS = awk '/^[[:space:]]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }'
 
+# CLOCK ARRIVALS
+# The stand-alone SDCs carry the clock arrivals of the layout handed off,
+# late at SS and early at FF, measured in the timer on the netlist and
+# parasitics of the sign-off run on that layout.
+TIMER ?= sta
+HANDOFF_SIGNOFF_DIR = $(abspath $(HANDOFF_SPEF_DIR)/..)
+HANDOFF_ARRIVALS := $(HANDOFF_WORK)/arrivals.txt
+
+$(HANDOFF_WORK)/arrival_%.rpt: $(HANDOFF_SPEF_DIR)/%.spef scripts/reference_arrival.tcl $(SDC)
+	@mkdir -p $(@D)
+	CORNER=$* NETLIST=$(HANDOFF_SIGNOFF_DIR)/layout/final.v SPEF=$< \
+	    SEQUENTIAL_LIB=$(HANDOFF_SIGNOFF_DIR)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    $(TIMER) -exit scripts/reference_arrival.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	awk '$$1 ~ /^clk_/ && NF == 10 && $$3 == "$*"' $@.log > $@
+	@test $$(wc -l < $@) -eq 4 || { tail -8 $@.log; rm -f $@; echo "no arrival of every clock at $*"; exit 1; }
+
+$(HANDOFF_ARRIVALS): $(HANDOFF_WORK)/arrival_SS.rpt $(HANDOFF_WORK)/arrival_FF.rpt
+	awk 'FNR == NR { late[$$1] = $$9; next } { print $$1, "-max", late[$$1], "-min", $$8 }' $^ > $@
+	@cat $@
+
 define handoff_mode
-$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(STANDALONE_SDC) $(SDC)
+$(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: $(STANDALONE_SDC) $(SDC) $(HANDOFF_ARRIVALS)
 	@mkdir -p $$(@D)
-	tclsh $(STANDALONE_SDC) $(1) $$@.new || { rm -f $$@.new; exit 1; }
+	tclsh $(STANDALONE_SDC) $(1) $$@.new $(HANDOFF_ARRIVALS) || { rm -f $$@.new; exit 1; }
 	@test -s $$@.new || { echo "no SDC written for $(1)"; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 

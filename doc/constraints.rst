@@ -315,9 +315,12 @@ so there the copies differ from the sign-off SDC by up to the spread between
 the two corners (157 ps for ``clk_core``, 60 ps for ``clk_pix``, 35 ps for
 ``clk_tl`` and 78 ps for ``clk_cfg``), towards more margin on inputs and
 less on outputs. The chip must take the copies for setup at SS and hold at
-FF. After a new layout the table in the generator must be measured again
-with ``scripts/reference_arrival.tcl``, because the copies carry the figures
-of run r8.
+FF. The table in the generator holds run r8's figures. ``make handoff``
+measures the arrivals of the layout that it hands off in the same way, from
+that layout's sign-off netlist and parasitics, and gives them to the
+generator in place of the table, so the copies always carry the figures of
+their own layout. On run r8's layout the measured arrivals equal the table,
+and the func copy came out the same file.
 
 Each copy was read in OpenSTA (``sta``) on the final netlist of run r8 with
 its sign-off parasitics, without the helper, and gave no warning. Against the

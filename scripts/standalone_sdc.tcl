@@ -1,9 +1,9 @@
 #!/usr/bin/env tclsh
-if {[llength $argv] != 2 || [lindex $argv 0] ni {func shift}} {
-    puts stderr "usage: tclsh scripts/standalone_sdc.tcl func|shift OUTPUT"
+if {[llength $argv] ni {2 3} || [lindex $argv 0] ni {func shift}} {
+    puts stderr "usage: tclsh scripts/standalone_sdc.tcl func|shift OUTPUT ?ARRIVALS?"
     exit 2
 }
-lassign $argv mode output
+lassign $argv mode output arrivals_file
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc_name constraints/replay_compressor.sdc
 set sdc_path [file join $root $sdc_name]
@@ -12,12 +12,35 @@ set sdc_path [file join $root $sdc_name]
 # Clock arrival at the register that the sign-off helper picks near the mean, in run r8 with its
 # sign-off parasitics, in ps, as the timer reads it there: late at the slow corner for -max budgets
 # and early at the fast corner for -min budgets, where setup and hold bind. scripts/reference_arrival.tcl
-# measures them and the timing constraints note derives them. They hold for that layout only.
+# measures them and the timing constraints note derives them. They hold for that layout only, so the
+# hand-off gives the arrivals of its own layout as a third argument.
 set reference_arrival {
     clk_core {-max 323.49 -min 166.27}
     clk_pix  {-max 120.55 -min 60.28}
     clk_tl   {-max 69.37 -min 34.49}
     clk_cfg  {-max 171.42 -min 93.33}
+}
+
+# A file of lines 'CLOCK -max LATE -min EARLY', measured on the layout handed off, replaces the
+# table. Every clock of the table must have both.
+if {$arrivals_file ne ""} {
+    set channel [open $arrivals_file]
+    set measured {}
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} { continue }
+        if {[llength $line] != 5 || [lindex $line 1] ne "-max" || [lindex $line 3] ne "-min"
+            || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 4]]} {
+            error "$arrivals_file: unparsed line '$line'"
+        }
+        dict set measured [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    foreach clock [dict keys $reference_arrival] {
+        if {![dict exists $measured $clock]} {
+            error "$arrivals_file has no arrival of $clock"
+        }
+    }
+    set reference_arrival $measured
 }
 
 # Library pins for the register pins that the sign-off SDC asks for. Every register that a reset
