@@ -211,14 +211,26 @@ Pixel format and geometry):
   must be at least 10 us of vertical blanking. The scheduler fits the next
   list in that time. A selection that has not finished when the next frame
   starts leaves that frame with an empty list, and the list waits one frame.
+  Since release 1.1 such a late frame keeps the rows that the encoders
+  abandoned in the frame before it: they are sent in the list that waits.
+  Release 1.0 lost them, and the panel then kept stale content in those
+  tiles until they changed again.
 * ``pix_valid`` may be high in every cycle, with no gap between lines.
+* Software writes ``WINDOW_*`` in the blanking. The pixel side and the core
+  take their configuration over separate transfers, so a change of ``W`` or
+  ``H`` that reaches them on either side of one frame start makes the two
+  disagree for that frame.
 
 Before the display engine stops ``clk_pix`` for panel self-refresh, it must
 see that no update is pending. ``STATUS.list_pending`` is set while a list
 or a remainder waits to be coded, and its rising edge sets
 ``IRQ_STATUS.pending``, which drives ``cfg_irq`` when ``IRQ_ENABLE[0]`` is
 set. While ``list_pending`` is set the display engine must send at least one
-more frame. Once it is clear and ``clk_pix`` stops, every region is idle and
+more frame. Where ``LIST_INFO`` reads a count of 0 while ``list_pending`` is
+set, the waiting rectangles fit no budget at the present grant (below one
+tile column a line period), and nothing is sent until ``GRANT`` is raised.
+Since release 1.1 ``LIST_INFO`` then reads a bit rate of 0, as after every
+selection that admits nothing; release 1.0 read 192 there. Once it is clear and ``clk_pix`` stops, every region is idle and
 the root clock gate closes. The first pixel after a wake is accepted 4 core
 cycles after it is written into the empty input FIFO, against 6 allowed
 (the project's wake measurement on the RTL, 48 wakes from closed gates).
