@@ -24,6 +24,8 @@ MAX_COLUMNS = 15
 FRAME_BLANK = 4760  # 10.0 us, the vertical blanking that the specification requires
 RESET_BLANK = 9520  # 20.0 us, for a reset in the blanking
 OVERRUN_BLANK = 60  # 0.13 us from the last kept word to the next frame, inside the end-of-frame work
+# 53 ns, so that the next frame starts within the 64-cycle abandon window, before the redo
+LATE_BLANK = 25
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
@@ -98,12 +100,13 @@ def rewrite(settings, grant, frame, line):
     return writes
 
 
-def make_case(name, settings, frames, versions, grant, writes=None, events=None, seed=0x5EED0001):
+def make_case(name, settings, frames, versions, grant, writes=None, events=None, seed=0x5EED0001,
+              status_checks=False):
     if settings["frame_blank"] < FRAME_BLANK:
         raise ModelError(f"{name}: frame blanking shorter than 10 us")
     all_writes = setup_writes(settings, grant) + (writes or [])
     return Case(name=name, seed=seed, frames=frames, versions=versions, writes=all_writes,
-                events=events or [], **settings)
+                events=events or [], status_checks=status_checks, **settings)
 
 
 # RUNS
@@ -233,6 +236,35 @@ def grant_change():
     return make_case("grant_change", settings, 7, versions, 3000, writes=writes, events=events)
 
 
+def late_abandon():
+    # Frame 2 codes the changes of frame 1 with tl_ready low throughout, so both its rows are
+    # abandoned, and frame 3 starts before the redo has read them. Frame 3 must code nothing,
+    # and frame 4 the list selected after frame 2, with the abandoned tiles beside frame 2's
+    # own changes. The abandoned tiles do not change again, so only the redo can send them.
+    settings = narrow()
+    changes = {
+        1: [(0, 0, 0), (1, 1, 0)],
+        2: [(0, 1, 0), (1, 0, 0)],
+    }
+    versions = sequence(6, base_versions(13), changes)
+    events = [
+        (2, 0, EVENT_TL_LOW, 0),
+        (2, IN_BLANK, EVENT_TL_HIGH, 0),
+        (2, IN_BLANK, EVENT_SHORT_BLANK, LATE_BLANK),
+    ]
+    return make_case("late_abandon", settings, 6, versions, 3000, events=events, status_checks=True)
+
+
+def unfit_list():
+    # GRANT 1000 gives B_line = 2,000 bits, below one tile column and one segment, so frames 0
+    # to 2 admit nothing and the full update waits, one frame older each time. GRANT 3000,
+    # taken at the start of frame 3, fits it whole, and a change in frame 4 gives list 2.
+    settings = narrow()
+    versions = sequence(6, base_versions(14), {4: [(1, 1, 0)]})
+    writes = [(3, IN_BLANK, REG_GRANT, 3000)]
+    return make_case("unfit_list", settings, 6, versions, 1000, writes=writes, status_checks=True)
+
+
 def reset_core():
     settings = narrow(frame_blank=RESET_BLANK)
     versions = sequence(6, base_versions(8), {4: [(1, 0, 0)]})
@@ -315,7 +347,7 @@ def reset_random():
 
 
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
-        reset_core, reset_pix, reset_tl, reset_cfg, reset_random]
+        late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -332,6 +364,81 @@ def late_lists(run):
     return [r for r in run.lists if r["waited"] and r["frame"] - 2 in late]
 
 
+def list_tiles(record):
+    return {(g, row) for rect in record["list"].rects
+            for g in range(rect.c0, rect.c1 + 1) for row in range(rect.r0, rect.r1 + 1)}
+
+
+def abandoned_tiles(run, record):
+    tiles = set()
+    for row, half in record["abandoned"]:
+        lo, hi = run.geometry.half_range(half)
+        for rect in record["list"].rects:
+            if rect.r0 <= row <= rect.r1:
+                tiles |= {(g, row) for g in range(max(rect.c0, lo), min(rect.c1, hi) + 1)}
+    return tiles
+
+
+def dirty_tiles(selection):
+    return {(g, row) for row, mask in enumerate(selection["masks"]) for g in range(2 * MAX_COLUMNS) if mask >> g & 1}
+
+
+def bound_holds(run):
+    # A tile is found where its row reports it dirty, or where a list that codes it abandons
+    # its row. It must be coded within N + 1 frames, or one frame where the whole list fits,
+    # plus one for every late frame in between. A tile that is not coded before the run ends,
+    # or is coded by a list that an event cuts, is left unjudged, which fails.
+    late_frames = {frame + 1 for frame in run.short_blanks}
+    finds = []
+    for s in run.selections:
+        found = dirty_tiles(s)
+        record = next((r for r in run.lists if r["frame"] == s["frame"]), None)
+        if record is not None:
+            found |= abandoned_tiles(run, record)
+        if not found:
+            continue
+        if s["skipped"]:
+            return False
+        waiting = sum((c1 - c0 + 1) * (r1 - r0 + 1) for (c0, c1, r0, r1), _ in s["building"])
+        limit = waiting + 1 if s["remainder"] else 1
+        finds += [(tile, s["frame"], limit) for tile in found]
+    for tile, frame, limit in finds:
+        coded = next((r for r in run.lists if r["frame"] > frame and tile in list_tiles(r)), None)
+        if coded is None:
+            return False
+        late = sum(1 for f in late_frames if frame < f < coded["frame"])
+        if coded["frame"] > frame + limit + late:
+            return False
+        if coded["cut_from"] is not None and tile not in abandoned_tiles(run, coded):
+            return False
+    return True
+
+
+def late_abandon_shown(run):
+    abandoning = [r for r in run.lists if r["abandoned"]]
+    if len(abandoning) != 1 or abandoning[0]["frame"] not in run.short_blanks:
+        return False
+    frame = abandoning[0]["frame"]
+    lost = abandoned_tiles(run, abandoning[0])
+    after = [r for r in run.lists if r["frame"] == frame + 2 and r["waited"]]
+    changed_again = set().union(*(dirty_tiles(s) for s in run.selections if s["frame"] in (frame, frame + 1)))
+    return (len(after) == 1 and lost and lost <= list_tiles(after[0]) and not lost & changed_again
+            and not any(r["frame"] == frame + 1 for r in run.lists)
+            and run.selections[frame + 1]["skipped"] and bound_holds(run))
+
+
+def unfit_list_shown(run):
+    unfit = run.selections[:3]
+    ages = [max(age for _, age in s["remainder"]) for s in unfit if s["remainder"]]
+    return (all(not s["admitted"] and s["pending"] for s in unfit)
+            and all(s["line_budget"] < line_cost(1, 1, RATE_MIN) for s in unfit)
+            and ages == [1, 2, 3] and run.selections[3]["admitted"]
+            and all(entry["checked"] for entry in run.status)
+            and [entry["raised"] for entry in run.status[:4]] == [True, False, False, False]
+            and all(entry["info"] == 0 for entry in run.status[:3])
+            and not run.status[-1]["pending"] and run.status[-1]["info"] >> 16 == 2)
+
+
 PURPOSE = {
     "workload": lambda run: len(run.lists) == 1 and run.lists[0]["list"].rate == 192
     and run.selections[0]["full_update"] and not run.selections[0]["remainder"],
@@ -346,6 +453,8 @@ PURPOSE = {
     "grant_change": lambda run: run.selections[2]["grant"] < run.selections[1]["grant"]
     and run.selections[2]["rate"] < run.selections[1]["rate"] and len(late_lists(run)) == 1
     and not any(r["frame"] == late_lists(run)[0]["frame"] - 1 for r in run.lists),
+    "late_abandon": late_abandon_shown,
+    "unfit_list": unfit_list_shown,
     "reset_core": lambda run: len(cut_lists(run)) >= 2,
     "reset_pix": lambda run: len(cut_lists(run)) >= 2,
     "reset_tl": lambda run: len(cut_lists(run)) >= 1,
@@ -424,6 +533,9 @@ def write_case(run, folder):
               [f"{f:04x}{l:04x}{a:04x}{d:08x}" for f, l, a, d in case.writes])
     events = [f"{f:04x}{l:04x}{k:04x}{a:04x}" for f, l, k, a in case.events] + ["0" * 16]
     write_mem(os.path.join(folder, "events.mem"), events)
+    write_mem(os.path.join(folder, "status.mem"),
+              [f"{(e['checked'] << 28) | (e['raised'] << 25) | (e['pending'] << 24) | e['info']:08x}"
+               for e in run.status])
     for half in (0, 1):
         write_mem(os.path.join(folder, f"expected_h{half}.mem"),
                   [f"{(frame << 132) | (cut << 130) | (start << 129) | (end << 128) | data:037x}"
@@ -477,6 +589,9 @@ def main():
             for record in run.lists:
                 print(f"    list {record['list'].number} coded in frame {record['frame']}: cut from {record['cut_from']} "
                       f"abandoned {record['abandoned']} queue peak {record['queue_peak']:.0f} words")
+            for e in run.status:
+                print(f"    status after frame {e['frame']}: checked {int(e['checked'])} list_pending {int(e['pending'])} "
+                      f"raised {int(e['raised'])} LIST_INFO {e['info']:06x}")
     return 0
 
 

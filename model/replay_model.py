@@ -618,7 +618,7 @@ def round_measured(period, step, guard, what):
 # CASE RUN
 class Case:
     def __init__(self, name, width, height, window_x, window_y, valid_cycles, blank_cycles, lines,
-                 frame_blank, seed, frames, versions, writes, events, line_gaps=0):
+                 frame_blank, seed, frames, versions, writes, events, line_gaps=0, status_checks=False):
         self.name = name
         self.width = width
         self.height = height
@@ -634,6 +634,7 @@ class Case:
         self.writes = writes
         self.events = events
         self.line_gaps = line_gaps
+        self.status_checks = status_checks
 
     def window(self):
         return {
@@ -660,6 +661,7 @@ class Run:
         self.check_stream()
         self.lists = []
         self.selections = []
+        self.status = []
         self.expected = ([], [])
 
         # Block state
@@ -673,6 +675,12 @@ class Run:
         self.number = 1
         self.frame_starts = []
         self.tl_low = False
+
+        # Status registers
+        self.list_pending = False
+        self.list_info = 0
+        self.last_number = 0
+        self.pending_raised = False  # since the testbench last read IRQ_STATUS
 
     # STREAM TIMING
     def check_stream(self):
@@ -690,6 +698,10 @@ class Run:
             raise ModelError("more gaps inside a line than blank cycles after it")
         if case.frame_blank * PIX_PERIOD_PS < 4_000_000:
             raise ModelError("frame blanking shorter than 4 us")
+        # The status registers lag a reset, and a clk_pix stopped right after a frame holds its
+        # last words in the pixel side, so its end-of-frame work waits for the clock.
+        if case.status_checks and any(kind in RESETS or kind == EVENT_PIX_STOP for _, _, kind, _ in case.events):
+            raise ModelError("status checks in a case with resets or a stopped clk_pix")
         self.check_short_blanks()
         for position, (frame, line, kind, _) in enumerate(case.events):
             if kind not in RESETS or frame + 1 >= case.frames:
@@ -700,17 +712,23 @@ class Run:
                 raise ModelError(f"reset in frame {frame} line {line} is {clearance / 1e6:.1f} us before the next frame")
 
     # A short blanking follows the last valid cycle of the frame's last window line, and the
-    # lines after the window are left out. Nothing else may happen in that frame or the next,
-    # so that the late selection alone decides what the two frames code.
+    # lines after the window are left out. The frame before it may hold tl_ready low, but
+    # nothing else may happen in that frame or the late one, so that the late frame alone
+    # decides what the two frames code.
     def check_short_blanks(self):
         case = self.case
         for frame, cycles in self.short_blanks.items():
             if cycles < 1 or frame + 2 >= case.frames or frame + 1 in self.short_blanks:
                 raise ModelError(f"short blanking after frame {frame} is not followed by two frames")
-            if any(f in (frame, frame + 1) and kind != EVENT_SHORT_BLANK for f, _, kind, _ in case.events):
-                raise ModelError(f"events beside the short blanking after frame {frame}")
+            for f, _, kind, _ in case.events:
+                if f == frame + 1 or (f == frame and kind not in (EVENT_SHORT_BLANK, EVENT_TL_LOW, EVENT_TL_HIGH)):
+                    raise ModelError(f"events beside the short blanking after frame {frame}")
             if any(f == frame + 1 and line == IN_BLANK for f, line, _, _ in case.writes):
                 raise ModelError(f"register writes in the short blanking after frame {frame}")
+            # The core takes such a write at the late frame's start, which may come before the
+            # end-of-frame work samples the grant.
+            if any(f == frame and line != IN_BLANK for f, line, _, _ in case.writes):
+                raise ModelError(f"register writes during frame {frame}, before its short blanking")
 
     def frame_cycles(self, frame):
         case = self.case
@@ -771,6 +789,9 @@ class Run:
             self.number = 1
             self.frame_starts = []
             self.pending = None
+            self.list_pending = False
+            self.list_info = 0
+            self.last_number = 0
         if kind in ABORTS:
             self.building.clear()
             self.full_update = True
@@ -825,9 +846,12 @@ class Run:
         self.full_update = False
         self.full_update_request = False
         self.frame_starts.append(frame)
-        if self.late:
+        late = self.late
+        self.late = False
+        if late:
+            if self.tl_low:
+                raise ModelError(f"tl_ready is low at the start of late frame {frame}")
             active = None
-            self.late = False
         else:
             active = self.pending
             self.pending = None
@@ -875,14 +899,21 @@ class Run:
 
         # Row reports, redo and selection
         if aborted is None:
-            self.end_of_frame(frame, versions, frame_full, active, abandoned, grant)
+            self.end_of_frame(frame, versions, frame_full, active, abandoned, grant, late)
 
-        # The next frame starts before this selection has finished, so it codes nothing and the
-        # selected list waits for the frame after it.
+        # Status as the testbench reads it in the blanking. A short blanking leaves no time for
+        # an access, so an interrupt raised there is read after the next frame.
+        checked = self.case.status_checks and aborted is None and frame not in self.short_blanks
+        self.status.append({"frame": frame, "checked": checked, "pending": self.list_pending,
+                            "info": self.list_info, "raised": self.pending_raised})
+        if checked:
+            self.pending_raised = False
+
+        # The next frame starts during this frame's end-of-frame work, so it codes nothing and a
+        # list selected here waits for the frame after it.
         if frame in self.short_blanks:
-            if self.pending is None:
-                raise ModelError(f"the short blanking after frame {frame} follows a selection with no list")
-            self.pending.waited = True
+            if self.pending is not None:
+                self.pending.waited = True
             self.late = True
 
         # Events in the blanking
@@ -892,11 +923,15 @@ class Run:
                 record["cut_from"] = min(last_lines, case.height if record["cut_from"] is None else record["cut_from"])
             self.event(kind)
 
-    def end_of_frame(self, frame, versions, frame_full, active, abandoned, grant):
+    def end_of_frame(self, frame, versions, frame_full, active, abandoned, grant, late):
         geometry = self.geometry
         building = self.building
         stats_before = dict(building.stats)
         masks = row_masks(self.memory, self.source, versions, frame_full)
+        # A row of a late frame reported during the redo goes in ahead of the redo's remaining
+        # pieces, and the merges then hang on timing, so a late frame must change no tile.
+        if late and any(masks):
+            raise ModelError(f"late frame {frame} has dirty tiles")
         runs = 0
         for row, mask in enumerate(masks):
             for c0, c1 in mask_runs(mask, 2 * geometry.columns):
@@ -913,33 +948,59 @@ class Run:
         if len(self.frame_starts) >= 2:
             frame_period = self.frame_period(self.frame_starts[-2], self.frame_starts[-1])
         before = [(s.key(), s.age) for _, s in building.occupied()]
+        record = {
+            "frame": frame, "masks": masks, "runs": runs, "building": before, "grant": grant,
+            "line_period": line_period, "frame_period": frame_period, "full_update": frame_full,
+            "late": frame in self.short_blanks, "skipped": False,
+        }
+
+        # While a list waits through a late frame no selection starts, so the building list
+        # keeps its ages and the status keeps the waiting list's values.
+        if late and self.pending is not None:
+            record.update({"admitted": [], "remainder": [], "rate": None, "line_budget": None,
+                           "frame_budget": None, "pending": self.list_pending, "number": None,
+                           "skipped": True,
+                           "stats": {k: building.stats[k] - stats_before[k] for k in building.stats}})
+            self.selections.append(record)
+            return
+
         admitted, remainder, rate, line_budget, frame_budget, frame_decided = select(
             building, geometry, grant, line_period, frame_period)
         # The bit rate must not hang on the frame bound, whose period the stream fixes only
         # to within the blanking convention of the testbench.
         if frame_decided:
             raise ModelError(f"the frame bound decides the bit rate at frame {frame}")
+        # A late frame may start before the budgets are sampled, which then see its start as
+        # the last one, so the bit rate must not hang on which period is taken.
+        if frame in self.short_blanks:
+            late_period = self.frame_period(frame, frame + 1)
+            if select(building, geometry, grant, line_period, late_period)[2] != rate:
+                raise ModelError(f"the bit rate at frame {frame} depends on the late frame's start")
         remainder_keys = [(r.key(), min(15, r.age + 1)) for r in remainder]
         building.clear()
         for rect in remainder:
             rect.age = min(15, rect.age + 1)
             building.insert(rect)
         number = None
-        if admitted and self.pending is not None:
-            raise ModelError(f"frame {frame} selects a list while a late one still waits, which the "
-                             "specification leaves open")
         if admitted:
             number = self.number
             self.pending = CodingList(admitted, rate, grant, number)
             self.number = (self.number + 1) & 0xFF
-        self.selections.append({
-            "frame": frame, "masks": masks, "runs": runs, "building": before,
+            self.last_number = number
+
+        # Status. An empty selection reports a bit rate of 0 and the last list's number.
+        pending = bool(admitted or remainder)
+        if pending and not self.list_pending:
+            self.pending_raised = True
+        self.list_pending = pending
+        self.list_info = len(admitted) | ((rate if admitted else 0) << 8) | (self.last_number << 16)
+
+        record.update({
             "admitted": [r.key() for r in admitted], "remainder": remainder_keys, "rate": rate,
-            "grant": grant, "line_period": line_period, "frame_period": frame_period,
-            "line_budget": line_budget, "frame_budget": frame_budget, "full_update": frame_full,
-            "pending": bool(admitted or remainder), "number": number, "late": frame in self.short_blanks,
-            "stats": {k: building.stats[k] - stats_before[k] for k in building.stats},
+            "line_budget": line_budget, "frame_budget": frame_budget, "pending": pending,
+            "number": number, "stats": {k: building.stats[k] - stats_before[k] for k in building.stats},
         })
+        self.selections.append(record)
 
     # RATE BUFFER ESTIMATES
     def check_row_overflows(self, coded, row):
