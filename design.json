@@ -69,10 +69,10 @@
       "+test=backpressure",
       "+test=pending_idle",
       "+test=grant_change",
-      "+test=reset_core",
-      "+test=reset_pix",
-      "+test=reset_tl",
-      "+test=reset_cfg",
+      "+test=late_abandon",
+      "+test=unfit_list",
+      "+test=reset_core+reset_pix",
+      "+test=reset_tl+reset_cfg",
       "+test=reset_random"
     ]
   },

@@ -119,6 +119,7 @@ module replay_compressor_tb;
   logic [63:0]  events [0:MAX_EVENTS-1];
   logic [147:0] expected_h0 [0:MAX_WORDS-1];
   logic [147:0] expected_h1 [0:MAX_WORDS-1];
+  logic [31:0]  status_expected [0:MAX_FRAMES];  // {checked, raised, list_pending, LIST_INFO} by frame
   bit           write_done [0:MAX_WRITES-1];
   bit           event_done [0:MAX_EVENTS-1];
 
@@ -158,6 +159,8 @@ module replay_compressor_tb;
   endtask
 
   task automatic load_case();
+    int first_error;
+    first_error = errors;
     case_dir = {"tests/cases/", test_name};
     need_file("params.mem");
     need_file("versions.mem");
@@ -165,7 +168,8 @@ module replay_compressor_tb;
     need_file("events.mem");
     need_file("expected_h0.mem");
     need_file("expected_h1.mem");
-    if (errors != 0) return;
+    need_file("status.mem");
+    if (errors != first_error) return;
 
     // Unwritten entries keep a marker so that short files are caught.
     foreach (params[i]) params[i] = 32'hFFFF_FFFF;
@@ -173,12 +177,14 @@ module replay_compressor_tb;
     foreach (events[i]) events[i] = '0;
     foreach (expected_h0[i]) expected_h0[i] = {1'b1, 147'b0};
     foreach (expected_h1[i]) expected_h1[i] = {1'b1, 147'b0};
+    foreach (status_expected[i]) status_expected[i] = 32'hFFFF_FFFF;
     $readmemh({case_dir, "/params.mem"}, params);
     $readmemh({case_dir, "/versions.mem"}, versions);
     $readmemh({case_dir, "/writes.mem"}, writes);
     $readmemh({case_dir, "/events.mem"}, events);
     $readmemh({case_dir, "/expected_h0.mem"}, expected_h0);
     $readmemh({case_dir, "/expected_h1.mem"}, expected_h1);
+    $readmemh({case_dir, "/status.mem"}, status_expected);
 
     for (int i = 0; i < 16; i++)
       if (params[i] === 32'hFFFF_FFFF || $isunknown(params[i]))
@@ -204,6 +210,11 @@ module replay_compressor_tb;
       fail("register writes exceed the testbench's array");
     if (line_gaps > line_blank)
       fail($sformatf("params.mem gives %0d gaps a line with %0d blank cycles", line_gaps, line_blank));
+    for (int i = 0; i < frame_count && i < MAX_FRAMES; i++)
+      if (status_expected[i] === 32'hFFFF_FFFF || $isunknown(status_expected[i]) || status_expected[i][31:29] != 0)
+        fail($sformatf("status.mem has no line %0d", i));
+    if (frame_count <= MAX_FRAMES && status_expected[frame_count] !== 32'hFFFF_FFFF)
+      fail($sformatf("status.mem holds more than %0d lines", frame_count));
     for (int i = 0; i < write_count && i < MAX_WRITES; i++)
       if (writes[i] === '1 || $isunknown(writes[i]))
         fail($sformatf("writes.mem has no line %0d", i));
@@ -450,6 +461,38 @@ module replay_compressor_tb;
     read_irq_status(irq_status);
     check_list_info();
     if (!w1c_tested && irq_status[0] === 1'b1) test_interrupt();
+  endtask
+
+  // STATUS AFTER EACH FRAME
+  // Read once the end-of-frame work has had longer than its 2.2 us. Each read
+  // of a raised IRQ_STATUS.pending clears it, so that a later rise of
+  // list_pending must raise it anew and a pending list that stays must not.
+  localparam real STATUS_SETTLE_NS = 3000.0;
+
+  function automatic string list_info_text(input logic [23:0] info);
+    return $sformatf("count %0d, bit rate %0d, list %0d", info[3:0], info[15:8], info[23:16]);
+  endfunction
+
+  task automatic check_frame_status(input int frame);
+    logic [31:0] expected, status, info, irq_status;
+    expected = status_expected[frame];
+    if (!expected[28]) return;
+    if ($realtime < frame_end_time + STATUS_SETTLE_NS) #(frame_end_time + STATUS_SETTLE_NS - $realtime);
+    read_status(status);
+    reg_read(REG_LIST_INFO, info);
+    read_irq_status(irq_status);
+    if (status[0] !== expected[24])
+      fail($sformatf("after frame %0d: STATUS.list_pending is %0b, expected %0b", frame, status[0], expected[24]));
+    if (info[23:0] !== expected[23:0])
+      fail($sformatf("after frame %0d: LIST_INFO reads %s, expected %s", frame, list_info_text(info[23:0]),
+                     list_info_text(expected[23:0])));
+    if (irq_status[0] !== expected[25])
+      fail($sformatf("after frame %0d: IRQ_STATUS.pending is %0b, expected %0b", frame, irq_status[0], expected[25]));
+    if (irq_status[0] === 1'b1) begin
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      pending_low_seen = 1'b0;
+      pending_must_be_set = 1'b0;
+    end
   endtask
 
   // REGISTER PORT MONITOR
@@ -1147,6 +1190,7 @@ module replay_compressor_tb;
   task automatic blanking_job(input int frame);
     run_events(frame, BLANKING);
     run_writes(frame + 1, BLANKING);
+    check_frame_status(frame);
     if (pix_stopped()) watch_pending(frame);
     while (!blanking_closing) begin
       poll_status();
@@ -1302,6 +1346,7 @@ module replay_compressor_tb;
 
   // START
   task automatic initial_reset();
+    checks_on = 1'b0;
     #((1 + $urandom % 1000) / 1000.0);
     if (random_resets) random_start();
     @(negedge clk_tl);
@@ -1426,17 +1471,23 @@ module replay_compressor_tb;
       if (!event_done[i]) fail($sformatf("events.mem line %0d was never reached", i));
   endtask
 
-  task automatic summary();
+  task automatic case_summary();
     $display("%s: %0d packets and %0d words checked, %0d packets shortened, %0d skipped, %0d closed by a core reset, %0d dropped by a transport reset",
              test_name, packets_checked, words_checked, packets_shortened, packets_skipped,
              packets_closed, packets_dropped);
+  endtask
+
+  task automatic summary();
     if (errors != 0) $display("BENCH FAIL");
     else $display("BENCH PASS");
     $finish;
   endtask
 
   // WATCHDOG
-  task automatic watchdog();
+  // Each case arms its own; one left from an earlier case of the run does nothing.
+  int case_index = 0;
+
+  task automatic watchdog(input int index);
     real limit;
     real frame_time;
     frame_time = ((valid_cycles + line_blank) * lines_per_frame + frame_blank) * pix_period_ns;
@@ -1444,35 +1495,63 @@ module replay_compressor_tb;
     for (int i = 0; i < event_count; i++)
       if (events[i][31:16] == EVENT_PIX_STOP) limit += 2000.0 * events[i][15:0];
     #(limit);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns", limit));
+    if (index != case_index) return;
+    fail($sformatf("watchdog: %s did not end within %0.0f ns", test_name, limit));
+    case_summary();
     summary();
   endtask
 
-  // MAIN
-  initial begin
-    real core_period;
-    core_period = 1.176;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
-      fail("no +test=NAME given");
-      summary();
-    end
-    void'($value$plusargs("period_ns=%f", core_period));
-    $display("RUN %s", test_name);
-    random_resets = test_name == "reset_random";
-    load_case();
-    if (errors != 0) summary();
-    parse_expected(0);
-    parse_expected(1);
-    reset_shadow();
+  // CASE STATE
+  // A run may hold several cases, each from a reset of all four domains.
+  task automatic clear_case_state();
+    frame_started = -1;
+    header_frame = -1;
+    list_info_seen = 1'b0;
+    w1c_tested = 1'b0;
+    any_cut = 1'b0;
+    received_length = 0;
+    packet_open = 1'b0;
+    closing_allowed = 1'b0;
+    packets_checked = 0;
+    words_checked = 0;
+    packets_shortened = 0;
+    packets_skipped = 0;
+    packets_closed = 0;
+    packets_dropped = 0;
+    header_seen = 1'b0;
+    coded_frame = -1;
+    segment_pixels = 0;
     for (int half = 0; half < 2; half++) begin
       segment_ok[half] = 1'b0;
       segment_chunk[half] = 0;
     end
+    disjoint_list = 8'hff;
+    segment_start.delete();
+    segment_end.delete();
+    segment_rect.delete();
+    blanking_closing = 1'b0;
+    blanking_done = 1'b1;
+    frame_end_time = $realtime;
+    reset_event_index = 0;
+    tl_ready = 1'b1;
+    idle_pixels();
+  endtask
 
-    core_period_ps = $rtoi(core_period * 1000.0 + 0.5);
+  task automatic run_case(input string name);
+    int first_error;
+    test_name = name;
+    $display("RUN %s", test_name);
+    random_resets = test_name == "reset_random";
+    first_error = errors;
+    load_case();
+    if (errors != first_error) summary();
+    clear_case_state();
+    parse_expected(0);
+    parse_expected(1);
+    reset_shadow();
+    case_index++;
     fork
-      watchdog();
+      watchdog(case_index);
     join_none
 
     initial_reset();
@@ -1485,6 +1564,31 @@ module replay_compressor_tb;
     check_all_applied();
     check_counters();
     if (test_name == "workload") workload_figures();
+    case_summary();
+  endtask
+
+  // MAIN
+  // +test=NAME runs one case, +test=NAME+NAME several in turn.
+  initial begin
+    real core_period;
+    string names;
+    int first;
+    core_period = 1.176;
+    if (!$value$plusargs("test=%s", names)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+      summary();
+    end
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_period_ps = $rtoi(core_period * 1000.0 + 0.5);
+
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        if (i == first) fail($sformatf("+test=%s names an empty case", names));
+        else run_case(names.substr(first, i - 1));
+        first = i + 1;
+      end
     summary();
   end
 
