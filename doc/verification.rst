@@ -4,7 +4,7 @@ Verification plan
 The block is verified by one self-checking testbench, ``tb/replay_compressor_tb.sv``,
 that drives the ports alone and compares every transport word with the
 packets that the reference model (``model/``) computes from the
-specification. The model writes one folder of test cases for each run into
+specification. The model writes one folder for each case into
 ``tests/cases/``; ``make model`` regenerates them.
 
 Clocks in the testbench: ``clk_core`` 1.176 ns, ``clk_pix`` 2.105 ns,
@@ -15,8 +15,13 @@ activity for power.
 Runs
 ----
 
+Each run of the testbench plays one or more cases (``+test=NAME`` or
+``+test=NAME+NAME``), each from a reset of all four domains. The sign-off
+command takes at most twelve runs, so ``reset_core`` shares a run with
+``reset_pix``, and ``reset_tl`` with ``reset_cfg``.
+
 ============== ===============================================================================
-run            what it shows
+case           what it shows
 ============== ===============================================================================
 workload       a 3,840 x 64 stripe at 475 MHz with ``pix_valid`` high in every cycle, coded as
                a full update; ``FIGURE pixel_rate_mpps``; then an idle stretch with ``clk_pix``
@@ -34,6 +39,12 @@ pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, 
 grant_change   the grant lowered in mid-frame (R5); then a blanking of 0.13 us after frame 4,
                shorter than its selection, so frame 5 must code nothing and frame 6 the
                list selected after frame 4
+late_abandon   ``tl_ready`` held low through frame 2, which abandons both its rows, and a
+               blanking of 53 ns after it, so frame 3 starts before the redo and codes
+               nothing; frame 4 must send the abandoned tiles with frame 2's changes, within
+               the bound, and the status must not change at the end of frame 3
+unfit_list     a grant whose ``B_line`` of 2,000 bits fits no tile column for frames 0 to 2,
+               then a larger grant; status, interrupt and ``LIST_INFO`` after every frame
 reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
                the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
                lacks exactly one word, so it is closed with two
@@ -57,6 +68,33 @@ rectangles of each list are disjoint: every first packet of a segment line
 is compared with the other segments of its list on the same line and half.
 That last check was seen to fail on a bad input, a copy of the testbench
 that entered each header a second time under another rectangle index.
+
+In ``late_abandon`` and ``unfit_list`` the testbench also reads ``STATUS``,
+``LIST_INFO`` and ``IRQ_STATUS`` 3 us after the last kept word of every frame
+with a full blanking and compares them with the model's values for the
+selection that ends the frame. A raised ``IRQ_STATUS.pending`` is cleared
+after each read, so it must be raised once where ``list_pending`` rises and
+not again while it stays set. ``IRQ_ENABLE`` is 3, so ``cfg_irq`` is checked
+with it. The model allows the check only in a case without resets and
+without a stopped ``clk_pix``. The status registers lag a reset, and a
+``clk_pix`` stopped right after the last window line (as in ``workload``)
+holds the frame's last words in the pixel side, so the last row report waits
+for the clock. The check was seen to fail on copies of the ``unfit_list``
+case with one status line altered, and on a case without its status file::
+
+    after frame 1: STATUS.list_pending is 1, expected 0
+    after frame 1: IRQ_STATUS.pending is 0, expected 1
+    after frame 0: IRQ_STATUS.pending is 1, expected 0
+    status.mem has no line 5
+    case file tests/cases/unfit_list/status.mem is missing
+
+We also switched the check on in the seven other cases without resets, in a
+copy of the cases that was not kept. The released RTL failed
+``backpressure``, ``grant_change``, ``many_regions``, ``narrow_grant`` and
+``pending_idle`` on the bit rate of an empty selection, as in ``unfit_list``
+below. The RTL with the ECO 1 changes passed all of them except
+``workload``, whose status after frame 1 came late for the reason above. The
+check stays off in those cases, which keep to what they were written for.
 
 A packet must also not arrive before the frame that its list codes has
 started, because the encoders code each list from that frame's pixels. The
@@ -126,10 +164,7 @@ nothing, and the selected list waits for the frame after. ``grant_change``
 ends with such a frame. The first word of frame 5 reaches the pixel port
 61 ``clk_pix`` cycles (128 ns) after the last kept word of frame 4, and the
 model codes the list selected after frame 4 in frame 6. Frames 5 and 6
-change no tile, so their own selections find an empty building list, and the
-model refuses a case in which another list is selected while a late one
-waits, which the specification leaves open. It also leaves open what
-``list_pending`` shows meanwhile, and the testbench does not check it there.
+change no tile.
 
 The RTL first failed the case. Frame 5 coded nothing, as specified, but its
 own end-of-frame selection started from an empty building list and left an
@@ -142,14 +177,75 @@ packet 320``. The scheduler now starts no selection while a late list waits
 With the case passing, coverage read 98.1% of lines and 96.9% of branches,
 and the mutant check caught 27 of 30 and 18 of 20.
 
-Two weaknesses of a late frame were found by reading the RTL and are not
-covered by any run. A frame that starts during the redo empties the active
-list that the redo reads, and it clears the record of abandoned rows, so a
-late frame after a frame with abandoned rows loses those tiles instead of
-sending them late. ``grant_change`` abandons no row, so it cannot show this.
-A building list that holds rectangles none of which fits the budget also
-differs in detail: the model ages them and reports no pending list, while
-the RTL keeps their ages and ``list_pending``. No case reaches that either.
+The model follows the specification of release 1.1 in a late frame:
+
+* the late frame codes nothing, and the redo of the frame before it reads
+  the list that frame coded and the rows it abandoned;
+* while a non-empty list waits, the end of the late frame inserts its runs
+  and starts no selection, so the building list keeps its ages and
+  ``list_pending`` and ``LIST_INFO`` keep the waiting list's values;
+* after a selection whose list is empty, the late frame ends as a frame on
+  time, with its own selection;
+* ``tl_ready`` may be held low in the frame before the short blanking.
+
+The model refuses what the specification leaves to timing: a late frame
+with a dirty tile (its rows could be inserted between the redo's pieces), a
+register write during the frame before the short blanking, ``tl_ready``
+still low when the late frame starts, and a bit rate that would differ if
+the budgets took the late frame's start as the last frame start.
+
+``late_abandon`` and ``unfit_list`` both failed on the released RTL
+(``signoff run --only bench``, 16 of 18 items passed, every other run
+passing)::
+
+    fail run/test=late_abandon: after frame 3: LIST_INFO reads count 2, bit rate 192,
+         list 3, expected count 3, bit rate 192, list 3
+    fail run/test=unfit_list: after frame 0: LIST_INFO reads count 0, bit rate 192,
+         list 0, expected count 0, bit rate 0, list 0
+
+The first is the list selected after frame 2, which lacks the redo's pieces.
+The start of frame 3 cleared the record of abandoned rows and emptied the
+active list that the redo reads, so the abandoned tiles were lost. With
+every error reported (``+verilator+error+limit+40``), the run went on to::
+
+    half 0 packet 192: received header 10310400002030006c00000000000000 with 14
+         words, expected 10320000002030007c00000000000000 with 16
+    after frame 4: LIST_INFO reads count 0, bit rate 192, list 3, expected count 0,
+         bit rate 0, list 3
+    after frame 5: LIST_INFO reads count 0, bit rate 192, list 3, expected count 0,
+         bit rate 0, list 3
+    half 1: 64 packets missing from packet 256, header 10380400002030007c00000000000000
+
+Tile row 0 of half 0 and tile row 1 of half 1, the rows that frame 2
+abandoned, never arrived. ``unfit_list`` read a bit rate of 192 for the empty
+selections after frames 0, 1, 2 and 5. Its ``list_pending``, interrupt and
+packets agreed with the model. The case holds a single rectangle, so the
+ages of a list that no budget fits do not show at the ports.
+
+The blanking of ``late_abandon`` is 25 ``clk_pix`` cycles, which puts the
+start of frame 3 within the 64-cycle abandon window. With the 60 cycles of
+``grant_change`` the released RTL's redo had already read both rows, so the
+tiles were kept and only the bit rate of the empty selections failed. We ran
+copies of the case with other blankings, with the sign-off's seed, on the
+released RTL and on a copy of it with the ECO 1 changes:
+
+================== ============================ ==================================
+blanking, cycles   released RTL                 with the ECO 1 changes
+================== ============================ ==================================
+2, 5               abandoned tiles lost         abandoned tiles lost, and
+                                                ``FRAME_COUNT`` reads 5 after 6
+                                                frames
+6                  not run                      abandoned tiles lost
+7, 8, 9            not run                      pass
+10 to 40, every 5  abandoned tiles lost         pass
+45, 50, 60         bit rate of empty            pass
+                   selections only
+================== ============================ ==================================
+
+Below about 7 cycles the late frame start reaches the core before the last
+row report of frame 2. The ``FRAME_COUNT`` figures come from a copy of the
+testbench that also reads the counter in a case with a short blanking. No
+case of the plan covers a blanking that short.
 
 Case files
 ----------
@@ -190,6 +286,12 @@ model and read by the testbench with ``$readmemh``:
     ``argument`` ``clk_pix`` cycles after the last valid cycle of the frame's
     last window line, and the lines below the window are left out. A line of
     zeros ends the list.
+``status.mem``
+    one 32-bit line for each frame: bits 23:0 the expected ``LIST_INFO``
+    after the frame's end-of-frame work, bit 24 ``STATUS.list_pending``, bit
+    25 whether ``IRQ_STATUS.pending`` must be set (``list_pending`` rose since
+    the last frame that was read), bit 28 whether the testbench reads them
+    in the blanking after that frame.
 ``expected_h0.mem``, ``expected_h1.mem``
     148-bit lines ``{frame[15:0], 1'b0, cut, start, end, data[127:0]}``: the
     transport words of each half's packets in order, each with the frame whose
