@@ -184,3 +184,8 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - Wording: the grant row of the interface table for a late frame, the empty list's bit rate, ages over a late frame, the abandon window's end, the plan's note on when the active list changes.
      - Each sentence rewritten.
      - none
+   * - L11
+     - medium
+     - Found by the testbench after the review: with a blanking of 6 ``clk_pix`` cycles or fewer, the next frame's ``sof`` reaches the core before the previous frame's last row report, is taken as on time, and the abandoned tiles are lost; the late frame's own rows are dropped as well.
+     - The specification states a least blanking of 50 ns for the late-frame rule, well inside the 10 us that the stream must keep. No change of logic.
+     - late_abandon at 25 cycles (53 ns); a sweep from 2 to 60 cycles, not kept as a run

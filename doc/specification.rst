@@ -63,7 +63,10 @@ Timing rules for the pixel stream (the testbench keeps to them):
   searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
   full list with every row of both halves abandoned. Where the work is
   longer than the blanking, the next frame is late (scheduler section): it
-  codes nothing, and the next list is coded one frame later.
+  codes nothing, and the next list is coded one frame later. That rule
+  holds for any blanking of at least 50 ns. A shorter one can bring the next
+  frame's first word to the core before the previous frame's last row is
+  reported, which the block does not handle.
 
 Input FIFO word
 ---------------
