@@ -53,6 +53,7 @@ EVENT_PIX_STOP = 7
 EVENT_ALL_RESETS = 8
 EVENT_QUIET_CFG_RESET = 9
 EVENT_SHORT_BLANK = 10
+MIN_SHORT_BLANK_PS = 50_000
 IN_BLANK = 0xFFFF
 
 # CODED FORMAT
@@ -718,7 +719,9 @@ class Run:
     def check_short_blanks(self):
         case = self.case
         for frame, cycles in self.short_blanks.items():
-            if cycles < 1 or frame + 2 >= case.frames or frame + 1 in self.short_blanks:
+            if cycles * PIX_PERIOD_PS < MIN_SHORT_BLANK_PS:
+                raise ModelError(f"short blanking after frame {frame} is under the 50 ns that the late-frame rule needs")
+            if frame + 2 >= case.frames or frame + 1 in self.short_blanks:
                 raise ModelError(f"short blanking after frame {frame} is not followed by two frames")
             for f, _, kind, _ in case.events:
                 if f == frame + 1 or (f == frame and kind not in (EVENT_SHORT_BLANK, EVENT_TL_LOW, EVENT_TL_HIGH)):
