@@ -41,7 +41,7 @@ diff -ru a/rtl/scheduler_rows.v b/rtl/scheduler_rows.v
 +    // The record is kept through a late frame start for the redo that is
 +    // still to come, and cleared once that redo has read it. A redo only
 +    // follows a frame start, so the bits need neither the reset nor the clear.
-+    wire redo_end = redo_active && runs_idle && redo_slot == 7'd127 && (redo_match == 8'd0 || (piece_free && redo_last));
++    wire redo_end = redo_active && redo_slot == 7'd127 && (redo_match == 8'd0 || (runs_idle && piece_free && redo_last));
 +
      always @(posedge clk) begin
 -        if (frame_start)
