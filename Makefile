@@ -429,32 +429,45 @@ check-release: $(BUILD)/6_final.def $(BUILD)/6_final.v
 	@sha256sum -c $(RELEASE_DIGESTS) || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
 
 # SIGNOFF
-# The whole sign-off from a clean build: the layout, the sign-off command,
-# then the project's own checks on the final layout and netlist.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# The whole sign-off from a clean build: release 1.0's layout, held to its
+# digests, ECO 1 on its routed database, the sign-off command on the ECO's
+# configuration, then the project's own checks on the ECO's final layout and
+# netlist. signoff-base runs the command on release 1.0's configuration.
+SIGNOFF_NAME := $(DESIGN)_eco1
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+OWN_LAYOUT := $(ECO)
 OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power \
               test-figure-wake test-figure-wake-root-enable test-figure-scan test-figure-xcheck \
               test-figure-trunk
-OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk \
-           TRUNK_DEF=$(BUILD)/6_final.def TRUNK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-           POWER_NETLIST=$(BUILD)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
-           SCAN_NETLIST=$(BUILD)/6_final.v
+OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=$(ECO_DESIGN) \
+           TRUNK_DEF=$(OWN_LAYOUT)/6_final.def TRUNK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+           POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
+           SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run signoff-base own-checks
 signoff: layout
+	$(MAKE) --no-print-directory check-release
+	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory signoff-run own-checks
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record
+
+signoff-base:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	    if $(OWN_MAKE) $$check > build/own_$$check.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
-	    printf 'own %-22s %s\n' $$check $$result; \
+	    printf 'own %-28s %s\n' $$check $$result; \
 	done; \
-	CHECK_ONLY=outline,macros,channels,halos,pins,layers,scan DEF=$(BUILD)/6_final.def \
-	    $(VIEW_RUN) scripts/check_floorplan.tcl > build/own_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
-	DEF=$(BUILD)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > build/own_design_figures.log 2>&1 || failed="$$failed design-figures"; \
+	if CHECK_ONLY=outline,macros,channels,halos,pins,layers,scan DEF=$(OWN_LAYOUT)/6_final.def \
+	    $(VIEW_RUN) scripts/check_floorplan.tcl > build/own_floorplan_final.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed floorplan"; fi; \
+	printf 'own %-28s %s\n' floorplan $$result; \
+	if DEF=$(OWN_LAYOUT)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > build/own_design_figures.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed design-figures"; fi; \
+	printf 'own %-28s %s\n' design-figures $$result; \
+	if grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(OWN_LAYOUT)/reports/6_final_limits.rpt; then result=PASS; else result=FAIL; failed="$$failed slew"; fi; \
+	printf 'own %-28s %s\n' slew $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose
@@ -510,11 +523,13 @@ test-encoder-count:
 FORCE:
 
 # HAND-OFF
-# Views and figures of one final layout for chip integration. The GDS,
+# Views and figures of one final layout for chip integration, by default
+# ECO 1's, the design that ships. The GDS,
 # netlist and DEF come from the folder of HANDOFF_LAYOUT, and the parasitics
 # from the sign-off run on that layout. The layout is named by its absolute
 # path, so make takes it as it stands and never reaches the layout's stamps,
 # which would rebuild it for another THREADS.
+HANDOFF_LAYOUT ?= $(CURDIR)/$(ECO)/6_final.odb
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
@@ -664,7 +679,9 @@ $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $
 	@grep -q '^VIEWS \(PASS\|FAIL\)$$' $@.new || { cat $@.new; rm -f $@.new; echo "the views check gave no verdict"; exit 1; }
 	@mv $@.new $@; grep '^MISS' $@ || true
 
-HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures \
+HANDOFF_DESIGN ?= $(ECO_DESIGN)
+HANDOFF_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HANDOFF_DESIGN)"))["files"]))')
+HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures DESIGN_JSON=$(HANDOFF_DESIGN) \
     TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
     POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef \
     SCAN_NETLIST=$(HANDOFF_FROM)/6_final.v SCAN_REPORT=$(HANDOFF_FROM)/reports/scan_chains.rpt
@@ -687,7 +704,7 @@ $(HANDOFF_DIR)/reports/power.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(DES
         tb/power_windows.sv scripts/power_ratio.py scripts/power_window.tcl scripts/saif_pins.py $(SDC)
 	$(call handoff_figure,figure-power,$(HANDOFF_WORK)/figures/power/ratio.rpt,cat,POWER)
 
-$(HANDOFF_DIR)/reports/wake.rpt: $(RTL_FILES) tb/wake_tb.sv
+$(HANDOFF_DIR)/reports/wake.rpt: $(HANDOFF_RTL_FILES) tb/wake_tb.sv
 	$(call handoff_figure,figure-wake,$(HANDOFF_WORK)/figures/wake/wake.log,awk '/^(wake|WAKE)/ && !/^wake [0-9]/',WAKE)
 
 $(HANDOFF_DIR)/reports/scan.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_FROM)/reports/scan_chains.rpt tb/scan_shift_tb.sv
@@ -747,12 +764,13 @@ CI_FIGURE_THREADS := 2
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
 CI_BENCH_LANE := bench
-CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
+CI_ECO_LANE := eco-bench
+CI_FLOW_LANE := test-encoder-count test-gds-check test-eco-rtl place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
                 design-figures test-design-figures
-CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
+CI_STEPS := $(CI_BENCH_LANE) $(CI_ECO_LANE) $(CI_FLOW_LANE)
 CI_AFTER_PLACE := check-floorplan check-power-sources test-power-sources equiv early \
                   figure-scan test-figure-scan \
                   design-figures test-design-figures
@@ -762,10 +780,15 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench early ci ci-tools
+.PHONY: bench eco-bench early ci ci-tools
 
+# Release 1.0's RTL is OPEN on the two cases that ECO 1 fixes; the ECO's
+# configuration runs the same checks on the patched copy.
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+
+eco-bench: eco-rtl
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
@@ -790,7 +813,8 @@ ci:
 	}; \
 	run_lane() { for step in "$$@"; do run_step $$step; done; }; \
 	run_lane $(CI_BENCH_LANE) & bench_lane=$$!; \
-	run_lane $(CI_FLOW_LANE); wait $$bench_lane; \
+	run_lane $(CI_ECO_LANE) & eco_lane=$$!; \
+	run_lane $(CI_FLOW_LANE); wait $$bench_lane; wait $$eco_lane; \
 	failed=""; for step in $(CI_STEPS); do \
 	    case "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" in \
 	    PASS) ;; \
