@@ -498,6 +498,8 @@ own-checks:
 	printf 'own %-28s %s\n' design-figures $$result; \
 	if grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(OWN_LAYOUT)/reports/6_final_limits.rpt; then result=PASS; else result=FAIL; failed="$$failed slew"; fi; \
 	printf 'own %-28s %s\n' slew $$result; \
+	if $(MAKE) --no-print-directory eco-equiv > build/own_eco-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco-equiv"; fi; \
+	printf 'own %-28s %s\n' eco-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose
