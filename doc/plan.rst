@@ -244,6 +244,50 @@ Every unit holds the same registers in both (20,048 in all). Only the
 scheduler's RTL changed, and the other units differ in the mapping and Vt
 choice of unchanged logic, which the synthesis re-times as a whole.
 
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.0 lost the rows that the encoders abandoned in a frame when the
+next frame started during the redo, and reported a bit rate of 192 after a
+selection that admitted nothing (Panel-replay compressor specification,
+Scheduler, late frame and "A building list that no budget fits"). Both are
+mended as a functional ECO on release 1.0's routed database, so the outline,
+pins, placement and clock tree of the release stay as they are. The RTL
+under ``rtl/`` stays frozen, and ``eco/eco1_rtl.patch`` changes a copy of it
+in four files:
+
+* ``update_scheduler``: a late frame start keeps the active list for the
+  redo, and a new register ``list_silent`` hides its valid bits from the
+  encoders (port ``coded_rects``), which therefore code nothing in that
+  frame;
+* ``scheduler_rows``: the abandoned-row record clears when the redo reads
+  its last slot, or at a frame start on time, and no longer at every frame
+  start; the runs of a reported row go ahead of the redo's pieces;
+* ``scheduler_select``: a selection that admits nothing leaves a bit rate of
+  0;
+* ``replay_compressor``: the encoders take ``coded_rects``.
+
+Synthesis of the patched copy with the same script and settings gives
+90,281 cells against release 1.0's 90,177. The units move by up to 1% each,
+the unchanged ones too, because synthesis builds each unit anew, so the ECO
+does not take that netlist whole. ``scripts/eco_cones.py`` compares every
+register input, memory input and output port of the two netlists by
+simulation signatures and proofs, and finds 485 register inputs that now
+compute something else (the scheduler's and, through the valid bits, the
+encoders' group formers). Each gets the new netlist's cone, built from nets
+of the layout that already compute the same values. ECO 1's database edits
+add 441 cells and one register and sweep 330 gates that no longer drive
+anything. ``u_scheduler.list_silent`` joins scan chain 5 (now 1,524 flops) and hangs on a leaf
+net of the scheduler's clock gate.
+
+The stages that follow (``flow/eco1_*.tcl``) place the new cells with the
+107,718 others locked, route the 943 touched nets incrementally and repair
+setup, hold and slew on them, which adds 111 buffers. Against the release
+layout, ``scripts/eco_compare.py`` counts 552 cells added, 330 removed, none
+moved or resized, and 559 nets rerouted. The sign-off configuration
+``replay_compressor_eco1`` bounds these figures as its goals (run record
+"Run r9").
+
 Floorplan
 ---------
 
