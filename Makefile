@@ -155,6 +155,8 @@ ECO_DESIGN := eco/replay_compressor_eco1.json
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_START ?= $(CURDIR)/$(BUILD)/6_final.odb
 ECO_FROM := $(patsubst %/,%,$(dir $(ECO_START)))
+ECO_SETTINGS := flow/eco1_settings.tcl tools/eco_hooks.tcl
+export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 ECO_ENV = RESULTS_DIR=$(CURDIR)/$(ECO) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_FROM=$(ECO_FROM)
 
 .PHONY: eco-rtl eco-synth eco1 eco1-patch eco1-place eco1-route eco1-repair eco1-finish test-eco-rtl eco-patch-trial eco-scan test-eco-edits test-eco-scan
@@ -217,10 +219,10 @@ $(ECO)/1_synth.v $(ECO)/1_synth.sdc &: $(ECO)/.synth.stamp
 ECO_INPUTS := $(ECO_START) $(addprefix $(ECO_FROM)/,6_final.v 6_final.def reports/scan_chains.rpt)
 
 $(ECO)/.edits.stamp: $(ECO)/1_synth.v $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_FROM)/6_final.v $(ECO)/1_synth.v scripts/eco_cones.py $(SETTINGS))
+	$(call stamp,$(ECO_FROM)/6_final.v $(ECO)/1_synth.v scripts/eco_cones.py $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.patch.stamp: $(ECO)/eco1_edits.txt $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_START) $(ECO_FROM)/reports/scan_chains.rpt $(ECO)/eco1_edits.txt $(ECO)/1_synth.sdc \
-	    flow/eco1_patch.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+	    flow/eco1_patch.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
 
 $(ECO)/eco1_edits.txt: $(ECO)/.edits.stamp
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
@@ -254,17 +256,17 @@ $(ECO)/1_patch.odb: $(ECO)/.patch.stamp
 	$(ECO_ENV) $(PNR_RUN) flow/eco1_patch.tcl > $(ECO_LOGS)/1_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/1_patch.log; exit 1; }
 
 $(ECO)/.place.stamp: $(ECO)/1_patch.odb FORCE
-	$(call stamp,$(ECO)/1_patch.odb $(ECO)/1_synth.sdc flow/eco1_place.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+	$(call stamp,$(ECO)/1_patch.odb $(ECO)/1_synth.sdc flow/eco1_place.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.route.stamp: $(ECO)/2_place.odb FORCE
-	$(call stamp,$(ECO)/2_place.odb $(ECO)/1_synth.sdc flow/eco1_route.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+	$(call stamp,$(ECO)/2_place.odb $(ECO)/1_synth.sdc flow/eco1_route.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.repair.stamp: $(ECO)/3_route.odb FORCE
-	$(call stamp,$(ECO)/3_route.odb $(ECO)/1_synth.sdc flow/eco1_repair.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+	$(call stamp,$(ECO)/3_route.odb $(ECO)/1_synth.sdc flow/eco1_repair.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.finish.stamp: $(ECO)/4_repair.odb FORCE
-	$(call stamp,$(ECO)/4_repair.odb $(ECO)/1_synth.sdc flow/eco1_finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS))
+	$(call stamp,$(ECO)/4_repair.odb $(ECO)/1_synth.sdc flow/eco1_finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.final_limits.stamp: $(ECO)/6_final.def FORCE
-	$(call stamp,$(ECO)/6_final.def $(ECO)/1_synth.sdc flow/limits.tcl $(SETTINGS))
+	$(call stamp,$(ECO)/6_final.def $(ECO)/1_synth.sdc flow/limits.tcl $(SETTINGS) $(ECO_SETTINGS))
 $(ECO)/.gds.stamp: $(ECO)/6_final.def FORCE
-	$(call stamp,$(ECO)/6_final.def flow/gds.py $(SETTINGS))
+	$(call stamp,$(ECO)/6_final.def flow/gds.py $(SETTINGS) $(ECO_SETTINGS))
 
 $(ECO)/2_place.odb: $(ECO)/.place.stamp
 	$(ECO_ENV) $(PNR_RUN) flow/eco1_place.tcl > $(ECO_LOGS)/2_place.log 2>&1 || { tail -20 $(ECO_LOGS)/2_place.log; exit 1; }

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/eco1_settings.tcl
 source $::env(FLOW_DIR)/common.tcl
+source $::env(ECO_HOOKS)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

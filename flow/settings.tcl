@@ -176,12 +176,6 @@ set eco_rounds 3
 set eco_setup_margin_ps 5
 set eco_time_limit_s 1200
 
-# ECO 1
-# New cells are legalized among locked ones and may go this far from the
-# centre of what they connect to
-set eco1_max_displacement_um 20
-set eco1_rounds 3
-
 # GDS
 # The memories ship no layout and stay empty cells in the merge
 set cell_gds {}
