@@ -337,14 +337,17 @@ if {[llength $corners] > 1 && [llength [lsort -unique $digests]] == 1} {
 # PROVENANCE
 # The parasitics come from the sign-off run, which must have read this layout.
 set report [json::json2dict [slurp [dict get $options -report]]]
+# An ECO's run also reads the start layout of the same name, so any of the
+# files read may be this one.
 foreach file {6_final.def 6_final.gds} {
-    set recorded ""
+    set recorded {}
     dict for {name digest} [dict get $report inputs] {
-        if {[file tail $name] eq $file} { set recorded $digest }
+        if {[file tail $name] eq $file} { lappend recorded $digest }
     }
     set digest [lindex [exec sha256sum $layout/$file] 0]
-    result signoff/$file [expr {$recorded eq $digest}] \
-        [expr {$recorded eq "" ? "the sign-off run read no $file" : $recorded eq $digest ? "read by the sign-off run ([string range $digest 0 11])" : "the sign-off run read another $file"}]
+    set read [expr {$digest in $recorded}]
+    result signoff/$file $read \
+        [expr {![llength $recorded] ? "the sign-off run read no $file" : $read ? "read by the sign-off run ([string range $digest 0 11])" : "the sign-off run read another $file"}]
 }
 
 # PATHS
