@@ -374,7 +374,8 @@ frozen exceptions   the committed exceptions are the ECO's removed    none: a co
 
 The ECO's bad inputs are run by ``make test-eco-rtl`` (in CI), ``make
 test-eco-edits``, ``make test-eco-scan`` and ``make test-eco-equiv``. The
-last three were run once on the ECO of run r9 and failed as they must; they
+last three were run once, on an ECO layout byte for byte that of run r9, and
+failed as they must; they
 are not part of ``make signoff``, which runs the ECO's equivalence and scan
 shift on the good inputs only.
 
