@@ -12,6 +12,31 @@ Every figure below names the run that made it. Run r8 is the release run
 sign-off run and ``make handoff`` on it. The figures stand in
 tables so that they can be updated from the reports of the final run.
 
+Release 1.1 is ECO 1 on release 1.0's routed layout (runs r9 and r10). It
+keeps the outline, pins, power grid, macro places and clock tree; it adds
+552 cells and one register in the scheduler and removes 330 gates, so the
+figures of the tables below, which are r8's, hold for it except these, which
+moved:
+
+============================================= ============== ==============
+figure                                        r8 (1.0)       r9 (1.1)
+============================================= ============== ==============
+setup slack, every corner                     +52.2 ps       +44.7 ps
+hold slack, every corner                      +12.3 ps       +12.3 ps
+clk_core mean arrival, SS / TT / FF           298.0 / 222.6  298.1 / 222.7
+                                              / 180.7 ps     / 180.7 ps
+stand-alone SDC arrival, clk_core -max / -min 323.49 /       323.56 /
+                                              166.27 ps      166.40 ps
+stand-alone SDC arrival, clk_pix -max         120.55 ps      120.73 ps
+stand-alone SDC arrival, clk_cfg -max / -min  171.42 / 93.33 171.48 / 93.29
+idle-to-load standard-cell power              4.54%          4.55%
+placed cells                                  108,084        108,306
+============================================= ============== ==============
+
+The hand-off of release 1.1 (``make handoff`` on r9's layout, record "Run
+r9: hand-off reports") writes every view from the ECO's layout, and the
+stand-alone SDCs carry its clock arrivals.
+
 Outline and placement
 ---------------------
 
