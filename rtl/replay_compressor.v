@@ -250,7 +250,7 @@ module replay_compressor #(
         .wake_cycles                (wake_cycles),
         .full_update                (full_update),
         .frame_abort                (frame_abort),
-        .list_rects                 (list_rects),
+        .coded_rects                (list_rects),
         .list_rate                  (list_rate),
         .list_number                (list_number),
         .list_grant                 (list_grant),

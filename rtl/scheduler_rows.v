@@ -4,6 +4,7 @@ module scheduler_rows (
     input  wire         reset,
     input  wire         clear,
     input  wire         frame_start,
+    input  wire         record_clear,
     input  wire         row_accept,
     input  wire [5:0]   row_index,
     input  wire [29:0]  row_mask,
@@ -45,6 +46,10 @@ module scheduler_rows (
     end
 
     wire [4:0] run_c1 = run_after - 5'd1;
+
+    // A row of a late frame may be reported while the redo runs; its runs
+    // then go first and the redo waits.
+    wire runs_idle = !row_accept && work_mask == 30'd0;
 
     // ABANDONED ROWS
     reg [127:0] abandoned;   // bit 2r+h
@@ -91,10 +96,13 @@ module scheduler_rows (
     wire [4:0] redo_c0 = (match_c0 < half_lo) ? half_lo : match_c0;
     wire [4:0] redo_c1 = (match_c1 > half_hi) ? half_hi : match_c1;
 
-    // A redo only follows a frame start, which clears these bits, so they
-    // need neither the reset nor the clear.
+    // The record is kept through a late frame start for the redo that is
+    // still to come, and cleared once that redo has read it. A redo only
+    // follows a frame start, so the bits need neither the reset nor the clear.
+    wire redo_end = redo_active && redo_slot == 7'd127 && (redo_match == 8'd0 || (runs_idle && piece_free && redo_last));
+
     always @(posedge clk) begin
-        if (frame_start)
+        if (record_clear || redo_end)
             abandoned <= 128'd0;
         else begin
             if (abandon_accept_0)
@@ -136,7 +144,7 @@ module scheduler_rows (
                 redo_active <= 1'b1;
                 redo_slot <= 7'd0;
                 redo_done <= 8'd0;
-            end else if (redo_active) begin
+            end else if (redo_active && runs_idle) begin
                 if (redo_match == 8'd0 || (piece_free && redo_last)) begin
                     if (redo_match != 8'd0) begin
                         piece_valid <= 1'b1;

@@ -522,7 +522,7 @@ module scheduler_select (
 
                 default: begin
                     if (!piece_valid && list_idle) begin
-                        next_rate <= rate;
+                        next_rate <= (count != 4'd0) ? rate : 8'd0;
                         next_grant <= sample_grant;
                         if (count != 4'd0)
                             next_number <= next_number + 8'd1;

@@ -34,7 +34,7 @@ module update_scheduler (
     // SIGNATURES AND ACTIVE LIST
     output reg          full_update,
     output reg          frame_abort,
-    output reg  [183:0] list_rects,
+    output wire [183:0] coded_rects,
     output reg  [7:0]   list_rate,
     output reg  [7:0]   list_number,
     output reg  [15:0]  list_grant,
@@ -98,6 +98,13 @@ module update_scheduler (
     wire row_accept = row_valid && in_frame && !reset_seen;
     wire done_accept = frame_done && in_frame && !reset_seen;
     wire abandon_window = (in_frame || phase == P_ROWS || phase == P_DRAIN) && !frame_abort && !reset_seen;
+
+    // LATE FRAME
+    // A frame that starts before the end-of-frame work is done codes nothing,
+    // but the redo still reads the list that the ended frame coded, so that
+    // list stays and only its valid bits are hidden from the encoders.
+    reg  list_silent;
+    wire frame_on_time = phase == P_IDLE && !apply_geometry;
 
     // LATE LIST
     // A frame start clears the next list once it has been taken, so a list
@@ -201,23 +208,37 @@ module update_scheduler (
 
     // ACTIVE LIST
     // Rectangle fields are only read under their valid bits.
+    reg [183:0] list_rects;
+
     integer k;
     always @(posedge clk) begin
         if (reset) begin
             for (k = 0; k < 8; k = k + 1)
                 list_rects[23*k+22] <= 1'b0;
+            list_silent <= 1'b0;
             list_rate <= 8'd0;
             list_number <= 8'd0;
             list_grant <= 16'd0;
         end else if (frame_start_read) begin
-            // A frame that starts before the selection has finished codes
-            // nothing; the selection's list waits for the following frame.
-            list_rects <= (phase == P_IDLE && !apply_geometry) ? next_rects : 184'd0;
+            if (frame_on_time)
+                list_rects <= next_rects;
+            else if (apply_geometry)
+                for (k = 0; k < 8; k = k + 1)
+                    list_rects[23*k+22] <= 1'b0;
+            list_silent <= !frame_on_time && !apply_geometry;
             list_rate <= next_rate;
             list_number <= next_number;
             list_grant <= next_grant;
         end
     end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_coded
+            assign coded_rects[23*slot+22] = list_rects[23*slot+22] && !list_silent;
+            assign coded_rects[23*slot+21 -: 22] = list_rects[23*slot+21 -: 22];
+        end
+    endgenerate
 
     // ACTIVITY
     always @(posedge clk) begin
@@ -252,6 +273,7 @@ module update_scheduler (
         .reset            (reset),
         .clear            (reset_seen || apply_geometry),
         .frame_start      (frame_accept),
+        .record_clear     (frame_accept && frame_on_time),
         .row_accept       (row_accept),
         .row_index        (row_index),
         .row_mask         (row_mask),
