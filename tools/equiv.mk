@@ -7,7 +7,7 @@ EQUIV_NETLIST := $(BUILD)/3_place.v
 EQUIV_LIBS = $(shell $(SYNTH) -e 'source flow/settings.tcl' 'puts [join [concat $$cell_libs $$macro_libs]]' 2>/dev/null)
 EQUIV_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
-.PHONY: equiv eco-equiv
+.PHONY: equiv
 
 # The placement stage writes the netlist beside its database
 $(EQUIV_NETLIST): $(BUILD)/3_place.odb
@@ -35,27 +35,34 @@ endef
 equiv: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 	$(call equiv_check,$(EQUIV_DIR),$(EQUIV_NETLIST),$(BUILD)/1_synth.stages,$(RTL_FILES),design.json)
 
-# The ECO's final netlist against the patched RTL, with the hints of its own
-# synthesis. Clock trees, hold buffers and scan stay in the netlist.
-ECO_EQUIV_DIR := $(ECO)/equiv
+# The final netlist against the RTL, with the hints of its synthesis. Clock
+# trees, hold buffers, clock gates of the memories and scan stay in the
+# netlist.
+FINAL_EQUIV_DIR := $(BUILD)/equiv_final
 
-eco-equiv: $(ECO)/6_final.v $(ECO)/1_synth.v
-	$(call equiv_check,$(ECO_EQUIV_DIR),$(ECO)/6_final.v,$(ECO)/1_synth.stages,$(ECO_RTL_FILES),$(ECO_DESIGN))
+final-equiv: $(BUILD)/6_final.v $(BUILD)/1_synth.v
+	$(call equiv_check,$(FINAL_EQUIV_DIR),$(BUILD)/6_final.v,$(BUILD)/1_synth.stages,$(RTL_FILES),design.json)
 
-# The release netlist lacks the change, so against the patched RTL it must
-# fail with points that differ. The checker gives exit 2 there, since its
-# runs show the registers apart but no port shows it.
-ECO_EQUIV_BAD_DIR := $(ECO)/equiv_release
+# A final netlist with one gate of the scheduler turned from AND to OR must
+# fail with points that differ.
+FINAL_EQUIV_BAD := $(BUILD)/equiv_bad
+FINAL_EQUIV_BAD_NETLIST := $(FINAL_EQUIV_BAD)/6_final_bad.v
 
-.PHONY: eco-equiv-release test-eco-equiv
+.PHONY: final-equiv final-equiv-bad test-final-equiv
 
-eco-equiv-release: $(ECO)/1_synth.v
-	$(call equiv_check,$(ECO_EQUIV_BAD_DIR),$(patsubst $(CURDIR)/%,%,$(ECO_FROM))/6_final.v,$(ECO)/1_synth.stages,$(ECO_RTL_FILES),$(ECO_DESIGN))
+$(FINAL_EQUIV_BAD_NETLIST): $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	awk '!done && /^ *AND2x2_ASAP7_75t_[RLS]+ .*u_scheduler/ { sub(/AND2x2/, "OR2x2"); done = 1; print > "/dev/stderr" } { print }' \
+	    $< > $@
+	@cmp -s $< $@ && { echo "no gate was changed"; rm -f $@; exit 1; } || true
 
-test-eco-equiv: $(ECO)/1_synth.v
-	@if $(MAKE) --no-print-directory eco-equiv-release > $(ECO_LOGS)/equiv_release.log 2>&1; then \
-	    echo "the release netlist passed against the patched RTL"; exit 1; fi
-	@grep -h 'Verdict' $(ECO_EQUIV_BAD_DIR)/run.log || { tail -5 $(ECO_LOGS)/equiv_release.log; exit 1; }
-	@grep -h 'points that differ' $(ECO_EQUIV_BAD_DIR)/run.log \
-	    || { echo "the release netlist failed without points that differ"; exit 1; }
-	@echo "ECO equivalence: the release netlist fails against the patched RTL"
+final-equiv-bad: $(FINAL_EQUIV_BAD_NETLIST) $(BUILD)/1_synth.v
+	$(call equiv_check,$(FINAL_EQUIV_BAD)/run,$(FINAL_EQUIV_BAD_NETLIST),$(BUILD)/1_synth.stages,$(RTL_FILES),design.json)
+
+test-final-equiv: $(FINAL_EQUIV_BAD_NETLIST) $(BUILD)/1_synth.v
+	@if $(MAKE) --no-print-directory final-equiv-bad > $(FINAL_EQUIV_BAD)/check.log 2>&1; then \
+	    echo "the netlist with a changed gate passed against the RTL"; exit 1; fi
+	@grep -h 'Verdict' $(FINAL_EQUIV_BAD)/run/run.log || { tail -5 $(FINAL_EQUIV_BAD)/check.log; exit 1; }
+	@grep -h 'points that differ' $(FINAL_EQUIV_BAD)/run/run.log \
+	    || { echo "the changed netlist failed without points that differ"; exit 1; }
+	@echo "final equivalence: a netlist with one changed gate fails against the RTL"
