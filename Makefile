@@ -142,201 +142,6 @@ final-limits: $(BUILD)/6_final_limits.txt
 gds: $(BUILD)/6_final.gds
 layout: gds final-limits layout-image
 
-# ECO 1
-# A functional change of the frozen RTL, laid into the routed database of the
-# release. The patch applies to a copy of rtl/, which stays as it is. The
-# release layout is named by its absolute path, so make takes it as it stands
-# and never reaches its stamps, which would rebuild it.
-ECO := build/eco1
-ECO_LOGS := $(ECO)/logs
-ECO_REPORTS := $(ECO)/reports
-ECO_PATCH := eco/eco1_rtl.patch
-ECO_DESIGN := eco/replay_compressor_eco1.json
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_START ?= $(CURDIR)/$(BUILD)/6_final.odb
-ECO_FROM := $(patsubst %/,%,$(dir $(ECO_START)))
-ECO_SETTINGS := flow/eco1_settings.tcl tools/eco_hooks.tcl
-export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
-ECO_ENV = RESULTS_DIR=$(CURDIR)/$(ECO) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) ECO_FROM=$(ECO_FROM)
-
-.PHONY: eco-rtl eco-synth eco1 eco1-patch eco1-place eco1-route eco1-repair eco1-finish test-eco-rtl eco-patch-trial eco-scan test-eco-edits test-eco-scan
-
-$(ECO)/.rtl.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*)) $(ECO_PATCH))
-$(ECO)/.synth.stamp: $(ECO_RTL_FILES) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS),$(ECO_RTL_FILES))
-
-# The patch is made with diff -ru from folders a/rtl and b/rtl. A hunk that
-# needs fuzz is refused, and so is a file that synthesis does not read.
-# $(call apply_patch,folder,patch)
-define apply_patch
-	rm -rf $(1)/rtl
-	mkdir -p $(1) && cp -r rtl $(1)/rtl
-	patch -d $(1) -p1 -F0 --batch --no-backup-if-mismatch -i $(CURDIR)/$(2) > $(1)/patch.log 2>&1 \
-	    || { cat $(1)/patch.log; rm -rf $(1)/rtl; exit 1; }
-	@if grep -i 'fuzz\|reject\|ignoring\|malformed' $(1)/patch.log; then rm -rf $(1)/rtl; exit 1; fi
-	@for file in $$(sed -n 's/^patching file //p' $(1)/patch.log); do \
-	    case " $(patsubst $(ECO)/%,%,$(ECO_RTL_FILES)) " in *" $$file "*) ;; \
-	    *) echo "the patch changes $$file, which is not in $(ECO_DESIGN)"; rm -rf $(1)/rtl; exit 1 ;; esac; \
-	done
-	@test -n "$$(sed -n 's/^patching file //p' $(1)/patch.log)" || { echo "the patch changed no file"; exit 1; }
-	@sed -n 's/^patching file /patched /p' $(1)/patch.log
-endef
-
-$(ECO_RTL_FILES) &: $(ECO)/.rtl.stamp
-	$(call apply_patch,$(ECO),$(ECO_PATCH))
-
-# A hunk whose first line of context differs must be refused, and so must a
-# patch that adds a file which synthesis does not read
-ECO_PATCH_TESTS := build/tests/eco_rtl
-
-test-eco-rtl:
-	@rm -rf $(ECO_PATCH_TESTS); mkdir -p $(ECO_PATCH_TESTS)
-	awk '/^@@/ && !hunk { hunk = 1; print; next } hunk == 1 && /^ / { print " // context that moved"; hunk = 2; next } { print }' \
-	    $(ECO_PATCH) > $(ECO_PATCH_TESTS)/fuzz.patch
-	@if $(MAKE) --no-print-directory eco-patch-trial ECO_TRIAL=$(ECO_PATCH_TESTS)/fuzz ECO_TRIAL_PATCH=$(ECO_PATCH_TESTS)/fuzz.patch \
-	    > $(ECO_PATCH_TESTS)/fuzz.log 2>&1; then echo "a hunk that needs fuzz was applied"; exit 1; fi
-	@grep -m 1 'FAILED' $(ECO_PATCH_TESTS)/fuzz.log
-	@{ cat $(ECO_PATCH); printf -- '--- a/rtl/spare_logic.v\n+++ b/rtl/spare_logic.v\n@@ -0,0 +1 @@\n+module spare_logic; endmodule\n'; } \
-	    > $(ECO_PATCH_TESTS)/extra.patch
-	@if $(MAKE) --no-print-directory eco-patch-trial ECO_TRIAL=$(ECO_PATCH_TESTS)/extra ECO_TRIAL_PATCH=$(ECO_PATCH_TESTS)/extra.patch \
-	    > $(ECO_PATCH_TESTS)/extra.log 2>&1; then echo "a patch of a file outside the design was applied"; exit 1; fi
-	@grep -m 1 'not in $(ECO_DESIGN)' $(ECO_PATCH_TESTS)/extra.log
-	@echo "patch check: fuzz and files outside the design are refused"
-
-eco-patch-trial:
-	$(call apply_patch,$(ECO_TRIAL),$(ECO_TRIAL_PATCH))
-
-$(ECO)/1_synth.v $(ECO)/1_synth.sdc &: $(ECO)/.synth.stamp
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(SDC) $(ECO)/1_synth.sdc
-	$(ECO_ENV) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
-	    $(SYNTH_RUN) > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
-
-# The edits are worked out from the release netlist, which matches its
-# database, and the new synthesis. Each is proved in ABC, endpoint by
-# endpoint with the registers paired by name.
-ECO_INPUTS := $(ECO_START) $(addprefix $(ECO_FROM)/,6_final.v 6_final.def reports/scan_chains.rpt)
-
-$(ECO)/.edits.stamp: $(ECO)/1_synth.v $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_FROM)/6_final.v $(ECO)/1_synth.v scripts/eco_cones.py $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.patch.stamp: $(ECO)/eco1_edits.txt $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_START) $(ECO_FROM)/reports/scan_chains.rpt $(ECO)/eco1_edits.txt $(ECO)/1_synth.sdc \
-	    flow/eco1_patch.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
-
-$(ECO)/eco1_edits.txt: $(ECO)/.edits.stamp
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	python3 scripts/eco_cones.py --layout $(ECO_FROM)/6_final.v --netlist $(ECO)/1_synth.v --settings flow/settings.tcl \
-	    --constant scan_en=0 --ignore-port 'scan_out\[[0-9]+\]' --prefix eco1 --work $(ECO)/cones \
-	    --edits $@.new --report $(ECO_REPORTS)/eco1_cones.rpt > $(ECO_LOGS)/eco1_edits.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco1_edits.log; rm -f $@.new; exit 1; }
-	mv $@.new $@
-
-# The edit list is proved again on its own, and the same list with the
-# inputs of two registers crossed must fail
-ECO_CHECK = python3 scripts/eco_cones.py --layout $(ECO_FROM)/6_final.v --netlist $(ECO)/1_synth.v \
-    --settings flow/settings.tcl --constant scan_en=0 --ignore-port 'scan_out\[[0-9]+\]'
-
-test-eco-edits: $(ECO)/eco1_edits.txt
-	@mkdir -p $(ECO)/tests
-	$(ECO_CHECK) --work $(ECO)/tests/good --check $< > $(ECO)/tests/good.log 2>&1 || { tail -5 $(ECO)/tests/good.log; exit 1; }
-	@grep '^EDITS PASS' $(ECO)/tests/good.log
-	awk 'BEGIN { n = 0 } $$1 == "flop" { added[$$2] = 1 } \
-	    $$1 == "connect" && $$3 == "D" && $$2 ~ /\$$_/ && !($$2 in added) && n < 2 && $$4 != net[0] { line[n] = NR; net[n++] = $$4 } \
-	    { text[NR] = $$0 } \
-	    END { if (n < 2) exit 1; for (i = 1; i <= NR; i++) { if (i == line[0]) { split(text[i], f); print f[1], f[2], f[3], net[1] } \
-	    else if (i == line[1]) { split(text[i], f); print f[1], f[2], f[3], net[0] } else print text[i] } }' $< > $(ECO)/tests/crossed.txt
-	@if $(ECO_CHECK) --work $(ECO)/tests/crossed --check $(ECO)/tests/crossed.txt > $(ECO)/tests/crossed.log 2>&1; then \
-	    echo "edits with two register inputs crossed were proved"; exit 1; fi
-	@grep -c '^not proved' $(ECO)/tests/crossed.log | sed 's/^/endpoints not proved with two inputs crossed: /'
-	@grep -q '^EDITS FAIL' $(ECO)/tests/crossed.log
-	@echo "edit check: the edits are proved, crossed inputs fail"
-
-$(ECO)/1_patch.odb: $(ECO)/.patch.stamp
-	$(ECO_ENV) $(PNR_RUN) flow/eco1_patch.tcl > $(ECO_LOGS)/1_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/1_patch.log; exit 1; }
-
-$(ECO)/.place.stamp: $(ECO)/1_patch.odb FORCE
-	$(call stamp,$(ECO)/1_patch.odb $(ECO)/1_synth.sdc flow/eco1_place.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.route.stamp: $(ECO)/2_place.odb FORCE
-	$(call stamp,$(ECO)/2_place.odb $(ECO)/1_synth.sdc flow/eco1_route.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.repair.stamp: $(ECO)/3_route.odb FORCE
-	$(call stamp,$(ECO)/3_route.odb $(ECO)/1_synth.sdc flow/eco1_repair.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.finish.stamp: $(ECO)/4_repair.odb FORCE
-	$(call stamp,$(ECO)/4_repair.odb $(ECO)/1_synth.sdc flow/eco1_finish.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.final_limits.stamp: $(ECO)/6_final.def FORCE
-	$(call stamp,$(ECO)/6_final.def $(ECO)/1_synth.sdc flow/limits.tcl $(SETTINGS) $(ECO_SETTINGS))
-$(ECO)/.gds.stamp: $(ECO)/6_final.def FORCE
-	$(call stamp,$(ECO)/6_final.def flow/gds.py $(SETTINGS) $(ECO_SETTINGS))
-
-$(ECO)/2_place.odb: $(ECO)/.place.stamp
-	$(ECO_ENV) $(PNR_RUN) flow/eco1_place.tcl > $(ECO_LOGS)/2_place.log 2>&1 || { tail -20 $(ECO_LOGS)/2_place.log; exit 1; }
-
-$(ECO)/3_route.odb: $(ECO)/.route.stamp
-	$(ECO_ENV) $(PNR_RUN) flow/eco1_route.tcl > $(ECO_LOGS)/3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/3_route.log; exit 1; }
-
-$(ECO)/4_repair.odb: $(ECO)/.repair.stamp
-	$(ECO_ENV) $(PNR_RUN) flow/eco1_repair.tcl > $(ECO_LOGS)/4_repair.log 2>&1 || { tail -20 $(ECO_LOGS)/4_repair.log; exit 1; }
-
-$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v &: $(ECO)/.finish.stamp
-	$(ECO_ENV) $(PNR_RUN) flow/eco1_finish.tcl > $(ECO_LOGS)/6_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/6_finish.log; exit 1; }
-
-# The final layout is judged on slew in sign-off's timer, as the release was
-$(ECO)/6_final_limits.txt: $(ECO)/.final_limits.stamp
-	$(ECO_ENV) LIMITS_STAGE=6_final $(VIEW_RUN) flow/limits.tcl > $(ECO_LOGS)/6_final_limits.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/6_final_limits.log; exit 1; }
-	@grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(ECO_REPORTS)/6_final_limits.rpt \
-	    || { cat $(ECO_REPORTS)/6_final_limits.rpt; rm -f $@; exit 1; }
-
-$(ECO)/6_final.gds: $(ECO)/.gds.stamp
-	$(GDS_RUN) flow/gds.py -rd def_file=$(ECO)/6_final.def -rd gds_file=$@ \
-	    > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }
-
-# The ECO's figures: what changed against the release layout, then the
-# final layout's own checks
-$(ECO_REPORTS)/eco1.rpt: $(ECO)/6_final.def $(ECO)/6_final.gds $(ECO)/6_final_limits.txt scripts/eco_compare.py
-	python3 scripts/eco_compare.py --start $(ECO_FROM)/6_final.def --final $(ECO)/6_final.def \
-	    --report $(ECO_REPORTS)/eco1_changes.rpt > $(ECO_LOGS)/eco1_compare.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco1_compare.log; exit 1; }
-	@{ echo "# ECO 1 on $(ECO_START)"; echo; \
-	    echo "## netlist edits"; grep -v '^changed\|^added' $(ECO_REPORTS)/eco1_cones.rpt; \
-	    grep -v '^swept' $(ECO_REPORTS)/eco1_patch.rpt; echo; \
-	    echo "## changes against the release layout"; grep -v '^cell \|^net ' $(ECO_REPORTS)/eco1_changes.rpt; echo; \
-	    echo "## placement and routing"; cat $(ECO_REPORTS)/eco1_place.rpt $(ECO_REPORTS)/eco1_route.rpt; \
-	    grep '^before\|^after\|^worst\|^slew\|^nothing\|^cells added\|^router' $(ECO_REPORTS)/eco1_repair.rpt; echo; \
-	    echo "## final layout"; cat $(ECO_REPORTS)/eco1_final.rpt; echo; \
-	    echo "## slew in sign-off's timer"; cat $(ECO_REPORTS)/6_final_limits.rpt; echo; \
-	    echo "## scan chains"; cat $(ECO_REPORTS)/scan_chains.rpt; } > $@.new
-	@mv $@.new $@
-	@head -3 $(ECO_REPORTS)/eco1_changes.rpt
-
-# Scan shift through the final netlist, with the chain report of the ECO
-eco-scan: $(ECO)/6_final.v
-	$(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(ECO)/6_final.v \
-	    SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt SCAN_DIR=$(ECO)/figures/scan figure-scan
-
-# The release's chain report must fail on the final netlist, since the
-# chain that took the new flop is one stage longer
-test-eco-scan: $(ECO)/6_final.v
-	@if $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(ECO)/6_final.v \
-	    SCAN_REPORT=$(ECO_FROM)/reports/scan_chains.rpt SCAN_DIR=$(ECO)/figures/scan_release figure-scan \
-	    > $(ECO_LOGS)/scan_release.log 2>&1; then echo "the release's chain report passed on the ECO's netlist"; exit 1; fi
-	@grep 'MISMATCH' $(ECO_LOGS)/scan_release.log
-	@grep -q '^SCAN FAIL' $(ECO_LOGS)/scan_release.log
-	@echo "scan check: the release's chain report fails on the ECO's netlist"
-
-# Inputs that the ECO reads and never builds
-$(ECO_INPUTS):
-	@echo "no release layout file $@: ECO_START names the routed database, beside its DEF, netlist and reports"; exit 1
-
-eco-rtl: $(ECO_RTL_FILES)
-eco-synth: $(ECO)/1_synth.v
-eco1-patch: $(ECO)/1_patch.odb
-eco1-place: $(ECO)/2_place.odb
-eco1-route: $(ECO)/3_route.odb
-eco1-repair: $(ECO)/4_repair.odb
-eco1-finish: $(ECO)/6_final.def
-eco1: $(ECO_REPORTS)/eco1.rpt
-
 # FEED POINTS
 # The floorplan's grid script lists the feed points on its own M9 straps; the
 # sign-off configuration includes a committed copy of that list, which
@@ -421,72 +226,26 @@ clean-flow:
 model:
 	python3 model/generate_cases.py --out tests/cases
 
-# RELEASE DATABASE
-# The frozen RTL and layout scripts must rebuild release 1.0's final DEF and
-# netlist exactly, since the ECO starts from that database.
-RELEASE_DIGESTS := eco/release_1.0.sha256
-
-.PHONY: check-release
-check-release: $(BUILD)/6_final.def $(BUILD)/6_final.v
-	@sha256sum -c $(RELEASE_DIGESTS) || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
-
-# FROZEN LAYOUT
-# The ECO's sign-off configuration takes the cells that the ECO removes and
-# the flops that it adds as the exceptions of the frozen placement and clock
-# tree. make eco-frozen writes them from the ECO's change report, and
-# check-eco-frozen holds the committed file to the ECO just made.
-ECO_FROZEN := signoff/$(DESIGN)_eco1.frozen.toml
-ECO_FROZEN_HEADER := \# Generated by make eco-frozen from the ECO's change report; change the ECO, not this file.
-ECO_FROZEN_REASON := ECO 1 removes the dead gates of the changed cones and adds the late-frame register u_scheduler.list_silent, clocked from a leaf of the scheduler gate
-
-define eco_frozen_table
-{ echo "$(ECO_FROZEN_HEADER)"; echo "[frozen]"; \
-    echo "start = 'build/replay_compressor/6_final.def'"; \
-    echo "keep = ['ports', 'pins', 'pin_order', 'outline', 'placement', 'clock_tree']"; \
-    echo "reason = '$(ECO_FROZEN_REASON)'"; \
-    echo "except = ["; \
-    awk '$$1 == "cell" && ($$2 == "removed" || ($$2 == "added" && $$4 ~ /^S?DFF|^SDF/)) { printf "    '"'"'%s'"'"',\n", $$3 }' \
-        $(ECO_REPORTS)/eco1_changes.rpt; \
-    echo "]"; } > $(1)
-endef
-
-.PHONY: eco-frozen check-eco-frozen
-eco-frozen: $(ECO_REPORTS)/eco1.rpt
-	$(call eco_frozen_table,$(ECO_FROZEN))
-
-check-eco-frozen: $(ECO_REPORTS)/eco1.rpt
-	@$(call eco_frozen_table,$(ECO)/frozen.expected)
-	@diff -u $(ECO_FROZEN) $(ECO)/frozen.expected \
-	    || { echo "$(ECO_FROZEN) differs from the ECO's changes; run make eco-frozen"; exit 1; }
-	@echo "frozen exceptions: $(ECO_FROZEN) holds the ECO's $$(grep -c "^    '" $(ECO_FROZEN)) removed and added cells"
-
 # SIGNOFF
-# The whole sign-off from a clean build: release 1.0's layout, held to its
-# digests, ECO 1 on its routed database, the sign-off command on the ECO's
-# configuration, then the project's own checks on the ECO's final layout and
-# netlist. signoff-base runs the command on release 1.0's configuration.
-SIGNOFF_NAME := $(DESIGN)_eco1
+# The whole sign-off from a clean build: the layout, the sign-off command on
+# it, then the project's own checks on the final layout and netlist.
+SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
-OWN_LAYOUT := $(ECO)
+OWN_LAYOUT := $(BUILD)
 OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power \
               test-figure-wake test-figure-wake-root-enable test-figure-scan test-figure-xcheck \
               test-figure-trunk
-OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=$(ECO_DESIGN) \
+OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json \
            TRUNK_DEF=$(OWN_LAYOUT)/6_final.def TRUNK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
            POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
            SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run signoff-base own-checks
+.PHONY: signoff signoff-run own-checks
 signoff: layout
-	$(MAKE) --no-print-directory check-release
-	$(MAKE) --no-print-directory eco1 check-eco-frozen
 	$(MAKE) --no-print-directory signoff-run own-checks
 
 signoff-run:
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record
-
-signoff-base:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -500,8 +259,8 @@ own-checks:
 	printf 'own %-28s %s\n' design-figures $$result; \
 	if grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(OWN_LAYOUT)/reports/6_final_limits.rpt; then result=PASS; else result=FAIL; failed="$$failed slew"; fi; \
 	printf 'own %-28s %s\n' slew $$result; \
-	if $(MAKE) --no-print-directory eco-equiv > build/own_eco-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco-equiv"; fi; \
-	printf 'own %-28s %s\n' eco-equiv $$result; \
+	if $(MAKE) --no-print-directory final-equiv > build/own_final-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed final-equiv"; fi; \
+	printf 'own %-28s %s\n' final-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose
@@ -557,13 +316,12 @@ test-encoder-count:
 FORCE:
 
 # HAND-OFF
-# Views and figures of one final layout for chip integration, by default
-# ECO 1's, the design that ships. The GDS,
+# Views and figures of one final layout for chip integration. The GDS,
 # netlist and DEF come from the folder of HANDOFF_LAYOUT, and the parasitics
 # from the sign-off run on that layout. The layout is named by its absolute
 # path, so make takes it as it stands and never reaches the layout's stamps,
 # which would rebuild it for another THREADS.
-HANDOFF_LAYOUT ?= $(CURDIR)/$(ECO)/6_final.odb
+HANDOFF_LAYOUT ?= $(CURDIR)/$(BUILD)/6_final.odb
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
@@ -713,7 +471,7 @@ $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $
 	@grep -q '^VIEWS \(PASS\|FAIL\)$$' $@.new || { cat $@.new; rm -f $@.new; echo "the views check gave no verdict"; exit 1; }
 	@mv $@.new $@; grep '^MISS' $@ || true
 
-HANDOFF_DESIGN ?= $(ECO_DESIGN)
+HANDOFF_DESIGN ?= design.json
 HANDOFF_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HANDOFF_DESIGN)"))["files"]))')
 HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures DESIGN_JSON=$(HANDOFF_DESIGN) \
     TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
@@ -798,13 +556,12 @@ CI_FIGURE_THREADS := 2
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
 CI_BENCH_LANE := bench
-CI_ECO_LANE := eco-bench
-CI_FLOW_LANE := test-encoder-count test-gds-check test-eco-rtl place check-floorplan test-floorplan-check \
+CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
                 design-figures test-design-figures
-CI_STEPS := $(CI_BENCH_LANE) $(CI_ECO_LANE) $(CI_FLOW_LANE)
+CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_AFTER_PLACE := check-floorplan check-power-sources test-power-sources equiv early \
                   figure-scan test-figure-scan \
                   design-figures test-design-figures
@@ -814,15 +571,10 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench eco-bench early ci ci-tools
+.PHONY: bench early ci ci-tools
 
-# Release 1.0's RTL is OPEN on the two cases that ECO 1 fixes; the ECO's
-# configuration runs the same checks on the patched copy.
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
-
-eco-bench: eco-rtl
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
@@ -847,8 +599,7 @@ ci:
 	}; \
 	run_lane() { for step in "$$@"; do run_step $$step; done; }; \
 	run_lane $(CI_BENCH_LANE) & bench_lane=$$!; \
-	run_lane $(CI_ECO_LANE) & eco_lane=$$!; \
-	run_lane $(CI_FLOW_LANE); wait $$bench_lane; wait $$eco_lane; \
+	run_lane $(CI_FLOW_LANE); wait $$bench_lane; \
 	failed=""; for step in $(CI_STEPS); do \
 	    case "$$(cat $(CI_LOGS)/$$step.result 2>/dev/null)" in \
 	    PASS) ;; \
