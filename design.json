@@ -66,10 +66,10 @@
       "+test=basic",
       "+test=many_regions",
       "+test=narrow_grant",
-      "+test=backpressure",
+      "+test=backpressure+reset_redo",
       "+test=pending_idle",
       "+test=grant_change",
-      "+test=late_abandon",
+      "+test=late_abandon+late_row_redo",
       "+test=unfit_list",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",

@@ -138,7 +138,7 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - high
      - Frames with a blanking of a few cycles after a late frame: the late frame's own end (row runs, abandon window, redo) makes the next frame late too, and the waiting list is never coded while such blankings follow.
      - The specification states that a late frame's end takes a few hundred core cycles, so within the 10 us blanking the next frame is never late, and that the list is coded after the first blanking longer than that work. No change of logic.
-     - late_abandon and grant_change (one late frame each); two late frames in a row are not run
+     - late_abandon and grant_change (one late frame each). Two late frames in a row cannot occur in a stream that keeps the 10 us blanking, since a late frame's own end-of-frame work takes a few hundred core cycles (197 in late_abandon, run b5); the model refuses two short blankings in a row
    * - L2
      - high
      - A full-width change repeated in every frame at a budget below one row: the same first columns of row 0 are admitted each frame and row 1 is never sent, against the bound of ``N + 1`` frames.
@@ -148,7 +148,7 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - medium
      - A row of the late frame reported during the redo or the selection, and a frame end that arrives while the previous frame's work runs, had no stated outcome.
      - The specification states both: the row's runs are inserted ahead of the pieces still to come (merges then depend on timing, no tile is lost), and such a frame end starts no work of its own.
-     - none; the model refuses changes in a late frame
+     - late_row_redo (run b5): the late frame's row is reported 90 core cycles into a redo with no pieces and joins the waiting list. A late row between two redo pieces is not run, since no case that the model accepts puts it there
    * - L4
      - medium
      - ``P_line`` and ``P_frame`` of a selection that runs into a late frame: a late ``sof`` read would restart the line period and shorten the frame period.
@@ -163,7 +163,7 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - medium
      - A pixel or transport reset during the end-of-frame work: whether the redo and selection go on was not stated.
      - Such a reset stops the work; a list whose selection has not finished is dropped and one already selected still waits. A transport reset inside the abandon window while an encoder finishes its last line is not covered.
-     - reset_pix and reset_tl strike in mid-frame only; a reset during the redo is not run
+     - reset_redo (run b5): a pixel reset and a transport reset, each seen about 70 core cycles into the redo, after its pieces and before the selection. A reset between two redo pieces is not run
    * - L7
      - medium
      - A rectangle of the coded list that crosses an abandoned row but lies in the other half gave an inverted redo rectangle by the text.

@@ -26,6 +26,11 @@ RESET_BLANK = 9520  # 20.0 us, for a reset in the blanking
 OVERRUN_BLANK = 60  # 0.13 us from the last kept word to the next frame, inside the end-of-frame work
 # 53 ns, so that the next frame starts within the 64-cycle abandon window, before the redo
 LATE_BLANK = 25
+# 50.5 ns, the least that the late-frame rule allows, in whole clk_pix cycles
+LATE_ROW_BLANK = 24
+# The second line below the window of narrow(), which starts 85 clk_pix cycles after the
+# last kept word
+REDO_LINE = 129
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
@@ -101,12 +106,12 @@ def rewrite(settings, grant, frame, line):
 
 
 def make_case(name, settings, frames, versions, grant, writes=None, events=None, seed=0x5EED0001,
-              status_checks=False):
+              status_checks=False, early_rows=None):
     if settings["frame_blank"] < FRAME_BLANK:
         raise ModelError(f"{name}: frame blanking shorter than 10 us")
     all_writes = setup_writes(settings, grant) + (writes or [])
     return Case(name=name, seed=seed, frames=frames, versions=versions, writes=all_writes,
-                events=events or [], status_checks=status_checks, **settings)
+                events=events or [], status_checks=status_checks, early_rows=early_rows, **settings)
 
 
 # RUNS
@@ -255,6 +260,44 @@ def late_abandon():
     return make_case("late_abandon", settings, 6, versions, 3000, events=events, status_checks=True)
 
 
+def late_row_redo():
+    # One tile column a half, 64 pixels wide, and one tile row of two lines with no blank, so
+    # that a row is reported 63 clk_pix cycles after its first word. Frame 3 starts 24 cycles
+    # after the last kept word of frame 2, so its row comes 87 cycles (183 ns) after that word,
+    # past the 64-cycle abandon window and within the redo. Nothing is abandoned, frame 2
+    # changes only half 0 and frame 3 only half 1, so the late row's run takes a free slot
+    # wherever it comes and no merge hangs on timing. The run joins the selection after frame
+    # 2, and frame 4 codes both tiles as list 3.
+    # GRANT 8970 gives B_line = 4,485 bits, which fits two tiles and two segments at 128 and
+    # not at 129, so the bit rate stays the same if the budgets take the late frame's start.
+    settings = stream(64, 2, 0, lines_after=4)
+    changes = {1: [(0, 0, 0)], 2: [(0, 0, 0)], 3: [(1, 0, 0)]}
+    versions = sequence(6, base_versions(15), changes)
+    events = [(2, IN_BLANK, EVENT_SHORT_BLANK, LATE_ROW_BLANK)]
+    return make_case("late_row_redo", settings, 6, versions, 8970, events=events, status_checks=True,
+                     early_rows={3: 1})
+
+
+def reset_redo():
+    # Frames 2 and 4 code with tl_ready low throughout, so every row of their lists is
+    # abandoned. A pixel reset in frame 2 and a transport reset in frame 4 strike at line 129,
+    # 85 clk_pix cycles (179 ns) after the last kept word, while the redo runs. Neither frame
+    # may then leave a list, although both changed a tile, so frames 3 and 5 code nothing and
+    # are full updates, which frames 4 and 6 code.
+    settings = narrow(frame_blank=RESET_BLANK)
+    changes = {1: [(0, 0, 0), (1, 1, 0)], 2: [(0, 1, 0)], 4: [(1, 0, 0)]}
+    versions = sequence(7, base_versions(16), changes)
+    events = [
+        (2, 0, EVENT_TL_LOW, 0),
+        (2, REDO_LINE, EVENT_PIX_RESET, 0),
+        (2, REDO_LINE + 1, EVENT_TL_HIGH, 0),
+        (4, 0, EVENT_TL_LOW, 0),
+        (4, REDO_LINE, EVENT_TL_RESET, 0),
+        (4, REDO_LINE + 1, EVENT_TL_HIGH, 0),
+    ]
+    return make_case("reset_redo", settings, 7, versions, 3000, events=events)
+
+
 def unfit_list():
     # GRANT 1000 gives B_line = 2,000 bits, below one tile column and one segment, so frames 0
     # to 2 admit nothing and the full update waits, one frame older each time. GRANT 3000,
@@ -347,7 +390,8 @@ def reset_random():
 
 
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
-        late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random]
+        late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
+        reset_redo]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -427,6 +471,37 @@ def late_abandon_shown(run):
             and run.selections[frame + 1]["skipped"] and bound_holds(run))
 
 
+def late_row_redo_shown(run):
+    if len(run.short_blanks) != 1:
+        return False
+    frame = next(iter(run.short_blanks))
+    ended = next(s for s in run.selections if s["frame"] == frame)
+    late_tiles = {(g, row) for row, mask in enumerate(ended["early_masks"])
+                  for g in range(2 * MAX_COLUMNS) if mask >> g & 1}
+    coded = [r for r in run.lists if r["frame"] == frame + 2 and r["waited"]]
+    return (late_tiles and len(coded) == 1 and coded[0]["list"].number == ended["number"]
+            and late_tiles | dirty_tiles(ended) <= list_tiles(coded[0])
+            and not any(r["frame"] == frame + 1 for r in run.lists)
+            and run.selections[frame + 1]["skipped"] and not any(r["abandoned"] for r in run.lists))
+
+
+def reset_redo_shown(run):
+    case = run.case
+    struck = [(f, line, kind) for f, line, kind, _ in case.events if kind in (EVENT_PIX_RESET, EVENT_TL_RESET)]
+    if sorted(kind for _, _, kind in struck) != [EVENT_PIX_RESET, EVENT_TL_RESET]:
+        return False
+    for frame, line, _ in struck:
+        record = next((r for r in run.lists if r["frame"] == frame), None)
+        after = next((r for r in run.lists if r["frame"] == frame + 2), None)
+        if (line < case.window_y + case.height or record is None or record["cut_from"] != 0
+                or any(s["frame"] == frame for s in run.selections)
+                or any(r["frame"] == frame + 1 for r in run.lists)
+                or not next(s for s in run.selections if s["frame"] == frame + 1)["full_update"]
+                or after is None):
+            return False
+    return True
+
+
 def unfit_list_shown(run):
     unfit = run.selections[:3]
     ages = [max(age for _, age in s["remainder"]) for s in unfit if s["remainder"]]
@@ -455,6 +530,8 @@ PURPOSE = {
     and not any(r["frame"] == late_lists(run)[0]["frame"] - 1 for r in run.lists),
     "late_abandon": late_abandon_shown,
     "unfit_list": unfit_list_shown,
+    "late_row_redo": late_row_redo_shown,
+    "reset_redo": reset_redo_shown,
     "reset_core": lambda run: len(cut_lists(run)) >= 2,
     "reset_pix": lambda run: len(cut_lists(run)) >= 2,
     "reset_tl": lambda run: len(cut_lists(run)) >= 1,

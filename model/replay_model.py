@@ -1,3 +1,5 @@
+import copy
+import itertools
 import zlib
 from fractions import Fraction
 
@@ -214,11 +216,14 @@ class SignatureMemory:
         return old
 
 
-def row_masks(memory, source, versions, full_update):
+def row_masks(memory, source, versions, full_update, rows=None):
     geometry = source.geometry
     masks = []
     for row in range(geometry.rows):
         mask = 0
+        if rows is not None and row not in rows:
+            masks.append(mask)
+            continue
         for half in (0, 1):
             for column in range(geometry.columns):
                 crc = source.tile_crc(row, column, versions[half][row][column])
@@ -619,7 +624,8 @@ def round_measured(period, step, guard, what):
 # CASE RUN
 class Case:
     def __init__(self, name, width, height, window_x, window_y, valid_cycles, blank_cycles, lines,
-                 frame_blank, seed, frames, versions, writes, events, line_gaps=0, status_checks=False):
+                 frame_blank, seed, frames, versions, writes, events, line_gaps=0, status_checks=False,
+                 early_rows=None):
         self.name = name
         self.width = width
         self.height = height
@@ -636,6 +642,9 @@ class Case:
         self.events = events
         self.line_gaps = line_gaps
         self.status_checks = status_checks
+        # Late frame -> its first rows, which the stream brings to the scheduler before the
+        # redo of the frame before it ends
+        self.early_rows = early_rows or {}
 
     def window(self):
         return {
@@ -732,6 +741,11 @@ class Run:
             # end-of-frame work samples the grant.
             if any(f == frame and line != IN_BLANK for f, line, _, _ in case.writes):
                 raise ModelError(f"register writes during frame {frame}, before its short blanking")
+        for frame, rows in case.early_rows.items():
+            if frame - 1 not in self.short_blanks:
+                raise ModelError(f"early rows given for frame {frame}, which is not late")
+            if not 1 <= rows <= self.geometry.rows:
+                raise ModelError(f"{rows} early rows in frame {frame} of {self.geometry.rows} rows")
 
     def frame_cycles(self, frame):
         case = self.case
@@ -930,9 +944,11 @@ class Run:
         geometry = self.geometry
         building = self.building
         stats_before = dict(building.stats)
-        masks = row_masks(self.memory, self.source, versions, frame_full)
+        early = self.case.early_rows.get(frame, 0) if late else 0
+        masks = row_masks(self.memory, self.source, versions, frame_full, range(early, geometry.rows))
         # A row of a late frame reported during the redo goes in ahead of the redo's remaining
-        # pieces, and the merges then hang on timing, so a late frame must change no tile.
+        # pieces, and the merges then hang on timing. Only the early rows that the case names,
+        # whose reports come before the redo ends, may hold dirty tiles.
         if late and any(masks):
             raise ModelError(f"late frame {frame} has dirty tiles")
         runs = 0
@@ -940,11 +956,20 @@ class Run:
             for c0, c1 in mask_runs(mask, 2 * geometry.columns):
                 building.insert(Rect(c0, c1, row, row))
                 runs += 1
+        redo = []
         for row, half in abandoned:
             lo, hi = geometry.half_range(half)
             for rect in active.rects:
                 if rect.r0 <= row <= rect.r1 and max(rect.c0, lo) <= min(rect.c1, hi):
-                    building.insert(Rect(max(rect.c0, lo), min(rect.c1, hi), row, row))
+                    redo.append((max(rect.c0, lo), min(rect.c1, hi), row, row))
+        early_masks = self.early_reports(frame)
+        early_runs = [[(c0, c1, row, row) for c0, c1 in mask_runs(mask, 2 * geometry.columns)]
+                      for row, mask in enumerate(early_masks) if mask]
+        if early_runs:
+            building = self.building = self.insert_anywhere(building, early_runs, redo)
+        else:
+            for c0, c1, r0, r1 in redo:
+                building.insert(Rect(c0, c1, r0, r1))
 
         line_period = self.line_period()
         frame_period = None
@@ -954,7 +979,7 @@ class Run:
         record = {
             "frame": frame, "masks": masks, "runs": runs, "building": before, "grant": grant,
             "line_period": line_period, "frame_period": frame_period, "full_update": frame_full,
-            "late": frame in self.short_blanks, "skipped": False,
+            "late": frame in self.short_blanks, "skipped": False, "early_masks": early_masks,
         }
 
         # While a list waits through a late frame no selection starts, so the building list
@@ -1004,6 +1029,36 @@ class Run:
             "number": number, "stats": {k: building.stats[k] - stats_before[k] for k in building.stats},
         })
         self.selections.append(record)
+
+    # LATE ROWS DURING THE REDO
+    def early_reports(self, frame):
+        rows = self.case.early_rows.get(frame + 1, 0) if frame in self.short_blanks else 0
+        if not rows:
+            return [0] * self.geometry.rows
+        return row_masks(self.memory, self.source, self.case.versions[frame + 1], False, range(rows))
+
+    @staticmethod
+    def insert_anywhere(building, rows, redo):
+        # Each row's runs go in together, before any of the redo's pieces or after any one of
+        # them, and in row order. Every such place must leave the same slots, ages included.
+        outcome = None
+        for places in itertools.combinations_with_replacement(range(len(redo) + 1), len(rows)):
+            order = []
+            done = 0
+            for place, runs in zip(places, rows):
+                order += redo[done:place] + runs
+                done = place
+            order += redo[done:]
+            trial = copy.deepcopy(building)
+            for c0, c1, r0, r1 in order:
+                trial.insert(Rect(c0, c1, r0, r1))
+            slots = [(i, s.key(), s.age) for i, s in trial.occupied()]
+            if outcome is None:
+                outcome = (slots, trial)
+            elif slots != outcome[0]:
+                raise ModelError(f"the building list after the redo depends on when a late row comes: "
+                                 f"{outcome[0]} or {slots}")
+        return outcome[1]
 
     # RATE BUFFER ESTIMATES
     def check_row_overflows(self, coded, row):
