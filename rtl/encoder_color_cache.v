@@ -1,6 +1,7 @@
 // Colour cache of one segment in two identical register files, with valid flops and write bypass.
 module encoder_color_cache (
     input  wire        clk,
+    input  wire        test_enable,
     input  wire        reset,
     input  wire        flush,
 
@@ -98,6 +99,7 @@ module encoder_color_cache (
 
     regfile_64x64 u_cache_copy_0 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .read_enable   (read_enable_0),
         .read_address  (read_hash_0[6:1]),
         .read_data     (copy_read_0),
@@ -109,6 +111,7 @@ module encoder_color_cache (
 
     regfile_64x64 u_cache_copy_1 (
         .clk           (clk),
+        .test_enable   (test_enable),
         .read_enable   (read_enable_1),
         .read_address  (read_hash_1[6:1]),
         .read_data     (copy_read_1),

@@ -1,6 +1,7 @@
 // Reconstructed line of one half in two memories of even and odd words, four pixels a word.
 module encoder_line_buffer (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         reset,
     input  wire         flush,
 
@@ -111,6 +112,7 @@ module encoder_line_buffer (
 
     sram_256x128 u_line_buffer_even (
         .clk        (clk),
+        .test_enable (test_enable),
         .enable     (even_enable),
         .write      (even_write),
         .address    (even_address),
@@ -120,6 +122,7 @@ module encoder_line_buffer (
 
     sram_256x128 u_line_buffer_odd (
         .clk        (clk),
+        .test_enable (test_enable),
         .enable     (odd_enable),
         .write      (odd_write),
         .address    (odd_address),

@@ -2,6 +2,7 @@
 module rate_buffer (
     input  wire         clk_rate,
     input  wire         clk_aon,
+    input  wire         test_enable,
     input  wire         core_reset,
     input  wire         rst_core_n,
 
@@ -64,6 +65,7 @@ module rate_buffer (
 
     rate_queues u_queues (
         .clk             (clk_rate),
+        .test_enable     (test_enable),
         .reset           (core_reset),
         .clear           (hold),
         .queue_valid_0   (queue_valid_0),

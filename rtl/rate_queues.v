@@ -1,6 +1,7 @@
 // Two slice queues in one 256x128 memory, with their tags, staging and packet scanners.
 module rate_queues (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         reset,
     input  wire         clear,           // empties both queues (transport reset)
 
@@ -192,6 +193,7 @@ module rate_queues (
 
     sram_256x128 u_queue_memory (
         .clk        (clk),
+        .test_enable (test_enable),
         .enable     (memory_enable),
         .write      (memory_write),
         .address    (memory_address),

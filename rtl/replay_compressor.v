@@ -207,6 +207,7 @@ module replay_compressor #(
 
     tile_signature u_signature (
         .clk           (clk_input),
+        .test_enable   (scan_en),
         .reset         (core_reset),
         .word_valid    (word_valid_signature),
         .word          (word_signature),
@@ -273,6 +274,7 @@ module replay_compressor #(
         if (checked_encoder_count(ENCODER_COUNT) == 2) begin : g_encoders
             slice_encoder #(.HALF(0)) u_encoder_0 (
                 .clk           (clk_encoder_0),
+                .test_enable   (scan_en),
                 .reset         (core_reset),
                 .word_valid    (word_valid_encoder_0),
                 .word          (word_encoder_0),
@@ -294,6 +296,7 @@ module replay_compressor #(
 
             slice_encoder #(.HALF(1)) u_encoder_1 (
                 .clk           (clk_encoder_1),
+                .test_enable   (scan_en),
                 .reset         (core_reset),
                 .word_valid    (word_valid_encoder_1),
                 .word          (word_encoder_1),
@@ -318,6 +321,7 @@ module replay_compressor #(
     rate_buffer u_rate (
         .clk_rate       (clk_rate),
         .clk_aon        (clk_aon),
+        .test_enable    (scan_en),
         .core_reset     (core_reset),
         .rst_core_n     (rst_core_n),
         .queue_valid_0  (queue_valid_0),

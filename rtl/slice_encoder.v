@@ -3,6 +3,7 @@ module slice_encoder #(
     parameter HALF = 0
 ) (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         reset,
 
     // PIXEL WORDS
@@ -245,6 +246,7 @@ module slice_encoder #(
 
     encoder_color_cache u_cache (
         .clk             (clk),
+        .test_enable     (test_enable),
         .reset           (reset),
         .flush           (kill),
         .issue_group     (issue_group),
@@ -444,6 +446,7 @@ module slice_encoder #(
     // LINE BUFFER
     encoder_line_buffer u_line_buffer (
         .clk          (clk),
+        .test_enable  (test_enable),
         .reset        (reset),
         .flush        (kill),
         .group_valid  (r_valid && !r_desc),

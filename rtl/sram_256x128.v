@@ -1,6 +1,7 @@
 // Single-port 256x128 memory with a registered read.
 module sram_256x128 (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         enable,
     input  wire         write,
     input  wire [7:0]   address,
@@ -8,8 +9,18 @@ module sram_256x128 (
     output wire [127:0] read_data
 );
 
+    // The memory's clock runs only in cycles it is enabled, and always in shift.
+    wire gated_clk;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

@@ -1,6 +1,7 @@
 // Tile signatures: CRC-32 of every tile, compared with the previous frame's, reported by row.
 module tile_signature (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         reset,
     input  wire         word_valid,
     input  wire [121:0] word,
@@ -134,6 +135,7 @@ module tile_signature (
 
     sram_256x256 u_crc_memory (
         .clk        (clk),
+        .test_enable (test_enable),
         .enable     (memory_enable),
         .write      (memory_write),
         .address    (memory_address),
