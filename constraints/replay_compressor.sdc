@@ -53,6 +53,13 @@ if {$tree_built} {
         }
         set_clock_latency 350 [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
     }
+
+    # The memories' clock gates hang on branches that reach the memory clock pins about 50 ps ahead of the
+    # leaves, after a gate delay of about 40 ps.
+    foreach gate [get_cells -filter "ref_name =~ ICG*" *u_*clock_gate.u_icg] {
+        set_clock_latency 260 [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set_clock_latency 300 [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+    }
 }
 
 # TEST MODE

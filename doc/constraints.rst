@@ -203,6 +203,16 @@ region gate, less the flop's clock to output, the gate's setup of about
 68 ps, the uncertainty and the derate: about 670 ps and 790 ps. The enables
 are shallow OR terms of registered busy levels and need far less.
 
+The memories' clock gates take their enables straight from registers of
+their own region, launched at up to about 340 ps. Each gate stands on its
+region's memory branch, whose gate clock pins are reached about 50 ps ahead
+of the leaves less the gate's own delay, at about 230 to 270 ps at SS. An
+enable therefore has 1,176 + 230 - 340 ps less the same terms, about 950
+ps, and one register's clock to output needs far less. Before the tree the
+SDC gives those pins 260 ps and the memory clock pins 300 ps, so that
+synthesis and placement see these paths and the paths into the memories no
+easier than after the tree.
+
 Exceptions
 ----------
 
