@@ -6,8 +6,8 @@ proc use_extraction_rules {rules} {
 }
 
 proc tree_options {} {
-    global leaf_max_skew_ps
-    return [list -max_skew $leaf_max_skew_ps -no_gate_clones]
+    global leaf_max_skew_ps leaf_load_ratio
+    return [list -max_skew $leaf_max_skew_ps -no_gate_clones -load_ratio $leaf_load_ratio]
 }
 
 proc keep_on_layers {net_name layers} {
