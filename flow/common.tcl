@@ -24,23 +24,6 @@ proc connect_supplies {} {
     global_connect
 }
 
-# Flow only: the memories' inputs get the margin on top of the SDC's 8 ps of
-# hold uncertainty, since their single typical view leaves the fast corner
-# uncertain.
-proc hold_margin_at_macros {} {
-    global macro_hold_margin_ps
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} { continue }
-        foreach iterm [$inst getITerms] {
-            if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin_ps}] $pins
-}
-
 # CLOCK STRUCTURE
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -89,6 +72,27 @@ proc gates_under {net} {
     return $found
 }
 
+# Clock gates of the memories, whose output drives a memory's clock pin
+proc memory_clock_pins {gate} {
+    set pins {}
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return $pins }
+    foreach iterm [sinks_of $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc memory_clock_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [llength [memory_clock_pins $inst]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Root gate, region gates by name, and the leaves of each group
 proc clock_structure {} {
     set block [ord::get_db_block]
@@ -113,6 +117,13 @@ proc clock_structure {} {
 proc mean_arrival {leaves} {
     set sum 0.0
     foreach iterm $leaves { set sum [expr {$sum + [arrival $iterm]}] }
+    return [expr {$sum / [llength $leaves]}]
+}
+
+# Early arrival, that of the fast corner
+proc mean_early_arrival {leaves} {
+    set sum 0.0
+    foreach iterm $leaves { set sum [expr {$sum + [get_property [pin_of $iterm] arrival_min_rise]}] }
     return [expr {$sum / [llength $leaves]}]
 }
 

@@ -180,6 +180,23 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 foreach inst [concat $gates $trunk_buffers] { set_dont_touch [get_cells [$inst getName]] }
 
+# MEMORY GATES
+# The memories' clock gates leave the region nets before the leaf trees are
+# built, and join branches of their own once the trees stand.
+set memory_branches [dict create]
+set memory_gates [memory_clock_gates]
+dict for {region gate} $region_gates {
+    set region_net [[$gate findITerm GCLK] getNet]
+    foreach memory_gate $memory_gates {
+        if {[[$memory_gate findITerm CLK] getNet] eq $region_net} { dict lappend memory_branches $region $memory_gate }
+    }
+}
+set branched [llength [concat {*}[dict values $memory_branches]]]
+if {$branched != [llength $memory_gates] || $branched != $memory_clock_pin_count} {
+    error "$branched of [llength $memory_gates] memory clock gates hang on a region gate, expected $memory_clock_pin_count"
+}
+foreach memory_gate $memory_gates { [$memory_gate findITerm CLK] disconnect }
+
 # LEAF TREES
 set tree_nets [list [$always_on_net getName]]
 dict for {region gate} $region_gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
@@ -221,10 +238,79 @@ for {set pass 0} {$pass < 40} {incr pass} {
 fix_in_place $pads
 foreach inst [concat $always_on_head $pads] { set_dont_touch [get_cells [$inst getName]] }
 
+# MEMORY BRANCHES
+# Each branch starts at its region gate's output, ahead of the leaf tree, and
+# is padded until its clock pins arrive the lead before the region's mean
+# leaf at the fast corner, where the memories' hold binds. The branch has
+# fewer and more loaded stages than the leaf tree, so its lead grows at the
+# slow corner: it is also padded until its earliest pin there is within the
+# skew budget, less a guard, of the latest leaf.
+set branch_cells {}
+set branch_report {}
+estimate_parasitics -placement
+set latest_leaf 0.0
+foreach {group leaves} $groups {
+    foreach iterm $leaves { set latest_leaf [expr {max($latest_leaf, [arrival $iterm])}] }
+}
+set slow_floor [expr {$latest_leaf - $budget_skew_ps + $memory_skew_guard_ps}]
+proc earliest_slow {iterms} {
+    set earliest inf
+    foreach iterm $iterms { set earliest [expr {min($earliest, [arrival $iterm])}] }
+    return $earliest
+}
+dict for {region branch_gates} $memory_branches {
+    set region_net [[[dict get $region_gates $region] findITerm GCLK] getNet]
+    set clock_pins {}
+    set memory_pins {}
+    foreach memory_gate $branch_gates {
+        [$memory_gate findITerm CLK] connect $region_net
+        lappend clock_pins [pin_of [$memory_gate findITerm CLK]]
+        set memory_pins [concat $memory_pins [memory_clock_pins $memory_gate]]
+    }
+    lassign [centre_of [lmap memory_gate $branch_gates { $memory_gate findITerm CLK }]] x y
+    set head [insert_buffer -buffer_cell $memory_head_buffer -load_pins $clock_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name memory_head_$region -net_name memory_clock_$region]
+    set head [$block findInst [get_full_name $head]]
+    lappend branch_cells $head
+    set head_input [pin_of [$head findITerm A]]
+    estimate_parasitics -placement
+    set target [expr {[mean_early_arrival [dict get $groups $region]] - $memory_clock_lead_ps}]
+    set branch_pads 0
+    for {set pass 0} {$pass < 16} {incr pass} {
+        if {[mean_early_arrival $memory_pins] >= $target - $memory_spread_ps
+            && [earliest_slow $memory_pins] >= $slow_floor} { break }
+        set pad [insert_buffer -buffer_cell $memory_pad_buffer -load_pins [list $head_input] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($pass + 1)}]] \
+            -buffer_name memory_pad_$region -net_name memory_pad_$region]
+        set head_input [get_pins [get_full_name $pad]/A]
+        lappend branch_cells [$block findInst [get_full_name $pad]]
+        incr branch_pads
+        estimate_parasitics -placement
+    }
+    if {[mean_early_arrival $memory_pins] < $target - $memory_spread_ps || [earliest_slow $memory_pins] < $slow_floor} {
+        error "the $region memory branch misses its lead or floor after $branch_pads pads"
+    }
+    if {[mean_early_arrival $memory_pins] > $target + 2 * $memory_spread_ps} {
+        error [format "the %s memory branch arrives %.1f ps at the fast corner, later than its target %.1f" \
+            $region [mean_early_arrival $memory_pins] $target]
+    }
+    foreach iterm $memory_pins {
+        if {[arrival $iterm] > $budget_leaf_ps} {
+            error [format "memory clock pin %s arrives at %.1f ps, over the leaf budget" [[$iterm getInst] getName] [arrival $iterm]]
+        }
+    }
+    lappend branch_report [format "%-10s %2d gates %2d pads  fast %6.1f ps (target %6.1f, leaves %6.1f)  slow %6.1f to %6.1f ps (floor %6.1f, leaves %6.1f)" \
+        $region [llength $branch_gates] $branch_pads [mean_early_arrival $memory_pins] $target \
+        [mean_early_arrival [dict get $groups $region]] [earliest_slow $memory_pins] [mean_arrival $memory_pins] \
+        $slow_floor [mean_arrival [dict get $groups $region]]]
+}
+fix_in_place $branch_cells
+foreach inst [concat $branch_cells $memory_gates] { set_dont_touch [get_cells [$inst getName]] }
+
 # TIMING REPAIR
 # Port budgets follow the mean arrival of the built tree.
 read_sdc $results/1_synth.sdc
-hold_margin_at_macros
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
@@ -239,6 +325,8 @@ set report [open $reports/cts.rpt w]
 clock_table $report
 puts $report ""
 puts $report [format "trunk buffers and pads %d, leaf and always-on pads %d" [llength $trunk_buffers] [llength $pads]]
+puts $report "memory branches"
+foreach line $branch_report { puts $report "  $line" }
 puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $report ""
 slack_table $report

@@ -57,6 +57,32 @@ if {$step eq "global"} {
     exit
 }
 
+# MEMORY CLOCK GATES
+# Each memory's clock gate stands at the memory's clock pin, outside the
+# halo, before the scan enable tree is built to the gates' places.
+source $::env(FLOW_DIR)/common.tcl
+set memory_gates [memory_clock_gates]
+if {[llength $memory_gates] != $memory_clock_pin_count} {
+    error "found [llength $memory_gates] memory clock gates, expected $memory_clock_pin_count"
+}
+set gate_master [[ord::get_db] findMaster $memory_gate_master]
+set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+foreach gate $memory_gates {
+    if {![$gate swapMaster $gate_master]} { error "cannot size [$gate getName] to $memory_gate_master" }
+    set pin [lindex [memory_clock_pins $gate] 0]
+    set macro_box [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $gap - [$gate_master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -64,6 +90,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach gate $memory_gates { $gate setPlacementStatus FIRM }
 improve_placement
 check_placement -verbose
 

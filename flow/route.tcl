@@ -4,7 +4,6 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 read_design $results/4_cts.odb
-hold_margin_at_macros
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 

@@ -150,6 +150,23 @@ set leaf_spread_ps 12              ;# region and always-on means are padded to w
 set always_on_buffer BUFx12f_ASAP7_75t_L
 set always_on_pad_buffer BUFx2_ASAP7_75t_L
 set leaf_max_skew_ps 30
+# Leaves aim at a clock slew 4/3 of the tree builder's own (about 49 ps), so
+# each drives more registers: 2,842 cells for the trees and repairs in place
+# of 4,203 in a trial (run r12)
+set leaf_load_ratio 0.8
+
+# MEMORY CLOCKS
+# Each memory clock pin has a gate of its own, and each region's gates a
+# branch from the region gate that runs ahead of the region's leaves at the
+# fast corner. The lead meets most of the memories' hold, and the leaves'
+# skew at the slow corner stays within the budget with the lead included.
+set memory_clock_pin_count 14
+set memory_gate_master ICGx4_ASAP7_75t_L
+set memory_head_buffer BUFx16f_ASAP7_75t_L
+set memory_pad_buffer BUFx4f_ASAP7_75t_L
+set memory_clock_lead_ps 20            ;# at the fast corner
+set memory_spread_ps 5
+set memory_skew_guard_ps 10
 
 # TIMING REPAIR
 set setup_margin_ps 10
@@ -161,8 +178,6 @@ set cap_margin_pct 10
 # Sign-off read hold 0.2 ps below the flow's own figure in r4 (+7.3 ps); a
 # 15 ps margin cost 2,500 buffers (1.2% of cell area) and gave +16 ps here.
 set hold_margin_ps 15
-# The memories have a typical view only; their inputs keep this much more hold at every corner
-set macro_hold_margin_ps 50
 set max_slvt_share 0.25
 
 # ECO

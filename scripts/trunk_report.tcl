@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [$master getName]]} { continue }
     foreach iterm [$inst getITerms] {
         set is_clock [expr {[$iterm getSigType] eq "CLOCK"}]
-        if {[$master isBlock] && [[$iterm getMTerm] getName] eq "clk"} { set is_clock 1 }
+        if {[$master isBlock] && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} { set is_clock 1 }
         if {!$is_clock || [$iterm getNet] eq "NULL"} { continue }
         set origin [net_origin [$iterm getNet]]
         if {$origin eq "unknown"} { incr unknown }
