@@ -189,3 +189,52 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - Found by the testbench after the review: with a blanking of 6 ``clk_pix`` cycles or fewer, the next frame's ``sof`` reaches the core before the previous frame's last row report, is taken as on time, and the abandoned tiles are lost; the late frame's own rows are dropped as well.
      - The specification states a least blanking of 50 ns for the late-frame rule, well inside the 10 us that the stream must keep. No change of logic.
      - late_abandon at 25 cycles (53 ns); a sweep from 2 to 60 cycles, not kept as a run
+
+Power plan review (release 2.0)
+-------------------------------
+
+The power plan (implementation plan, Power and area) was read against the
+specification, the rest of the plan and the measurement of run r11 by a
+reviewer who did not write it, before the layout was closed. It worked a
+memory gated in the cycle it is needed, wake after idle, scan shift, reset,
+a late frame's redo and hold at the memory pins through the RTL and the
+flow. The RTL held in every case. The reviewer ran the twelve bench runs in
+the simulator and in Verilator, the four-state reset simulation (0 failures)
+and a test of its own on the register file's wrapper (a read and a write of
+one address in a cycle, a read after a write, read data held while
+disabled), and read the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - medium
+     - The 10 ps of extra hold at the memory pins was not derived. By the plan's own ratios the typical view overstates the hold at FF, and at SS could understate it by 16 to 21 ps, which "has hold to spare" waved off with no figure.
+     - The extra margin is gone and the plan states the rule: at FF the view is 17 ps pessimistic, and at SS the memory inputs must show at least 16 ps of hold, read on the final layout.
+     - ``scripts/macro_hold.tcl`` at SS on the final layout (run record of release 2.0); sign-off ``slack``
+   * - P2
+     - medium
+     - The branch pads of the clock tree stage only add delay and left the loop without an error, so a branch that started late or was pushed late by the slow floor kept a lead near zero unseen. The latest memory pin was not bounded, and the lead is measured on early arrivals while hold captures on the late one.
+     - The stage stops when a branch misses its lead by more than 10 ps or its floor, and when a memory pin passes the 350 ps leaf budget. The plan says that hold sees about 10 ps less lead than the figure.
+     - the clock tree stage's report (memory branches); the trunk report, which counts every memory clock pin, ``rclk`` and ``wclk`` included
+   * - P3
+     - low
+     - Before the tree the memory gates inherited the region gates' 350 ps, so synthesis and placement saw their enables and the paths into the memories 40 to 110 ps easier than after the tree.
+     - The SDC gives the memory gates' clock pins 260 ps and the memory pins 300 ps before the tree, and the constraints note budgets their enables.
+     - sign-off ``slack`` (clock gating checks) after the tree
+   * - P4
+     - low
+     - The 103,000-cell goal was not derived, and the configuration's comment said 5,000 cells where the goal is 5,306 below release 1.1.
+     - The plan derives the cells from hold and leaf buffers with the trial of run r12, and the comment gives 5,306.
+     - sign-off goal ``placed_cells``
+   * - P5
+     - low
+     - Wording: access rates read as shares of the core's edges, energy for power, 1.4 mW of leakage and data pins unnamed, the 60.4 mW estimate silent on the gates' own cost, and the stated power placed in the specification.
+     - Each sentence rewritten.
+     - none

@@ -250,11 +250,13 @@ ECO 1 (release 1.1)
 Release 1.0 lost the rows that the encoders abandoned in a frame when the
 next frame started during the redo, and reported a bit rate of 192 after a
 selection that admitted nothing (Panel-replay compressor specification,
-Scheduler, late frame and "A building list that no budget fits"). Both are
+Scheduler, late frame and "A building list that no budget fits"). Both were
 mended as a functional ECO on release 1.0's routed database, so the outline,
-pins, placement and clock tree of the release stay as they are. The RTL
-under ``rtl/`` stays frozen, and ``eco/eco1_rtl.patch`` changes a copy of it
-in four files:
+pins, placement and clock tree of the release stayed as they were. At
+release 1.1 (commit c8e6e1e) the RTL under ``rtl/`` was frozen, and
+``eco/eco1_rtl.patch`` changed a copy of it in four files. Since then the
+patched RTL is the source in ``rtl/`` and the ECO's files are gone from the
+tree; this section records what the ECO did.
 
 * ``update_scheduler``: a late frame start keeps the active list for the
   redo, and a new register ``list_silent`` hides its valid bits from the
@@ -280,13 +282,113 @@ add 441 cells and one register and sweep 330 gates that no longer drive
 anything. ``u_scheduler.list_silent`` joins scan chain 5 (now 1,524 flops) and hangs on a leaf
 net of the scheduler's clock gate.
 
-The stages that follow (``flow/eco1_*.tcl``) place the new cells with the
-107,718 others locked, route the 943 touched nets incrementally and repair
-setup, hold and slew on them, which adds 111 buffers. Against the release
+The ECO's stages (``flow/eco1_*.tcl`` at c8e6e1e) placed the new cells with the
+107,718 others locked, routed the 943 touched nets incrementally and
+repaired setup, hold and slew on them, which added 111 buffers. Against the release
 layout, ``scripts/eco_compare.py`` counts 552 cells added, 330 removed, none
 moved or resized, and 559 nets rerouted. The sign-off configuration
-``replay_compressor_eco1`` bounds these figures as its goals (run record
+``replay_compressor_eco1`` bounded these figures as its goals (run record
 "Run r9").
+
+Power and area (release 2.0)
+----------------------------
+
+Release 2.0 keeps release 1.1's function, outline, pins, grid and macro
+places, and spends less. Run r11 split release 1.1's 84.8 mW and 108,306
+cells by kind (run record "Run r11"). The memories take 54.5 mW: 24.0 mW of
+stated memory power (the limits' ``power.macro_mw``), 29.1 mW that their
+views charge on every clock edge (1.345 pJ a rise and a fall, with no
+condition on the enable), and 1.4 mW of leakage and data pins. Each memory
+clock pin sees 91% of the core's edges, but is enabled on only 0.05% (CRC
+memory) to 35.5% (read port of cache copy 0) of its own edges. Of the 7,862
+hold buffers, 6,193 lead to memory inputs, because the flow asked for 50 ps
+of hold beyond the memories' 50 ps view at every memory clock pin.
+
+Two changes follow from that, and their targets are the goals of the
+sign-off configuration.
+
+============================== ========== ================== ===================
+figure                         release    change             release 2.0
+                               1.1 (r9)                      target
+============================== ========== ================== ===================
+power at the workload          84.8 mW    memory clock       at most 72.0 mW
+                                          gates, -24.4 mW    (85% of 84.8)
+cells of the layout            108,306    hold buffers and   at most 103,000
+                                          leaf buffers
+============================== ========== ================== ===================
+
+Power has room: r11's gated column gives about 60.4 mW before the cost of
+the 14 gates, the branch buffers and their pads, which is small beside the
+11.6 mW left under the target but was not measured in r11. Cells have
+little: 103,000 needs 5,306 fewer than release 1.1. The hold buffers at
+memory inputs (6,193) can give most of that, but 4,295 of them sit on
+chains that also feed ordinary gates, so the leaf trees give the rest (a
+trial with larger leaf clusters, run r12).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin gets a clock gate of its own in the memory's wrapper
+(``sram_256x128``, ``sram_256x256``, ``regfile_64x64``): 14 gates, one on
+each single-port memory's ``clk`` and one on each of a register file's
+``rclk`` and ``wclk``. The gate's enable is the pin's access enable
+(``ce_in``, ``ren_in`` or ``wen_in``), which already leaves a register one
+cycle before the access. The memory therefore sees an edge exactly in the
+cycles in which it is enabled, and its model holds its read data in the
+others, as it did with the enable low. ``scan_en`` is the test enable of
+every gate, so in shift each memory is clocked on every edge of its region,
+as before. Each gate hangs below its region gate, so a closed region still
+stops its memories. No cycle of latency is added, so wake stays at 4
+cycles.
+
+The clock-pin energy then scales with the access rate: the memories' Liberty
+power falls from 30.5 to about 6.1 mW (run r11's gated column), and the
+gates cost their own clock pins. The figure is an estimate, since the
+memories have typical views only.
+
+Memory clock branches and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate stands beside its memory's clock pin, outside the halo. The
+region's gates leave the leaf tree and hang on a branch of their own from
+the region gate's output: a head buffer at the centre of the gates and pads
+ahead of it. The branch is padded until the mean early arrival of its pins at the fast
+corner, where the memories' hold binds, is 20 ps ahead of the region's mean
+leaf, and until its earliest pin at the slow corner is within the 80 ps skew
+budget, less 10 ps, of the latest leaf. Both ends are early arrivals, while
+hold captures a memory on its late one, so the lead that hold sees is about
+10 ps less. The stage stops when a branch misses the lead by more than 10
+ps, when it cannot meet the floor, or when a memory pin passes the 350 ps
+leaf budget. The lead meets part of the memories' 55 ps derated hold by the
+clock instead of by delay cells, and costs the paths into the memories setup
+they have to spare (+202.9 ps at SS in r11). The paths out of the memories
+gain it.
+
+The memory inputs are repaired to the same 15 ps hold target as every
+other input, without release 1.1's 50 ps on top. The memories' single
+typical view serves every corner, and the SDC derates their checks by 1.10
+(55 ps):
+
+* At the fast corner the view overstates a memory's hold. The cells there
+  run at about 0.75 of their typical delay (``BUFx2`` at 20 ps of slew and
+  5.76 fF: 23.5 ps against 31.5), so a 50 ps typical hold would be about
+  38 ps, 17 ps under the derated check.
+* At the slow corner the view could understate it. At the cells' ratio of
+  1.42 (44.8 ps against 31.5) the hold would be about 71 ps, 16 ps over the
+  derated check. The memory inputs must therefore show at least 16 ps of
+  hold at the slow corner in sign-off's timing, which
+  ``scripts/macro_hold.tcl`` reads on the final layout (run record of the
+  release).
+
+Left as they are
+~~~~~~~~~~~~~~~~
+
+* Registers draw 18.1 mW at their clock pins and are clocked by the region
+  gates alone. Gating them by their own enables would save more, but it
+  changes the clock tree under every leaf and was not needed for the target.
+* The stated memory power (24.0 mW, the limits' ``power.macro_mw``) does not
+  change with access.
+* The macros stay where release 1.1 put them.
 
 Floorplan
 ---------
