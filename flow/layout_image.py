@@ -165,6 +165,7 @@ outline_layer = layer(1, 0xffffff, 0x808080, 1, False)
 macro_layer = layer(40, 0xffffff, macro_color, 2)
 trunk_layer = layer(50, trunk_color)
 gate_layer = layer(51, trunk_color, 0xffffff, 1)
+memory_gate_layer = layer(52, 0xd00000, 0xffffff, 1)
 ground_layer = layer(55, 0xffffff, 0xffffff)
 text_layer = layer(60, 0x000000)
 text_size = 4.5
@@ -249,12 +250,20 @@ for gate in root_gates + region_gates:
     obstacles.append(ground)
     label(title, center + side, text_size)
 
+# Memory clock gates, each beside its memory's clock pin
+memory_gates = [name for name, (master, _, _, _) in cells.items()
+                if master.startswith("ICG") and name.endswith("clock_gate.u_icg")]
+for gate in memory_gates:
+    master, x, y, orient = cells[gate]
+    center = footprint(master, x, y, orient).center()
+    top.shapes(memory_gate_layer).insert(pya.DBox(center.x - 1.5, center.y - 1.5, center.x + 1.5, center.y + 1.5))
+
 # LEGEND
 left = die.right + 8
 row = die.top - 6
 entries = [(unit_layers[number], title) for number, (_, title, _) in enumerate(units)]
 entries += [(added_layer, "buffers of the layout"), (macro_layer, "memory macro"), (gate_layer, "clock gate"),
-            (trunk_layer, "clk_core trunk")]
+            (memory_gate_layer, "memory clock gate"), (trunk_layer, "clk_core trunk")]
 for index, title in entries:
     if index == trunk_layer:
         top.shapes(index).insert(pya.DPath([pya.DPoint(left, row), pya.DPoint(left + 8, row)], 1.0))
