@@ -1,7 +1,7 @@
 SYNTH ?= gatesyn
 PNR ?= laypnr
 VIEWER ?= openroad
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis runs the script in tools/ with its settings in the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
