@@ -40,7 +40,7 @@ SETTINGS := flow/settings.tcl tools/tools.mk
 $(BUILD)/.synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS),$(RTL_FILES))
 $(BUILD)/.floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS))
+	$(call stamp,$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS))
 $(BUILD)/.place_global.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb $(BUILD)/1_synth.sdc flow/place.tcl $(SETTINGS))
 $(BUILD)/.place.stamp: $(BUILD)/3_place_global.odb FORCE
@@ -173,6 +173,25 @@ test-power-sources: $(BUILD)/2_floorplan.odb
 	@grep "differs from the grid's feed points" build/tests/power_sources_stale.log
 	@echo "feed-point check: the committed list passes only if it is the grid's"
 
+# PIN TABLE
+# The floorplan places every pin where release 1.1 had it. The table is
+# generated from that release's final DEF, and check-pins holds a layout to
+# it; a layout with one pin moved must fail.
+PIN_TABLE := flow/pins.tcl
+
+.PHONY: check-pins test-check-pins
+check-pins: $(BUILD)/6_final.def
+	python3 scripts/pin_table.py check $(BUILD)/6_final.def $(PIN_TABLE)
+
+test-check-pins: $(BUILD)/6_final.def
+	@mkdir -p build/tests/pins
+	awk '/^PINS/ { pins = 1 } pins && !moved && match($$0, /PLACED \( [0-9]+/) { x = substr($$0, RSTART + 9, RLENGTH - 9); $$0 = substr($$0, 1, RSTART + 8) (x + 48) substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(BUILD)/6_final.def > build/tests/pins/moved.def
+	@if python3 scripts/pin_table.py check build/tests/pins/moved.def $(PIN_TABLE) > build/tests/pins/moved.log 2>&1; then \
+	    echo "a layout with a moved pin passed the pin check"; exit 1; fi
+	@grep -m 1 '^MISS' build/tests/pins/moved.log
+	@echo "pin check: a layout with one pin moved fails"
+
 # CHECKS
 # Utilization is judged on the floorplan, the rest on the placed design
 check-floorplan: $(BUILD)/3_place.def
@@ -259,6 +278,10 @@ own-checks:
 	printf 'own %-28s %s\n' design-figures $$result; \
 	if grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(OWN_LAYOUT)/reports/6_final_limits.rpt; then result=PASS; else result=FAIL; failed="$$failed slew"; fi; \
 	printf 'own %-28s %s\n' slew $$result; \
+	if $(MAKE) --no-print-directory check-pins > build/own_check-pins.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed check-pins"; fi; \
+	printf 'own %-28s %s\n' check-pins $$result; \
+	if $(MAKE) --no-print-directory test-check-pins > build/own_test-check-pins.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed test-check-pins"; fi; \
+	printf 'own %-28s %s\n' test-check-pins $$result; \
 	if $(MAKE) --no-print-directory final-equiv > build/own_final-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed final-equiv"; fi; \
 	printf 'own %-28s %s\n' final-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -191,23 +191,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Die coordinates: the core starts at the margin
-set signature_bottom [expr {$core_y + $H - 84 - $macro_halo}]
-set rate_top [expr {$core_y + 84 + $macro_halo}]
-set north_start [expr {$core_x + 60 * $sx + 38 + 16.72 + 8.36 + $pin_channel_min}]
+# Every pin keeps release 1.1's place, which the plan's sides and order
+# gave, so the block drops into the same slot. The pin placer would move
+# pins within their sides whenever the netlist changes.
+source $::env(FLOW_DIR)/pins.tcl
 set die_width [expr {$W + 2 * $margin}]
 set die_height [expr {$H + 2 * $margin}]
-set middle [expr {$die_width / 2.0}]
-
-set_io_pin_constraint -pin_names {pix_valid pix_frame_start pix_line_start pix_data* clk_pix rst_pix_n} \
-    -region left:[expr {$core_y + 5}]-$signature_bottom
-set_io_pin_constraint -pin_names {tl_valid tl_ready tl_start tl_end tl_data* clk_tl rst_tl_n} \
-    -region right:$rate_top-[expr {$die_height - 5}]
-set_io_pin_constraint -pin_names {cfg_* clk_cfg rst_cfg_n scan_en scan_in* scan_out*} \
-    -region top:$north_start-[expr {$die_width - 5}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$middle - 0.48}] 0] -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle + 0.48}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # POWER
 source $::env(FLOW_DIR)/pdn.tcl
