@@ -185,8 +185,9 @@ check-pins: $(BUILD)/6_final.def
 
 test-check-pins: $(BUILD)/6_final.def
 	@mkdir -p build/tests/pins
-	awk '/^PINS/ { pins = 1 } pins && !moved && match($$0, /PLACED \( [0-9]+/) { x = substr($$0, RSTART + 9, RLENGTH - 9); $$0 = substr($$0, 1, RSTART + 8) (x + 48) substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	awk '/^PINS/ { pins = 1 } /USE SIGNAL/ { signal = 1 } pins && signal && !moved && match($$0, /\( [0-9]+ [0-9]+ \) N ;/) { x = substr($$0, RSTART + 2); sub(/ .*/, "", x); $$0 = substr($$0, 1, RSTART + 1) (x + 48) substr($$0, RSTART + 2 + length(x)); moved = 1 } { print }' \
 	    $(BUILD)/6_final.def > build/tests/pins/moved.def
+	@if cmp -s $(BUILD)/6_final.def build/tests/pins/moved.def; then echo "no pin was moved in the copy"; exit 1; fi
 	@if python3 scripts/pin_table.py check build/tests/pins/moved.def $(PIN_TABLE) > build/tests/pins/moved.log 2>&1; then \
 	    echo "a layout with a moved pin passed the pin check"; exit 1; fi
 	@grep -m 1 '^MISS' build/tests/pins/moved.log
