@@ -238,3 +238,8 @@ disabled), and read the rest.
      - Wording: access rates read as shares of the core's edges, energy for power, 1.4 mW of leakage and data pins unnamed, the 60.4 mW estimate silent on the gates' own cost, and the stated power placed in the specification.
      - Each sentence rewritten.
      - none
+   * - P6
+     - medium
+     - Found after release 2.0's run r13, in the clock tree stage's report: the slow-corner floor of the memory branches read the latest leaf as 311.1 ps where the stage's own table gives 338.6 ps, so the floor (241.1 ps) never bound. Encoder 1's memory clock pins then led by enough that all core leaves span 260.5 to 340.5 ps at sign-off, exactly the 80 ps skew limit.
+     - Open in release 2.0, whose trunk report passes at 80.0 ps. The floor must be read from the leaves' arrivals after the last pad of the leaf trees, with a guard that covers routing (20 ps), and then needs a new layout and sign-off.
+     - trunk report (skew of all core leaves); the clock tree stage's report (memory branches)

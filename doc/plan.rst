@@ -380,6 +380,17 @@ typical view serves every corner, and the SDC derates their checks by 1.10
   ``scripts/macro_hold.tcl`` reads on the final layout (run record of the
   release).
 
+Results
+~~~~~~~
+
+Release 2.0's run r13 measured 59.4 mW and 102,863 cells (records "Run r12"
+and "Run r13"). The memories' Liberty power is 6.14 mW, as the gated column
+of r11 predicted, and 2,605 hold buffers are left, 951 of them at memory
+inputs. Setup is +51.8 ps against release 1.1's +44.7, so none of that
+margin was given away. The skew of all core leaves, memory pins included,
+stands at the 80 ps limit, because the slow-corner floor of the branches did
+not bind (design review, row P6).
+
 Left as they are
 ~~~~~~~~~~~~~~~~
 

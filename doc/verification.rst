@@ -106,13 +106,15 @@ list 2 to frame 3 instead of frame 2::
 Mutants
 -------
 
-Since release 1.1 the testbench, coverage and mutant checks that judge the
-design run on ``replay_compressor_eco1``, the patched copy of the RTL;
-release 1.0's configuration fails the two cases that show its faults and
-has no coverage or mutant figure (run b4). In run r9 coverage read 98.3% of
-lines and 97.1% of branches, and the mutant check caught 27 of 30 and 18 of
-20. Its five survivors lie in logic that the patch does not change, and none
-of the 50 mutants drawn fell on a changed line.
+ECO 1 is folded into ``rtl/`` since release 2.0, and the testbench,
+coverage and mutant checks run on ``replay_compressor`` again. Release 1.1's
+figures (run r9, on the patched copy) were 98.3% of lines and 97.1% of
+branches, and 27 of 30 and 18 of 20 mutants. Release 2.0's RTL gives the
+same in run b5 (with the two redo cases) and runs r12 and r13: 98.3%, 97.1%,
+27 of 30 and 18 of 20. The five survivors are the same mutants in each
+(``core_clocking.v`` line 79, ``input_config.v`` line 38, ``signature_crc.v``
+line 91 and ``encoder_group_former.v`` lines 332 and 487), though their
+numbers in the draw differ between runs.
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, of which the testbench must catch 26 and 14. Run b3
@@ -358,26 +360,18 @@ floorplan           outline, utilization, macro places and            a macro tu
                     routing layers, chains
 GDS merge           every cell of the layout has a layout in the      a layout that names a cell missing from
                     library GDS (the memories excepted)               the merge
-release rebuild     the frozen RTL and scripts rebuild release 1.0's  none: a digest compare
-                    final DEF and netlist (``make check-release``)
-ECO patch           the patch applies without fuzz and only to files  a hunk whose context moved, and a file
-                    of the design (``make eco-rtl``)                  outside the design
-ECO edits           every edited endpoint computes what the patched   a copy of the edits with two register
-                    synthesis does, proved endpoint by endpoint       inputs crossed
-ECO equivalence     the ECO's final netlist equals the patched RTL    release 1.0's netlist against the
-                    in the equivalence checker                        patched RTL
-ECO scan chains     the chain report of the ECO's layout shifts       release 1.0's chain report, whose chain
-                    through its final netlist                         5 is one flop short
-frozen exceptions   the committed exceptions are the ECO's removed    none: a compare with the ECO's report
-                    and added cells (``make check-eco-frozen``)
+final equivalence   the final netlist equals the RTL in the           the final netlist with one scheduler gate
+                    equivalence checker (``make final-equiv``)        turned from AND to OR
+pins                every pin of the final layout stands where        a good layout with one pin moved by 48
+                    release 1.1 had it (``make check-pins``)          nm
 =================== ================================================= =========================================
 
-The ECO's bad inputs are run by ``make test-eco-rtl`` (in CI), ``make
-test-eco-edits``, ``make test-eco-scan`` and ``make test-eco-equiv``. The
-last three were run once, on an ECO layout byte for byte that of run r9, and
-failed as they must; they
-are not part of ``make signoff``, which runs the ECO's equivalence and scan
-shift on the good inputs only.
+Release 1.1's ECO checks (patch, edits, ECO equivalence, ECO scan chains,
+frozen exceptions, release rebuild) went with the ECO's files; commit
+c8e6e1e holds them. ``make test-final-equiv`` was run once on r12's final
+netlist and failed as it must (points that differ, no proof); it is not part
+of ``make signoff``, which runs the final equivalence on the good netlist.
+``make test-check-pins`` runs in ``make signoff`` beside ``check-pins``.
 
 ``make ci`` runs the wake check, the floorplan check and the failing inputs
 of the wake, trunk and floorplan checks; ``make signoff`` runs all of them on

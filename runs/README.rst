@@ -4,7 +4,7 @@ Runs
 One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
-for r1 and of the final layout after that. r2's, r4's and r7's to r10's slack is the sign-off
+for r1 and of the final layout after that. r2's, r4's, r7's to r10's, r12's and r13's slack is the sign-off
 command's, r3's, r5's and r6's the flow's own. DRC counts the rule-deck markers that stock
 blocks do not have (r2 ran no deck); the router's own markers were 0 in
 every routed run. A dash means the stage that gives the figure
@@ -34,6 +34,12 @@ r9   4023a6b  ECO 1 on r8's routed layout, +44.7   0      +12.3  0        0     
                                                                                            record "Run r9"
 r10  c8e6e1e  clean clone, make signoff,   +44.7   0      +12.3  0        0     108,306    SIGNOFF PASS, release 1.1,
               release bars                                                                 record "Run r10"
+r11  5f0672d  measurement of r9's layout   \-      \-      \-     \-       \-    108,306    power by group, cells by kind,
+                                                                                           record "Run r11"
+r12  e2011c2  GDS, whole sign-off          +71.7   0      +12.5  0        0     102,562    SIGNOFF PASS, 59.5 mW; pins
+                                                                                           moved, record "Run r12"
+r13  818efea  clean clone, make signoff,   +51.8   0      +13.2  0        0     102,863    SIGNOFF PASS, release 2.0,
+              release bars                                                                 59.4 mW, record "Run r13"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
