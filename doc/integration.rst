@@ -27,6 +27,12 @@ static IR drop, worst rail                    1.69%          1.00%
 clk_core mean arrival, SS / TT / FF           298.1 / 222.7  293.4 / 217.1
                                               / 180.7 ps     / 175.2 ps
 placed cells                                  108,306        102,863
+stand-alone SDC arrival, clk_core -max / -min 323.56 /       316.57 /
+                                              166.40 ps      159.79 ps
+stand-alone SDC arrival, clk_pix -max / -min  120.73 ps /    133.20 /
+                                              \-             67.62 ps
+stand-alone SDC arrival, clk_tl -max / -min   \-             68.85 / 34.07
+stand-alone SDC arrival, clk_cfg -max / -min  171.48 / 93.29 183.32 / 98.26
 ============================================= ============== ==============
 
 Tables below that name r8 hold for release 2.0 unchanged; the others give
@@ -127,15 +133,16 @@ clk_cfg    5,000 ps     10 ns        170.3        128.7         106.1
 The mean arrival is the sign-off run's mean clock latency at the block's
 registers (r13), which the port budgets count from. The Liberty views carry
 the spread of the tree as clock tree paths. At the smallest input slew they
-read as follows (r8, func and shift alike):
+read as follows (r13's ``func`` views; the lower end of ``clk_core`` is the
+memory clock pins, which lead the registers):
 
 ========== =================== =================== ===================
 clock      SS (ps)             TT (ps)             FF (ps)
 ========== =================== =================== ===================
-clk_core   267.5 to 307.0      197.2 to 231.1      158.0 to 190.7
-clk_pix    92.2 to 103.0       69.6 to 78.4        56.9 to 65.1
-clk_tl     51.0 to 57.0        38.6 to 43.0        31.4 to 35.3
-clk_cfg    136.4 to 151.8      105.6 to 119.7      86.8 to 101.5
+clk_core   225.1 to 312.2      163.6 to 232.4      129.6 to 188.9
+clk_pix    105.7 to 117.0      79.5 to 89.4        64.4 to 74.1
+clk_tl     50.5 to 55.6        38.1 to 42.0        30.8 to 34.3
+clk_cfg    143.9 to 165.5      111.5 to 130.7      93.4 to 110.6
 ========== =================== =================== ===================
 
 Inside the block each memory clock pin has a clock gate of its own, which
@@ -416,8 +423,7 @@ by::
 ``HANDOFF_SPEF_DIR`` to the parasitics of its sign-off run. The GDS, netlist
 and DEF are taken from the folder of ``HANDOFF_LAYOUT``, and the target
 reads the layout as it stands and never rebuilds it. The views go to
-``build/handoff`` (``HANDOFF_DIR`` names another folder). On r8 the target
-took 13 minutes, most of it in the power measurement.
+``build/handoff`` (``HANDOFF_DIR`` names another folder).
 
 ======================================= ============================================
 file                                    contents
