@@ -341,13 +341,14 @@ chip must budget it apart and keep its bumps where the points stand.
 ============ ======================= ============ ========
 rail         worst drop              limit        run
 ============ ======================= ============ ========
-``VDD``      1.59% (11.1 mV)         3%           r5
-``VSS``      1.68% (11.7 mV)         3%           r5
+``VDD``      0.92% (6.4 mV)          3%           r13
+``VSS``      1.00% (7.0 mV)          3%           r13
 ============ ======================= ============ ========
 
-Both worst points lie at the register files of the encoders' caches, which
-draw the most current for their area and have M5 straps of their own at a
-2.16 um pitch.
+Both worst points lie beside encoder 1's register files, at a cache valid
+flop (``VDD``) and a leaf buffer of the clock tree (``VSS``). In release 1.x
+(run r5) the drop was 1.59% and 1.68%, at the register files themselves,
+which now draw far less because their clocks run only on access.
 
 Scan
 ----
@@ -475,7 +476,7 @@ The other reports are the project's own figures on the final layout, with
 the sign-off parasitics where they need wires:
 
 ======================= ===================================================== ======
-report                  figure                                                 r8
+report                  figure                                                 r13
 ======================= ===================================================== ======
 ``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass
                         each region and of all regions together (SS)
