@@ -66,7 +66,7 @@
       "+test=basic",
       "+test=many_regions",
       "+test=narrow_grant",
-      "+test=backpressure+reset_redo",
+      "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle",
       "+test=grant_change",
       "+test=late_abandon+late_row_redo",

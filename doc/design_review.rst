@@ -163,7 +163,7 @@ and a change of ``W`` or ``H`` at a late frame start through it.
      - medium
      - A pixel or transport reset during the end-of-frame work: whether the redo and selection go on was not stated.
      - Such a reset stops the work; a list whose selection has not finished is dropped and one already selected still waits. A transport reset inside the abandon window while an encoder finishes its last line is not covered.
-     - reset_redo (run b5): a pixel reset and a transport reset, each seen about 70 core cycles into the redo, after its pieces and before the selection. A reset between two redo pieces is not run
+     - reset_redo (run b5): a pixel reset and a transport reset, each seen about 70 core cycles into the redo, after its pieces and before the selection. reset_between_pieces (run b6): a pixel reset and a transport reset, each seen 14 to 17 core cycles after the first of two redo pieces and 14 to 17 before the second
    * - L7
      - medium
      - A rectangle of the coded list that crosses an abandoned row but lies in the other half gave an inverted redo rectangle by the text.

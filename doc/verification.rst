@@ -20,43 +20,51 @@ Each run of the testbench plays one or more cases (``+test=NAME`` or
 command takes at most twelve runs, so ``reset_core`` shares a run with
 ``reset_pix``, and ``reset_tl`` with ``reset_cfg``.
 
-============== ===============================================================================
-case           what it shows
-============== ===============================================================================
-workload       a 3,840 x 64 stripe at 475 MHz with ``pix_valid`` high in every cycle, coded as
-               a full update; ``FIGURE pixel_rate_mpps``; then an idle stretch with ``clk_pix``
-               stopped, a one-word wake, and ``FIGURE max_wake_cycles`` from ``WAKE_CYCLES``
-basic          short frames of eight columns a half with a window offset, gaps in ``pix_valid``
-               inside the window, changing tiles, register accesses and a window moved between
-               frames; every packet compared
-many_regions   more than 8 dirty regions in one frame of 19 tile rows: merging, absorption and
-               disjointness, with rectangles below tile row 16
-narrow_grant   full-width rows at a grant below 15 Gbit/s (review R1) and a first frame after
-               reset that does not fit at 8 bits per pixel (R3): split, oldest first, bound
-backpressure   ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
-               right, abandoned rows are sent again, each rebuilt from its own columns
-pending_idle   ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
-grant_change   the grant lowered in mid-frame (R5); then a blanking of 0.13 us after frame 4,
-               shorter than its selection, so frame 5 must code nothing and frame 6 the
-               list selected after frame 4
-late_abandon   ``tl_ready`` held low through frame 2, which abandons both its rows, and a
-               blanking of 53 ns after it, so frame 3 starts before the redo and codes
-               nothing; frame 4 must send the abandoned tiles with frame 2's changes, within
-               the bound, and the status must not change at the end of frame 3
-unfit_list     a grant whose ``B_line`` of 2,000 bits fits no tile column for frames 0 to 2,
-               then a larger grant; status, interrupt and ``LIST_INFO`` after every frame
-reset_core     core reset in idle and in mid-traffic, at its minimum length, with an access in
-               the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
-               lacks exactly one word, so it is closed with two
-reset_pix      pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
-reset_tl       transport reset alone in mid-packet, with the queues full
-reset_cfg      register-side reset alone; configuration is sent again; a second register reset in
-               the last blanking, with no status field changing, after which the status
-               registers read their reset values until the snapshot that follows the
-               configuration transfer
-reset_random   all resets at their minimum lengths, alone and together, from a random start
-               state and at each cycle of a transfer between clocks
-============== ===============================================================================
+==================== ===============================================================================
+case                 what it shows
+==================== ===============================================================================
+workload             a 3,840 x 64 stripe at 475 MHz with ``pix_valid`` high in every cycle, coded as
+                     a full update; ``FIGURE pixel_rate_mpps``; then an idle stretch with ``clk_pix``
+                     stopped, a one-word wake, and ``FIGURE max_wake_cycles`` from ``WAKE_CYCLES``
+basic                short frames of eight columns a half with a window offset, gaps in ``pix_valid``
+                     inside the window, changing tiles, register accesses and a window moved between
+                     frames; every packet compared
+many_regions         more than 8 dirty regions in one frame of 19 tile rows: merging, absorption and
+                     disjointness, with rectangles below tile row 16
+narrow_grant         full-width rows at a grant below 15 Gbit/s (review R1) and a first frame after
+                     reset that does not fit at 8 bits per pixel (R3): split, oldest first, bound
+backpressure         ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
+                     right, abandoned rows are sent again, each rebuilt from its own columns
+pending_idle         ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
+grant_change         the grant lowered in mid-frame (R5); then a blanking of 0.13 us after frame 4,
+                     shorter than its selection, so frame 5 must code nothing and frame 6 the
+                     list selected after frame 4
+late_abandon         ``tl_ready`` held low through frame 2, which abandons both its rows, and a
+                     blanking of 53 ns after it, so frame 3 starts before the redo and codes
+                     nothing; frame 4 must send the abandoned tiles with frame 2's changes, within
+                     the bound, and the status must not change at the end of frame 3
+unfit_list           a grant whose ``B_line`` of 2,000 bits fits no tile column for frames 0 to 2,
+                     then a larger grant; status, interrupt and ``LIST_INFO`` after every frame
+reset_core           core reset in idle and in mid-traffic, at its minimum length, with an access in
+                     the first cycle after it (R7); a core reset with a packet open on ``tl_`` that
+                     lacks exactly one word, so it is closed with two
+reset_pix            pixel reset alone in mid-traffic, and with ``clk_pix`` stopped (R8)
+reset_tl             transport reset alone in mid-packet, with the queues full
+reset_cfg            register-side reset alone; configuration is sent again; a second register reset in
+                     the last blanking, with no status field changing, after which the status
+                     registers read their reset values until the snapshot that follows the
+                     configuration transfer
+reset_random         all resets at their minimum lengths, alone and together, from a random start
+                     state and at each cycle of a transfer between clocks
+late_row_redo        the late frame's row reported 90 core cycles into the redo (review L3): its
+                     run joins the selection after the redo and is coded a frame later; shares a
+                     run with ``late_abandon``
+reset_redo           a pixel reset and a transport reset, each about 70 core cycles into the redo,
+                     after its last piece (review L6); shares a run with ``backpressure``
+reset_between_pieces a pixel reset and a transport reset, each seen after the redo has inserted
+                     the first of two abandoned pieces and before the second, so neither frame
+                     leaves a list; shares a run with ``backpressure`` and ``reset_redo``
+==================== ===============================================================================
 
 Checks beyond the expected packets
 ----------------------------------

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import decoder  # noqa: E402
 from replay_model import (  # noqa: E402
-    Case, ModelError, Run, BuildingList, Rect, line_cost, mask_runs, self_test_crc, RATE_MIN,
+    Case, ModelError, Run, BuildingList, Rect, line_cost, mask_runs, self_test_crc, RATE_MIN, CORE_PERIOD_PS,
     REG_CONTROL, REG_IRQ_ENABLE, REG_WINDOW_X, REG_WINDOW_WIDTH, REG_WINDOW_Y, REG_WINDOW_HEIGHT, REG_GRANT,
     IN_BLANK, PIX_PERIOD_PS, RESET_CLEARANCE_PS,
     EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_TL_LOW, EVENT_TL_HIGH,
@@ -31,6 +31,17 @@ LATE_ROW_BLANK = 24
 # The second line below the window of narrow(), which starts 85 clk_pix cycles after the
 # last kept word
 REDO_LINE = 129
+
+# REDO TIMING
+# The redo visits one (row, half) slot a core cycle, slot 2 row + half, so a reset can be placed
+# between two of its pieces. These figures were measured in the RTL: the last row's runs go in
+# 20 ns after the last kept word, the piece of slot s is taken 70 + s core cycles after them, and
+# a pixel or transport reset is seen 3 ns after it is asserted. A reset must fall 8 cycles clear
+# of either piece, because clock phases move each figure by a cycle or two.
+ROW_REPORT_PS = 20_000
+REDO_FIRST_CYCLES = 70
+RESET_SEEN_PS = 3_000
+PIECE_MARGIN_CYCLES = 8
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
@@ -298,6 +309,32 @@ def reset_redo():
     return make_case("reset_redo", settings, 7, versions, 3000, events=events)
 
 
+def reset_between_pieces():
+    # One 48-pixel tile column a half and 16 tile rows of 26-cycle lines. Frames 2 and 5 code
+    # tiles (h0,r0,c0) and (h1,r15,c0) with tl_ready low throughout, so both rows are abandoned
+    # and the redo takes its pieces at slots 0 and 31, 31 core cycles apart. A pixel reset in
+    # frame 2 and a transport reset in frame 5 strike at the third line below the window, 55
+    # clk_pix cycles (116 ns) after the last kept word, and are seen about 15 cycles after the
+    # first piece. Neither frame may leave a list, so frames 3 and 6 code nothing and are full
+    # updates, which frames 4 and 7 code.
+    # Twelve lines below the window outlast the end-of-frame work (about 440 ns), so a reset
+    # can be placed at any step of it by its line.
+    settings = stream(48, 1024, 2, lines_after=12, frame_blank=RESET_BLANK)
+    ends = [(0, 0, 0), (1, 15, 0)]
+    changes = {1: ends, 2: [(0, 1, 0)], 4: ends, 5: [(1, 1, 0)]}
+    versions = sequence(8, base_versions(17), changes)
+    line = settings["height"] + 2
+    events = [
+        (2, 0, EVENT_TL_LOW, 0),
+        (2, line, EVENT_PIX_RESET, 0),
+        (2, line + 1, EVENT_TL_HIGH, 0),
+        (5, 0, EVENT_TL_LOW, 0),
+        (5, line, EVENT_TL_RESET, 0),
+        (5, line + 1, EVENT_TL_HIGH, 0),
+    ]
+    return make_case("reset_between_pieces", settings, 8, versions, 12000, events=events)
+
+
 def unfit_list():
     # GRANT 1000 gives B_line = 2,000 bits, below one tile column and one segment, so frames 0
     # to 2 admit nothing and the full update waits, one frame older each time. GRANT 3000,
@@ -391,7 +428,7 @@ def reset_random():
 
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
-        reset_redo]
+        reset_redo, reset_between_pieces]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -502,6 +539,51 @@ def reset_redo_shown(run):
     return True
 
 
+def redo_slots(run, record):
+    # Slots of the redo's pieces, in the order it takes them, for a list whose rows were all
+    # abandoned
+    geometry = run.geometry
+    slots = []
+    for row in range(geometry.rows):
+        for half in (0, 1):
+            lo, hi = geometry.half_range(half)
+            slots += [2 * row + half for rect in record["list"].rects
+                      if rect.r0 <= row <= rect.r1 and max(rect.c0, lo) <= min(rect.c1, hi)]
+    return slots
+
+
+def last_word_ps(run, frame):
+    case = run.case
+    last_line = case.window_y + case.height - 1
+    cycle = (case.window_x + case.width) // 2 + case.line_gaps - 1
+    return run.event_ps(frame, last_line, 0) + cycle * PIX_PERIOD_PS
+
+
+def reset_between_pieces_shown(run):
+    if not reset_redo_shown(run):
+        return False
+    case = run.case
+    for position, (frame, line, kind, _) in enumerate(case.events):
+        if kind not in (EVENT_PIX_RESET, EVENT_TL_RESET):
+            continue
+        record = next(r for r in run.lists if r["frame"] == frame)
+        # Every row of the list must overflow the queues, or the redo has fewer pieces.
+        for half in (0, 1):
+            for row in record["coded"][half]["rows"]:
+                run.check_row_overflows(record["coded"][half], row)
+        slots = redo_slots(run, record)
+        if len(slots) < 2:
+            return False
+        earlier = sum(1 for e in case.events[:position] if e[0] == frame and e[1] == line)
+        report = last_word_ps(run, frame) + ROW_REPORT_PS
+        pieces = [report + (REDO_FIRST_CYCLES + s) * CORE_PERIOD_PS for s in slots[:2]]
+        seen = run.event_ps(frame, line, earlier) + RESET_SEEN_PS
+        margin = PIECE_MARGIN_CYCLES * CORE_PERIOD_PS
+        if not pieces[0] + margin <= seen <= pieces[1] - margin:
+            return False
+    return True
+
+
 def unfit_list_shown(run):
     unfit = run.selections[:3]
     ages = [max(age for _, age in s["remainder"]) for s in unfit if s["remainder"]]
@@ -532,6 +614,7 @@ PURPOSE = {
     "unfit_list": unfit_list_shown,
     "late_row_redo": late_row_redo_shown,
     "reset_redo": reset_redo_shown,
+    "reset_between_pieces": reset_between_pieces_shown,
     "reset_core": lambda run: len(cut_lists(run)) >= 2,
     "reset_pix": lambda run: len(cut_lists(run)) >= 2,
     "reset_tl": lambda run: len(cut_lists(run)) >= 1,
