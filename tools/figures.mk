@@ -134,13 +134,20 @@ test-figure-power: $(FIGURES)/cells/.made
 TRUNK_ODB ?= build/replay_compressor/4_cts_trial.odb
 TRUNK_DEF ?=
 TRUNK_SPEF ?=
+TRUNK_FAST_SPEF ?= $(if $(TRUNK_SPEF),$(patsubst %SS.spef,%FF.spef,$(TRUNK_SPEF)))
 
 figure-trunk:
 	@mkdir -p $(FIGURES)/trunk
-	ODB=$(if $(TRUNK_DEF),,$(TRUNK_ODB)) DEF=$(TRUNK_DEF) SPEF=$(TRUNK_SPEF) SDC=$(SDC) \
-	    $(FIGURE_PNR) scripts/trunk_report.tcl > $(FIGURES)/trunk/trunk.log 2>&1; \
-	    status=$$?; sed -n '/^clk_core trunk/,$$p' $(FIGURES)/trunk/trunk.log; \
-	    [ $$status -eq 0 ] && grep -q '^TRUNK PASS' $(FIGURES)/trunk/trunk.log
+	@status=0; for corner in SS FF; do \
+	    spef=$$( [ $$corner = SS ] && echo "$(TRUNK_SPEF)" || echo "$(TRUNK_FAST_SPEF)" ); \
+	    CORNER=$$corner ODB=$(if $(TRUNK_DEF),,$(TRUNK_ODB)) DEF=$(TRUNK_DEF) SPEF=$$spef SDC=$(SDC) \
+	        $(FIGURE_PNR) scripts/trunk_report.tcl > $(FIGURES)/trunk/trunk_$$corner.log 2>&1 || status=1; \
+	    grep -q '^TRUNK PASS' $(FIGURES)/trunk/trunk_$$corner.log || status=1; \
+	done; \
+	{ cat $(FIGURES)/trunk/trunk_SS.log $(FIGURES)/trunk/trunk_FF.log; \
+	  echo "both corners"; [ $$status -eq 0 ] && echo "TRUNK PASS" || echo "TRUNK FAIL"; } > $(FIGURES)/trunk/trunk.log; \
+	for corner in SS FF; do sed -n '/^clk_core trunk/,$$p' $(FIGURES)/trunk/trunk_$$corner.log; echo; done; \
+	exit $$status
 
 # Region flops 300 um from their gate with no buffer must miss insertion and skew.
 test-figure-trunk:
