@@ -8,13 +8,25 @@ set budget_region_gate 150.0
 set limit_insertion 350.0
 set limit_skew 80.0
 
+# Targets of release 2.1, held at both corners
+set target_insertion 340.5
+set target_skew 70.0
+
 # LIBRARIES
-# Slow corner; the macros have a typical view only
+# One corner a session, slow unless CORNER is FF; the macros have a typical
+# view only
+set corner SS
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} { set corner $::env(CORNER) }
+if {$corner ni {SS FF}} {
+    puts "ERROR CORNER is SS or FF, not $corner"
+    exit 1
+}
+set corner_name [dict get {SS slow FF fast} $corner]
 set lib_dir $platform_dir/lib/NLDM
 foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz AO_%s_SS_nldm_211120.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
+    foreach group [list INVBUF_%s_${corner}_nldm_220122.lib.gz AO_%s_${corner}_nldm_211120.lib.gz \
+                        OA_%s_${corner}_nldm_211120.lib.gz SIMPLE_%s_${corner}_nldm_211120.lib.gz \
+                        SEQ_%s_${corner}_nldm_220123.lib] {
         read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
     }
 }
@@ -118,6 +130,10 @@ proc net_origin {net} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} { break }
         set inst [$driver getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            set origin tied
+            break
+        }
         if {[dict exists $gate_region [$inst getName]]} {
             set origin [dict get $gate_region [$inst getName]]
             break
@@ -149,6 +165,7 @@ foreach inst [$block getInsts] {
         if {[$master isBlock] && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} { set is_clock 1 }
         if {!$is_clock || [$iterm getNet] eq "NULL"} { continue }
         set origin [net_origin [$iterm getNet]]
+        if {$origin eq "tied" && ![string match spare_* [$inst getName]]} { set origin unknown }
         if {$origin eq "unknown"} { incr unknown }
         dict lappend leaves $origin $iterm
     }
@@ -168,7 +185,7 @@ proc judge {name value limit} {
 proc arrival {pin} { return [get_property $pin arrival_max_rise] }
 proc slew {pin} { return [get_property $pin slew_max_rise] }
 
-puts "clk_core trunk, slow corner, parasitics $parasitics"
+puts "clk_core trunk, $corner_name corner, parasitics $parasitics"
 puts ""
 puts [format "%-12s %-42s %9s %9s %6s" gate instance arrival limit result]
 set root_arrival [arrival [pin_of [$root_gate findITerm CLK]]]
@@ -214,12 +231,19 @@ set high [lindex $all_arrivals end]
 puts [format "%-12s %7d %9.1f %9.1f %9.1f %9s %6s" all [llength $all_arrivals] $low $high \
     [expr {$high - $low}] "" [judge "skew over all leaves" [expr {$high - $low}] $limit_skew]]
 puts "limits: insertion $limit_insertion ps, skew $limit_skew ps (late arrivals of the rising edge)"
+set results [list [judge "insertion over the release target" $high $target_insertion] \
+                  [judge "skew over all leaves over the release target" [expr {$high - $low}] $target_skew]]
+puts [format "release targets: insertion %.1f ps, skew %.1f ps: %s" $target_insertion $target_skew \
+    [expr {"MISS" in $results ? "MISS" : "ok"}]]
 
 # Leaves of other clocks are not counted; a leaf that leads nowhere is a fault.
 foreach origin [dict keys $leaves] {
     if {[string match port:* $origin]} {
         puts "not counted: [llength [dict get $leaves $origin]] leaves of [string range $origin 5 end]"
     }
+}
+if {[dict exists $leaves tied]} {
+    puts "not counted: [llength [dict get $leaves tied]] clock pins tied to a constant (spare flops)"
 }
 if {$unknown > 0} {
     lappend misses "$unknown clock pins trace to no clock port"
