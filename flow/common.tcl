@@ -17,6 +17,15 @@ proc read_design {odb} {
     set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
+# Hold repair may use the kit's delay cells, which the rest of the flow
+# leaves alone
+proc repair_hold {margin} {
+    global hold_delay_cells
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_delay_cells
+}
+
 proc connect_supplies {} {
     global power_net ground_net
     add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VDD$} -power

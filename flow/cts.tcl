@@ -205,19 +205,54 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
     {*}[tree_options]
 detailed_placement
 set groups [lindex [clock_structure] 2]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
+# MEMORY HEADS
+# Each region's memory gates hang on a head buffer beside the region gate,
+# which drives the long wire to the memories. With the head at the memories
+# the gate drove that wire itself, and the heads slowed the region gates, and
+# every leaf behind them, by 13 to 28 ps after the leaves had been balanced
+# (run r14).
+set branch_cells {}
+set memory_heads [dict create]
+dict for {region branch_gates} $memory_branches {
+    set gate [dict get $region_gates $region]
+    set region_net [[$gate findITerm GCLK] getNet]
+    set clock_pins {}
+    foreach memory_gate $branch_gates {
+        [$memory_gate findITerm CLK] connect $region_net
+        lappend clock_pins [pin_of [$memory_gate findITerm CLK]]
+    }
+    lassign [$gate getLocation] x y
+    set head [insert_buffer -buffer_cell $memory_head_buffer -load_pins $clock_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
+        -buffer_name memory_head_$region -net_name memory_clock_$region]
+    set head [$block findInst [get_full_name $head]]
+    dict set memory_heads $region $head
+    lappend branch_cells $head
+}
+fix_in_place $branch_cells
+
+# LEAF BALANCE
 # Regions whose leaves come early are padded behind their gate, and the
 # always-on branch ahead of its head, until every mean is within the spread
-# of the latest.
+# of the latest. The memory heads stay on the gate, ahead of the pads.
 estimate_parasitics -placement
 set latest 0.0
 foreach {group leaves} $groups { set latest [expr {max($latest, [mean_arrival $leaves])}] }
 set pads {}
 dict for {region gate} $region_gates {
+    set head_input ""
+    if {[dict exists $memory_heads $region]} { set head_input [[dict get $memory_heads $region] findITerm A] }
     for {set pass 0} {$pass < 8} {incr pass} {
         if {[mean_arrival [dict get $groups $region]] >= $latest - $leaf_spread_ps} { break }
         lassign [$gate getLocation] x y
-        set loads [lmap iterm [sinks_of [[$gate findITerm GCLK] getNet]] { pin_of $iterm }]
+        set loads {}
+        foreach iterm [sinks_of [[$gate findITerm GCLK] getNet]] {
+            if {$iterm ne $head_input} { lappend loads [pin_of $iterm] }
+        }
         set pad [insert_buffer -buffer_cell $leaf_pad_buffer -load_pins $loads \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 0.27}]] \
             -buffer_name leaf_pad_$region -net_name leaf_pad_$region]
@@ -239,49 +274,41 @@ fix_in_place $pads
 foreach inst [concat $always_on_head $pads] { set_dont_touch [get_cells [$inst getName]] }
 
 # MEMORY BRANCHES
-# Each branch starts at its region gate's output, ahead of the leaf tree, and
-# is padded until its clock pins arrive the lead before the region's mean
-# leaf at the fast corner, where the memories' hold binds. The branch has
-# fewer and more loaded stages than the leaf tree, so its lead grows at the
-# slow corner: it is also padded until its earliest pin there is within the
-# skew budget, less a guard, of the latest leaf.
-set branch_cells {}
-set branch_report {}
-estimate_parasitics -placement
-set latest_leaf 0.0
-foreach {group leaves} $groups {
-    foreach iterm $leaves { set latest_leaf [expr {max($latest_leaf, [arrival $iterm])}] }
-}
-set slow_floor [expr {$latest_leaf - $budget_skew_ps + $memory_skew_guard_ps}]
+# Each branch is padded at its head until its clock pins arrive the lead
+# before the region's mean leaf at the fast corner, where the memories' hold
+# binds. The branch has fewer and more loaded stages than the leaf tree, so
+# its lead grows at the slow corner: it is also padded until its earliest pin
+# there is within the skew budget, less a guard for routing and extraction,
+# of the latest leaf. The latest leaf is read once the leaves are balanced.
 proc earliest_slow {iterms} {
     set earliest inf
     foreach iterm $iterms { set earliest [expr {min($earliest, [arrival $iterm])}] }
     return $earliest
 }
-dict for {region branch_gates} $memory_branches {
-    set region_net [[[dict get $region_gates $region] findITerm GCLK] getNet]
-    set clock_pins {}
-    set memory_pins {}
-    foreach memory_gate $branch_gates {
-        [$memory_gate findITerm CLK] connect $region_net
-        lappend clock_pins [pin_of [$memory_gate findITerm CLK]]
-        set memory_pins [concat $memory_pins [memory_clock_pins $memory_gate]]
+proc latest_leaf {groups} {
+    set latest 0.0
+    foreach {group leaves} $groups {
+        foreach iterm $leaves { set latest [expr {max($latest, [arrival $iterm])}] }
     }
-    lassign [centre_of [lmap memory_gate $branch_gates { $memory_gate findITerm CLK }]] x y
-    set head [insert_buffer -buffer_cell $memory_head_buffer -load_pins $clock_pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name memory_head_$region -net_name memory_clock_$region]
-    set head [$block findInst [get_full_name $head]]
-    lappend branch_cells $head
-    set head_input [pin_of [$head findITerm A]]
-    estimate_parasitics -placement
+    return $latest
+}
+estimate_parasitics -placement
+set slow_floor [expr {[latest_leaf $groups] - $memory_skew_budget_ps + $memory_skew_guard_ps}]
+set branch_report {}
+set memory_pins_all {}
+dict for {region branch_gates} $memory_branches {
+    set memory_pins {}
+    foreach memory_gate $branch_gates { set memory_pins [concat $memory_pins [memory_clock_pins $memory_gate]] }
+    set memory_pins_all [concat $memory_pins_all $memory_pins]
+    set head_input [pin_of [[dict get $memory_heads $region] findITerm A]]
+    lassign [[dict get $region_gates $region] getLocation] x y
     set target [expr {[mean_early_arrival [dict get $groups $region]] - $memory_clock_lead_ps}]
     set branch_pads 0
     for {set pass 0} {$pass < 16} {incr pass} {
         if {[mean_early_arrival $memory_pins] >= $target - $memory_spread_ps
             && [earliest_slow $memory_pins] >= $slow_floor} { break }
         set pad [insert_buffer -buffer_cell $memory_pad_buffer -load_pins [list $head_input] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($pass + 1)}]] \
+            -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu + 0.27 * ($pass + 2)}]] \
             -buffer_name memory_pad_$region -net_name memory_pad_$region]
         set head_input [get_pins [get_full_name $pad]/A]
         lappend branch_cells [$block findInst [get_full_name $pad]]
@@ -295,11 +322,6 @@ dict for {region branch_gates} $memory_branches {
         error [format "the %s memory branch arrives %.1f ps at the fast corner, later than its target %.1f" \
             $region [mean_early_arrival $memory_pins] $target]
     }
-    foreach iterm $memory_pins {
-        if {[arrival $iterm] > $budget_leaf_ps} {
-            error [format "memory clock pin %s arrives at %.1f ps, over the leaf budget" [[$iterm getInst] getName] [arrival $iterm]]
-        }
-    }
     lappend branch_report [format "%-10s %2d gates %2d pads  fast %6.1f ps (target %6.1f, leaves %6.1f)  slow %6.1f to %6.1f ps (floor %6.1f, leaves %6.1f)" \
         $region [llength $branch_gates] $branch_pads [mean_early_arrival $memory_pins] $target \
         [mean_early_arrival [dict get $groups $region]] [earliest_slow $memory_pins] [mean_arrival $memory_pins] \
@@ -308,6 +330,24 @@ dict for {region branch_gates} $memory_branches {
 fix_in_place $branch_cells
 foreach inst [concat $branch_cells $memory_gates] { set_dont_touch [get_cells [$inst getName]] }
 
+# The pads sit ahead of the heads, so the leaves must not have moved
+estimate_parasitics -placement
+set latest [latest_leaf $groups]
+set earliest [earliest_slow $memory_pins_all]
+foreach {group leaves} $groups { set earliest [expr {min($earliest, [earliest_slow $leaves])}] }
+if {$latest - $earliest > $memory_skew_budget_ps - $memory_skew_guard_ps} {
+    error [format "core clock pins span %.1f to %.1f ps, over the %.0f ps budget less its guard" \
+        $earliest $latest $memory_skew_budget_ps]
+}
+foreach iterm [concat $memory_pins_all] {
+    if {[arrival $iterm] > $budget_leaf_ps} {
+        error [format "memory clock pin %s arrives at %.1f ps, over the leaf budget" [[$iterm getInst] getName] [arrival $iterm]]
+    }
+}
+set skew_line [format "core clock pins, memories included: %.1f to %.1f ps, %.1f ps (budget %.0f, guard %.0f)" \
+    $earliest $latest [expr {$latest - $earliest}] $memory_skew_budget_ps $memory_skew_guard_ps]
+puts $skew_line
+
 # TIMING REPAIR
 # Port budgets follow the mean arrival of the built tree.
 read_sdc $results/1_synth.sdc
@@ -315,7 +355,6 @@ read_sdc $results/1_synth.sdc
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -325,6 +364,7 @@ set report [open $reports/cts.rpt w]
 clock_table $report
 puts $report ""
 puts $report [format "trunk buffers and pads %d, leaf and always-on pads %d" [llength $trunk_buffers] [llength $pads]]
+puts $report $skew_line
 puts $report "memory branches"
 foreach line $branch_report { puts $report "  $line" }
 puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cells_before}]]

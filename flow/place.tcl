@@ -86,11 +86,18 @@ foreach gate $memory_gates {
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARES
+# Placed after the chains are stitched, so that no chain takes a spare flop
+source $::env(FLOW_DIR)/spares.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
 foreach gate $memory_gates { $gate setPlacementStatus FIRM }
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 improve_placement
 check_placement -verbose
 
@@ -113,10 +120,25 @@ check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
 # The reset inputs carry only their set_max_delay bounds, so input delays are
-# not asked for.
-if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
-        -loops -generated_clocks -clock_gating]} {
-    error "the constraints leave gaps, see check_setup above"
+# not asked for. Spare flops have their clock tied low, so the check lists
+# exactly their clock pins; any other line stops the stage.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^DFF} [[$inst getMaster] getName]]} { incr spare_flops }
+}
+utl::teeStringBegin
+set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
+    -loops -generated_clocks -clock_gating]
+set setup_log [utl::teeStringEnd]
+set unclocked 0
+set gaps 0
+foreach line [split $setup_log "\n"] {
+    if {[string trim $line] eq "" || [regexp {^\s+spare_[a-z_0-9]+_dff_[0-9]+/CLK$} $line]} { continue }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> unclocked]} { continue }
+    incr gaps
+}
+if {$gaps || $unclocked != $spare_flops || ($clean && $spare_flops)} {
+    error "the constraints leave gaps, see check_setup above ($unclocked unclocked pins for $spare_flops spare flops)"
 }
 
 # REPORT

@@ -114,6 +114,35 @@ set scan_root_buffer BUFx12f_ASAP7_75t_R
 set scan_repeater_spacing 60.0     ;# um from the port to the top branch
 set scan_branch_layers M4-M7
 
+# SPARE CELLS
+# One kit a cluster, 23 cells with its tie-low cell, and clusters in each
+# region in proportion to its cells (two at least)
+set spare_kit {
+    dff   DFFHQNx1_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    and2  AND2x2_ASAP7_75t_R   2
+    or2   OR2x2_ASAP7_75t_R    2
+    nand3 NAND3x1_ASAP7_75t_R  1
+    nor3  NOR3x1_ASAP7_75t_R   1
+    aoi21 AOI21x1_ASAP7_75t_R  1
+    oai21 OAI21x1_ASAP7_75t_R  1
+    ao22  AO22x1_ASAP7_75t_R   2
+    xor2  XOR2x1_ASAP7_75t_R   1
+    inv   INVx2_ASAP7_75t_R    3
+    buf   BUFx2_ASAP7_75t_R    1
+    tiehi TIEHIx1_ASAP7_75t_R  1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_clusters {
+    input     {u_input.* u_signature.*} 6
+    registers {u_registers.*}           2
+    scheduler {u_scheduler.*}           6
+    encoder_0 {*u_encoder_0.*}          13
+    encoder_1 {*u_encoder_1.*}          14
+    rate      {u_rate.*}                4
+}
+
 # CLOCK TREE TRIAL
 # LVT clock cells: RVT trees missed the insertion budget by about 100 ps
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
@@ -166,6 +195,10 @@ set memory_head_buffer BUFx16f_ASAP7_75t_L
 set memory_pad_buffer BUFx4f_ASAP7_75t_L
 set memory_clock_lead_ps 20            ;# at the fast corner
 set memory_spread_ps 5
+# The skew of all core clock pins, memories included, is held to 70 ps at the
+# slow corner, 10 ps inside the specification's 80; the guard covers routing
+# and extraction, which moved the pins by up to 3 ps in r13
+set memory_skew_budget_ps 70
 set memory_skew_guard_ps 10
 
 # TIMING REPAIR
@@ -178,6 +211,9 @@ set cap_margin_pct 10
 # Sign-off read hold 0.2 ps below the flow's own figure in r4 (+7.3 ps); a
 # 15 ps margin cost 2,500 buffers (1.2% of cell area) and gave +16 ps here.
 set hold_margin_ps 15
+# Delay cells for hold only: a HB4xp67 gives about three buffers' delay, and
+# 1,393 of release 2.0's 2,605 hold buffers sat on scan inputs
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set max_slvt_share 0.25
 
 # ECO
