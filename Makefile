@@ -44,7 +44,7 @@ $(BUILD)/.floorplan.stamp: $(BUILD)/1_synth.v FORCE
 $(BUILD)/.place_global.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb $(BUILD)/1_synth.sdc flow/place.tcl $(SETTINGS))
 $(BUILD)/.place.stamp: $(BUILD)/3_place_global.odb FORCE
-	$(call stamp,$(BUILD)/3_place_global.odb $(BUILD)/1_synth.sdc flow/place.tcl flow/scan_stitch.tcl $(SETTINGS))
+	$(call stamp,$(BUILD)/3_place_global.odb $(BUILD)/1_synth.sdc flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS))
 $(BUILD)/.cts_trial.stamp: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb $(BUILD)/1_synth.sdc flow/cts_trial.tcl $(SETTINGS))
 $(BUILD)/.cts.stamp: $(BUILD)/3_place.odb FORCE
@@ -283,6 +283,10 @@ own-checks:
 	printf 'own %-28s %s\n' check-pins $$result; \
 	if $(MAKE) --no-print-directory test-check-pins > build/own_test-check-pins.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed test-check-pins"; fi; \
 	printf 'own %-28s %s\n' test-check-pins $$result; \
+	for test in $(SPARES_TESTS); do \
+	    if $(MAKE) --no-print-directory $$test > build/own_$$test.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$test"; fi; \
+	    printf 'own %-28s %s\n' $$test $$result; \
+	done; \
 	if $(MAKE) --no-print-directory final-equiv > build/own_final-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed final-equiv"; fi; \
 	printf 'own %-28s %s\n' final-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -300,6 +304,51 @@ test-design-figures: $(BUILD)/3_place.def
 	@if DEF=build/figures/design/bad.def $(VIEW_RUN) scripts/design_figures.tcl > build/figures/design/bad.log 2>&1; then \
 	    echo "the bad layout passed the layout figures"; exit 1; fi
 	@grep '^FIGURES FAIL' build/figures/design/bad.log
+
+# SPARE CELLS
+# The spare checks of the layout figures must fail on a layout with untied
+# spare inputs, one with spare outputs that drive a net and one with spares
+# missing from their clusters. Each bad copy is written from the final layout,
+# and every line of the case's misses file must appear in the log.
+SPARES_DEF ?= $(OWN_LAYOUT)/6_final.def
+SPARES_WORK ?= build/figures/spares
+SPARES_TESTS := test-spares-untied test-spares-driving test-spares-missing test-spares-used
+
+.PHONY: check-spares $(SPARES_TESTS)
+$(filter-out test-spares-used,$(SPARES_TESTS)): test-spares-%:
+	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
+	@mkdir -p $(SPARES_WORK)/$*
+	tests/cases/figures/spares_$*/make_bad.sh $(SPARES_DEF) $(SPARES_WORK)/$*/bad.def
+	@if DEF=$(SPARES_WORK)/$*/bad.def $(VIEW_RUN) scripts/design_figures.tcl > $(SPARES_WORK)/$*/bad.log 2>&1; then \
+	    echo "the layout with spares $* passed the layout figures"; exit 1; fi
+	@grep '^MISS spare' $(SPARES_WORK)/$*/bad.log
+	@while IFS= read -r pattern; do \
+	    grep -q -e "$$pattern" $(SPARES_WORK)/$*/bad.log || { echo "no line matches $$pattern"; exit 1; }; \
+	done < tests/cases/figures/spares_$*/misses
+	@grep -q '^FIGURES FAIL: .*spare_$*' $(SPARES_WORK)/$*/bad.log
+
+# Two spares marked as used by an ECO, one with its input off the tie net and
+# one driving a net, must pass the spare checks and be counted as used
+test-spares-used:
+	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
+	@mkdir -p $(SPARES_WORK)/used
+	tests/cases/figures/spares_used/make_used.sh $(SPARES_DEF) $(SPARES_WORK)/used/used.def
+	-DEF=$(SPARES_WORK)/used/used.def $(VIEW_RUN) scripts/design_figures.tcl > $(SPARES_WORK)/used/used.log 2>&1
+	@if grep '^MISS spare' $(SPARES_WORK)/used/used.log; then echo "used spares failed the spare checks"; exit 1; fi
+	@grep -q '^spare_cells_used  *2 ' $(SPARES_WORK)/used/used.log || { echo "the two used spares were not counted"; exit 1; }
+	@echo "spare check: two used spares pass and are counted"
+
+# Only the spare lines are judged, so that the spares can be checked on a
+# layout that misses another figure.
+check-spares:
+	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
+	@mkdir -p $(SPARES_WORK)
+	@DEF=$(SPARES_DEF) $(VIEW_RUN) scripts/design_figures.tcl > $(SPARES_WORK)/layout.log 2>&1 || true
+	@sed -n '/^spare_cells/,/^FIGURES/p' $(SPARES_WORK)/layout.log
+	@grep -q '^FIGURES \(PASS\|FAIL\)' $(SPARES_WORK)/layout.log || { echo "the layout figures gave no verdict"; exit 1; }
+	@if grep -q '^MISS spare' $(SPARES_WORK)/layout.log || grep -q '^FIGURES FAIL: .*spare_' $(SPARES_WORK)/layout.log; then \
+	    echo "SPARES FAIL"; exit 1; fi
+	@echo "SPARES PASS"
 
 # ENCODER COUNT
 # The RTL builds encoders only for ENCODER_COUNT = 2. Every reader must take 2
@@ -584,14 +633,14 @@ CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-flo
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
-                design-figures test-design-figures
+                design-figures test-design-figures $(SPARES_TESTS)
 CI_STEPS := $(CI_BENCH_LANE) $(CI_FLOW_LANE)
 CI_AFTER_PLACE := check-floorplan check-power-sources test-power-sources equiv early \
                   figure-scan test-figure-scan \
-                  design-figures test-design-figures
+                  design-figures test-design-figures $(SPARES_TESTS)
 CI_FIGURE_STEPS := figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                    figure-xcheck test-figure-xcheck figure-scan test-figure-scan
-CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
+CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SPARES_DEF=$(BUILD)/3_place.def
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 

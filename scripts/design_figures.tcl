@@ -1,3 +1,22 @@
+# SETTINGS
+if {![info exists ::env(FLOW_HOME)]} {
+    puts "FIGURES FAIL: FLOW_HOME is not set, so the flow settings cannot be read"
+    exit 1
+}
+set settings_file [file join [file dirname [info script]] .. flow settings.tcl]
+if {[catch {source $settings_file} message]} {
+    puts "FIGURES FAIL: cannot read $settings_file: $message"
+    exit 1
+}
+if {![info exists spare_kit] || ![llength $spare_kit] || [llength $spare_kit] % 3} {
+    puts "FIGURES FAIL: the settings hold no spare kit"
+    exit 1
+}
+if {![info exists spare_tie_master] || ![info exists spare_clusters] || ![llength $spare_clusters]
+        || [llength $spare_clusters] % 3} {
+    puts "FIGURES FAIL: the settings hold no spare tie cell or no spare clusters"
+    exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -37,9 +56,16 @@ set cell_area 0.0
 set macro_area 0.0
 set counted 0
 set slvt 0
+set taps 0
+set counted_spares 0
+set spares {}
 array set flavour_count {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set spare [string match spare_* [$inst getName]]
+    if {$spare} {
+        lappend spares $inst
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($units) / $units}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -52,6 +78,11 @@ foreach inst [$block getInsts] {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
         incr flavour_count($flavour)
         incr counted
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            incr taps
+        } elseif {$spare} {
+            incr counted_spares
+        }
     }
 }
 set core_area [expr {$core_width * $core_height}]
@@ -137,8 +168,260 @@ figure core_flops $core_flops "" [expr {$core_flops > 0}]
 figure behind_root_gate_pct [format "%.2f" $gated_pct] ">= 95" [expr {$gated_pct >= 95.0}]
 figure always_on_flops [expr {$core_flops - $gated_flops}] "" 1
 
+# SPARE CELLS
+# Names are parsed against the settings' regions and kinds, because a region
+# name such as encoder_0 holds an underscore and a digit.
+set spare_radius_um 10.0
+set kinds {}
+set kit_size 0
+foreach {kind master_name copies} $spare_kit {
+    lappend kinds $kind
+    set kit_master($kind) $master_name
+    set kit_copies($kind) $copies
+    incr kit_size $copies
+}
+set regions {}
+set planned_clusters 0
+foreach {region patterns count} $spare_clusters {
+    lappend regions $region
+    set planned($region) $count
+    incr planned_clusters $count
+}
+set quoted_regions [lmap word $regions {regsub -all {[^A-Za-z0-9_]} $word {\\&}}]
+set quoted_kinds [lmap word $kinds {regsub -all {[^A-Za-z0-9_]} $word {\\&}}]
+# An ECO marks each spare that it uses by appending _used to its name, and a
+# used spare keeps its place in the cluster's kit but leaves the tie net.
+set name_pattern "^spare_([join $quoted_regions |])_(\[0-9\]{2})_(?:(tie)|([join $quoted_kinds |])_(0|\[1-9\]\[0-9\]*))(_used)?\$"
+
+set spare_misses {}
+array set miss_kinds {}
+proc spare_miss {kind subject text} {
+    upvar spare_misses spare_misses miss_kinds miss_kinds
+    lappend spare_misses "MISS spare $kind $subject: $text"
+    set miss_kinds($kind) 1
+}
+
+# Names and masters
+foreach inst $spares {
+    set name [$inst getName]
+    if {![regexp $name_pattern $name -> region index tie kind copy used]} {
+        spare_miss missing $name "name does not parse as spare_<region>_<NN>_<kind>_<copy> or spare_<region>_<NN>_tie, with _used at most"
+        continue
+    }
+    if {$used ne ""} {
+        set used_spare($name) 1
+    }
+    set cluster spare_${region}_$index
+    set cluster_region($cluster) [list $region $index]
+    lappend cluster_cells($cluster) $inst
+    set master_name [[$inst getMaster] getName]
+    if {$tie ne ""} {
+        set kind tie
+        set tie_cell($cluster) $name
+        set tie_used($cluster) [expr {$used ne ""}]
+        set wanted $spare_tie_master
+    } else {
+        set member_cluster($name) $cluster
+        incr kind_count($cluster,$kind)
+        set wanted $kit_master($kind)
+        if {$copy >= $kit_copies($kind)} {
+            spare_miss missing $name "copy $copy, beyond the kit's $kit_copies($kind) $kind"
+        }
+    }
+    if {$master_name ne $wanted} {
+        spare_miss missing $name "master $master_name, the kit's is $wanted"
+    }
+    incr table_count($region,$kind)
+}
+
+# Clusters in each region
+foreach region $regions {
+    set found 0
+    for {set index 0} {$index < $planned($region)} {incr index} {
+        set cluster [format spare_%s_%02d $region $index]
+        if {[info exists cluster_region($cluster)]} {
+            incr found
+        } else {
+            spare_miss missing $cluster "no cells, but region $region plans $planned($region) clusters"
+        }
+    }
+    set extra 0
+    foreach cluster [array names cluster_region] {
+        lassign $cluster_region($cluster) owner_region index
+        if {$owner_region eq $region && [scan $index %d] >= $planned($region)} {
+            spare_miss missing $cluster "beyond the $planned($region) clusters that region $region plans"
+            incr extra
+        }
+    }
+    if {$found + $extra != $planned($region)} {
+        spare_miss missing "region $region" "[expr {$found + $extra}] clusters, the settings plan $planned($region)"
+    }
+}
+
+foreach cluster [lsort [array names cluster_region]] {
+    set tie_name [expr {[info exists tie_cell($cluster)] ? $tie_cell($cluster) : "${cluster}_tie"}]
+    set tie_net_name ${cluster}_tie_lo
+    if {![info exists tie_used($cluster)]} {
+        set tie_used($cluster) 0
+    }
+
+    # Kit and tie cell
+    if {![info exists tie_cell($cluster)]} {
+        spare_miss missing $tie_name "no tie cell"
+    }
+    foreach kind $kinds {
+        set have [expr {[info exists kind_count($cluster,$kind)] ? $kind_count($cluster,$kind) : 0}]
+        if {$have != $kit_copies($kind)} {
+            spare_miss missing $cluster "$have $kind, the kit has $kit_copies($kind)"
+        }
+    }
+
+    # Distance from the centroid
+    # The tie cell is placed with the kit, so it counts as a member here.
+    set centres {}
+    foreach inst $cluster_cells($cluster) {
+        if {![$inst isPlaced]} {
+            spare_miss missing [$inst getName] "not placed"
+            continue
+        }
+        set box [$inst getBBox]
+        lappend centres [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    }
+    if {[llength $centres]} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach centre $centres {
+            lassign $centre name x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centroid_x [expr {$sum_x / [llength $centres]}]
+        set centroid_y [expr {$sum_y / [llength $centres]}]
+        foreach centre $centres {
+            lassign $centre name x y
+            set distance [expr {abs($x - $centroid_x) + abs($y - $centroid_y)}]
+            if {$distance > $spare_radius_um} {
+                spare_miss missing $name [format "%.1f um from the centroid of %s, over %.1f um" \
+                    $distance $cluster $spare_radius_um]
+            }
+        }
+    }
+
+    # Tie-low net
+    set tie_net [$block findNet $tie_net_name]
+    if {$tie_net eq "NULL"} {
+        spare_miss untied $tie_net_name "no such net"
+    } else {
+        set driven 0
+        foreach iterm [$tie_net getITerms] {
+            set owner [[$iterm getInst] getName]
+            set pin $owner/[[$iterm getMTerm] getName]
+            if {$owner eq $tie_name && [$iterm isOutputSignal]} {
+                set driven 1
+            } elseif {(![info exists member_cluster($owner)] || $member_cluster($owner) ne $cluster
+                    || ![$iterm isInputSignal]) && !$tie_used($cluster)} {
+                spare_miss driving $tie_net_name "reaches $pin"
+            }
+        }
+        foreach bterm [$tie_net getBTerms] {
+            if {!$tie_used($cluster)} {
+                spare_miss driving $tie_net_name "reaches port [$bterm getName]"
+            }
+        }
+        if {!$driven} {
+            spare_miss untied $tie_net_name "not driven by $tie_name"
+        }
+    }
+
+    # Member pins
+    foreach inst $cluster_cells($cluster) {
+        set name [$inst getName]
+        if {[info exists used_spare($name)]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin $name/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    spare_miss untied $pin "no net"
+                } elseif {[$net getName] ne $tie_net_name} {
+                    spare_miss untied $pin "on net [$net getName], not $tie_net_name"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                if {$name eq $tie_name} {
+                    if {[$net getName] ne $tie_net_name} {
+                        spare_miss driving $pin "drives net [$net getName], not $tie_net_name"
+                    }
+                    continue
+                }
+                set reached {}
+                foreach bterm [$net getBTerms] {
+                    lappend reached "port [$bterm getName]"
+                }
+                foreach other [$net getITerms] {
+                    set other_pin [[$other getInst] getName]/[[$other getMTerm] getName]
+                    if {$other_pin ne $pin} {
+                        lappend reached $other_pin
+                    }
+                }
+                if {[llength $reached]} {
+                    set text [join [lrange $reached 0 2] {, }]
+                    if {[llength $reached] > 3} {
+                        append text " and [expr {[llength $reached] - 3}] more"
+                    }
+                    spare_miss driving $pin "drives net [$net getName], which reaches $text"
+                }
+            }
+        }
+    }
+}
+
+set spare_cells [llength $spares]
+set planned_cells [expr {$planned_clusters * ($kit_size + 1)}]
+set found_clusters [array size cluster_region]
+# Taps are left out, as they are from the placed cells of the release goal
+set other_cells [expr {$counted - $taps - $counted_spares}]
+set cell_limit 103000
+figure spare_cells $spare_cells "= $planned_cells" [expr {$spare_cells == $planned_cells}]
+figure spare_cells_used [array size used_spare] "" 1
+figure spare_clusters $found_clusters "= $planned_clusters" [expr {$found_clusters == $planned_clusters}]
+figure cells_other_than_spares $other_cells "<= $cell_limit" [expr {$other_cells <= $cell_limit}]
+foreach kind {untied driving missing} {
+    if {[info exists miss_kinds($kind)]} {
+        lappend misses spare_$kind
+    }
+}
+
+# Table of spares by region and kind
+set columns [concat $kinds tie]
+set row [format "%-12s" region]
+foreach kind $columns {
+    append row [format " %6s" $kind]
+}
+set table [list "$row [format %6s total]"]
+foreach kind $columns {
+    set column_total($kind) 0
+}
+foreach region [concat $regions total] {
+    set row [format "%-12s" $region]
+    set row_total 0
+    foreach kind $columns {
+        if {$region eq "total"} {
+            set value $column_total($kind)
+        } else {
+            set value [expr {[info exists table_count($region,$kind)] ? $table_count($region,$kind) : 0}]
+            incr column_total($kind) $value
+        }
+        append row [format " %6d" $value]
+        incr row_total $value
+    }
+    lappend table "$row [format %6d $row_total]"
+}
+
 # REPORT
-set report [join $lines "\n"]
+set report [join [concat $lines [list ""] $table $spare_misses] "\n"]
 puts $report
 if {[info exists ::env(FIGURES_OUT)]} {
     set handle [open $::env(FIGURES_OUT) w]
