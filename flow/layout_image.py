@@ -166,6 +166,7 @@ macro_layer = layer(40, 0xffffff, macro_color, 2)
 trunk_layer = layer(50, trunk_color)
 gate_layer = layer(51, trunk_color, 0xffffff, 1)
 memory_gate_layer = layer(52, 0xd00000, 0xffffff, 1)
+spare_layer = layer(53, 0xff00ff, 0x800080, 1)
 ground_layer = layer(55, 0xffffff, 0xffffff)
 text_layer = layer(60, 0x000000)
 text_size = 4.5
@@ -186,12 +187,19 @@ def label(text, center, size, vertical=False):
 top.shapes(outline_layer).insert(die)
 counts = [0] * len(units)
 macros = []
+spare_clusters = {}
+spare_name = re.compile(r"^spare_(\w+?_\d\d)_")
 for name, (master, x, y, orient) in cells.items():
     if physical.match(master):
         continue
     box = footprint(master, x, y, orient)
     if master in blocks:
         macros.append((name, box))
+        continue
+    spare = spare_name.match(name)
+    if spare:
+        cluster = spare.group(1)
+        spare_clusters[cluster] = spare_clusters[cluster] + box if cluster in spare_clusters else box
         continue
     for number, (prefix, _, _) in enumerate(units):
         if name.startswith(prefix):
@@ -258,12 +266,18 @@ for gate in memory_gates:
     center = footprint(master, x, y, orient).center()
     top.shapes(memory_gate_layer).insert(pya.DBox(center.x - 1.5, center.y - 1.5, center.x + 1.5, center.y + 1.5))
 
+# Spare clusters, each drawn as the box round its cells
+if not spare_clusters:
+    fail("no spare cells in the layout")
+for box in spare_clusters.values():
+    top.shapes(spare_layer).insert(box.enlarged(1.0, 1.0))
+
 # LEGEND
 left = die.right + 8
 row = die.top - 6
 entries = [(unit_layers[number], title) for number, (_, title, _) in enumerate(units)]
 entries += [(added_layer, "buffers of the layout"), (macro_layer, "memory macro"), (gate_layer, "clock gate"),
-            (memory_gate_layer, "memory clock gate"), (trunk_layer, "clk_core trunk")]
+            (memory_gate_layer, "memory clock gate"), (spare_layer, "spare cluster"), (trunk_layer, "clk_core trunk")]
 for index, title in entries:
     if index == trunk_layer:
         top.shapes(index).insert(pya.DPath([pya.DPoint(left, row), pya.DPoint(left + 8, row)], 1.0))
@@ -305,6 +319,6 @@ end = picture.rindex(b"IEND") - 4
 with open(image_file, "wb") as handle:
     handle.write(picture[:end] + chunk + picture[end:])
 
-print(f"{len(cells)} components, {sum(counts)} unit cells, {len(macros)} macros, "
+print(f"{len(cells)} components, {sum(counts)} unit cells, {len(macros)} macros, {len(spare_clusters)} spare clusters, "
       f"{len(trunk_nets)} trunk nets with {len(wires)} wires, gates {', '.join(root_gates + region_gates)}")
 print(f"wrote {image_file}")

@@ -230,6 +230,8 @@ def group_of(instance, master, macro_masters, on_clock):
         return "fillers and taps"
     if master in macro_masters:
         return "macro " + instance
+    if instance.startswith("spare_"):
+        return "spare cells"
     if CLOCK_NAME.match(instance) or (BUFFER_CELL.match(master) and instance in on_clock):
         return "clock network"
     if REGISTER_CELL.match(master):
@@ -260,7 +262,7 @@ def power_table(power, groups, stated, report):
         row[1] += switching
         row[2] += leakage
     order = ["clock network", "registers", "combinational logic", "hold buffers", "repair buffers",
-             "scan enable tree", "fillers and taps"]
+             "scan enable tree", "spare cells", "fillers and taps"]
     order += sorted(name for name in totals if name.startswith("macro "))
     print("power by group, mW (sign-off instance report, TT, workload)")
     print(f"{'group':64} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9} {'share':>6}")
@@ -301,7 +303,8 @@ def cell_table(masters, groups, report):
     placed = sum(counts.values())
     print("cells by kind (DEF components less fillers, taps and macros)")
     print(f"{'kind':20} {'cells':>8} {'share':>6}")
-    for kind in ["logic", "registers", "hold buffers", "repair buffers", "clock tree", "scan enable tree", "other"]:
+    for kind in ["logic", "registers", "hold buffers", "repair buffers", "clock tree", "scan enable tree",
+                 "spare cells", "other"]:
         print(f"{kind:20} {counts.get(kind, 0):8d} {100.0 * counts.get(kind, 0) / placed:5.1f}%")
     print(f"{'sum':20} {placed:8d}")
     print(f"{'placed_cells':20} {report['figures']['placed_cells']:8d}")
@@ -309,8 +312,14 @@ def cell_table(masters, groups, report):
           + f"; DEF components {len(masters)}")
     if placed != report["figures"]["placed_cells"]:
         fail(f"{placed} cells counted, placed_cells is {report['figures']['placed_cells']}")
-    if counts.get("registers", 0) != report["figures"]["registers"]:
-        fail(f"{counts.get('registers', 0)} registers counted, the sign-off figure is {report['figures']['registers']}")
+    # Sign-off counts the spare flops among its registers
+    spare_flops = sum(1 for instance, master in masters.items()
+                      if groups[instance] == "spare cells" and REGISTER_CELL.match(master))
+    registers = counts.get("registers", 0) + spare_flops
+    print(f"registers {counts.get('registers', 0)} and spare flops {spare_flops}")
+    if registers != report["figures"]["registers"]:
+        fail(f"{registers} registers counted with the spare flops, the sign-off figure is "
+             f"{report['figures']['registers']}")
     print()
 
 
