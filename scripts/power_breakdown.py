@@ -274,6 +274,9 @@ def power_table(power, groups, stated, report):
         total = internal + switching + leakage
         print(f"{name:64} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f} "
               f"{100.0 * total / total_mw:5.1f}%")
+    if "spare cells" in totals:
+        print(f"{'spare cells, in uW':64} {1e6 * totals['spare cells'][0]:9.3f} {1e6 * totals['spare cells'][1]:9.3f} "
+              f"{1e6 * totals['spare cells'][2]:9.3f} {1e6 * sum(totals['spare cells']):9.3f}")
     stated_mw = 1e3 * sum(stated.values())
     print(f"{'stated macro power':64} {'':>9} {'':>9} {'':>9} {stated_mw:9.3f} {100.0 * stated_mw / total_mw:5.1f}%")
     sums = [1e3 * sum(row[index] for row in totals.values()) for index in range(3)]
@@ -312,14 +315,12 @@ def cell_table(masters, groups, report):
           + f"; DEF components {len(masters)}")
     if placed != report["figures"]["placed_cells"]:
         fail(f"{placed} cells counted, placed_cells is {report['figures']['placed_cells']}")
-    # Sign-off counts the spare flops among its registers
+    # Sign-off counts no spare flop among its registers
     spare_flops = sum(1 for instance, master in masters.items()
                       if groups[instance] == "spare cells" and REGISTER_CELL.match(master))
-    registers = counts.get("registers", 0) + spare_flops
-    print(f"registers {counts.get('registers', 0)} and spare flops {spare_flops}")
-    if registers != report["figures"]["registers"]:
-        fail(f"{registers} registers counted with the spare flops, the sign-off figure is "
-             f"{report['figures']['registers']}")
+    print(f"registers {counts.get('registers', 0)}, spare flops {spare_flops} apart")
+    if counts.get("registers", 0) != report["figures"]["registers"]:
+        fail(f"{counts.get('registers', 0)} registers counted, the sign-off figure is {report['figures']['registers']}")
     print()
 
 
