@@ -243,3 +243,65 @@ disabled), and read the rest.
      - Found after release 2.0's run r13, in the clock tree stage's report: the slow-corner floor of the memory branches read the latest leaf as 311.1 ps where the stage's own table gives 338.6 ps, so the floor (241.1 ps) never bound. Encoder 1's memory clock pins then led by enough that all core leaves span 260.5 to 340.5 ps at sign-off, exactly the 80 ps skew limit.
      - Open in release 2.0, whose trunk report passes at 80.0 ps. The floor must be read from the leaves' arrivals after the last pad of the leaf trees, with a guard that covers routing (20 ps), and then needs a new layout and sign-off.
      - trunk report (skew of all core leaves); the clock tree stage's report (memory branches)
+
+Spare cell plan review (release 2.1)
+------------------------------------
+
+The spare cell plan (implementation plan, Spare cells (release 2.1)) was read
+against the spare stage of the flow and its settings, the RTL and the trial
+layout of run r14, whose 45 clusters have every input on their own tie net and
+every output open. Two likely fixes were worked through on release 2.0's layout
+(run r13) with the clusters where the plan's rule puts them, the spare stage's
+k-means repeated over r13's cell origins, which lands within 2.3 um of r14's
+clusters in the scheduler and rate regions (distances below are Manhattan from
+the spare's pins, in um and die coordinates). The review's scripts
+(``cluster_sites.py``, ``eco_trace.py``, which finds the nets of an RTL
+condition by evaluating the netlist, ``eco_fixes.py``, ``clock_reach.py``,
+``join_fanout.py``, ``visit_order.py`` and the timing probe ``sta_probe.tcl``
+on r13's database and extraction) are kept with its data outside the
+repository, and no change was routed or timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - none
+     - Fix 1, the extension test of the building list gains ``rows_piece_valid``, so that only a row run extends a rectangle. The one-row term (``x_r0 == x_r1 && x_r0 != 0``) is one net in r13, ``u_scheduler._06654_`` from the OA211x2 ``u_scheduler._17140_`` at (94.4, 130.5), and its eight loads feed the extension hits of the eight slots. The new term is ``u_scheduler._03251_``, the INVx5 ``u_scheduler._13577_`` after the flop ``u_scheduler.u_rows.piece_valid``. One AND2 does it, ``spare_scheduler_05_and2_0`` (cluster at (99.7, 136.3)): A to the OA211 output 10.8 um, B to ``_03251_`` at ``u_scheduler._13601_/B1`` 38.0 um, Y onto the old route at the driver 10.9 um, 59.7 um in all (73.9 um from ``spare_scheduler_03``, the next). It is metal only, and on the netlist the changed extension matches the RTL with the term. The paths through the OA211 output have 204 ps of setup and 125 ps of hold in r13. A term per slot instead, for example in the visit order, would take eight gates near (67, 101), and slot 3's match there has no net of its own.
+     - None needed.
+     - the ECO's own run (timing, equivalence)
+   * - S2
+     - none
+     - Fix 2, a pacing flag in the pacer, loaded with ``capped`` while ``word_pending``, cleared by the pacer's reset and read as one more term of ``credit_ok && space_ok``. In r13 ``capped`` is ``u_rate._05181_`` (FAx1 ``u_rate._10974_/SN`` at (209.9, 73.6)), ``word_pending`` is ``u_rate._05155_`` with its complement ``u_rate._05154_``, the inverted reset is ``net6343``, and ``credit_ok && space_ok`` is one inverted net, ``u_rate._05502_`` (AO21 ``u_rate._11295_`` at (232.6, 61.7)), through which every issue decision reads the credit. Five cells of ``spare_rate_01`` at (236.8, 57.6) do it: the DFF, an AO22 as the enable mux, an INV from QN to the state, an AND2 for the reset and an OR2 onto ``_05502_``. The AO22 runs 7.0 um to ``word_pending``, 41.1 um to ``capped`` and 4.5 um to the complement, the AND2 0.8 um to the reset, the OR2 7.1 um to the AO21 and 7.2 um onto the old route. The clock adds 4.5 um and the wires inside the cluster 7.8 um, 80.0 um in all. The clock is ``clknet_leaf_30__0005_`` of the rate gate, whose leaf buffer ``clkbuf_leaf_30__0005_`` is 4.5 um from the spare's CLK (the nearest of its 50 sinks 1.7 um). It is metal only. In r13's timing ``capped`` has 346 ps of setup, the join's paths 331 ps of setup and 78 ps of hold, and the flag's own output should keep about 55 ps of hold (its leaf at 157 ps, the captures at 182 to 184 ps, fast corner).
+     - None needed. The cell list of the plan's table differs (S7).
+     - the ECO's own run (timing, equivalence)
+   * - S3
+     - medium
+     - The clocking rule joins a spare flop to the nearest leaf of its region's gated clock and counts it behind the root gate, but three regions hold other clocks. The input region has 1,247 ``clk_pix`` flops beside the 2,173 behind its gate, the rate region 157 ``clk_tl`` flops, and the register port only ``clk_cfg`` (338 flops, no region gate). The plan's own port and status fixes land there. For a status bit of the register port in ``spare_registers_01``, the nearest leaf is encoder 0's ``clkbuf_leaf_4__0001_`` at 2.6 um, while ``clkbuf_leaf_8_clk_cfg`` is 5.2 um away. For a ``tl_`` state bit in ``spare_rate_03``, the rule gives the rate gate's ``clkbuf_leaf_26__0005_`` (9.1 um), while the bit belongs on ``clk_tl`` (``clkbuf_leaf_7_clk_tl``, 2.0 um).
+     - The plan's rule now takes the leaf of the clock that drives the flops around the fix: the region gate's tree for core logic, and ``clk_pix``, ``clk_tl`` or ``clk_cfg``, which have no region gate, for the pixel side, the transport port and the register port, each with the reset of its own domain. Only a flop on a region gate's tree counts behind the root gate.
+     - none (the ECO's own run)
+   * - S4
+     - medium
+     - The spare check of the layout figures fails on every layout after an ECO, and the plan gives no way to tell a used spare from a free one. S2 takes five cells of ``spare_rate_01``, whose 11 inputs leave the tie net and whose 5 outputs drive nets, so the check reports untied and driving spares. Renamed instead, the layout has 1,030 spares against 1,035 and the cluster is short of five kinds.
+     - An ECO marks each spare that it uses by appending ``_used`` to its name. The spare check keeps a used spare in its cluster's kit, leaves its pins alone and counts it (``spare_cells_used``), while the free ones must stay tied and open.
+     - layout figures (spare check); ``test-spares-used``, in which two marked spares with an input off the tie net and an output on a port net pass
+   * - S5
+     - low
+     - A flop joined by an ECO is not only untested itself. Its state is unknown to the scan patterns, and it feeds scan flops. S2's flag gates ``credit_ok && space_ok``, through which 52 scan flops capture (the pacer's ``chunk``, ``words_left``, ``stage_kind``, ``in_packet``, ``turn``, ``packet_queue`` and ``stage_end``, and the queues' read pointers, memory address and enable, ``ready`` and credits).
+     - The plan says so, and that a pattern through such a flop must set it by its reset first.
+     - none (scan shift only is checked)
+   * - S6
+     - low
+     - The plan says that the power run gives the spares' share, but the power breakdown has no group for them. Spare flops fall in registers and the other spares in combinational logic, the ties among its other cells.
+     - The power breakdown has a group for the spare cells (``spare_*``), and counts the spare flops apart from the registers.
+     - power breakdown on the release's sign-off
+   * - S7
+     - low
+     - Wording. Twelve flops have an asynchronous set (``DFFASRHQNx1``, the four reset synchronizers and the four reset catchers), against "every logic flop ... synchronous". The register port's cells lie 20 um from a cluster on average in r14, not 13 um. The spare check measures the 10 um from the centroid of the cluster's own cells, because the k-means centre is not kept. The pacer row of the likely fixes leaves out the inverter from QN to the state and the gate that joins the flag to its condition, and with the pacer's active-high reset the AND2 needs the inverted reset (a NOR2 would need the mux output inverted).
+     - Each sentence rewritten.
+     - none

@@ -351,15 +351,22 @@ Memory clock branches and hold
 
 Each gate stands beside its memory's clock pin, outside the halo. The
 region's gates leave the leaf tree and hang on a branch of their own from
-the region gate's output: a head buffer at the centre of the gates and pads
-ahead of it. The branch is padded until the mean early arrival of its pins at the fast
-corner, where the memories' hold binds, is 20 ps ahead of the region's mean
-leaf, and until its earliest pin at the slow corner is within the 80 ps skew
-budget, less 10 ps, of the latest leaf. Both ends are early arrivals, while
-hold captures a memory on its late one, so the lead that hold sees is about
-10 ps less. The stage stops when a branch misses the lead by more than 10
-ps, when it cannot meet the floor, or when a memory pin passes the 350 ps
-leaf budget. The lead meets part of the memories' 55 ps derated hold by the
+the region gate's output: a head buffer beside the region gate, which drives
+the wire to the memories, and pads ahead of it. The heads join the gates
+before the leaves are balanced, so that their load is in the balance (in
+release 2.0 the heads stood at the memories and joined after it, and the
+wires they hung on the gates slowed every leaf behind them by 13 to 28 ps,
+design review row P6). The branch is padded until the mean early arrival of
+its pins at the fast corner, where the memories' hold binds, is 20 ps ahead
+of the region's mean leaf, and until its earliest pin at the slow corner is
+within 60 ps of the latest leaf, read once the leaves are balanced. That
+holds the skew of all core clock pins to 70 ps at the slow corner, 10 ps
+inside the specification's 80 ps, with 10 ps left for routing and
+extraction. Both ends are early arrivals, while hold captures a memory on its
+late one, so the lead that hold sees is about 10 ps less. The stage stops
+when a branch misses the lead by more than 10 ps, when it cannot meet the
+floor, when the core clock pins span more than 60 ps, or when a memory pin
+passes the 350 ps leaf budget. The lead meets part of the memories' 55 ps derated hold by the
 clock instead of by delay cells, and costs the paths into the memories setup
 they have to spare (+202.9 ps at SS in r11). The paths out of the memories
 gain it.
@@ -379,6 +386,15 @@ typical view serves every corner, and the SDC derates their checks by 1.10
   hold at the slow corner in sign-off's timing, which
   ``scripts/macro_hold.tcl`` reads on the final layout (run record of the
   release).
+
+From release 2.1 hold is repaired once, on the global routes, and the
+repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the
+rest of the flow leaves alone. In the first trial of run r14 the cells
+other than spares came to 103,491, 491 over the goal, most of it in 599 more
+hold buffers than release 2.0 had. The tree stage's own hold repair, on
+placement estimates, had also left 769 endpoints below the margin again on
+the global routes, where they took 847 more cells. With delay cells and one
+repair on the global routes the same layout came to 102,630.
 
 Results
 ~~~~~~~
@@ -400,6 +416,145 @@ Left as they are
 * The stated memory power (24.0 mW, the limits' ``power.macro_mw``) does not
   change with access.
 * The macros stay where release 1.1 put them.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 re-implements release 2.0's RTL at the same outline, pins, grid
+and macro places, with spare cells in the layout, so that a late fix can be
+made in metal only. The spares are planned for the fixes that this block is
+most likely to need. Each is small and local, and the table gives the cells
+that it takes.
+
+=================== ======================================== ========================================
+unit                likely metal-only fix                    cells it takes
+=================== ======================================== ========================================
+scheduler           a missed or inverted term in a selection two- or three-input gate, inverter, and
+                    or ageing condition (slot order, age      an XOR where a term's sense is wrong
+                    saturation, merge and absorb tests)
+pacer (rate         a state bit with its enable (a credit or flop, AO22 as the enable mux with an
+buffer), rate       a pacing flag)                           inverter on its select, an inverter
+control (encoders)                                           from QN, AND2 with the inverted reset
+                                                             (or NOR2) for the synchronous reset,
+                                                             and a gate that joins the bit into
+                                                             the condition that reads it
+ports               a qualifier on a handshake (``pix_``,    AND2 or NOR2, inverter
+                    ``tl_``, register port)
+status              a status bit, or another term in its set flop, AO22, OR2 or AND2
+                    condition
+any unit            a weak driver or a long new wire         buffer; tie cells for a constant input
+=================== ======================================== ========================================
+
+Kit and count
+~~~~~~~~~~~~~
+
+The spares come in clusters of one kit each. A kit serves two of the
+larger fixes above (two state bits with enable and reset) or several of the
+smaller ones.
+
+===== ========================== ====== =====================================
+kind  cell                       copies use
+===== ========================== ====== =====================================
+dff   ``DFFHQNx1_ASAP7_75t_R``   2      state or status bit
+nand2 ``NAND2x1_ASAP7_75t_R``    2      condition terms
+nor2  ``NOR2x1_ASAP7_75t_R``     2      condition terms, reset
+and2  ``AND2x2_ASAP7_75t_R``     2      qualifier, reset
+or2   ``OR2x2_ASAP7_75t_R``      2      set term
+nand3 ``NAND3x1_ASAP7_75t_R``    1      three-term condition
+nor3  ``NOR3x1_ASAP7_75t_R``     1      three-term condition
+aoi21 ``AOI21x1_ASAP7_75t_R``    1      term with a qualifier
+oai21 ``OAI21x1_ASAP7_75t_R``    1      term with a qualifier
+ao22  ``AO22x1_ASAP7_75t_R``     2      two-way mux, enable
+xor2  ``XOR2x1_ASAP7_75t_R``     1      inverted sense, compare
+inv   ``INVx2_ASAP7_75t_R``      3      select, sense, flop output
+buf   ``BUFx2_ASAP7_75t_R``      1      drive
+tiehi ``TIEHIx1_ASAP7_75t_R``    1      constant one
+===== ========================== ====== =====================================
+
+The kit holds 22 cells, and a tie-low cell (``TIELOx1_ASAP7_75t_R``) that ties
+its inputs makes 23, with 2.61 um2 of cell area. The ASAP7 library has no
+two-input mux, so the AO22 and an inverter stand in for one. We place 45
+clusters, 1,035 cells, 1.0% of the layout's cells and 0.75% of its cell area.
+Clusters go to each region in proportion to its cells in release 2.0's layout
+(run r13), with two at least:
+
+=========== ======================================= =========== ========
+region      units                                   cells (r13) clusters
+=========== ======================================= =========== ========
+input       ``u_input``, ``u_signature``            12,566      6
+registers   ``u_registers`` (register port)         1,138       2
+scheduler   ``u_scheduler``                         12,260      6
+encoder_0   ``u_encoder_0``                         27,723      13
+encoder_1   ``u_encoder_1``                         28,272      14
+rate        ``u_rate`` (rate buffer and pacer)      7,861       4
+=========== ======================================= =========== ========
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+Spares are placed after global placement, once the logic has settled. Each
+region's cluster centres come from k-means over the places of its cells, so
+the clusters follow the logic where it is dense. A cluster's cells start in
+three columns at its centre, and the legalizer moves them to the nearest
+free sites. They are then fixed (``FIRM``), so that repair, the clock tree
+and fill work round them. In trial run r14, a region's cells lie on average
+13 um (Manhattan) from the nearest cluster of their region, and 95% of them
+within 24 um. The register port is the exception, at 20 um on average and
+37 um for 95%, because its two clusters serve cells spread along the north
+edge.
+
+Clocking, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A spare flop's ``D`` and ``CLK`` are tied low in the base layout, so it is
+  no sink of any tree. An ECO cuts ``CLK`` from the tie net and joins it to
+  the nearest leaf net of the clock that drives the flops around the fix.
+  For core logic that is the region gate's tree, which puts the flop behind
+  the region gate and the root gate. The pixel side of the input region
+  (``clk_pix``), the transport port in the rate region (``clk_tl``) and the
+  register port (``clk_cfg``) have no region gate, and their flops join
+  those trees. The ECO's timing then checks the flop's hold and the leaf's
+  slew.
+* ``DFFHQNx1`` has no reset. The block's logic flops have synchronous resets
+  (only the reset synchronizers and catchers have an asynchronous set), so
+  the ECO builds the reset into ``D`` with a spare AND2 on the inverted reset
+  or a NOR2, from the reset of the flop's own domain.
+* Spares are placed after the scan chains are stitched, so no chain holds a
+  spare flop. A flop joined by an ECO stays off the chains. Scan patterns
+  cannot set it, and the scan flops that it feeds capture its unknown state
+  (52 of them in the pacer case of the review), so a pattern through it must
+  first set it by its reset.
+
+Ties, protection and names
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a cluster's cells is on the cluster's tie-low net, and every
+  output is open. The TIEHI's output is free for the ECO.
+* Spare gates, ties and tie nets are ``dont_touch`` from placement on, so
+  repair neither sizes, buffers nor removes them. Spare flops get it once
+  the clock tree is built, because the tree builder stops on a register that
+  is ``dont_touch``.
+* Names follow ``spare_<region>_<NN>_<kind>_<copy>``, the tie cell
+  ``spare_<region>_<NN>_tie`` and its net ``spare_<region>_<NN>_tie_lo``.
+  ``get_cells spare_scheduler_*_dff_*`` finds the scheduler's spare flops.
+* An ECO marks each spare that it uses by appending ``_used`` to its name.
+  A used spare still counts in its cluster's kit.
+* The layout figures count the spares by region and kind, and fail on a
+  free spare's input that is not tied, a free spare's output that drives
+  anything, or a spare that is missing from its cluster or more than 10 um
+  from the centroid of its cluster's cells.
+
+Counts
+~~~~~~
+
+* The sign-off goal ``placed_cells`` is 104,035, the release 2.0 goal of
+  103,000 plus the 1,035 spares. The layout figures give the cells other
+  than spares, which are held at 103,000.
+* Spare flops trace to a tie cell and not to ``clk_core``, so they are not
+  core flops, and the share behind the root gate is that of the logic. A
+  flop joined by an ECO to a region gate's tree counts behind the root gate.
+* Spares draw leakage only, since none of their inputs moves. The power
+  breakdown gives their share as a group of its own.
 
 Floorplan
 ---------
