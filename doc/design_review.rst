@@ -241,8 +241,8 @@ disabled), and read the rest.
    * - P6
      - medium
      - Found after release 2.0's run r13, in the clock tree stage's report: the slow-corner floor of the memory branches read the latest leaf as 311.1 ps where the stage's own table gives 338.6 ps, so the floor (241.1 ps) never bound. Encoder 1's memory clock pins then led by enough that all core leaves span 260.5 to 340.5 ps at sign-off, exactly the 80 ps skew limit.
-     - Open in release 2.0, whose trunk report passes at 80.0 ps. The floor must be read from the leaves' arrivals after the last pad of the leaf trees, with a guard that covers routing (20 ps), and then needs a new layout and sign-off.
-     - trunk report (skew of all core leaves); the clock tree stage's report (memory branches)
+     - Closed in release 2.1. Run r14 traced the stale reading to the branch heads, which stood at the memories and were joined after the leaves were balanced: the wire each hung on its region gate slowed every leaf behind the gate by 13 to 28 ps (input 27.7, encoder 0 25.6), after the balance and after the floor was read. The heads now stand beside the region gates and join before the balance, the floor is read after it, and the stage stops when the core clock pins span more than 60 ps (a 70 ps budget less 10 ps for routing and extraction). The input region's spread of 36.5 ps was its memory clock pin's lead, not its leaf tree (5.9 ps). On r14's layout all core clock pins span 54.5 ps at SS (271.3 to 325.8 ps) and 39.0 ps at FF.
+     - trunk report at SS and FF (skew and insertion of all core clock pins); the clock tree stage's report and its 60 ps stop
 
 Spare cell plan review (release 2.1)
 ------------------------------------
