@@ -330,9 +330,10 @@ measures the arrivals of the layout that it hands off in the same way, from
 that layout's sign-off netlist and parasitics, and gives them to the
 generator in place of the table, so the copies always carry the figures of
 their own layout. On run r8's layout the measured arrivals equal the table,
-and the func copy came out the same file. On release 2.0's layout (run r13) they are
-``clk_core -max 316.57 -min 159.79``, ``clk_pix -max 133.20 -min 67.62``,
-``clk_tl -max 68.85 -min 34.07`` and ``clk_cfg -max 183.32 -min 98.26``.
+and the func copy came out the same file. On release 2.1's layout (run r15) they are
+``clk_core -max 316.91 -min 162.67``, ``clk_pix -max 127.25 -min 64.85``,
+``clk_tl -max 70.43 -min 35.50`` and ``clk_cfg -max 187.39 -min 101.95``
+(release 2.0, run r13: ``clk_core -max 316.57 -min 159.79``).
 
 Each copy was read in OpenSTA (``sta``) on the final netlist of run r8 with
 its sign-off parasitics, without the helper, and gave no warning. Against the

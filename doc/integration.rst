@@ -7,36 +7,40 @@ DisplayPort tunnel. These notes give what the chip needs to place, supply,
 clock, time and test the block from its hand-off views alone. The port
 protocol and the register map are in the *Interface specification*.
 
-Every figure below names the run that made it. Run r13 is release 2.0's
-release run (commit 818efea): the final layout built from a clean clone,
-its whole sign-off run and ``make handoff`` on it. Release 2.0 is
-re-implemented from RTL at release 1.1's outline, pins, pin order, power
-grid, feed points and macro places, so the block drops into the same slot.
+Every figure below names the run that made it. Run r15 is release 2.1's
+release run (commit 4a60063): the final layout built from a clean clone,
+its whole sign-off run and ``make handoff`` on it. Release 2.1 is release
+2.0's RTL re-implemented at the same outline, pins, pin order, power grid,
+feed points and macro places, so the block drops into the same slot.
 Nothing changed at the pins: no port was added, removed or moved (every pin
 stands where release 1.1 put it, which ``make check-pins`` holds), and the
-port budgets and the register map are release 1.1's. What changed inside is
-the memories' clocking (section Clocks) and the layout's cells:
+port budgets and the register map are unchanged. What changed inside is the
+clock tree's skew, the spare cells (section Spare cells) and the hold
+repair:
 
 ============================================= ============== ==============
-figure                                        r9 (1.1)       r13 (2.0)
+figure                                        r13 (2.0)      r15 (2.1)
 ============================================= ============== ==============
-power at the workload (TT), stated power in   84.8 mW        59.4 mW
-setup slack, every corner                     +44.7 ps       +51.8 ps
-hold slack, every corner                      +12.3 ps       +13.2 ps
-static IR drop, worst rail                    1.69%          1.00%
-clk_core mean arrival, SS / TT / FF           298.1 / 222.7  293.4 / 217.1
-                                              / 180.7 ps     / 175.2 ps
-placed cells                                  108,306        102,863
-stand-alone SDC arrival, clk_core -max / -min 323.56 /       316.57 /
-                                              166.40 ps      159.79 ps
-stand-alone SDC arrival, clk_pix -max / -min  120.73 ps /    133.20 /
-                                              \-             67.62 ps
-stand-alone SDC arrival, clk_tl -max / -min   \-             68.85 / 34.07
-stand-alone SDC arrival, clk_cfg -max / -min  171.48 / 93.29 183.32 / 98.26
+power at the workload (TT), stated power in   59.4 mW        59.3 mW
+setup slack, every corner                     +51.8 ps       +59.7 ps
+hold slack, every corner                      +13.2 ps       +11.8 ps
+static IR drop, worst rail                    1.00%          0.87%
+clk_core mean arrival, SS / TT / FF           293.4 / 217.1  292.1 / 217.8
+                                              / 175.2 ps     / 176.6 ps
+placed cells                                  102,863        103,665, of
+                                                             them 1,035
+                                                             spares
+stand-alone SDC arrival, clk_core -max / -min 316.57 /       316.91 /
+                                              159.79 ps      162.67 ps
+stand-alone SDC arrival, clk_pix -max / -min  133.20 /       127.25 /
+                                              67.62 ps       64.85 ps
+stand-alone SDC arrival, clk_tl -max / -min   68.85 / 34.07  70.43 / 35.50
+stand-alone SDC arrival, clk_cfg -max / -min  183.32 / 98.26 187.39 /
+                                                             101.95
 ============================================= ============== ==============
 
-Tables below that name r8 hold for release 2.0 unchanged; the others give
-r13's figures.
+Tables below that name r8 hold for release 2.1 unchanged; the others give
+r15's figures.
 
 Outline and placement
 ---------------------
@@ -124,32 +128,33 @@ synchronized inside the block, so the chip needs no relation between them.
 clock      func period  shift period mean arrival mean arrival  mean arrival
                                      SS (ps)      TT (ps)       FF (ps)
 ========== ============ ============ ============ ============= ============
-clk_core   1,176 ps     10 ns        293.4        217.1         175.2
-clk_pix    2,105 ps     10 ns        122.8        91.1          73.4
-clk_tl     1,600 ps     10 ns        63.3         46.5          37.1
-clk_cfg    5,000 ps     10 ns        170.3        128.7         106.1
+clk_core   1,176 ps     10 ns        292.1        217.8         176.6
+clk_pix    2,105 ps     10 ns        118.0        87.2          70.2
+clk_tl     1,600 ps     10 ns        64.4         47.7          38.7
+clk_cfg    5,000 ps     10 ns        174.6        132.7         109.8
 ========== ============ ============ ============ ============= ============
 
 The mean arrival is the sign-off run's mean clock latency at the block's
-registers (r13), which the port budgets count from. The Liberty views carry
+registers (r15), which the port budgets count from. The Liberty views carry
 the spread of the tree as clock tree paths. At the smallest input slew they
-read as follows (r13's ``func`` views; the lower end of ``clk_core`` is the
+read as follows (r15's ``func`` views; the lower end of ``clk_core`` is the
 memory clock pins, which lead the registers):
 
 ========== =================== =================== ===================
 clock      SS (ps)             TT (ps)             FF (ps)
 ========== =================== =================== ===================
-clk_core   225.1 to 312.2      163.6 to 232.4      129.6 to 188.9
-clk_pix    105.7 to 117.0      79.5 to 89.4        64.4 to 74.1
-clk_tl     50.5 to 55.6        38.1 to 42.0        30.8 to 34.3
-clk_cfg    143.9 to 165.5      111.5 to 130.7      93.4 to 110.6
+clk_core   234.9 to 297.8      179.0 to 226.9      143.0 to 187.3
+clk_pix    98.4 to 109.1       74.2 to 82.8        60.7 to 68.8
+clk_tl     51.1 to 57.1        39.1 to 43.5        32.5 to 36.1
+clk_cfg    149.1 to 166.1      118.0 to 132.1      98.4 to 113.0
 ========== =================== =================== ===================
 
 Inside the block each memory clock pin has a clock gate of its own, which
 passes an edge only in a cycle in which the memory is enabled and passes
 every edge while ``scan_en`` is high. The gates hang on branches from the
 region gates that reach the memory clock pins ahead of the registers (at SS
-about 40 to 70 ps, within the block's 80 ps leaf skew). This changes no port
+about 35 to 50 ps). All core clock pins, memories included, span 54.5 ps at
+SS and 39.0 ps at FF in r15, within the block's 80 ps limit. This changes no port
 and no figure the chip times against: the memories are internal, and the
 Liberty views time every path through them.
 
@@ -280,21 +285,21 @@ power, so they are estimates. They are taken at the typical corner (TT,
 ==================================================== ============== ========
 figure                                               value          run
 ==================================================== ============== ========
-standard cells, sustained workload window            36.2 mW        r13
-macros (Liberty), sustained workload window          12.4 mW        r13
-standard cells, idle (``clk_pix`` stopped)           1.72 mW        r13
-macros (Liberty), idle                               1.29 mW        r13
-idle-to-load standard-cell power (limit 15%)         4.75%          r13
-whole workload, sign-off: standard cells             29.2 mW        r13
-whole workload, sign-off: macros, Liberty and stated 30.1 mW        r13
-whole workload, sign-off: total                      59.4 mW        r13
-placed cells                                         102,863        r13
+standard cells, sustained workload window            36.1 mW        r15
+macros (Liberty), sustained workload window          12.4 mW        r15
+standard cells, idle (``clk_pix`` stopped)           1.66 mW        r15
+macros (Liberty), idle                               1.29 mW        r15
+idle-to-load standard-cell power (limit 15%)         4.60%          r15
+whole workload, sign-off: standard cells             29.2 mW        r15
+whole workload, sign-off: macros, Liberty and stated 30.1 mW        r15
+whole workload, sign-off: total                      59.3 mW        r15
+placed cells, 1,035 spares among them                103,665        r15
 ==================================================== ============== ========
 
 The window figures are the project's own power measurement on the final
 netlist with the sign-off parasitics. The sign-off figures average the whole
-workload run. Release 1.1 drew 84.8 mW on the same workload
-(r9): 30.3 mW of standard cells and 54.5 mW of macros, 33.4 mW of them
+workload run. Release 2.0 drew 59.4 mW on the same workload (r13), and
+release 1.1 84.8 mW (r9): 30.3 mW of standard cells and 54.5 mW of macros, 33.4 mW of them
 Liberty power in the sustained window. The memory clock gates cut the
 memories' Liberty power from 30.5 to 6.1 mW, because each memory is now
 clocked only in the cycles in which it is enabled.
@@ -341,12 +346,13 @@ chip must budget it apart and keep its bumps where the points stand.
 ============ ======================= ============ ========
 rail         worst drop              limit        run
 ============ ======================= ============ ========
-``VDD``      0.92% (6.4 mV)          3%           r13
-``VSS``      1.00% (7.0 mV)          3%           r13
+``VDD``      0.87% (6.1 mV)          3%           r15
+``VSS``      0.86% (6.0 mV)          3%           r15
 ============ ======================= ============ ========
 
-Both worst points lie beside encoder 1's register files, at a cache valid
-flop (``VDD``) and a leaf buffer of the clock tree (``VSS``). In release 1.x
+The worst points lie at leaf buffers of the clock tree, at (109.2, 169.8)
+um on ``VDD`` and (145.3, 40.5) um on ``VSS``. In release 2.0 (r13) they were 0.92%
+and 1.00%. In release 1.x
 (run r5) the drop was 1.59% and 1.68%, at the register files themselves,
 which now draw far less because their clocks run only on access.
 
@@ -359,11 +365,11 @@ Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number.
 ======= ========== ============== ========
 chains  clock      flops a chain  run
 ======= ========== ============== ========
-0 to 2  clk_core   1,524          r13
-3 to 11 clk_core   1,523          r13
-12, 13  clk_pix    616            r13
-14      clk_tl     144            r13
-15      clk_cfg    326            r13
+0 to 2  clk_core   1,524          r15
+3 to 11 clk_core   1,523          r15
+12, 13  clk_pix    616            r15
+14      clk_tl     144            r15
+15      clk_cfg    326            r15
 ======= ========== ============== ========
 
 Shift runs with these conditions:
@@ -380,7 +386,37 @@ Shift runs with these conditions:
 The scan flop gives only QN, so every stage inverts the data, and a chain of
 odd length (1,523) returns its input inverted. In functional mode
 ``scan_en`` must be held low. The project's scan shift simulation passes
-all 16 chains of the final netlist at these lengths (r13).
+all 16 chains of the final netlist at these lengths (r15). No chain
+holds a spare flop.
+
+Spare cells
+-----------
+
+From release 2.1 the layout carries 1,035 spare cells for fixes in metal
+only, in 45 clusters of 23 (plan, Spare cells). Each cluster holds one kit
+and a tie-low cell, and lies within reach of its region's logic:
+
+=========== ======== ===== ============== ============= ===== ===== ========== ====
+region      clusters dff   NAND2, NOR2,   AOI21, OAI21, AO22  XOR2  INV, BUF,  tie
+                           AND2, OR2      NAND3, NOR3               TIEHI
+=========== ======== ===== ============== ============= ===== ===== ========== ====
+input       6        12    48             24            12    6     30         6
+registers   2        4     16             8             4     2     10         2
+scheduler   6        12    48             24            12    6     30         6
+encoder 0   13       26    104            52            26    13    65         13
+encoder 1   14       28    112            56            28    14    70         14
+rate        4        8     32             16            8     4     20         4
+all         45       90    360            180           90    45    225        45
+=========== ======== ===== ============== ============= ===== ===== ========== ====
+
+Every spare input is tied low by its cluster's ``TIELOx1`` and every output
+is open, so the spares draw only leakage (0.118 uW at TT in r15) and add no
+path to the views. A spare flop's clock is tied too, so it is no register
+of any tree and none of the 16 chains holds one. Names follow
+``spare_<region>_<NN>_<kind>_<copy>``, and a spare used by an ECO is renamed
+with ``_used`` appended. The spares count among the placed cells (103,665 in
+r15, 102,630 of them other than spares), and they change nothing at the
+pins, in the abstract or in the port budgets.
 
 Constraints outside the Liberty views
 -------------------------------------
@@ -476,15 +512,15 @@ The other reports are the project's own figures on the final layout, with
 the sign-off parasitics where they need wires:
 
 ======================= ===================================================== ======
-report                  figure                                                 r13
+report                  figure                                                 r15
 ======================= ===================================================== ======
 ``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass
-                        each region and of all regions together (SS)
+                        each region and of all regions together (SS and FF)
 ``power.rpt``           idle-to-load standard-cell power on the workload (TT) pass
 ``wake.rpt``            wake latency from the input FIFO                      pass
 ``scan.rpt``            shift through every chain of the final netlist        pass
 ``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass
-                        (99.48%)
+                        (99.48%), spare cells by region and kind
 ``signoff.rpt``         the sign-off run's checks, failures and main figures  PASS
 ======================= ===================================================== ======
 

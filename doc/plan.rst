@@ -407,6 +407,11 @@ margin was given away. The skew of all core leaves, memory pins included,
 stands at the 80 ps limit, because the slow-corner floor of the branches did
 not bind (design review, row P6).
 
+Release 2.1's run r15 keeps the power (59.3 mW) with 1,035 spare cells in
+the layout. Its cells other than spares are 102,630, its hold buffers 2,343,
+and all core clock pins span 54.5 ps at SS and 39.0 ps at FF (records "Run
+r14" and "Run r15"). Setup is +59.7 ps and hold +11.8 ps.
+
 Left as they are
 ~~~~~~~~~~~~~~~~
 

@@ -118,8 +118,9 @@ ECO 1 is folded into ``rtl/`` since release 2.0, and the testbench,
 coverage and mutant checks run on ``replay_compressor`` again. Release 1.1's
 figures (run r9, on the patched copy) were 98.3% of lines and 97.1% of
 branches, and 27 of 30 and 18 of 20 mutants. Release 2.0's RTL gives the
-same in run b5 (with the two redo cases) and runs r12 and r13: 98.3%, 97.1%,
-27 of 30 and 18 of 20. The five survivors are the same mutants in each
+same in run b5 (with the two redo cases) and runs r12 and r13, and release
+2.1's run r15 (with the case ``reset_between_pieces``) gives it again: 98.3%,
+97.1%, 27 of 30 and 18 of 20. The five survivors are the same mutants in each
 (``core_clocking.v`` line 79, ``input_config.v`` line 38, ``signature_crc.v``
 line 91 and ``encoder_group_former.v`` lines 332 and 487), though their
 numbers in the draw differ between runs.

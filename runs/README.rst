@@ -4,7 +4,7 @@ Runs
 One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
-for r1 and of the final layout after that. r2's, r4's, r7's to r10's and r12's to r14's slack is the sign-off
+for r1 and of the final layout after that. r2's, r4's, r7's to r10's and r12's to r15's slack is the sign-off
 command's, r3's, r5's and r6's the flow's own. DRC counts the rule-deck markers that stock
 blocks do not have (r2 ran no deck); the router's own markers were 0 in
 every routed run. A dash means the stage that gives the figure
@@ -42,6 +42,8 @@ r13  818efea  clean clone, make signoff,   +51.8   0      +13.2  0        0     
               release bars                                                                 59.4 mW, record "Run r13"
 r14  123a652  GDS, whole sign-off          +59.7   0      +11.8  0        0     103,665    SIGNOFF PASS, spares, skew
                                                                                            54.5 ps, record "Run r14"
+r15  4a60063  clean clone, make signoff,   +59.7   0      +11.8  0        0     103,665    SIGNOFF PASS, release 2.1,
+              release bars                                                                 record "Run r15"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
