@@ -74,7 +74,10 @@ The requester drops ``cfg_req`` in the cycle after ``cfg_ack`` for at least
 one cycle before the next request. Addresses outside the map read zero and
 ignore writes; address bits 1:0 are ignored.
 
-``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, over bits 1:0
+in release 2.1 and over bits 2:0 from release 2.2. It is a register output: it
+follows a change of either register one cycle after the cause, clear or write
+that makes it, in the same cycle as the register bit itself.
 
 Registers
 ---------
@@ -87,14 +90,18 @@ so they lag the core by a few ``clk_cfg`` cycles.
 ======= ================= ==== ======= ===========================================================
 address name              kind reset   fields
 ======= ================= ==== ======= ===========================================================
-0x000   ``ID``            RO   see     ``0x5052_0001``
+0x000   ``ID``            RO   see     ``0x5052_0002`` from release 2.2; ``0x5052_0001`` in
+                                       release 2.1 and before
 0x004   ``CONTROL``       C    0       [0] ``full_update``: write 1 to mark every tile dirty in
                                        the next frame; reads 0
 0x008   ``STATUS``        S    0       [0] ``list_pending``, [1] ``core_configured``,
                                        [2] ``pix_configured``
 0x00C   ``IRQ_STATUS``    W1C  0       [0] ``pending``: ``list_pending`` rose,
-                                       [1] ``abandon``: an encoder abandoned a tile row
-0x010   ``IRQ_ENABLE``    RW   0       [1:0] as ``IRQ_STATUS``
+                                       [1] ``abandon``: an encoder abandoned a tile row,
+                                       [2] ``frame``: a status snapshot changed this side's
+                                       copy of ``FRAME_COUNT`` (release 2.2; reads 0 in 2.1)
+0x010   ``IRQ_ENABLE``    RW   0       [2:0] as ``IRQ_STATUS`` (bit 2 from release 2.2;
+                                       in 2.1 it ignores writes and reads 0)
 0x014   ``WINDOW_X``      C    0       [10:0] first active pixel of each half, even
 0x018   ``WINDOW_WIDTH``  C    1920    [10:0] active pixels of each half ``W``, even, 64 to 1920
 0x01C   ``WINDOW_Y``      C    0       [12:0] first active line
@@ -130,7 +137,21 @@ case                                                      outcome
 ``WINDOW_*`` written in mid-frame                         takes effect at the next frame start of each side;
                                                           a change of ``W`` or ``H`` empties the lists and
                                                           makes that frame a full update
-``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set
+``IRQ_STATUS`` cleared in the cycle its cause is set      the cause stays set; this holds for ``frame``
+                                                          (release 2.2) as for ``pending`` and ``abandon``
+``IRQ_ENABLE[2]`` written to 1 in the cycle that a        ``IRQ_STATUS.frame`` and ``cfg_irq`` both rise one
+snapshot sets ``IRQ_STATUS.frame`` (release 2.2)          cycle later; written to 0 in that cycle, the bit
+                                                          is set and ``cfg_irq`` stays low unless another
+                                                          enabled bit is set
+a core reset alone, with ``FRAME_COUNT`` odd              the snapshot after the reset carries a count of 0,
+(release 2.2)                                             whose bit 0 differs from the copy's, so it sets
+                                                          ``IRQ_STATUS.frame`` once; from an even count it
+                                                          sets nothing
+a register-side reset alone, with the core's count odd    ``IRQ_STATUS``, ``IRQ_ENABLE`` and the copy of
+(release 2.2)                                             ``FRAME_COUNT`` return to 0; the snapshot that
+                                                          follows the configuration transfer carries the odd
+                                                          count and sets ``IRQ_STATUS.frame`` once; with an
+                                                          even count it sets nothing
 ``tl_ready`` low during an update                         queues fill, encoders abandon tile rows, the rows
                                                           are sent again by a later list
 a frame start before the end-of-frame work has finished   that frame codes nothing; the redo and the

@@ -548,6 +548,58 @@ The register side sets ``IRQ_STATUS.pending`` when a snapshot carries the
 event that ``list_pending`` rose, or when its own copy of ``list_pending``
 goes from 0 to 1, as it can after a register-side reset.
 
+Frame interrupt (release 2.2). The register side sets ``IRQ_STATUS.frame``
+(bit 2) when a snapshot changes its copy of ``FRAME_COUNT``. The core's count
+advances by one for each frame whose last row is reported, so the condition is
+bit 0 of the snapshot's count differing from bit 0 of the copy, taken in the
+cycle that the snapshot is captured. ``IRQ_ENABLE[2]`` enables it, and
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero over the three
+bits. Release 2.1 has neither bit.
+
+The rule that bit 0 tells rests on the count advancing at most once between
+two snapshots:
+
+* The shortest frame period is the pixel stream's: at least 10 us between the
+  active regions of two frames (Pixel format and geometry), and a frame is
+  counted once, when its last row is reported.
+* The longest time from a change of the count to the capture of the snapshot
+  that carries it is one handshake already in flight and the capture of the
+  next. A handshake returns to idle within 7 ``clk_cfg`` and 8 ``clk_core``
+  cycles (each level through a two-flop synchronizer, plus the edge that
+  samples it), and a capture comes at most 3 ``clk_cfg`` cycles and one
+  ``clk_core`` cycle after the snapshot is sent: 10 ``clk_cfg`` and 9
+  ``clk_core`` cycles, 60.6 ns at the specified clocks, and 6 more core cycles
+  where the status logic's clock gate must first open.
+* 10 us against 68 ns: the count cannot advance twice between two snapshots
+  by a factor of more than 140. The release 2.2 testbench asserts the rule in
+  every run, on the counts that the register side captures.
+
+Outcomes that follow from the rule and the resets:
+
+* A core reset alone takes the core's count to 0. From an odd count, the
+  snapshot after the reset sets ``IRQ_STATUS.frame`` once; from an even count
+  it sets nothing.
+* A register-side reset alone clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
+  copy of ``FRAME_COUNT``. The snapshot that follows the configuration transfer
+  carries the core's count: an odd count sets ``IRQ_STATUS.frame`` once, an even
+  one nothing.
+* A clear of bit 2 in the cycle that its cause arrives leaves the bit set, as
+  for bits 0 and 1.
+* ``IRQ_ENABLE[2]`` written in the cycle that the cause rises takes effect in
+  that cycle: ``IRQ_STATUS.frame`` and ``cfg_irq`` rise at the same edge when
+  the write sets the enable, and ``cfg_irq`` stays low, other bits aside, when
+  it clears it.
+* ``ID`` reads ``0x5052_0002`` from release 2.2 (release 2.1: ``0x5052_0001``),
+  so that software can tell the two apart.
+
+Release 2.2 is made in metal only, from the spare cells of release 2.1's
+layout. The two new flops (``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``) are spare
+flops, which stay off the scan chains: scan neither loads nor observes them, a
+shift leaves them in an unknown state, and they hold a defined value only after
+a register-side reset. The logic that they feed (``cfg_irq`` and bit 2 of
+``cfg_rdata``) reads that unknown state in shift and capture; it is tested for
+stuck-at faults only where it can be reached with the two flops reset.
+
 Throughput
 ----------
 
