@@ -66,3 +66,11 @@ test-final-equiv: $(FINAL_EQUIV_BAD_NETLIST) $(BUILD)/1_synth.v
 	@grep -h 'points that differ' $(FINAL_EQUIV_BAD)/run/run.log \
 	    || { echo "the changed netlist failed without points that differ"; exit 1; }
 	@echo "final equivalence: a netlist with one changed gate fails against the RTL"
+
+# The ECO's final netlist against the patched RTL, with the hints of release
+# 2.1's synthesis, whose names the layout keeps
+ECO2_EQUIV_DIR := build/eco2/equiv
+
+.PHONY: eco2-equiv
+eco2-equiv: build/eco2/6_final.v $(BUILD)/1_synth.v eco2-copy
+	$(call equiv_check,$(ECO2_EQUIV_DIR),build/eco2/6_final.v,$(BUILD)/1_synth.stages,$(ECO2_RTL_FILES),$(ECO2_DESIGN))
