@@ -189,8 +189,21 @@ foreach {region patterns count} $spare_clusters {
 }
 set quoted_regions [lmap word $regions {regsub -all {[^A-Za-z0-9_]} $word {\\&}}]
 set quoted_kinds [lmap word $kinds {regsub -all {[^A-Za-z0-9_]} $word {\\&}}]
-# An ECO marks each spare that it uses by appending _used to its name, and a
-# used spare keeps its place in the cluster's kit but leaves the tie net.
+# A used spare keeps its place in the cluster's kit but leaves the tie net. An
+# ECO marks it in a list, because the sign-off's base-layer comparison takes
+# a renamed cell as one removed and one added; a _used suffix is also read.
+set listed_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {[catch {open $::env(SPARES_USED)} stream]} {
+        puts "FIGURES FAIL: cannot read the used spares in $::env(SPARES_USED)"
+        exit 1
+    }
+    foreach line [split [read $stream] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {$line ne ""} { lappend listed_used $line }
+    }
+    close $stream
+}
 set name_pattern "^spare_([join $quoted_regions |])_(\[0-9\]{2})_(?:(tie)|([join $quoted_kinds |])_(0|\[1-9\]\[0-9\]*))(_used)?\$"
 
 set spare_misses {}
@@ -207,6 +220,9 @@ foreach inst $spares {
     if {![regexp $name_pattern $name -> region index tie kind copy used]} {
         spare_miss missing $name "name does not parse as spare_<region>_<NN>_<kind>_<copy> or spare_<region>_<NN>_tie, with _used at most"
         continue
+    }
+    if {[lsearch -exact $listed_used $name] >= 0} {
+        set used _used
     }
     if {$used ne ""} {
         set used_spare($name) 1
@@ -232,6 +248,12 @@ foreach inst $spares {
         spare_miss missing $name "master $master_name, the kit's is $wanted"
     }
     incr table_count($region,$kind)
+}
+
+foreach name $listed_used {
+    if {[lsearch -exact [lmap inst $spares {$inst getName}] $name] < 0} {
+        spare_miss missing $name "listed as used, but no spare has this name"
+    }
 }
 
 # Clusters in each region
