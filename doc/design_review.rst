@@ -305,3 +305,198 @@ repository, and no change was routed or timed.
      - Wording. Twelve flops have an asynchronous set (``DFFASRHQNx1``, the four reset synchronizers and the four reset catchers), against "every logic flop ... synchronous". The register port's cells lie 20 um from a cluster on average in r14, not 13 um. The spare check measures the 10 um from the centroid of the cluster's own cells, because the k-means centre is not kept. The pacer row of the likely fixes leaves out the inverter from QN to the state and the gate that joins the flag to its condition, and with the pacer's active-high reset the AND2 needs the inverted reset (a NOR2 would need the mux output inverted).
      - Each sentence rewritten.
      - none
+
+ECO 2 change review (release 2.2)
+---------------------------------
+
+The frame interrupt of release 2.2 (specification, Configuration and status
+transfers; interface specification, Register port, Registers and Requests
+that meet) was worked through release 2.1's routed layout (run r15) before
+any ECO script, with the spare cell plan (implementation plan, Spare cells
+(release 2.1)) as the rule for cells, clocks and resets. Synthesis left the
+register port flat, so its nets were found by evaluating the netlist against
+RTL terms on random register states. The change below was applied to the
+register port cut out of the netlist, proved equal in the equivalence checker
+(mode reset) to the register port with the release 2.2 RTL patch, run in the
+simulator against the specification's cases, and timed at SS and FF in
+OpenSTA with the sign-off's extraction and lumped loads for the edited nets.
+Nothing was routed. The review's scripts (``find_nets.py``, ``eco_plan.py``,
+``extract_port.py``, ``route_density.py``, ``timing.tcl`` and the testbenches
+``tb_frame_irq.sv`` and ``tb_core_reset.sv``) are kept with their data and
+the edit list outside the repository. Distances are Manhattan from pin to
+pin, in um and die coordinates.
+
+The snapshot strobe is ``u_registers._0681_`` with its buffers ``net3784`` to
+``net3786``, and the next value of the copy's bit 0 is ``u_registers._0711_``,
+the D of ``u_registers.frame_count[0]`` at (53.5, 79.5). Its exclusive OR with
+the copy (``u_registers._0382_``) is the specification's cause whenever
+``cfg_reset`` is low. Taking the cause there leaves ``status_data[90]``,
+which the scheduler reads on ``clk_core``, without a new load. No net carries the write decode of
+``IRQ_STATUS``. Its two halves (``_0421_``, write, and ``_0579_``, index 3)
+meet only in the clears of bits 0 and 1, so a NAND3 joins them with
+``request_data[2]`` (``_0537_``). The write decode of ``IRQ_ENABLE`` is
+``_0620_``, with its complement ``_0619_``. A spare flop has QN only, so each
+new flop takes the complement of its next value and its QN holds the bit, with
+``cfg_reset`` built into D (``_0664_`` into an OR2, its complement ``net136``
+into a NAND2). Both flops join ``clknet_leaf_4_clk_cfg``, whose BUFx12f
+``clkbuf_leaf_4_clk_cfg`` stands 1.3 and 2.5 um from their clock pins and
+drives 33 sinks (35 after). Four inputs of existing cells move:
+
+* the D of ``u_registers.cfg_irq`` to an OR2 of its old net ``_0968_`` and the
+  new term of bit 2
+* input B of the NOR2 ``u_registers._1780_``, which makes ``cfg_rdata[2]``
+  from the complement of the read value (``_0981_``), to an AND2 of that net
+  and the inverted select of bit 2
+* input E of the AND5 ``u_registers._1624_``, which brings ``index != ID`` into
+  ``cfg_rdata[0]``, to the TIEHI of the cluster, so that no other bit of ID
+  changes (``_0582_`` still makes ID's bits 17 to 30 through ``_1410_``)
+* the D of ``u_registers.cfg_rdata[1]`` to an OR2 of its old net and
+  ``net4191`` (read of ID, which passes 7.7 um from ``spare_registers_01``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 34 12
+
+   * - spare
+     - role
+     - inputs, output
+     - wire (um)
+   * - ``spare_registers_00_dff_0``
+     - ``IRQ_STATUS[2]``
+     - ``clknet_leaf_4_clk_cfg``, D from the OR2 below, QN ``eco2_status``
+     - 1.6
+   * - ``spare_registers_00_dff_1``
+     - ``IRQ_ENABLE[2]``
+     - ``clknet_leaf_4_clk_cfg``, D from the NAND2 below, QN ``eco2_enable``
+     - 2.6
+   * - ``spare_registers_00_xor2_0``
+     - cause, bit 0 of the copy changes
+     - ``_0711_``, ``_0382_``
+     - 45.6
+   * - ``spare_registers_00_nand3_0``
+     - clear of bit 2, inverted
+     - ``_0421_``, ``_0579_``, ``_0537_``
+     - 5.8
+   * - ``spare_registers_00_aoi21_0``
+     - next status, inverted
+     - ``eco2_status`` and the clear, or the cause
+     - 5.3
+   * - ``spare_registers_00_or2_1``
+     - status reset into D
+     - ``_0664_``, the AOI21
+     - 2.2
+   * - ``spare_registers_00_ao22_0``
+     - enable mux
+     - ``_0620_`` with ``_0537_``, ``_0619_`` with ``eco2_enable``
+     - 15.7
+   * - ``spare_registers_00_nand2_1``
+     - enable reset into D
+     - the AO22, ``net136``
+     - 7.1
+   * - ``spare_registers_00_nor2_1``
+     - interrupt term of bit 2
+     - the two D nets
+     - 2.9
+   * - ``spare_registers_00_or2_0``
+     - join before the D of ``cfg_irq``
+     - ``_0968_``, the NOR2; out to ``cfg_irq`` D
+     - 31.6
+   * - ``spare_registers_00_nor2_0``
+     - index of ``IRQ_ENABLE``
+     - ``_0567_``, ``_0423_``
+     - 2.1
+   * - ``spare_registers_00_ao22_1``
+     - read select of bit 2
+     - ``_0579_`` with ``eco2_status``, the NOR2 with ``eco2_enable``
+     - 10.9
+   * - ``spare_registers_00_inv_2``
+     - read select, inverted
+     - the AO22
+     - 1.6
+   * - ``spare_registers_00_and2_1``
+     - read join of bit 2
+     - ``_0981_``, the INV; out to ``_1780_`` B
+     - 10.5
+   * - ``spare_registers_00_tiehi_0``
+     - constant one
+     - out to ``_1624_`` E
+     - 4.6
+   * - ``spare_registers_01_or2_1``
+     - ID term of bit 1
+     - ``_1012_``, ``net4191``; out to ``cfg_rdata[1]`` D
+     - 45.9
+
+A row's wire runs to the spare's inputs, and from its output where that
+drives an existing cell. The change adds 196.1 um (64.6 um on the 16 new
+nets) and leaves 39.3 um of branches on the nets that lose a pin. The
+longest joins are the OR2 of bit 1 on ``_1012_`` (30.7 um) and the two inputs
+of the XOR2 from the copy's bit 0 (22.5 and 23.1 um), and the D of
+``cfg_irq`` detours 30 um through the cluster. The edits are 16 new nets, 35
+inputs cut from the two tie nets (each serves its own cluster alone) and 55
+connections. The register port of the edited netlist equals that of the
+release 2.2 RTL; the same check passes release 2.1's netlist against its RTL
+and fails the edited netlist against release 2.1 and a copy of the edits with
+the XOR2 on the copy's complement. In the simulator the edited netlist
+matched the release 2.2 RTL on 2,621 cycles and passed 181 checks written
+from the specification, including the four cases of the specification's list
+and every address against release 2.1. First timing estimate, with the
+constraint fix of E1:
+
+====================== ============== ============= ============= ============
+D of                   SS setup 2.1   SS setup 2.2  FF hold 2.1   FF hold 2.2
+====================== ============== ============= ============= ============
+``cfg_irq``            876.0          744.5         60.6          69.5
+``cfg_rdata[1]``       3846.2         3755.2        63.8          96.6
+``cfg_rdata[2]``       3807.4         3769.1        146.0         140.6
+``frame_count[0]``     963.8          910.5         66.0          107.6
+``IRQ_STATUS[2]``                     829.0                       44.0
+``IRQ_ENABLE[2]``                     4181.1                      47.3
+====================== ============== ============= ============= ============
+
+Slacks are in ps. The paths from the snapshot are bounded at 1,176 ps, and the
+new flops' worst hold is their own loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The constraints bound the snapshot (``u_scheduler.u_status.status_data*``) into the status copies, ``cfg_irq`` and ``irq_status`` by instance pattern, and the new status flop ``spare_registers_00_dff_0`` matches none of them. Its D takes ``status_data[90]`` through ``_0711_``, and that path is then timed as a synchronous ``clk_core`` to ``clk_cfg`` path with 8 ps between edges. It fails setup at SS by 646.2 ps and gets a hold check at FF that should not exist.
+     - The ECO adds the flop, under its marked name ``spare_registers_00_dff_0_used``, to the takers of the status scheme in the constraints. Bounded at 1,176 ps like its neighbours it keeps 829.0 ps of setup.
+     - sign-off ``slack`` at SS and FF on the ECO's layout
+   * - E2
+     - medium
+     - The specification and the interface specification (Registers) define ``IRQ_STATUS.frame`` as set when a snapshot changes this side's copy of ``FRAME_COUNT``. The specification's own outcomes contradict that. A core reset alone from an even count other than 0, and a register-side reset alone with an even core count other than 0, change the copy and set nothing. The RTL patch and this change set the bit when bit 0 changes, so a test written from the definition fails on both resets.
+     - Both documents define the bit by bit 0 (a snapshot whose ``FRAME_COUNT`` bit 0 differs from the copy's), which stands for one counted frame while the count advances at most once between two snapshots.
+     - ``reset_core`` and ``reset_cfg``, which the release 2.2 testbench must extend to an even count other than 0
+   * - E3
+     - low
+     - "From an odd count, the snapshot after the reset sets ``IRQ_STATUS.frame`` once" holds only if the odd count reached the register side. A core reset of the minimum length that lands before the snapshot of the odd count is captured drops that snapshot, and the copy keeps the even count. In a simulation of the release 2.2 RTL with the scheduler's status unit, the count went from 4 to 5 before a core reset held for 16 ``clk_core`` cycles. The bit stayed clear for a reset in the cycle after the count with the link idle, and for resets up to 25 cycles (29 ns) after it with a snapshot of another field in flight (27 of 82 runs).
+     - The specification states the reset outcomes against the count that the register side last captured, and says that a count held for less than one handshake before a core reset is not signalled.
+     - ``reset_core``, whose release 2.2 checks must compare with the captured count; the review's ``tb_core_reset.sv``
+   * - E4
+     - low
+     - The change takes 15 cells of ``spare_registers_00`` and 48 new pin connections within 4.3 x 2.4 um, where routing is already dense. A 5 x 3 um window on the cluster carries 184.4 um of M3 from 132 nets in release 2.1, 44% of its tracks, against 31%, 33% and 31% in the windows west, north and south of it. The ECO's detailed route may detour or leave violations there, which the wire estimate does not show.
+     - The ECO reads DRC and the routed lengths of the touched nets. Should the cluster not route, the four cells of the read of bit 2 come from the nearest cluster of another region, ``spare_input_03`` at (43.7, 95.9).
+     - sign-off ``drc`` and ``slack`` on the ECO's layout
+   * - E5
+     - low
+     - After the change ``spare_registers_00`` keeps one AND2, one NAND2, two INVs, the BUF, the NOR3 and the OAI21, and no flop, OR2, AO22, XOR2, NOR2, NAND3, AOI21 or TIEHI. The change fits its kit exactly. A later fix with a state bit in the register port would take ``spare_registers_01``, 120 um away at the north edge, or borrow ``spare_input_03`` (14.7 um from the cluster) or ``spare_scheduler_01`` (24.0 um).
+     - The plan records the cells that release 2.2 used, and that further register port fixes borrow the nearest cluster of another region.
+     - layout figures (spare check, ``spare_cells_used``)
+   * - E6
+     - low
+     - Wording. The plan places the register port's cells along the north edge, but in release 2.1 nine in ten of its 1,126 cells lie west of x = 64.4 um and eight in ten between y = 73.6 and 159.1 um. Only the read data flops and the ports stand at the edge, with ``spare_registers_01``, while ``spare_registers_00`` sits in the column. The reset rule (an AND2 on the inverted reset, or a NOR2) assumes a flop whose output holds the bit. With ``DFFHQNx1`` the flop can take the complement instead, so that the reset drives D high (an OR2 with the reset, or a NAND2 with the inverted reset) and QN holds the bit with no inverter.
+     - Each sentence rewritten.
+     - none
+   * - E7
+     - low
+     - The two flops have no scan enable, so every shift cycle clocks them from logic whose inputs are shifting, and the patterns cannot know their state. In capture, ``cfg_irq`` reads them through the new term unless the pattern writes ``IRQ_ENABLE`` with data bit 2 low or holds ``cfg_reset``, and ``cfg_rdata[2]`` reads them for index 3 or 4. The reset that makes them known passes the non-scan reset synchronizer and also resets every register port flop. So 10 of the 16 new cells (the flops, their next-state logic, the interrupt term and the decode of index 4) are reached only by patterns of several capture cycles, and the read join of bit 2 and the join before ``cfg_irq`` only in part. No fault count exists to measure the loss.
+     - The plan says so beside the specification's note on the two flops.
+     - scan shift (the 16 chains unchanged)
