@@ -248,6 +248,9 @@ foreach inst $spares {
         spare_miss missing $name "master $master_name, the kit's is $wanted"
     }
     incr table_count($region,$kind)
+    if {$used ne ""} {
+        incr used_count($region,$kind)
+    }
 }
 
 foreach name $listed_used {
@@ -416,30 +419,39 @@ foreach kind {untied driving missing} {
     }
 }
 
-# Table of spares by region and kind
-set columns [concat $kinds tie]
-set row [format "%-12s" region]
-foreach kind $columns {
-    append row [format " %6s" $kind]
-}
-set table [list "$row [format %6s total]"]
-foreach kind $columns {
-    set column_total($kind) 0
-}
-foreach region [concat $regions total] {
-    set row [format "%-12s" $region]
-    set row_total 0
+# Tables of spares by region and kind, all and used
+proc spare_table {counts_name regions columns} {
+    upvar $counts_name counts
+    set row [format "%-12s" region]
     foreach kind $columns {
-        if {$region eq "total"} {
-            set value $column_total($kind)
-        } else {
-            set value [expr {[info exists table_count($region,$kind)] ? $table_count($region,$kind) : 0}]
-            incr column_total($kind) $value
-        }
-        append row [format " %6d" $value]
-        incr row_total $value
+        append row [format " %6s" $kind]
     }
-    lappend table "$row [format %6d $row_total]"
+    set table [list "$row [format %6s total]"]
+    foreach kind $columns {
+        set column_total($kind) 0
+    }
+    foreach region [concat $regions total] {
+        set row [format "%-12s" $region]
+        set row_total 0
+        foreach kind $columns {
+            if {$region eq "total"} {
+                set value $column_total($kind)
+            } else {
+                set value [expr {[info exists counts($region,$kind)] ? $counts($region,$kind) : 0}]
+                incr column_total($kind) $value
+            }
+            append row [format " %6d" $value]
+            incr row_total $value
+        }
+        lappend table "$row [format %6d $row_total]"
+    }
+    return $table
+}
+set columns [concat $kinds tie]
+set table [spare_table table_count $regions $columns]
+if {[array size used_spare]} {
+    lappend table "" "used spares"
+    set table [concat $table [spare_table used_count $regions $columns]]
 }
 
 # REPORT
