@@ -260,9 +260,10 @@ OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json
            POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
            SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run own-checks signoff-eco2 signoff-eco2-run own-checks-eco2
 signoff: layout
 	$(MAKE) --no-print-directory signoff-run own-checks
+	$(MAKE) --no-print-directory signoff-eco2
 
 signoff-run:
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record
@@ -291,12 +292,44 @@ own-checks:
 	printf 'own %-28s %s\n' final-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# Release 2.2 is signed off on the ECO's layout. Its figures run on that
+# layout with the patched RTL and bench; the scan chains are release 2.1's,
+# which the change leaves alone.
+ECO2_SIGNOFF_OUT := build/signoff/replay_compressor_eco2
+ECO2_SPARES_USED := eco/eco2_spares_used.txt
+ECO2_OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power
+ECO2_OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=$(ECO2_DESIGN) FIGURES=build/figures/eco2 \
+           POWER_BENCH=$(ECO2)/tb/replay_compressor_tb.sv \
+           TRUNK_DEF=$(ECO2)/6_final.def TRUNK_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef \
+           POWER_NETLIST=$(ECO2)/6_final.v POWER_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/TT.spef \
+           SCAN_NETLIST=$(ECO2)/6_final.v SCAN_REPORT=$(BUILD)/reports/scan_chains.rpt
+
+signoff-eco2: eco2-layout
+	$(MAKE) --no-print-directory signoff-eco2-run own-checks-eco2
+
+signoff-eco2-run:
+	signoff run signoff/replay_compressor_eco2.toml -j $(THREADS) --record
+
+own-checks-eco2:
+	@failed=""; for check in $(ECO2_OWN_CHECKS); do \
+	    if $(ECO2_OWN_MAKE) $$check > build/own_eco2_$$check.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	    printf 'own eco2 %-23s %s\n' $$check $$result; \
+	done; \
+	if DEF=$(ECO2)/6_final.def SPARES_USED=$(ECO2_SPARES_USED) $(VIEW_RUN) scripts/design_figures.tcl \
+	    > build/own_eco2_design_figures.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed design-figures"; fi; \
+	printf 'own eco2 %-23s %s\n' design-figures $$result; \
+	if python3 scripts/pin_table.py check $(ECO2)/6_final.def $(PIN_TABLE) > build/own_eco2_check-pins.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed check-pins"; fi; \
+	printf 'own eco2 %-23s %s\n' check-pins $$result; \
+	if $(MAKE) --no-print-directory eco2-equiv > build/own_eco2_equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco2-equiv"; fi; \
+	printf 'own eco2 %-23s %s\n' eco2-equiv $$result; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
+
 # The layout figures must fail on a layout whose cells are all SLVT and whose
 # flops do not trace to the root gate.
 .PHONY: design-figures test-design-figures
 design-figures: $(BUILD)/3_place.def
 	DEF=$(BUILD)/3_place.def $(VIEW_RUN) scripts/design_figures.tcl > $(REPORTS)/design_figures.rpt 2>&1; \
-	    status=$$?; grep -A20 '^die_um' $(REPORTS)/design_figures.rpt; exit $$status
+	    status=$$?; sed -n '/^die_um/,/^FIGURES/p' $(REPORTS)/design_figures.rpt; exit $$status
 
 test-design-figures: $(BUILD)/3_place.def
 	@mkdir -p build/figures/design
@@ -311,11 +344,12 @@ test-design-figures: $(BUILD)/3_place.def
 # missing from their clusters. Each bad copy is written from the final layout,
 # and every line of the case's misses file must appear in the log.
 SPARES_DEF ?= $(OWN_LAYOUT)/6_final.def
+SPARES_USED ?=
 SPARES_WORK ?= build/figures/spares
-SPARES_TESTS := test-spares-untied test-spares-driving test-spares-missing test-spares-used
+SPARES_TESTS := test-spares-untied test-spares-driving test-spares-missing test-spares-used test-spares-listed
 
 .PHONY: check-spares $(SPARES_TESTS)
-$(filter-out test-spares-used,$(SPARES_TESTS)): test-spares-%:
+$(filter-out test-spares-used test-spares-listed,$(SPARES_TESTS)): test-spares-%:
 	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
 	@mkdir -p $(SPARES_WORK)/$*
 	tests/cases/figures/spares_$*/make_bad.sh $(SPARES_DEF) $(SPARES_WORK)/$*/bad.def
@@ -338,17 +372,153 @@ test-spares-used:
 	@grep -q '^spare_cells_used  *2 ' $(SPARES_WORK)/used/used.log || { echo "the two used spares were not counted"; exit 1; }
 	@echo "spare check: two used spares pass and are counted"
 
+# A list of used spares that names a cell which is not a spare must fail
+test-spares-listed:
+	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
+	@mkdir -p $(SPARES_WORK)/listed
+	printf 'spare_registers_00_nand2_0\nspare_registers_09_nand2_0\n' > $(SPARES_WORK)/listed/used.txt
+	@if DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_WORK)/listed/used.txt $(VIEW_RUN) scripts/design_figures.tcl \
+	    > $(SPARES_WORK)/listed/bad.log 2>&1; then echo "a list naming no spare passed the layout figures"; exit 1; fi
+	@grep '^MISS spare missing spare_registers_09_nand2_0: listed as used' $(SPARES_WORK)/listed/bad.log
+	@grep -q '^spare_cells_used  *1 ' $(SPARES_WORK)/listed/bad.log || { echo "the listed spare was not counted"; exit 1; }
+
 # Only the spare lines are judged, so that the spares can be checked on a
 # layout that misses another figure.
 check-spares:
 	@test -f $(SPARES_DEF) || { echo "no layout $(SPARES_DEF)"; exit 1; }
 	@mkdir -p $(SPARES_WORK)
-	@DEF=$(SPARES_DEF) $(VIEW_RUN) scripts/design_figures.tcl > $(SPARES_WORK)/layout.log 2>&1 || true
+	@DEF=$(SPARES_DEF) SPARES_USED=$(SPARES_USED) $(VIEW_RUN) scripts/design_figures.tcl > $(SPARES_WORK)/layout.log 2>&1 || true
 	@sed -n '/^spare_cells/,/^FIGURES/p' $(SPARES_WORK)/layout.log
 	@grep -q '^FIGURES \(PASS\|FAIL\)' $(SPARES_WORK)/layout.log || { echo "the layout figures gave no verdict"; exit 1; }
 	@if grep -q '^MISS spare' $(SPARES_WORK)/layout.log || grep -q '^FIGURES FAIL: .*spare_' $(SPARES_WORK)/layout.log; then \
 	    echo "SPARES FAIL"; exit 1; fi
 	@echo "SPARES PASS"
+
+# ECO 2, RELEASE 2.2
+# Release 2.1's database is rebuilt from rtl/ and held to run r15's digests.
+# The change is made on a copy of its final DEF, in metal only, from spare
+# cells. The RTL, bench and case changes are patches that make applies to
+# copies under build/eco2, which the ECO's design file names.
+ECO2 := build/eco2
+ECO2_LOGS := $(ECO2)/logs
+ECO2_REPORTS := $(ECO2)/reports
+ECO2_DESIGN := eco/replay_compressor_eco2.json
+ECO2_RTL_PATCH := eco/eco2_rtl.patch
+ECO2_BENCH_PATCH := eco/eco2_bench.patch
+ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
+ECO2_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["files"]))')
+RELEASE21_DIGESTS := eco/release_2.1.sha256
+ECO2_ENV = RESULTS_DIR=$(CURDIR)/$(ECO2) REPORTS_DIR=$(CURDIR)/$(ECO2_REPORTS)
+
+.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial
+
+# PATCHED COPIES
+# Each patch is made with diff -ruN between folders a/ and b/. A hunk that
+# needs fuzz is refused, and so is a patch that reaches a file which the
+# ECO's design file does not name.
+# $(call apply_patch,folder,patch,source folders,patterns of the files it may change)
+define apply_patch
+	rm -rf $(addprefix $(1)/,$(3))
+	mkdir -p $(1) && cp -r --parents $(3) $(1)/
+	patch -d $(1) -p1 -F0 --batch --no-backup-if-mismatch -i $(CURDIR)/$(2) > $(1)/$(notdir $(2)).log 2>&1 \
+	    || { cat $(1)/$(notdir $(2)).log; rm -rf $(addprefix $(1)/,$(3)); exit 1; }
+	@if grep -i 'fuzz\|offset\|reject\|ignoring\|malformed' $(1)/$(notdir $(2)).log; then rm -rf $(addprefix $(1)/,$(3)); exit 1; fi
+	@set -f; for file in $$(sed -n 's/^patching file //p' $(1)/$(notdir $(2)).log); do \
+	    allowed=""; for pattern in $(4); do case $$file in $$pattern) allowed=1 ;; esac; done; \
+	    [ -n "$$allowed" ] || { echo "$(2) changes $$file, which $(ECO2_DESIGN) does not name"; rm -rf $(addprefix $(1)/,$(3)); exit 1; }; \
+	done
+	@test -n "$$(sed -n 's/^patching file //p' $(1)/$(notdir $(2)).log)" || { echo "$(2) changed no file"; exit 1; }
+	@sed -n 's/^patching file /patched /p' $(1)/$(notdir $(2)).log
+endef
+
+ECO2_CASES := $(ECO2)/tests/cases
+$(ECO2)/.rtl.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*)) $(ECO2_RTL_PATCH))
+$(ECO2)/.bench.stamp: FORCE
+	$(call stamp,$(sort $(wildcard tb/*) $(shell find tests/cases -type f)) $(ECO2_BENCH_PATCH))
+
+$(ECO2_RTL_FILES) &: $(ECO2)/.rtl.stamp
+	$(call apply_patch,$(ECO2),$(ECO2_RTL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
+
+$(ECO2_BENCH_FILES) $(ECO2_CASES) &: $(ECO2)/.bench.stamp
+	$(call apply_patch,$(ECO2),$(ECO2_BENCH_PATCH),tb tests/cases,$(patsubst $(ECO2)/%,%,$(ECO2_BENCH_FILES)) tests/cases/*)
+	@touch $(ECO2_CASES)
+
+eco2-copy: $(ECO2_RTL_FILES) $(ECO2_BENCH_FILES) $(ECO2_CASES)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The sign-off's equivalence check compares the ECO's netlist with this one.
+$(ECO2)/.synth.stamp: $(ECO2_RTL_FILES) FORCE
+	$(call stamp,$(ECO2_RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS),$(ECO2_RTL_FILES))
+
+$(ECO2)/1_synth.v $(ECO2)/1_synth.sdc &: $(ECO2)/.synth.stamp
+	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
+	cp $(SDC) $(ECO2)/1_synth.sdc
+	$(ECO2_ENV) RTL_FILES="$(ECO2_RTL_FILES)" SDC_FILE=$(SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
+	    $(SYNTH_RUN) > $(ECO2_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO2_LOGS)/1_synth.log; exit 1; }
+
+eco2-synth: $(ECO2)/1_synth.v
+
+# THE ECO ON RELEASE 2.1's LAYOUT
+# The edits are made in one session from release 2.1's final DEF, which
+# routes the touched nets with every other wire held. Their wiring is then
+# spliced into that DEF, so that no other net is written by the router.
+ECO2_START := $(BUILD)/6_final.def
+ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_settings.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS)
+
+$(ECO2)/release_2.1.ok: $(BUILD)/6_final.def $(BUILD)/6_final.v $(RELEASE21_DIGESTS)
+	@mkdir -p $(@D)
+	sha256sum -c $(RELEASE21_DIGESTS) > $@.new || { cat $@.new; rm -f $@.new; \
+	    echo "release 2.1's rebuilt layout differs from run r15's"; exit 1; }
+	@mv $@.new $@
+
+check-release21: $(ECO2)/release_2.1.ok
+	@cat $<
+
+$(ECO2)/.eco.stamp: $(ECO2)/release_2.1.ok FORCE
+	$(call stamp,$(ECO2_START) $(ECO2_SCRIPTS))
+
+$(ECO2)/7_eco2_routed.def $(ECO2)/eco2_nets.txt &: $(ECO2)/.eco.stamp
+	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
+	$(ECO2_ENV) ECO_START=$(CURDIR)/$(ECO2_START) $(PNR_RUN) flow/eco2.tcl > $(ECO2_LOGS)/7_eco2.log 2>&1 \
+	    || { tail -20 $(ECO2_LOGS)/7_eco2.log; exit 1; }
+
+$(ECO2)/6_final.def: $(ECO2)/7_eco2_routed.def $(ECO2)/eco2_nets.txt flow/eco2_splice.py
+	python3 flow/eco2_splice.py --start $(ECO2_START) --routed $(ECO2)/7_eco2_routed.def \
+	    --nets $(ECO2)/eco2_nets.txt --out $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(ECO2)/6_final.odb $(ECO2)/6_final.v &: $(ECO2)/6_final.def $(ECO2)/1_synth.sdc flow/eco2_finish.tcl
+	$(ECO2_ENV) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_LOGS)/6_eco2_finish.log 2>&1 \
+	    || { tail -20 $(ECO2_LOGS)/6_eco2_finish.log; exit 1; }
+
+$(ECO2)/6_final.gds: $(ECO2)/6_final.def flow/gds.py
+	$(GDS_RUN) flow/gds.py -rd def_file=$< -rd gds_file=$@ \
+	    > $(ECO2_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO2_LOGS)/6_gds.log; exit 1; }
+
+# A hunk whose first line of context differs must be refused, and so must a
+# patch that adds a file which the ECO's design file does not name
+ECO2_PATCH_TESTS := build/tests/eco2_patch
+
+test-eco2-patch:
+	@rm -rf $(ECO2_PATCH_TESTS); mkdir -p $(ECO2_PATCH_TESTS)
+	awk '/^@@/ && !done { print; getline; sub(/^ /, " changed "); done = 1 } { print }' \
+	    $(ECO2_RTL_PATCH) > $(ECO2_PATCH_TESTS)/fuzz.patch
+	@if $(MAKE) --no-print-directory eco2-patch-trial TRIAL=$(ECO2_PATCH_TESTS)/fuzz TRIAL_PATCH=$(ECO2_PATCH_TESTS)/fuzz.patch \
+	    > $(ECO2_PATCH_TESTS)/fuzz.log 2>&1; then echo "a hunk that needs fuzz was applied"; exit 1; fi
+	@grep -m 1 'FAILED\|fuzz' $(ECO2_PATCH_TESTS)/fuzz.log
+	@{ cat $(ECO2_RTL_PATCH); printf -- '--- a/rtl/spare_logic.v\n+++ b/rtl/spare_logic.v\n@@ -0,0 +1 @@\n+module spare_logic; endmodule\n'; } \
+	    > $(ECO2_PATCH_TESTS)/extra.patch
+	@if $(MAKE) --no-print-directory eco2-patch-trial TRIAL=$(ECO2_PATCH_TESTS)/extra TRIAL_PATCH=$(ECO2_PATCH_TESTS)/extra.patch \
+	    > $(ECO2_PATCH_TESTS)/extra.log 2>&1; then echo "a patch of a file outside the design was applied"; exit 1; fi
+	@grep -m 1 'does not name' $(ECO2_PATCH_TESTS)/extra.log
+	@echo "patch check: a hunk with changed context and a file outside the design are refused"
+
+eco2-patch-trial:
+	$(call apply_patch,$(TRIAL),$(TRIAL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
+
+eco2: $(ECO2)/6_final.odb
+eco2-layout: $(ECO2)/6_final.gds $(ECO2)/6_final.odb $(ECO2)/1_synth.v eco2-copy
 
 # ENCODER COUNT
 # The RTL builds encoders only for ENCODER_COUNT = 2. Every reader must take 2
@@ -628,8 +798,8 @@ CI_FIGURE_THREADS := 2
 # (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
-CI_BENCH_LANE := bench
-CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
+CI_BENCH_LANE := bench bench-eco2
+CI_FLOW_LANE := test-encoder-count test-eco2-patch test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
@@ -644,10 +814,14 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SPARES_DEF=$(BUILD)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench early ci ci-tools
+.PHONY: bench bench-eco2 early ci ci-tools
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+
+# Release 2.2's patches apply, and its bench passes on the patched RTL
+bench-eco2: eco2-copy
+	signoff run signoff/replay_compressor_eco2.toml -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-bench-eco2
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
