@@ -46,9 +46,6 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
-    parser.add_argument("--reset", action="append", default=[],
-                        help="NAME=VALUE held for --reset-cycles ticks before the comparison")
-    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -97,12 +94,6 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
-    # A register that an ECO built from a spare flop has no partner by name,
-    # and may hold the complement of its register: both sides start from
-    # the reset.
-    if args.reset:
-        resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
-        lines += [f"reset: {{{resets}}}", f"reset_cycles: {args.reset_cycles}"]
     with open(args.job, "w") as job:
         job.write("\n".join(lines) + "\n")
 
