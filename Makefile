@@ -410,7 +410,7 @@ ECO2_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RELEASE21_DIGESTS := eco/release_2.1.sha256
 ECO2_ENV = RESULTS_DIR=$(CURDIR)/$(ECO2) REPORTS_DIR=$(CURDIR)/$(ECO2_REPORTS)
 
-.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial
+.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial handoff-eco2
 
 # PATCHED COPIES
 # Each patch is made with diff -ruN between folders a/ and b/. A hunk that
@@ -435,13 +435,14 @@ ECO2_CASES := $(ECO2)/tests/cases
 $(ECO2)/.rtl.stamp: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*)) $(ECO2_RTL_PATCH))
 $(ECO2)/.bench.stamp: FORCE
-	$(call stamp,$(sort $(wildcard tb/*) $(shell find tests/cases -type f)) $(ECO2_BENCH_PATCH))
+	$(call stamp,$(sort $(wildcard tb/* model/*) $(shell find tests/cases -type f)) $(ECO2_BENCH_PATCH))
 
 $(ECO2_RTL_FILES) &: $(ECO2)/.rtl.stamp
 	$(call apply_patch,$(ECO2),$(ECO2_RTL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
 
+# The bench patch also carries the reference model, which writes its cases
 $(ECO2_BENCH_FILES) $(ECO2_CASES) &: $(ECO2)/.bench.stamp
-	$(call apply_patch,$(ECO2),$(ECO2_BENCH_PATCH),tb tests/cases,$(patsubst $(ECO2)/%,%,$(ECO2_BENCH_FILES)) tests/cases/*)
+	$(call apply_patch,$(ECO2),$(ECO2_BENCH_PATCH),tb tests/cases model,$(patsubst $(ECO2)/%,%,$(ECO2_BENCH_FILES)) tests/cases/* model/*)
 	@touch $(ECO2_CASES)
 
 eco2-copy: $(ECO2_RTL_FILES) $(ECO2_BENCH_FILES) $(ECO2_CASES)
@@ -517,8 +518,19 @@ test-eco2-patch:
 eco2-patch-trial:
 	$(call apply_patch,$(TRIAL),$(TRIAL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
 
+# The change leaves the scan chains as release 2.1 stitched them
+$(ECO2)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt $(ECO2)/release_2.1.ok
+	@mkdir -p $(@D)
+	cp $< $@
+
 eco2: $(ECO2)/6_final.odb
-eco2-layout: $(ECO2)/6_final.gds $(ECO2)/6_final.odb $(ECO2)/1_synth.v eco2-copy
+eco2-layout: $(ECO2)/6_final.gds $(ECO2)/6_final.odb $(ECO2)/1_synth.v $(ECO2)/reports/scan_chains.rpt eco2-copy
+
+# Hand-off of release 2.2 from the ECO's layout and its sign-off
+handoff-eco2:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(CURDIR)/$(ECO2)/6_final.odb HANDOFF_DIR=build/handoff_eco2 \
+	    HANDOFF_SPEF_DIR=$(CURDIR)/$(ECO2_SIGNOFF_OUT)/parasitics HANDOFF_DESIGN=$(ECO2_DESIGN) \
+	    HANDOFF_BENCH=$(ECO2)/tb/replay_compressor_tb.sv HANDOFF_SPARES_USED=$(ECO2_SPARES_USED)
 
 # ENCODER COUNT
 # The RTL builds encoders only for ENCODER_COUNT = 2. Every reader must take 2
@@ -715,8 +727,11 @@ $(HANDOFF_DIR)/reports/views.rpt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.def $
 	@mv $@.new $@; grep '^MISS' $@ || true
 
 HANDOFF_DESIGN ?= design.json
+HANDOFF_BENCH ?= tb/replay_compressor_tb.sv
+HANDOFF_SPARES_USED ?=
 HANDOFF_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HANDOFF_DESIGN)"))["files"]))')
 HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures DESIGN_JSON=$(HANDOFF_DESIGN) \
+    POWER_BENCH=$(HANDOFF_BENCH) \
     TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
     POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef \
     SCAN_NETLIST=$(HANDOFF_FROM)/6_final.v SCAN_REPORT=$(HANDOFF_FROM)/reports/scan_chains.rpt
@@ -735,7 +750,7 @@ endef
 $(HANDOFF_DIR)/reports/trunk.rpt: $(HANDOFF_FROM)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_SS.spef scripts/trunk_report.tcl $(SDC)
 	$(call handoff_figure,figure-trunk,$(HANDOFF_WORK)/figures/trunk/trunk.log,awk '/^clk_core trunk/ { keep = 1 } keep',TRUNK)
 
-$(HANDOFF_DIR)/reports/power.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(DESIGN)_TT.spef tb/replay_compressor_tb.sv \
+$(HANDOFF_DIR)/reports/power.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_DIR)/$(DESIGN)_TT.spef $(HANDOFF_BENCH) \
         tb/power_windows.sv scripts/power_ratio.py scripts/power_window.tcl scripts/saif_pins.py $(SDC)
 	$(call handoff_figure,figure-power,$(HANDOFF_WORK)/figures/power/ratio.rpt,cat,POWER)
 
@@ -747,7 +762,8 @@ $(HANDOFF_DIR)/reports/scan.rpt: $(HANDOFF_FROM)/6_final.v $(HANDOFF_FROM)/repor
 
 $(HANDOFF_DIR)/reports/design_figures.rpt: $(HANDOFF_FROM)/6_final.def scripts/design_figures.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	-DEF=$(HANDOFF_FROM)/6_final.def $(VIEW_RUN) scripts/design_figures.tcl > $(HANDOFF_WORK)/logs/design_figures.log 2>&1
+	-DEF=$(HANDOFF_FROM)/6_final.def SPARES_USED=$(HANDOFF_SPARES_USED) $(VIEW_RUN) scripts/design_figures.tcl \
+	    > $(HANDOFF_WORK)/logs/design_figures.log 2>&1
 	sed -n '/^die_um/,/^FIGURES/p' $(HANDOFF_WORK)/logs/design_figures.log > $@.new
 	@grep -q '^FIGURES \(PASS\|FAIL\)' $@.new || { tail -20 $(HANDOFF_WORK)/logs/design_figures.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@

@@ -98,8 +98,9 @@ address name              kind reset   fields
                                        [2] ``pix_configured``
 0x00C   ``IRQ_STATUS``    W1C  0       [0] ``pending``: ``list_pending`` rose,
                                        [1] ``abandon``: an encoder abandoned a tile row,
-                                       [2] ``frame``: a status snapshot changed this side's
-                                       copy of ``FRAME_COUNT`` (release 2.2; reads 0 in 2.1)
+                                       [2] ``frame``: bit 0 of a status snapshot's
+                                       ``FRAME_COUNT`` differs from this side's copy, one
+                                       counted frame (release 2.2; reads 0 in 2.1)
 0x010   ``IRQ_ENABLE``    RW   0       [2:0] as ``IRQ_STATUS`` (bit 2 from release 2.2;
                                        in 2.1 it ignores writes and reads 0)
 0x014   ``WINDOW_X``      C    0       [10:0] first active pixel of each half, even
@@ -145,8 +146,9 @@ snapshot sets ``IRQ_STATUS.frame`` (release 2.2)          cycle later; written t
                                                           enabled bit is set
 a core reset alone, with ``FRAME_COUNT`` odd              the snapshot after the reset carries a count of 0,
 (release 2.2)                                             whose bit 0 differs from the copy's, so it sets
-                                                          ``IRQ_STATUS.frame`` once; from an even count it
-                                                          sets nothing
+                                                          ``IRQ_STATUS.frame`` once; with the copy even it
+                                                          sets nothing, and a count that changed less than
+                                                          68 ns before the reset may not be signalled
 a register-side reset alone, with the core's count odd    ``IRQ_STATUS``, ``IRQ_ENABLE`` and the copy of
 (release 2.2)                                             ``FRAME_COUNT`` return to 0; the snapshot that
                                                           follows the configuration transfer carries the odd

@@ -505,8 +505,9 @@ free sites. They are then fixed (``FIRM``), so that repair, the clock tree
 and fill work round them. In trial run r14, a region's cells lie on average
 13 um (Manhattan) from the nearest cluster of their region, and 95% of them
 within 24 um. The register port is the exception, at 20 um on average and
-37 um for 95%, because its two clusters serve cells spread along the north
-edge.
+37 um for 95%. Nine in ten of its cells stand west of x = 64.4 um, in a
+column from y = 73.6 to 159.1 um that holds ``spare_registers_00``, while its
+read data flops and ports stand at the north edge with ``spare_registers_01``.
 
 Clocking, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,9 +522,12 @@ Clocking, reset and scan
   those trees. The ECO's timing then checks the flop's hold and the leaf's
   slew.
 * ``DFFHQNx1`` has no reset. The block's logic flops have synchronous resets
-  (only the reset synchronizers and catchers have an asynchronous set), so
-  the ECO builds the reset into ``D`` with a spare AND2 on the inverted reset
-  or a NOR2, from the reset of the flop's own domain.
+  (the four reset synchronizers and four reset catchers have an asynchronous
+  set), so the ECO builds the reset into ``D`` from the reset of the flop's
+  own domain. Where the flop takes the complement of its next value, so that
+  QN holds the bit with no inverter, the reset drives ``D`` high: an OR2 with
+  the reset, or a NAND2 with the inverted reset. A flop that takes the true
+  value needs an AND2 on the inverted reset and an inverter after QN.
 * Spares are placed after the scan chains are stitched, so no chain holds a
   spare flop. A flop joined by an ECO stays off the chains. Scan patterns
   cannot set it, and the scan flops that it feeds capture its unknown state
@@ -542,8 +546,11 @@ Ties, protection and names
 * Names follow ``spare_<region>_<NN>_<kind>_<copy>``, the tie cell
   ``spare_<region>_<NN>_tie`` and its net ``spare_<region>_<NN>_tie_lo``.
   ``get_cells spare_scheduler_*_dff_*`` finds the scheduler's spare flops.
-* An ECO marks each spare that it uses by appending ``_used`` to its name.
-  A used spare still counts in its cluster's kit.
+* An ECO lists each spare that it uses in a file of its own, which the
+  layout figures read (``SPARES_USED``), and keeps the spare's name: the
+  sign-off's base-layer comparison takes a renamed cell as one removed and
+  one added. A used spare still counts in its cluster's kit. The layout
+  figures also read a ``_used`` suffix.
 * The layout figures count the spares by region and kind, and fail on a
   free spare's input that is not tied, a free spare's output that drives
   anything, or a spare that is missing from its cluster or more than 10 um
@@ -560,6 +567,63 @@ Counts
   flop joined by an ECO to a region gate's tree counts behind the root gate.
 * Spares draw leakage only, since none of their inputs moves. The power
   breakdown gives their share as a group of its own.
+
+ECO 2 (release 2.2)
+-------------------
+
+Release 2.2 adds the frame interrupt and the new ``ID`` value (specification,
+Configuration and status transfers) to release 2.1's routed layout, in metal
+only and from its spare cells. ``rtl/``, the flow's stage scripts and the
+settings stay as they are, so ``make`` rebuilds release 2.1, whose final DEF
+and netlist it holds to run r15's digests (``eco/release_2.1.sha256``). The
+RTL change is ``eco/eco2_rtl.patch`` and the bench's is
+``eco/eco2_bench.patch``. Make applies both to copies under ``build/eco2``,
+which the ECO's design file (``eco/replay_compressor_eco2.json``) names.
+Synthesis of the patched copy gives the netlist that the sign-off's
+equivalence check compares the ECO's netlist with.
+
+The change takes 16 spares: 15 of ``spare_registers_00`` and one OR2 of
+``spare_registers_01``. The cells, nets and wire lengths were worked on
+release 2.1's layout before the ECO script existed (design review, ECO 2
+change review). Each new flop takes the complement of its next value, so QN
+holds the bit, and ``cfg_reset`` comes into ``D``. Both flops hang on
+``clknet_leaf_4_clk_cfg``, whose buffer stands 1.3 and 2.5 um from them. The
+constant one that drops ``ID``'s bit 0 comes from a spare inverter whose
+input stays on the tie net. The free TIEHI would do the same, but the
+sign-off counts a cell with no connected pin as no cell, so using it reads
+as a cell added. After the change ``spare_registers_00`` keeps one AND2,
+NAND2, NOR3, OAI21, INV, BUF and TIEHI. A later register port fix with a
+state bit borrows ``spare_input_03`` (14.7 um from it) or
+``spare_scheduler_01`` (24.0 um), or takes ``spare_registers_01`` at the
+north edge.
+
+The ECO stage (``flow/eco2.tcl``) reads release 2.1's final DEF and makes
+the edits as plain connections: 35 inputs leave the two tie nets, four
+inputs of existing cells move, and 16 nets are new. The router mends its own
+wires by ripping up and moving its neighbours', so for this session every
+untouched net is made special, with its wires as special wires that the
+router can only avoid. A net that loses a pin is routed again from scratch;
+one that only gains a pin keeps its wiring, and the router adds the branch.
+The touched nets stay on M2 to M5. Only their wiring leaves the session
+(``flow/eco2_splice.py`` puts it into release 2.1's DEF), so the router
+writes no other net. A last session reads the spliced DEF, writes the
+database and netlist and checks routing, connectivity and timing.
+
+* Rerouted nets, 35: the 16 new nets, the two tie nets, the four nets that
+  lose a moved input (``_0968_``, ``_0981_``, ``_0582_``, ``_1012_``), and the
+  13 that only gain spare inputs.
+* The sign-off configuration ``replay_compressor_eco2`` holds the base
+  layers, pins, pin order and outline to release 2.1's, and V6 to M9. The
+  change rewrites M1 to M5 and V1 to V4, and removes one via from M6 where
+  ``_1012_`` is rerouted. Its goals are no cell added, removed, resized or
+  moved, and 35 nets rerouted at most.
+* The snapshot's bound in the constraints also takes the frame cause's flop
+  (review row E1), and the configuration lists that crossing as qualified,
+  as it does for the other interrupt causes.
+* The used spares are listed in ``eco/eco2_spares_used.txt``.
+* The two flops stay off the scan chains, which are release 2.1's. The
+  specification says what scan can and cannot test through them (review row
+  E7).
 
 Floorplan
 ---------

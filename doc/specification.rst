@@ -549,10 +549,11 @@ event that ``list_pending`` rose, or when its own copy of ``list_pending``
 goes from 0 to 1, as it can after a register-side reset.
 
 Frame interrupt (release 2.2). The register side sets ``IRQ_STATUS.frame``
-(bit 2) when a snapshot changes its copy of ``FRAME_COUNT``. The core's count
-advances by one for each frame whose last row is reported, so the condition is
-bit 0 of the snapshot's count differing from bit 0 of the copy, taken in the
-cycle that the snapshot is captured. ``IRQ_ENABLE[2]`` enables it, and
+(bit 2) when bit 0 of a snapshot's ``FRAME_COUNT`` differs from bit 0 of its
+copy, in the cycle that the snapshot is captured. The core's count advances by
+one for each frame whose last row is reported, so while it advances at most
+once between two snapshots the condition is one counted frame. A reset that
+changes the count (below) is judged by bit 0 alone. ``IRQ_ENABLE[2]`` enables it, and
 ``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero over the three
 bits. Release 2.1 has neither bit.
 
@@ -576,9 +577,11 @@ two snapshots:
 
 Outcomes that follow from the rule and the resets:
 
-* A core reset alone takes the core's count to 0. From an odd count, the
-  snapshot after the reset sets ``IRQ_STATUS.frame`` once; from an even count
-  it sets nothing.
+* A core reset alone takes the core's count to 0. Where the copy is odd, the
+  snapshot after the reset sets ``IRQ_STATUS.frame`` once; where it is even, it
+  sets nothing. The copy is the count that the register side last captured: a
+  count that changes less than one handshake (68 ns) before the reset may not
+  reach the register side, and its frame is then not signalled.
 * A register-side reset alone clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the
   copy of ``FRAME_COUNT``. The snapshot that follows the configuration transfer
   carries the core's count: an odd count sets ``IRQ_STATUS.frame`` once, an even

@@ -96,6 +96,9 @@
     "data": [
       "build/eco2/tests/cases"
     ],
+    "defines": {
+      "CASES_DIR": "\"build/eco2/tests/cases\""
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -103,7 +106,7 @@
       "+test=many_regions",
       "+test=narrow_grant",
       "+test=backpressure+reset_redo+reset_between_pieces",
-      "+test=pending_idle",
+      "+test=pending_idle+irq_frame",
       "+test=grant_change",
       "+test=late_abandon+late_row_redo",
       "+test=unfit_list",
@@ -113,7 +116,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/replay_model.py",
+  "model": "build/eco2/model/replay_model.py",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",
