@@ -260,7 +260,7 @@ OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json
            POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
            SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run own-checks signoff-eco2 signoff-eco2-run own-checks-eco2
+.PHONY: signoff signoff-run own-checks signoff-eco2 signoff-eco2-run own-checks-eco2 mutants-eco2-port
 signoff: layout
 	$(MAKE) --no-print-directory signoff-run own-checks
 	$(MAKE) --no-print-directory signoff-eco2
@@ -310,6 +310,10 @@ signoff-eco2: eco2-layout
 signoff-eco2-run:
 	signoff run signoff/replay_compressor_eco2.toml -j $(THREADS) --record
 
+# Mutants drawn in the register port alone, where the change lies
+mutants-eco2-port: eco2-copy
+	signoff run signoff/replay_compressor_eco2_port.toml -j $(THREADS) --only mutants --out build/signoff/eco2_port_mutants
+
 own-checks-eco2:
 	@failed=""; for check in $(ECO2_OWN_CHECKS); do \
 	    if $(ECO2_OWN_MAKE) $$check > build/own_eco2_$$check.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
@@ -322,6 +326,8 @@ own-checks-eco2:
 	printf 'own eco2 %-23s %s\n' check-pins $$result; \
 	if $(MAKE) --no-print-directory eco2-equiv > build/own_eco2_equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco2-equiv"; fi; \
 	printf 'own eco2 %-23s %s\n' eco2-equiv $$result; \
+	if $(MAKE) --no-print-directory mutants-eco2-port > build/own_eco2_port_mutants.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed mutants-eco2-port"; fi; \
+	printf 'own eco2 %-23s %s\n' mutants-eco2-port $$result; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose

@@ -500,3 +500,15 @@ new flops' worst hold is their own loop.
      - The two flops have no scan enable, so every shift cycle clocks them from logic whose inputs are shifting, and the patterns cannot know their state. In capture, ``cfg_irq`` reads them through the new term unless the pattern writes ``IRQ_ENABLE`` with data bit 2 low or holds ``cfg_reset``, and ``cfg_rdata[2]`` reads them for index 3 or 4. The reset that makes them known passes the non-scan reset synchronizer and also resets every register port flop. So 10 of the 16 new cells (the flops, their next-state logic, the interrupt term and the decode of index 4) are reached only by patterns of several capture cycles, and the read join of bit 2 and the join before ``cfg_irq`` only in part. No fault count exists to measure the loss.
      - The plan says so beside the specification's note on the two flops.
      - scan shift (the 16 chains unchanged)
+
+The ECO (run r16) made the change as worked above, with two departures. The
+spares keep their names and are listed as used (``eco/eco2_spares_used.txt``),
+because the sign-off's base-layer comparison takes a renamed cell as one
+removed and one added; row E1's constraint therefore names
+``spare_registers_00_dff_0``. The constant one for ``_1624_/E`` comes from
+``spare_registers_00_inv_0``, whose input stays on the tie net, in place of the
+TIEHI: the sign-off counts a cell with no connected pin as no cell, so the
+TIEHI's first connection read as one cell added. Rows E2, E3 and E7 are
+mended in the specification, E5 and E6 in the plan, and E1 in the
+constraints. For E4, the routed change left no router marker, and its 35 nets
+kept the other wires as they were.
