@@ -572,8 +572,9 @@ two snapshots:
   ``clk_core`` cycles, 60.6 ns at the specified clocks, and 6 more core cycles
   where the status logic's clock gate must first open.
 * 10 us against 68 ns: the count cannot advance twice between two snapshots
-  by a factor of more than 140. The release 2.2 testbench asserts the rule in
-  every run, on the counts that the register side captures.
+  by a factor of more than 140. The release 2.2 testbench asserts the premise
+  in every run at the pixel port: the last kept words of two frames never
+  come closer than the longest snapshot interval (68 ns).
 
 Outcomes that follow from the rule and the resets:
 
