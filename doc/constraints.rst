@@ -160,8 +160,18 @@ configuration name the same registers, one entry for each handshake or FIFO.
    * - status snapshot
      - ``u_scheduler.u_status.status_data`` (core)
      - the ten snapshot copies in ``u_registers`` (``list_pending`` to
-       ``frame_count``), ``irq_status`` and ``cfg_irq`` (cfg)
+       ``frame_count``), ``irq_status``, ``cfg_irq`` and, in release 2.2, the
+       frame cause's flop ``spare_registers_00_dff_0`` (cfg)
      - 1,176
+
+Release 2.2 takes the frame cause from the snapshot's bit 0 into a spare
+flop, ``spare_registers_00_dff_0``, whose name does not match the snapshot
+copies' patterns. Outside the bound, its path was timed as a synchronous
+``clk_core`` to ``clk_cfg`` path and missed setup by 646.2 ps at SS (design
+review, row E1). The flop's clock pin is tied in release 2.1, where the
+pattern matches no clocked register, so release 2.1's layout and its timing
+are unchanged. In release 2.2 the path keeps 823.4 ps of setup at SS (run
+r16).
 
 Each reset input is bounded in ``func`` from its port to the set pins of its
 own reset synchronizer and of the FIFO reset catchers that it sets, at the

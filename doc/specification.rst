@@ -573,8 +573,12 @@ two snapshots:
   where the status logic's clock gate must first open.
 * 10 us against 68 ns: the count cannot advance twice between two snapshots
   by a factor of more than 140. The release 2.2 testbench asserts the premise
-  in every run at the pixel port: the last kept words of two frames never
-  come closer than the longest snapshot interval (68 ns).
+  in every run at the pixel port: the last kept words of two consecutive
+  frames, counted in running ``clk_pix`` cycles, are never closer than 68 ns,
+  and each run prints the closest pair it drove. Where it reads
+  ``FRAME_COUNT`` on both sides of a frame's end, the count must have
+  advanced by exactly one with ``IRQ_STATUS.frame`` set once between the two
+  reads.
 
 Outcomes that follow from the rule and the resets:
 

@@ -266,6 +266,93 @@ row report of frame 2. The ``FRAME_COUNT`` figures come from a copy of the
 testbench that also reads the counter in a case with a short blanking. No
 case of the plan covers a blanking that short.
 
+Release 2.2 testbench
+---------------------
+
+Release 2.2's frame interrupt is checked by a patched copy of the
+testbench, the model and the cases (``eco/eco2_bench.patch``), which the
+ECO's design file runs on the patched RTL. The locked testbench stays as it
+is and still passes on release 2.1. The patched copy follows release 2.2 in
+four checks of the locked one, line numbers as locked:
+
+===== ========================================================= =====================================
+line  check in release 2.1                                      in release 2.2
+===== ========================================================= =====================================
+30    ``ID`` reads ``0x5052_0001`` (read at lines 1038, 1360,   ``0x5052_0002``
+      1361 and 1371)
+304   a write of ``IRQ_ENABLE`` reads back bits 1:0, and the    bits 2:0, and ``cfg_irq`` over three
+      shadow that the ``cfg_irq`` checks use has no bit 2       bits
+407   ``IRQ_STATUS[31:2]`` reads 0 at every read                ``IRQ_STATUS[31:3]``, since bit 2 is
+                                                                set after every counted frame
+1373  ``IRQ_ENABLE`` reads 3 after all ones were written        7
+===== ========================================================= =====================================
+
+The case ``irq_frame`` (19 frames of one tile a half at the 10 us blanking)
+joins ``pending_idle`` in one run, so the testbench keeps its twelve runs.
+Every frame has one step, and the testbench reads ``FRAME_COUNT`` before the
+frame's last kept word and after the step: the count must advance by exactly
+one with ``IRQ_STATUS.frame`` set once between the reads, and ``cfg_irq`` must
+rise once where the enable is set and stay low where it is clear. The steps
+are four event kinds of the case files:
+
+==== =================== ==================================================================
+kind step                what the testbench does
+==== =================== ==================================================================
+11   frame clear         ``IRQ_ENABLE`` 4 at line 0, then a clear of bit 2 acknowledged
+                         ``argument`` ``clk_cfg`` edges after the frame's last kept word
+12   frame enable        the same with a write of ``IRQ_ENABLE[2]``; bit 15 of the argument
+                         sets it (from 0) or clears it (from 1)
+13   frame core reset    a core reset alone in the blanking, from an odd or an even count
+14   frame register      seven register resets alone in the blanking, then every register
+     reset               written back, ``argument`` last
+==== =================== ==================================================================
+
+A write takes effect at the edge where its ``cfg_ack`` rises, and ``cfg_irq``
+rises at the same edge as the status bit, so with the enable set the ports
+show the cause's edge. The cause came 7 or 8 edges after the edge before the
+last kept word in every run, so the clears aim at those two edges and the
+outcome is read from the ports (a clear in the cause's edge leaves
+``cfg_irq`` high and the bit set). With the enable clear the cause cannot be
+seen, and an enable write counts as landing in the cause's cycle only where
+the clears' range leaves no other edge, which is an inference. Both
+resets are run from odd and even counts with the specification's outcomes.
+
+The rule that bit 0 tells rests on the count advancing at most once between
+two snapshots. The testbench asserts its premise in every run at the pixel
+port (assertion ``premise``): the last kept words of two consecutive frames,
+counted in running ``clk_pix`` cycles, are never closer than 68 ns. The
+closest pair in any run is 88 cycles (185.2 ns, 2.7 times the interval, in
+``late_abandon+late_row_redo``). The assertion was seen to fail on a copy of
+the testbench with the interval set to 200 ns. A core reset, which also
+changes the count, is outside it and checked by ``irq_frame`` directly.
+
+On release 2.1's RTL every run of the patched testbench stops at its first
+access (``ID: register 0x000 reads 0x50520001, expected 0x50520002``). Run
+again with a raised error limit, ``irq_frame`` fails every frame from frame 0
+(``with IRQ_ENABLE.frame set and the clear at +40, cfg_irq rose at none,
+expected once``). Six bad copies of the patched RTL fail the frame checks: a
+clear winning over a cause in the same cycle, ``cfg_irq`` from the enable
+before the write or from the status before the cause, the cause taken from
+the whole count, ``IRQ_ENABLE[2]`` not reset, and the cause only for a count
+one above the copy.
+
+Mutants of release 2.2 are drawn twice. The whole-design draw of
+``replay_compressor_eco2`` follows the patched text. A second configuration,
+``replay_compressor_eco2_port``, keeps the top's six other units as written,
+so that the 50 mutants fall in the register port and its links, where the
+new lines are, and in the top's own wiring, which cannot be kept. Over seeds 1 to 3 that draw hit the changed lines 15 times,
+and every one was caught. Its survivors led to six more checks of the
+register port's older logic (``IRQ_STATUS.abandon`` against
+``ABANDON_COUNT``, ``LIST_INFO`` against the packets, the status copies
+across seven register resets, no acknowledge during a register reset, each
+register write starting its own transfer, and ``WINDOW_Y`` bit 2), each seen
+to catch its mutant written into a copy of the RTL. With them the port draw
+caught 28 of 30 and 19 of 20 (seed 1), 29 and 16 (seed 2) and 26 and 18
+(seed 3). The survivors that remain change nothing that the ports can show
+within a case: a configuration link that sends unchanged values again, a
+status capture one cycle late with the same data, bits of ``WAKE_CYCLES``
+that no run sets, and a reset synchronizer that releases one cycle early.
+
 Case files
 ----------
 
