@@ -416,7 +416,7 @@ ECO2_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RELEASE21_DIGESTS := eco/release_2.1.sha256
 ECO2_ENV = RESULTS_DIR=$(CURDIR)/$(ECO2) REPORTS_DIR=$(CURDIR)/$(ECO2_REPORTS)
 
-.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial handoff-eco2
+.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial handoff-eco2 eco2-image
 
 # PATCHED COPIES
 # Each patch is made with diff -ruN between folders a/ and b/. A hunk that
@@ -531,6 +531,19 @@ $(ECO2)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt $(ECO2)/releas
 
 eco2: $(ECO2)/6_final.odb
 eco2-layout: $(ECO2)/6_final.gds $(ECO2)/6_final.odb $(ECO2)/1_synth.v $(ECO2)/reports/scan_chains.rpt eco2-copy
+
+# Release 2.2's change in the register port: cells, used spares and the
+# wiring of the touched nets
+ECO2_IMAGE_WINDOW := 44,72,100,190
+
+eco2-image: doc/images/eco2.png
+doc/images/eco2.png: $(ECO2)/6_final.def $(ECO2)/eco2_nets.txt $(ECO2_SPARES_USED) flow/eco2_image.py flow/settings.tcl
+	@mkdir -p $(@D) $(ECO2_LOGS)
+	$(LAYOUT_IMAGE_RUN) flow/eco2_image.py -rd def_file=$(ECO2)/6_final.def -rd nets_file=$(ECO2)/eco2_nets.txt \
+	    -rd used_file=$(ECO2_SPARES_USED) -rd image_file=$@ -rd window=$(ECO2_IMAGE_WINDOW) \
+	    > $(ECO2_LOGS)/eco2_image.log 2>&1 || { tail $(ECO2_LOGS)/eco2_image.log; exit 1; }
+	@tail -1 $(ECO2_LOGS)/eco2_image.log
+	@size=$$(stat -c %s $@); [ $$size -le $(LAYOUT_IMAGE_LIMIT) ] || { echo "$@ is $$size bytes, over $(LAYOUT_IMAGE_LIMIT)"; exit 1; }
 
 # Hand-off of release 2.2 from the ECO's layout and its sign-off
 handoff-eco2:
