@@ -416,7 +416,7 @@ ECO2_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RELEASE21_DIGESTS := eco/release_2.1.sha256
 ECO2_ENV = RESULTS_DIR=$(CURDIR)/$(ECO2) REPORTS_DIR=$(CURDIR)/$(ECO2_REPORTS)
 
-.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch eco2-patch-trial handoff-eco2 eco2-image
+.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch test-eco2-splice eco2-patch-trial handoff-eco2 eco2-image
 
 # PATCHED COPIES
 # Each patch is made with diff -ruN between folders a/ and b/. A hunk that
@@ -520,6 +520,25 @@ test-eco2-patch:
 	    > $(ECO2_PATCH_TESTS)/extra.log 2>&1; then echo "a patch of a file outside the design was applied"; exit 1; fi
 	@grep -m 1 'does not name' $(ECO2_PATCH_TESTS)/extra.log
 	@echo "patch check: a hunk with changed context and a file outside the design are refused"
+
+# The splice must keep an untouched net's wiring from the start and take a
+# touched net's from the session, and must refuse a touched net with pins
+# and no wiring
+ECO2_SPLICE_CASE := tests/cases/eco2_splice
+
+test-eco2-splice:
+	@mkdir -p build/tests/eco2_splice
+	python3 flow/eco2_splice.py --start $(ECO2_SPLICE_CASE)/start.def --routed $(ECO2_SPLICE_CASE)/routed.def \
+	    --nets $(ECO2_SPLICE_CASE)/nets.txt --out build/tests/eco2_splice/good.def
+	@grep -A1 '^    - kept ' build/tests/eco2_splice/good.def | grep -q 'ROUTED M2 ( 1200 1200 )' \
+	    || { echo "the splice lost the untouched net's wiring"; exit 1; }
+	@grep -A1 '^    - probe ' build/tests/eco2_splice/good.def | grep -q 'ROUTED M2 ( 5200 1200 )' \
+	    || { echo "the splice did not take the touched net's wiring"; exit 1; }
+	@if python3 flow/eco2_splice.py --start $(ECO2_SPLICE_CASE)/start.def --routed $(ECO2_SPLICE_CASE)/unrouted.def \
+	    --nets $(ECO2_SPLICE_CASE)/nets.txt --out build/tests/eco2_splice/bad.def > build/tests/eco2_splice/bad.log 2>&1; then \
+	    echo "a touched net without wiring was spliced"; exit 1; fi
+	@grep 'has 2 pins and no wiring' build/tests/eco2_splice/bad.log
+	@echo "splice check: the untouched net keeps its wiring, an unrouted touched net is refused"
 
 eco2-patch-trial:
 	$(call apply_patch,$(TRIAL),$(TRIAL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
@@ -834,7 +853,7 @@ CI_FIGURE_THREADS := 2
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
 CI_BENCH_LANE := bench bench-eco2
-CI_FLOW_LANE := test-encoder-count test-eco2-patch test-gds-check place check-floorplan test-floorplan-check \
+CI_FLOW_LANE := test-encoder-count test-eco2-patch test-eco2-splice test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
