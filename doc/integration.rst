@@ -42,6 +42,46 @@ stand-alone SDC arrival, clk_cfg -max / -min  183.32 / 98.26 187.39 /
 Tables below that name r8 hold for release 2.1 unchanged; the others give
 r15's figures.
 
+Release 2.2 (run r17, commit 4f015f8) is release 2.1's layout with a
+metal-only change in the register port: 16 spare cells and 35 rerouted nets,
+with no cell added, removed, resized or moved. It adds ``IRQ_STATUS.frame``
+(bit 2), ``IRQ_ENABLE[2]``, ``cfg_irq`` over the three bits and ``ID``
+``0x5052_0002`` (section Display engine and software). Nothing changed at
+the pins: no port was added, removed or moved, ``make check-pins`` passes on
+the ECO's layout, and the abstract's outline, pins and blockages are release
+2.1's. Nothing changed in clk_core's tree either: none of its cells or nets
+is among the rerouted, and the trunk report reads the same arrivals. The
+clk_cfg leaf ``clknet_leaf_4_clk_cfg`` gains two sinks, the clock pins of
+``spare_registers_00_dff_0`` (``IRQ_STATUS[2]``) and
+``spare_registers_00_dff_1`` (``IRQ_ENABLE[2]``), so clk_cfg has 340 leaves
+where release 2.1 had 338. The views that change are the GDS, the netlist
+and the SPEF, in the register port's wiring; the port budgets are release
+2.1's:
+
+============================================= ============== ==============
+figure                                        r15 (2.1)      r17 (2.2)
+============================================= ============== ==============
+power at the workload (TT), stated power in   59.3096 mW     59.3103 mW
+setup slack, every corner                     +59.7 ps       +59.7 ps
+hold slack, every corner                      +11.8 ps       +11.8 ps
+static IR drop, worst rail                    0.87%          0.87%
+clk_core mean arrival, SS / FF                292.1 /        292.0 /
+                                              176.6 ps       176.6 ps
+placed cells                                  103,665        103,665, 16
+                                                             spares used
+stand-alone SDC arrival, clk_core -max / -min 316.91 /       316.91 /
+                                              162.67 ps      162.62 ps
+stand-alone SDC arrival, clk_pix -max / -min  127.25 /       127.25 /
+                                              64.85 ps       64.85 ps
+stand-alone SDC arrival, clk_tl -max / -min   70.43 / 35.50  70.43 / 35.50
+stand-alone SDC arrival, clk_cfg -max / -min  187.39 /       187.51 /
+                                              101.95         102.00
+============================================= ============== ==============
+
+clk_cfg's arrivals rose by 0.12 ps late and 0.05 ps early with the two new
+sinks on one leaf. clk_core's cells and wires are release 2.1's, and its
+early arrival moved by 0.05 ps from the coupling of the new wires nearby.
+
 Outline and placement
 ---------------------
 
@@ -270,7 +310,16 @@ more frame. Where ``LIST_INFO`` reads a count of 0 while ``list_pending`` is
 set, the waiting rectangles fit no budget at the present grant (below one
 tile column a line period), and nothing is sent until ``GRANT`` is raised.
 Since release 1.1 ``LIST_INFO`` then reads a bit rate of 0, as after every
-selection that admits nothing; release 1.0 read 192 there. Once it is clear and ``clk_pix`` stops, every region is idle and
+selection that admits nothing; release 1.0 read 192 there.
+
+From release 2.2 software can count frames by interrupt. ``IRQ_STATUS.frame``
+is set once for each frame whose last row is reported, when the status
+snapshot brings the new ``FRAME_COUNT`` to the register side, and drives
+``cfg_irq`` while ``IRQ_ENABLE[2]`` is set. It is cleared by writing 1, and a
+frame that arrives in the cycle of the clear leaves it set. A core or
+register-side reset may set it once, as the interface specification states.
+``ID`` reads ``0x5052_0002`` in release 2.2 and ``0x5052_0001`` in release
+2.1, and software that uses the frame interrupt should check it first. Once it is clear and ``clk_pix`` stops, every region is idle and
 the root clock gate closes. The first pixel after a wake is accepted 4 core
 cycles after it is written into the empty input FIFO, against 6 allowed
 (the project's wake measurement on the RTL, 48 wakes from closed gates).
@@ -386,8 +435,10 @@ Shift runs with these conditions:
 The scan flop gives only QN, so every stage inverts the data, and a chain of
 odd length (1,523) returns its input inverted. In functional mode
 ``scan_en`` must be held low. The project's scan shift simulation passes
-all 16 chains of the final netlist at these lengths (r15). No chain
-holds a spare flop.
+all 16 chains of the final netlist at these lengths (r15, and r17 on
+release 2.2's netlist). No chain holds a spare flop. Release 2.2's two new
+flops are spares and stay off the chains: scan neither loads nor observes
+them, and their state is unknown after a shift until a register-side reset.
 
 Spare cells
 -----------
@@ -413,8 +464,10 @@ Every spare input is tied low by its cluster's ``TIELOx1`` and every output
 is open, so the spares draw only leakage (0.118 uW at TT in r15) and add no
 path to the views. A spare flop's clock is tied too, so it is no register
 of any tree and none of the 16 chains holds one. Names follow
-``spare_<region>_<NN>_<kind>_<copy>``, and a spare used by an ECO is renamed
-with ``_used`` appended. The spares count among the placed cells (103,665 in
+``spare_<region>_<NN>_<kind>_<copy>``. A spare that an ECO uses keeps its
+name and is listed as used: release 2.2 uses 16 spares of the register port
+(``eco/eco2_spares_used.txt``), 15 of ``spare_registers_00`` and one OR2 of
+``spare_registers_01``, which leaves 1,019 free. The spares count among the placed cells (103,665 in
 r15, 102,630 of them other than spares), and they change nothing at the
 pins, in the abstract or in the port budgets.
 
@@ -460,7 +513,11 @@ by::
 ``HANDOFF_SPEF_DIR`` to the parasitics of its sign-off run. The GDS, netlist
 and DEF are taken from the folder of ``HANDOFF_LAYOUT``, and the target
 reads the layout as it stands and never rebuilds it. The views go to
-``build/handoff`` (``HANDOFF_DIR`` names another folder).
+``build/handoff`` (``HANDOFF_DIR`` names another folder). Release 2.2's views
+come from the ECO's layout and its sign-off run, with the patched testbench
+for the power report and the used spares for the layout figures, by ``make
+handoff-eco2``, into ``build/handoff_eco2`` (record "Run r17: hand-off
+reports").
 
 ======================================= ============================================
 file                                    contents
