@@ -44,6 +44,11 @@ r14  123a652  GDS, whole sign-off          +59.7   0      +11.8  0        0     
                                                                                            54.5 ps, record "Run r14"
 r15  4a60063  clean clone, make signoff,   +59.7   0      +11.8  0        0     103,665    SIGNOFF PASS, release 2.1,
               release bars                                                                 record "Run r15"
+r16  87528c7  ECO 2 on r15's routed        +59.7   0      +11.8  0        0     103,665    all checks pass in two parts,
+              layout, sign-off in parts                                                    35 nets, record "Run r16"
+r17  4f015f8  clean clone, make            +59.7   0      +11.8  0        0     103,665    SIGNOFF PASS, release 2.2,
+              signoff-eco2, release bars;                                                  record "Run r17"
+              release 2.1 at d094d2f
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
