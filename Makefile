@@ -260,10 +260,9 @@ OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json
            POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
            SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run own-checks signoff-eco2 signoff-eco2-run own-checks-eco2 mutants-eco2-port
+.PHONY: signoff signoff-run own-checks
 signoff: layout
 	$(MAKE) --no-print-directory signoff-run own-checks
-	$(MAKE) --no-print-directory signoff-eco2
 
 signoff-run:
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record
@@ -291,44 +290,6 @@ own-checks:
 	if $(MAKE) --no-print-directory final-equiv > build/own_final-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed final-equiv"; fi; \
 	printf 'own %-28s %s\n' final-equiv $$result; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
-
-# Release 2.2 is signed off on the ECO's layout. Its figures run on that
-# layout with the patched RTL and bench; the scan chains are release 2.1's,
-# which the change leaves alone.
-ECO2_SIGNOFF_OUT := build/signoff/replay_compressor_eco2
-ECO2_SPARES_USED := eco/eco2_spares_used.txt
-ECO2_OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power
-ECO2_OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=$(ECO2_DESIGN) FIGURES=build/figures/eco2 \
-           POWER_BENCH=$(ECO2)/tb/replay_compressor_tb.sv \
-           TRUNK_DEF=$(ECO2)/6_final.def TRUNK_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef \
-           POWER_NETLIST=$(ECO2)/6_final.v POWER_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/TT.spef \
-           SCAN_NETLIST=$(ECO2)/6_final.v SCAN_REPORT=$(BUILD)/reports/scan_chains.rpt
-
-signoff-eco2: eco2-layout
-	$(MAKE) --no-print-directory signoff-eco2-run own-checks-eco2
-
-signoff-eco2-run:
-	signoff run signoff/replay_compressor_eco2.toml -j $(THREADS) --record
-
-# Mutants drawn in the register port alone, where the change lies
-mutants-eco2-port: eco2-copy
-	signoff run signoff/replay_compressor_eco2_port.toml -j $(THREADS) --only mutants --out build/signoff/eco2_port_mutants
-
-own-checks-eco2:
-	@failed=""; for check in $(ECO2_OWN_CHECKS); do \
-	    if $(ECO2_OWN_MAKE) $$check > build/own_eco2_$$check.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
-	    printf 'own eco2 %-23s %s\n' $$check $$result; \
-	done; \
-	if DEF=$(ECO2)/6_final.def SPARES_USED=$(ECO2_SPARES_USED) $(VIEW_RUN) scripts/design_figures.tcl \
-	    > build/own_eco2_design_figures.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed design-figures"; fi; \
-	printf 'own eco2 %-23s %s\n' design-figures $$result; \
-	if python3 scripts/pin_table.py check $(ECO2)/6_final.def $(PIN_TABLE) > build/own_eco2_check-pins.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed check-pins"; fi; \
-	printf 'own eco2 %-23s %s\n' check-pins $$result; \
-	if $(MAKE) --no-print-directory eco2-equiv > build/own_eco2_equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco2-equiv"; fi; \
-	printf 'own eco2 %-23s %s\n' eco2-equiv $$result; \
-	if $(MAKE) --no-print-directory mutants-eco2-port > build/own_eco2_port_mutants.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed mutants-eco2-port"; fi; \
-	printf 'own eco2 %-23s %s\n' mutants-eco2-port $$result; \
-	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose
 # flops do not trace to the root gate.
@@ -399,176 +360,6 @@ check-spares:
 	@if grep -q '^MISS spare' $(SPARES_WORK)/layout.log || grep -q '^FIGURES FAIL: .*spare_' $(SPARES_WORK)/layout.log; then \
 	    echo "SPARES FAIL"; exit 1; fi
 	@echo "SPARES PASS"
-
-# ECO 2, RELEASE 2.2
-# Release 2.1's database is rebuilt from rtl/ and held to run r15's digests.
-# The change is made on a copy of its final DEF, in metal only, from spare
-# cells. The RTL, bench and case changes are patches that make applies to
-# copies under build/eco2, which the ECO's design file names.
-ECO2 := build/eco2
-ECO2_LOGS := $(ECO2)/logs
-ECO2_REPORTS := $(ECO2)/reports
-ECO2_DESIGN := eco/replay_compressor_eco2.json
-ECO2_RTL_PATCH := eco/eco2_rtl.patch
-ECO2_BENCH_PATCH := eco/eco2_bench.patch
-ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["files"]))')
-ECO2_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["files"]))')
-RELEASE21_DIGESTS := eco/release_2.1.sha256
-ECO2_ENV = RESULTS_DIR=$(CURDIR)/$(ECO2) REPORTS_DIR=$(CURDIR)/$(ECO2_REPORTS)
-
-.PHONY: check-release21 eco2-copy eco2-synth eco2 eco2-layout test-eco2-patch test-eco2-splice eco2-patch-trial handoff-eco2 eco2-image
-
-# PATCHED COPIES
-# Each patch is made with diff -ruN between folders a/ and b/. A hunk that
-# needs fuzz is refused, and so is a patch that reaches a file which the
-# ECO's design file does not name.
-# $(call apply_patch,folder,patch,source folders,patterns of the files it may change)
-define apply_patch
-	rm -rf $(addprefix $(1)/,$(3))
-	mkdir -p $(1) && cp -r --parents $(3) $(1)/
-	patch -d $(1) -p1 -F0 --batch --no-backup-if-mismatch -i $(CURDIR)/$(2) > $(1)/$(notdir $(2)).log 2>&1 \
-	    || { cat $(1)/$(notdir $(2)).log; rm -rf $(addprefix $(1)/,$(3)); exit 1; }
-	@if grep -i 'fuzz\|offset\|reject\|ignoring\|malformed' $(1)/$(notdir $(2)).log; then rm -rf $(addprefix $(1)/,$(3)); exit 1; fi
-	@set -f; for file in $$(sed -n 's/^patching file //p' $(1)/$(notdir $(2)).log); do \
-	    allowed=""; for pattern in $(4); do case $$file in $$pattern) allowed=1 ;; esac; done; \
-	    [ -n "$$allowed" ] || { echo "$(2) changes $$file, which $(ECO2_DESIGN) does not name"; rm -rf $(addprefix $(1)/,$(3)); exit 1; }; \
-	done
-	@test -n "$$(sed -n 's/^patching file //p' $(1)/$(notdir $(2)).log)" || { echo "$(2) changed no file"; exit 1; }
-	@sed -n 's/^patching file /patched /p' $(1)/$(notdir $(2)).log
-endef
-
-ECO2_CASES := $(ECO2)/tests/cases
-$(ECO2)/.rtl.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*)) $(ECO2_RTL_PATCH))
-$(ECO2)/.bench.stamp: FORCE
-	$(call stamp,$(sort $(wildcard tb/* model/*) $(shell find tests/cases -type f)) $(ECO2_BENCH_PATCH))
-
-$(ECO2_RTL_FILES) &: $(ECO2)/.rtl.stamp
-	$(call apply_patch,$(ECO2),$(ECO2_RTL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
-
-# The bench patch also carries the reference model, which writes its cases
-$(ECO2_BENCH_FILES) $(ECO2_CASES) &: $(ECO2)/.bench.stamp
-	$(call apply_patch,$(ECO2),$(ECO2_BENCH_PATCH),tb tests/cases model,$(patsubst $(ECO2)/%,%,$(ECO2_BENCH_FILES)) tests/cases/* model/*)
-	@touch $(ECO2_CASES)
-
-eco2-copy: $(ECO2_RTL_FILES) $(ECO2_BENCH_FILES) $(ECO2_CASES)
-
-# SYNTHESIS OF THE PATCHED RTL
-# The sign-off's equivalence check compares the ECO's netlist with this one.
-$(ECO2)/.synth.stamp: $(ECO2_RTL_FILES) FORCE
-	$(call stamp,$(ECO2_RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS),$(ECO2_RTL_FILES))
-
-$(ECO2)/1_synth.v $(ECO2)/1_synth.sdc &: $(ECO2)/.synth.stamp
-	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
-	cp $(SDC) $(ECO2)/1_synth.sdc
-	$(ECO2_ENV) RTL_FILES="$(ECO2_RTL_FILES)" SDC_FILE=$(SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
-	    $(SYNTH_RUN) > $(ECO2_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO2_LOGS)/1_synth.log; exit 1; }
-
-eco2-synth: $(ECO2)/1_synth.v
-
-# THE ECO ON RELEASE 2.1's LAYOUT
-# The edits are made in one session from release 2.1's final DEF, which
-# routes the touched nets with every other wire held. Their wiring is then
-# spliced into that DEF, so that no other net is written by the router.
-ECO2_START := $(BUILD)/6_final.def
-ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_settings.tcl flow/common.tcl tools/layout_hooks.tcl $(SETTINGS)
-
-$(ECO2)/release_2.1.ok: $(BUILD)/6_final.def $(BUILD)/6_final.v $(RELEASE21_DIGESTS)
-	@mkdir -p $(@D)
-	sha256sum -c $(RELEASE21_DIGESTS) > $@.new || { cat $@.new; rm -f $@.new; \
-	    echo "release 2.1's rebuilt layout differs from run r15's"; exit 1; }
-	@mv $@.new $@
-
-check-release21: $(ECO2)/release_2.1.ok
-	@cat $<
-
-$(ECO2)/.eco.stamp: $(ECO2)/release_2.1.ok FORCE
-	$(call stamp,$(ECO2_START) $(ECO2_SCRIPTS))
-
-$(ECO2)/7_eco2_routed.def $(ECO2)/eco2_nets.txt &: $(ECO2)/.eco.stamp
-	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
-	$(ECO2_ENV) ECO_START=$(CURDIR)/$(ECO2_START) $(PNR_RUN) flow/eco2.tcl > $(ECO2_LOGS)/7_eco2.log 2>&1 \
-	    || { tail -20 $(ECO2_LOGS)/7_eco2.log; exit 1; }
-
-$(ECO2)/6_final.def: $(ECO2)/7_eco2_routed.def $(ECO2)/eco2_nets.txt flow/eco2_splice.py
-	python3 flow/eco2_splice.py --start $(ECO2_START) --routed $(ECO2)/7_eco2_routed.def \
-	    --nets $(ECO2)/eco2_nets.txt --out $@.new || { rm -f $@.new; exit 1; }
-	@mv $@.new $@
-
-$(ECO2)/6_final.odb $(ECO2)/6_final.v &: $(ECO2)/6_final.def $(ECO2)/1_synth.sdc flow/eco2_finish.tcl
-	$(ECO2_ENV) $(PNR_RUN) flow/eco2_finish.tcl > $(ECO2_LOGS)/6_eco2_finish.log 2>&1 \
-	    || { tail -20 $(ECO2_LOGS)/6_eco2_finish.log; exit 1; }
-
-$(ECO2)/6_final.gds: $(ECO2)/6_final.def flow/gds.py
-	$(GDS_RUN) flow/gds.py -rd def_file=$< -rd gds_file=$@ \
-	    > $(ECO2_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO2_LOGS)/6_gds.log; exit 1; }
-
-# A hunk whose first line of context differs must be refused, and so must a
-# patch that adds a file which the ECO's design file does not name
-ECO2_PATCH_TESTS := build/tests/eco2_patch
-
-test-eco2-patch:
-	@rm -rf $(ECO2_PATCH_TESTS); mkdir -p $(ECO2_PATCH_TESTS)
-	awk '/^@@/ && !done { print; getline; sub(/^ /, " changed "); done = 1 } { print }' \
-	    $(ECO2_RTL_PATCH) > $(ECO2_PATCH_TESTS)/fuzz.patch
-	@if $(MAKE) --no-print-directory eco2-patch-trial TRIAL=$(ECO2_PATCH_TESTS)/fuzz TRIAL_PATCH=$(ECO2_PATCH_TESTS)/fuzz.patch \
-	    > $(ECO2_PATCH_TESTS)/fuzz.log 2>&1; then echo "a hunk that needs fuzz was applied"; exit 1; fi
-	@grep -m 1 'FAILED\|fuzz' $(ECO2_PATCH_TESTS)/fuzz.log
-	@{ cat $(ECO2_RTL_PATCH); printf -- '--- a/rtl/spare_logic.v\n+++ b/rtl/spare_logic.v\n@@ -0,0 +1 @@\n+module spare_logic; endmodule\n'; } \
-	    > $(ECO2_PATCH_TESTS)/extra.patch
-	@if $(MAKE) --no-print-directory eco2-patch-trial TRIAL=$(ECO2_PATCH_TESTS)/extra TRIAL_PATCH=$(ECO2_PATCH_TESTS)/extra.patch \
-	    > $(ECO2_PATCH_TESTS)/extra.log 2>&1; then echo "a patch of a file outside the design was applied"; exit 1; fi
-	@grep -m 1 'does not name' $(ECO2_PATCH_TESTS)/extra.log
-	@echo "patch check: a hunk with changed context and a file outside the design are refused"
-
-# The splice must keep an untouched net's wiring from the start and take a
-# touched net's from the session, and must refuse a touched net with pins
-# and no wiring
-ECO2_SPLICE_CASE := tests/cases/eco2_splice
-
-test-eco2-splice:
-	@mkdir -p build/tests/eco2_splice
-	python3 flow/eco2_splice.py --start $(ECO2_SPLICE_CASE)/start.def --routed $(ECO2_SPLICE_CASE)/routed.def \
-	    --nets $(ECO2_SPLICE_CASE)/nets.txt --out build/tests/eco2_splice/good.def
-	@grep -A1 '^    - kept ' build/tests/eco2_splice/good.def | grep -q 'ROUTED M2 ( 1200 1200 )' \
-	    || { echo "the splice lost the untouched net's wiring"; exit 1; }
-	@grep -A1 '^    - probe ' build/tests/eco2_splice/good.def | grep -q 'ROUTED M2 ( 5200 1200 )' \
-	    || { echo "the splice did not take the touched net's wiring"; exit 1; }
-	@if python3 flow/eco2_splice.py --start $(ECO2_SPLICE_CASE)/start.def --routed $(ECO2_SPLICE_CASE)/unrouted.def \
-	    --nets $(ECO2_SPLICE_CASE)/nets.txt --out build/tests/eco2_splice/bad.def > build/tests/eco2_splice/bad.log 2>&1; then \
-	    echo "a touched net without wiring was spliced"; exit 1; fi
-	@grep 'has 2 pins and no wiring' build/tests/eco2_splice/bad.log
-	@echo "splice check: the untouched net keeps its wiring, an unrouted touched net is refused"
-
-eco2-patch-trial:
-	$(call apply_patch,$(TRIAL),$(TRIAL_PATCH),rtl,$(patsubst $(ECO2)/%,%,$(ECO2_RTL_FILES)))
-
-# The change leaves the scan chains as release 2.1 stitched them
-$(ECO2)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt $(ECO2)/release_2.1.ok
-	@mkdir -p $(@D)
-	cp $< $@
-
-eco2: $(ECO2)/6_final.odb
-eco2-layout: $(ECO2)/6_final.gds $(ECO2)/6_final.odb $(ECO2)/1_synth.v $(ECO2)/reports/scan_chains.rpt eco2-copy
-
-# Release 2.2's change in the register port: cells, used spares and the
-# wiring of the touched nets
-ECO2_IMAGE_WINDOW := 44,72,100,190
-
-eco2-image: doc/images/eco2.png
-doc/images/eco2.png: $(ECO2)/6_final.def $(ECO2)/eco2_nets.txt $(ECO2_SPARES_USED) flow/eco2_image.py flow/settings.tcl
-	@mkdir -p $(@D) $(ECO2_LOGS)
-	$(LAYOUT_IMAGE_RUN) flow/eco2_image.py -rd def_file=$(ECO2)/6_final.def -rd nets_file=$(ECO2)/eco2_nets.txt \
-	    -rd used_file=$(ECO2_SPARES_USED) -rd image_file=$@ -rd window=$(ECO2_IMAGE_WINDOW) \
-	    > $(ECO2_LOGS)/eco2_image.log 2>&1 || { tail $(ECO2_LOGS)/eco2_image.log; exit 1; }
-	@tail -1 $(ECO2_LOGS)/eco2_image.log
-	@size=$$(stat -c %s $@); [ $$size -le $(LAYOUT_IMAGE_LIMIT) ] || { echo "$@ is $$size bytes, over $(LAYOUT_IMAGE_LIMIT)"; exit 1; }
-
-# Hand-off of release 2.2 from the ECO's layout and its sign-off
-handoff-eco2:
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(CURDIR)/$(ECO2)/6_final.odb HANDOFF_DIR=build/handoff_eco2 \
-	    HANDOFF_SPEF_DIR=$(CURDIR)/$(ECO2_SIGNOFF_OUT)/parasitics HANDOFF_DESIGN=$(ECO2_DESIGN) \
-	    HANDOFF_BENCH=$(ECO2)/tb/replay_compressor_tb.sv HANDOFF_SPARES_USED=$(ECO2_SPARES_USED)
 
 # ENCODER COUNT
 # The RTL builds encoders only for ENCODER_COUNT = 2. Every reader must take 2
@@ -852,8 +643,8 @@ CI_FIGURE_THREADS := 2
 # (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
-CI_BENCH_LANE := bench bench-eco2
-CI_FLOW_LANE := test-encoder-count test-eco2-patch test-eco2-splice test-gds-check place check-floorplan test-floorplan-check \
+CI_BENCH_LANE := bench
+CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
                 figure-xcheck test-figure-xcheck figure-scan test-figure-scan \
@@ -868,14 +659,10 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SPARES_DEF=$(BUILD)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench bench-eco2 early ci ci-tools
+.PHONY: bench early ci ci-tools
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
-
-# Release 2.2's patches apply, and its bench passes on the patched RTL
-bench-eco2: eco2-copy
-	signoff run signoff/replay_compressor_eco2.toml -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-bench-eco2
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early

@@ -67,7 +67,7 @@
       "+test=many_regions",
       "+test=narrow_grant",
       "+test=backpressure+reset_redo+reset_between_pieces",
-      "+test=pending_idle",
+      "+test=pending_idle+irq_frame",
       "+test=grant_change",
       "+test=late_abandon+late_row_redo",
       "+test=unfit_list",

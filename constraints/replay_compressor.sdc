@@ -213,8 +213,7 @@ foreach {launch capture from to} {
 # level shows that it is stable. FIFO words are read two capture cycles after their pointer, the
 # configuration words are held while their request is high, and so is the status snapshot, which
 # also raises the interrupt causes. The bound makes the data arrive before the level that qualifies
-# it. Release 2.2 takes the frame cause into the spare flop spare_registers_00_dff_0, which is
-# clocked only there; in release 2.1 its clock pin is tied, so the pattern matches nothing.
+# it.
 foreach {launch capture from to} {
     clk_pix  clk_core u_input.u_fifo_write.entry*
                       {u_input.u_fifo_read.read_word* u_input.u_fifo_read.frame_start_read*}
@@ -230,8 +229,7 @@ foreach {launch capture from to} {
                       {u_registers.list_pending* u_registers.core_configured* u_registers.line_period*
                        u_registers.frame_period* u_registers.abandon_count* u_registers.list_rectangles*
                        u_registers.list_rate* u_registers.list_number* u_registers.wake_cycles*
-                       u_registers.frame_count* u_registers.irq_status* u_registers.cfg_irq*
-                       spare_registers_00_dff_0}
+                       u_registers.frame_count* u_registers.irq_status* u_registers.cfg_irq*}
 } {
     set held [register_pins $launch -clock_pins $from]
     set takers [register_pins $capture -data_pins $to]

@@ -36,7 +36,7 @@ REGISTER_RESET = {
 }
 REGISTER_MASK = {
     REG_CONTROL: 0x1,
-    REG_IRQ_ENABLE: 0x3,
+    REG_IRQ_ENABLE: 0x7,
     REG_WINDOW_X: 0x7FF,
     REG_WINDOW_WIDTH: 0x7FF,
     REG_WINDOW_Y: 0x1FFF,
@@ -55,6 +55,12 @@ EVENT_PIX_STOP = 7
 EVENT_ALL_RESETS = 8
 EVENT_QUIET_CFG_RESET = 9
 EVENT_SHORT_BLANK = 10
+# Steps of the frame interrupt checks. The core reset acts as a core reset does, and after the
+# register reset the bench writes every register back with a full update.
+EVENT_FRAME_CLEAR = 11
+EVENT_FRAME_ENABLE = 12
+EVENT_FRAME_CORE_RESET = 13
+EVENT_FRAME_CFG_RESET = 14
 MIN_SHORT_BLANK_PS = 50_000
 IN_BLANK = 0xFFFF
 
@@ -656,8 +662,8 @@ class Case:
 
 
 RESETS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_CFG_RESET, EVENT_ALL_RESETS,
-          EVENT_QUIET_CFG_RESET)
-ABORTS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_ALL_RESETS)
+          EVENT_QUIET_CFG_RESET, EVENT_FRAME_CORE_RESET, EVENT_FRAME_CFG_RESET)
+ABORTS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_ALL_RESETS, EVENT_FRAME_CORE_RESET)
 
 
 class Run:
@@ -802,7 +808,9 @@ class Run:
         if kind in (EVENT_CFG_RESET, EVENT_ALL_RESETS, EVENT_QUIET_CFG_RESET):
             self.registers = dict(REGISTER_RESET)
             self.full_update_request = False
-        if kind in (EVENT_CORE_RESET, EVENT_ALL_RESETS):
+        if kind == EVENT_FRAME_CFG_RESET:
+            self.full_update_request = True
+        if kind in (EVENT_CORE_RESET, EVENT_ALL_RESETS, EVENT_FRAME_CORE_RESET):
             self.number = 1
             self.frame_starts = []
             self.pending = None

@@ -14,18 +14,3 @@ replay_compressor,setup_slack_ns,0.059664
 replay_compressor,synth_cells,90384
 replay_compressor,timed_endpoints,83442
 replay_compressor,wire_length_um,855378
-replay_compressor_eco2,bench_max_wake_cycles,4
-replay_compressor_eco2,bench_pixel_rate_mpps,1900.2
-replay_compressor_eco2,cell_area_um2,15570.9
-replay_compressor_eco2,core_area_um2,49054.1
-replay_compressor_eco2,die_area_um2,51014.6
-replay_compressor_eco2,excepted_endpoints,1952
-replay_compressor_eco2,exceptions,9
-replay_compressor_eco2,hold_slack_ns,0.01182
-replay_compressor_eco2,max_delays_ns,19.881
-replay_compressor_eco2,period_ns,1.176
-replay_compressor_eco2,power_mw,59.3103
-replay_compressor_eco2,setup_slack_ns,0.059664
-replay_compressor_eco2,synth_cells,90378
-replay_compressor_eco2,timed_endpoints,83446
-replay_compressor_eco2,wire_length_um,855532

@@ -27,7 +27,7 @@ module replay_compressor_tb;
   localparam logic [9:0] REG_LIST_INFO     = 10'h034;
   localparam logic [9:0] REG_WAKE_CYCLES   = 10'h038;
   localparam logic [9:0] REG_FRAME_COUNT   = 10'h03C;
-  localparam logic [31:0] ID_VALUE = 32'h5052_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5052_0002;
 
   // EVENT KINDS
   localparam int EVENT_CORE_RESET = 1;
@@ -40,6 +40,10 @@ module replay_compressor_tb;
   localparam int EVENT_ALL_RESETS = 8;
   localparam int EVENT_QUIET_CFG_RESET = 9;
   localparam int EVENT_SHORT_BLANK = 10;
+  localparam int EVENT_FRAME_CLEAR = 11;
+  localparam int EVENT_FRAME_ENABLE = 12;
+  localparam int EVENT_FRAME_CORE_RESET = 13;
+  localparam int EVENT_FRAME_CFG_RESET = 14;
   localparam logic [15:0] BLANKING = 16'hFFFF;
 
   // PORTS
@@ -111,6 +115,11 @@ module replay_compressor_tb;
   endtask
 
   // CASE DATA
+  // Cases are read from tests/cases unless the build defines CASES_DIR, as a
+  // run of a patched copy of the bench from the project's root does.
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases"
+`endif
   string        test_name;
   string        case_dir;
   logic [31:0]  params [0:15];
@@ -161,7 +170,7 @@ module replay_compressor_tb;
   task automatic load_case();
     int first_error;
     first_error = errors;
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {`CASES_DIR, "/", test_name};
     need_file("params.mem");
     need_file("versions.mem");
     need_file("writes.mem");
@@ -301,7 +310,7 @@ module replay_compressor_tb;
 
   function automatic logic [31:0] field_mask(input int index);
     case (index)
-      4:       return 32'h0000_0003;
+      4:       return 32'h0000_0007;
       5, 6:    return 32'h0000_07FF;
       7, 8:    return 32'h0000_1FFF;
       9:       return 32'h0000_FFFF;
@@ -314,10 +323,26 @@ module replay_compressor_tb;
   bit pending_low_seen = 1'b1;
   bit pending_must_be_set = 1'b0;
 
+  // IRQ_STATUS.abandon must be set once ABANDON_COUNT was read to rise. After
+  // a register reset the count is known again only from its first non-zero
+  // read, because the snapshot that refreshes it carries no abandon.
+  int abandon_read = -1;
+  bit abandon_must_be_set = 1'b0;
+
+  // LIST_INFO names the list whose packets arrive or a later one. The check
+  // ends at a core reset within the case, after which a header offered
+  // before it may still be taken, and after a register reset it waits for
+  // the copy to read a list again.
+  int header_list = -1;  // list of the last header taken
+  bit list_info_stale = 1'b0;
+
   task automatic reset_shadow();
     for (int i = 0; i < 16; i++) shadow[i] = reset_value(i);
     pending_low_seen = 1'b0;
     pending_must_be_set = 1'b0;
+    abandon_read = -1;
+    abandon_must_be_set = 1'b0;
+    list_info_stale = 1'b1;
   endtask
 
   // REGISTER PORT DRIVER
@@ -404,9 +429,11 @@ module replay_compressor_tb;
     logic irq;
     logic [31:0] again;
     cfg_access(1'b0, REG_IRQ_STATUS, 32'b0, irq_status, irq);
-    if (irq_status[31:2] !== 0) fail($sformatf("IRQ_STATUS reads 0x%08h", irq_status));
+    if (irq_status[31:3] !== 0) fail($sformatf("IRQ_STATUS reads 0x%08h", irq_status));
     if (pending_must_be_set && irq_status[0] !== 1'b1)
       fail("IRQ_STATUS.pending is clear although STATUS.list_pending rose since it was cleared");
+    if (abandon_must_be_set && irq_status[1] !== 1'b1)
+      fail("IRQ_STATUS.abandon is clear although ABANDON_COUNT rose since the last reset");
     if ((irq_status & shadow[4]) != 0 && irq !== 1'b1)
       fail($sformatf("cfg_irq is low with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq_status, shadow[4]));
     if ((irq_status & shadow[4]) == 0 && irq !== 1'b0) begin
@@ -422,6 +449,9 @@ module replay_compressor_tb;
     reg_read(REG_LIST_INFO, info);
     if (info[3:0] > 8 || info[7:4] != 0 || info[31:24] != 0)
       fail($sformatf("LIST_INFO reads 0x%08h", info));
+    if (info[23:16] != 0) list_info_stale = 1'b0;
+    if (header_list > 0 && !list_info_stale && info[23:16] < header_list)
+      fail($sformatf("LIST_INFO names list %0d, although packets of list %0d arrived", info[23:16], header_list));
     if (list_info_seen || info[3:0] == 0) return;
     list_info_seen = 1'b1;
     reg_read(REG_LINE_PERIOD, line_period);
@@ -455,9 +485,17 @@ module replay_compressor_tb;
     expect_register(REG_IRQ_ENABLE, shadow[4], "IRQ_ENABLE restored");
   endtask
 
+  task automatic read_abandon_count();
+    logic [31:0] count;
+    reg_read(REG_ABANDON_COUNT, count);
+    if (abandon_read >= 0 && count > abandon_read) abandon_must_be_set = 1'b1;
+    if (abandon_read >= 0 || count != 0) abandon_read = count;
+  endtask
+
   task automatic poll_status();
     logic [31:0] status, irq_status;
     read_status(status);
+    read_abandon_count();
     read_irq_status(irq_status);
     check_list_info();
     if (!w1c_tested && irq_status[0] === 1'b1) test_interrupt();
@@ -533,6 +571,435 @@ module replay_compressor_tb;
     request_previous   = rst_cfg_n && cfg_req;
     cfg_reset_previous = rst_cfg_n;
   end
+
+  // FRAME INTERRUPT
+  // A snapshot flags IRQ_STATUS.frame from bit 0 of the count, which is right
+  // only while the count advances at most once between two snapshots. That
+  // premise is asserted at the pixel port in every run: the last kept words of
+  // two frames never come closer than the longest snapshot interval. Only
+  // running clk_pix cycles are counted, so a stopped clock adds nothing.
+  localparam real SNAPSHOT_INTERVAL_NS = 68.0;
+  localparam logic [31:0] IRQ_FRAME = 32'h4;
+  localparam int CAUSE_WINDOW = 48;   // clk_cfg cycles after the last kept word
+  localparam int RESET_WINDOW = 200;  // clk_cfg cycles after a reset alone
+
+  longint pix_cycles = 0;
+  longint last_word_pix = -1;
+  longint closest_words = -1;  // over the whole run
+  int     last_word_frame = -1;
+  int     last_word_edge = 0;
+
+  always @(posedge clk_pix) pix_cycles++;
+
+  task automatic last_kept_word(input int frame);
+    longint apart;
+    if (last_word_pix >= 0) begin
+      apart = pix_cycles - last_word_pix;
+      if (closest_words < 0 || apart < closest_words) closest_words = apart;
+      premise: assert (apart * pix_period_ns >= SNAPSHOT_INTERVAL_NS)
+        else fail($sformatf("the last kept words of frames %0d and %0d are %0.1f ns apart, within the %0.0f ns snapshot interval",
+                            frame - 1, frame, apart * pix_period_ns, SNAPSHOT_INTERVAL_NS));
+    end
+    last_word_pix = pix_cycles;
+    last_word_edge = cfg_cycle;
+    last_word_frame = frame;
+  endtask
+
+  // Rises and falls of cfg_irq, each numbered by the clk_cfg edge after which
+  // it shows, as cfg_cycle counts them and as an acknowledge's edge is numbered.
+  int irq_rises [$];
+  int irq_falls [$];
+  bit irq_level = 1'b0;
+
+  always @(negedge clk_cfg) begin
+    if (checks_on) begin
+      if (cfg_irq === 1'b1 && !irq_level) irq_rises.push_back(cfg_cycle);
+      if (cfg_irq !== 1'b1 && irq_level) irq_falls.push_back(cfg_cycle);
+    end
+    irq_level = cfg_irq === 1'b1;
+  end
+
+  function automatic string edges_text(input int edges [$], input int start);
+    string text;
+    if (edges.size() == 0) return "none";
+    text = "";
+    foreach (edges[i]) text = {text, (i == 0) ? "" : " ", $sformatf("+%0d", edges[i] - start)};
+    return text;
+  endfunction
+
+  // HELD PORT
+  // One access on a port already taken. The request rises at the first
+  // falling edge of clk_cfg, after at least one, that follows edge
+  // from_edge, and the edge at which cfg_ack rose is returned.
+  task automatic held_access(input int from_edge, input bit write, input logic [9:0] address,
+                             input logic [31:0] wdata, output logic [31:0] rdata, output int acked);
+    int waited;
+    do @(negedge clk_cfg);
+    while (cfg_cycle < from_edge);
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 16);
+    acked = cfg_cycle;
+    rdata = cfg_rdata;
+    @(negedge clk_cfg);
+    cfg_req   = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+  endtask
+
+  task automatic held_read(input logic [9:0] address, output logic [31:0] data, input int from_edge = 0);
+    int acked;
+    held_access(from_edge, 1'b0, address, 32'b0, data, acked);
+  endtask
+
+  task automatic held_write(input logic [9:0] address, input logic [31:0] data, output int acked,
+                            input int from_edge = 0);
+    logic [31:0] ignored;
+    held_access(from_edge, 1'b1, address, data, ignored, acked);
+    if (address == REG_IRQ_ENABLE) shadow[4] = data & field_mask(4);
+  endtask
+
+  task automatic wait_edge(input int edge_number);
+    while (cfg_cycle < edge_number) @(negedge clk_cfg);
+  endtask
+
+  // FRAME STEPS
+  // Every frame of irq_frame has one step, which must see FRAME_COUNT advance
+  // by exactly one and IRQ_STATUS.frame set once.
+  int count_read = -1;   // FRAME_COUNT as the steps last read it
+  int cause_first = -1;  // range of cause edges seen after a last kept word
+  int cause_last = -1;
+  int clear_steps = 0;
+  int clear_same = 0;
+  int enable_steps = 0;
+  int enable_same = 0;
+
+  task automatic note_cause(input int after_word);
+    if (cause_first < 0 || after_word < cause_first) cause_first = after_word;
+    if (after_word > cause_last) cause_last = after_word;
+  endtask
+
+  // A register reset in the blanking must find IRQ_STATUS.frame set
+  function automatic bit register_reset_follows(input int frame);
+    for (int i = 0; i < event_count; i++)
+      if (events[i][63:48] == frame && events[i][47:32] == BLANKING && events[i][31:16] == EVENT_FRAME_CFG_RESET)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Count unchanged, frame bit clear, enable as given
+  task automatic frame_step_start(input int frame, input logic [31:0] enable);
+    logic [31:0] value;
+    int acked;
+    held_read(REG_FRAME_COUNT, value);
+    if (count_read >= 0 && value != count_read)
+      fail($sformatf("frame %0d: FRAME_COUNT reads %0d, %0d at the last read", frame, value, count_read));
+    count_read = value;
+    held_read(REG_IRQ_STATUS, value);
+    if (value[2] !== 1'b0) fail($sformatf("frame %0d: IRQ_STATUS.frame is set again since its clear", frame));
+    if (shadow[4] != enable) held_write(REG_IRQ_ENABLE, enable, acked);
+    irq_rises.delete();
+    irq_falls.delete();
+  endtask
+
+  // Frame bit as the step left it, one step of the count, then the clear
+  task automatic frame_step_end(input int frame, input bit frame_set);
+    logic [31:0] value;
+    int acked;
+    held_read(REG_IRQ_STATUS, value);
+    if (value[2] !== frame_set)
+      fail($sformatf("frame %0d: IRQ_STATUS.frame reads %0b after the step, expected %0b", frame, value[2], frame_set));
+    if (cfg_irq !== |(value[2:0] & shadow[4][2:0]))
+      fail($sformatf("frame %0d: cfg_irq is %0b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", frame, cfg_irq, value,
+                     shadow[4]));
+    held_read(REG_FRAME_COUNT, value);
+    if (value != count_read + 1)
+      fail($sformatf("frame %0d: FRAME_COUNT reads %0d after the frame's end, %0d before it", frame, value, count_read));
+    count_read = value;
+    if (register_reset_follows(frame)) return;
+    held_write(REG_IRQ_STATUS, IRQ_FRAME, acked);
+    held_read(REG_IRQ_STATUS, value);
+    if (value[2] !== 1'b0) fail($sformatf("frame %0d: IRQ_STATUS.frame is not cleared by writing 1", frame));
+    if (cfg_irq !== 1'b0) fail($sformatf("frame %0d: cfg_irq stays high after IRQ_STATUS.frame was cleared", frame));
+  endtask
+
+  // IRQ_STATUS.frame is cleared with its enable set, the clear acknowledged
+  // target clk_cfg edges after the frame's last kept word. cfg_irq shows
+  // the cause's edge, so the ports tell the outcomes apart: a cause before the
+  // clear falls at the clear's edge, and one at or after it stays set.
+  task automatic frame_clear_step(input int frame, input int target);
+    int start, acked, cause;
+    string outcome;
+    take_port();
+    frame_step_start(frame, IRQ_FRAME);
+    wait (last_word_frame == frame);
+    start = last_word_edge;
+    if (cfg_cycle != start) fail($sformatf("frame %0d: the clear step was late for the last kept word", frame));
+    held_write(REG_IRQ_STATUS, IRQ_FRAME, acked, start + target - 2);
+    wait_edge(start + CAUSE_WINDOW);
+    clear_steps++;
+    cause = irq_rises.size() != 0 ? irq_rises[0] : -1;
+    outcome = "wrong";
+    if (irq_rises.size() != 1) begin
+      fail($sformatf("frame %0d: with IRQ_ENABLE.frame set and the clear at +%0d, cfg_irq rose at %s, expected once",
+                     frame, acked - start, edges_text(irq_rises, start)));
+    end else if (cause < acked) begin
+      if (irq_falls.size() != 1 || irq_falls[0] != acked)
+        fail($sformatf("frame %0d: cause at +%0d, clear at +%0d, cfg_irq fell at %s", frame, cause - start,
+                       acked - start, edges_text(irq_falls, start)));
+      else outcome = "cleared";
+    end else begin
+      if (irq_falls.size() != 0)
+        fail($sformatf("frame %0d: cause at +%0d, clear at +%0d, cfg_irq fell at %s", frame, cause - start,
+                       acked - start, edges_text(irq_falls, start)));
+      else outcome = cause == acked ? "same edge, kept" : "kept";
+      if (cause == acked) clear_same++;
+    end
+    if (cause >= 0) note_cause(cause - start);
+    $display("frame %0d: IRQ_STATUS.frame cleared at +%0d, cause at %s: %s", frame, acked - start,
+             edges_text(irq_rises, start), outcome);
+    frame_step_end(frame, cause >= acked);
+    cfg_busy = 1'b0;
+  endtask
+
+  // IRQ_ENABLE.frame is set from 0 or cleared from 1, the write acknowledged
+  // target edges after the last kept word. While the enable is clear the
+  // cause's edge is hidden, so a read of IRQ_STATUS right before a set, or
+  // right after a clear, bounds it to five edges. Where the range of cause
+  // edges that the clear steps saw leaves only the write's own edge in those
+  // bounds, the write is counted as landing in the cause's cycle.
+  task automatic frame_enable_step(input int frame, input int target, input bit enable);
+    logic [31:0] prior, later;
+    int start, acked, low, high;
+    string outcome, change;
+    take_port();
+    frame_step_start(frame, enable ? 32'h0 : IRQ_FRAME);
+    wait (last_word_frame == frame);
+    start = last_word_edge;
+    if (cfg_cycle != start) fail($sformatf("frame %0d: the enable step was late for the last kept word", frame));
+    enable_steps++;
+    outcome = "wrong";
+    low = -1;
+    high = -1;
+    if (enable) begin
+      held_read(REG_IRQ_STATUS, prior, start + target - 6);
+      held_write(REG_IRQ_ENABLE, IRQ_FRAME, acked);
+      wait_edge(start + CAUSE_WINDOW);
+      if (irq_rises.size() != 1 || irq_falls.size() != 0 || irq_rises[0] < acked
+          || (prior[2] && irq_rises[0] != acked))
+        fail($sformatf("frame %0d: with the enable set at +%0d and IRQ_STATUS.frame %0b before it, cfg_irq rose at %s and fell at %s",
+                       frame, acked - start, prior[2], edges_text(irq_rises, start), edges_text(irq_falls, start)));
+      else if (irq_rises[0] > acked) begin
+        note_cause(irq_rises[0] - start);
+        outcome = $sformatf("cause at +%0d", irq_rises[0] - start);
+      end else if (prior[2]) begin
+        outcome = "cause before the read";
+      end else begin
+        low = acked - 4;
+        high = acked;
+      end
+    end else begin
+      held_write(REG_IRQ_ENABLE, 32'h0, acked, start + target - 2);
+      held_read(REG_IRQ_STATUS, later);
+      wait_edge(start + CAUSE_WINDOW);
+      if (irq_rises.size() > 1 || irq_rises.size() != irq_falls.size()
+          || (irq_rises.size() == 1 && (irq_rises[0] >= acked || irq_falls[0] != acked)))
+        fail($sformatf("frame %0d: with the enable cleared at +%0d, cfg_irq rose at %s and fell at %s", frame,
+                       acked - start, edges_text(irq_rises, start), edges_text(irq_falls, start)));
+      else if (irq_rises.size() == 1) begin
+        note_cause(irq_rises[0] - start);
+        outcome = $sformatf("cause at +%0d", irq_rises[0] - start);
+      end else if (!later[2]) begin
+        outcome = "cause after the read";
+      end else begin
+        low = acked;
+        high = acked + 3;
+      end
+    end
+    if (low >= 0) begin
+      if (cause_first >= 0) begin
+        if (low < start + cause_first) low = start + cause_first;
+        if (high > start + cause_last) high = start + cause_last;
+      end
+      outcome = $sformatf("cause from +%0d to +%0d", low - start, high - start);
+      if (low == acked && high == acked) begin
+        enable_same++;
+        outcome = "cause in the same edge";
+      end
+    end
+    change = enable ? "set" : "cleared";
+    $display("frame %0d: IRQ_ENABLE.frame %s at +%0d: %s", frame, change, acked - start, outcome);
+    frame_step_end(frame, 1'b1);
+    cfg_busy = 1'b0;
+  endtask
+
+  // After a reset alone, with the enable set, IRQ_STATUS.frame must be set
+  // once if the count changed parity for the register side, else never. A set
+  // bit is cleared at once, so that a second cause would show.
+  task automatic watch_reset_cause(input int frame, input bit expect_set, input string what, input int start);
+    int acked;
+    while (cfg_cycle < start + RESET_WINDOW) begin
+      @(negedge clk_cfg);
+      if (irq_rises.size() == 1 && irq_falls.size() == 0) held_write(REG_IRQ_STATUS, IRQ_FRAME, acked);
+    end
+    if (irq_rises.size() != (expect_set ? 1 : 0))
+      fail($sformatf("frame %0d: after %s, IRQ_STATUS.frame was set %0d times, expected %0d", frame, what,
+                     irq_rises.size(), expect_set ? 1 : 0));
+    $display("frame %0d: %s, IRQ_STATUS.frame set at %s", frame, what, edges_text(irq_rises, start));
+  endtask
+
+  // Core reset alone in the blanking
+  task automatic frame_core_reset(input int frame);
+    logic [31:0] value;
+    int start, counted;
+    take_port();
+    frame_step_start(frame, IRQ_FRAME);
+    counted = count_read;
+    cfg_busy = 1'b0;
+    start = cfg_cycle;
+    apply_reset(EVENT_CORE_RESET, 0);
+    take_port();
+    watch_reset_cause(frame, counted % 2 == 1, $sformatf("a core reset from a count of %0d", counted), start);
+    held_read(REG_FRAME_COUNT, value);
+    if (value != 0) fail($sformatf("frame %0d: FRAME_COUNT reads %0d after a core reset", frame, value));
+    count_read = 0;
+    cfg_busy = 1'b0;
+  endtask
+
+  // STATUS COPIES
+  // Registers that the register side copies from the core. STATUS bit 2 comes
+  // from the pixel side and is left out.
+  localparam int STATUS_COPIES = 7;
+  localparam int REFRESH_CYCLES = 60;  // clk_cfg cycles for the snapshot after a register reset
+
+  function automatic logic [9:0] status_copy(input int index);
+    case (index)
+      0:       return REG_STATUS;
+      1:       return REG_LINE_PERIOD;
+      2:       return REG_FRAME_PERIOD;
+      3:       return REG_ABANDON_COUNT;
+      4:       return REG_LIST_INFO;
+      5:       return REG_WAKE_CYCLES;
+      default: return REG_FRAME_COUNT;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] copied_bits(input int index, input logic [31:0] value);
+    return index == 0 ? value & 32'h3 : value;
+  endfunction
+
+  // The reset falls one cycle before the acknowledge of a request is due, and
+  // that acknowledge must never come.
+  task automatic register_reset_in_request();
+    @(negedge clk_cfg);
+    cfg_req  = 1'b1;
+    cfg_addr = REG_IRQ_STATUS;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    reset_shadow();
+    @(negedge clk_cfg);
+    cfg_req  = 1'b0;
+    cfg_addr = '0;
+    repeat (minimum_cycles(EVENT_CFG_RESET)) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // A register reset alone clears IRQ_STATUS, IRQ_ENABLE and the copies of the
+  // status registers, and the snapshot after the configuration transfer
+  // brings them back. IRQ_STATUS.frame is left set by the frame's step, so
+  // that the reset must clear it. One reset is made for each copy, whose
+  // first access reads that copy at its reset value, and the snapshot must
+  // then restore it, raise IRQ_STATUS.pending where list_pending is set and
+  // IRQ_STATUS.frame where the count is odd.
+  // The resets wait until the end-of-frame work has settled, because a
+  // snapshot still in flight is taken right after the release. The step
+  // writes the registers back itself, before the blanking's events go on,
+  // because a stopped clk_pix would hold the pixel side's transfer open and
+  // merge the writes into it.
+  task automatic frame_register_reset(input int frame, input logic [9:0] last);
+    logic [31:0] value;
+    logic [31:0] copied [0:STATUS_COPIES-1];
+    logic [31:0] saved [0:15];
+    int start, acked, counted;
+    bit odd;
+    if ($realtime < frame_end_time + STATUS_SETTLE_NS) #(frame_end_time + STATUS_SETTLE_NS - $realtime);
+    take_port();
+    saved = shadow;
+    held_read(REG_FRAME_COUNT, value);
+    if (value != count_read)
+      fail($sformatf("frame %0d: FRAME_COUNT reads %0d before a register reset, %0d after the frame's end", frame,
+                     value, count_read));
+    counted = value;
+    odd = value[0];
+    held_read(REG_IRQ_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("frame %0d: IRQ_STATUS.frame is clear before a register reset", frame));
+    for (int i = 0; i < STATUS_COPIES; i++) held_read(status_copy(i), copied[i]);
+
+    for (int i = 0; i < STATUS_COPIES; i++) begin
+      if (i == 0) begin
+        register_reset_in_request();
+      end else begin
+        @(negedge clk_cfg);
+        pulse_reset(EVENT_CFG_RESET, minimum_cycles(EVENT_CFG_RESET));
+      end
+      start = cfg_cycle;
+      irq_rises.delete();
+      irq_falls.delete();
+      held_read(status_copy(i), value);
+      if (copied_bits(i, value) != 0)
+        fail($sformatf("frame %0d: register 0x%03h reads 0x%0h in the first access after a register reset", frame,
+                       status_copy(i), value));
+      if (i == 0) begin
+        held_read(REG_IRQ_ENABLE, value);
+        if (value != 0) fail($sformatf("frame %0d: IRQ_ENABLE reads 0x%0h after a register reset", frame, value));
+        held_write(REG_IRQ_ENABLE, IRQ_FRAME, acked);
+        watch_reset_cause(frame, odd, $sformatf("a register reset with a count of %0d", counted), start);
+      end else begin
+        wait_edge(start + REFRESH_CYCLES);
+      end
+      held_read(status_copy(i), value);
+      if (copied_bits(i, value) != copied_bits(i, copied[i]))
+        fail($sformatf("frame %0d: register 0x%03h reads 0x%0h after a register reset, 0x%0h before it", frame,
+                       status_copy(i), value, copied[i]));
+      held_read(REG_IRQ_STATUS, value);
+      if (value[0] !== copied[0][0])
+        fail($sformatf("frame %0d: IRQ_STATUS.pending is %0b after a register reset with STATUS.list_pending %0b", frame,
+                       value[0], copied[0][0]));
+      if (i != 0 && value[2] !== odd)
+        fail($sformatf("frame %0d: IRQ_STATUS.frame is %0b after a register reset with a count of %0d", frame,
+                       value[2], counted));
+    end
+    $display("frame %0d: %0d register resets; STATUS 0x%0h, LINE_PERIOD %0d, FRAME_PERIOD %0d, ABANDON_COUNT %0d, LIST_INFO 0x%0h, WAKE_CYCLES %0d, FRAME_COUNT %0d restored",
+             frame, STATUS_COPIES, copied[0], copied[1], copied[2], copied[3], copied[4], copied[5], copied[6]);
+    held_write(REG_IRQ_STATUS, IRQ_FRAME, acked);
+    cfg_busy = 1'b0;
+    restore_registers(saved, last);
+  endtask
+
+  // Every window register, the grant, IRQ_ENABLE and a full update, the one
+  // named by last going last, so that its write alone must start a transfer
+  task automatic restore_registers(input logic [31:0] saved [0:15], input logic [9:0] last);
+    logic [9:0] order [0:6];
+    order = '{REG_WINDOW_X, REG_WINDOW_Y, REG_GRANT, REG_IRQ_ENABLE, REG_CONTROL, REG_WINDOW_WIDTH,
+              REG_WINDOW_HEIGHT};
+    foreach (order[i])
+      if (order[i] != last) case_write(order[i], order[i] == REG_CONTROL ? 32'h1 : saved[order[i][9:2]]);
+    case_write(last, saved[last[9:2]]);
+  endtask
+
+  task automatic frame_checks_summary();
+    if (clear_steps + enable_steps == 0) return;
+    $display("%s: %0d clears of IRQ_STATUS.frame, %0d in the cause's edge; %0d writes of IRQ_ENABLE.frame, %0d in the cause's edge as bounded by reads and the causes seen at +%0d to +%0d",
+             test_name, clear_steps, clear_same, enable_steps, enable_same, cause_first, cause_last);
+  endtask
 
   // EXPECTED PACKETS
   int  packet_first [0:1][0:MAX_PACKETS-1];
@@ -879,6 +1346,7 @@ module replay_compressor_tb;
       packet_open = 1'b1;
       received_length = 0;
       header_frame = frame_started;
+      if (header_list >= 0) header_list = tl_data[123:116];
       if (!header_seen) begin
         header_seen = 1'b1;
         counted_list = tl_data[123:116];
@@ -979,7 +1447,8 @@ module replay_compressor_tb;
       entry = events[i];
       if ((entry[63:48] == frame || entry[63:48] + 1 == frame)
           && entry[31:16] != EVENT_READY_LOW && entry[31:16] != EVENT_READY_HIGH
-          && entry[31:16] != EVENT_PIX_STOP && entry[31:16] != EVENT_SHORT_BLANK)
+          && entry[31:16] != EVENT_PIX_STOP && entry[31:16] != EVENT_SHORT_BLANK
+          && entry[31:16] != EVENT_FRAME_CLEAR && entry[31:16] != EVENT_FRAME_ENABLE)
         return 1'b1;
     end
     return 1'b0;
@@ -990,6 +1459,7 @@ module replay_compressor_tb;
     case (which)
       EVENT_CORE_RESET: begin
         if (packet_open || tl_valid === 1'b1) closing_allowed = 1'b1;
+        header_list = -1;
         rst_core_n = 1'b0;
         repeat (cycles) @(posedge clk_core);
         @(negedge clk_core);
@@ -1101,6 +1571,10 @@ module replay_compressor_tb;
       end
       EVENT_QUIET_CFG_RESET: quiet_register_reset();
       EVENT_SHORT_BLANK: ;  // applied by the stream itself
+      EVENT_FRAME_CLEAR: frame_clear_step(entry[63:48], argument);
+      EVENT_FRAME_ENABLE: frame_enable_step(entry[63:48], argument[14:0], argument[15]);
+      EVENT_FRAME_CORE_RESET: frame_core_reset(entry[63:48]);
+      EVENT_FRAME_CFG_RESET: frame_register_reset(entry[63:48], argument[9:0]);
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
   endtask
@@ -1244,6 +1718,8 @@ module replay_compressor_tb;
           end
           frame_last_valid[frame] = $realtime;
           if (word_kept(line, cycle)) frame_end_time = $realtime;
+          if (line == window_y + window_height - 1 && cycle == (window_x + window_width) / 2 - 1)
+            last_kept_word(frame);
           if (cycle == 0 && line_has_work(frame, line))
             fork
               line_job(frame, line);
@@ -1352,6 +1828,9 @@ module replay_compressor_tb;
     @(negedge clk_tl);
     pulse_all_resets();
     pending_low_seen = 1'b1;
+    abandon_read = 0;
+    header_list = 0;
+    list_info_stale = 1'b0;
     checks_on = 1'b1;
   endtask
 
@@ -1370,7 +1849,7 @@ module replay_compressor_tb;
     reg_write(REG_ID, 32'h0);
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE fields");
+    expect_register(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE fields");
     reg_write(REG_IRQ_ENABLE, 32'h0);
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     pending_low_seen = 1'b0;
@@ -1478,6 +1957,10 @@ module replay_compressor_tb;
   endtask
 
   task automatic summary();
+    if (closest_words >= 0)
+      $display("premise: the last kept words of two frames came at least %0d clk_pix cycles (%0.1f ns) apart, %0.1f times the %0.0f ns snapshot interval",
+               closest_words, closest_words * pix_period_ns, closest_words * pix_period_ns / SNAPSHOT_INTERVAL_NS,
+               SNAPSHOT_INTERVAL_NS);
     if (errors != 0) $display("BENCH FAIL");
     else $display("BENCH PASS");
     $finish;
@@ -1505,6 +1988,17 @@ module replay_compressor_tb;
   // A run may hold several cases, each from a reset of all four domains.
   task automatic clear_case_state();
     frame_started = -1;
+    last_word_pix = -1;
+    last_word_frame = -1;
+    irq_rises.delete();
+    irq_falls.delete();
+    count_read = -1;
+    clear_steps = 0;
+    clear_same = 0;
+    enable_steps = 0;
+    enable_same = 0;
+    cause_first = -1;
+    cause_last = -1;
     header_frame = -1;
     list_info_seen = 1'b0;
     w1c_tested = 1'b0;
@@ -1564,6 +2058,7 @@ module replay_compressor_tb;
     check_all_applied();
     check_counters();
     if (test_name == "workload") workload_figures();
+    frame_checks_summary();
     case_summary();
   endtask
 
