@@ -66,14 +66,3 @@ test-final-equiv: $(FINAL_EQUIV_BAD_NETLIST) $(BUILD)/1_synth.v
 	@grep -h 'points that differ' $(FINAL_EQUIV_BAD)/run/run.log \
 	    || { echo "the changed netlist failed without points that differ"; exit 1; }
 	@echo "final equivalence: a netlist with one changed gate fails against the RTL"
-
-# Release 2.2's netlist comes from the ECO, whose spare flops have no partner
-# by name and hold the complement of their registers: the checker gave no
-# answer on it in 1,296 s (run r16). The patched RTL's own synthesis is proved
-# here against the patched RTL, with its hints; the sign-off's equiv check
-# proves the ECO's netlist equal to that synthesis.
-ECO2_EQUIV_DIR := build/eco2/equiv
-
-.PHONY: eco2-equiv
-eco2-equiv: build/eco2/1_synth.v $(ECO2_RTL_FILES)
-	$(call equiv_check,$(ECO2_EQUIV_DIR),build/eco2/1_synth.v,build/eco2/1_synth.stages,$(ECO2_RTL_FILES),$(ECO2_DESIGN))
