@@ -10,14 +10,29 @@ if {$timing_mode ni {func shift}} {
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# SPEED GRADE
+# The grade sets clk_core's period in ps, and nothing else: 1176 for 850 MHz, the default, and 1052.6
+# for 950 MHz. The sign-off configuration of each grade gives it as the mode variable
+# CLK_CORE_PERIOD_PS, and the layout flow and the project's scripts take it from the environment.
+set core_period 1176
+if {[info exists ::CLK_CORE_PERIOD_PS]} {
+    set core_period $::CLK_CORE_PERIOD_PS
+} elseif {[info exists ::env(CLK_CORE_PERIOD_PS)]} {
+    set core_period $::env(CLK_CORE_PERIOD_PS)
+}
+if {$core_period ni {1176 1052.6}} {
+    error "CLK_CORE_PERIOD_PS is 1176 (850 MHz) or 1052.6 (950 MHz), not $core_period"
+}
+
 # CLOCKS
 # period and setup uncertainty in ps; func takes 3% of the period, rounded up to 0.1 ps
+proc setup_uncertainty {period} {
+    expr {ceil(round($period * 0.3 * 1000.0) / 1000.0) / 10.0}
+}
 if {$timing_mode eq "func"} {
-    set clock_table {
-        clk_core 1176  35.3
-        clk_pix  2105  63.2
-        clk_tl   1600  48.0
-        clk_cfg  5000 150.0
+    set clock_table {}
+    foreach {clock period} [list clk_core $core_period clk_pix 2105 clk_tl 1600 clk_cfg 5000] {
+        lappend clock_table $clock $period [setup_uncertainty $period]
     }
 } else {
     set clock_table {

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/replay_compressor.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/replay_compressor.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
