@@ -67,6 +67,7 @@ POWER_SCOPE := replay_compressor_tb.dut
 POWER_EXTRA ?=
 POWER_DIR ?= $(FIGURES)/power
 POWER_BENCH ?= tb/replay_compressor_tb.sv
+POWER_ARGS ?=
 
 # The kit's models are RVT only; the other flavours get renamed copies.
 $(FIGURES)/cells/.made: $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)
@@ -82,7 +83,7 @@ $(FIGURES)/cells/.made: $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)
 # The two window runs go side by side, one thread each.
 POWER_SIM = $(SIM) sim --seed 1 --threads 1 -nospecify $(addprefix -v ,$(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)) \
     $(addprefix -v ,$(wildcard $(FIGURES)/cells/*.v)) $(MACRO_MODELS) $(POWER_DIR)/netlist.v \
-    $(POWER_BENCH) tb/power_windows.sv $(POWER_EXTRA) --top replay_compressor_tb +test=workload
+    $(POWER_BENCH) tb/power_windows.sv $(POWER_EXTRA) --top replay_compressor_tb +test=workload $(POWER_ARGS)
 
 # Windows, activity and power of each window; the verdict follows apart.
 # The netlist is copied first, so that a new one from synthesis cannot slip
