@@ -20,6 +20,22 @@ endif
 SDC ?= constraints/replay_compressor.sdc
 SDC_READ_DIR ?= /opt/signoff
 
+# SPEED GRADES
+# Release 3.0 has one layout, built against the 950 MHz constraints and signed
+# off at both grades. The constraints take clk_core's period from
+# CLK_CORE_PERIOD_PS. Every layout stage is given the layout's period in its
+# own environment; the checks and views take the period of GRADE.
+GRADES := 950 850
+PERIOD_PS_950 := 1052.6
+PERIOD_PS_850 := 1176
+LAYOUT_CORE_PERIOD_PS := $(PERIOD_PS_950)
+LAYOUT_ENV = CLK_CORE_PERIOD_PS=$(LAYOUT_CORE_PERIOD_PS)
+GRADE ?= 950
+ifeq ($(PERIOD_PS_$(GRADE)),)
+$(error GRADE is one of $(GRADES), not $(GRADE))
+endif
+export CLK_CORE_PERIOD_PS := $(PERIOD_PS_$(GRADE))
+
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 export REPORTS_DIR := $(CURDIR)/$(REPORTS)
@@ -31,7 +47,7 @@ export THREADS
 # a digest of them and is rewritten only when the digest differs.
 define stamp
 	@mkdir -p $(@D) $(REPORTS) $(LOGS)
-	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS) $(THREADS) $(LAYOUT_CORE_PERIOD_PS) $(2)"; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -67,45 +83,45 @@ $(BUILD)/.gds.stamp: $(BUILD)/6_final.def FORCE
 # STAGES
 $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(BUILD)/.synth.stamp
 	cp $(SDC) $(BUILD)/1_synth.sdc
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
+	$(LAYOUT_ENV) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
 	    $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/.floorplan.stamp
-	$(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 
 $(BUILD)/3_place_global.odb $(BUILD)/3_place_global.def &: $(BUILD)/.place_global.stamp
-	PLACE_STEP=global $(PNR_RUN) flow/place.tcl > $(LOGS)/3_place_global.log 2>&1 || { tail -20 $(LOGS)/3_place_global.log; exit 1; }
+	$(LAYOUT_ENV) PLACE_STEP=global $(PNR_RUN) flow/place.tcl > $(LOGS)/3_place_global.log 2>&1 || { tail -20 $(LOGS)/3_place_global.log; exit 1; }
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/.place.stamp
-	PLACE_STEP=detail $(PNR_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+	$(LAYOUT_ENV) PLACE_STEP=detail $(PNR_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
 
 $(BUILD)/4_cts_trial.odb: $(BUILD)/.cts_trial.stamp
-	$(PNR_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1 || { tail -20 $(LOGS)/4_cts_trial.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1 || { tail -20 $(LOGS)/4_cts_trial.log; exit 1; }
 
 $(BUILD)/4_cts.odb: $(BUILD)/.cts.stamp
-	$(PNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 
 $(BUILD)/5_route.odb: $(BUILD)/.route.stamp
-	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/.eco.stamp
-	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 
 # Slew and load are judged in sign-off's timer on sign-off's extraction, and
 # the nets that it lists are mended on the routed database
 $(BUILD)/5_eco_limits.txt: $(BUILD)/.eco_limits.stamp
-	LIMITS_STAGE=5_eco $(VIEW_RUN) flow/limits.tcl > $(LOGS)/5_eco_limits.log 2>&1 || { tail -20 $(LOGS)/5_eco_limits.log; exit 1; }
+	$(LAYOUT_ENV) LIMITS_STAGE=5_eco $(VIEW_RUN) flow/limits.tcl > $(LOGS)/5_eco_limits.log 2>&1 || { tail -20 $(LOGS)/5_eco_limits.log; exit 1; }
 
 $(BUILD)/5_limits.odb: $(BUILD)/.limits.stamp
-	$(PNR_RUN) flow/limits_eco.tcl > $(LOGS)/5_limits.log 2>&1 || { tail -20 $(LOGS)/5_limits.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/limits_eco.tcl > $(LOGS)/5_limits.log 2>&1 || { tail -20 $(LOGS)/5_limits.log; exit 1; }
 
 # The DEF and database are written before any extraction
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/.finish.stamp
-	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+	$(LAYOUT_ENV) $(PNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
 # The final layout must be within every slew limit in sign-off's timer
 $(BUILD)/6_final_limits.txt: $(BUILD)/.final_limits.stamp
-	LIMITS_STAGE=6_final $(VIEW_RUN) flow/limits.tcl > $(LOGS)/6_final_limits.log 2>&1 || { tail -20 $(LOGS)/6_final_limits.log; exit 1; }
+	$(LAYOUT_ENV) LIMITS_STAGE=6_final $(VIEW_RUN) flow/limits.tcl > $(LOGS)/6_final_limits.log 2>&1 || { tail -20 $(LOGS)/6_final_limits.log; exit 1; }
 	@grep -q '^pins over the [0-9]* ps slew limit: 0$$' $(REPORTS)/6_final_limits.rpt \
 	    || { cat $(REPORTS)/6_final_limits.rpt; rm -f $@; exit 1; }
 
@@ -248,11 +264,16 @@ model:
 
 # SIGNOFF
 # The whole sign-off from a clean build: the layout, the sign-off command on
-# it, then the project's own checks on the final layout and netlist.
-SIGNOFF_NAME := $(DESIGN)
-SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+# it at each grade, then the project's own checks on the final layout and
+# netlist. Both grades read the same extraction, so the figures take the
+# parasitics of the 950 MHz run.
+SIGNOFF_CONFIG_950 := signoff/replay_compressor_950.toml
+SIGNOFF_CONFIG_850 := signoff/replay_compressor.toml
+SIGNOFF_OUT_950 := build/signoff/replay_compressor_950
+SIGNOFF_OUT_850 := build/signoff/replay_compressor
+SIGNOFF_OUT := $(SIGNOFF_OUT_950)
 OWN_LAYOUT := $(BUILD)
-OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk figure-power \
+OWN_CHECKS := figure-wake figure-scan figure-xcheck figure-trunk \
               test-figure-wake test-figure-wake-root-enable test-figure-scan test-figure-xcheck \
               test-figure-trunk
 OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json \
@@ -260,12 +281,22 @@ OWN_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk DESIGN_JSON=design.json
            POWER_NETLIST=$(OWN_LAYOUT)/6_final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
            SCAN_NETLIST=$(OWN_LAYOUT)/6_final.v SCAN_REPORT=$(OWN_LAYOUT)/reports/scan_chains.rpt
 
-.PHONY: signoff signoff-run own-checks
+# The workload's power at each grade: the 950 MHz bench reads its own cases
+# and runs at that period, as the sign-off's bench does.
+POWER_ARGS_950 := -D CASES_DIR=\"tests/cases_950\" +period_ns=1.0526
+POWER_ARGS_850 :=
+POWER_MAKE = CLK_CORE_PERIOD_PS=$(PERIOD_PS_$(1)) $(OWN_MAKE) FIGURES=build/figures/$(1) POWER_ARGS='$(POWER_ARGS_$(1))'
+
+.PHONY: signoff signoff-run own-checks $(addprefix figure-power-,$(GRADES))
 signoff: layout
-	$(MAKE) --no-print-directory signoff-run own-checks
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory signoff-run GRADE=$(grade) &&) true
+	$(MAKE) --no-print-directory own-checks
 
 signoff-run:
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --record
+	signoff run $(SIGNOFF_CONFIG_$(GRADE)) -j $(THREADS) --record
+
+$(addprefix figure-power-,$(GRADES)): figure-power-%:
+	$(call POWER_MAKE,$*) figure-power
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -289,6 +320,10 @@ own-checks:
 	done; \
 	if $(MAKE) --no-print-directory final-equiv > build/own_final-equiv.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed final-equiv"; fi; \
 	printf 'own %-28s %s\n' final-equiv $$result; \
+	for grade in $(GRADES); do \
+	    if $(MAKE) --no-print-directory figure-power-$$grade > build/own_figure-power-$$grade.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed figure-power-$$grade"; fi; \
+	    printf 'own %-28s %s\n' figure-power-$$grade $$result; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # The layout figures must fail on a layout whose cells are all SLVT and whose
@@ -408,10 +443,10 @@ FORCE:
 HANDOFF_LAYOUT ?= $(CURDIR)/$(BUILD)/6_final.odb
 include tools/handoff.mk
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/$(GRADE)
 HANDOFF_FROM := $(patsubst %/,%,$(dir $(HANDOFF_LAYOUT)))
 HANDOFF_SPEF_DIR ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
-HANDOFF_SIGNOFF_REPORT ?= $(abspath $(HANDOFF_SPEF_DIR)/../report.json)
+HANDOFF_SIGNOFF_REPORT ?= $(abspath $(SIGNOFF_OUT_$(GRADE))/report.json)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -421,12 +456,19 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_JUDGED := views trunk power wake scan design_figures
+# The locked wake bench runs at 850 MHz only; at 950 MHz the sign-off's bench
+# figure stands for it.
+HANDOFF_JUDGED_950 := views trunk power scan design_figures
+HANDOFF_JUDGED_850 := views trunk power wake scan design_figures
+HANDOFF_JUDGED := $(HANDOFF_JUDGED_$(GRADE))
 HANDOFF_REPORTS := $(foreach report,$(HANDOFF_JUDGED) signoff,$(HANDOFF_DIR)/reports/$(report).rpt)
 HANDOFF_ENV = HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
-.PHONY: handoff handoff-views handoff-reports test-handoff-check handoff-excerpts
-handoff: handoff-views handoff-reports $(HANDOFF_DIR)/SHA256SUMS
+.PHONY: handoff handoff-grade handoff-views handoff-reports test-handoff-check handoff-excerpts
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-grade GRADE=$(grade) &&) true
+
+handoff-grade: handoff-views handoff-reports $(HANDOFF_DIR)/SHA256SUMS
 	@failed=""; for report in $(HANDOFF_REPORTS); do \
 	    verdict=$$(grep -E '^[A-Z]+ (PASS|FAIL|OPEN|PARTIAL)' $$report | tail -1); \
 	    printf '%-44s %s\n' $$report "$$verdict"; \
@@ -560,7 +602,7 @@ HANDOFF_BENCH ?= tb/replay_compressor_tb.sv
 HANDOFF_SPARES_USED ?=
 HANDOFF_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HANDOFF_DESIGN)"))["files"]))')
 HANDOFF_FIGURES = $(MAKE) --no-print-directory -f tools/scan.mk FIGURES=$(HANDOFF_WORK)/figures DESIGN_JSON=$(HANDOFF_DESIGN) \
-    POWER_BENCH=$(HANDOFF_BENCH) \
+    POWER_BENCH=$(HANDOFF_BENCH) POWER_ARGS='$(POWER_ARGS_$(GRADE))' \
     TRUNK_DEF=$(HANDOFF_FROM)/6_final.def TRUNK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
     POWER_NETLIST=$(HANDOFF_FROM)/6_final.v POWER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_TT.spef \
     SCAN_NETLIST=$(HANDOFF_FROM)/6_final.v SCAN_REPORT=$(HANDOFF_FROM)/reports/scan_chains.rpt
@@ -606,17 +648,18 @@ $(HANDOFF_SIGNOFF_REPORT):
 	@echo "no sign-off report $@: run the sign-off on this layout, or set HANDOFF_SPEF_DIR"; exit 1
 
 # RUN EXCERPTS
-# After the final run, make handoff-excerpts RUN=r5 writes runs/r5_handoff.rst
-# from the hand-off reports, to be committed with the run's record.
+# After the final run, make handoff-excerpts RUN=r5 GRADE=950 writes
+# runs/r5_handoff_950.rst from that grade's hand-off reports, to be committed
+# with the run's record.
 # Absolute folders are cut from the lines.
 HANDOFF_EXCERPTS := views:Views trunk:Clock_trunk power:Idle-to-load_cell_power wake:Wake_latency \
                     scan:Scan_chains design_figures:Layout_figures signoff:Sign-off
 
 handoff-excerpts: $(HANDOFF_REPORTS)
 	@test -n "$(RUN)" || { echo "name the run: make handoff-excerpts RUN=r5"; exit 1; }
-	@{ title="Run $(RUN): hand-off reports"; echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; \
-	    echo "Generated by make handoff-excerpts RUN=$(RUN) from the reports of make handoff."; \
-	    for entry in $(HANDOFF_EXCERPTS); do \
+	@{ title="Run $(RUN): hand-off reports at $(GRADE) MHz"; echo "$$title"; echo "$$title" | sed 's/./=/g'; echo; \
+	    echo "Generated by make handoff-excerpts RUN=$(RUN) GRADE=$(GRADE) from the reports of make handoff."; \
+	    for entry in $(filter $(addsuffix :%,$(HANDOFF_JUDGED) signoff),$(HANDOFF_EXCERPTS)); do \
 	        report=$(HANDOFF_DIR)/reports/$${entry%%:*}.rpt; title=$$(echo $${entry#*:} | tr _ ' '); \
 	        case $${entry%%:*} in \
 	            views) keep='^(MISS|note|VIEWS)' ;; \
@@ -625,8 +668,8 @@ handoff-excerpts: $(HANDOFF_REPORTS)
 	        esac; \
 	        printf '\n%s\n%s\n\n::\n\n' "$$title" "$$(echo "$$title" | sed 's/./-/g')"; \
 	        grep -E "$$keep" $$report | sed -E -e 's#(^|[[:space:]("])/[^[:space:]]*/#\1#g' -e 's/^/    /'; \
-	    done; } > runs/$(RUN)_handoff.rst
-	@echo "wrote runs/$(RUN)_handoff.rst"
+	    done; } > runs/$(RUN)_handoff_$(GRADE).rst
+	@echo "wrote runs/$(RUN)_handoff_$(GRADE).rst"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another has failed, so that one run shows all
@@ -643,7 +686,7 @@ CI_FIGURE_THREADS := 2
 # (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
-CI_BENCH_LANE := bench
+CI_BENCH_LANE := bench bench-950
 CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
@@ -659,13 +702,18 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SPARES_DEF=$(BUILD)
 FIGURE_MAKE = $(MAKE) --no-print-directory -f tools/scan.mk SCAN_NETLIST=$(BUILD)/3_place.v \
               FIGURE_THREADS=$(CI_FIGURE_THREADS)
 
-.PHONY: bench early ci ci-tools
+.PHONY: bench bench-950 early ci ci-tools
 
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
+# The 950 MHz grade's bench runs its own cases at its period
+bench-950:
+	signoff run $(SIGNOFF_CONFIG_950) -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-bench-950
+
+# The placed design is judged against the constraints it is built for
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG_950) -j $(CI_THREADS) --early $(BUILD)/3_place.def --out build/signoff/ci-early
 
 ci-tools:
 	@echo signoff $(TOOL_COMMANDS) verilator yosys python3
