@@ -115,8 +115,8 @@ set scan_repeater_spacing 60.0     ;# um from the port to the top branch
 set scan_branch_layers M4-M7
 
 # SPARE CELLS
-# One kit a cluster, 23 cells with its tie-low cell, and clusters in each
-# region in proportion to its cells (two at least)
+# One kit a cluster with its tie-low cells, and clusters in each region in
+# proportion to its cells (two at least)
 set spare_kit {
     dff   DFFHQNx1_ASAP7_75t_R 2
     nand2 NAND2x1_ASAP7_75t_R  2
@@ -134,6 +134,7 @@ set spare_kit {
     tiehi TIEHIx1_ASAP7_75t_R  1
 }
 set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16                 ;# inputs a tie cell may hold, so the kit's 46 take three
 set spare_clusters {
     input     {u_input.* u_signature.*} 6
     registers {u_registers.*}           2

@@ -1,13 +1,24 @@
 # SPARE CLUSTERS
 # Each region's clusters are centred by k-means over its placed cells, so the
 # clusters follow the logic. Every cluster holds one kit, whose inputs hang on
-# the cluster's own tie-low cell and whose outputs stay open.
+# the cluster's own tie-low cells and whose outputs stay open.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set tie_master [[ord::get_db] findMaster $spare_tie_master]
 if {$tie_master eq "NULL"} { error "no master $spare_tie_master" }
+
+# Tie cells a kit needs
+set kit_inputs 0
+foreach {kind master_name copies} $spare_kit {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "no master $master_name" }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr kit_inputs $copies }
+    }
+}
+set ties_per_cluster [expr {($kit_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 
 proc cluster_centres {points count} {
     set points [lsort -real -index 0 $points]
@@ -70,21 +81,38 @@ foreach {region patterns count} $spare_clusters {
     foreach centre [cluster_centres $points $count] {
         lassign $centre centre_x centre_y
         set prefix [format "spare_%s_%02d" $region $index]
-        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
-        [$tie findITerm L] connect $tie_net
-        set members [list $tie]
+        set members {}
+        set tie_nets {}
+        set input 0
         foreach {kind master_name copies} $spare_kit {
             set master [[ord::get_db] findMaster $master_name]
-            if {$master eq "NULL"} { error "no master $master_name" }
             for {set copy 0} {$copy < $copies} {incr copy} {
                 set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$copy]
+
+                # Inputs are shared out evenly in kit order, and each tie
+                # cell goes into the member list just ahead of its first
+                # load, so that it is placed beside its loads. The first tie
+                # keeps the names of release 2.1 (_tie, _tie_lo), so ECO
+                # scripts written for those still find it.
+                set new_ties {}
                 foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+                    if {![$iterm isInputSignal]} { continue }
+                    set tie_index [expr {$input * $ties_per_cluster / $kit_inputs}]
+                    if {$tie_index == [llength $tie_nets]} {
+                        set suffix [expr {$tie_index ? "_$tie_index" : ""}]
+                        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$suffix]
+                        set tie_net [odb::dbNet_create $block ${prefix}_tie_lo$suffix]
+                        [$tie findITerm L] connect $tie_net
+                        lappend tie_nets $tie_net
+                        lappend new_ties $tie
+                    }
+                    $iterm connect [lindex $tie_nets $tie_index]
+                    incr input
                 }
-                lappend members $inst
+                lappend members {*}$new_ties $inst
             }
         }
+        if {$input != $kit_inputs} { error "$prefix has $input inputs, the kit $kit_inputs" }
 
         # Members start in three columns of rows at the centre, and the
         # legalizer moves them the least distance to free sites
@@ -102,7 +130,7 @@ foreach {region patterns count} $spare_clusters {
         incr index
     }
 }
-puts "spare cells $spare_count in [llength $spare_report] clusters"
+puts "spare cells $spare_count in [llength $spare_report] clusters, $ties_per_cluster tie cells each for $kit_inputs inputs"
 foreach line $spare_report { puts "  $line" }
 
 # Spare gates, ties and tie nets are kept from repair and removal. Spare
@@ -113,5 +141,5 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFF} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-    if {[string match spare_*_tie_lo [$net getName]]} { $net setDoNotTouch 1 }
+    if {[string match spare_*_tie_lo* [$net getName]]} { $net setDoNotTouch 1 }
 }
