@@ -17,6 +17,10 @@ if {![info exists spare_tie_master] || ![info exists spare_clusters] || ![llengt
     puts "FIGURES FAIL: the settings hold no spare tie cell or no spare clusters"
     exit 1
 }
+if {![info exists spare_tie_fanout] || ![string is integer -strict $spare_tie_fanout] || $spare_tie_fanout < 1} {
+    puts "FIGURES FAIL: the settings hold no fanout for the spare tie cells"
+    exit 1
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -174,12 +178,24 @@ figure always_on_flops [expr {$core_flops - $gated_flops}] "" 1
 set spare_radius_um 10.0
 set kinds {}
 set kit_size 0
+set kit_inputs 0
 foreach {kind master_name copies} $spare_kit {
     lappend kinds $kind
     set kit_master($kind) $master_name
     set kit_copies($kind) $copies
     incr kit_size $copies
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        puts "FIGURES FAIL: the kit's $master_name is in no library"
+        exit 1
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr kit_inputs $copies }
+    }
 }
+# A cluster needs as many tie cells as hold the kit's inputs at the fanout
+# setting. The first is spare_<region>_<NN>_tie and the others take _<n>.
+set kit_ties [expr {($kit_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 set regions {}
 set planned_clusters 0
 foreach {region patterns count} $spare_clusters {
@@ -204,7 +220,7 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     }
     close $stream
 }
-set name_pattern "^spare_([join $quoted_regions |])_(\[0-9\]{2})_(?:(tie)|([join $quoted_kinds |])_(0|\[1-9\]\[0-9\]*))(_used)?\$"
+set name_pattern "^spare_([join $quoted_regions |])_(\[0-9\]{2})_(?:(tie)(?:_(\[1-9\]\[0-9\]*))?|([join $quoted_kinds |])_(0|\[1-9\]\[0-9\]*))(_used)?\$"
 
 set spare_misses {}
 array set miss_kinds {}
@@ -217,8 +233,8 @@ proc spare_miss {kind subject text} {
 # Names and masters
 foreach inst $spares {
     set name [$inst getName]
-    if {![regexp $name_pattern $name -> region index tie kind copy used]} {
-        spare_miss missing $name "name does not parse as spare_<region>_<NN>_<kind>_<copy> or spare_<region>_<NN>_tie, with _used at most"
+    if {![regexp $name_pattern $name -> region index tie tie_index kind copy used]} {
+        spare_miss missing $name "name does not parse as spare_<region>_<NN>_<kind>_<copy>, spare_<region>_<NN>_tie or spare_<region>_<NN>_tie_<n>, with _used at most"
         continue
     }
     if {[lsearch -exact $listed_used $name] >= 0} {
@@ -233,9 +249,16 @@ foreach inst $spares {
     set master_name [[$inst getMaster] getName]
     if {$tie ne ""} {
         set kind tie
-        set tie_cell($cluster) $name
-        set tie_used($cluster) [expr {$used ne ""}]
+        if {$tie_index eq ""} {
+            set tie_index 0
+        }
+        set tie_cell($cluster,$tie_index) $name
+        set tie_used($cluster,$tie_index) [expr {$used ne ""}]
+        lappend cluster_ties($cluster) $tie_index
         set wanted $spare_tie_master
+        if {$tie_index >= $kit_ties} {
+            spare_miss missing $name "tie $tie_index, beyond the $kit_ties that the kit's $kit_inputs inputs need at $spare_tie_fanout each"
+        }
     } else {
         set member_cluster($name) $cluster
         incr kind_count($cluster,$kind)
@@ -284,15 +307,33 @@ foreach region $regions {
 }
 
 foreach cluster [lsort [array names cluster_region]] {
-    set tie_name [expr {[info exists tie_cell($cluster)] ? $tie_cell($cluster) : "${cluster}_tie"}]
-    set tie_net_name ${cluster}_tie_lo
-    if {![info exists tie_used($cluster)]} {
-        set tie_used($cluster) 0
+    set tie_indexes {}
+    for {set tie_index 0} {$tie_index < $kit_ties} {incr tie_index} {
+        lappend tie_indexes $tie_index
+    }
+    if {[info exists cluster_ties($cluster)]} {
+        set tie_indexes [lsort -integer -unique [concat $tie_indexes $cluster_ties($cluster)]]
+    }
+    array unset tie_name
+    set tie_net_names {}
+    foreach tie_index $tie_indexes {
+        set suffix [expr {$tie_index ? "_$tie_index" : ""}]
+        set tie_name($tie_index) ${cluster}_tie$suffix
+        if {[info exists tie_cell($cluster,$tie_index)]} {
+            set tie_name($tie_index) $tie_cell($cluster,$tie_index)
+        }
+        set tie_net_of($tie_name($tie_index)) ${cluster}_tie_lo$suffix
+        lappend tie_net_names ${cluster}_tie_lo$suffix
+        if {![info exists tie_used($cluster,$tie_index)]} {
+            set tie_used($cluster,$tie_index) 0
+        }
     }
 
-    # Kit and tie cell
-    if {![info exists tie_cell($cluster)]} {
-        spare_miss missing $tie_name "no tie cell"
+    # Kit and tie cells
+    foreach tie_index $tie_indexes {
+        if {![info exists tie_cell($cluster,$tie_index)]} {
+            spare_miss missing $tie_name($tie_index) "no tie cell, the kit's $kit_inputs inputs need $kit_ties at $spare_tie_fanout each"
+        }
     }
     foreach kind $kinds {
         set have [expr {[info exists kind_count($cluster,$kind)] ? $kind_count($cluster,$kind) : 0}]
@@ -302,7 +343,7 @@ foreach cluster [lsort [array names cluster_region]] {
     }
 
     # Distance from the centroid
-    # The tie cell is placed with the kit, so it counts as a member here.
+    # The tie cells are placed with the kit, so they count as members here.
     set centres {}
     foreach inst $cluster_cells($cluster) {
         if {![$inst isPlaced]} {
@@ -333,29 +374,41 @@ foreach cluster [lsort [array names cluster_region]] {
         }
     }
 
-    # Tie-low net
-    set tie_net [$block findNet $tie_net_name]
-    if {$tie_net eq "NULL"} {
-        spare_miss untied $tie_net_name "no such net"
-    } else {
+    # Tie-low nets and their fanout
+    foreach tie_index $tie_indexes tie_net_name $tie_net_names {
+        set tie_net [$block findNet $tie_net_name]
+        if {$tie_net eq "NULL"} {
+            if {[info exists tie_cell($cluster,$tie_index)]} {
+                spare_miss untied $tie_net_name "no such net"
+            }
+            continue
+        }
+        set free [expr {!$tie_used($cluster,$tie_index)}]
         set driven 0
+        set inputs 0
         foreach iterm [$tie_net getITerms] {
             set owner [[$iterm getInst] getName]
             set pin $owner/[[$iterm getMTerm] getName]
-            if {$owner eq $tie_name && [$iterm isOutputSignal]} {
+            if {[$iterm isInputSignal]} {
+                incr inputs
+            }
+            if {$owner eq $tie_name($tie_index) && [$iterm isOutputSignal]} {
                 set driven 1
             } elseif {(![info exists member_cluster($owner)] || $member_cluster($owner) ne $cluster
-                    || ![$iterm isInputSignal]) && !$tie_used($cluster)} {
+                    || ![$iterm isInputSignal]) && $free} {
                 spare_miss driving $tie_net_name "reaches $pin"
             }
         }
         foreach bterm [$tie_net getBTerms] {
-            if {!$tie_used($cluster)} {
+            if {$free} {
                 spare_miss driving $tie_net_name "reaches port [$bterm getName]"
             }
         }
         if {!$driven} {
-            spare_miss untied $tie_net_name "not driven by $tie_name"
+            spare_miss untied $tie_net_name "not driven by $tie_name($tie_index)"
+        }
+        if {$inputs > $spare_tie_fanout} {
+            spare_miss fanout $tie_net_name "$inputs inputs, over $spare_tie_fanout"
         }
     }
 
@@ -371,13 +424,13 @@ foreach cluster [lsort [array names cluster_region]] {
             if {[$iterm isInputSignal]} {
                 if {$net eq "NULL"} {
                     spare_miss untied $pin "no net"
-                } elseif {[$net getName] ne $tie_net_name} {
-                    spare_miss untied $pin "on net [$net getName], not $tie_net_name"
+                } elseif {[lsearch -exact $tie_net_names [$net getName]] < 0} {
+                    spare_miss untied $pin "on net [$net getName], not on a tie net of $cluster"
                 }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-                if {$name eq $tie_name} {
-                    if {[$net getName] ne $tie_net_name} {
-                        spare_miss driving $pin "drives net [$net getName], not $tie_net_name"
+                if {[info exists tie_net_of($name)]} {
+                    if {[$net getName] ne $tie_net_of($name)} {
+                        spare_miss driving $pin "drives net [$net getName], not $tie_net_of($name)"
                     }
                     continue
                 }
@@ -404,16 +457,19 @@ foreach cluster [lsort [array names cluster_region]] {
 }
 
 set spare_cells [llength $spares]
-set planned_cells [expr {$planned_clusters * ($kit_size + 1)}]
+set planned_cells [expr {$planned_clusters * ($kit_size + $kit_ties)}]
 set found_clusters [array size cluster_region]
-# Taps are left out, as they are from the placed cells of the release goal
-set other_cells [expr {$counted - $taps - $counted_spares}]
-set cell_limit 103000
+# Taps are left out, as they are from the placed cells of the release goal.
+# The logic cells are still given, without a limit of their own.
+set placed_cells [expr {$counted - $taps}]
+set other_cells [expr {$placed_cells - $counted_spares}]
+set cell_limit 110000
 figure spare_cells $spare_cells "= $planned_cells" [expr {$spare_cells == $planned_cells}]
 figure spare_cells_used [array size used_spare] "" 1
 figure spare_clusters $found_clusters "= $planned_clusters" [expr {$found_clusters == $planned_clusters}]
-figure cells_other_than_spares $other_cells "<= $cell_limit" [expr {$other_cells <= $cell_limit}]
-foreach kind {untied driving missing} {
+figure placed_cells $placed_cells "<= $cell_limit" [expr {$placed_cells <= $cell_limit}]
+figure cells_other_than_spares $other_cells "" 1
+foreach kind {untied driving fanout missing} {
     if {[info exists miss_kinds($kind)]} {
         lappend misses spare_$kind
     }

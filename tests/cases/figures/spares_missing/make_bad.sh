@@ -2,8 +2,9 @@
 # Bad input for the spare checks. Cluster scheduler_05 is removed and rate_03
 # is renamed rate_04. In the kits, input_03 has a NOR2 in place of a NAND2,
 # rate_02 has lost an OR2, input_05 has a fourth inverter, registers_01 has no
-# tie cell and a buffer of scheduler_04 sits 20 um east of its cluster. A cell
-# named spare_input_5_inv_0 matches no cluster.
+# first tie cell, rate_02 has a fourth tie cell with its own net, and a buffer
+# of scheduler_04 sits 20 um east of its cluster. A cell named
+# spare_input_5_inv_0 matches no cluster.
 set -euo pipefail
 awk -v shift_um=20 '
 function swap(from, to, label,   at) {
@@ -19,14 +20,17 @@ FNR == NR {
     if (/^COMPONENTS /) components = 1
     else if (/^END COMPONENTS/) components = 0
     else if (components && $1 == "-" && index($2, "spare_scheduler_05_") == 1) dropped++
+    if (/^NETS /) nets = 1
+    else if (/^END NETS/) nets = 0
+    else if (nets && $1 == "-" && $2 ~ /^spare_scheduler_05_tie_lo(_[1-9][0-9]*)?$/) dropped_nets++
     if (index($0, "spare_rate_04_")) clash++
     next
 }
 
 /^UNITS DISTANCE MICRONS/ { dbu = $4 }
 
-# Components: scheduler_05 and two cells go, two come
-/^COMPONENTS [0-9]+ ;/ { $2 -= dropped; components = 1 }
+# Components: scheduler_05 and two cells go, three come
+/^COMPONENTS [0-9]+ ;/ { $2 -= dropped - 1; components = 1 }
 /^END COMPONENTS/      { components = 0 }
 components && $1 == "-" {
     name = $2
@@ -43,6 +47,11 @@ components && $1 == "-" {
         sub(/spare_rate_03_/, "spare_rate_04_")
         edits["cluster renamed"]++
     }
+    if (name == "spare_rate_02_tie_2") {
+        print
+        sub(/spare_rate_02_tie_2/, "spare_rate_02_tie_3")
+        edits["tie added"]++
+    }
     if (name == "spare_input_05_inv_2") {
         print
         line = $0
@@ -57,15 +66,23 @@ components && $1 == "-" {
     }
 }
 
-# Nets: the tie-low net of scheduler_05 goes with its routing
-/^NETS [0-9]+ ;/ { $2 -= 1; nets = 1 }
+# Nets: the tie-low nets of scheduler_05 go with their routing, and the added
+# tie cell gets a net
+/^NETS [0-9]+ ;/ {
+    $2 -= dropped_nets - 1
+    print
+    print "    - spare_rate_02_tie_lo_3 ( spare_rate_02_tie_3 L ) + USE SIGNAL ;"
+    edits["tie net added"]++
+    nets = 1
+    next
+}
 /^END NETS/      { nets = 0 }
 nets && skipping {
     if (/;[ \t]*$/) skipping = 0
     next
 }
-nets && $1 == "-" && $2 == "spare_scheduler_05_tie_lo" {
-    edits["tie net removed"]++
+nets && $1 == "-" && $2 ~ /^spare_scheduler_05_tie_lo(_[1-9][0-9]*)?$/ {
+    edits["tie nets removed"]++
     skipping = !/;[ \t]*$/
     next
 }
@@ -73,7 +90,7 @@ nets {
     swap(" ( spare_rate_02_or2_1 A )", "", "or2 pin A removed")
     swap(" ( spare_rate_02_or2_1 B )", "", "or2 pin B removed")
     swap(" ( spare_registers_01_tie L )", "", "tie pin removed")
-    swap(" ( spare_input_05_tie L )", " ( spare_input_05_tie L ) ( spare_input_05_inv_3 A )", "inverter tied")
+    swap(" ( spare_input_05_tie_2 L )", " ( spare_input_05_tie_2 L ) ( spare_input_05_inv_3 A )", "inverter tied")
     if (index($0, "spare_rate_03_")) {
         gsub(/spare_rate_03_/, "spare_rate_04_")
         edits["cluster nets renamed"]++
@@ -86,12 +103,12 @@ END {
         print "make_bad: the layout already has spare_rate_04_ cells or nets" > "/dev/stderr"
         exit 1
     }
-    if (!dropped || edits["cluster removed"] != dropped) {
+    if (!dropped || edits["cluster removed"] != dropped || !dropped_nets || edits["tie nets removed"] != dropped_nets) {
         print "make_bad: cluster scheduler_05 not found" > "/dev/stderr"
         exit 1
     }
-    count = split("or2 removed|tie removed|master changed|buffer moved|inverter added|unparsed name added|" \
-                  "tie net removed|or2 pin A removed|or2 pin B removed|tie pin removed|inverter tied", once, "|")
+    count = split("or2 removed|tie removed|tie added|tie net added|master changed|buffer moved|inverter added|unparsed name added|" \
+                  "or2 pin A removed|or2 pin B removed|tie pin removed|inverter tied", once, "|")
     for (i = 1; i <= count; i++) {
         if (edits[once[i]] != 1) {
             print "make_bad: " once[i] ": " (edits[once[i]] + 0) " edits, not 1" > "/dev/stderr"
