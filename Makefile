@@ -307,13 +307,15 @@ test-design-figures: $(BUILD)/3_place.def
 
 # SPARE CELLS
 # The spare checks of the layout figures must fail on a layout with untied
-# spare inputs, one with spare outputs that drive a net and one with spares
-# missing from their clusters. Each bad copy is written from the final layout,
-# and every line of the case's misses file must appear in the log.
+# spare inputs, one with spare outputs that drive a net, one with spares
+# missing from their clusters and one with a tie cell that holds all of its
+# cluster's inputs. Each bad copy is written from the final layout, and every
+# line of the case's misses file must appear in the log.
 SPARES_DEF ?= $(OWN_LAYOUT)/6_final.def
 SPARES_USED ?=
 SPARES_WORK ?= build/figures/spares
-SPARES_TESTS := test-spares-untied test-spares-driving test-spares-missing test-spares-used test-spares-listed
+SPARES_TESTS := test-spares-untied test-spares-driving test-spares-missing test-spares-fanout \
+                test-spares-used test-spares-listed
 
 .PHONY: check-spares $(SPARES_TESTS)
 $(filter-out test-spares-used test-spares-listed,$(SPARES_TESTS)): test-spares-%:
