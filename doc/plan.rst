@@ -476,10 +476,13 @@ buf   ``BUFx2_ASAP7_75t_R``      1      drive
 tiehi ``TIEHIx1_ASAP7_75t_R``    1      constant one
 ===== ========================== ====== =====================================
 
-The kit holds 22 cells, and a tie-low cell (``TIELOx1_ASAP7_75t_R``) that ties
-its inputs makes 23, with 2.61 um2 of cell area. The ASAP7 library has no
-two-input mux, so the AO22 and an inverter stand in for one. We place 45
-clusters, 1,035 cells, 1.0% of the layout's cells and 0.75% of its cell area.
+The kit holds 22 cells with 46 inputs. The ASAP7 library has no two-input
+mux, so the AO22 and an inverter stand in for one. In release 2.1 one tie-low
+cell (``TIELOx1_ASAP7_75t_R``) tied all the inputs, which made 23 cells with
+2.61 um2 of cell area, and the 45 clusters came to 1,035 cells, 1.0% of the
+layout's cells and 0.75% of its cell area. From release 3.0 a tie-low cell
+holds at most 16 inputs, so each cluster has three and 25 cells (2.70 um2),
+and the 45 clusters come to 1,125 cells.
 Clusters go to each region in proportion to its cells in release 2.0's layout
 (run r13), with two at least:
 
@@ -537,14 +540,24 @@ Clocking, reset and scan
 Ties, protection and names
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Every input of a cluster's cells is on the cluster's tie-low net, and every
-  output is open. The TIEHI's output is free for the ECO.
+* Every input of a cluster's cells is on one of the cluster's three tie-low
+  nets, and every output is open. The inputs are shared out in kit order, 16
+  on the first tie cell and 15 on each of the others, and each tie cell is
+  placed beside its loads. The TIEHI's output is free for the ECO.
+* A tie-low cell holds at most 16 inputs (``spare_tie_fanout``), to keep the
+  load and wire of each tie net small. With one cell on all 46 inputs the
+  repair step warned on every cluster. Note that it still warns on all 135
+  spare tie cells, because it would give each load a tie cell of its own and
+  the tie nets are ``dont_touch``. It did so at 8 and 4 inputs a tie as well,
+  so the warning is expected.
 * Spare gates, ties and tie nets are ``dont_touch`` from placement on, so
   repair neither sizes, buffers nor removes them. Spare flops get it once
   the clock tree is built, because the tree builder stops on a register that
   is ``dont_touch``.
-* Names follow ``spare_<region>_<NN>_<kind>_<copy>``, the tie cell
-  ``spare_<region>_<NN>_tie`` and its net ``spare_<region>_<NN>_tie_lo``.
+* Names follow ``spare_<region>_<NN>_<kind>_<copy>``. The tie cells are
+  ``spare_<region>_<NN>_tie``, ``_tie_1`` and ``_tie_2``, on the nets
+  ``spare_<region>_<NN>_tie_lo``, ``_tie_lo_1`` and ``_tie_lo_2``. The first
+  keeps the names of release 2.1.
   ``get_cells spare_scheduler_*_dff_*`` finds the scheduler's spare flops.
 * An ECO lists each spare that it uses in a file of its own, which the
   layout figures read (``SPARES_USED``), and keeps the spare's name: the
@@ -553,15 +566,19 @@ Ties, protection and names
   figures also read a ``_used`` suffix.
 * The layout figures count the spares by region and kind, and fail on a
   free spare's input that is not tied, a free spare's output that drives
-  anything, or a spare that is missing from its cluster or more than 10 um
-  from the centroid of its cluster's cells.
+  anything, a spare that is missing from its cluster or more than 10 um
+  from the centroid of its cluster's cells, a cluster without exactly the
+  three tie cells that its inputs need, or a tie net with more than 16
+  inputs. Release 2.1's final layout fails the last two on every cluster.
 
 Counts
 ~~~~~~
 
-* The sign-off goal ``placed_cells`` is 104,035, the release 2.0 goal of
-  103,000 plus the 1,035 spares. The layout figures give the cells other
-  than spares, which are held at 103,000.
+* From release 3.0 the sign-off holds ``placed_cells`` to 110,000 at both
+  speed grades, and the layout figures hold their placed cells, spares
+  included and taps left out, to the same. They still give the cells other
+  than spares, with no limit of their own. In release 2.1 the goal was
+  104,035, the logic's 103,000 plus the 1,035 spares.
 * Spare flops trace to a tie cell and not to ``clk_core``, so they are not
   core flops, and the share behind the root gate is that of the logic. A
   flop joined by an ECO to a region gate's tree counts behind the root gate.
