@@ -511,8 +511,12 @@ if {[array size used_spare]} {
 }
 
 # REPORT
+# The report is written a line at a time, because the tool's console loses
+# bytes at every 4 KB of one long write (seen with 225 spare misses).
 set report [join [concat $lines [list ""] $table $spare_misses] "\n"]
-puts $report
+foreach line [split $report "\n"] {
+    puts $line
+}
 if {[info exists ::env(FIGURES_OUT)]} {
     set handle [open $::env(FIGURES_OUT) w]
     puts $handle $report
