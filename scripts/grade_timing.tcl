@@ -9,6 +9,7 @@
 #   OUT.paths.tsv      the WORST worst paths of the check: logic depth, cell and
 #                      wire delay, the cells of each threshold voltage, and the
 #                      cells on the path
+#   OUT.memory_out.tsv as the endpoints, for the paths from the memories
 # CHECK is setup or hold. A path class is one of
 #   memory_in, memory_out  into a memory's pins, out of its clock-to-output
 #   gate_enable            into a clock gate's enable
@@ -191,23 +192,6 @@ foreach end $ends {
 close $channel
 puts "endpoints under $margin_ps ps: [llength $ends]"
 
-# MEMORY OUTPUTS
-# A memory's read data rarely sets the worst path to its endpoint, so the
-# paths from the memories are listed on their own, the worst to each endpoint.
-set memories [get_cells -filter "ref_name =~ fake*"]
-set memory_ends [find_timing_paths -path_delay $delay -from $memories -group_path_count 1000000 \
-                     -endpoint_path_count 1 -slack_max [expr {$margin_ps / $to_ps}] -sort_by_slack]
-set channel [open $::env(OUT).memory_out.tsv w]
-puts $channel [join {check slack_ps class unit launch capture startpoint endpoint} \t]
-foreach end $memory_ends {
-    set end_name [get_full_name [get_property $end endpoint]]
-    puts $channel [join [list $check [format %.1f [expr {[get_property $end slack] * $to_ps}]] memory_out \
-        [unit_of $end_name] [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
-        [get_full_name [get_property $end startpoint]] $end_name] \t]
-}
-close $channel
-puts "memory output endpoints under $margin_ps ps: [llength $memory_ends]"
-
 # WORST PATHS
 set channel [open $::env(OUT).paths.tsv w]
 puts $channel [join {rank slack_ps class depth cell_ps wire_ps rvt lvt slvt startpoint endpoint cells} \t]
@@ -253,4 +237,22 @@ foreach end [lrange $ends 0 [expr {$worst - 1}]] {
         [get_full_name $start_pin] [get_full_name $end_pin] [join $cells ,]] \t]
 }
 close $channel
+# MEMORY OUTPUTS
+# A memory's read data rarely sets the worst path to its endpoint, so the
+# paths from the memories are listed on their own, the worst to each endpoint.
+# A new search frees the path ends of the last one, so this comes last.
+set memories [get_cells -filter "ref_name =~ fake*"]
+set memory_ends [find_timing_paths -path_delay $delay -from $memories -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max [expr {$margin_ps / $to_ps}] -sort_by_slack]
+set channel [open $::env(OUT).memory_out.tsv w]
+puts $channel [join {check slack_ps class unit launch capture startpoint endpoint} \t]
+foreach end $memory_ends {
+    set end_name [get_full_name [get_property $end endpoint]]
+    puts $channel [join [list $check [format %.1f [expr {[get_property $end slack] * $to_ps}]] memory_out \
+        [unit_of $end_name] [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]] \
+        [get_full_name [get_property $end startpoint]] $end_name] \t]
+}
+close $channel
+puts "memory output endpoints under $margin_ps ps: [llength $memory_ends]"
+
 puts "GRADE TIMING DONE"
