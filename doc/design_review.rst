@@ -512,3 +512,157 @@ TIEHI's first connection read as one cell added. Rows E2, E3 and E7 are
 mended in the specification, E5 and E6 in the plan, and E1 in the
 constraints. For E4, the routed change left no router marker, and its 35 nets
 kept the other wires as they were.
+
+Speed grade review (release 3.0)
+--------------------------------
+
+The 950 MHz grade (``clk_core`` at 1,052.6 ps with 31.6 ps of setup
+uncertainty and 8 ps of hold, every other clock, port and pin as at 850 MHz)
+was worked through release 2.2's routed layout before any change to the RTL
+or the flow. We read the specification, the interface specification, the
+implementation plan, the constraints note and the constraints, the RTL of the
+units that the failing paths cross, and the run records of releases 2.0 to
+2.2. The grade's timing is ``scripts/grade_timing.tcl`` on the sign-off
+netlist and extraction of ``replay_compressor_eco2`` (commit 4f015f8): setup
+at SS for every endpoint within 1,200 ps at 1,052.6 and at 1,176 ps, the
+memory outputs apart, and hold at SS and FF within 20 ps, grouped with
+``scripts/grade_summary.py``. The review's own scripts and their outputs are kept outside the repository:
+
+* ``grade_tables.py``, ``class_tables.py`` and ``crossing_schemes.py`` group
+  the grade's endpoint tables by class, unit, register, clock pair and
+  crossing scheme.
+* ``vt_trial.tcl`` runs OpenSTA on the same netlist, extraction and
+  constraints. It moves every RVT and LVT cell on the worst path to each
+  failing endpoint to its SLVT twin, which has the same footprint, and times
+  again, for four rounds at SS. It ran once with the flops included and once
+  on logic cells only. Each swap list was then timed for hold at FF.
+* ``path_detail.tcl`` reports the clock arrivals of the worst paths and the
+  reset bounds that the endpoint table hides behind ``rst_core_n``.
+* ``power_950.py`` splits the sign-off's instance power report of release 2.2
+  by threshold voltage and scales it to 950 MHz, and ``leakage_ratio.py``
+  reads each cell's mean leakage at TT from the libraries.
+
+The grade's table of the 40 worst paths at 1,052.6 ps came out empty, and its
+log stops after the memory outputs. The path figures below are those of the
+grade's 30 ps run at the same period (20 paths) and of ``vt_trial.tcl`` before
+any swap (40 paths), which agree to the tenth of a picosecond. Nothing was
+synthesized, placed or routed, and no sizing or buffering was tried in the
+timer. One endpoint is not a fault of the grade. The status flop
+``spare_registers_00_dff_0`` exists only in release 2.2's ECO, and its bound
+(row E1) is not in release 3.0's constraints, where the frame interrupt's
+flops are RTL registers. It is timed there as a synchronous ``clk_core`` to
+``clk_cfg`` path (-657.8 ps) and is left out of every figure below.
+
+Setup at SS by path class (memory outputs from their own table):
+
+============ ========= ======= ============ ============ ============
+class        endpoints failing worst at     TNS at       worst at
+                               1,052.6 (ps) 1,052.6 (ps) 1,176 (ps)
+============ ========= ======= ============ ============ ============
+in_region    34,023    88      -60.0        -2,209.8     +59.7
+port         434       0       +63.1        0            +121.1
+across       3,526     0       +112.4       0            +232.1
+memory_in    1,492     0       +140.2       0            +259.9
+gate_enable  20        0       +389.9       0            +509.6
+crossing     431       0       +552.5       0            +675.9
+memory_out   744       0       +618.4       0            \-
+============ ========= ======= ============ ============ ============
+
+Every failing endpoint is register to register inside one region, in three
+units: the scheduler (41 endpoints, -60.0 ps, TNS -1,158.5 ps), encoder 0
+(28, -57.7 ps, -637.7 ps) and encoder 1 (19, -43.4 ps, -413.6 ps). A
+``clk_core`` path loses 119.7 ps between the grades (123.4 ps of period less
+3.7 ps of uncertainty). Endpoints under 30 ps number 292, and under 100 ps
+889. The 20 worst paths have 17 to 38 levels and 900.9 to 979.7 ps of cell
+delay against 1.9 to 10.7 ps of wire, so placement has almost nothing to
+give. They fall into three kinds of logic:
+
+================= ===== ======= ====== ======= ============= ======================================
+family            paths failing worst  levels  RVT/LVT/SLVT  endpoints
+                  in 20         (ps)           on a path
+================= ===== ======= ====== ======= ============= ======================================
+list absorption   7     27      -60.0  27, 28  1/10-11/15-16 ``u_list.age``, ``r0``, ``c1``, ``dirty_1_valid``
+predictor stage 1 10    43      -57.7  17-26   1-12/5-22/0-7 ``u_predictor.stage_rounded``
+frame cost        3     6       -43.4  37, 38  0/2-3/34-36   ``u_select.frame_cost``
+================= ===== ======= ====== ======= ============= ======================================
+
+Outcome of the SLVT trial at SS (failing endpoints, worst slack):
+
+=================== ============== ================== ==================
+family              release 2.2    flops and logic    logic only
+                                   (1,003 cells)      (957 cells)
+=================== ============== ================== ==================
+list absorption     27, -60.0 ps   7, -10.4 ps        12, -17.0 ps
+predictor, enc. 0   24, -57.7 ps   0, +4.7 ps         0, +4.6 ps
+predictor, enc. 1   19, -43.4 ps   0, +0.3 ps         0, +0.2 ps
+frame cost          6, -43.4 ps    0, +12.0 ps        4, -31.9 ps
+the other families  12, -35.8 ps   0, +2.3 ps         1, -1.2 ps
+all                 88, -60.0 ps   7, -10.4 ps        17, -31.9 ps
+SLVT share          2.15%          3.12%              3.07%
+worst hold at FF    +11.8 ps       +0.1 ps            +11.8 ps
+=================== ============== ================== ==================
+
+The SLVT share here is of the 103,665 placed cells. The layout figures count
+2.0% of 110,122 cells. Round 4 of the first trial gained 1.6 ps, and rounds 2
+to 4 of the second gained 0.2 ps on the worst path, so both trials had run
+out of cells to move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The building list's absorption step fails at 1,052.6 ps on 27 endpoints, all launched by ``u_scheduler.u_list.r0[3][0]``: 21 ``age`` bits (-60.0 ps, TNS -763.3 ps) and six bits of ``r0``, ``c1`` and ``dirty_1_valid`` (worst -15.3 ps). The path reads the probed slot through ``dirty_0``, compares it with all eight slots, takes the first hit, orders the two candidate pairs (``take_1``), selects the hit entry, takes the larger age and decodes ``absorb_low`` into the slot write, in 27 levels, most of them AO and OA gates (944.6 ps of cells, 9.6 ps of wire, 15 of 27 cells already SLVT). The SLVT trial stalls at -10.4 ps (7 ``age`` endpoints) with flops moved and at -17.0 ps (12) with logic only, which is all the flow's repair may do because ``SDF*`` is on its don't-use list. No VT or placement closes this class, and no sizing was tried.
+     - RTL at the cause. Register the absorption pair (``absorb_low``, ``absorb_high``, ``take_1`` and the selected hit entry) and apply box, age and valid in the next cycle, so that an absorption takes two cycles. The end-of-frame work (at most 1,876 cycles in every case searched) then grows by one cycle for each absorption, against 9,500 cycles of the 10 us blanking at 950 MHz.
+     - bench runs ``many_regions`` (disjoint rectangles), ``workload``, ``late_abandon`` with the end-of-frame cycle count read against the specification's figure; sign-off timing of release 3.0 at both grades
+   * - G2
+     - high
+     - The predictor's first stage fails in both encoders: 43 ``stage_rounded`` endpoints, -57.7 ps (encoder 0, TNS -606.7 ps) and -43.4 ps (encoder 1, -413.6 ps). The paths run 8 to 12 full adders in series, the three-input sums of the rounded residual, after either the quantizer's decode (from ``l_item[38]``, the parity that selects ``quant_odd`` or ``quant_even``, then ``half`` and ``step_mask``) or the left neighbour. Most of their cells are RVT or LVT (10/7/5 on the worst). The left neighbour closes a two-cycle loop whose first stage has -55.3 ps and whose second (``stage_rounded`` to ``left_pixel``) has +4.6 ps, so moving the stage boundary cannot close it. The logic-only SLVT trial closes the class at +4.6 and +0.2 ps, with ``left_pixel`` at +4.5 ps and ``r_sizes`` at +2.5 ps.
+     - Layout: SLVT and sizing on the stage's adders (683 of the 957 cells of the logic trial lie in the encoders). RTL, to gain margin: register ``loop_quant`` with its ``half`` and ``step_mask`` one stage earlier, as ``plane_base`` is, which takes the parity multiplexer and the shifter off the paths from ``l_item``. The loop through ``left_pixel`` is left as it is.
+     - sign-off timing of release 3.0 at both grades; equivalence of the synthesis with the RTL; bench runs with the model's decoder checking every packet
+   * - G3
+     - high
+     - The frame cost fails on six ``frame_cost`` bits (-43.4 ps, TNS -193.5 ps) from ``lines_odd[0]``. The path is 37 to 38 levels with 34 to 36 cells already SLVT, three 33-bit carry chains in one cycle: ``mul_prod - frame_odd``, then the two shifted copies of ``lines_segments``. Its two flops are RVT scan flops (108.1 ps from clock to ``QN``, 30.8 ps of setup). The trial reaches +12.0 ps only by moving those flops to SLVT, and with logic only it stays at -31.9 ps (4 bits). The flow's repair may not swap a scan flop (``SDF*`` is on its don't-use list), so a flop keeps the threshold voltage that synthesis gave it.
+     - RTL at the cause. ``lines_segments`` does not change during the frame-rate loop, so its 1,152 multiple can be loaded into a register once after the last row's fit (state ``S_FRAME_A17``). Each rate step then takes one subtraction and one addition, with no extra cycle.
+     - bench runs ``narrow_grant``, ``unfit_list`` and ``grant_change`` (the fitted rate and the list's bit rate); sign-off timing of release 3.0 at both grades
+   * - G4
+     - medium
+     - Twelve other endpoints fail: the list's ``size_box`` (4, -35.8 ps), where the scan and apply steps share the read multiplexers behind a state decode, the selection's ``tk_tiles`` (2, -26.8 ps) and ``product`` (2, -22.1 ps, a 9 x 8 multiplication in one cycle), encoder 0's ``r_sizes`` (3, -10.3 ps) and ``credits`` (1, -9.5 ps). The trials close all of them, but thinly: ``product`` at +2.3 ps, ``tk_tiles`` at -1.2 ps with logic only, and ``mul_prod`` (never failing) at +0.6 ps before and after.
+     - Layout: SLVT and sizing in the repair. Sizing is still open on these paths, for example ``rebuffer8793`` (``BUFx2_ASAP7_75t_R``) on G1's path, which drives 11 loads with a 97.8 ps slew and takes 77.7 ps.
+     - sign-off timing of release 3.0 at both grades, with the flow's 10 ps setup margin held on these families
+   * - G5
+     - medium
+     - Hold after the swap. Hold does not depend on the period, so the grade keeps release 2.2's +11.8 ps at FF (``history_hash[0]/SI``), and nothing is under 20 ps at SS. With the trial's 1,003 cells (119 of them flops) the worst hold at FF falls to +0.1 ps (``u_encoder_0.m_pixels[71]/SI`` from the moved ``r_sizes[6]``), with 14 endpoints under 10 ps (none before) and 145 under the flow's 15 ps margin (94 before). The faster clock-to-``QN`` of a moved flop reaches the next scan input with no logic between. The logic-only swap (957 cells) leaves hold as it was: +11.8 ps, and 94 endpoints under 15 ps.
+     - Keep the flops at their threshold voltage, which G1 and G3 allow once they are fixed in the RTL, and swap logic only. Where a flop must move, the hold repair on the global routes pays for its scan input with delay cells, and the cells are counted against the goal of 110,000.
+     - sign-off timing of release 3.0 at FF for hold in both modes; the layout figures (cells other than spares)
+   * - G6
+     - low
+     - The trunk's skew at SS (54.5 ps) is 5.2% of the 1,052.6 ps period against 4.6% of 1,176 ps, and the 70 ps release target and 80 ps limit are 6.7% and 7.6% of it. On the worst paths the clock arrives 6.9 ps (frame cost), 15.3 ps (list) and 16.1 ps (predictor) later at the launching flop than at the capturing one after reconvergence, so a tighter trunk could give at most that much. Insertion (325.8 ps, target 340.5) enters only the gate enables, which keep +389.9 ps.
+     - None. The trunk and its limits stay as they are, and skew is not spent on these paths.
+     - trunk report at SS and FF on release 3.0's layout
+   * - G7
+     - low
+     - Every crossing bound is the faster clock's period. Those with ``clk_core`` on either side tighten from 1,176 to 1,052.6 ps (123.4 ps): the input FIFO pointers and words, the output FIFO pointers, far-seen and catcher levels and words, the core configuration and status handshakes, and the resets ``rst_core_n`` to all three of its capturing clocks, ``rst_pix_n`` and ``rst_tl_n`` to ``clk_core`` (+880.6 and +975.9 ps, both hidden in the grade's table behind ``rst_core_n``). ``clk_cfg`` with ``clk_pix`` stays at 2,105 ps, ``rst_pix_n`` and ``rst_tl_n`` in their own domains at 2,105 and 1,600 ps, and ``rst_cfg_n`` at 5,000 ps. The least slack is +552.5 ps (FIFO words into ``read_word``), and every synchronizer first stage has 827.9 ps or more. The reason of each bound still holds, because a FIFO word is read two core cycles after its pointer and handshake data is held while its request is high. The first stages on ``clk_core`` lose 123.4 ps of resolution time, which no library figure lets us turn into a failure rate. The constraints note (Crossing bounds) gives 1,176 ps as a fixed value.
+     - The constraints note states the bound as the faster clock's period of the grade, 1,052.6 ps at 950 MHz, without changing a constraint.
+     - sign-off timing of release 3.0 at both grades; the crossing check
+   * - G8
+     - low
+     - Ports keep their budgets except the ``clk_core`` scan ports, which get half the period in ``func``. ``scan_in[0]`` into ``u_encoder_1.d1_item[3]/SI`` drops from +121.1 to +63.1 ps (58.0 ps lost). The memory inputs (+140.2 ps), memory outputs (+618.4 ps), the paths across region gates (+112.4 ps) and the gate enables (+389.9 ps) all have margin.
+     - None. A new layout keeps the scan input buffering of release 2.2.
+     - sign-off timing of release 3.0 at 950 MHz
+   * - G9
+     - low
+     - Power at 950 MHz. Release 2.2's 59.31 mW at the workload splits into 33.97 mW of internal and switching power, 1.34 mW of leakage (1.29 mW of it in the memories) and 24.0 mW of stated memory power. Scaling the dynamic part by 950/850, keeping leakage and taking the stated power of the 950 MHz limits (26.87 mW) gives 66.18 mW against the 80.0 mW goal. IR drop scales with it to about 0.97% (limit 3%). The libraries give SLVT about 10 times the leakage of LVT and 97 times that of RVT at TT (median over 202 cells). The trial's swaps add 0.014 to 0.016 mW, and moving RVT cells up to the 25% budget would add about 0.29 mW. Idle-to-load goes from 4.60% to 4.59% by the same scaling, and to about 5.3% at the full budget (limit 15%). Scaling every dynamic term by the frequency is pessimistic, because the pixel rate sets the memories' enabled edges and the regions' busy cycles.
+     - None.
+     - power figure at 950 MHz on release 3.0's layout; IR drop; idle-to-load measurement
+   * - G10
+     - low
+     - Wording. The implementation plan begins with 850 MHz only, and its Clocking section derives the gate-enable budget at 1,176 ps (about 790 ps at a region gate and 670 ps at the root gate). At 1,052.6 ps these are about 670 and 550 ps.
+     - The plan states both grades, and the enable budget at the 950 MHz period that the layout is built against.
+     - none
