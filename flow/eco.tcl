@@ -26,7 +26,7 @@ set worst_hold [sta::worst_slack -min]
 set limits [limit_violations]
 puts $report [format "worst setup %.1f ps, worst hold %.1f ps, slew and capacitance violations %d" $worst_setup $worst_hold $limits]
 
-if {$worst_setup >= 0 && $worst_hold >= 0 && $limits == 0} {
+if {$worst_setup >= 0 && $worst_hold >= $eco_hold_floor_ps && $limits == 0} {
     puts $report "nothing to mend"
     close $report
     exit

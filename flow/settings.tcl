@@ -172,7 +172,10 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set root_gate_master ICGx8DC_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_pad_buffer BUFx4f_ASAP7_75t_L
-set trunk_spacing 90.0             ;# um of wire a trunk buffer drives at most
+# A chain of n stretches drives at most this much wire a stretch. At 90 um a
+# region gate 175 um away got one buffer, its gate arrived 40 ps late and the
+# other four were padded to it (run r18, trial a)
+set trunk_spacing 75.0             ;# um of wire a trunk buffer drives at most
 set trunk_layers M6-M7
 set trunk_spread_ps 12             ;# gate arrivals are padded to within this
 set leaf_pad_buffer BUFx6f_ASAP7_75t_L
@@ -226,6 +229,10 @@ set limit_buffer BUFx6f_ASAP7_75t_R
 set limit_drive_steps {BUF {4 4f 6f 8 12f 16f 24} INV {4 6 8 11 13}}
 set eco_rounds 3
 set eco_setup_margin_ps 5
+# Input hold on pix_data read 5.1 ps at FF in sign-off after the global-route
+# repair had held it to 15 ps (run r18, trial a), so the routed layout is
+# mended up to the hold margin whenever its worst hold is under this floor
+set eco_hold_floor_ps 10
 set eco_time_limit_s 1200
 
 # GDS
