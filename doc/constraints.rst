@@ -1,8 +1,14 @@
 Timing constraints
 ==================
 
-The block is timed from one SDC, ``constraints/replay_compressor.sdc``, in two
-modes. ``func`` runs the four clocks at their functional periods and ``shift``
+The block is timed from one SDC, ``constraints/replay_compressor.sdc``, at two
+speed grades and in two modes. The grade sets ``clk_core``'s period and
+nothing else: 1,176 ps at 850 MHz (the default) and 1,052.6 ps at 950 MHz,
+given as ``CLK_CORE_PERIOD_PS`` by each grade's sign-off configuration
+(``replay_compressor`` and ``replay_compressor_950``) and, for the layout,
+by make. Release 3.0's one layout is built against the 950 MHz constraints and
+signed off at both. Any other value stops the SDC with an error. In both
+grades the two modes are as follows. ``func`` runs the four clocks at their functional periods and ``shift``
 runs the tester's 10 ns clock into all four clock ports, each port keeping its
 own clock name. The mode comes from ``SIGNOFF_MODE`` (``func`` when it is not
 set). Times are in ps and loads in fF, the units of the ASAP7 libraries.
@@ -20,6 +26,7 @@ Clocks
 clock      func period  func setup margin shift period shift setup margin
 ========== ============ ================= ============ =================
 clk_core   1176         35.3              10000        300
+(950 MHz)  1052.6       31.6              10000        300
 clk_pix    2105         63.2              10000        300
 clk_tl     1600         48.0              10000        300
 clk_cfg    5000         150.0             10000        300
@@ -43,16 +50,16 @@ A register-to-register path in one core region at the slow corner (SS,
 0.63 V, 100 C), with scan flops (``SDFHx1``) and the leaf trees below a region
 gate not shared by launch and capture (about 170 ps each):
 
-=============================================== ==========
-item                                            ps
-=============================================== ==========
-period                                          1,176
-setup uncertainty                               -35
-clock to output and setup of the scan flops     about -90
-skew between launch and capture leaves          about -30
-5% derate on the path and the unshared tree     about -60
-left for logic and wire                         about 960
-=============================================== ==========
+=============================================== ========== ==========
+item                                            850 MHz    950 MHz
+=============================================== ========== ==========
+period                                          1,176      1,052.6
+setup uncertainty                               -35        -32
+clock to output and setup of the scan flops     about -90  about -90
+skew between launch and capture leaves          about -30  about -30
+5% derate on the path and the unshared tree     about -60  about -55
+left for logic and wire                         about 960  about 845
+=============================================== ========== ==========
 
 The macros take about 240 ps from clock to output with their 10% derate, so
 their read data is registered beside them and their inputs leave a register
@@ -83,8 +90,12 @@ Crossing bounds
 
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
 the period of the faster clock of the two, with ``set_false_path -hold`` on
-the same paths: 1,176 ps between ``clk_core`` and each of the other clocks,
-and 2,105 ps between ``clk_cfg`` and ``clk_pix``. The bound keeps a Gray
+the same paths: ``clk_core``'s period between it and each of the other clocks
+(1,176 ps at 850 MHz, 1,052.6 ps at 950 MHz, written T below), and 2,105 ps
+between ``clk_cfg`` and ``clk_pix`` at both grades. The 950 MHz grade
+tightens every bound with ``clk_core`` on one side by 123.4 ps, and the least
+slack on them in release 2.2's layout was then still 552.5 ps (design review,
+row G7). The bound keeps a Gray
 pointer's bits within one period of each other at the synchronizer, and keeps
 the data of a handshake or a FIFO word settled before the synchronized
 request or pointer that qualifies it.
@@ -109,24 +120,24 @@ configuration name the same registers, one entry for each handshake or FIFO.
        ``u_input.u_fifo_read.read_pointer`` (core)
      - ``stage_1`` of ``u_input.u_fifo_read.u_write_pointer_sync`` (core)
        and ``u_input.u_fifo_write.u_read_pointer_sync`` (pix)
-     - 1,176
+     - T
    * - output FIFO pointers
      - ``u_rate.u_output_fifo.write_gray`` (core), ``read_gray`` (tl)
      - ``stage_1`` of ``u_rate.u_output_fifo.u_write_pointer_sync`` (tl)
        and ``u_read_pointer_sync`` (core)
-     - 1,176
+     - T
    * - output FIFO reset handshake
      - ``u_rate.u_output_fifo.far_seen`` (core),
        ``u_rate.u_output_fifo.u_tl_catcher.u_sync.stage_2`` (tl)
      - ``stage_1`` of ``u_rate.u_output_fifo.u_far_seen_sync`` (tl) and
        ``u_far_caught_sync`` (core)
-     - 1,176
+     - T
    * - core configuration handshake
      - ``u_registers.u_core_link.request`` (cfg),
        ``u_scheduler.u_config.config_ack`` and ``needs_config`` (core)
      - ``u_clocking.u_request_sync.stage_1`` (core),
        ``u_registers.u_core_link.u_sync.stage_1`` (cfg)
-     - 1,176
+     - T
    * - pixel configuration handshake
      - ``u_registers.u_pix_link.request`` (cfg),
        ``u_input.u_config.ack`` and ``needs_config`` (pix)
@@ -138,21 +149,21 @@ configuration name the same registers, one entry for each handshake or FIFO.
        ``u_registers.u_status_link.ack`` (cfg)
      - ``u_registers.u_status_link.u_sync.stage_1`` (cfg),
        ``u_scheduler.u_status.u_ack_sync.stage_1`` (core)
-     - 1,176
+     - T
    * - input FIFO words
      - ``u_input.u_fifo_write.entry`` (pix)
      - ``u_input.u_fifo_read.read_word`` and ``frame_start_read`` (core)
-     - 1,176
+     - T
    * - output FIFO words
      - ``u_rate.u_output_fifo.storage`` (core)
      - ``u_rate.u_tl_port.tl_data``, ``tl_start``, ``tl_end``,
        ``packet_open`` and ``words_owed`` (tl)
-     - 1,176
+     - T
    * - core configuration word
      - ``u_registers.u_core_link.data`` (cfg)
      - ``u_scheduler.u_config.shadow_width``, ``shadow_height``,
        ``shadow_grant`` and ``shadow_full`` (core)
-     - 1,176
+     - T
    * - pixel configuration word
      - ``u_registers.u_pix_link.data`` (cfg)
      - ``u_input.u_config.shadow_*`` (pix)
@@ -160,18 +171,14 @@ configuration name the same registers, one entry for each handshake or FIFO.
    * - status snapshot
      - ``u_scheduler.u_status.status_data`` (core)
      - the ten snapshot copies in ``u_registers`` (``list_pending`` to
-       ``frame_count``), ``irq_status``, ``cfg_irq`` and, in release 2.2, the
-       frame cause's flop ``spare_registers_00_dff_0`` (cfg)
-     - 1,176
+       ``frame_count``), ``irq_status`` and ``cfg_irq`` (cfg)
+     - T
 
-Release 2.2 takes the frame cause from the snapshot's bit 0 into a spare
-flop, ``spare_registers_00_dff_0``, whose name does not match the snapshot
-copies' patterns. Outside the bound, its path was timed as a synchronous
-``clk_core`` to ``clk_cfg`` path and missed setup by 646.2 ps at SS (design
-review, row E1). The flop's clock pin is tied in release 2.1, where the
-pattern matches no clocked register, so release 2.1's layout and its timing
-are unchanged. In release 2.2 the path keeps 823.4 ps of setup at SS (run
-r16).
+From release 3.0 the frame interrupt's two flops are RTL registers
+(``irq_status[2]``, ``irq_enable[2]``), so the status snapshot's bound covers
+the frame cause by the ``irq_status`` pattern. Release 2.2 took the cause into
+the spare flop ``spare_registers_00_dff_0`` and named it in the bound (design
+review, row E1).
 
 Each reset input is bounded in ``func`` from its port to the set pins of its
 own reset synchronizer and of the FIFO reset catchers that it sets, at the
@@ -180,14 +187,14 @@ faster of its own clock and the catcher's:
 ============== ================================================ ==========
 reset          set pins of                                      bound (ps)
 ============== ================================================ ==========
-``rst_core_n`` ``u_clocking.u_core_reset_sync``, the catchers   1,176
+``rst_core_n`` ``u_clocking.u_core_reset_sync``, the catchers   T
                of both FIFOs
 ``rst_pix_n``  ``u_input.u_pix_reset``,                         2,105
                ``u_input.u_fifo_write.u_catcher``
-``rst_pix_n``  ``u_input.u_fifo_read.u_catcher``                1,176
+``rst_pix_n``  ``u_input.u_fifo_read.u_catcher``                T
 ``rst_tl_n``   ``u_rate.u_tl_reset_sync``,                      1,600
                ``u_rate.u_output_fifo.u_tl_catcher``
-``rst_tl_n``   ``u_rate.u_output_fifo.u_core_catcher``          1,176
+``rst_tl_n``   ``u_rate.u_output_fifo.u_core_catcher``          T
 ``rst_cfg_n``  ``u_registers.u_reset_sync``                     5,000
 ============== ================================================ ==========
 
@@ -208,17 +215,18 @@ Gate enables
 Every gate enable is a register on the always-on branch, whose flops reach
 about 325 ps on the routed tree. The root gate's clock pin is reached at
 8 ps and the region gates' at 123 to 139 ps. An enable therefore has
-1,176 + 8 - 325 ps at the root gate and 1,176 + 123 - 325 ps at the earliest
-region gate, less the flop's clock to output, the gate's setup of about
-68 ps, the uncertainty and the derate: about 670 ps and 790 ps. The enables
+T + 8 - 325 ps at the root gate and T + 123 - 325 ps at the earliest region
+gate, less the flop's clock to output, the gate's setup of about 68 ps, the
+uncertainty and the derate: about 670 ps and 790 ps at 850 MHz, and about
+550 ps and 670 ps at 950 MHz. The enables
 are shallow OR terms of registered busy levels and need far less.
 
 The memories' clock gates take their enables straight from registers of
 their own region, launched at up to about 340 ps. Each gate stands on its
 region's memory branch, whose gate clock pins are reached about 50 ps ahead
 of the leaves less the gate's own delay, at about 230 to 270 ps at SS. An
-enable therefore has 1,176 + 230 - 340 ps less the same terms, about 950
-ps, and one register's clock to output needs far less. Before the tree the
+enable therefore has T + 230 - 340 ps less the same terms, about 950 ps at
+850 MHz and 830 ps at 950 MHz, and one register's clock to output needs far less. Before the tree the
 SDC gives those pins 260 ps and the memory clock pins 300 ps, so that
 synthesis and placement see these paths and the paths into the memories no
 easier than after the tree.
@@ -262,13 +270,16 @@ check then reports.
 Stand-alone SDCs
 ----------------
 
-Chip integration takes one SDC for each mode that stands alone,
-``replay_compressor_func.sdc`` and ``replay_compressor_shift.sdc``. Each is
-written from the sign-off SDC by::
+Chip integration takes one SDC for each mode and grade that stands alone,
+``replay_compressor_func.sdc`` and ``replay_compressor_shift.sdc`` in the
+hand-off folder of each grade. Each is written from the sign-off SDC by::
 
-    tclsh scripts/standalone_sdc.tcl MODE OUTPUT
+    CLK_CORE_PERIOD_PS=1052.6 tclsh scripts/standalone_sdc.tcl MODE OUTPUT ARRIVALS
 
-with MODE ``func`` or ``shift``. The generator takes no other input. It reads
+with MODE ``func`` or ``shift`` and the grade's period (``1176`` for
+850 MHz). ARRIVALS holds the clock arrivals of the layout handed off, which
+the hand-off measures. The period is written into the copy's first line. The
+generator reads
 the sign-off SDC in a Tcl interpreter of its own, with the mode fixed and the
 tree taken as built, and writes each constraint as one plain SDC command under
 the heading and reason comment of the sign-off SDC. The copy sources nothing
