@@ -242,9 +242,35 @@ clean-flow:
 
 # MODEL
 # The cases are committed; this regenerates them from the reference model.
-.PHONY: model
+.PHONY: model test-model-period
 model:
 	python3 model/generate_cases.py --out tests/cases
+
+# The model at 1176 ps must give the committed 850 MHz cases byte for byte:
+# every file of every case folder, and no case or file more. It must fail with
+# MODEL_PERIOD_PS=1052.6, and against a copy of the cases (MODEL_CASES) with
+# one line changed.
+MODEL_PERIOD_PS ?= 1176
+MODEL_CASES ?= tests/cases
+MODEL_PERIOD_OUT := build/model_period
+test-model-period:
+	@rm -rf $(MODEL_PERIOD_OUT); mkdir -p $(MODEL_PERIOD_OUT)
+	python3 model/generate_cases.py --core-period-ps $(MODEL_PERIOD_PS) --out $(MODEL_PERIOD_OUT)/cases \
+	    > $(MODEL_PERIOD_OUT)/generate.log
+	@cases=0; files=0; bad=0; \
+	names=$$( (for folder in $(MODEL_CASES)/*/; do [ -f $$folder/params.mem ] && basename $$folder; done; \
+	           ls $(MODEL_PERIOD_OUT)/cases) | sort -u); \
+	for name in $$names; do \
+	    cases=$$((cases + 1)); \
+	    for file in $$( (ls $(MODEL_CASES)/$$name; ls $(MODEL_PERIOD_OUT)/cases/$$name) 2>/dev/null | sort -u); do \
+	        files=$$((files + 1)); \
+	        if ! cmp -s $(MODEL_CASES)/$$name/$$file $(MODEL_PERIOD_OUT)/cases/$$name/$$file; then \
+	            bad=$$((bad + 1)); echo "differs: $$name/$$file"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "model at $(MODEL_PERIOD_PS) ps: $$cases cases, $$files files, $$bad differ"; \
+	[ $$cases -gt 0 ] && [ $$bad -eq 0 ]
 
 # SIGNOFF
 # The whole sign-off from a clean build: the layout, the sign-off command on

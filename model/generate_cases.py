@@ -3,6 +3,7 @@ import os
 import random
 import sys
 import time
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -43,6 +44,14 @@ ROW_REPORT_PS = 20_000
 REDO_FIRST_CYCLES = 70
 RESET_SEEN_PS = 3_000
 PIECE_MARGIN_CYCLES = 8
+
+
+# SPEED GRADE
+# A case's grants are written for 850 MHz and scaled to the core period of the run, so that
+# the case keeps its bandwidth in bit/s. The scaled grant is rounded down, to avoid pacing a
+# case faster than at 850 MHz.
+def scaled_grant(grant, period):
+    return int(grant * Fraction(period) / CORE_PERIOD_PS)
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
@@ -127,15 +136,15 @@ def make_case(name, settings, frames, versions, grant, writes=None, events=None,
 
 
 # RUNS
-def workload():
+def workload(period):
     settings = dict(width=1920, height=64, window_x=0, window_y=0, valid_cycles=960, blank_cycles=0,
                     lines=64, frame_blank=FRAME_BLANK)
     versions = base_versions(3)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 10)]
-    return make_case("workload", settings, 2, [versions, versions], 2048, events=events)
+    return make_case("workload", settings, 2, [versions, versions], scaled_grant(2048, period), events=events)
 
 
-def basic():
+def basic(period):
     # Eight columns a half, the last one 104 pixels wide, and a partial second row.
     # Column 5 stays unchanged through frame 1, so its stored signature must hold.
     settings = stream(1000, 72, 4, window_x=32, window_y=2, right=2, lines_after=1, line_gaps=2)
@@ -153,7 +162,7 @@ def basic():
         (3, IN_BLANK, REG_WINDOW_X, 34),
         (3, IN_BLANK, REG_WINDOW_Y, 3),
     ]
-    return make_case("basic", settings, 4, versions, 1800, writes=writes)
+    return make_case("basic", settings, 4, versions, scaled_grant(1800, period), writes=writes)
 
 
 def many_regions_pattern(columns, low_rows, high_rows):
@@ -194,7 +203,7 @@ def many_regions_pattern(columns, low_rows, high_rows):
     return best[1]
 
 
-def many_regions():
+def many_regions(period):
     # Two columns a half, the second only 2 pixels wide, and 19 tile rows, the last one line
     # high. The rows stay short so that the tall frame costs little.
     settings = stream(130, 1153, 2)
@@ -206,17 +215,17 @@ def many_regions():
             if mask >> g & 1:
                 tiles.append((g // columns, row, g % columns))
     versions = sequence(3, base_versions(2), {1: tiles})
-    return make_case("many_regions", settings, 3, versions, 6000)
+    return make_case("many_regions", settings, 3, versions, scaled_grant(6000, period))
 
 
-def narrow_grant():
+def narrow_grant(period):
     settings = stream(256, 128, 4)
     changes = {1: [(1, 1, 0)], 2: [(0, 0, 0), (0, 0, 1)]}
     versions = sequence(4, base_versions(4), changes)
-    return make_case("narrow_grant", settings, 4, versions, 1000)
+    return make_case("narrow_grant", settings, 4, versions, scaled_grant(1000, period))
 
 
-def backpressure():
+def backpressure(period):
     settings = narrow()
     changes = {
         1: [(0, 0, 0), (1, 1, 0)],
@@ -226,18 +235,18 @@ def backpressure():
     # tl_ready is low through frame 2, which codes the two rectangles of frame 1's changes, so
     # the redo must rebuild each one from its own columns.
     events = [(2, 0, EVENT_TL_LOW, 0), (2, IN_BLANK, EVENT_TL_HIGH, 0)]
-    return make_case("backpressure", settings, 4, versions, 3000, events=events)
+    return make_case("backpressure", settings, 4, versions, scaled_grant(3000, period), events=events)
 
 
-def pending_idle():
+def pending_idle(period):
     settings = narrow()
     changes = {1: [(0, 1, 0), (1, 0, 0)]}
     versions = sequence(3, base_versions(6), changes)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 30), (2, IN_BLANK, EVENT_PIX_STOP, 20)]
-    return make_case("pending_idle", settings, 3, versions, 3000, events=events)
+    return make_case("pending_idle", settings, 3, versions, scaled_grant(3000, period), events=events)
 
 
-def grant_change():
+def grant_change(period):
     # Frame 4 is followed by a blanking far shorter than its selection. Frame 5 must then code
     # nothing, and the list selected after frame 4 is coded in frame 6. Frames 5 and 6 change
     # no tile, so their own selections find an empty building list.
@@ -248,12 +257,12 @@ def grant_change():
         4: global_tiles(1, 0, 0, 1) + global_tiles(1, 1, 0, 0),
     }
     versions = sequence(7, base_versions(7), changes)
-    writes = [(1, 64, REG_GRANT, 2400)]
+    writes = [(1, 64, REG_GRANT, scaled_grant(2400, period))]
     events = [(4, IN_BLANK, EVENT_SHORT_BLANK, OVERRUN_BLANK)]
-    return make_case("grant_change", settings, 7, versions, 3000, writes=writes, events=events)
+    return make_case("grant_change", settings, 7, versions, scaled_grant(3000, period), writes=writes, events=events)
 
 
-def late_abandon():
+def late_abandon(period):
     # Frame 2 codes the changes of frame 1 with tl_ready low throughout, so both its rows are
     # abandoned, and frame 3 starts before the redo has read them. Frame 3 must code nothing,
     # and frame 4 the list selected after frame 2, with the abandoned tiles beside frame 2's
@@ -269,10 +278,10 @@ def late_abandon():
         (2, IN_BLANK, EVENT_TL_HIGH, 0),
         (2, IN_BLANK, EVENT_SHORT_BLANK, LATE_BLANK),
     ]
-    return make_case("late_abandon", settings, 6, versions, 3000, events=events, status_checks=True)
+    return make_case("late_abandon", settings, 6, versions, scaled_grant(3000, period), events=events, status_checks=True)
 
 
-def late_row_redo():
+def late_row_redo(period):
     # One tile column a half, 64 pixels wide, and one tile row of two lines with no blank, so
     # that a row is reported 63 clk_pix cycles after its first word. Frame 3 starts 24 cycles
     # after the last kept word of frame 2, so its row comes 87 cycles (183 ns) after that word,
@@ -283,14 +292,15 @@ def late_row_redo():
     # GRANT 8970 gives B_line = 4,485 bits, which fits two tiles and two segments at 128 and
     # not at 129, so the bit rate stays the same if the budgets take the late frame's start.
     settings = stream(64, 2, 0, lines_after=4)
+    grant = scaled_grant(8970, period)
     changes = {1: [(0, 0, 0)], 2: [(0, 0, 0)], 3: [(1, 0, 0)]}
     versions = sequence(6, base_versions(15), changes)
     events = [(2, IN_BLANK, EVENT_SHORT_BLANK, LATE_ROW_BLANK)]
-    return make_case("late_row_redo", settings, 6, versions, 8970, events=events, status_checks=True,
+    return make_case("late_row_redo", settings, 6, versions, grant, events=events, status_checks=True,
                      early_rows={3: 1})
 
 
-def reset_redo():
+def reset_redo(period):
     # Frames 2 and 4 code with tl_ready low throughout, so every row of their lists is
     # abandoned. A pixel reset in frame 2 and a transport reset in frame 4 strike at line 129,
     # 85 clk_pix cycles (179 ns) after the last kept word, while the redo runs. Neither frame
@@ -307,10 +317,10 @@ def reset_redo():
         (4, REDO_LINE, EVENT_TL_RESET, 0),
         (4, REDO_LINE + 1, EVENT_TL_HIGH, 0),
     ]
-    return make_case("reset_redo", settings, 7, versions, 3000, events=events)
+    return make_case("reset_redo", settings, 7, versions, scaled_grant(3000, period), events=events)
 
 
-def reset_between_pieces():
+def reset_between_pieces(period):
     # One 48-pixel tile column a half and 16 tile rows of 26-cycle lines. Frames 2 and 5 code
     # tiles (h0,r0,c0) and (h1,r15,c0) with tl_ready low throughout, so both rows are abandoned
     # and the redo takes its pieces at slots 0 and 31, 31 core cycles apart. A pixel reset in
@@ -333,20 +343,20 @@ def reset_between_pieces():
         (5, line, EVENT_TL_RESET, 0),
         (5, line + 1, EVENT_TL_HIGH, 0),
     ]
-    return make_case("reset_between_pieces", settings, 8, versions, 12000, events=events)
+    return make_case("reset_between_pieces", settings, 8, versions, scaled_grant(12000, period), events=events)
 
 
-def unfit_list():
+def unfit_list(period):
     # GRANT 1000 gives B_line = 2,000 bits, below one tile column and one segment, so frames 0
     # to 2 admit nothing and the full update waits, one frame older each time. GRANT 3000,
     # taken at the start of frame 3, fits it whole, and a change in frame 4 gives list 2.
     settings = narrow()
     versions = sequence(6, base_versions(14), {4: [(1, 1, 0)]})
-    writes = [(3, IN_BLANK, REG_GRANT, 3000)]
-    return make_case("unfit_list", settings, 6, versions, 1000, writes=writes, status_checks=True)
+    writes = [(3, IN_BLANK, REG_GRANT, scaled_grant(3000, period))]
+    return make_case("unfit_list", settings, 6, versions, scaled_grant(1000, period), writes=writes, status_checks=True)
 
 
-def reset_core():
+def reset_core(period):
     settings = narrow(frame_blank=RESET_BLANK)
     versions = sequence(6, base_versions(8), {4: [(1, 0, 0)]})
     # tl_ready falls on a word after which one more word completes its packet, so the core
@@ -357,10 +367,10 @@ def reset_core():
         (1, 64, EVENT_TL_HIGH, 0),
         (3, IN_BLANK, EVENT_CORE_RESET, 0),
     ]
-    return make_case("reset_core", settings, 6, versions, 3000, events=events)
+    return make_case("reset_core", settings, 6, versions, scaled_grant(3000, period), events=events)
 
 
-def reset_pix():
+def reset_pix(period):
     settings = narrow()
     changes = {2: [(0, 0, 0)], 3: [(1, 1, 0)]}
     versions = sequence(6, base_versions(9), changes)
@@ -369,10 +379,10 @@ def reset_pix():
         (3, 50, EVENT_PIX_STOP, 25),
         (3, 50, EVENT_PIX_RESET, 0),
     ]
-    return make_case("reset_pix", settings, 6, versions, 3000, events=events)
+    return make_case("reset_pix", settings, 6, versions, scaled_grant(3000, period), events=events)
 
 
-def reset_tl():
+def reset_tl(period):
     settings = narrow()
     versions = sequence(4, base_versions(10), {2: [(0, 1, 0)]})
     # The queues fill well before the reset, which must hand the encoders back all their credits.
@@ -381,26 +391,26 @@ def reset_tl():
         (1, 61, EVENT_TL_RESET, 0),
         (1, 62, EVENT_TL_HIGH, 0),
     ]
-    return make_case("reset_tl", settings, 4, versions, 3000, events=events)
+    return make_case("reset_tl", settings, 4, versions, scaled_grant(3000, period), events=events)
 
 
-def reset_cfg():
+def reset_cfg(period):
     # The second register reset comes in the last blanking, after a frame that leaves no list,
     # when no status field changes, so the status registers must read their reset values
     # until the snapshot that follows the configuration transfer.
     settings = narrow()
     versions = sequence(4, base_versions(11), {1: [(0, 0, 0), (1, 1, 0)]})
     events = [(1, 40, EVENT_CFG_RESET, 0), (3, IN_BLANK, EVENT_QUIET_CFG_RESET, 0)]
-    writes = rewrite(settings, 3000, 1, 42)
-    return make_case("reset_cfg", settings, 4, versions, 3000, writes=writes, events=events)
+    writes = rewrite(settings, scaled_grant(3000, period), 1, 42)
+    return make_case("reset_cfg", settings, 4, versions, scaled_grant(3000, period), writes=writes, events=events)
 
 
-def reset_random():
+def reset_random(period):
     # Resets strike in frames 1, 4 and 7, so the frames between them code whole lists.
     settings = narrow()
     generator = random.Random(20250)
     frames = 9
-    grant = 3000
+    grant = scaled_grant(3000, period)
     events = []
     writes = []
     changes = {}
@@ -427,7 +437,7 @@ def reset_random():
     return make_case("reset_random", settings, frames, versions, grant, writes=writes, events=events)
 
 
-def irq_frame():
+def irq_frame(period):
     # One tile a half, 64 lines high, so that the frames come close to the 10 us blanking and a
     # row still overflows the queues. Each frame has one step of the frame interrupt checks at
     # line 0, which acts after the frame's last kept word: clears of IRQ_STATUS.frame and writes
@@ -443,7 +453,7 @@ def irq_frame():
     # window, so that a pixel side left at the reset values keeps other pixels and every bit of
     # the two offsets that a case writes is seen.
     settings = stream(64, 64, 0, window_x=2, window_y=4, right=1, lines_after=4)
-    grant = 8970
+    grant = scaled_grant(8970, period)
     enable = 1 << 15
     steps = (
         [(EVENT_FRAME_CLEAR, 40), (EVENT_FRAME_ENABLE, 3)]
@@ -634,9 +644,9 @@ def reset_between_pieces_shown(run):
             return False
         earlier = sum(1 for e in case.events[:position] if e[0] == frame and e[1] == line)
         report = last_word_ps(run, frame) + ROW_REPORT_PS
-        pieces = [report + (REDO_FIRST_CYCLES + s) * CORE_PERIOD_PS for s in slots[:2]]
+        pieces = [report + (REDO_FIRST_CYCLES + s) * run.core_period_ps for s in slots[:2]]
         seen = run.event_ps(frame, line, earlier) + RESET_SEEN_PS
-        margin = PIECE_MARGIN_CYCLES * CORE_PERIOD_PS
+        margin = PIECE_MARGIN_CYCLES * run.core_period_ps
         if not pieces[0] + margin <= seen <= pieces[1] - margin:
             return False
     return True
@@ -660,7 +670,7 @@ PURPOSE = {
     "basic": lambda run: len(run.lists) >= 3 and any(s["full_update"] for s in run.selections[1:]),
     "many_regions": lambda run: not run.selections[0]["remainder"] and selections_where(
         run, lambda s: s["runs"] >= 9 and s["stats"]["merge_overlaps"] and s["stats"]["absorbed"]),
-    "narrow_grant": lambda run: run.selections[0]["grant"] * 850 // 64 < 15000
+    "narrow_grant": lambda run: run.selections[0]["grant"] * 1000 < 15 * 64 * run.core_period_ps
     and run.selections[0]["remainder"]
     and run.selections[0]["line_budget"] < line_cost(2 * run.geometry.columns, 2, RATE_MIN),
     "backpressure": lambda run: any(r["abandoned"] for r in run.lists) and len(run.lists) >= 3,
@@ -782,6 +792,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="names of the runs to generate")
     parser.add_argument("--verbose", action="store_true", help="print every selection")
+    parser.add_argument("--core-period-ps", type=Fraction, default=Fraction(CORE_PERIOD_PS),
+                        help=f"clk_core period in ps (default {CORE_PERIOD_PS}, 850 MHz)")
     options = parser.parse_args()
     self_test_crc()
     for build in RUNS:
@@ -789,8 +801,8 @@ def main():
             continue
         began = time.time()
         try:
-            case = build()
-            run = Run(case).run()
+            case = build(options.core_period_ps)
+            run = Run(case, options.core_period_ps).run()
             check_lists(run)
             if not PURPOSE[case.name](run):
                 raise ModelError("the case no longer shows what its run is for")

@@ -619,12 +619,17 @@ def encode_frame(coding, geometry, source, versions):
 
 
 # TIMING
-def round_measured(period, step, guard, what):
-    low = int((period - guard) // step)
-    high = int((period + guard) // step)
+def round_measured(periods, step, guard, what):
+    low = int((min(periods) - guard) // step)
+    high = int((max(periods) + guard) // step)
     if low != high:
-        raise ModelError(f"{what} of {float(period):.2f} core cycles lies within {guard} cycles of a multiple of {step}")
+        raise ModelError(f"{what} of {float(periods[0]):.2f} core cycles lies within {guard} cycles of a multiple of {step}")
     return low * step
+
+
+def bench_period_ps(core_period_ps):
+    # The testbench drives clk_core in whole picoseconds, rounding +period_ns to the nearest.
+    return int(Fraction(core_period_ps) + Fraction(1, 2))
 
 
 # CASE RUN
@@ -667,8 +672,10 @@ ABORTS = (EVENT_CORE_RESET, EVENT_PIX_RESET, EVENT_TL_RESET, EVENT_ALL_RESETS, E
 
 
 class Run:
-    def __init__(self, case):
+    def __init__(self, case, core_period_ps=CORE_PERIOD_PS):
         self.case = case
+        self.core_period_ps = Fraction(core_period_ps)
+        self.core_periods = (self.core_period_ps, Fraction(bench_period_ps(core_period_ps)))
         self.geometry = Geometry(case.width, case.height)
         self.source = Source(self.geometry, case.seed)
         self.line_pix = case.valid_cycles + case.blank_cycles
@@ -780,13 +787,18 @@ class Run:
             offset = line * self.line_pix * PIX_PERIOD_PS + self.stops(frame, line)
         return start + offset
 
+    # A period is counted at the nominal clk_core and at the testbench's, and must round the
+    # same at both.
+    def core_cycles(self, picoseconds):
+        return [Fraction(picoseconds) / period for period in self.core_periods]
+
     def line_period(self):
-        period = Fraction(self.line_pix * PIX_PERIOD_PS, CORE_PERIOD_PS)
-        return round_measured(period, 32, LINE_GUARD_CYCLES, "line period")
+        cycles = self.core_cycles(self.line_pix * PIX_PERIOD_PS)
+        return round_measured(cycles, 32, LINE_GUARD_CYCLES, "line period")
 
     def frame_period(self, first, second):
-        period = Fraction(self.frame_start_ps(second) - self.frame_start_ps(first), CORE_PERIOD_PS)
-        return round_measured(period, 1024, FRAME_GUARD_CYCLES, f"frame period before frame {second}")
+        cycles = self.core_cycles(self.frame_start_ps(second) - self.frame_start_ps(first))
+        return round_measured(cycles, 1024, FRAME_GUARD_CYCLES, f"frame period before frame {second}")
 
     def cut_line(self, line):
         # Lines a few periods before an event may still sit in the queues when it strikes.
@@ -1079,7 +1091,7 @@ class Run:
     def check_queues(self, coding, coded):
         # Fluid estimate: each line's words arrive with its pixels and leave at the list's
         # grant. A case that comes near the queue size could abandon rows that the model keeps.
-        drain_per_ps = Fraction(coding.grant, 64 * 128 * CORE_PERIOD_PS)
+        drain_per_ps = Fraction(coding.grant, 64 * 128) / self.core_period_ps
         line_ps = self.line_pix * PIX_PERIOD_PS
         active_ps = (self.case.width // 2) * PIX_PERIOD_PS
         backlog = Fraction(0)
