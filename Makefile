@@ -241,10 +241,14 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # MODEL
-# The cases are committed; this regenerates them from the reference model.
-.PHONY: model test-model-period
+# The cases are committed; this regenerates them from the reference model,
+# for clk_core at 850 MHz (1176 ps) and at 950 MHz (1052.6 ps).
+.PHONY: model model-950 test-model-period
 model:
 	python3 model/generate_cases.py --out tests/cases
+
+model-950:
+	python3 model/generate_cases.py --core-period-ps 1052.6 --out tests/cases_950
 
 # The model at 1176 ps must give the committed 850 MHz cases byte for byte:
 # every file of every case folder, and no case or file more. It must fail with

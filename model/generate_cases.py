@@ -37,10 +37,11 @@ REDO_LINE = 129
 # REDO TIMING
 # The redo visits one (row, half) slot a core cycle, slot 2 row + half, so a reset can be placed
 # between two of its pieces. These figures were measured in the RTL: the last row's runs go in
-# 20 ns after the last kept word, the piece of slot s is taken 70 + s core cycles after them, and
-# a pixel or transport reset is seen 3 ns after it is asserted. A reset must fall 8 cycles clear
-# of either piece, because clock phases move each figure by a cycle or two.
-ROW_REPORT_PS = 20_000
+# 20 ns after the last kept word (18 ns at 950 MHz), the piece of slot s is taken 70 + s core
+# cycles after them, and a pixel or transport reset is seen 3 ns after it is asserted. A reset
+# must fall 8 cycles clear of either piece, because clock phases move each figure by a cycle or
+# two. The row report was measured at the two grades only.
+ROW_REPORT_PS = {Fraction(1176): 20_000, Fraction("1052.6"): 18_000}
 REDO_FIRST_CYCLES = 70
 RESET_SEEN_PS = 3_000
 PIECE_MARGIN_CYCLES = 8
@@ -52,6 +53,10 @@ PIECE_MARGIN_CYCLES = 8
 # case faster than at 850 MHz.
 def scaled_grant(grant, period):
     return int(grant * Fraction(period) / CORE_PERIOD_PS)
+
+
+def at_850(period):
+    return Fraction(period) == CORE_PERIOD_PS
 
 
 def stream(width, height, line_blank, window_x=0, window_y=0, right=0, lines_after=0,
@@ -137,7 +142,11 @@ def make_case(name, settings, frames, versions, grant, writes=None, events=None,
 
 # RUNS
 def workload(period):
-    settings = dict(width=1920, height=64, window_x=0, window_y=0, valid_cycles=960, blank_cycles=0,
+    # At 950 MHz a line of 960 clk_pix cycles is 1,919.8 core cycles, within the guard of
+    # P_line 1,920, so the line takes two more valid cycles past the window. pix_valid stays
+    # high in every cycle, and the line is 1,923.8 core cycles.
+    valid_cycles = 960 if at_850(period) else 962
+    settings = dict(width=1920, height=64, window_x=0, window_y=0, valid_cycles=valid_cycles, blank_cycles=0,
                     lines=64, frame_blank=FRAME_BLANK)
     versions = base_versions(3)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 10)]
@@ -257,7 +266,12 @@ def grant_change(period):
         4: global_tiles(1, 0, 0, 1) + global_tiles(1, 1, 0, 0),
     }
     versions = sequence(7, base_versions(7), changes)
-    writes = [(1, 64, REG_GRANT, scaled_grant(2400, period))]
+    # The lowered grant keeps 2400 at 950 MHz instead of its scaled 2148. A line of 148 core
+    # cycles still gives P_line 128, and 2148 leaves B_line at 4,296 bits, below the 4,480 that
+    # the two-tile row of frame 2 needs at 128, so the bit rate would rise. With 2400 it falls
+    # from 180 to 146.
+    lowered = scaled_grant(2400, period) if at_850(period) else 2400
+    writes = [(1, 64, REG_GRANT, lowered)]
     events = [(4, IN_BLANK, EVENT_SHORT_BLANK, OVERRUN_BLANK)]
     return make_case("grant_change", settings, 7, versions, scaled_grant(3000, period), writes=writes, events=events)
 
@@ -291,8 +305,17 @@ def late_row_redo(period):
     # 2, and frame 4 codes both tiles as list 3.
     # GRANT 8970 gives B_line = 4,485 bits, which fits two tiles and two segments at 128 and
     # not at 129, so the bit rate stays the same if the budgets take the late frame's start.
-    settings = stream(64, 2, 0, lines_after=4)
-    grant = scaled_grant(8970, period)
+    # At 950 MHz a line of 32 clk_pix cycles is 63.99 core cycles, within the guard of 64, so
+    # each line has 2 blank cycles: P_line is 64, the row is reported 65 cycles after its first
+    # word and 89 cycles (187 ns) after the last kept word. P_line doubles, so GRANT 4485 keeps
+    # B_line at 4,485 bits, where the scaled 8028 would give rate 192 and let the late
+    # frame's start decide it.
+    if at_850(period):
+        settings = stream(64, 2, 0, lines_after=4)
+        grant = scaled_grant(8970, period)
+    else:
+        settings = stream(64, 2, 2, lines_after=4)
+        grant = 4485
     changes = {1: [(0, 0, 0)], 2: [(0, 0, 0)], 3: [(1, 0, 0)]}
     versions = sequence(6, base_versions(15), changes)
     events = [(2, IN_BLANK, EVENT_SHORT_BLANK, LATE_ROW_BLANK)]
@@ -330,7 +353,11 @@ def reset_between_pieces(period):
     # updates, which frames 4 and 7 code.
     # Twelve lines below the window outlast the end-of-frame work (about 440 ns), so a reset
     # can be placed at any step of it by its line.
-    settings = stream(48, 1024, 2, lines_after=12, frame_blank=RESET_BLANK)
+    # At 950 MHz the pieces come 92 and 124 ns after the last kept word, so a reset seen at 119 ns
+    # lies within 8 cycles of the second. Lines of 25 cycles there put the reset 52 cycles
+    # (109 ns) after the word, seen 20 cycles after the first piece and 11 before the second.
+    line_blank = 2 if at_850(period) else 1
+    settings = stream(48, 1024, line_blank, lines_after=12, frame_blank=RESET_BLANK)
     ends = [(0, 0, 0), (1, 15, 0)]
     changes = {1: ends, 2: [(0, 1, 0)], 4: ends, 5: [(1, 1, 0)]}
     versions = sequence(8, base_versions(17), changes)
@@ -643,7 +670,9 @@ def reset_between_pieces_shown(run):
         if len(slots) < 2:
             return False
         earlier = sum(1 for e in case.events[:position] if e[0] == frame and e[1] == line)
-        report = last_word_ps(run, frame) + ROW_REPORT_PS
+        if run.core_period_ps not in ROW_REPORT_PS:
+            raise ModelError(f"no row report time measured at a core period of {float(run.core_period_ps)} ps")
+        report = last_word_ps(run, frame) + ROW_REPORT_PS[run.core_period_ps]
         pieces = [report + (REDO_FIRST_CYCLES + s) * run.core_period_ps for s in slots[:2]]
         seen = run.event_ps(frame, line, earlier) + RESET_SEEN_PS
         margin = PIECE_MARGIN_CYCLES * run.core_period_ps
