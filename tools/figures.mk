@@ -57,6 +57,28 @@ test-figure-wake-root-enable:
 	@grep -m 1 -i 'still open' $(FIGURES)/wake/root_enable.log
 	@echo "wake check: the root enable held at 1 fails"
 
+# REDO TIMING
+# The model places a reset between two of the redo's pieces from the times
+# that a probe bound into the testbench prints, at each grade on its own
+# cases and from three clock phases. Only figures are printed; the model's
+# constants are compared with them by hand.
+REDO_SIM = $(SIM) sim --threads $(FIGURE_THREADS) -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
+           tb/replay_compressor_tb.sv scripts/redo_probe.sv --top replay_compressor_tb
+REDO_RUN := +test=backpressure+reset_redo+reset_between_pieces
+
+.PHONY: figure-redo-timing
+figure-redo-timing:
+	@mkdir -p $(FIGURES)/redo
+	@for grade in 1.176:tests/cases 1.0526:tests/cases_950; do \
+	    period=$${grade%%:*}; cases=$${grade#*:}; \
+	    for seed in 1 2 3; do \
+	        log=$(FIGURES)/redo/$$period-$$seed.log; \
+	        $(REDO_SIM) --seed $$seed -D 'CASES_DIR="'$$cases'"' $(FIGURE_RTL) $(REDO_RUN) +period_ns=$$period > $$log 2>&1; \
+	        if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "redo run failed: $$log"; exit 1; fi; \
+	    done; \
+	done
+	python3 scripts/redo_timing.py $(FIGURES)/redo/*.log
+
 # IDLE-TO-LOAD POWER
 # The workload runs on the netlist three times: once to find the windows,
 # then once for each window with activity written from its start, ending the
