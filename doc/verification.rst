@@ -7,9 +7,9 @@ packets that the reference model (``model/``) computes from the
 specification. The model writes one folder for each case into
 ``tests/cases/``; ``make model`` regenerates them.
 
-Clocks in the testbench: ``clk_core`` 1.176 ns, ``clk_pix`` 2.105 ns,
-``clk_tl`` 1.600 ns and ``clk_cfg`` 5.000 ns, all started with unrelated
-phases. The run named ``workload`` is the sustained workload that gives the
+Clocks in the testbench: ``clk_core`` 1.176 ns (1.053 ns at the 950 MHz
+grade, with its own cases), ``clk_pix`` 2.105 ns, ``clk_tl`` 1.600 ns and
+``clk_cfg`` 5.000 ns, all started with unrelated phases. The run named ``workload`` is the sustained workload that gives the
 activity for power.
 
 Runs
@@ -428,6 +428,169 @@ Pixels outside the window use pattern ``t = 2`` with ``v = 255`` at their
 raw position. The testbench takes the window from its own register writes at
 each frame start, so a window that moves but keeps its size carries the same
 active pixels.
+
+Cases at 950 MHz
+----------------
+
+Release 3.0 also runs ``clk_core`` at 950 MHz (1,052.6 ps) with the same RTL
+and testbench. The sign-off configuration of that grade builds the testbench
+with its cases read from ``tests/cases_950`` and runs it at
+``+period_ns=1.0526``. The testbench drives its clocks in whole picoseconds,
+so ``clk_core`` runs at 1,053 ps there. ``make model-950`` writes the 18
+cases from the same case definitions as ``make model``, with the model at
+1,052.6 ps (``generate_cases.py --core-period-ps``).
+
+The model counts the line and frame periods, the drain of the queues and the
+redo's timing in core cycles. Because the RTL counts the testbench's clock, a
+line or frame period must round to the same multiple of 32 or 1,024, within
+its guard, at 1,052.6 ps and at 1,053 ps. At 1,176 ps both are the same, and
+the model's output is unchanged.
+
+Grants
+~~~~~~
+
+A case's grants are written for 850 MHz and scaled so that the case keeps its
+bandwidth in bit/s::
+
+    GRANT_950 = floor(GRANT_850 * 1052.6 / 1176)
+
+We round down so that no case paces faster than at 850 MHz. The loss is less
+than one step of 1/64 bit a core cycle, 14.8 Mbit/s.
+
+============ ============ ================================================================
+850 MHz      950 MHz      cases
+============ ============ ================================================================
+1000         895          ``narrow_grant``, ``unfit_list`` (frames 0 to 2)
+1800         1611         ``basic``
+2048         1833         ``workload``
+2400         2148         not used: ``grant_change`` keeps 2400 (below)
+3000         2685         ``backpressure``, ``pending_idle``, ``grant_change``,
+                          ``late_abandon``, ``unfit_list`` (from frame 3), ``reset_core``,
+                          ``reset_pix``, ``reset_tl``, ``reset_cfg``, ``reset_random``,
+                          ``reset_redo``
+6000         5370         ``many_regions``
+8970         8028         ``irq_frame``; ``late_row_redo`` takes 4485 (below)
+12000        10740        ``reset_between_pieces``
+============ ============ ================================================================
+
+``P_line`` is rounded down to a multiple of 32 core cycles, so ``B_line``
+does not follow the grant's bandwidth exactly. Most cases have lines of 74
+``clk_pix`` cycles, 132.5 core cycles at 850 MHz and 148.0 at 950 MHz, and
+both give ``P_line`` 128. ``B_line`` then falls with the grant from 6,000 to
+5,370 bits, and a list with two tiles in a row is coded at bit rate 180
+instead of 192. Where the line rounds up instead, ``B_line`` rises:
+``irq_frame`` has ``P_line`` 64 against 32 and is coded at 192 instead of 128.
+
+Changed cases
+~~~~~~~~~~~~~
+
+Four cases fall outside what the model accepts at 950 MHz, or no longer show
+what they are for. Each change is made in the generator beside the case,
+for periods other than 1,176 ps. No case is left out.
+
+======================== ============================== ==================================================
+case                     change at 950 MHz              reason
+======================== ============================== ==================================================
+``workload``             962 valid cycles a line, the   960 cycles are 1,919.8 core cycles, within the
+                         last two past the window       2-cycle guard of 1,920, so ``LINE_PERIOD`` could
+                                                        read 1,888 or 1,920. The line is now 1,923.8 core
+                                                        cycles and ``pix_valid`` stays high in every cycle
+``late_row_redo``        2 blank cycles a line and      32 cycles are 63.99 core cycles, within the guard
+                         ``GRANT`` 4485                 of 64. With 34 cycles ``P_line`` is 64, twice the
+                                                        850 MHz value, so 4485 keeps ``B_line`` at 4,485
+                                                        bits, which fits the two tiles at 128 and not at
+                                                        129. The scaled 8028 would code at 192, and the
+                                                        model refuses the case because the bit rate then
+                                                        depends on the late frame's start
+``grant_change``         the lowered grant stays 2400   scaled to 2148 it leaves ``B_line`` at 4,296
+                                                        bits, below the 4,480 that the two-tile row of
+                                                        frame 2 needs at 128, and the bit rate would rise.
+                                                        With 2400 it falls from 180 to 146
+``reset_between_pieces`` lines of 25 ``clk_pix``        the pieces come at 92 and 124 ns after the last
+                         cycles instead of 26           kept word, so a reset at the third line below the
+                                                        window, seen at 119 ns, lies within 8 cycles of
+                                                        the second. With 25-cycle lines it is seen at
+                                                        112 ns, 20 cycles after the first piece and 11
+                                                        before the second
+======================== ============================== ==================================================
+
+In ``late_row_redo`` the late frame's row is now reported 180 core cycles
+after the last row of frame 2, at about slot 110 of the redo's 128 (slot 88
+at 850 MHz), as the probe below showed in one run of the case at each grade. The other cases keep their streams. ``unfit_list`` starts at
+``B_line`` 1,790 bits instead of 2,000, still below one tile column.
+
+Redo timing
+~~~~~~~~~~~
+
+``reset_between_pieces`` places each reset between two of the redo's pieces
+from three figures measured in the RTL. We measured them at both grades with
+``make -f tools/scan.mk figure-redo-timing``. A probe bound into the
+testbench prints the scheduler's row reports, redo pieces and the resets
+that it sees, and the run ``backpressure+reset_redo+reset_between_pieces``
+is simulated at each grade on its own cases with seeds 1 to 3, 15 redos, 30
+pieces and 12 resets each:
+
+======================================== =================== =================== ==============
+figure                                   850 MHz             950 MHz             model
+======================================== =================== =================== ==============
+last row reported after the last kept    19.8 to 20.6 ns     18.2 to 18.8 ns     20 ns, 18 ns
+word
+piece of slot ``s`` inserted after the   69 to 70 + ``s``    69 to 70 + ``s``    70 + ``s``
+report                                   cycles              cycles
+reset seen after it is asserted          2.4 to 3.5 ns       2.1 to 3.0 ns       3 ns
+======================================== =================== =================== ==============
+
+The row report takes both ``clk_pix`` and core cycles, and it is the only
+figure that moves. The model keeps 20 ns at 850 MHz, takes 18 ns at 950 MHz
+and refuses other periods. The probe's script refuses a log without a redo,
+as it did on the sign-off's own log of the same run.
+
+The 850 MHz cases
+~~~~~~~~~~~~~~~~~
+
+``make test-model-period`` holds the committed cases to the model. It
+generates the cases at 1,176 ps into ``build/`` and compares every file of
+every case folder of ``tests/cases`` and of the generated set: 18 cases and
+126 files, none different (26 s). It was seen to fail at
+``MODEL_PERIOD_PS=1052.6`` (81 of the 126 files differ) and against a copy
+of the cases with one word of ``basic/params.mem`` changed (1 file differs).
+
+Results
+~~~~~~~
+
+Both grades were run with ``--only lock,design,bench,coverage,mutants`` on
+this release's RTL and testbench, each grade on its own cases:
+
+========= ======== ========= ==================== ================== ========== ==========
+grade     runs     run time  lines                branches           mutants    control
+========= ======== ========= ==================== ================== ========== ==========
+850 MHz   12 of 12 37.8 s    98.3% (2,063 of      97.2% (939 of 966) 27 of 30   18 of 20
+                             2,099)
+950 MHz   12 of 12 43.0 s    98.3% (2,063 of      97.0% (937 of 966) 27 of 30   18 of 20
+                             2,099)
+========= ======== ========= ==================== ================== ========== ==========
+
+Every run ends ``BENCH PASS``. The survivors are the five of the Mutants
+section at both grades, and one more mutant of the control draw was proved
+equivalent at each. The workload prints ``pixel_rate_mpps`` 1,900.2 at
+850 MHz and 1,896.3 at 950 MHz, where its lines are two cycles longer, and
+``max_wake_cycles`` 4 at both.
+
+The 950 MHz runs took 43.0 s together while the coverage and mutant runs of
+the same sign-off and other jobs loaded the machine, and the sign-off command
+noted that this is above its 40 s. A second run of the bench alone took 37.2 s.
+The 950 MHz runs simulate the same stream with 12% more core cycles.
+
+Two branches that the 850 MHz runs reach are not reached at 950 MHz:
+
+* ``encoder_rate_control.v`` line 71, the quantizer held at its limit of 11,
+  which only ``irq_frame`` reached at 850 MHz (87 times). At 950 MHz its
+  lists are coded at 192 instead of 128 (``P_line`` 64, above), and no run
+  reaches the limit. Keeping its ``B_line`` with ``GRANT`` 4485, as in
+  ``late_row_redo``, would give up its bandwidth, and it was not done.
+* ``rate_queues.v`` line 283, the length of a cut line taken from the scan,
+  which only ``reset_core+reset_pix`` reached at 850 MHz (3 times). We did
+  not find which of its resets reached it.
 
 Checks of our own
 -----------------
