@@ -718,7 +718,7 @@ CI_FIGURE_THREADS := 2
 # (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
-CI_BENCH_LANE := bench bench-950
+CI_BENCH_LANE := bench bench-950 test-model-period
 CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 figure-wake test-figure-wake test-figure-wake-root-enable test-figure-trunk \
