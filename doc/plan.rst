@@ -1,8 +1,9 @@
 Implementation plan
 ===================
 
-We harden ``replay_compressor`` as one flat level in ASAP7 at 850 MHz. This
-note fixes the units, the signals between them, the memories, the clocks and
+We harden ``replay_compressor`` as one flat level in ASAP7. Release 3.0 has
+one layout for two speed grades of ``clk_core``, 850 MHz and 950 MHz, built
+against the faster (section Speed grade 950 MHz). This note fixes the units, the signals between them, the memories, the clocks and
 the floorplan. The behaviour is in the specification and the ports in the
 interface specification.
 
@@ -588,6 +589,11 @@ Counts
 ECO 2 (release 2.2)
 -------------------
 
+From release 3.0 the change is part of ``rtl/`` and the testbench, and the
+frame interrupt's two flops are RTL registers on the scan chains. The ECO
+stage and its files described here stand at release 2.2's commit, 4f015f8,
+from which the README rebuilds it.
+
 Release 2.2 adds the frame interrupt and the new ``ID`` value (specification,
 Configuration and status transfers) to release 2.1's routed layout, in metal
 only and from its spare cells. ``rtl/``, the flow's stage scripts and the
@@ -641,6 +647,62 @@ database and netlist and checks routing, connectivity and timing.
 * The two flops stay off the scan chains, which are release 2.1's. The
   specification says what scan can and cannot test through them (review row
   E7).
+
+
+Speed grade 950 MHz (release 3.0)
+---------------------------------
+
+The router's next part runs ``clk_core`` at 950 MHz (1,052.6 ps) from the same
+clock generator, with every other clock, port and pin unchanged. Release 3.0
+builds one layout against the 950 MHz constraints and signs it off at both
+grades. The constraints take the grade's period as their only input (the
+constraints note), and each grade has its own sign-off configuration,
+``replay_compressor_950`` and ``replay_compressor``. The 950 MHz bench runs its
+own case set at its period (verification plan, Cases at 950 MHz).
+
+Release 2.2's routed layout timed at 1,052.6 ps failed on 88 endpoints, all
+inside one region, in the scheduler's list absorption and frame cost and in
+the encoders' predictors (design review, Speed grade review). The levers were
+taken in this order:
+
+* Synthesis at the 950 MHz period. Its paths are deep logic with almost no
+  wire (cell delay 900 to 980 ps against 2 to 11 ps of wire on the 20 worst),
+  so the mapping decides them. Synthesized against 1,052.6 ps, the layout met
+  the grade with no change of the RTL (run r18).
+* Threshold voltage and sizing in the repair, before buffering. The SLVT
+  share stays far under its 25% budget, and flops keep their threshold
+  voltage, because an SLVT flop costs its successors' hold at FF (review row
+  G5).
+* The trunk as planned. Its skew is 5% of the shorter period and the worst
+  paths gain at most 16 ps from a tighter one (row G6), so no trunk change
+  was made for timing. Its stretch length was changed for insertion (below).
+* Placement and floorplan stay as they are, since wire delay is a few
+  picoseconds on every failing path.
+
+The review's RTL fixes for the list absorption and the frame cost (rows G1
+and G3) were not needed: synthesis at the target met both in the first
+layout (run r18, trial a).
+
+Two flow settings changed, each from a trial:
+
+* The trunk's buffers drive at most 75 um of wire (90 um before). At 90 um
+  the input region's gate, 175 um from the root gate, got a single buffer, its
+  gate arrived 40 ps after the others, those were padded to it and the leaves
+  reached 346 ps at SS, over the release target of 340.5 ps.
+* The routed layout is mended up to the hold margin when its worst hold is
+  under 10 ps. The first trial's input hold on ``pix_data`` read 5.1 ps at FF
+  in sign-off after the global-route repair had held it to 15 ps.
+
+The ceilings hold for both grades' configurations:
+
+* Placed cells, spares included, at most 110,000. Release 2.1's 104,035 was an
+  area-recovery goal (103,000 logic cells and 1,035 spares). The faster grade
+  needs more sizing and hold repair, and the spares take 90 more tie cells
+  (section Spare cells), so the ceiling leaves about 5% over release 2.1.
+* Power at the workload at most 72.0 mW at 850 MHz, release 2.1's ceiling, and
+  80.0 mW at 950 MHz. The second is the first with its dynamic part scaled by
+  950/850 and the leakage (1.3 mW in release 2.2) kept, 80.3 mW, rounded
+  down.
 
 Floorplan
 ---------
@@ -800,5 +862,6 @@ Budget at the slow corner: region gates at 150 ps (limit 180), leaf trees at
 190 ps, so that every leaf is reached by 350 ps. An enable launched at a leaf
 at up to 350 ps and captured at a region gate clocked at 150 ps has
 1,176 - 350 + 150 ps less the gate's setup, uncertainty and derate, about
-790 ps; at the root gate clocked at 10 ps, about 670 ps. Both are derived in
-the constraints note.
+790 ps; at the root gate clocked at 10 ps, about 670 ps. At 950 MHz, which
+the layout is built against, they are about 670 ps and 550 ps. Both are
+derived in the constraints note.

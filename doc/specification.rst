@@ -59,8 +59,8 @@ Timing rules for the pixel stream (the testbench keeps to them):
   line and the first of the next there is no minimum gap.
 * Between the last kept word of a frame and the first of the next frame there
   are at least 10 us, in which the scheduler fits the next list. The
-  end-of-frame work took at most 1,876 core cycles (2.2 us) in every case
-  searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
+  end-of-frame work took at most 1,876 core cycles (2.2 us at 850 MHz,
+  2.0 us at 950 MHz) in every case searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
   full list with every row of both halves abandoned. Where the work is
   longer than the blanking, the next frame is late (scheduler section): it
   codes nothing, and the next list is coded one frame later. That rule
@@ -569,7 +569,8 @@ two snapshots:
   cycles (each level through a two-flop synchronizer, plus the edge that
   samples it), and a capture comes at most 3 ``clk_cfg`` cycles and one
   ``clk_core`` cycle after the snapshot is sent: 10 ``clk_cfg`` and 9
-  ``clk_core`` cycles, 60.6 ns at the specified clocks, and 6 more core cycles
+  ``clk_core`` cycles, 60.6 ns at the specified clocks (59.5 ns with
+  ``clk_core`` at 950 MHz), and 6 more core cycles
   where the status logic's clock gate must first open.
 * 10 us against 68 ns: the count cannot advance twice between two snapshots
   by a factor of more than 140. The release 2.2 testbench asserts the premise
@@ -613,7 +614,9 @@ Throughput
 
 The FIFO carries two pixels of each half a core cycle. Each encoder codes a
 group of three every two core cycles, 1.5 pixels a cycle, or 1.275 Gpixel/s
-at 850 MHz. At 475 MHz with ``pix_valid`` high in every cycle a half
-delivers 950 Mpixel/s, 1.12 pixels a core cycle, so the two encoders absorb
+at 850 MHz and 1.425 Gpixel/s at 950 MHz, the two speed grades of
+``clk_core``. At 475 MHz with ``pix_valid`` high in every cycle a half
+delivers 950 Mpixel/s, 1.12 pixels a core cycle at 850 MHz and 1.0 at
+950 MHz, so the two encoders absorb
 the full 1.9 Gpixel/s. Each encoder's input buffer holds 16 pairs, enough for
 the burst that collects during a wake.

@@ -23,9 +23,10 @@ sdc = ["constraints/replay_compressor.sdc"]
 vars = { CLK_CORE_PERIOD_PS = "1052.6" }
 
 # RELEASE 3.0
-# Power at 950 MHz: the 850 MHz ceiling scaled by the frequency and rounded
-# up to 80.0 mW (implementation plan, Speed grade 950 MHz). Placed cells,
-# spares included, as at 850 MHz.
+# Power at 950 MHz: the 850 MHz ceiling with its dynamic part scaled by the
+# frequency and its leakage kept, 80.3 mW, rounded down to 80.0 mW
+# (implementation plan, Speed grade 950 MHz). Placed cells, spares included,
+# as at 850 MHz.
 [[goal]]
 figure = "power_mw"
 max = 80.0
