@@ -230,9 +230,11 @@ set limit_drive_steps {BUF {4 4f 6f 8 12f 16f 24} INV {4 6 8 11 13}}
 set eco_rounds 3
 set eco_setup_margin_ps 5
 # Input hold on pix_data read 5.1 ps at FF in sign-off after the global-route
-# repair had held it to 15 ps (run r18, trial a), so the routed layout is
-# mended up to the hold margin whenever its worst hold is under this floor
-set eco_hold_floor_ps 10
+# repair had held it to 15 ps (run r18, trial a), and sign-off reads those
+# paths 2 ps under the flow's extraction (trial b: 8.6 against 10.6 ps). The
+# routed layout is mended up to the hold margin whenever its worst hold is
+# under this floor.
+set eco_hold_floor_ps 15
 set eco_time_limit_s 1200
 
 # GDS
