@@ -82,6 +82,45 @@ clk_cfg's arrivals rose by 0.12 ps late and 0.05 ps early with the two new
 sinks on one leaf. clk_core's cells and wires are release 2.1's, and its
 early arrival moved by 0.05 ps from the coupling of the new wires nearby.
 
+Speed grades
+------------
+
+From release 3.0 one layout serves two speed grades of ``clk_core``,
+850 MHz (1,176 ps) and 950 MHz (1,052.6 ps), with every other clock, port and
+pin as before. The chip uses the views of its grade, in its own hand-off
+folder (``950`` or ``850``): the Liberty views and the stand-alone SDCs
+differ by grade, while the GDS, netlist, LEF and SPEF are the same files.
+The block does not report its grade. ``ID`` reads ``0x5052_0002`` at both,
+because the register map is release 2.2's, so software takes ``f_core`` from
+the router's clock configuration.
+
+The grade shows at the register port through the registers counted in core
+cycles:
+
+=================== ============================================ ===================
+register            value                                        workload, 850 to
+                                                                 950 MHz
+=================== ============================================ ===================
+``GRANT``           rate x 64 / f_core (rate in bit/s), rounded   2048 to 1833
+                    down, so that no grade paces faster than      (27.21 Gbit/s)
+                    the rate
+``LINE_PERIOD``     32 x floor(t_line x f_core / 32), t_line the  scales with f_core
+                    shortest interval between active line starts
+``FRAME_PERIOD``    1024 x floor(t_frame x f_core / 1024), 0      scales with f_core
+                    until two frame starts are seen
+``WAKE_CYCLES``     the wake latency in core cycles               4 at both
+                                                                  (4.7 to 4.2 ns)
+=================== ============================================ ===================
+
+``LIST_INFO``'s bit rate follows from ``B_line = floor(GRANT x P_line / 64)``,
+so a grant scaled by the clock can still code at another bit rate where
+``P_line`` rounds differently at the two grades. For example, lines of 74
+pixel cycles give ``P_line`` 128 at both grades, and a grant of 3000 at
+850 MHz (2685 at 950 MHz) codes two-tile rows at 180 in place of 192.
+Software that moves a block between grades must rescale ``GRANT`` and
+read ``LINE_PERIOD``, ``FRAME_PERIOD`` and ``WAKE_CYCLES`` in that grade's
+core cycles.
+
 Outline and placement
 ---------------------
 
