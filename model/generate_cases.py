@@ -398,7 +398,10 @@ def reset_core(period):
 
 
 def reset_pix(period):
-    settings = narrow()
+    # A pixel reset must leave a line open in the queues, for the scanner to close at the next
+    # descriptor. At 950 MHz the encoders finish a line's last words before the reset at the
+    # next line's start is seen, so the lines there have 6 blank cycles instead of 10.
+    settings = narrow() if at_850(period) else stream(128, 128, 6, lines_after=4)
     changes = {2: [(0, 0, 0)], 3: [(1, 1, 0)]}
     versions = sequence(6, base_versions(9), changes)
     events = [
@@ -479,8 +482,11 @@ def irq_frame(period):
     # the next frame codes a list. WINDOW_X is 2, WINDOW_Y 4 and every line has a pair beyond the
     # window, so that a pixel side left at the reset values keeps other pixels and every bit of
     # the two offsets that a case writes is seen.
+    # At 950 MHz a line of 34 clk_pix cycles is 68.0 core cycles, so P_line is 64 instead of 32
+    # and the scaled 8028 would code at 192. GRANT 4485 keeps B_line at 4,485 bits and the lists
+    # at 128, as in late_row_redo, because this case drives the quantizer to its limit of 11.
     settings = stream(64, 64, 0, window_x=2, window_y=4, right=1, lines_after=4)
-    grant = scaled_grant(8970, period)
+    grant = scaled_grant(8970, period) if at_850(period) else 4485
     enable = 1 << 15
     steps = (
         [(EVENT_FRAME_CLEAR, 40), (EVENT_FRAME_ENABLE, 3)]
