@@ -319,8 +319,10 @@ POWER_MAKE = CLK_CORE_PERIOD_PS=$(PERIOD_PS_$(1)) $(OWN_MAKE) FIGURES=build/figu
 
 .PHONY: signoff signoff-run own-checks $(addprefix figure-power-,$(GRADES))
 signoff: layout
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory signoff-run GRADE=$(grade) &&) true
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade || status=1; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG_$(GRADE)) -j $(THREADS) --record
