@@ -269,11 +269,12 @@ case of the plan covers a blanking that short.
 Release 2.2 testbench
 ---------------------
 
-Release 2.2's frame interrupt is checked by a patched copy of the
-testbench, the model and the cases (``eco/eco2_bench.patch``), which the
-ECO's design file runs on the patched RTL. The locked testbench stays as it
-is and still passes on release 2.1. The patched copy follows release 2.2 in
-four checks of the locked one, line numbers as locked:
+From release 3.0 this testbench, model and case set are the committed and
+locked ones, with ``irq_frame`` among the cases. In release 2.2 they were a
+patch (``eco/eco2_bench.patch`` at commit 4f015f8) that the ECO's design file
+ran on the patched RTL, while the locked testbench of release 2.1 stayed as
+it was. The release 2.2 testbench follows release 2.2 in four checks of
+release 2.1's, line numbers as in release 2.1:
 
 ===== ========================================================= =====================================
 line  check in release 2.1                                      in release 2.2
