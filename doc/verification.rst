@@ -469,7 +469,7 @@ than one step of 1/64 bit a core cycle, 14.8 Mbit/s.
                           ``reset_pix``, ``reset_tl``, ``reset_cfg``, ``reset_random``,
                           ``reset_redo``
 6000         5370         ``many_regions``
-8970         8028         ``irq_frame``; ``late_row_redo`` takes 4485 (below)
+8970         8028         not used: ``irq_frame`` and ``late_row_redo`` take 4485 (below)
 12000        10740        ``reset_between_pieces``
 ============ ============ ================================================================
 
@@ -479,14 +479,16 @@ does not follow the grant's bandwidth exactly. Most cases have lines of 74
 both give ``P_line`` 128. ``B_line`` then falls with the grant from 6,000 to
 5,370 bits, and a list with two tiles in a row is coded at bit rate 180
 instead of 192. Where the line rounds up instead, ``B_line`` rises:
-``irq_frame`` has ``P_line`` 64 against 32 and is coded at 192 instead of 128.
+``irq_frame`` has ``P_line`` 64 against 32 and would be coded at 192 instead
+of 128 with the scaled grant.
 
 Changed cases
 ~~~~~~~~~~~~~
 
-Four cases fall outside what the model accepts at 950 MHz, or no longer show
-what they are for. Each change is made in the generator beside the case,
-for periods other than 1,176 ps. No case is left out.
+Six cases are changed at 950 MHz. Four fall outside what the model accepts
+there, or no longer show what they are for, and two no longer reached a
+branch that they reach at 850 MHz. Each change is made in the generator
+beside the case, for periods other than 1,176 ps. No case is left out.
 
 ======================== ============================== ==================================================
 case                     change at 950 MHz              reason
@@ -512,6 +514,16 @@ case                     change at 950 MHz              reason
                                                         the second. With 25-cycle lines it is seen at
                                                         112 ns, 20 cycles after the first piece and 11
                                                         before the second
+``irq_frame``            ``GRANT`` 4485                 the case drives the quantizer to its limit of 11.
+                                                        Its 34-cycle lines are 68.0 core cycles and give
+                                                        ``P_line`` 64, so the scaled 8028 would code at
+                                                        192. 4485 keeps ``B_line`` at 4,485 bits and the
+                                                        lists at 128, as at 850 MHz
+``reset_pix``            6 blank cycles a line instead  with 10 the encoders have written the line's last
+                         of 10                          words before the pixel reset at the next line's
+                                                        start is seen, so no line is left open in the
+                                                        queues for the scanner to cut at the next
+                                                        descriptor
 ======================== ============================== ==================================================
 
 In ``late_row_redo`` the late frame's row is now reported 180 core cycles
@@ -566,7 +578,7 @@ grade     runs     run time  lines                branches           mutants    
 ========= ======== ========= ==================== ================== ========== ==========
 850 MHz   12 of 12 37.8 s    98.3% (2,063 of      97.2% (939 of 966) 27 of 30   18 of 20
                              2,099)
-950 MHz   12 of 12 43.0 s    98.3% (2,063 of      97.0% (937 of 966) 27 of 30   18 of 20
+950 MHz   12 of 12 43.8 s    98.3% (2,063 of      97.2% (939 of 966) 27 of 30   18 of 20
                              2,099)
 ========= ======== ========= ==================== ================== ========== ==========
 
@@ -576,21 +588,32 @@ equivalent at each. The workload prints ``pixel_rate_mpps`` 1,900.2 at
 850 MHz and 1,896.3 at 950 MHz, where its lines are two cycles longer, and
 ``max_wake_cycles`` 4 at both.
 
-The 950 MHz runs took 43.0 s together while the coverage and mutant runs of
-the same sign-off and other jobs loaded the machine, and the sign-off command
-noted that this is above its 40 s. A second run of the bench alone took 37.2 s.
-The 950 MHz runs simulate the same stream with 12% more core cycles.
+The 950 MHz runs took 43.8 s together in the run with mutants and 47.5 s in
+a run without them, and the sign-off command noted both as above its 40 s.
+An earlier run of the bench alone took 37.2 s. The 950 MHz runs simulate the
+same stream with 12% more core cycles.
 
-Two branches that the 850 MHz runs reach are not reached at 950 MHz:
+The 950 MHz runs leave the same 27 branches unreached as the 850 MHz runs,
+and both grades list the same lines in ``coverage/uncovered.txt``. The two
+branches that 950 MHz missed before are reached again by the ``irq_frame``
+and ``reset_pix`` changes above:
 
-* ``encoder_rate_control.v`` line 71, the quantizer held at its limit of 11,
-  which only ``irq_frame`` reached at 850 MHz (87 times). At 950 MHz its
-  lists are coded at 192 instead of 128 (``P_line`` 64, above), and no run
-  reaches the limit. Keeping its ``B_line`` with ``GRANT`` 4485, as in
-  ``late_row_redo``, would give up its bandwidth, and it was not done.
-* ``rate_queues.v`` line 283, the length of a cut line taken from the scan,
-  which only ``reset_core+reset_pix`` reached at 850 MHz (3 times). We did
-  not find which of its resets reached it.
+=========================== ======= ======= ==========================================
+run                         850 MHz 950 MHz branch
+=========================== ======= ======= ==========================================
+``pending_idle+irq_frame``  87      90      ``encoder_rate_control.v`` line 71, the
+                                            quantizer held at its limit of 11
+``reset_core+reset_pix``    3       4       ``rate_queues.v`` line 283, an open line
+                                            cut at the next descriptor
+=========================== ======= ======= ==========================================
+
+We found the source of the second branch by running the coverage testbench
+on single cases. ``reset_core`` alone never reaches it, and ``reset_pix``
+alone at 850 MHz reaches it 0, 2, 1 and 0 times with seeds 1 to 4, so at
+850 MHz it depends on the clock phases. At 950 MHz ``reset_pix`` did not
+reach it with 10 blank cycles a line (seeds 1 to 8) or 9 (seed 1). With 8
+(seeds 1 to 4), 6 (seeds 1 to 5) or 2 (seed 1) it was reached 4 times in
+every run. We took 6 to keep a margin of clock phase.
 
 Checks of our own
 -----------------
