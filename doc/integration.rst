@@ -482,33 +482,35 @@ them, and their state is unknown after a shift until a register-side reset.
 Spare cells
 -----------
 
-From release 2.1 the layout carries 1,035 spare cells for fixes in metal
-only, in 45 clusters of 23 (plan, Spare cells). Each cluster holds one kit
-and a tie-low cell, and lies within reach of its region's logic:
+From release 2.1 the layout carries spare cells for fixes in metal only, in
+45 clusters (plan, Spare cells). Each cluster holds one kit of 22 logic cells
+and, from release 3.0, three tie-low cells, so that no tie cell drives more
+than 16 inputs (release 2.1's one tie cell a cluster drove 46). That makes
+1,125 spare cells, 990 of them logic. Each cluster lies within reach of its
+region's logic:
 
 =========== ======== ===== ============== ============= ===== ===== ========== ====
 region      clusters dff   NAND2, NOR2,   AOI21, OAI21, AO22  XOR2  INV, BUF,  tie
                            AND2, OR2      NAND3, NOR3               TIEHI
 =========== ======== ===== ============== ============= ===== ===== ========== ====
-input       6        12    48             24            12    6     30         6
-registers   2        4     16             8             4     2     10         2
-scheduler   6        12    48             24            12    6     30         6
-encoder 0   13       26    104            52            26    13    65         13
-encoder 1   14       28    112            56            28    14    70         14
-rate        4        8     32             16            8     4     20         4
-all         45       90    360            180           90    45    225        45
+input       6        12    48             24            12    6     30         18
+registers   2        4     16             8             4     2     10         6
+scheduler   6        12    48             24            12    6     30         18
+encoder 0   13       26    104            52            26    13    65         39
+encoder 1   14       28    112            56            28    14    70         42
+rate        4        8     32             16            8     4     20         12
+all         45       90    360            180           90    45    225        135
 =========== ======== ===== ============== ============= ===== ===== ========== ====
 
-Every spare input is tied low by its cluster's ``TIELOx1`` and every output
-is open, so the spares draw only leakage (0.118 uW at TT in r15) and add no
-path to the views. A spare flop's clock is tied too, so it is no register
-of any tree and none of the 16 chains holds one. Names follow
-``spare_<region>_<NN>_<kind>_<copy>``. A spare that an ECO uses keeps its
-name and is listed as used: release 2.2 uses 16 spares of the register port
-(``eco/eco2_spares_used.txt``), 15 of ``spare_registers_00`` and one OR2 of
-``spare_registers_01``, which leaves 1,019 free. The spares count among the placed cells (103,665 in
-r15, 102,630 of them other than spares), and they change nothing at the
-pins, in the abstract or in the port budgets.
+Every spare input is tied low by one of its cluster's ``TIELOx1`` cells and
+every output is open, so the spares draw only leakage and add no path to the
+views. A spare flop's clock is tied too, so it is no register of any tree
+and none of the 16 chains holds one. Names follow
+``spare_<region>_<NN>_<kind>_<copy>``, and the tie cells
+``spare_<region>_<NN>_tie``, ``_tie_1`` and ``_tie_2``. A spare that an ECO
+uses keeps its name and is listed as used. Release 3.0 uses none: the frame
+interrupt that release 2.2 built from 16 spares is RTL logic now. The spares
+change nothing at the pins, in the abstract or in the port budgets.
 
 Constraints outside the Liberty views
 -------------------------------------
@@ -543,20 +545,21 @@ SDC needs, in its section Constraints outside the timing views.
 Hand-off views
 --------------
 
-The views and reports are built from one final layout and its sign-off run
-by::
+The views and reports are built from one final layout and the sign-off runs
+of both grades on it by::
 
-    make handoff HANDOFF_LAYOUT=FOLDER/6_final.odb HANDOFF_SPEF_DIR=SIGNOFF/parasitics
+    make handoff
 
-``HANDOFF_LAYOUT`` defaults to the layout of the build and
-``HANDOFF_SPEF_DIR`` to the parasitics of its sign-off run. The GDS, netlist
-and DEF are taken from the folder of ``HANDOFF_LAYOUT``, and the target
-reads the layout as it stands and never rebuilds it. The views go to
-``build/handoff`` (``HANDOFF_DIR`` names another folder). Release 2.2's views
-come from the ECO's layout and its sign-off run, with the patched testbench
-for the power report and the used spares for the layout figures, by ``make
-handoff-eco2``, into ``build/handoff_eco2`` (record "Run r17: hand-off
-reports").
+which writes one folder for each grade, ``build/handoff/950`` and
+``build/handoff/850``. ``HANDOFF_LAYOUT`` defaults to the layout of the build
+and ``HANDOFF_SPEF_DIR`` to the parasitics of its 950 MHz sign-off run, which
+are the 850 MHz run's too. The GDS, netlist and DEF are taken from the folder
+of ``HANDOFF_LAYOUT``, and the target reads the layout as it stands and never
+rebuilds it. The GDS, netlist, LEF and SPEF are the same files in both
+folders. The stand-alone SDCs and the Liberty views are made at the folder's
+grade, and so is the power report, with the 950 MHz cases at 950 MHz. The
+wake report is made at 850 MHz only, where the locked wake testbench runs.
+Each folder holds:
 
 ======================================= ============================================
 file                                    contents
