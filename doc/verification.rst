@@ -494,10 +494,14 @@ beside the case, for periods other than 1,176 ps. No case is left out.
 ======================== ============================== ==================================================
 case                     change at 950 MHz              reason
 ======================== ============================== ==================================================
-``workload``             962 valid cycles a line, the   960 cycles are 1,919.8 core cycles, within the
-                         last two past the window       2-cycle guard of 1,920, so ``LINE_PERIOD`` could
-                                                        read 1,888 or 1,920. The line is now 1,923.8 core
-                                                        cycles and ``pix_valid`` stays high in every cycle
+``workload``             a window of 1,912 pixels a     960 cycles are 1,919.8 core cycles, within the
+                         half (956 valid cycles a line) 2-cycle guard of 1,920, so ``LINE_PERIOD`` could
+                                                        read 1,888 or 1,920. 956 cycles are 1,911.8 core
+                                                        cycles, 8.2 clear of it. ``pix_valid`` stays high
+                                                        in every cycle, on window pixels only, so the
+                                                        stream keeps its full pixel rate. Two valid
+                                                        cycles past a full window, tried first, lowered
+                                                        the rate that the goal measures to 1,896.3
 ``late_row_redo``        2 blank cycles a line and      32 cycles are 63.99 core cycles, within the guard
                          ``GRANT`` 4485                 of 64. With 34 cycles ``P_line`` is 64, twice the
                                                         850 MHz value, so 4485 keeps ``B_line`` at 4,485
@@ -585,9 +589,10 @@ grade     runs     run time  lines                branches           mutants    
 
 Every run ends ``BENCH PASS``. The survivors are the five of the Mutants
 section at both grades, and one more mutant of the control draw was proved
-equivalent at each. The workload prints ``pixel_rate_mpps`` 1,900.2 at
-850 MHz and 1,896.3 at 950 MHz, where its lines are two cycles longer, and
-``max_wake_cycles`` 4 at both.
+equivalent at each. The workload prints ``pixel_rate_mpps`` 1,900.2 and
+``max_wake_cycles`` 4 at both grades (at 950 MHz with the 1,912-pixel window,
+a run of lock, design, bench and coverage, 98.3% of lines and 97.2% of
+branches).
 
 The 950 MHz runs took 43.8 s together in the run with mutants and 47.5 s in
 a run without them, and the sign-off command noted both as above its 40 s.

@@ -143,10 +143,11 @@ def make_case(name, settings, frames, versions, grant, writes=None, events=None,
 # RUNS
 def workload(period):
     # At 950 MHz a line of 960 clk_pix cycles is 1,919.8 core cycles, within the guard of
-    # P_line 1,920, so the line takes two more valid cycles past the window. pix_valid stays
-    # high in every cycle, and the line is 1,923.8 core cycles.
-    valid_cycles = 960 if at_850(period) else 962
-    settings = dict(width=1920, height=64, window_x=0, window_y=0, valid_cycles=valid_cycles, blank_cycles=0,
+    # P_line 1,920, so the window is 1,912 pixels a half: 956 cycles, 1,911.8 core cycles,
+    # 8.2 clear of the guard. Extra valid cycles past a full window would lower the stream's
+    # pixel rate, which the goal measures, so pix_valid stays high on window pixels only.
+    width = 1920 if at_850(period) else 1912
+    settings = dict(width=width, height=64, window_x=0, window_y=0, valid_cycles=width // 2, blank_cycles=0,
                     lines=64, frame_blank=FRAME_BLANK)
     versions = base_versions(3)
     events = [(1, IN_BLANK, EVENT_PIX_STOP, 10)]
