@@ -666,3 +666,24 @@ out of cells to move.
      - Wording. The implementation plan begins with 850 MHz only, and its Clocking section derives the gate-enable budget at 1,176 ps (about 790 ps at a region gate and 670 ps at the root gate). At 1,052.6 ps these are about 670 and 550 ps.
      - The plan states both grades, and the enable budget at the 950 MHz period that the layout is built against.
      - none
+
+The rows were met in release 3.0's layout (runs r18 and r19) as follows:
+
+* G1 to G4. Synthesis against the 950 MHz period restructured the failing
+  logic, and the first layout built that way met the grade with no RTL
+  change: +60.8 ps of setup at SS in the sign-off's timing group (run r18,
+  trial a), against -60.0 ps for release 2.2's netlist. The RTL fixes of G1
+  and G3 were therefore not made. Release 3.0's worst setup paths are again
+  the predictor's and the frame cost's (see the README's targets for the
+  sign-off figures of both grades).
+* G5. The repair keeps flops at RVT. Hold at FF was lowest on the
+  ``pix_data`` inputs, not on paths of moved cells: 5.1 ps in trial a and
+  8.6 ps in trial b. The ECO stage now mends the routed layout up to the
+  15 ps hold margin whenever its worst hold is under that (trial c).
+* G6. The trunk keeps its plan. Its stretch length went from 90 to 75 um,
+  because at 90 um one region gate got a single buffer, arrived 40 ps late
+  and pulled the others and the leaves after it (346.2 ps at SS in trial a,
+  over the 340.5 ps target).
+* G7 and G10. The constraints note and the plan state every bound and
+  budget at both grades.
+* G8 and G9. Covered by the sign-off of both grades and the power figures.
