@@ -7,80 +7,41 @@ DisplayPort tunnel. These notes give what the chip needs to place, supply,
 clock, time and test the block from its hand-off views alone. The port
 protocol and the register map are in the *Interface specification*.
 
-Every figure below names the run that made it. Run r15 is release 2.1's
-release run (commit 4a60063): the final layout built from a clean clone,
-its whole sign-off run and ``make handoff`` on it. Release 2.1 is release
-2.0's RTL re-implemented at the same outline, pins, pin order, power grid,
-feed points and macro places, so the block drops into the same slot.
-Nothing changed at the pins: no port was added, removed or moved (every pin
-stands where release 1.1 put it, which ``make check-pins`` holds), and the
-port budgets and the register map are unchanged. What changed inside is the
-clock tree's skew, the spare cells (section Spare cells) and the hold
-repair:
+Every figure below names the run that made it. Run r19 is release 3.0's
+release run (commit 6bdb1a9): the final layout built from a clean clone, the
+sign-off of both grades on it and ``make handoff``. Release 3.0 is release
+2.2's function re-implemented in one layout against the 950 MHz grade, at the
+same outline, pins, pin order, power grid, feed points and macro places, so
+the block drops into the same slot. Nothing changed at the pins: no port was
+added, removed or moved (every pin stands where release 1.1 put it, which
+``make check-pins`` holds), and the port budgets and the register map are
+release 2.2's. What changed inside is the whole netlist and its placement,
+the clock tree, the spare tie cells (section Spare cells) and the frame
+interrupt, which is RTL logic on the scan chains in place of spare cells:
 
-============================================= ============== ==============
-figure                                        r13 (2.0)      r15 (2.1)
-============================================= ============== ==============
-power at the workload (TT), stated power in   59.4 mW        59.3 mW
-setup slack, every corner                     +51.8 ps       +59.7 ps
-hold slack, every corner                      +13.2 ps       +11.8 ps
-static IR drop, worst rail                    1.00%          0.87%
-clk_core mean arrival, SS / TT / FF           293.4 / 217.1  292.1 / 217.8
-                                              / 175.2 ps     / 176.6 ps
-placed cells                                  102,863        103,665, of
-                                                             them 1,035
-                                                             spares
-stand-alone SDC arrival, clk_core -max / -min 316.57 /       316.91 /
-                                              159.79 ps      162.67 ps
-stand-alone SDC arrival, clk_pix -max / -min  133.20 /       127.25 /
-                                              67.62 ps       64.85 ps
-stand-alone SDC arrival, clk_tl -max / -min   68.85 / 34.07  70.43 / 35.50
-stand-alone SDC arrival, clk_cfg -max / -min  183.32 / 98.26 187.39 /
-                                                             101.95
-============================================= ============== ==============
+============================================= ============== ============== ==============
+figure                                        r17 (2.2)      r19 (3.0),     r19 (3.0),
+                                                             850 MHz        950 MHz
+============================================= ============== ============== ==============
+power at the workload (TT), stated power in   59.31 mW       59.78 mW       65.51 mW
+setup slack, every corner                     +59.7 ps       +150.2 ps       +30.5 ps
+hold slack, every corner                      +11.8 ps       +16.3 ps       +16.3 ps
+static IR drop, worst rail                    0.87%          1.03%          1.12%
+clk_core mean arrival, SS / TT / FF           292.0 / 217.8  276.3 / 206.6  276.3 / 206.6
+                                              / 176.6 ps     / 168.1 ps     / 168.1 ps
+placed cells, spares among them               103,665        106,490        106,490
+                                              (1,035)        (1,125)        (1,125)
+stand-alone SDC arrival, clk_core -max / -min 316.91 /       300.77 /       300.77 /
+                                              162.62 ps      154.54 ps      154.54 ps
+stand-alone SDC arrival, clk_pix -max / -min  127.25 /       112.35 /       112.35 /
+                                              64.85 ps       56.85 ps       56.85 ps
+stand-alone SDC arrival, clk_tl -max / -min   70.43 / 35.50  67.97 / 33.59  67.97 / 33.59
+stand-alone SDC arrival, clk_cfg -max / -min  187.51 /       144.46 /       144.46 /
+                                              102.00         77.73          77.73
+============================================= ============== ============== ==============
 
-Tables below that name r8 hold for release 2.1 unchanged; the others give
-r15's figures.
-
-Release 2.2 (run r17, commit 4f015f8) is release 2.1's layout with a
-metal-only change in the register port: 16 spare cells and 35 rerouted nets,
-with no cell added, removed, resized or moved. It adds ``IRQ_STATUS.frame``
-(bit 2), ``IRQ_ENABLE[2]``, ``cfg_irq`` over the three bits and ``ID``
-``0x5052_0002`` (section Display engine and software). Nothing changed at
-the pins: no port was added, removed or moved, ``make check-pins`` passes on
-the ECO's layout, and the abstract's outline, pins and blockages are release
-2.1's. Nothing changed in clk_core's tree either: none of its cells or nets
-is among the rerouted, and the trunk report reads the same arrivals. The
-clk_cfg leaf ``clknet_leaf_4_clk_cfg`` gains two sinks, the clock pins of
-``spare_registers_00_dff_0`` (``IRQ_STATUS[2]``) and
-``spare_registers_00_dff_1`` (``IRQ_ENABLE[2]``), so clk_cfg has 340 leaves
-where release 2.1 had 338. The views that change are the GDS, the netlist
-and the SPEF, in the register port's wiring; the port budgets are release
-2.1's:
-
-============================================= ============== ==============
-figure                                        r15 (2.1)      r17 (2.2)
-============================================= ============== ==============
-power at the workload (TT), stated power in   59.3096 mW     59.3103 mW
-setup slack, every corner                     +59.7 ps       +59.7 ps
-hold slack, every corner                      +11.8 ps       +11.8 ps
-static IR drop, worst rail                    0.87%          0.87%
-clk_core mean arrival, SS / FF                292.1 /        292.0 /
-                                              176.6 ps       176.6 ps
-placed cells                                  103,665        103,665, 16
-                                                             spares used
-stand-alone SDC arrival, clk_core -max / -min 316.91 /       316.91 /
-                                              162.67 ps      162.62 ps
-stand-alone SDC arrival, clk_pix -max / -min  127.25 /       127.25 /
-                                              64.85 ps       64.85 ps
-stand-alone SDC arrival, clk_tl -max / -min   70.43 / 35.50  70.43 / 35.50
-stand-alone SDC arrival, clk_cfg -max / -min  187.39 /       187.51 /
-                                              101.95         102.00
-============================================= ============== ==============
-
-clk_cfg's arrivals rose by 0.12 ps late and 0.05 ps early with the two new
-sinks on one leaf. clk_core's cells and wires are release 2.1's, and its
-early arrival moved by 0.05 ps from the coupling of the new wires nearby.
+The layout and its parasitics are the same at both grades, so the arrivals
+are too. The tables below give r19's figures unless they name another run.
 
 Speed grades
 ------------
@@ -207,35 +168,38 @@ synchronized inside the block, so the chip needs no relation between them.
 clock      func period  shift period mean arrival mean arrival  mean arrival
                                      SS (ps)      TT (ps)       FF (ps)
 ========== ============ ============ ============ ============= ============
-clk_core   1,176 ps     10 ns        292.1        217.8         176.6
-clk_pix    2,105 ps     10 ns        118.0        87.2          70.2
-clk_tl     1,600 ps     10 ns        64.4         47.7          38.7
-clk_cfg    5,000 ps     10 ns        174.6        132.7         109.8
+clk_core   1,176 ps or  10 ns        276.3        206.6         168.1
+           1,052.6 ps
+clk_pix    2,105 ps     10 ns        103.0        76.4          62.0
+clk_tl     1,600 ps     10 ns        62.3         45.8          36.6
+clk_cfg    5,000 ps     10 ns        134.3        101.6         84.1
 ========== ============ ============ ============ ============= ============
 
 The mean arrival is the sign-off run's mean clock latency at the block's
-registers (r15), which the port budgets count from. The Liberty views carry
-the spread of the tree as clock tree paths. At the smallest input slew they
-read as follows (r15's ``func`` views; the lower end of ``clk_core`` is the
-memory clock pins, which lead the registers):
+registers (r19, the same at both grades), which the port budgets count from.
+The Liberty views carry the spread of the tree as clock tree paths. At the
+smallest input slew they read as follows (r19's ``func`` views at 950 MHz;
+the lower end of ``clk_core`` is the memory clock pins, which lead the
+registers):
 
 ========== =================== =================== ===================
 clock      SS (ps)             TT (ps)             FF (ps)
 ========== =================== =================== ===================
-clk_core   234.9 to 297.8      179.0 to 226.9      143.0 to 187.3
-clk_pix    98.4 to 109.1       74.2 to 82.8        60.7 to 68.8
-clk_tl     51.1 to 57.1        39.1 to 43.5        32.5 to 36.1
-clk_cfg    149.1 to 166.1      118.0 to 132.1      98.4 to 113.0
+clk_core   225.6 to 282.9      168.3 to 215.0      135.0 to 177.4
+clk_pix    86.8 to 98.0        65.7 to 74.5        53.7 to 61.6
+clk_tl     49.6 to 55.3        37.5 to 41.8        30.4 to 34.2
+clk_cfg    108.9 to 119.9      86.9 to 95.6        73.4 to 81.6
 ========== =================== =================== ===================
 
 Inside the block each memory clock pin has a clock gate of its own, which
 passes an edge only in a cycle in which the memory is enabled and passes
 every edge while ``scan_en`` is high. The gates hang on branches from the
-region gates that reach the memory clock pins ahead of the registers (at SS
-about 35 to 50 ps). All core clock pins, memories included, span 54.5 ps at
-SS and 39.0 ps at FF in r15, within the block's 80 ps limit. This changes no port
-and no figure the chip times against: the memories are internal, and the
-Liberty views time every path through them.
+region gates that reach the memory clock pins ahead of the registers. All
+core clock pins, memories included, span 50.2 ps at SS and 37.2 ps at FF in
+r19, within the block's 80 ps limit, and the latest is reached at 310.8 ps
+at SS (limit 350 ps). This changes no port and no figure the chip times
+against: the memories are internal, and the Liberty views time every path
+through them.
 
 The chip's tree must balance its own registers against these insertions,
 or the ports' hold and setup margins move by the difference. The block was
@@ -357,8 +321,8 @@ snapshot brings the new ``FRAME_COUNT`` to the register side, and drives
 ``cfg_irq`` while ``IRQ_ENABLE[2]`` is set. It is cleared by writing 1, and a
 frame that arrives in the cycle of the clear leaves it set. A core or
 register-side reset may set it once, as the interface specification states.
-``ID`` reads ``0x5052_0002`` in release 2.2 and ``0x5052_0001`` in release
-2.1, and software that uses the frame interrupt should check it first. Once it is clear and ``clk_pix`` stops, every region is idle and
+``ID`` reads ``0x5052_0002`` in releases 2.2 and 3.0 and ``0x5052_0001`` in
+release 2.1, and software that uses the frame interrupt should check it first. Once it is clear and ``clk_pix`` stops, every region is idle and
 the root clock gate closes. The first pixel after a wake is accepted 4 core
 cycles after it is written into the empty input FIFO, against 6 allowed
 (the project's wake measurement on the RTL, 48 wakes from closed gates).
@@ -370,40 +334,44 @@ The power figures rest on the memories' typical views and the stated macro
 power, so they are estimates. They are taken at the typical corner (TT,
 0.70 V) on the testbench's workload.
 
-==================================================== ============== ========
-figure                                               value          run
-==================================================== ============== ========
-standard cells, sustained workload window            36.1 mW        r15
-macros (Liberty), sustained workload window          12.4 mW        r15
-standard cells, idle (``clk_pix`` stopped)           1.66 mW        r15
-macros (Liberty), idle                               1.29 mW        r15
-idle-to-load standard-cell power (limit 15%)         4.60%          r15
-whole workload, sign-off: standard cells             29.2 mW        r15
-whole workload, sign-off: macros, Liberty and stated 30.1 mW        r15
-whole workload, sign-off: total                      59.3 mW        r15
-placed cells, 1,035 spares among them                103,665        r15
-==================================================== ============== ========
+=================================================== ============ ============
+figure (r19)                                        850 MHz      950 MHz
+=================================================== ============ ============
+standard cells, sustained workload window           36.8 mW      40.0 mW
+macros (Liberty), sustained workload window         12.4 mW      12.4 mW
+standard cells, idle (``clk_pix`` stopped)          1.72 mW      1.75 mW
+macros (Liberty), idle                              1.29 mW      1.29 mW
+idle-to-load standard-cell power (limit 15%)        4.67%        4.36%
+whole workload, sign-off: internal and switching    34.43 mW     37.30 mW
+whole workload, sign-off: leakage                   1.35 mW      1.35 mW
+whole workload, sign-off: macros, Liberty and       30.13 mW     33.01 mW
+stated
+whole workload, sign-off: total (limit)             59.78 mW     65.51 mW
+                                                    (72.0)       (80.0)
+placed cells, 1,125 spares among them               106,490      106,490
+=================================================== ============ ============
 
 The window figures are the project's own power measurement on the final
-netlist with the sign-off parasitics. The sign-off figures average the whole
-workload run. Release 2.0 drew 59.4 mW on the same workload (r13), and
-release 1.1 84.8 mW (r9): 30.3 mW of standard cells and 54.5 mW of macros, 33.4 mW of them
-Liberty power in the sustained window. The memory clock gates cut the
-memories' Liberty power from 30.5 to 6.1 mW, because each memory is now
-clocked only in the cycles in which it is enabled.
+netlist with the sign-off parasitics, each grade running its own workload at
+its own period. The sign-off figures average the whole workload run. Release
+2.2 drew 59.31 mW at 850 MHz (r17): 33.97 mW of internal and switching
+power, 1.34 mW of leakage and 30.14 mW of macros. The memory clock gates keep
+the memories' Liberty power low, because each memory is clocked only in the
+cycles in which it is enabled.
 
 The block's sign-off limits state a power for each macro that the supply
-must carry on top of what the macros' Liberty views give. The sign-off run
-adds it to both the power and the IR drop:
+must carry on top of what the macros' Liberty views give, scaled with the
+core clock at 950 MHz. The sign-off run adds it to both the power and the IR
+drop:
 
-======================= ======= ============ ========
-macro                   count   stated each  stated
-======================= ======= ============ ========
-``fakeram7_256x256``    1       5 mW         5 mW
-``fakeram_256x128``     5       3 mW         15 mW
-``fakeregfile_64x64``   4       1 mW         4 mW
-all macros              10                   24 mW
-======================= ======= ============ ========
+======================= ======= ============ ============ ============
+macro                   count   850 MHz each 950 MHz each 950 MHz, all
+======================= ======= ============ ============ ============
+``fakeram7_256x256``    1       5 mW         5.59 mW      5.59 mW
+``fakeram_256x128``     5       3 mW         3.36 mW      16.80 mW
+``fakeregfile_64x64``   4       1 mW         1.12 mW      4.48 mW
+all macros              10      24 mW (all)               26.87 mW
+======================= ======= ============ ============ ============
 
 Supply
 ------
@@ -431,18 +399,18 @@ its own grid.
 The chip's grid and bump drop up to the feed points comes on top, so the
 chip must budget it apart and keep its bumps where the points stand.
 
-============ ======================= ============ ========
-rail         worst drop              limit        run
-============ ======================= ============ ========
-``VDD``      0.87% (6.1 mV)          3%           r15
-``VSS``      0.86% (6.0 mV)          3%           r15
-============ ======================= ============ ========
+============ ======================= ======================= ========
+rail         worst drop, 850 MHz     worst drop, 950 MHz     limit
+============ ======================= ======================= ========
+``VDD``      0.96% (6.7 mV)            1.06% (7.4 mV)          3%
+``VSS``      1.03% (7.2 mV)            1.12% (7.9 mV)          3%
+============ ======================= ======================= ========
 
-The worst points lie at leaf buffers of the clock tree, at (109.2, 169.8)
-um on ``VDD`` and (145.3, 40.5) um on ``VSS``. In release 2.0 (r13) they were 0.92%
-and 1.00%. In release 1.x
-(run r5) the drop was 1.59% and 1.68%, at the register files themselves,
-which now draw far less because their clocks run only on access.
+At 950 MHz the worst points lie at clock buffers, at (109.2, 163.9) um on
+``VDD`` and (71.0, 18.9) um on ``VSS`` (r19). Release 2.2 dropped 0.87% and
+0.86% at 850 MHz (r17). In release 1.x (run r5) the drop was 1.59% and 1.68%,
+at the register files themselves, which now draw far less because their
+clocks run only on access.
 
 Scan
 ----
@@ -453,11 +421,11 @@ Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number.
 ======= ========== ============== ========
 chains  clock      flops a chain  run
 ======= ========== ============== ========
-0 to 2  clk_core   1,524          r15
-3 to 11 clk_core   1,523          r15
-12, 13  clk_pix    616            r15
-14      clk_tl     144            r15
-15      clk_cfg    326            r15
+0 to 2  clk_core   1,524          r19
+3 to 11 clk_core   1,523          r19
+12, 13  clk_pix    616            r19
+14      clk_tl     144            r19
+15      clk_cfg    328            r19
 ======= ========== ============== ========
 
 Shift runs with these conditions:
@@ -474,10 +442,10 @@ Shift runs with these conditions:
 The scan flop gives only QN, so every stage inverts the data, and a chain of
 odd length (1,523) returns its input inverted. In functional mode
 ``scan_en`` must be held low. The project's scan shift simulation passes
-all 16 chains of the final netlist at these lengths (r15, and r17 on
-release 2.2's netlist). No chain holds a spare flop. Release 2.2's two new
-flops are spares and stay off the chains: scan neither loads nor observes
-them, and their state is unknown after a shift until a register-side reset.
+all 16 chains of the final netlist at these lengths (r19). No chain holds a
+spare flop. The frame interrupt's two flops (``irq_status[2]`` and
+``irq_enable[2]``) are on chain 15 from release 3.0, which therefore holds
+two flops more than in release 2.2, where they were spares off the chains.
 
 Spare cells
 -----------
@@ -610,18 +578,21 @@ build machine.
 The other reports are the project's own figures on the final layout, with
 the sign-off parasitics where they need wires:
 
-======================= ===================================================== ======
-report                  figure                                                 r15
-======================= ===================================================== ======
-``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass
+======================= ===================================================== ====== ======
+report                  figure                                                 r19,   r19,
+                                                                               850    950
+======================= ===================================================== ====== ======
+``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass   pass
                         each region and of all regions together (SS and FF)
-``power.rpt``           idle-to-load standard-cell power on the workload (TT) pass
-``wake.rpt``            wake latency from the input FIFO                      pass
-``scan.rpt``            shift through every chain of the final netlist        pass
-``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass
+``power.rpt``           idle-to-load standard-cell power on the grade's       pass   pass
+                        workload (TT)
+``wake.rpt``            wake latency from the input FIFO (850 MHz only)       pass   \-
+``scan.rpt``            shift through every chain of the final netlist        pass   pass
+``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass   pass
                         (99.48%), spare cells by region and kind
-``signoff.rpt``         the sign-off run's checks, failures and main figures  PASS
-======================= ===================================================== ======
+``signoff.rpt``         the sign-off run's checks, failures and main figures  PASS   PASS
+======================= ===================================================== ====== ======
 
-After the final run, ``make handoff-excerpts RUN=NAME`` writes short
-excerpts of these reports to the runs folder for the run's record.
+After the final run, ``make handoff-excerpts RUN=NAME GRADE=950`` (and
+``GRADE=850``) writes short excerpts of one grade's reports to the runs
+folder for the run's record.

@@ -4,8 +4,8 @@ Runs
 One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
-for r1 and of the final layout after that. r2's, r4's, r7's to r10's and r12's to r15's slack is the sign-off
-command's, r3's, r5's and r6's the flow's own. DRC counts the rule-deck markers that stock
+for r1 and of the final layout after that. r2's, r4's, r7's to r10's, r12's to r15's and r19's slack is the sign-off
+command's (r19's at 950 MHz), r3's, r5's, r6's and r18's the flow's own (r18's trial c). DRC counts the rule-deck markers that stock
 blocks do not have (r2 ran no deck); the router's own markers were 0 in
 every routed run. A dash means the stage that gives the figure
 was not reached.
@@ -49,6 +49,12 @@ r16  87528c7  ECO 2 on r15's routed        +59.7   0      +11.8  0        0     
 r17  4f015f8  clean clone, make            +59.7   0      +11.8  0        0     103,665    SIGNOFF PASS, release 2.2,
               signoff-eco2, release bars;                                                  record "Run r17"
               release 2.1 at d094d2f
+r18  3fddb12  950 MHz trials a to c, GDS,  +24.4   0      +17.0  0        \-    106,490    trial a +60.8 ps at 950 MHz
+              sign-off in parts                                                            (timing group), record
+                                                                                           "Run r18"
+r19  6bdb1a9  clean clone, make signoff at +30.5   0      +16.3  0        0     106,490    SIGNOFF PASS at 950 and
+              both grades, release bars                                                    850 MHz, release 3.0,
+                                                                                           record "Run r19"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench

@@ -1,16 +1,31 @@
 name,figure,value
 replay_compressor,bench_max_wake_cycles,4
 replay_compressor,bench_pixel_rate_mpps,1900.2
-replay_compressor,cell_area_um2,15570.9
+replay_compressor,cell_area_um2,15834.8
 replay_compressor,core_area_um2,49054.1
 replay_compressor,die_area_um2,51014.6
-replay_compressor,excepted_endpoints,1948
+replay_compressor,excepted_endpoints,1952
 replay_compressor,exceptions,9
-replay_compressor,hold_slack_ns,0.01182
+replay_compressor,hold_slack_ns,0.016294
 replay_compressor,max_delays_ns,19.881
 replay_compressor,period_ns,1.176
-replay_compressor,power_mw,59.3096
-replay_compressor,setup_slack_ns,0.059664
-replay_compressor,synth_cells,90384
-replay_compressor,timed_endpoints,83442
-replay_compressor,wire_length_um,855378
+replay_compressor,power_mw,59.776
+replay_compressor,setup_slack_ns,0.150237
+replay_compressor,synth_cells,90584
+replay_compressor,timed_endpoints,83450
+replay_compressor,wire_length_um,878295
+replay_compressor_950,bench_max_wake_cycles,4
+replay_compressor_950,bench_pixel_rate_mpps,1900.2
+replay_compressor_950,cell_area_um2,15834.8
+replay_compressor_950,core_area_um2,49054.1
+replay_compressor_950,die_area_um2,51014.6
+replay_compressor_950,excepted_endpoints,1952
+replay_compressor_950,exceptions,9
+replay_compressor_950,hold_slack_ns,0.016294
+replay_compressor_950,max_delays_ns,19.7576
+replay_compressor_950,period_ns,1.0526
+replay_compressor_950,power_mw,65.5134
+replay_compressor_950,setup_slack_ns,0.030537
+replay_compressor_950,synth_cells,90584
+replay_compressor_950,timed_endpoints,83450
+replay_compressor_950,wire_length_um,878295
