@@ -676,8 +676,9 @@ The rows were met in release 3.0's layout (runs r18 and r19) as follows:
   and G3 were therefore not made. Release 3.0's worst setup paths are again
   the predictor's and the frame cost's (see the README's targets for the
   sign-off figures of both grades).
-* G5. The repair keeps flops at RVT. Hold at FF was lowest on the
-  ``pix_data`` inputs, not on paths of moved cells: 5.1 ps in trial a and
+* G5. The repair left 98.7% of the flops at RVT (224 LVT and 37 SLVT of
+  20,129 in run r19). Hold at FF was lowest on the ``pix_data`` input paths
+  (a port buffer into ``u_input.u_position.in_data``): 5.1 ps in trial a and
   8.6 ps in trial b. The ECO stage now mends the routed layout up to the
   15 ps hold margin whenever its worst hold is under that (trial c).
 * G6. The trunk keeps its plan. Its stretch length went from 90 to 75 um,

@@ -670,9 +670,9 @@ taken in this order:
   so the mapping decides them. Synthesized against 1,052.6 ps, the layout met
   the grade with no change of the RTL (run r18).
 * Threshold voltage and sizing in the repair, before buffering. The SLVT
-  share stays far under its 25% budget, and flops keep their threshold
-  voltage, because an SLVT flop costs its successors' hold at FF (review row
-  G5).
+  share stays far under its 25% budget (2.9% in run r19). The repair moves
+  few flops, because an SLVT flop costs its successors' hold at FF (review
+  row G5): 98.7% of release 3.0's 20,129 flops are RVT, 224 LVT and 37 SLVT.
 * The trunk as planned. Its skew is 5% of the shorter period and the worst
   paths gain at most 16 ps from a tighter one (row G6), so no trunk change
   was made for timing. Its stretch length was changed for insertion (below).
