@@ -67,17 +67,29 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin $core_margin
 
-# Frozen outline
+# Frozen outline. An outline that gives its core sets the die and the core
+# apart, each as given, for a die that is not a whole number of rows with
+# even margins; the core must then be whole sites and rows.
 puts [format "sized core %.3f x %.3f um at %.0f%% utilization" $core_width $core_height [expr {100 * $core_utilization}]]
-if {[info exists frozen_die]} {
-    lassign $frozen_die frozen_width frozen_height
-    set core_width [expr {round(($frozen_width - 2 * $margin) / $site_width) * $site_width}]
-    set core_height [expr {round(($frozen_height - 2 * $margin) / $row_height) * $row_height}]
+if {[info exists outline_core]} {
+    lassign $outline_die die_width die_height
+    lassign $outline_core core_x0 core_y0 core_x1 core_y1
+    foreach {size step what} [list [expr {$core_x1 - $core_x0}] $site_width sites [expr {$core_y1 - $core_y0}] $row_height rows] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} { error "the outline's core is not a whole number of $what" }
+    }
+    initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+} else {
+    if {[info exists frozen_die]} {
+        lassign $frozen_die frozen_width frozen_height
+        set core_width [expr {round(($frozen_width - 2 * $margin) / $site_width) * $site_width}]
+        set core_height [expr {round(($frozen_height - 2 * $margin) / $row_height) * $row_height}]
+    }
+    initialize_floorplan \
+        -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+        -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
+        -site $site
 }
-initialize_floorplan \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
-    -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -191,12 +203,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every pin keeps release 1.1's place, which the plan's sides and order
-# gave, so the block drops into the same slot. The pin placer would move
-# pins within their sides whenever the netlist changes.
-source $::env(FLOW_DIR)/pins.tcl
-set die_width [expr {$W + 2 * $margin}]
-set die_height [expr {$H + 2 * $margin}]
+# Every pin keeps the place that the outline's pin list gives (release 1.1's
+# places for the landscape outline, the same edges and order for the
+# portrait), so the block drops into its slot. The pin placer would move pins
+# within their sides whenever the netlist changes.
+source $pin_table
+set die_box [$block getDieArea]
+set die_width [expr {double([$die_box dx]) / $dbu}]
+set die_height [expr {double([$die_box dy]) / $dbu}]
 
 # POWER
 source $::env(FLOW_DIR)/pdn.tcl

@@ -30,44 +30,25 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # FLOORPLAN
 set site asap7sc7p5t
 set core_utilization 0.52
-set core_aspect 1.4                ;# width over height
 set core_margin 2.16               ;# die edge to core, 8 rows
 
-# The outline was frozen at RTL freeze from the 52% sizing of that synthesis:
-# 691 rows and 4,869 sites give a die of exactly 1.4:1.
-set frozen_die {267.246 190.890}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0                 ;# rows are cut this far round each macro
 set pin_channel_min 15.0
 
-# Macro arrangement of the plan, drawn on a core 220 um wide. Each entry gives
-# the instance pattern, orientation, and x and y from the core's lower left as
-# expressions of the real core (W, H) and the horizontal scale sx = W / 220.
-# Macros on an edge stay on it, and the 21 um channel between line buffers
-# keeps its width.
-set reference_width 220.0
-set macro_plan {
-    {*u_signature*u_crc_memory*           MY {0}                   {$H - 84}}
-    {*u_encoder_0*u_line_buffer_even*     MY {60 * $sx}            {$H - 84}}
-    {*u_encoder_0*u_line_buffer_odd*      R0 {60 * $sx + 38}       {$H - 84}}
-    {*u_encoder_0*u_cache_copy_0*         MY {60 * $sx + 54.72}    {$H - 56}}
-    {*u_encoder_0*u_cache_copy_1*         MY {60 * $sx + 54.72}    {$H - 28}}
-    {*u_encoder_1*u_line_buffer_even*     MY {122 * $sx}           {0}}
-    {*u_encoder_1*u_line_buffer_odd*      R0 {122 * $sx + 38}      {0}}
-    {*u_encoder_1*u_cache_copy_0*         MY {60 * $sx}            {0}}
-    {*u_encoder_1*u_cache_copy_1*         MY {60 * $sx}            {28}}
-    {*u_rate*u_queue_memory*              R0 {$W - 16.72}          {0}}
+# OUTLINE
+# Each outline has a description of its own (flow/outline_NAME.tcl): die and
+# core, macro places and orientations, unit regions, pin list, trunk taps and
+# spare clusters. FLOW_OUTLINE names it; the make files set it for every
+# stage and check.
+if {![info exists ::env(FLOW_OUTLINE)] || $::env(FLOW_OUTLINE) eq ""} {
+    error "FLOW_OUTLINE names no outline: landscape or portrait"
 }
-
-# Unit regions as fractions of the core (x0 y0 x1 y1), west to east with the data
-set region_plan {
-    {input      {u_input.* u_signature.* u_registers.*} {0.00 0.00 0.30 1.00}}
-    {scheduler  {u_scheduler.* u_clocking.*}            {0.22 0.30 0.50 0.70}}
-    {encoder_0  {*u_encoder_0.*}                        {0.30 0.50 0.75 1.00}}
-    {encoder_1  {*u_encoder_1.*}                        {0.30 0.00 0.75 0.50}}
-    {rate       {u_rate.*}                              {0.72 0.00 1.00 1.00}}
-}
+set outline $::env(FLOW_OUTLINE)
+set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
+if {![file exists $outline_file]} { error "no description of the $outline outline: $outline_file" }
+source $outline_file
 
 # Pins: horizontal layer on the west and east edges, vertical on north and south
 set pin_layer_horizontal M4
@@ -135,14 +116,6 @@ set spare_kit {
 }
 set spare_tie_master TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 16                 ;# inputs a tie cell may hold, so the kit's 46 take three
-set spare_clusters {
-    input     {u_input.* u_signature.*} 6
-    registers {u_registers.*}           2
-    scheduler {u_scheduler.*}           6
-    encoder_0 {*u_encoder_0.*}          13
-    encoder_1 {*u_encoder_1.*}          14
-    rate      {u_rate.*}                4
-}
 
 # CLOCK TREE TRIAL
 # LVT clock cells: RVT trees missed the insertion budget by about 100 ps

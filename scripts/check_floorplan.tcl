@@ -46,30 +46,45 @@ if {"utilization" in $groups} {
 }
 
 # OUTLINE
+# The die and the core against the outline's description: the die as given,
+# and the core as given or the die less the margin on every side.
+if {[info exists outline_core]} {
+    lassign $outline_die want_die_width want_die_height
+    lassign $outline_core cx0 cy0 cx1 cy1
+    set want_core_width [expr {$cx1 - $cx0}]
+    set want_core_height [expr {$cy1 - $cy0}]
+} else {
+    lassign $frozen_die want_die_width want_die_height
+    set want_core_width [expr {$want_die_width - 2 * $core_margin}]
+    set want_core_height [expr {$want_die_height - 2 * $core_margin}]
+}
 if {"outline" in $groups} {
-    set aspect [expr {$W / $H}]
-    result outline [expr {abs($aspect - 1.4) <= 0.02}] [format "core %.2f x %.2f um, %.3f:1 (1.4:1)" $W $H $aspect]
-    set die [$block getDieArea]
-    set die_width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
-    set die_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
-    set die_aspect [expr {$die_width / $die_height}]
-    result outline [expr {abs($die_aspect - 1.4) <= 0.002}] [format "die %.3f x %.3f um, %.4f:1 (1.4:1)" $die_width $die_height $die_aspect]
+    result outline [expr {abs($die_width - $want_die_width) <= 0.001 && abs($die_height - $want_die_height) <= 0.001}] \
+        [format "die %.3f x %.3f um, %.4f:1 (%s outline %.3f x %.3f)" $die_width $die_height \
+            [expr {$die_width / $die_height}] $outline $want_die_width $want_die_height]
+    result outline [expr {abs($W - $want_core_width) <= 0.001 && abs($H - $want_core_height) <= 0.001}] \
+        [format "core %.3f x %.3f um, %.3f:1 (%.3f x %.3f)" $W $H [expr {$W / $H}] $want_core_width $want_core_height]
 }
 
 # MACROS
-# Planned places on the reference core of 220 x 157 um, scaled in x; edges stay edges.
-set sx [expr {$W / 220.0}]
-set plan [list \
-    [list *u_signature*u_crc_memory*       fakeram7_256x256  MY 0                             [expr {$H - 84}]] \
-    [list *u_encoder_0*u_line_buffer_even* fakeram_256x128   MY [expr {60 * $sx}]             [expr {$H - 84}]] \
-    [list *u_encoder_0*u_line_buffer_odd*  fakeram_256x128   R0 [expr {60 * $sx + 38}]        [expr {$H - 84}]] \
-    [list *u_encoder_0*u_cache_copy_0*     fakeregfile_64x64 MY [expr {60 * $sx + 54.72}]     [expr {$H - 56}]] \
-    [list *u_encoder_0*u_cache_copy_1*     fakeregfile_64x64 MY [expr {60 * $sx + 54.72}]     [expr {$H - 28}]] \
-    [list *u_encoder_1*u_line_buffer_even* fakeram_256x128   MY [expr {122 * $sx}]            0] \
-    [list *u_encoder_1*u_line_buffer_odd*  fakeram_256x128   R0 [expr {122 * $sx + 38}]       0] \
-    [list *u_encoder_1*u_cache_copy_0*     fakeregfile_64x64 MY [expr {60 * $sx}]             0] \
-    [list *u_encoder_1*u_cache_copy_1*     fakeregfile_64x64 MY [expr {60 * $sx}]             28] \
-    [list *u_rate*u_queue_memory*          fakeram_256x128   R0 [expr {$W - 16.72}]           0]]
+# The outline's macro plan, with x and y from the core corner given as
+# expressions of the core (W, H) and the scale sx of its reference width.
+set sx [expr {$W / $reference_width}]
+set macro_masters {
+    *u_crc_memory*      fakeram7_256x256
+    *u_line_buffer_*    fakeram_256x128
+    *u_queue_memory*    fakeram_256x128
+    *u_cache_copy_*     fakeregfile_64x64
+}
+set plan {}
+foreach entry $macro_plan {
+    lassign $entry pattern orient x_expr y_expr
+    set master unknown
+    foreach {master_pattern name} $macro_masters {
+        if {[string match $master_pattern $pattern]} { set master $name }
+    }
+    lappend plan [list $pattern $master $orient [expr $x_expr] [expr $y_expr]]
+}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -98,7 +113,8 @@ if {"macros" in $groups} {
         set name [$inst getName]
         set actual [$inst getOrient]
         result macros [expr {[[$inst getMaster] getName] eq $master}] "$name is a [[$inst getMaster] getName]"
-        result macros [expr {$actual eq $orient}] "$name orientation $actual ($orient; only R0 and MY are allowed)"
+        result macros [expr {$actual eq $orient && $orient in {R0 MY MX R180}}] \
+            "$name orientation $actual ($orient; only R0, MY, MX and R180 are allowed)"
         lassign [macro_box $inst] x0 y0
         set dx [expr {$x0 - $core_x - $x}]
         set dy [expr {$y0 - $core_y - $y}]
@@ -109,12 +125,13 @@ if {"macros" in $groups} {
 }
 
 # CHANNELS
-# In front of each pin edge (west for R0, east for MY) a strip 15 um deep over
-# the macro's height must lie in the core and clear of every other macro.
+# In front of each pin edge (west for R0 and MX, east for MY and R180) a strip
+# 15 um deep over the macro's height must lie in the core and clear of every
+# other macro.
 if {"channels" in $groups} {
     foreach inst $macros {
         lassign [macro_box $inst] x0 y0 x1 y1
-        if {[$inst getOrient] eq "MY"} {
+        if {[$inst getOrient] in {MY R180}} {
             set strip [list $x1 $y0 [expr {$x1 + $pin_channel_min}] $y1]
         } else {
             set strip [list [expr {$x0 - $pin_channel_min}] $y0 $x0 $y1]
@@ -131,7 +148,7 @@ if {"channels" in $groups} {
             }
         }
         result channels $clear [format "%s pin edge at x %.2f %s" [$inst getName] \
-            [expr {[$inst getOrient] eq "MY" ? $x1 : $x0}] [expr {$clear ? "faces 15 um of free channel" : "is blocked by $blocker"}]]
+            [expr {[$inst getOrient] in {MY R180} ? $x1 : $x0}] [expr {$clear ? "faces 15 um of free channel" : "is blocked by $blocker"}]]
     }
 }
 

@@ -54,7 +54,14 @@ set die_width [expr {[$die dx] / double($units)}]
 set die_height [expr {[$die dy] / double($units)}]
 set aspect [expr {$die_width / $die_height}]
 figure die_um [format "%.2f x %.2f" $die_width $die_height] "" 1
-figure die_aspect [format "%.3f" $aspect] "1.4 +- 0.02" [expr {abs($aspect - 1.4) <= 0.02}]
+# The aspect of the outline's die: 1.4 landscape, 0.714 portrait
+if {[info exists outline_die]} {
+    lassign $outline_die want_width want_height
+} else {
+    lassign $frozen_die want_width want_height
+}
+set want_aspect [expr {$want_width / $want_height}]
+figure die_aspect [format "%.3f" $aspect] [format "%.3f +- 0.02" $want_aspect] [expr {abs($aspect - $want_aspect) <= 0.02}]
 
 set cell_area 0.0
 set macro_area 0.0
