@@ -288,8 +288,12 @@ doc/images/placed.png: $(BUILD)/3_place.def flow/image.tcl
 LAYOUT_IMAGE_DEF ?= $(BUILD)/6_final.def
 LAYOUT_IMAGE_LIMIT := 153600
 
-layout-image: doc/images/layout.png
-doc/images/layout.png: $(LAYOUT_IMAGE_DEF) flow/layout_image.py flow/settings.tcl
+LAYOUT_IMAGE_landscape := doc/images/layout.png
+LAYOUT_IMAGE_portrait := doc/images/layout_portrait.png
+LAYOUT_IMAGE := $(LAYOUT_IMAGE_$(OUTLINE))
+
+layout-image: $(LAYOUT_IMAGE)
+$(LAYOUT_IMAGE): $(LAYOUT_IMAGE_DEF) flow/layout_image.py flow/settings.tcl
 	@mkdir -p $(@D) $(LOGS)
 	$(LAYOUT_IMAGE_RUN) flow/layout_image.py -rd def_file=$(LAYOUT_IMAGE_DEF) -rd image_file=$@ \
 	    > $(LOGS)/layout_image.log 2>&1 || { tail $(LOGS)/layout_image.log; exit 1; }

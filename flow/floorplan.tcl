@@ -110,6 +110,30 @@ foreach inst [$block getInsts] {
 # before it, or come closer than the 72 nm that M4 asks between wide shapes,
 # moves away from it by whole pitches.
 set pin_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitchY]) / $dbu}]
+
+# A macro turned upside down (MX, R180) has its pins counted from its top, so
+# the origin that puts them on the M4 tracks is offset from the pitch.
+set m4_layer [[ord::get_db] getTech]
+set m4_layer [$m4_layer findLayer M4]
+set track_origin [expr {double([lindex [[$block findTrackGrid $m4_layer] getGridY] 0]) / $dbu}]
+proc flipped_pin_shift {master y} {
+    global dbu pin_pitch track_origin m4_layer
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} { continue }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4_layer} { continue }
+                set local [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+                set height [expr {double([$master getHeight]) / $dbu}]
+                set centre [expr {$y + $height - $local}]
+                set residue [expr {fmod($centre - $track_origin, $pin_pitch)}]
+                if {$residue < 0} { set residue [expr {$residue + $pin_pitch}] }
+                return [expr {$residue > $pin_pitch / 2 ? $pin_pitch - $residue : -$residue}]
+            }
+        }
+    }
+    error "[$master getName] has no M4 signal pin"
+}
 set targets {}
 foreach entry $macro_plan {
     lassign $entry pattern orient x_expr y_expr
@@ -137,6 +161,7 @@ foreach target [lsort -real -index 4 $ordered] {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     set y [expr {round($y / $pin_pitch) * $pin_pitch}]
+    if {$orient in {MX R180}} { set y [expr {$y + [flipped_pin_shift [$inst getMaster] $y]}] }
     if {$y + $height > $core_top + 1e-6} { set y [expr {$y - $pin_pitch}] }
     if {$y < $core_y - 1e-6} { set y [expr {$y + $pin_pitch}] }
     set moved 1

@@ -6,7 +6,7 @@
 # 691 rows and 4,869 sites give a die of exactly 1.4:1.
 set frozen_die {267.246 190.890}
 set core_aspect 1.4                ;# width over height, for the sizing report
-set pin_table $::env(FLOW_DIR)/pins.tcl
+set pin_table [file join [file dirname [info script]] pins.tcl]
 
 # Macro arrangement of the plan, drawn on a core 220 um wide. Each entry gives
 # the instance pattern, orientation, and x and y from the core's lower left as

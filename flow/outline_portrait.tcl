@@ -7,7 +7,7 @@
 set outline_die {190.890 267.246}
 set outline_core {2.160 2.160 188.730 264.870}
 set core_aspect [expr {186.570 / 262.710}]
-set pin_table $::env(FLOW_DIR)/pins_portrait.tcl
+set pin_table [file join [file dirname [info script]] pins_portrait.tcl]
 
 # Macros in three bands (x and y from the core's lower left, W and H the
 # core). The north band holds the signature memory at the west end and
