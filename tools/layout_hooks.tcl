@@ -41,11 +41,20 @@ proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
+# Options of hold repair: with missed_only, hold cells go only to the ends
+# that miss the margin, and ends that meet it narrowly are not padded
+proc hold_options {missed_only} {
+    return [expr {$missed_only ? [list -hold_missed_only] : {}}]
+}
+
 # Rounds of repair on extracted wires, each routed incrementally and taken
-# back if it loses
-proc repair_extracted {rounds setup_margin hold_margin rules time_limit seed} {
+# back if it loses. With missed_only, hold cells go only to the ends that
+# miss the hold margin; otherwise ends that meet it narrowly are padded too.
+proc repair_extracted {rounds setup_margin hold_margin rules time_limit seed {missed_only 0}} {
+    set hold_args {}
+    if {$missed_only} { set hold_args [list -hold_args [hold_options 1]] }
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] \
+        -extract_args [list -ext_model_file $rules] {*}$hold_args \
         -route_args [list -droute_time_limit $time_limit -or_seed $seed]
 }
 
