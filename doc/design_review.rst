@@ -688,3 +688,121 @@ The rows were met in release 3.0's layout (runs r18 and r19) as follows:
 * G7 and G10. The constraints note and the plan state every bound and
   budget at both grades.
 * G8 and G9. Covered by the sign-off of both grades and the power figures.
+
+Portrait derivative review (release 3.1)
+----------------------------------------
+
+The draft plan for the portrait derivative (the outline turned by 90
+degrees, plan section Portrait derivative) was worked through by hand
+against the requirements and release 3.0's layout before any layout was
+built. That review found rows D1 to D3. A second review then took the
+specification, the plan and the first placement of the portrait floorplan
+(run r20, trial p1) and worked the derivative through before the clock tree
+and routing, against release 3.0's placement and routed layout (run r19). It
+read the implementation plan, the outline, pin list, grid and feed points of
+both layouts, measured the placed DEFs by script and timed both placements
+at SS with the 950 MHz constraints and placement parasitics, and read the
+clock tree and global route reports of the same trial. It found rows D4 and
+D5. Distances are Manhattan, in um and die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - The trunk's farthest gate. Release 3.0's farthest region gate, encoder 0's, lies about 199 um from the root gate in three 75 um stretches and arrives at 122.9 ps. In the portrait die encoder 0's leaves centre about 215 to 221 um north of the root gate, and any offset in x takes the reach past the 225 um of three stretches. A fourth stretch gives about 154 ps at 230 um. With the other gates padded to it and release 3.0's leaf trees of up to 193 ps, the latest leaf reaches 341 to 347 ps, over the 340.5 ps release guard, and 353 ps at 260 um, over the 350 ps limit.
+     - Every tap within three stretches. Encoder 0's line buffers and cache copies stand at the east end of the north band, so that its logic lies over the middle of the die, north of the root gate, and its start region reaches 10 um into the middle band. The memories of the north band are turned upside down (MX, R180), so that their clock pins face the region gates. The plan fixes each gate's distance, stretch count and arrival (plan, Portrait derivative, Trunk), with the leaf trees budgeted at 340.5 - 127 - 5 = 208 ps.
+     - the clock tree stage's trunk on the first placement; trunk report at SS and FF on the routed layout
+   * - D2
+     - medium
+     - The core is not a whole number of rows: 262.926 / 0.270 = 973.8. Rounded to 974 rows with 2.16 um margins, the die becomes 267.300 um tall and 51,024.9 um2, which fails the locked ``die_height_um`` and ``die_area_um2`` goals. 973 rows with the same margins give 267.030 um, which fails too.
+     - The die stays 190.890 x 267.246 um and the core is 973 rows (262.710 um), with 2.160 um margins west, east and south and 2.376 um north. The outline's description gives the die and the core, and the floorplan script sets them apart, each as given.
+     - the sign-off's goals on the die figures; floorplan check in CI (outline)
+   * - D3
+     - medium
+     - Two 84 um macro bands and a 95 um middle band fill the 263 um core, so no room lies between an encoder's macros and the middle band. The north band has 9,602 um2 beside its five macros against about 9,000 um2 that encoder 0 needs at the flow's placement density. With the rate buffer there too it would need 110%.
+     - The rate buffer stands in the south-east corner, and each encoder's start region is its outer band plus a strip of about 10 um of the middle band. The placer may take cells out of a region, since regions only guide its start.
+     - placement density and global route overflow of the first placement; floorplan check in CI
+   * - D4
+     - high
+     - Encoder 1's two cache copies stand R0 at x = 102.16 um, so their pin edges (416 signal pins) face west onto the back of encoder 1's odd line buffer at 89.88 um. That leaves 12.28 um of channel against 15 um, and 8.28 um of rows inside the halos. The floorplan check fails on both copies (2 misses). The same gap is the middle of the south edge. It holds the ``clk_core`` and ``rst_core_n`` pins (x = 95.0 and 96.0 um), the root gate's site, the start of the trunk and the caches' four clock gates (x = 98.6 to 98.9 um). In the first placement it already holds 1,768 cells at 54% of its area in y = 2.2 to 60.2 um (1,487 of encoder 1, 224 repair buffers). Release 3.0's caches face 65.74 um, and the gap at the middle of its south edge is 65.74 um wide. This is the failing case of R10 again.
+     - Turn both copies MY in place (x = 100 um in the core), as release 3.0 has them. Their pin edges then face east into encoder 1's datapath (its leaves centre at x = 115.2 um), with 61.5 um to the rate buffer's pin edge, and their clock gates move to the east side with the clock pins. The 12.28 um between the two macro backs is then left to the south-edge pins, the root gate and the trunk. The outline's note that every pin edge faces 15 um then holds.
+     - floorplan check in CI (channels); trunk report at SS and FF (root gate within 60 ps)
+   * - D5
+     - low
+     - The trial tree that covers the trunk (rows R9 and V1) does not build the trunk, so its figures cannot show the stretch counts or the gate arrivals. On the first placement it reads the scheduler and rate gates at 189.6 and 190.6 ps (over the 180 ps limit), the input gate at 178.0 ps and ``clk_core`` at -72.9 ps. The reason is that it lets the tree builder drive the region gates from the root gate. The clock tree stage builds the planned trunk of 75 um stretches on the same placement and gives 114.0 to 125.9 ps (11.8 ps apart), leaves at 295.7 to 317.2 ps and 58.9 ps over every core clock pin with the memories. The two disagree gate by gate (encoder 0: 142.7 ps in the trial, 125.9 ps on the trunk).
+     - The trial builds the trunk as the clock tree stage does (root gate, taps at the leaf centres, 75 um stretches, pads) before its leaf trees. Or the plan names the clock tree stage's trunk report on the first placement as the trial.
+     - trunk report at SS and FF on the first placement and on the routed layout
+
+The following was worked on the first placement and found within budget, so
+it has no row:
+
+* Macro fit, halos and the other channels. All ten macros are inside the core
+  with 2 um keep-outs, in R0, MY, MX or R180 only. The other eight pin edges
+  face 21.28 um (the line buffer pairs) or more, and every memory clock pin
+  lies on the side of its band nearest the middle.
+* Pins. Every pin is on its track. The densest edge is the ``tl_`` group (134
+  pins in 12.8 um, two tracks a pin), as in release 3.0. The north edge has
+  119.9 um clear of the macros that touch the top of the core. Mean distance
+  from a pin to its logic is 34.6 um for ``pix_`` (40.4 in release 3.0), 15.2
+  um for ``tl_`` (17.9) and 129.3 um for ``cfg_`` (168.6).
+* Data flow. The FIFO read word and its three copies take 6,924 um of
+  half-perimeter wire, against 10,067 um in release 3.0. Encoder 0's queue
+  words to the rate buffer take 2,538 um with 43 repair buffers (626 um and 4
+  buffers in release 3.0) and keep +292.7 ps. Encoder 1's take 607 um (505 um)
+  and keep +268.0 ps. The rate-control loops' registers take 1,772 and 1,526 um
+  (1,463 and 1,592 um). Their worst placement estimates are +25.4 and +30.9 ps
+  from the quantizer into the predictor (+57.1 and +48.8 ps in release 3.0),
+  with about 5 ps of wire on the path. ``clk_core`` has +11.7 ps, against
+  +7.4 ps in release 3.0's placement.
+* Trunk. The leaf centres lie 211.0 um (encoder 0), 186.0 um (rate), 185.1 um
+  (input), 144.0 um (scheduler) and 80.0 um (encoder 1) from the ``clk_core``
+  pin, so every gate is within three 75 um stretches. Encoder 0 needs 70.3 um a
+  stretch against 66.2 um in release 3.0, which gives about 123 to 126 ps (the
+  trunk report has 125.9 ps). The scheduler and encoder 1 take two stretches
+  and are padded to within 12 ps. The latest leaf (317.2 ps) keeps 23.3 ps
+  under the 340.5 ps guard, and the skew over every core clock pin is 58.9 ps,
+  against 50.4 ps in release 3.0 (guard 70 ps). With the trunk report's
+  arrivals put into the placement estimates, the enables keep about 548 ps of
+  setup at the root gate and 657 to 664 ps at the region gates. Release 3.0
+  keeps 547 and 654 to 668 ps by the same arithmetic.
+* Power grid. There are 20 ``VDD`` and 15 ``VSS`` feed points (24 and 20 in
+  release 3.0). ``VSS`` has no column east of x = 138.16 um, so the north-east
+  corner of the core is 88.3 um from its nearest ``VSS`` point (63.8 um at
+  worst in release 3.0), and the north edge is 37.7 um from the last row. A
+  resistive model of the M8 and M9 mesh with the placed cells and the stated
+  memory power at 950 MHz gives 1.54 and 1.56 times release 3.0's mesh drop
+  for ``VSS`` and ``VDD``, worst at that corner. Scaled to release 3.0's
+  sign-off (7.9 and 7.4 mV), the estimate is 12.2 mV (1.74%) and 11.6 mV
+  (1.65%) against 3%. The most that one point carries is 8.8 mA on ``VSS``
+  (7.4 mA in the portrait plan), under the 10.2 mA that the integration notes
+  ask of each landing.
+* Spares. There are 45 clusters and 1,125 cells in the counts of release 3.0.
+  A region's cells lie 12.6 to 14.3 um on average from their nearest cluster,
+  and 95% of them within 20.6 to 24.9 um (release 3.0: 12.7 to 14.6 and 21.9 to
+  30.8 um).
+* Scan. The 16 chains keep release 3.0's lengths. Each chain's first flop lies
+  82.7 to 331.5 um from its ``scan_in`` pin (3,234 um in all, 3,542 um in
+  release 3.0), and the last flop 20.1 to 314.8 um from ``scan_out`` (2,835 um,
+  against 2,439 um). The placement estimate of ``scan_out[0]`` has +14.7 ps
+  (+174.6 ps in release 3.0), because 304 ps of unbuffered wire is left behind
+  the output buffer. The clock tree stage buffers every port, and the trial's
+  global route reads ``clk_core`` at +22.0 ps.
+
+The second review did not check:
+
+* hold at either corner, timing at FF, and any timing with a built tree or
+  routed parasitics of our own (the clock tree and global route figures above
+  are the trial's own reports)
+* the trunk at FF, and the trunk report of the routed layout
+* the sign-off's IR drop. The figures above come from a mesh model and
+  leave out the M5 and M6 paths and the chip's grid.
+* detailed routing, DRC, antennas and the pin access of the north-edge pins
+  that stand in line with M5 straps (7 of 113, against 9 in release 3.0)
+* the scan shift simulation, the power figure and the idle-to-load ratio

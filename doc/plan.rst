@@ -704,6 +704,151 @@ The ceilings hold for both grades' configurations:
   950/850 and the leakage (1.3 mW in release 2.2) kept, 80.3 mW, rounded
   down.
 
+Portrait derivative (release 3.1)
+---------------------------------
+
+The router's second DisplayPort tunnel has its own compressor, in a slot
+that is release 3.0's outline turned by 90 degrees. The derivative is a
+second layout of release 3.0's RTL, with its function, registers, ``ID``,
+clocks, modes and port budgets. Only the physical design changes: outline,
+pin positions, macro placement, regions, trunk, power grid, spares and scan
+order. Like the landscape layout it is built against the 950 MHz
+constraints and signed off at both grades, as ``replay_compressor_portrait_950``
+and ``replay_compressor_portrait``. One set of scripts builds both layouts.
+The outline is an input of the flow (``OUTLINE=portrait``), and each outline
+has its own description: die and core, macro places and orientations, start
+regions, pin list, spare clusters and the hold repair's reach.
+
+Outline
+~~~~~~~
+
+The die is 190.890 um wide and 267.246 um tall, the same 51,014 um2. 262.926 um
+is not a whole number of rows (973.8), so the die and the core are set apart
+(design review, row D2). The core is 3,455 sites by 973 rows (186.570 x
+262.710 um), 2.160 um inside the die on the west, east and south and 2.376 um
+on the north. Utilization is release 3.0's, 51.9% at the floorplan.
+
+Macros
+~~~~~~
+
+The 84 um memories cannot stand three high with logic between them, so the
+core has three bands: a north band of 84 um with encoder 0's memories and
+the signature memory, a south band of 84 um with encoder 1's memories and
+the rate buffer, and a middle band of about 95 um. Coordinates are from the
+core's lower left corner:
+
+=============================== ====== ============= ===== ======================================
+macro                           x (um) y (um)        orien faces
+=============================== ====== ============= ===== ======================================
+signature CRCs (256x256)          0.0  178.7         R180  the input and signature logic below
+encoder 0 cache copies          123.5  178.7, 206.7  MX    encoder 0's datapath to the west
+encoder 0 line buffer, even     131.9  178.7         R180  a 21 um channel with the odd buffer
+encoder 0 line buffer, odd      169.9  178.7         MX    the same channel
+encoder 1 line buffer, even      33.0  0.0           MY    a 21 um channel with the odd buffer
+encoder 1 line buffer, odd       71.0  0.0           R0    the same channel
+encoder 1 cache copies          105.0  0.0, 28.0     MY    encoder 1's datapath to the east
+rate buffer (256x128)           169.9  0.0           R0    the pacer to its west
+=============================== ====== ============= ===== ======================================
+
+The memories' pins lie on M4 along one long side, so only R0, MY, MX and
+R180 are used, and every pin edge faces at least 15 um of channel. Their
+clock pins lie at the top of the pin edge. Turned upside down in the north
+band, every memory has its clock pin on the side of its band nearest the
+middle band, its region gate and the trunk. Encoder 0's memories stand at the
+east end of the north band, so its logic lies over the middle of the die,
+north of the root gate (row D1). Encoder 1's cache copies face east into its
+datapath, and the 17 um between the backs of its odd line buffer and its
+caches, at the middle of the south edge, holds the ``clk_core`` pin, the root
+gate and the start of the trunk (row D4). An upside-down memory's M4 pins are
+counted from its top, so the floorplan script offsets its origin from the
+track pitch to keep them on their tracks.
+
+Units start spread over their regions, as fractions of the core, and are
+free to leave them: the input region (input, signatures, registers) at the
+``pix_`` pins on the west of the middle band (0.00 to 0.30 in x, 0.32 to 0.72
+in y), the scheduler at the centre (0.28 to 0.62, 0.36 to 0.64), each encoder
+in its outer band with a strip of about 10 um of the middle band (encoder 0
+0.25 to 0.70, 0.64 to 1.00; encoder 1 0.42 to 0.85, 0.00 to 0.36), and the
+pacer at the ``tl_`` pins beside the rate buffer (0.70 to 1.00, 0.15 to 0.62).
+The data flow runs from the west of the middle band north and south to the
+encoders, and from both encoders east to the rate buffer (row D3).
+
+Pins
+~~~~
+
+Each interface keeps its edge, and the pins of each edge keep release 3.0's
+order. The list is generated from the landscape one (``make pins-portrait``),
+and ``make check-pin-order`` holds its edges and order to it:
+
+============================= ===== ====== ====== ============================================
+pins                          edge  layer  pins   span (um)
+============================= ===== ====== ====== ============================================
+``pix_``, ``clk_pix``,        west  M4     125    y 117.18 to 150.68, release 3.0's spacing
+``rst_pix_n``                                     48 um further north, in the middle band
+``tl_``, ``clk_tl``,          east  M4     134    y 88.19 to 100.96, as in release 3.0, just
+``rst_tl_n``                                      above the rate buffer
+``cfg_``, ``scan_``,          north M5     113    x 40.04 to 131.38: release 3.0's 110.2 um,
+``clk_cfg``, ``rst_cfg_n``                        each gap scaled to fit between the signature
+                                                  memory and encoder 0's line buffers and
+                                                  snapped to the 0.048 um track pitch
+``clk_core``, ``rst_core_n``  south M5     2      x 95.004 and 95.964, at the middle
+============================= ===== ====== ====== ============================================
+
+Trunk
+~~~~~
+
+The trunk's rules are release 3.0's (section Clocking): root gate clock pin
+within 60 ps of the pin, one gate per region at a trunk tap arriving by
+180 ps, insertion at most 350 ps with a release guard of 340.5 ps, and skew
+at most 80 ps over every flop and memory with a guard of 70 ps, at SS. Each
+region gate stands at the centre of its leaves, and every tap must lie within
+three 75 um stretches of the root gate, about 225 um (row D1). With the
+farthest gate at about 127 ps, the leaf trees are budgeted at
+340.5 - 127 - 5 = 208 ps. On the first routed layout of this floorplan (run
+r20, trial p4) the taps were:
+
+============ =================== ========== ============= ==============
+region       from the root (um)  stretches  arrival (ps)  leaf mean (ps)
+============ =================== ========== ============= ==============
+encoder 0    210.2               3          122.2         306.0
+rate         188.0               3          117.0         300.6
+input        183.2               3          119.0         303.9
+scheduler    143.4               2          112.2         308.5
+encoder 1    81.5                2          119.2         299.1
+============ =================== ========== ============= ==============
+
+The gates came within 10.1 ps of each other after padding, the leaves within
+296.2 to 313.5 ps, and every core clock pin, memories included, within 258.4
+to 315.7 ps (57.3 ps) in the clock tree stage.
+
+Power grid, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps are release 3.0's (section Power grid) over the portrait core,
+and the 50 um bump grid is laid again over it: 20 ``VDD`` and 15 ``VSS``
+feed points (24 and 20 in release 3.0). The integration notes give the points
+and their currents. The 45 spare clusters and 1,125 cells keep release 3.0's
+counts, since the regions hold the same units and cells. The clusters are
+placed by the same script at the centres of each region's portrait
+placement. The 16 scan chains keep their clocks and lengths and are
+stitched along the portrait placement.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 3.0's hold repair pads every end within the 15 ps hold margin, on the
+global routes and again in the ECO stage on the routed layout. In the
+portrait layout that took 2,306 cells on the global routes and 2,202 in the
+ECO stage, 1,867 of the latter on scan inputs, where only 28 ends were under
+the margin on the routed layout (run r20, trials p2 and p4). The portrait
+layout therefore gives hold cells, in both stages, only to the ends that miss
+the margin: 1,541 on the global routes and 99 in the ECO stage (trial p5),
+with the same +15.1 ps of hold at FF in the flow. The ECO's ends are the
+``pix_data`` inputs (25), whose hold falls by up to 8 ps between the global
+routes and the routed wires, and scan inputs (64). Release 3.0's layout keeps
+its own repair, so that it stays as signed off.
+
+
 Floorplan
 ---------
 

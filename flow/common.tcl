@@ -19,10 +19,10 @@ proc read_design {odb} {
 
 # Hold repair may use the kit's delay cells, which the rest of the flow
 # leaves alone
-proc repair_hold {margin} {
+proc repair_hold {margin {missed_only 0}} {
     global hold_delay_cells
     unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}[hold_options $missed_only]
     set_dont_use $hold_delay_cells
 }
 

@@ -36,7 +36,8 @@ if {$worst_setup >= 0 && $worst_hold >= $eco_hold_floor_ps && $limits == 0} {
 # Each round repairs on extracted wires, routes the changed nets incrementally
 # and extracts again; a round that loses is taken back.
 remove_fillers
-repair_extracted $eco_rounds $eco_setup_margin_ps $hold_margin_ps $rc_rules $eco_time_limit_s $route_seed
+repair_extracted $eco_rounds $eco_setup_margin_ps $hold_margin_ps $rc_rules $eco_time_limit_s $route_seed \
+    $eco_hold_missed_only
 filler_placement $filler_masters
 connect_supplies
 

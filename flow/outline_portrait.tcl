@@ -13,9 +13,9 @@ set pin_table [file join [file dirname [info script]] pins_portrait.tcl]
 # core). The north band holds the signature memory at the west end and
 # encoder 0's cache copies and line buffers at the east end; the south band
 # holds encoder 1's line buffers, its cache copies east of the middle of the
-# south edge and the rate buffer in the south-east corner, and leaves the
-# gap at the middle of the south edge for the clk_core pin, the root gate and
-# the trunk. Every pin edge faces at least 15 um of channel: a memory on the
+# south edge with their pins to the east, and the rate buffer in the
+# south-east corner, and leaves a 17 um gap at the middle of the south edge
+# for the clk_core pin, the root gate and the trunk. Every pin edge faces at least 15 um of channel: a memory on the
 # west or east core edge turns its pins inwards, and the two line buffers of
 # an encoder face each other across 21.28 um. The memories' clock pins lie at
 # the top of their pin edge, so the north band's are turned upside down (MX
@@ -30,8 +30,8 @@ set macro_plan {
     {*u_encoder_0*u_line_buffer_odd*      MX   {$W - 16.72}           {$H - 84}}
     {*u_encoder_1*u_line_buffer_even*     MY   {33}                   {0}}
     {*u_encoder_1*u_line_buffer_odd*      R0   {71}                   {0}}
-    {*u_encoder_1*u_cache_copy_0*         R0   {100}                  {0}}
-    {*u_encoder_1*u_cache_copy_1*         R0   {100}                  {28}}
+    {*u_encoder_1*u_cache_copy_0*         MY   {105}                  {0}}
+    {*u_encoder_1*u_cache_copy_1*         MY   {105}                  {28}}
     {*u_rate*u_queue_memory*              R0   {$W - 16.72}           {0}}
 }
 
@@ -49,6 +49,13 @@ set region_plan {
 
 # Trunk taps: the clock tree script stands each region gate at the centre of
 # its own leaves, wherever the placement puts them.
+
+# Hold cells go only to the ends that miss the hold margin, on the global
+# routes and in the ECO stage. Padding every end that met it narrowly took
+# 2,306 cells on the global routes and 2,202 in the ECO stage, where 28 ends
+# were under the margin on the routed layout (run r20, trials p2 and p4)
+set eco_hold_missed_only 1
+set route_hold_missed_only 1
 
 # Spare clusters in each region, in proportion to its cells (two at least).
 # The units and their cells are release 3.0's, so the counts are too.

@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin $setup_margin_ps
 # Hold is repaired here only. Repaired at the tree stage on placement
 # estimates, 769 endpoints were below the margin again on the global routes,
 # and took 847 more delay cells (run r14).
-repair_hold $hold_margin_ps
+repair_hold $hold_margin_ps $route_hold_missed_only
 detailed_placement
 lassign [global_route_overflow -end_incremental -congestion_report_file $reports/congestion_repaired.rpt] over short
 if {$short > 0} { error "global route after repair leaves $short gcell edges short of tracks" }
