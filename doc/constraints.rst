@@ -5,9 +5,11 @@ The block is timed from one SDC, ``constraints/replay_compressor.sdc``, at two
 speed grades and in two modes. The grade sets ``clk_core``'s period and
 nothing else: 1,176 ps at 850 MHz (the default) and 1,052.6 ps at 950 MHz,
 given as ``CLK_CORE_PERIOD_PS`` by each grade's sign-off configuration
-(``replay_compressor`` and ``replay_compressor_950``) and, for the layout,
-by make. Release 3.0's one layout is built against the 950 MHz constraints and
-signed off at both. Any other value stops the SDC with an error. In both
+(``replay_compressor`` and ``replay_compressor_950``, and
+``replay_compressor_portrait`` and ``replay_compressor_portrait_950`` for the
+portrait layout) and, for the layout, by make. Each of the two layouts is
+built against the 950 MHz constraints and signed off at both. The portrait
+layout uses this file unchanged: outline and pin places enter no constraint. Any other value stops the SDC with an error. In both
 grades the two modes are as follows. ``func`` runs the four clocks at their functional periods and ``shift``
 runs the tester's 10 ns clock into all four clock ports, each port keeping its
 own clock name. The mode comes from ``SIGNOFF_MODE`` (``func`` when it is not

@@ -819,7 +819,11 @@ encoder 1    81.5                2          119.2         299.1
 
 The gates came within 10.1 ps of each other after padding, the leaves within
 296.2 to 313.5 ps, and every core clock pin, memories included, within 258.4
-to 315.7 ps (57.3 ps) in the clock tree stage.
+to 315.7 ps (57.3 ps) in the clock tree stage. The trial trunk of a new
+floorplan is that stage's own trunk on the first placement (its report
+``cts.rpt``), because the tree builder's trial (``make cts_trial``) drives
+the region gates from the root gate with no trunk and cannot show the
+stretches (row D5).
 
 Power grid, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

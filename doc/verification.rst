@@ -434,7 +434,9 @@ Cases at 950 MHz
 ----------------
 
 Release 3.0 also runs ``clk_core`` at 950 MHz (1,052.6 ps) with the same RTL
-and testbench. The sign-off configuration of that grade builds the testbench
+and testbench. The portrait layout of release 3.1 is the same RTL, so its two
+sign-off levels run the same testbench and case sets as the landscape's at
+each grade, and the gate-level runs on its own final netlist. The sign-off configuration of that grade builds the testbench
 with its cases read from ``tests/cases_950`` and runs it at
 ``+period_ns=1.0526``. The testbench drives its clocks in whole picoseconds,
 so ``clk_core`` runs at 1,053 ps there. ``make model-950`` writes the 18
