@@ -806,3 +806,24 @@ The second review did not check:
 * detailed routing, DRC, antennas and the pin access of the north-edge pins
   that stand in line with M5 straps (7 of 113, against 9 in release 3.0)
 * the scan shift simulation, the power figure and the idle-to-load ratio
+
+The rows were met in release 3.1's portrait layout (runs r20 and r21) as
+follows:
+
+* D1. Every tap lies within three stretches: encoder 0's 210.2 um from the
+  root gate, arriving at 122.2 ps in the clock tree stage, against 122.9 ps
+  for release 3.0's farthest gate at 199 um. No fourth stretch was needed,
+  and the leaf trees stayed under their 208 ps budget (see the README's
+  targets for the trunk report of the routed layout at SS and FF).
+* D2. The die is 190.890 x 267.246 um and the core 973 rows; the sign-off's
+  die goals and the floorplan check pass.
+* D3. The global route had 68 tracks over the adjusted capacity before
+  repair and 64 after, against 570 and 555 in release 3.0's layout, and the
+  placement 5% less wire.
+* D4. Encoder 1's cache copies stand MY at x = 105 um in the core, their
+  pins facing east into the datapath, which leaves 17.3 um between the backs
+  of the line buffer and the caches for the south-edge pins, the root gate
+  and the trunk. The floorplan check passes (trial p4 on).
+* D5. The plan names the clock tree stage's trunk on the first placement
+  as the trial trunk. The tree builder's trial target stays in the flow as
+  it was, and no trunk is judged on it.

@@ -9,7 +9,10 @@ protocol and the register map are in the *Interface specification*.
 
 Every figure below names the run that made it. Run r19 is release 3.0's
 release run (commit 6bdb1a9): the final layout built from a clean clone, the
-sign-off of both grades on it and ``make handoff``. Release 3.0 is release
+sign-off of both grades on it and ``make handoff``. Release 3.1 (run r21)
+rebuilt the same landscape layout, byte for byte, signed it off again and
+added the portrait layout for the second tunnel, whose notes are in the
+section Portrait outline; everything else here is the landscape layout's. Release 3.0 is release
 2.2's function re-implemented in one layout against the 950 MHz grade, at the
 same outline, pins, pin order, power grid, feed points and macro places, so
 the block drops into the same slot. Nothing changed at the pins: no port was
@@ -479,6 +482,124 @@ and none of the 16 chains holds one. Names follow
 uses keeps its name and is listed as used. Release 3.0 uses none: the frame
 interrupt that release 2.2 built from 16 spares is RTL logic now. The spares
 change nothing at the pins, in the abstract or in the port budgets.
+
+Portrait outline (release 3.1)
+------------------------------
+
+The second tunnel's compressor is the portrait layout, release 3.0's outline
+turned by 90 degrees. Function, registers, ``ID`` (``0x5052_0002``), clocks,
+modes, resets, port budgets and the pin names are release 3.0's, so software
+cannot tell the two compressors apart by ``ID``: it knows each instance by
+its address on the configuration bus. Everything in the sections above holds
+for the portrait layout except what this section gives. Its views are in
+``build/handoff/portrait_950`` and ``build/handoff/portrait_850`` (``make
+handoff``), named ``replay_compressor`` as the landscape's are, since the
+module is the same. The chip must keep the two layouts' views apart, for
+example by the folder, because the files have the same names and different
+contents.
+
+The die is 190.890 um wide and 267.246 um tall with its origin at the lower
+left corner. The core sits 2.160 um inside the die on the west, east and
+south and 2.376 um on the north. The block is placed in N orientation or
+mirrored (FN, FS, S), and never turned by 90 degrees, for the same reason as
+the landscape layout. Layers and keep-outs are those of the section above:
+signals on M1 to M7, M1 to M7 blocked over the die except round the pins,
+M8 and M9 carrying only the supply mesh, and a signal routing blockage on M8
+and M9 over the die at the chip.
+
+Every interface keeps its edge and its pin order along the edge, and every
+pin keeps its layer and size:
+
+========================================= ====== ===== ===== ===================
+ports                                     edge   layer pins  span (um)
+========================================= ====== ===== ===== ===================
+``clk_pix``, ``rst_pix_n``, ``pix_*``     west   M4    125   y 117.18 to 150.68
+``clk_tl``, ``rst_tl_n``, ``tl_*``        east   M4    134   y 88.19 to 100.96
+``clk_cfg``, ``rst_cfg_n``, ``cfg_*``     north  M5    80    x 80.60 to 131.34
+``scan_en``, ``scan_in``, ``scan_out``    north  M5    33    x 40.04 to 129.61
+``clk_core``, ``rst_core_n``              south  M5    2     x 95.00 and 95.96
+``VDD``, ``VSS``                          top    M9    2     the M9 straps
+========================================= ====== ===== ===== ===================
+
+========== ====== ===== ==============  ============= ====== ===== ==============
+pin        edge   layer position (um)   pin           edge   layer position (um)
+========== ====== ===== ==============  ============= ====== ===== ==============
+clk_core   south  M5    x 95.004        rst_core_n    south  M5    x 95.964
+clk_pix    west   M4    y 142.332       rst_pix_n     west   M4    y 150.396
+clk_tl     east   M4    y 99.228        rst_tl_n      east   M4    y 97.500
+clk_cfg    north  M5    x 87.228        rst_cfg_n     north  M5    x 84.732
+========== ====== ===== ==============  ============= ====== ===== ==============
+
+``scan_en`` is at x 84.108 um on the north edge. The ``pix_`` pins keep
+release 3.0's spacing, 48 um further north. The ``tl_`` pins keep release
+3.0's places along the edge, just above the rate buffer. The north edge holds
+the ``cfg_`` and ``scan_`` pins in release 3.0's order over 91.3 um in place
+of 110.2 um, between the signature memory and encoder 0's line buffers, with
+every gap at least two M5 tracks (0.096 um). The positions are those of the
+pin list ``flow/pins_portrait.tcl``, which ``make check-pins OUTLINE=portrait``
+holds the layout to.
+
+Feed points
+~~~~~~~~~~~
+
+The bump grid of the section Supply is laid again over the portrait core:
+rows 25 um above the core's lower edge and every 50 um after, ``VDD`` from
+12.5 um east of the core's west edge and ``VSS`` 25 um east of each ``VDD``
+bump. That gives 20 ``VDD`` and 15 ``VSS`` points (24 and 20 in the landscape
+layout), listed in ``signoff/replay_compressor_portrait.power.toml``. The
+currents at 950 MHz, from the sign-off's drop analysis at the workload
+(``scripts/feed_currents.py``, run r21):
+
+Currents in mA, at the feed point in um from the die origin, M9 strap
+centres in x:
+
+======== ========== ========== ========== ========== ========== ========== ==========
+y (um)   VDD 16.7   VDD 65.3   VDD 113.9  VDD 162.5  VSS 41.0   VSS 89.6   VSS 138.2
+======== ========== ========== ========== ========== ========== ========== ==========
+27.2     2.46       4.64       6.56       4.91       3.95       5.15       5.93
+77.2     3.93       5.74       5.90       6.18       6.46       7.15       8.17
+127.2    2.38       2.50       2.57       2.77       5.06       2.09       5.95
+177.2    4.20       4.53       5.50       5.64       7.33       3.68       9.89
+227.2    5.08       4.81       6.16       6.52       4.94       4.93       6.51
+======== ========== ========== ========== ========== ========== ========== ==========
+
+The points carry 93.0 mA on ``VDD`` and 87.2 mA on ``VSS`` in all, of the
+93.0 mA that the workload draws at 950 MHz. The script takes each point's
+current as that of the mesh segments leaving its 1.6 um feed square, and on
+``VSS`` that misses some of the current, so the figures are estimates. The
+largest are 6.56 mA on ``VDD`` and 9.89 mA on ``VSS``, at (113.9, 27.2) and
+(138.2, 177.2) um, under the 10.2 mA that each landing must carry (section
+Supply). The ``VSS`` points carry more than in the landscape layout (6.18 mA
+at most there) because there are fewer of them. The drop on the block's own
+grid is 1.14% on ``VDD`` and 1.47% on ``VSS`` at 950 MHz, and 1.03% and 1.34% at
+850 MHz (r21), both worst at a clock buffer beside encoder 1's cache copies
+at (104.5, 18.9) um.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, periods and modes are those of the section Clocks. The
+portrait layout's own tree gives these arrivals (r21, the same at both
+grades, since one layout and one extraction serve both):
+
+========== ============ ============ ============ ========================
+clock      mean arrival mean arrival mean arrival stand-alone SDC arrival
+           SS (ps)      TT (ps)      FF (ps)      -max / -min (ps)
+========== ============ ============ ============ ========================
+clk_core   279.0        208.7        170.1        301.97 / 156.18
+clk_pix    97.8         72.4         58.6         106.69 / 53.72
+clk_tl     60.4         45.2         36.8         66.14 / 33.71
+clk_cfg    123.5        92.8         76.0         132.61 / 70.71
+========== ============ ============ ============ ========================
+
+All core clock pins, memories included, span 58.5 ps at SS and 43.2 ps at FF,
+and the latest is reached at 315.0 ps at SS (own trunk report on the
+sign-off parasitics). Each grade has its own Liberty views and stand-alone
+SDCs in its folder (``portrait_950`` or ``portrait_850``), made at that
+grade's period from the portrait layout's parasitics. The GDS, netlist, LEF
+and SPEF are the same files in both folders. Every hand-off report passed at
+both grades (records "Run r21: hand-off reports of the portrait layout at
+950 MHz" and "at 850 MHz").
 
 Constraints outside the Liberty views
 -------------------------------------
