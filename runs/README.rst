@@ -55,10 +55,10 @@ r18  3fddb12  950 MHz trials a to c, GDS,  +24.4   0      +17.0  0        \-    
 r19  6bdb1a9  clean clone, make signoff at +30.5   0      +16.3  0        0     106,490    SIGNOFF PASS at 950 and
               both grades, release bars                                                    850 MHz, release 3.0,
                                                                                            record "Run r19"
-r20  fd6b2f0  portrait trials p1 to p5,     +29.3   0      +15.1  0        \-    102,387    portrait floorplan, trunk,
+r20  fd6b2f0  portrait trials p1 to p5,    +29.3   0      +15.1  0        \-    102,387    portrait floorplan, trunk,
               GDS                                                                          hold repair, record "Run
                                                                                            r20"
-r21  fd6b2f0  clean clones, both layouts    +41.4   0      +12.4  0        0     102,387    SIGNOFF PASS on all four
+r21  fd6b2f0  clean clones, both layouts   +41.4   0      +12.4  0        0     102,387    SIGNOFF PASS on all four
               at both grades, release bars                                                 levels, release 3.1,
                                                                                            record "Run r21"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
