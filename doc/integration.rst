@@ -294,9 +294,11 @@ pixel timing rules of the *Panel-replay compressor specification* (section
 Pixel format and geometry):
 
 * Between the last kept word of a frame and the first of the next there
-  must be at least 10 us of vertical blanking. The scheduler fits the next
-  list in that time. A selection that has not finished when the next frame
-  starts leaves that frame with an empty list, and the list waits one frame.
+  must be at least 50 ns of vertical blanking. The scheduler fits the next
+  list in the blanking. A selection that has not finished when the next
+  frame starts leaves that frame with an empty list, and the list waits one
+  frame. 10 us of blanking sufficed for the selection in every case
+  searched.
   Since release 1.1 such a late frame keeps the rows that the encoders
   abandoned in the frame before it: they are sent in the list that waits.
   Release 1.0 lost them, and the panel then kept stale content in those

@@ -51,7 +51,9 @@ FIFO, which the core reads as fast as it is written. Pixels are dropped
 (never stored) while the pixel side or the core is in reset, while the pixel
 side waits for its configuration, and from a pixel side reset until the next
 ``pix_frame_start``. The pixel stream must keep the timing rules of the
-specification (10 us between the active regions of two frames).
+specification: at least 50 ns between the active regions of two frames, and
+a frame that starts before the previous frame's end-of-frame work has
+finished is late (10 us of blanking sufficed in every case searched).
 
 Transport port
 --------------
@@ -117,6 +119,13 @@ address name              kind reset   fields
 0x038   ``WAKE_CYCLES``   S    0       [7:0] largest wake latency seen since the last core reset
 0x03C   ``FRAME_COUNT``   S    0       [15:0] frames whose last row was reported
 ======= ================= ==== ======= ===========================================================
+
+``ABANDON_COUNT`` counts every tile row that an encoder abandoned, and each
+sets ``IRQ_STATUS.abandon``, also in a frame that a later pixel or transport
+reset abandons. Only a core reset clears the count.
+``STATUS.pix_configured`` is read from the pixel side through a
+synchronizer, not by the status transfer. It is 1 while the pixel side holds
+a configuration, also after a register-side reset.
 
 A configuration register written twice before a transfer sends only the
 last value. A configuration write that arrives while a transfer is in

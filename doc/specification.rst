@@ -58,15 +58,15 @@ Timing rules for the pixel stream (the testbench keeps to them):
 * ``pix_valid`` may be high in every cycle. Between the last kept word of a
   line and the first of the next there is no minimum gap.
 * Between the last kept word of a frame and the first of the next frame there
-  are at least 10 us, in which the scheduler fits the next list. The
-  end-of-frame work took at most 1,876 core cycles (2.2 us at 850 MHz,
-  2.0 us at 950 MHz) in every case searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
-  full list with every row of both halves abandoned. Where the work is
-  longer than the blanking, the next frame is late (scheduler section): it
-  codes nothing, and the next list is coded one frame later. That rule
-  holds for any blanking of at least 50 ns. A shorter one can bring the next
-  frame's first word to the core before the previous frame's last row is
-  reported, which the block does not handle.
+  are at least 50 ns. A shorter blanking can bring the next frame's first
+  word to the core before the previous frame's last row is reported, which
+  the block does not handle. A frame that starts before the end-of-frame
+  work of the one before it has finished is late (scheduler section): it
+  codes nothing, and the next list is coded one frame later. The work took
+  at most 1,876 core cycles (2.2 us at 850 MHz, 2.0 us at 950 MHz) in every
+  case searched, so a blanking of 10 us leaves every frame on time there.
+  Reasoning bounds the work only at about 29,000 cycles (34 us), for a full
+  list with every row of both halves abandoned.
 
 Input FIFO word
 ---------------
@@ -183,12 +183,17 @@ line.
 Budgets. ``G`` is ``GRANT`` (1/64 bit per core cycle) as the core holds it
 when the end-of-frame work starts. ``G``, ``P_line`` and ``P_frame`` are
 sampled together, once, when the runs of the frame's last row have been
-inserted, which within the 10 us blanking is always before the next frame
+inserted, which with a blanking of 10 us is always before the next frame
 starts. ``P_line`` is the shortest interval between two
 consecutive active line starts seen in the frame, in core cycles, rounded
-down to a multiple of 32. ``P_frame`` is the interval between the last two
-frame starts, rounded down to a multiple of 1,024, or none after a core reset
-until two frame starts have been seen. Then::
+down to a multiple of 32, and at most 65,504 (0xFFE0). A frame with one
+active line, or with every line longer than that, gives 65,504. ``P_frame``
+is the interval between the last two frame starts, rounded down to a
+multiple of 1,024, or none after a core reset until two frame starts have
+been seen. Both are counted between the core's reads of the start words, so
+before rounding they can differ from the intervals at the pixel port by up
+to two core cycles, and a value near a multiple of 32 or 1,024 can read as
+either neighbour. Then::
 
     B_line  = floor(G * P_line / 64)
     B_frame = floor(G * P_frame / 64)
@@ -286,7 +291,7 @@ with its own redo (of nothing) and selection. Each late frame delays the
 lists after it by one frame, so the bound below grows by one frame for each
 late frame in between. The end-of-frame work of a late frame (its row runs,
 the abandon window and a redo that finds nothing) takes a few hundred core
-cycles, so within the 10 us blanking the frame after a late frame is never
+cycles, so with a blanking of 10 us the frame after a late frame is never
 late. With shorter blankings two late frames in a row each code nothing,
 and the waiting list is coded in the first frame that starts after the
 end-of-frame work has finished, which needs one blanking longer than that
@@ -393,6 +398,15 @@ cycle, up to 16 words' worth (131,072), and each word sent, header or
 payload, costs 8,192. A word is sent only with enough credit. The pacer uses
 the ``G`` of the list being coded, so a grant written in mid-frame takes
 effect with the next list.
+
+The output FIFO sets the largest rate. Its four entries come free only as
+its pointers make the round trip through the two synchronizers, about 5.5
+core cycles and 2.4 ``clk_tl`` cycles, so the block sends at most one word
+every 2.58 ns at 850 MHz (2.19 core cycles) and every 2.41 ns at 950 MHz
+(2.29 core cycles), with ``clk_tl`` at 625 MHz. That is about 50 and
+53 Gbit/s, or a ``G`` of about 3,740 at 850 MHz and 3,580 at 950 MHz. A
+larger grant paces at this rate, so a backlog after a stall drains more
+slowly than granted. The sustained stream needs about half of it.
 
 Packet header word:
 
@@ -508,13 +522,19 @@ Reset of one domain alone:
   word of zeros and ``tl_end``, or, where one word would give the packet
   exactly its stated length, with two words of zeros of which the second
   carries ``tl_end``, and only then starts a new packet.
-  A packet closed so is always shorter or longer than its header says.
+  A packet closed so is always shorter or longer than its header says. A
+  header that the ``clk_tl`` side read from the output FIFO before it saw
+  the reset, with no packet open yet, is offered and then closed in the same
+  way.
 * ``rst_pix_n``: the input FIFO empties, the pixel side takes a
   configuration transfer and drops pixels until it has arrived and a frame
   starts. The core abandons the frame in progress (no further coding, no row
   reports, no selection at its end), stops end-of-frame work still running,
   empties the building list and the remainder, and every tile is dirty in
-  the next frame.
+  the next frame. The words of a line that an encoder was coding stay in
+  its queue. They go out as the last packet of the old list, with bits 58
+  and 57 set, when that encoder next codes, ahead of its next line. That can
+  be a frame or more later, and the rate region stays busy until then.
 * ``rst_tl_n``: the output FIFO clears, and ``tl_valid`` falls as soon as
   the reset is asserted. The
   core empties both queues, abandons the frame in progress and empties the
@@ -560,9 +580,10 @@ bits. Release 2.1 has neither bit.
 The rule that bit 0 tells rests on the count advancing at most once between
 two snapshots:
 
-* The shortest frame period is the pixel stream's: at least 10 us between the
-  active regions of two frames (Pixel format and geometry), and a frame is
-  counted once, when its last row is reported.
+* The last kept words of two frames are at least one line of 32 cycles
+  (67 ns at 475 MHz) and the 50 ns blanking apart (Pixel format and
+  geometry), 117 ns, and a frame is counted once, when its last row is
+  reported.
 * The longest time from a change of the count to the capture of the snapshot
   that carries it is one handshake already in flight and the capture of the
   next. A handshake returns to idle within 7 ``clk_cfg`` and 8 ``clk_core``
@@ -572,8 +593,8 @@ two snapshots:
   ``clk_core`` cycles, 60.6 ns at the specified clocks (59.5 ns with
   ``clk_core`` at 950 MHz), and 6 more core cycles
   where the status logic's clock gate must first open.
-* 10 us against 68 ns: the count cannot advance twice between two snapshots
-  by a factor of more than 140. The release 2.2 testbench asserts the premise
+* 117 ns against 68 ns: the count cannot advance twice between two
+  snapshots, by a factor of 1.7. The release 2.2 testbench asserts the premise
   in every run at the pixel port: the last kept words of two consecutive
   frames, counted in running ``clk_pix`` cycles, are never closer than 68 ns,
   and each run prints the closest pair it drove. Where it reads

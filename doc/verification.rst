@@ -177,7 +177,7 @@ Late selection
 --------------
 
 The specification bounds the end-of-frame work by reasoning only, at about
-29,000 core cycles against the 8,500 of the required 10 us of blanking, and
+29,000 core cycles against the 8,500 of a 10 us blanking, and
 states what a late selection does: the frame that starts during it codes
 nothing, and the selected list waits for the frame after. ``grant_change``
 ends with such a frame. The first word of frame 5 reaches the pixel port
