@@ -381,6 +381,17 @@ Each encoder writes into its own queue of 128 words of the 256x128 memory
 (half 0 at addresses 0 to 127, half 1 at 128 to 255), with three tags per
 word held beside the memory: descriptor, line end, abandoned.
 
+The two queues share the memory's single port. Writes take it ahead of
+reads, because the encoders cannot be held off, and queue 1 takes it ahead of
+queue 0. A word of queue 0 that finds the port taken waits, in order, in a
+staging buffer of four words, and the pacer's reads use the cycles without a
+write. An encoder writes at most ``L/2 + 2`` words in any ``L`` consecutive
+cycles. Four of them can come back to back: the last payload word of a
+segment, its line end, the next segment's descriptor and the line end of a
+segment of one group. The two encoders together therefore never leave more
+than four words waiting. Every word written is read once and returns one
+credit to its encoder.
+
 A line here is one segment's line stream. The pacer sends packets, each one
 header word followed by 1 to 16 payload words of one queue. It starts a packet from a queue only when the packet is
 complete in that queue: either 16 payload words follow, or a line end lies

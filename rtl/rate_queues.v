@@ -51,70 +51,50 @@ module rate_queues (
     endfunction
 
     // STAGING
-    // A word that finds the memory port taken waits in its queue's staging
-    // register. Writes always win the port, because the encoders cannot be
-    // held off, so reads fill the cycles in between.
-    reg [1:0]   staged;
-    reg [127:0] staged_data [0:1];
-    reg [1:0]   staged_tag  [0:1];
+    // Writes always win the memory port, because the encoders cannot be held
+    // off, and reads fill the cycles in between. Queue 1 wins over queue 0, so
+    // only queue 0 waits, in order. An encoder writes at most L/2 + 2 words in
+    // any L cycles, so the two together never leave more than four waiting.
+    localparam STAGE_DEPTH = 4;
+    localparam STAGE_BITS  = 130;          // tag and word
 
-    wire [1:0] incoming = {queue_valid_1, queue_valid_0};
+    reg [STAGE_BITS*STAGE_DEPTH-1:0] staged;   // oldest word in slot 0
+    reg [2:0]                         stage_count;
 
-    reg       write_now;
-    reg       write_queue;
-    reg       write_from_stage;
+    wire [1:0] incoming    = {queue_valid_1, queue_valid_0};
+    wire       stage_empty = stage_count == 3'd0;
 
-    always @(*) begin
-        write_now        = 1'b1;
-        write_queue      = 1'b0;
-        write_from_stage = 1'b1;
-        if (staged == 2'b11)
-            write_queue = incoming[1];    // drain the queue whose next word is arriving
-        else if (staged[0])
-            write_queue = 1'b0;
-        else if (staged[1])
-            write_queue = 1'b1;
-        else begin
-            write_from_stage = 1'b0;
-            if (incoming[0])
-                write_queue = 1'b0;
-            else if (incoming[1])
-                write_queue = 1'b1;
-            else
-                write_now = 1'b0;
-        end
-    end
+    wire write_now   = queue_valid_1 || queue_valid_0 || !stage_empty;
+    wire write_queue = queue_valid_1;
+    wire stage_pop   = !queue_valid_1 && !stage_empty;
+    wire stage_push  = queue_valid_0 && (queue_valid_1 || !stage_empty);
 
     assign read_ready = ~write_now;
 
-    wire [127:0] incoming_data = write_queue ? queue_data_1 : queue_data_0;
-    wire [1:0]   incoming_tag  = tag_code(write_queue ? queue_tag_1 : queue_tag_0);
-    wire [127:0] write_data    = write_from_stage ? staged_data[write_queue] : incoming_data;
-    wire [1:0]   write_tag     = write_from_stage ? staged_tag[write_queue]  : incoming_tag;
+    wire [127:0] write_data = queue_valid_1 ? queue_data_1
+                            : stage_empty   ? queue_data_0 : staged[127:0];
+    wire [1:0]   write_tag  = queue_valid_1 ? tag_code(queue_tag_1)
+                            : stage_empty   ? tag_code(queue_tag_0) : staged[129:128];
 
-    always @(posedge clk) begin : stage_update
-        integer q;
-        if (reset || clear) begin
-            staged <= 2'b00;
-        end else begin
-            for (q = 0; q < 2; q = q + 1) begin
-                if (incoming[q] && !(write_now && !write_from_stage && write_queue == q[0]))
-                    staged[q] <= 1'b1;
-                else if (write_now && write_from_stage && write_queue == q[0])
-                    staged[q] <= 1'b0;
-            end
-        end
-    end
+    wire [2:0] push_slot = stage_count - {2'b0, stage_pop};
 
     always @(posedge clk) begin
-        if (queue_valid_0) begin
-            staged_data[0] <= queue_data_0;
-            staged_tag[0]  <= tag_code(queue_tag_0);
-        end
-        if (queue_valid_1) begin
-            staged_data[1] <= queue_data_1;
-            staged_tag[1]  <= tag_code(queue_tag_1);
-        end
+        if (reset || clear)
+            stage_count <= 3'd0;
+        else
+            stage_count <= push_slot + {2'b0, stage_push};
+    end
+
+    // Each slot takes the new word or moves one place towards slot 0.
+    wire [STAGE_BITS*(STAGE_DEPTH+1)-1:0] staged_behind = {{STAGE_BITS{1'b0}}, staged};
+
+    always @(posedge clk) begin : stage_store
+        integer slot;
+        for (slot = 0; slot < STAGE_DEPTH; slot = slot + 1)
+            if (stage_push && push_slot == slot)
+                staged[STAGE_BITS*slot +: STAGE_BITS] <= {tag_code(queue_tag_0), queue_data_0};
+            else if (stage_pop)
+                staged[STAGE_BITS*slot +: STAGE_BITS] <= staged_behind[STAGE_BITS*(slot+1) +: STAGE_BITS];
     end
 
     // POINTERS
@@ -308,7 +288,7 @@ module rate_queues (
     assign item_last       = ready_last;
     assign item_abandoned  = ready_abandoned;
 
-    assign empty = staged == 2'b00 && incoming == 2'b00
+    assign empty = stage_empty && incoming == 2'b00
                 && write_pointer[0] == read_pointer[0]
                 && write_pointer[1] == read_pointer[1];
 
