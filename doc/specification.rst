@@ -546,7 +546,29 @@ holds no configuration. The destination copies the data into a shadow
 register and acknowledges at once, and applies the shadow at its next frame
 start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset on
 either end returns its half of the handshake to idle, which the other end
-follows, so no transfer is lost and none is repeated with old data.
+follows, so no transfer is lost.
+
+The word is loaded only when a transfer starts, and a reset never changes it.
+A reset of the register side drops the request, but the far side may still
+take the word through its synchronizer. Until an acknowledge shows that the
+word was taken, the register side offers the same word again once its reset
+is released, and the reset values follow in the next transfer. A word once
+offered therefore stays stable until the far side can no longer take it.
+Where the far side took the word after the request fell, its acknowledge
+can be too short for the register side to see, and the far side then takes
+the same word twice.
+
+The state that calls for the word to be offered again is unknown at
+power-up. It is cleared during a reset of the register side in which the far
+side reports that it holds no configuration, as it does at power-up when
+every side is reset. A far side that was reset, was offered a word and has
+not yet taken it also reports this. Where the register side is reset in that
+window, it does not offer the word again, and it loads the reset values at
+least 10 ``clk_cfg`` cycles (50 ns) after the request fell (the minimum
+reset and the release of its synchronizer). The far side must then see the
+request fall within that time: the core takes it within a few core cycles,
+and the pixel side within three ``clk_pix`` cycles, which needs ``clk_pix``
+above 60 MHz.
 
 Status goes from the core to ``clk_cfg`` the same way, as a snapshot of the
 status registers and of the event flags collected since the last snapshot.
@@ -554,6 +576,12 @@ The core sends a snapshot whenever a field changes or an event is pending,
 and after every configuration transfer that it takes, so that the status
 registers are refreshed after a register-side reset (which also starts a
 configuration transfer). Until then they read their reset values.
+
+A core reset drops the status request and leaves the snapshot in place. The
+core loads the next snapshot at least 16 core cycles (16.8 ns at 950 MHz)
+after the request fell, and the register side, whose clock does not stop,
+sees the request fall within two ``clk_cfg`` cycles (10 ns), so it never
+takes a snapshot that is changing.
 
 The register side sets ``IRQ_STATUS.pending`` when a snapshot carries the
 event that ``list_pending`` rose, or when its own copy of ``list_pending``

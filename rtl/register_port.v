@@ -139,10 +139,7 @@ module register_port (
                                || request_index == WINDOW_Y || request_index == WINDOW_HEIGHT);
     wire pix_needs_synced;
 
-    registers_config_link #(
-        .WIDTH      (41),
-        .RESET_DATA ({1'b0, 16'd0, 13'd1080, 11'd1920})
-    ) u_core_link (
+    registers_config_link #(.WIDTH(41)) u_core_link (
         .clk          (clk_cfg),
         .reset        (cfg_reset),
         .value        ({full_update, grant, window_height, window_width}),
@@ -155,10 +152,7 @@ module register_port (
         .needs_synced ()
     );
 
-    registers_config_link #(
-        .WIDTH      (48),
-        .RESET_DATA ({13'd1080, 13'd0, 11'd1920, 11'd0})
-    ) u_pix_link (
+    registers_config_link #(.WIDTH(48)) u_pix_link (
         .clk          (clk_cfg),
         .reset        (cfg_reset),
         .value        ({window_height, window_y, window_width, window_x}),

@@ -1,7 +1,6 @@
 // Sending end of a four-phase configuration handshake from clk_cfg.
 module registers_config_link #(
-    parameter             WIDTH      = 41,
-    parameter [WIDTH-1:0] RESET_DATA = {WIDTH{1'b0}}
+    parameter WIDTH = 41
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -13,7 +12,7 @@ module registers_config_link #(
     input  wire             ack,           // far clock
     input  wire             needs_config,  // far clock
 
-    output wire             start,
+    output wire             start,         // value is loaded into data this cycle
     output wire             needs_synced
 );
 
@@ -25,25 +24,43 @@ module registers_config_link #(
         .sync_out ({needs_synced, ack_synced})
     );
 
-    // Reset leaves the link pending, so the register values are sent again.
-    reg pending;
+    // OFFER
+    // A reset drops the request but leaves the word in place, because the far
+    // side may still take it through its synchronizer. Until an acknowledge
+    // shows that it was taken, the same word is offered again, and the reset
+    // values follow in the next transfer.
+    reg pending;       // a register was written or reset since the word was loaded
+    reg unanswered;    // the word was offered and no acknowledge seen since
 
-    assign start = !request && !ack_synced && (pending || needs_synced);
+    wire offer = !request && !ack_synced && (pending || unanswered || needs_synced);
+
+    assign start = offer && !unanswered;
 
     always @(posedge clk) begin
         if (reset) begin
             request <= 1'b0;
-            data    <= RESET_DATA;
             pending <= 1'b1;
         end else begin
-            if (start) begin
+            if (offer)
                 request <= 1'b1;
-                data    <= value;
-            end else if (request && ack_synced) begin
+            else if (request && ack_synced)
                 request <= 1'b0;
-            end
             pending <= changed || (pending && !start);
         end
+    end
+
+    // The far side is reset at power-up as well and then reports that it needs
+    // a configuration, which clears the unknown flag before the first offer.
+    always @(posedge clk) begin
+        if (ack_synced || (reset && needs_synced))
+            unanswered <= 1'b0;
+        else if (offer && !reset)
+            unanswered <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (start && !reset)
+            data <= value;
     end
 
 endmodule
