@@ -181,7 +181,10 @@ a core reset while a packet is open on ``tl_``            the offered word is ke
 a pixel or transport reset during an update               the update is abandoned; the next frame is a full
                                                           update
 any reset during a configuration transfer                 the transfer restarts from the register file once
-                                                          both ends are out of reset
+                                                          both ends are out of reset; after a register-side
+                                                          reset the word that was offered is offered again
+                                                          until it is acknowledged, and the reset values
+                                                          follow
 ========================================================= ===================================================
 
 Resets
