@@ -208,6 +208,26 @@ rate, ``b = 128``, against the rows' costs of what was admitted before it:
    order, where not empty.
 4. If nothing fits, the rectangle goes to the remainder whole.
 
+Scan position. The scheduler keeps a scan position, a tile ``(row, column)``
+of the window. A core reset, a pixel or transport reset seen by the core and
+a change of ``W`` or ``H`` set it to ``(0, 0)``. The scan tile ``p`` is the first tile of the building
+list at or after the scan position in raster order (row by row, global
+columns ascending), wrapping past the window's last tile to its first. The
+visit above is first made as a trial that changes nothing. If the trial
+admits at least one piece and ``p`` is in one of them, its result is the
+selection. If it admits pieces but not ``p``, the visit is made again with
+the slot that holds ``p``, ``(c0, c1, r0, r1)``, taken first and split:
+
+* ``(c0, c1, r0, p.r - 1)`` (rows above ``p``) and ``(c0, p.c - 1, p.r,
+  r1)`` (columns left of ``p``) go to the remainder, in that order, where not
+  empty.
+* ``(p.c, c1, p.r, r1)`` is then visited by steps 1 to 4, followed by the
+  other slots in the order above.
+
+When a selection admits pieces, the scan position moves to the tile after
+``p`` in raster order, from the window's last tile to ``(0, 0)``. A selection
+that admits nothing leaves it.
+
 Admitted pieces become the coding list's rectangles 0, 1, ... in the order
 of admission. The list's bit rate is the largest ``b`` from 128 to 192 for
 which every row's ``cost_r(b) <= B_line`` and, where ``P_frame`` is known,
@@ -215,22 +235,31 @@ which every row's ``cost_r(b) <= B_line`` and, where ``P_frame`` is known,
 ``r``. If even ``b = 128`` fails the frame bound (only possible with a
 shorter frame than the lines imply), the list is sent at 128.
 
-The selection admits at least one tile a frame whenever ``B_line`` is at
-least 2,240 bits (one tile column at 8 bits per pixel plus one segment), and
-the oldest rectangle is visited first. A dirty tile is therefore sent within
-``N + 1`` frames of the frame in which it was found, where ``N`` is the
-number of tiles in the building list at that time (at most 1,920), and within
-one frame whenever the whole list fits. A tile of a row that an encoder
-abandoned counts as found in the frame that abandoned it, and a tile found
-in a late frame as found in the frame after it. Each late frame in between
-adds one frame to the bound. The bound counts tiles that are not made dirty
-again while they wait: a rectangle that is dirty again in every frame and
-wider than ``B_line`` allows is admitted from its first row and columns in
-each frame, so its lower rows wait as long as the change goes on.
+Bound. With ``B_line`` at least 2,240 bits (one tile column at 8 bits per
+pixel plus one segment), a dirty tile is sent within ``T`` frames after the
+frame in which it was found, where ``T`` is the number of tiles in the window
+(tile rows times global columns, at most 1,920), and in the next frame
+whenever the whole list fits. The bound holds whether or not the tile is made
+dirty again while it waits. A tile of a row that an encoder abandoned counts
+as found in the frame that abandoned it, and a tile found in a late frame as
+found in the frame after it. Each late frame in between adds one frame.
 
-Rows that do not fit are split as above, never deferred whole when a part
-fits, and the remainder keeps its age, so a rectangle that is dirty in every
-frame cannot hold back an older one.
+The proof rests on two facts:
+
+* A tile leaves the building list only by being admitted. Insertion, merges
+  and absorption only grow the rectangles, and a split passes every tile that
+  it does not admit to the remainder.
+* Every selection that admits anything admits ``p``. The trial admits ``p``,
+  or the second visit takes the piece from ``p`` on first, with nothing
+  admitted before it, and step 3 then admits at least column ``p.c`` of row
+  ``p.r`` (one tile and one segment fit any ``B_line`` of 2,240 bits).
+
+Take a dirty tile ``t`` and ``d``, the number of raster positions from the
+scan position to ``t``, wrapping (``0 <= d < T``). No tile of the list lies
+between the scan position and ``p``, so while ``t`` waits ``p`` comes before
+``t``, and moving past ``p`` lowers ``d`` by at least one. ``t`` is therefore
+admitted by one of the ``T`` selections that follow its frame, and is sent in
+the frame after that selection.
 
 The new coding list, with its bit rate, ``G`` and an 8-bit list number,
 becomes the active list at the next frame start. The first list that is not

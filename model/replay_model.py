@@ -367,46 +367,96 @@ class CodingList:
         self.waited = False
 
 
-def select(building, geometry, grant, line_period, frame_period):
+def scan_first(rect, scan):
+    # First tile of the rectangle at or after the scan position in raster order, as
+    # (wrapped, row, column).
+    row, column = scan
+    if row < rect.r0:
+        return (0, rect.r0, rect.c0)
+    if row <= rect.r1:
+        if column <= rect.c0:
+            return (0, row, rect.c0)
+        if column <= rect.c1:
+            return (0, row, column)
+        if row < rect.r1:
+            return (0, row + 1, rect.c0)
+    return (1, rect.r0, rect.c0)
+
+
+def scan_next(geometry, tile):
+    row, column = tile
+    if column + 1 < 2 * geometry.columns:
+        return (row, column + 1)
+    if row + 1 < geometry.rows:
+        return (row + 1, 0)
+    return (0, 0)
+
+
+def select(building, geometry, grant, line_period, frame_period, scan=(0, 0)):
     line_budget = grant * line_period // 64
     frame_budget = None if frame_period is None else grant * frame_period // 64
-    tiles = [0] * geometry.rows
-    segments = [0] * geometry.rows
 
-    def fits(row, c0, c1):
-        return line_cost(tiles[row] + c1 - c0 + 1, segments[row] + geometry.segment_count(c0, c1), RATE_MIN) <= line_budget
+    def visit(candidates):
+        tiles = [0] * geometry.rows
+        segments = [0] * geometry.rows
+        admitted = []
+        remainder = []
 
-    def admit(c0, c1, r0, r1):
-        for row in range(r0, r1 + 1):
-            tiles[row] += c1 - c0 + 1
-            segments[row] += geometry.segment_count(c0, c1)
-        admitted.append(Rect(c0, c1, r0, r1))
+        def fits(row, c0, c1):
+            return line_cost(tiles[row] + c1 - c0 + 1, segments[row] + geometry.segment_count(c0, c1),
+                             RATE_MIN) <= line_budget
 
-    admitted = []
-    remainder = []
-    order = sorted(building.occupied(), key=lambda item: (-item[1].age, item[0]))
-    for _, rect in order:
-        c0, c1, r0, r1, age = rect.c0, rect.c1, rect.r0, rect.r1, rect.age
-        band = 0
-        while r0 + band <= r1 and fits(r0 + band, c0, c1):
-            band += 1
-        if band == r1 - r0 + 1:
-            admit(c0, c1, r0, r1)
-        elif band > 0:
-            admit(c0, c1, r0, r0 + band - 1)
-            remainder.append(Rect(c0, c1, r0 + band, r1, age))
-        else:
-            span = 0
-            while c0 + span <= c1 and fits(r0, c0, c0 + span):
-                span += 1
-            if span > 0:
-                admit(c0, c0 + span - 1, r0, r0)
-                if c0 + span <= c1:
-                    remainder.append(Rect(c0 + span, c1, r0, r0, age))
-                if r0 < r1:
-                    remainder.append(Rect(c0, c1, r0 + 1, r1, age))
+        def admit(c0, c1, r0, r1):
+            for row in range(r0, r1 + 1):
+                tiles[row] += c1 - c0 + 1
+                segments[row] += geometry.segment_count(c0, c1)
+            admitted.append(Rect(c0, c1, r0, r1))
+
+        for rect, deferred in candidates:
+            remainder += deferred
+            c0, c1, r0, r1, age = rect.c0, rect.c1, rect.r0, rect.r1, rect.age
+            band = 0
+            while r0 + band <= r1 and fits(r0 + band, c0, c1):
+                band += 1
+            if band == r1 - r0 + 1:
+                admit(c0, c1, r0, r1)
+            elif band > 0:
+                admit(c0, c1, r0, r0 + band - 1)
+                remainder.append(Rect(c0, c1, r0 + band, r1, age))
             else:
-                remainder.append(Rect(c0, c1, r0, r1, age))
+                span = 0
+                while c0 + span <= c1 and fits(r0, c0, c0 + span):
+                    span += 1
+                if span > 0:
+                    admit(c0, c0 + span - 1, r0, r0)
+                    if c0 + span <= c1:
+                        remainder.append(Rect(c0 + span, c1, r0, r0, age))
+                    if r0 < r1:
+                        remainder.append(Rect(c0, c1, r0 + 1, r1, age))
+                else:
+                    remainder.append(Rect(c0, c1, r0, r1, age))
+        return admitted, remainder, tiles, segments
+
+    order = sorted(building.occupied(), key=lambda item: (-item[1].age, item[0]))
+    admitted, remainder, tiles, segments = visit([(rect, []) for _, rect in order])
+
+    # Scan tile. When the oldest-first visit admits something but not that tile, the visit is
+    # repeated with the part of its rectangle from that tile on taken first. The rows above
+    # and the columns to its left go to the remainder. Where nothing fits, the scan stays.
+    if admitted:
+        key, first = min((scan_first(rect, scan), index) for index, rect in building.occupied())
+        _, row, column = key
+        if not any(a.r0 <= row <= a.r1 and a.c0 <= column <= a.c1 for a in admitted):
+            s = building.slots[first]
+            deferred = []
+            if s.r0 < row:
+                deferred.append(Rect(s.c0, s.c1, s.r0, row - 1, s.age))
+            if s.c0 < column:
+                deferred.append(Rect(s.c0, column - 1, row, s.r1, s.age))
+            candidates = [(Rect(column, s.c1, row, s.r1, s.age), deferred)]
+            candidates += [(rect, []) for index, rect in order if index != first]
+            admitted, remainder, tiles, segments = visit(candidates)
+        scan = scan_next(geometry, (row, column))
 
     rate = None
     frame_bound_decided = False
@@ -425,7 +475,7 @@ def select(building, geometry, grant, line_period, frame_period):
             rate = candidate
             break
         frame_bound_decided = rate != line_only
-    return admitted, remainder, rate, line_budget, frame_budget, frame_bound_decided
+    return admitted, remainder, rate, line_budget, frame_budget, frame_bound_decided, scan
 
 
 # ENCODER
@@ -692,6 +742,7 @@ class Run:
         self.full_update_request = False
         self.memory = SignatureMemory()
         self.building = BuildingList()
+        self.scan = (0, 0)
         self.full_update = True
         self.pending = None
         self.late = False
@@ -831,6 +882,7 @@ class Run:
             self.last_number = 0
         if kind in ABORTS:
             self.building.clear()
+            self.scan = (0, 0)
             self.full_update = True
             # A pixel or transport reset in the blanking leaves the next list in place, but the
             # core may still have been finishing the frame, so that list may be lost.
@@ -1012,8 +1064,8 @@ class Run:
             self.selections.append(record)
             return
 
-        admitted, remainder, rate, line_budget, frame_budget, frame_decided = select(
-            building, geometry, grant, line_period, frame_period)
+        admitted, remainder, rate, line_budget, frame_budget, frame_decided, scan = select(
+            building, geometry, grant, line_period, frame_period, self.scan)
         # The bit rate must not hang on the frame bound, whose period the stream fixes only
         # to within the blanking convention of the testbench.
         if frame_decided:
@@ -1022,8 +1074,9 @@ class Run:
         # the last one, so the bit rate must not hang on which period is taken.
         if frame in self.short_blanks:
             late_period = self.frame_period(frame, frame + 1)
-            if select(building, geometry, grant, line_period, late_period)[2] != rate:
+            if select(building, geometry, grant, line_period, late_period, self.scan)[2] != rate:
                 raise ModelError(f"the bit rate at frame {frame} depends on the late frame's start")
+        self.scan = scan
         remainder_keys = [(r.key(), min(15, r.age + 1)) for r in remainder]
         building.clear()
         for rect in remainder:
