@@ -54,6 +54,8 @@ module scheduler_select (
     localparam S_FRAME_COST = 5'd14;
     localparam S_FRAME_CHECK= 5'd15;
     localparam S_DONE       = 5'd16;
+    localparam S_SCAN       = 5'd17;
+    localparam S_GUARD      = 5'd18;
 
     reg [1:0]  budget_state;
     reg [4:0]  state;
@@ -81,6 +83,22 @@ module scheduler_select (
     reg [207:0] source_entries;
     reg [7:0]   visited;
     reg [3:0]   pick_age;
+
+    // SCAN POSITION AND SCAN TILE
+    // The first visit of each selection is a trial that pushes nothing. When
+    // it admits something but not the scan tile, the second visit takes the
+    // scan tile's rectangle first, from that tile on.
+    reg [5:0]   scan_row;
+    reg [4:0]   scan_col;
+    reg [2:0]   scan_index;
+    reg         probe_found;
+    reg         probe_wrap;
+    reg [5:0]   probe_row;
+    reg [4:0]   probe_col;
+    reg [2:0]   probe_slot;
+    reg         probe_hit;
+    reg         trial;
+    reg         guard;         // the scan tile's rectangle is read next
 
     // CANDIDATE
     reg [4:0] cand_c0, cand_c1;
@@ -198,7 +216,9 @@ module scheduler_select (
             pick_match[k] = source_valid[k] && !visited[k] && source_entries[26*k+25 -: 4] == pick_age;
     end
 
-    wire [7:0] pick_first = pick_match & (~pick_match + 8'd1);
+    wire [7:0] pick_lowest = pick_match & (~pick_match + 8'd1);
+    wire [7:0] pick_first  = (state == S_SCAN) ? (8'd1 << scan_index) :
+                             guard ? (8'd1 << probe_slot) : pick_lowest;
 
     reg [25:0] pick_entry;
     always @(*) begin : pick_select
@@ -208,6 +228,35 @@ module scheduler_select (
             if (pick_first[k])
                 pick_entry = pick_entry | source_entries[26*k+25 -: 26];
     end
+
+    // first tile of the read slot at or after the scan position, {wrap, row, column}
+    wire [4:0] read_c0 = pick_entry[21:17];
+    wire [4:0] read_c1 = pick_entry[16:12];
+    wire [5:0] read_r0 = pick_entry[11:6];
+    wire [5:0] read_r1 = pick_entry[5:0];
+    reg  [11:0] read_key;
+    always @(*) begin
+        if (scan_row < read_r0)
+            read_key = {1'b0, read_r0, read_c0};
+        else if (scan_row <= read_r1 && scan_col <= read_c0)
+            read_key = {1'b0, scan_row, read_c0};
+        else if (scan_row <= read_r1 && scan_col <= read_c1)
+            read_key = {1'b0, scan_row, scan_col};
+        else if (scan_row < read_r1)
+            read_key = {1'b0, scan_row + 6'd1, read_c0};
+        else
+            read_key = {1'b1, read_r0, read_c0};
+    end
+
+    wire read_better = source_valid[scan_index] &&
+                       (!probe_found || read_key < {probe_wrap, probe_row, probe_col});
+
+    wire probe_in_admit = admit_rect[21:17] <= probe_col && probe_col <= admit_rect[16:12] &&
+                          admit_rect[11:6] <= probe_row && probe_row <= admit_rect[5:0];
+
+    wire [4:0] probe_col_next = probe_col + 5'd1;
+    wire       probe_row_end  = probe_col_next == {columns, 1'b0};
+    wire       probe_last     = {1'b0, probe_row} == rows - 7'd1;
 
     wire [3:0] piece_age = (cand_age == 4'd15) ? 4'd15 : cand_age + 4'd1;
     wire       piece_free = !piece_valid || piece_ready;
@@ -302,6 +351,10 @@ module scheduler_select (
             source_valid <= 8'd0;
             visited <= 8'd0;
             pick_age <= 4'd0;
+            scan_row <= 6'd0;
+            scan_col <= 5'd0;
+            trial <= 1'b0;
+            guard <= 1'b0;
             issuing <= 1'b0;
             admit_valid <= 1'b0;
             remainder_count <= 2'd0;
@@ -322,6 +375,10 @@ module scheduler_select (
             pending_rose <= 1'b0;
             tk_valid <= 1'b0;
             issuing <= 1'b0;
+            scan_row <= 6'd0;
+            scan_col <= 5'd0;
+            trial <= 1'b0;
+            guard <= 1'b0;
         end else begin
             list_clear <= 1'b0;
             done <= 1'b0;
@@ -348,14 +405,57 @@ module scheduler_select (
                         remainder_any <= 1'b0;
                         for (k = 0; k < 8; k = k + 1)
                             next_rects[23*k+22] <= 1'b0;
+                        trial <= 1'b1;
+                        guard <= 1'b0;
+                        probe_found <= 1'b0;
+                        probe_hit <= 1'b0;
                         state <= S_COPY;
                     end
 
-                S_COPY:
-                    state <= S_PICK;
+                S_COPY: begin
+                    scan_index <= 3'd0;
+                    state <= S_SCAN;
+                end
+
+                S_SCAN: begin
+                    if (read_better) begin
+                        probe_found <= 1'b1;
+                        {probe_wrap, probe_row, probe_col} <= read_key;
+                        probe_slot <= scan_index;
+                    end
+                    scan_index <= scan_index + 3'd1;
+                    if (scan_index == 3'd7)
+                        state <= S_PICK;
+                end
+
+                // rows above and columns left of the scan tile go to the remainder
+                S_GUARD: begin
+                    cand_age <= pick_entry[25:22];
+                    remainder_count <= {1'b0, read_r0 < probe_row} + {1'b0, read_c0 < probe_col};
+                    if (read_r0 < probe_row) begin
+                        remainder_0 <= {read_c0, read_c1, read_r0, probe_row - 6'd1};
+                        remainder_1 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
+                    end else begin
+                        remainder_0 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
+                    end
+                    admit_valid <= 1'b0;
+                    state <= S_ISSUE;
+                end
 
                 S_PICK: begin
-                    if (pick_match != 8'd0) begin
+                    if (guard) begin
+                        guard <= 1'b0;
+                        {cand_age, cand_c1, cand_r1} <= {pick_entry[25:22], read_c1, read_r1};
+                        cand_c0 <= probe_col;
+                        cand_r0 <= probe_row;
+                        cand_width <= {1'b0, read_c1} - {1'b0, probe_col} + 6'd1;
+                        cand_split <= probe_col < {1'b0, columns} && read_c1 >= {1'b0, columns};
+                        visited <= visited | pick_first;
+                        issue <= probe_row;
+                        issuing <= 1'b1;
+                        tk_valid <= 1'b0;
+                        state <= S_ROWS;
+                    end else if (pick_match != 8'd0) begin
                         {cand_age, cand_c0, cand_c1, cand_r0, cand_r1} <= pick_entry;
                         cand_width <= {1'b0, pick_entry[16:12]} - {1'b0, pick_entry[21:17]} + 6'd1;
                         cand_split <= pick_entry[21:17] < {1'b0, columns} &&
@@ -365,7 +465,26 @@ module scheduler_select (
                         issuing <= 1'b1;
                         tk_valid <= 1'b0;
                         state <= S_ROWS;
+                    end else if (pick_age == 4'd0 && trial) begin
+                        trial <= 1'b0;
+                        visited <= 8'd0;
+                        pick_age <= 4'd15;
+                        count <= 4'd0;
+                        for (k = 0; k < 8; k = k + 1)
+                            next_rects[23*k+22] <= 1'b0;
+                        if (count != 4'd0 && !probe_hit) begin
+                            guard <= 1'b1;
+                            state <= S_GUARD;
+                        end
                     end else if (pick_age == 4'd0) begin
+                        if (count != 4'd0) begin
+                            if (!probe_row_end)
+                                scan_col <= probe_col_next;
+                            else begin
+                                scan_col <= 5'd0;
+                                scan_row <= probe_last ? 6'd0 : probe_row + 6'd1;
+                            end
+                        end
                         rate <= 8'd192;
                         fit_row <= 6'd0;
                         lines_tiles <= 21'd0;
@@ -445,7 +564,9 @@ module scheduler_select (
                             if (count == k)
                                 next_rects[23*k +: 23] <= {1'b1, admit_rect};
                         count <= count + 4'd1;
-                    end else if (remainder_count == 2'd0) begin
+                        if (probe_in_admit)
+                            probe_hit <= 1'b1;
+                    end else if (remainder_count == 2'd0 || trial) begin
                         state <= S_PICK;
                     end else if (piece_free) begin
                         piece_valid <= 1'b1;
