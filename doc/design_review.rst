@@ -827,3 +827,33 @@ follows:
 * D5. The plan names the clock tree stage's trunk on the first placement
   as the trial trunk. The tree builder's trial target stays in the flow as
   it was, and no trunk is judged on it.
+
+Selection change review (release 3.2)
+-------------------------------------
+
+The change of the selection in release 3.2 (specification, Scheduler) was
+worked through in the reference model as it was made, and no second
+reviewer has read it. The starving input, and a second one in which a
+run dirty in every frame holds back a younger rectangle in its row (W 1,024,
+H 128, ``B_line`` 7,000 bits), were run through the model before and after
+the change (never sent in 12 and 20 frames before, sent by frames 3 and 6
+after). A randomized run of the model's insertion
+and selection (windows of 2 to 1,920 pixels by 1 to 768 lines, budgets from
+2,240 bits, up to 12 changed rectangles a frame, so that least-area merges
+and absorption occur) measured every dirty tile's wait against ``T``. The
+testbench compared the RTL with the model on every case and on that input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - W 128, H 192 and ``B_line`` 4,063 bits (one tile and one segment fit a row, two tiles do not). After the full update, tiles (row 1, column 1), (row 2, column 0) and (row 2, column 1) change in every frame. The changed run (column 1, row 1) extends the rest of row 0, absorption rebuilds the whole-window box with the older age, and step 3 admits (column 0, row 0) again in every frame. Tiles (row 0, column 1) and (row 1, column 0), never changed again, are not sent in 12 frames against a bound of 7. Row L2's narrowed bound covered them. The cause is general: an extension or least-area merge followed by absorption can cover admitted tiles and carry the older age, and a rectangle that stays dirty in every frame keeps its age and holds back a younger one in the same row.
+     - A scan position over the window. The selection finds the first tile of the list at or after it and, when the oldest-first visit misses that tile, visits its rectangle from that tile first. The scan position then moves past it. A tile leaves the list only by being admitted, so every dirty tile, made dirty again or not, is sent within ``T`` frames (tiles in the window), late frames added. Alternatives considered: clipping each inserted run against the list, which still leaves least-area merges and absorption free to cover admitted tiles; a split that leaves one remainder piece (a column band over all rows), which cannot be rebuilt from its own pieces but can be by merges with new runs; a second rectangle or age per slot marking the part that carries the old age, which costs a rectangle and an age for each of the nine slots (234 flops) and cannot keep both marks when two slots of the same age merge. None of these gave a bound that could be proved for adversarial merges. The scan position needs 11 flops and a trial visit, and leaves the selection unchanged wherever the oldest-first visit admits the scan tile, which is every case of the testbench.
+     - starved_tile; the testbench's cases at both grades (unchanged expected output); the randomized model run (longest wait 0.98 ``T``), not kept as a run
