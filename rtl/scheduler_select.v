@@ -90,7 +90,11 @@ module scheduler_select (
     // scan tile's rectangle first, from that tile on.
     reg [5:0]   scan_row;
     reg [4:0]   scan_col;
-    reg [2:0]   scan_index;
+    reg [3:0]   scan_index;
+    reg [25:0]  read_entry;    // slot read for the scan, one cycle behind its index
+    reg         read_valid;
+    reg [2:0]   read_slot;
+    reg         read_done;     // the scan tile's slot is in read_entry
     reg         probe_found;
     reg         probe_wrap;
     reg [5:0]   probe_row;
@@ -217,8 +221,9 @@ module scheduler_select (
     end
 
     wire [7:0] pick_lowest = pick_match & (~pick_match + 8'd1);
-    wire [7:0] pick_first  = (state == S_SCAN) ? (8'd1 << scan_index) :
-                             guard ? (8'd1 << probe_slot) : pick_lowest;
+    wire [7:0] probe_onehot = 8'd1 << probe_slot;
+    wire [7:0] pick_first   = (state == S_SCAN) ? (8'd1 << scan_index[2:0]) & {8{!scan_index[3]}} :
+                              (state == S_GUARD) ? probe_onehot : pick_lowest;
 
     reg [25:0] pick_entry;
     always @(*) begin : pick_select
@@ -230,10 +235,10 @@ module scheduler_select (
     end
 
     // first tile of the read slot at or after the scan position, {wrap, row, column}
-    wire [4:0] read_c0 = pick_entry[21:17];
-    wire [4:0] read_c1 = pick_entry[16:12];
-    wire [5:0] read_r0 = pick_entry[11:6];
-    wire [5:0] read_r1 = pick_entry[5:0];
+    wire [4:0] read_c0 = read_entry[21:17];
+    wire [4:0] read_c1 = read_entry[16:12];
+    wire [5:0] read_r0 = read_entry[11:6];
+    wire [5:0] read_r1 = read_entry[5:0];
     reg  [11:0] read_key;
     always @(*) begin
         if (scan_row < read_r0)
@@ -248,7 +253,7 @@ module scheduler_select (
             read_key = {1'b1, read_r0, read_c0};
     end
 
-    wire read_better = source_valid[scan_index] &&
+    wire read_better = read_valid &&
                        (!probe_found || read_key < {probe_wrap, probe_row, probe_col});
 
     wire probe_in_admit = admit_rect[21:17] <= probe_col && probe_col <= admit_rect[16:12] &&
@@ -413,44 +418,52 @@ module scheduler_select (
                     end
 
                 S_COPY: begin
-                    scan_index <= 3'd0;
+                    scan_index <= 4'd0;
+                    read_valid <= 1'b0;
                     state <= S_SCAN;
                 end
 
                 S_SCAN: begin
+                    read_entry <= pick_entry;
+                    read_valid <= !scan_index[3] && source_valid[scan_index[2:0]];
+                    read_slot <= scan_index[2:0];
                     if (read_better) begin
                         probe_found <= 1'b1;
                         {probe_wrap, probe_row, probe_col} <= read_key;
-                        probe_slot <= scan_index;
+                        probe_slot <= read_slot;
                     end
-                    scan_index <= scan_index + 3'd1;
-                    if (scan_index == 3'd7)
+                    scan_index <= scan_index + 4'd1;
+                    if (scan_index[3])
                         state <= S_PICK;
                 end
 
                 // rows above and columns left of the scan tile go to the remainder
                 S_GUARD: begin
-                    cand_age <= pick_entry[25:22];
-                    remainder_count <= {1'b0, read_r0 < probe_row} + {1'b0, read_c0 < probe_col};
-                    if (read_r0 < probe_row) begin
-                        remainder_0 <= {read_c0, read_c1, read_r0, probe_row - 6'd1};
-                        remainder_1 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
-                    end else begin
-                        remainder_0 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
+                    read_entry <= pick_entry;
+                    read_done <= 1'b1;
+                    if (read_done) begin
+                        cand_age <= read_entry[25:22];
+                        remainder_count <= {1'b0, read_r0 < probe_row} + {1'b0, read_c0 < probe_col};
+                        if (read_r0 < probe_row) begin
+                            remainder_0 <= {read_c0, read_c1, read_r0, probe_row - 6'd1};
+                            remainder_1 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
+                        end else begin
+                            remainder_0 <= {read_c0, probe_col - 5'd1, probe_row, read_r1};
+                        end
+                        admit_valid <= 1'b0;
+                        state <= S_ISSUE;
                     end
-                    admit_valid <= 1'b0;
-                    state <= S_ISSUE;
                 end
 
                 S_PICK: begin
                     if (guard) begin
                         guard <= 1'b0;
-                        {cand_age, cand_c1, cand_r1} <= {pick_entry[25:22], read_c1, read_r1};
+                        {cand_age, cand_c1, cand_r1} <= {read_entry[25:22], read_c1, read_r1};
                         cand_c0 <= probe_col;
                         cand_r0 <= probe_row;
                         cand_width <= {1'b0, read_c1} - {1'b0, probe_col} + 6'd1;
                         cand_split <= probe_col < {1'b0, columns} && read_c1 >= {1'b0, columns};
-                        visited <= visited | pick_first;
+                        visited <= visited | probe_onehot;
                         issue <= probe_row;
                         issuing <= 1'b1;
                         tk_valid <= 1'b0;
@@ -474,6 +487,7 @@ module scheduler_select (
                             next_rects[23*k+22] <= 1'b0;
                         if (count != 4'd0 && !probe_hit) begin
                             guard <= 1'b1;
+                            read_done <= 1'b0;
                             state <= S_GUARD;
                         end
                     end else if (pick_age == 4'd0) begin
