@@ -210,10 +210,11 @@ rate, ``b = 128``, against the rows' costs of what was admitted before it:
 
 Scan position. The scheduler keeps a scan position, a tile ``(row, column)``
 of the window. A core reset, a pixel or transport reset seen by the core and
-a change of ``W`` or ``H`` set it to ``(0, 0)``. The scan tile ``p`` is the first tile of the building
-list at or after the scan position in raster order (row by row, global
-columns ascending), wrapping past the window's last tile to its first. The
-visit above is first made as a trial that changes nothing. If the trial
+a change of ``W`` or ``H`` set it to ``(0, 0)``. The scan tile ``p`` is the
+first tile of the building list at or after the scan position in raster
+order (row by row, global columns ascending), wrapping past the window's last
+tile to its first. The visit above is first made as a trial that changes
+nothing. If the trial
 admits at least one piece and ``p`` is in one of them, its result is the
 selection. If it admits pieces but not ``p``, the visit is made again with
 the slot that holds ``p``, ``(c0, c1, r0, r1)``, taken first and split:
@@ -251,15 +252,15 @@ The proof rests on two facts:
   it does not admit to the remainder.
 * Every selection that admits anything admits ``p``. The trial admits ``p``,
   or the second visit takes the piece from ``p`` on first, with nothing
-  admitted before it, and step 3 then admits at least column ``p.c`` of row
-  ``p.r`` (one tile and one segment fit any ``B_line`` of 2,240 bits).
+  admitted before it, and steps 1 to 3 then admit at least ``p`` itself (one
+  tile and one segment fit any ``B_line`` of 2,240 bits).
 
 Take a dirty tile ``t`` and ``d``, the number of raster positions from the
 scan position to ``t``, wrapping (``0 <= d < T``). No tile of the list lies
-between the scan position and ``p``, so while ``t`` waits ``p`` comes before
-``t``, and moving past ``p`` lowers ``d`` by at least one. ``t`` is therefore
-admitted by one of the ``T`` selections that follow its frame, and is sent in
-the frame after that selection.
+between the scan position and ``p``, so while ``t`` waits, ``p`` is ``t`` or
+comes before it, and moving past ``p`` lowers ``d`` by at least one. ``t`` is
+therefore admitted by one of the ``T`` selections from the one at the end of
+its frame on, and is sent in the frame after that selection.
 
 The new coding list, with its bit rate, ``G`` and an 8-bit list number,
 becomes the active list at the next frame start. The first list that is not
@@ -312,8 +313,7 @@ the core stops the work still running; a list whose selection has not
 finished is dropped, and one already selected still waits. A late
 frame that follows a selection whose list is empty ends as a frame on time,
 with its own redo (of nothing) and selection. Each late frame delays the
-lists after it by one frame, so the bound below grows by one frame for each
-late frame in between. The end-of-frame work of a late frame (its row runs,
+lists after it by one frame. The end-of-frame work of a late frame (its row runs,
 the abandon window and a redo that finds nothing) takes a few hundred core
 cycles, so within the 10 us blanking the frame after a late frame is never
 late. With shorter blankings two late frames in a row each code nothing,
