@@ -59,9 +59,10 @@ Timing rules for the pixel stream (the testbench keeps to them):
   line and the first of the next there is no minimum gap.
 * Between the last kept word of a frame and the first of the next frame there
   are at least 10 us, in which the scheduler fits the next list. The
-  end-of-frame work took at most 1,876 core cycles (2.2 us at 850 MHz,
-  2.0 us at 950 MHz) in every case searched; reasoning bounds it only at about 29,000 cycles (34 us), for a
-  full list with every row of both halves abandoned. Where the work is
+  end-of-frame work took at most 1,852 core cycles (2.2 us at 850 MHz,
+  2.0 us at 950 MHz) in a random search of 19,200 frames; reasoning bounds
+  it only at about 30,000 cycles (35 us), for a full list with every row of
+  both halves abandoned. Where the work is
   longer than the blanking, the next frame is late (scheduler section): it
   codes nothing, and the next list is coded one frame later. That rule
   holds for any blanking of at least 50 ns. A shorter one can bring the next
