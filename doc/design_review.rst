@@ -856,4 +856,4 @@ testbench compared the RTL with the model on every case and on that input.
      - high
      - W 128, H 192 and ``B_line`` 4,063 bits (one tile and one segment fit a row, two tiles do not). After the full update, tiles (row 1, column 1), (row 2, column 0) and (row 2, column 1) change in every frame. The changed run (column 1, row 1) extends the rest of row 0, absorption rebuilds the whole-window box with the older age, and step 3 admits (column 0, row 0) again in every frame. Tiles (row 0, column 1) and (row 1, column 0), never changed again, are not sent in 12 frames against a bound of 7. Row L2's narrowed bound covered them. The cause is general: an extension or least-area merge followed by absorption can cover admitted tiles and carry the older age, and a rectangle that stays dirty in every frame keeps its age and holds back a younger one in the same row.
      - A scan position over the window. The selection finds the first tile of the list at or after it and, when the oldest-first visit misses that tile, visits its rectangle from that tile first. The scan position then moves past it. A tile leaves the list only by being admitted, so every dirty tile, made dirty again or not, is sent within ``T`` frames (tiles in the window), late frames added. Alternatives considered: clipping each inserted run against the list, which still leaves least-area merges and absorption free to cover admitted tiles; a split that leaves one remainder piece (a column band over all rows), which cannot be rebuilt from its own pieces but can be by merges with new runs; a second rectangle or age per slot marking the part that carries the old age, which costs a rectangle and an age for each of the nine slots (234 flops) and cannot keep both marks when two slots of the same age merge. None of these gave a bound that could be proved for adversarial merges. The scan position needs 11 flops and a trial visit, and leaves the selection unchanged wherever the oldest-first visit admits the scan tile, which is every case of the testbench.
-     - starved_tile; the testbench's cases at both grades (unchanged expected output); the randomized model run (longest wait 0.98 ``T``), not kept as a run
+     - starved_tile; the testbench's cases at both grades (unchanged expected output); the randomized model run (longest wait 0.99 ``T``; the same run on the previous rule breaks ``T``), not kept as a run
