@@ -39,11 +39,6 @@ set region_plan {
 # Trunk taps: the clock tree script stands each region gate at the centre of
 # its own leaves, wherever the placement puts them.
 
-# The ECO stage pads every end within the hold margin, as release 3.0 did
-# (about 2,200 cells, run r19)
-set eco_hold_missed_only 0
-set route_hold_missed_only 0
-
 # Spare clusters in each region, in proportion to its cells (two at least)
 set spare_clusters {
     input     {u_input.* u_signature.*} 6

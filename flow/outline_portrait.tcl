@@ -50,13 +50,6 @@ set region_plan {
 # Trunk taps: the clock tree script stands each region gate at the centre of
 # its own leaves, wherever the placement puts them.
 
-# Hold cells go only to the ends that miss the hold margin, on the global
-# routes and in the ECO stage. Padding every end that met it narrowly took
-# 2,306 cells on the global routes and 2,202 in the ECO stage, where 28 ends
-# were under the margin on the routed layout (run r20, trials p2 and p4)
-set eco_hold_missed_only 1
-set route_hold_missed_only 1
-
 # Spare clusters in each region, in proportion to its cells (two at least).
 # The units and their cells are release 3.0's, so the counts are too.
 set spare_clusters {

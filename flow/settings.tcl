@@ -191,6 +191,13 @@ set hold_margin_ps 15
 # Delay cells for hold only: a HB4xp67 gives about three buffers' delay, and
 # 1,393 of release 2.0's 2,605 hold buffers sat on scan inputs
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold cells go only to the ends that miss the hold margin, on the global
+# routes and in the ECO stage. Padding every end that met it narrowly took
+# 2,306 cells on the global routes and 2,202 in the ECO stage of the portrait
+# layout, where 28 ends were under the margin on the routed layout (run r20,
+# trials p2 and p4), and 4,439 in release 3.1's landscape layout (run r21)
+set route_hold_missed_only 1
+set eco_hold_missed_only 1
 set max_slvt_share 0.25
 
 # ECO
