@@ -86,7 +86,12 @@ Registers
 
 Configuration registers (marked C) are sent to the core and the pixel side
 by the configuration transfer and take effect at each side's next frame
-start. Status registers (S) are copied from the core by the status transfer,
+start. While its clock runs, each side holds a written value within 6
+``clk_cfg`` cycles and 9 cycles of its own clock after the write's
+``cfg_ack``, a transfer already in progress included (17 cycles for the
+core, whose clock gates may first have to open): 91 ns with ``clk_pix`` at
+148.5 MHz, and 50 ns for the core at 850 MHz. A frame start within that
+time may take the old or the new value. Status registers (S) are copied from the core by the status transfer,
 so they lag the core by a few ``clk_cfg`` cycles.
 
 ======= ================= ==== ======= ===========================================================
