@@ -165,7 +165,9 @@ Clocks
 Each clock enters at its own pin and drives its own tree inside the block.
 The four clocks are asynchronous to each other and every crossing is
 synchronized inside the block, so the chip needs no relation between them.
-``clk_pix`` may stop between frames, as the *Interface specification* allows.
+``clk_pix`` may stop between frames, as the *Interface specification* allows,
+as early as the falling edge after the rising edge that samples a frame's last
+valid cycle.
 
 ========== ============ ============ ============ ============= ============
 clock      func period  shift period mean arrival mean arrival  mean arrival

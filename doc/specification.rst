@@ -71,7 +71,8 @@ Timing rules for the pixel stream (the testbench keeps to them):
 Input FIFO word
 ---------------
 
-Each kept cycle writes one 122-bit word into the input FIFO:
+Each kept cycle writes one 122-bit word into the input FIFO, at the rising
+edge of ``clk_pix`` that samples it:
 
 ======== ======================================================
 bits     contents
@@ -81,8 +82,11 @@ bits     contents
 121      ``sof``: the first kept word of a frame (with ``sol``)
 ======== ======================================================
 
-The read side takes one word in every core cycle in which one is present,
-and never waits. In the core, ``x`` (pair index within the half, counted
+The write pointer steps at the same edge, so everything that the core needs
+about a frame reaches it with no later ``clk_pix`` edge, and ``clk_pix`` may
+stop right after the edge that samples a frame's last kept pair. The read
+side takes one word in every core cycle in which one is present, and never
+waits. In the core, ``x`` (pair index within the half, counted
 from 0 at ``sol``) and ``y`` (active line, counted from 0 at ``sof``) are
 derived from these flags by each consumer.
 

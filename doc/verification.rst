@@ -84,11 +84,13 @@ selection that ends the frame. A raised ``IRQ_STATUS.pending`` is cleared
 after each read, so it must be raised once where ``list_pending`` rises and
 not again while it stays set. ``IRQ_ENABLE`` is 3, so ``cfg_irq`` is checked
 with it. The model allows the check only in a case without resets and
-without a stopped ``clk_pix``. The status registers lag a reset, and a
+without a stopped ``clk_pix``. The status registers lag a reset. A
 ``clk_pix`` stopped right after the last window line (as in ``workload``)
-holds the frame's last words in the pixel side, so the last row report waits
-for the clock. The check was seen to fail on copies of the ``unfit_list``
-case with one status line altered, and on a case without its status file::
+does not delay the last row report, since each kept word is written into the
+input FIFO at the edge that samples it, but the model still refuses status
+checks in a case with such a stop. The check was seen to fail on copies of
+the ``unfit_list`` case with one status line altered, and on a case without
+its status file::
 
     after frame 1: STATUS.list_pending is 1, expected 0
     after frame 1: IRQ_STATUS.pending is 0, expected 1
@@ -552,7 +554,7 @@ pieces and 12 resets each:
 ======================================== =================== =================== ==============
 figure                                   850 MHz             950 MHz             model
 ======================================== =================== =================== ==============
-last row reported after the last kept    19.8 to 20.6 ns     18.2 to 18.8 ns     20 ns, 18 ns
+last row reported after the last kept    17.7 to 18.6 ns     16.1 to 16.7 ns     20 ns, 18 ns
 word
 piece of slot ``s`` inserted after the   69 to 70 + ``s``    69 to 70 + ``s``    70 + ``s``
 report                                   cycles              cycles
@@ -561,7 +563,9 @@ reset seen after it is asserted          2.4 to 3.5 ns       2.1 to 3.0 ns      
 
 The row report takes both ``clk_pix`` and core cycles, and it is the only
 figure that moves. The model keeps 20 ns at 850 MHz, takes 18 ns at 950 MHz
-and refuses other periods. The probe's script refuses a log without a redo,
+and refuses other periods. Its figures lie about 2 ns, or two core cycles,
+after the measured ones, which the 8 core cycles that it keeps between a
+reset and either piece cover. The probe's script refuses a log without a redo,
 as it did on the sign-off's own log of the same run.
 
 The 850 MHz cases

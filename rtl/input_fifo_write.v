@@ -51,6 +51,8 @@ module input_fifo_write (
     end
 
     // STORAGE
+    // The entries are the pixel side's only input register: a kept word goes
+    // in at the edge that samples the pins, together with its pointer step.
     reg [121:0] entry [0:7];
 
     always @(posedge clk) begin
