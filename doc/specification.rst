@@ -494,13 +494,31 @@ holds a reset catcher, a flop set asynchronously by either reset input and
 cleared synchronously by its own clock. The catcher is read only through a
 two-flop synchronizer, so running logic never sees an asynchronous change.
 While its synchronized catcher is set, a side treats the FIFO as empty (read
-side) or full (write side), clears its own pointer and flags, and stays so
-until both reset inputs are released and the other side's pointer, seen
-through its synchronizer, is zero. A side whose clock is stopped keeps its
-catcher set and clears when its clock runs, and the other side treats the
-FIFO as empty meanwhile. The two sides leave the reset by a handshake
-through their synchronizers, so that neither writes or reads before the
-other has cleared its pointer, whichever clock is faster.
+side) or full (write side) and clears its own pointer and flags. The two
+sides then leave the reset by a handshake through their synchronizers, so
+that neither writes or reads before the other has cleared its pointer,
+whichever clock is faster:
+
+1. The write side, once it sees the read side's catcher set, holds its
+   pointer at zero and raises a level that tells the read side so. The input
+   FIFO's write side also holds its pointer while only the read side's
+   catcher shows set.
+2. The read side clears its catcher once both reset inputs are released, it
+   sees that level and a zero write pointer, and its own pointer is zero.
+3. The write side clears its catcher once it sees the read side's catcher
+   clear, drops its level and starts to write.
+
+A side whose clock is stopped keeps its catcher set and clears when its
+clock runs, and the other side stays in reset and treats the FIFO as empty
+meanwhile. In its first two edges after the clock runs again, a write side
+still sees its synchronizers' values from before the stop and may write,
+but the read side, still in reset, never reads those words, and the write
+side clears its pointer at the third edge. A frame cut by a FIFO reset is
+dropped up to the next frame start. After a reset that the input FIFO
+catches while ``clk_pix`` is stopped, the pixel side may still drop the
+pixels of the first 12 ``clk_pix`` cycles after the clock runs again, and a
+frame that starts in them is dropped whole. A pixel reset also waits for its
+configuration transfer (below).
 
 Reset of one domain alone:
 

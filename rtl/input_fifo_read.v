@@ -6,6 +6,7 @@ module input_fifo_read (
     input  wire         rst_pix_n,
     input  wire         rst_core_n,
     input  wire [3:0]   write_pointer,   // Gray, pixel side
+    input  wire         far_seen,        // pixel side has seen this side's catcher set
     input  wire [975:0] storage,
     output reg  [3:0]   read_pointer,    // Gray
     output reg          read_valid,
@@ -20,13 +21,18 @@ module input_fifo_read (
     output reg          wake_seen,
     output reg          first_read,
     output reg          frame_start_read,
-    output wire         pix_reset_seen
+    output wire         pix_reset_seen,
+    output wire         read_caught
 );
 
     // ALWAYS-ON SYNCHRONIZER AND RESET HANDSHAKE
+    // This side leaves the reset first, once the pixel side shows that it
+    // holds its pointer at zero. A stopped clk_pix therefore keeps this side
+    // in reset, and the FIFO empty, until it runs again.
     wire [3:0] write_pointer_synced;
     wire caught;
     wire catch_clear;
+    wire seen_by_write_side;
 
     sync_flop #(.WIDTH(4)) u_write_pointer_sync (
         .clk      (clk_aon),
@@ -42,8 +48,16 @@ module input_fifo_read (
         .caught    (caught)
     );
 
+    sync_flop u_far_seen_sync (
+        .clk      (clk_aon),
+        .async_in (far_seen),
+        .sync_out (seen_by_write_side)
+    );
+
     assign pix_reset_seen = caught;
-    assign catch_clear    = caught && (write_pointer_synced == 4'd0) && (read_pointer == 4'd0);
+    assign read_caught    = caught;
+    assign catch_clear    = caught && seen_by_write_side
+                         && (write_pointer_synced == 4'd0) && (read_pointer == 4'd0);
 
     // EMPTY COMPARE
     wire words_waiting = !caught && (write_pointer_synced != read_pointer);

@@ -6,13 +6,22 @@ module input_fifo_write (
     input  wire         write_valid,
     input  wire [121:0] write_word,
     input  wire [3:0]   read_pointer,    // Gray, core side
+    input  wire         read_caught,     // core side's synchronized catcher
     output reg  [3:0]   write_pointer,   // Gray
+    output reg          far_seen,        // core side's catcher seen set, pointer held at zero
+    output wire         fifo_reset,
     output wire [975:0] storage
 );
 
     // RESET HANDSHAKE
+    // This side holds its pointer at zero while either catcher shows set, so
+    // a reset that the own catcher missed still holds it. The core side
+    // leaves first, once it sees far_seen, and this side last, once it sees
+    // the core side's catcher clear. far_seen falls with that clear, so a
+    // clock stopped just after it leaves no stale level for the next reset.
     wire caught;
     wire catch_clear;
+    wire far_caught;
     wire [3:0] read_pointer_synced;
 
     reset_catcher u_catcher (
@@ -29,7 +38,18 @@ module input_fifo_write (
         .sync_out (read_pointer_synced)
     );
 
-    assign catch_clear = caught && (write_pointer == 4'd0) && (read_pointer_synced == 4'd0);
+    sync_flop u_far_caught_sync (
+        .clk      (clk),
+        .async_in (read_caught),
+        .sync_out (far_caught)
+    );
+
+    assign fifo_reset  = caught || far_caught;
+    assign catch_clear = caught && far_seen && !far_caught
+                      && (write_pointer == 4'd0) && (read_pointer_synced == 4'd0);
+
+    always @(posedge clk)
+        far_seen <= far_caught;
 
     // WRITE POINTER
     reg  [3:0] write_count;
@@ -38,10 +58,10 @@ module input_fifo_write (
     // Full never happens with the core reading, since the FIFO is sized for
     // the crossing latency. It only keeps a stalled core from overwriting.
     wire full  = (write_pointer == {~read_pointer_synced[3:2], read_pointer_synced[1:0]});
-    wire write = write_valid && !caught && !full;
+    wire write = write_valid && !fifo_reset && !full;
 
     always @(posedge clk) begin
-        if (caught) begin
+        if (fifo_reset) begin
             write_count   <= 4'd0;
             write_pointer <= 4'd0;
         end else if (write) begin

@@ -2,6 +2,7 @@
 module input_position (
     input  wire         clk,
     input  wire         reset,
+    input  wire         fifo_reset,
     input  wire         pix_valid,
     input  wire         pix_frame_start,
     input  wire         pix_line_start,
@@ -42,7 +43,8 @@ module input_position (
 
     // ACTIVE WINDOW
     // The window is taken from the shadow at every frame start, and applies
-    // from that frame's first pair.
+    // from that frame's first pair. A frame that starts while the FIFO is in
+    // reset is dropped whole, as is the rest of one that the reset cuts.
     reg        frame_enabled;
     reg [9:0]  x_first;
     reg [10:0] x_end;
@@ -57,11 +59,13 @@ module input_position (
             y_first       <= 13'd0;
             y_end         <= 14'd0;
         end else if (frame_start) begin
-            frame_enabled <= configured;
+            frame_enabled <= configured & ~fifo_reset;
             x_first       <= shadow_x_first;
             x_end         <= shadow_x_end;
             y_first       <= shadow_y_first;
             y_end         <= shadow_y_end;
+        end else if (fifo_reset) begin
+            frame_enabled <= 1'b0;
         end
     end
 
@@ -96,7 +100,7 @@ module input_position (
 
     wire keep_pair  = frame_enabled && x_inside && y_inside;
     wire keep_line  = frame_enabled && (x_first == 10'd0) && y_below_in;
-    wire keep_frame = configured
+    wire keep_frame = configured && !fifo_reset
                    && (shadow_x_first == 10'd0) && (shadow_x_end != 11'd0)
                    && (shadow_y_first == 13'd0) && (shadow_y_end != 14'd0);
 

@@ -64,10 +64,12 @@ module pixel_input (
     // WINDOW DROP
     wire         write_valid;
     wire [121:0] write_word;
+    wire         fifo_reset;
 
     input_position u_position (
         .clk             (clk_pix),
         .reset           (pix_reset),
+        .fifo_reset      (fifo_reset),
         .pix_valid       (pix_valid),
         .pix_frame_start (pix_frame_start),
         .pix_line_start  (pix_line_start),
@@ -84,6 +86,8 @@ module pixel_input (
     // INPUT FIFO
     wire [3:0]   write_pointer;
     wire [3:0]   read_pointer;
+    wire         far_seen;
+    wire         read_caught;
     wire [975:0] storage;
     wire         read_valid;
     wire [121:0] read_word;
@@ -95,7 +99,10 @@ module pixel_input (
         .write_valid   (write_valid),
         .write_word    (write_word),
         .read_pointer  (read_pointer),
+        .read_caught   (read_caught),
         .write_pointer (write_pointer),
+        .far_seen      (far_seen),
+        .fifo_reset    (fifo_reset),
         .storage       (storage)
     );
 
@@ -106,6 +113,7 @@ module pixel_input (
         .rst_pix_n            (rst_pix_n),
         .rst_core_n           (rst_core_n),
         .write_pointer        (write_pointer),
+        .far_seen             (far_seen),
         .storage              (storage),
         .read_pointer         (read_pointer),
         .read_valid           (read_valid),
@@ -120,7 +128,8 @@ module pixel_input (
         .wake_seen            (wake_seen),
         .first_read           (first_read),
         .frame_start_read     (frame_start_read),
-        .pix_reset_seen       (pix_reset_seen)
+        .pix_reset_seen       (pix_reset_seen),
+        .read_caught          (read_caught)
     );
 
     // PERIODS
