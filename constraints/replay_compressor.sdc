@@ -189,7 +189,7 @@ proc register_pins {clock kind patterns} {
 }
 
 # Synchronizer first stages, each from the one register whose level it takes: a Gray-coded FIFO
-# pointer, a level of the output FIFO's reset handshake, a configuration or status request, or an
+# pointer, a level of either FIFO's reset handshake, a configuration or status request, or an
 # acknowledge. The bound keeps the skew between the bits of a pointer under one period of its source
 # clock.
 foreach {launch capture from to} {
@@ -197,6 +197,10 @@ foreach {launch capture from to} {
                       u_input.u_fifo_read.u_write_pointer_sync.stage_1*
     clk_core clk_pix  u_input.u_fifo_read.read_pointer*
                       u_input.u_fifo_write.u_read_pointer_sync.stage_1*
+    clk_pix  clk_core u_input.u_fifo_write.far_seen*
+                      u_input.u_fifo_read.u_far_seen_sync.stage_1*
+    clk_core clk_pix  u_input.u_fifo_read.u_catcher.u_sync.stage_2*
+                      u_input.u_fifo_write.u_far_caught_sync.stage_1*
     clk_core clk_tl   u_rate.u_output_fifo.write_gray*
                       u_rate.u_output_fifo.u_write_pointer_sync.stage_1*
     clk_tl   clk_core u_rate.u_output_fifo.read_gray*

@@ -123,6 +123,12 @@ configuration name the same registers, one entry for each handshake or FIFO.
      - ``stage_1`` of ``u_input.u_fifo_read.u_write_pointer_sync`` (core)
        and ``u_input.u_fifo_write.u_read_pointer_sync`` (pix)
      - T
+   * - input FIFO reset handshake
+     - ``u_input.u_fifo_write.far_seen`` (pix),
+       ``u_input.u_fifo_read.u_catcher.u_sync.stage_2`` (core)
+     - ``stage_1`` of ``u_input.u_fifo_read.u_far_seen_sync`` (core) and
+       ``u_input.u_fifo_write.u_far_caught_sync`` (pix)
+     - T
    * - output FIFO pointers
      - ``u_rate.u_output_fifo.write_gray`` (core), ``read_gray`` (tl)
      - ``stage_1`` of ``u_rate.u_output_fifo.u_write_pointer_sync`` (tl)

@@ -44,6 +44,12 @@ reason = "levels of the output FIFO's reset handshake: the transport side's sync
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_input.u_fifo_write.far_seen", "u_input.u_fifo_read.u_catcher.u_sync.stage_2"]
+to = ["u_input.u_fifo_read.u_far_seen_sync.stage_1", "u_input.u_fifo_write.u_far_caught_sync.stage_1"]
+reason = "levels of the input FIFO's reset handshake: the core side's synchronized catcher and the pixel side's record of having seen it, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_registers.u_core_link.request", "u_scheduler.u_config.config_ack", "u_scheduler.u_config.needs_config"]
 to = ["u_clocking.u_request_sync.stage_1", "u_registers.u_core_link.u_sync.stage_1*"]
 reason = "request, acknowledge and needs-configuration levels of the four-phase configuration handshake with the core"
@@ -125,9 +131,9 @@ scheme = "reset"
 from = ["rst_pix_n", "rst_core_n"]
 to = ["u_input.u_fifo_write.u_catcher.catch_flop", "u_input.u_fifo_read.u_catcher.catch_flop"]
 stages = 3
-gated_by = ["u_input.u_fifo_write.u_catcher.u_sync.stage_2", "u_input.u_fifo_read.u_catcher.u_sync.stage_2", "u_input.u_fifo_write.write_pointer*", "u_input.u_fifo_write.u_read_pointer_sync.stage_2*", "u_input.u_fifo_read.read_pointer*", "u_input.u_fifo_read.u_write_pointer_sync.stage_2*"]
+gated_by = ["u_input.u_fifo_write.u_catcher.u_sync.stage_2", "u_input.u_fifo_read.u_catcher.u_sync.stage_2", "u_input.u_fifo_write.far_seen", "u_input.u_fifo_write.u_far_caught_sync.stage_2", "u_input.u_fifo_read.u_far_seen_sync.stage_2", "u_input.u_fifo_write.write_pointer*", "u_input.u_fifo_write.u_read_pointer_sync.stage_2*", "u_input.u_fifo_read.read_pointer*", "u_input.u_fifo_read.u_write_pointer_sync.stage_2*"]
 modes = ["func"]
-reason = "either side's reset sets both input FIFO reset catchers asynchronously; each catcher is read only through a two-flop synchronizer and is cleared once the synchronized pointers are zero"
+reason = "either side's reset sets both input FIFO reset catchers asynchronously; each catcher is read only through a two-flop synchronizer and is cleared once the other side has seen it and the synchronized pointers are zero"
 
 [[crossing]]
 scheme = "reset"
