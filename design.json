@@ -68,7 +68,7 @@
       "+test=narrow_grant",
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",
-      "+test=grant_change",
+      "+test=grant_change+both_halves_burst",
       "+test=late_abandon+late_row_redo",
       "+test=unfit_list",
       "+test=reset_core+reset_pix",

@@ -543,9 +543,23 @@ class PixPeriod:
         replay_model.PIX_PERIOD_PS = PIX_PERIOD_PS
 
 
+def both_halves_burst(period):
+    # Ten tile columns a half, one tile row of 16 lines, clk_pix at 385 MHz. Both halves carry
+    # the same tiles, and from frame 1 columns 0, 2, 4 and 6 of both halves change in every
+    # frame, so the two encoders code the same narrow segments and end them in the same
+    # cycles. Lines of 650 cycles give P_line 1,408, and GRANT 1100 a B_line of 24,200 bits,
+    # which fits the full update at 8 bits per pixel.
+    settings = stream(1280, 16, 10, lines_after=1, frame_blank=3859)
+    start = base_versions(19)
+    start[1] = [list(row) for row in start[0]]
+    tiles = [(half, 0, column) for half in (0, 1) for column in (0, 2, 4, 6)]
+    versions = sequence(3, start, {1: tiles, 2: tiles})
+    return make_case("both_halves_burst", settings, 3, versions, scaled_grant(1100, period), pix_period_ps=2597)
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
-        reset_redo, reset_between_pieces, irq_frame]
+        reset_redo, reset_between_pieces, irq_frame, both_halves_burst]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -754,6 +768,7 @@ PURPOSE = {
     "reset_cfg": lambda run: run.selections[2]["full_update"] and not run.selections[3]["pending"],
     "reset_random": lambda run: len(cut_lists(run)) >= 2,
     "irq_frame": irq_frame_shown,
+    "both_halves_burst": lambda run: len(run.lists) >= 2 and max(len(r["list"].rects) for r in run.lists) >= 6,
 }
 
 
