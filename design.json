@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=basic",
       "+test=many_regions",
-      "+test=narrow_grant",
+      "+test=narrow_grant+pix_stop_after_last",
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",
       "+test=grant_change+both_halves_burst",

@@ -557,9 +557,21 @@ def both_halves_burst(period):
     return make_case("both_halves_burst", settings, 3, versions, scaled_grant(1100, period), pix_period_ps=2597)
 
 
+def pix_stop_after_last(period):
+    # No line below the window and no gap after the last pair, so clk_pix stops for 15 us right
+    # after the edge that samples the frame's last kept pair. The frame must end meanwhile.
+    # GRANT 2600 gives B_line 5,200 bits and bit rate 170 for the two tiles.
+    settings = stream(128, 64, 10)
+    versions = sequence(3, base_versions(20), {1: [(0, 0, 0)]})
+    stop = 15
+    case = make_case("pix_stop_after_last", settings, 3, versions, scaled_grant(2600, period),
+                     events=[(0, IN_BLANK, EVENT_PIX_STOP, stop)])
+    return with_bench_events(case, [(0, IN_BLANK, EVENT_STOP_AT_LAST_WORD, stop)])
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
-        reset_redo, reset_between_pieces, irq_frame, both_halves_burst]
+        reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -769,6 +781,7 @@ PURPOSE = {
     "reset_random": lambda run: len(cut_lists(run)) >= 2,
     "irq_frame": irq_frame_shown,
     "both_halves_burst": lambda run: len(run.lists) >= 2 and max(len(r["list"].rects) for r in run.lists) >= 6,
+    "pix_stop_after_last": lambda run: run.status[0]["pending"] and len(run.lists) >= 2,
 }
 
 
