@@ -70,7 +70,7 @@
       "+test=pending_idle+irq_frame",
       "+test=grant_change+both_halves_burst",
       "+test=late_abandon+late_row_redo",
-      "+test=unfit_list",
+      "+test=unfit_list+starved_tile",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",
       "+test=reset_random"

@@ -569,9 +569,22 @@ def pix_stop_after_last(period):
     return with_bench_events(case, [(0, IN_BLANK, EVENT_STOP_AT_LAST_WORD, stop)])
 
 
+def starved_tile(period):
+    # One tile column a half and three tile rows. GRANT 2032 with lines of 74 clk_pix cycles
+    # (P_line 128) gives B_line 4,064 bits, which fits one tile and one segment in a row at 8
+    # bits per pixel and not two tiles. After the full update of frame 0, tiles (row 1, half
+    # 1), (row 2, half 0) and (row 2, half 1) change in every frame, and the other three never
+    # change again, so they must be sent within the bound of the six tiles found in frame 0.
+    settings = stream(128, 192, 10)
+    busy = [(1, 1, 0), (0, 2, 0), (1, 2, 0)]
+    frames = 9
+    versions = sequence(frames, base_versions(21), {f: busy for f in range(1, frames)})
+    return make_case("starved_tile", settings, frames, versions, scaled_grant(2032, period))
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
-        reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last]
+        reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -782,6 +795,8 @@ PURPOSE = {
     "irq_frame": irq_frame_shown,
     "both_halves_burst": lambda run: len(run.lists) >= 2 and max(len(r["list"].rects) for r in run.lists) >= 6,
     "pix_stop_after_last": lambda run: run.status[0]["pending"] and len(run.lists) >= 2,
+    "starved_tile": lambda run: all(line_cost(1, 1, RATE_MIN) <= s["line_budget"] < line_cost(2, 2, RATE_MIN)
+                                    for s in run.selections),
 }
 
 
