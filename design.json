@@ -73,7 +73,7 @@
       "+test=unfit_list+starved_tile",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",
-      "+test=reset_random"
+      "+test=reset_random+reset_core_pix_stopped"
     ]
   },
   "spec": "doc/specification.rst",

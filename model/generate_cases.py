@@ -582,9 +582,25 @@ def starved_tile(period):
     return make_case("starved_tile", settings, frames, versions, scaled_grant(2032, period))
 
 
+def reset_core_pix_stopped(period):
+    # clk_pix at 50 MHz, one tile a half of 16 lines, lines of 64 pairs and 3 blank cycles, so
+    # that the FIFO pointers are zero after every line. clk_pix stops after frame 1, rst_core_n falls 5 us
+    # later for its minimum length, and 5 us after that the first cycle of frame 2 is on the
+    # pins when clk_pix starts again. The model sees a 10 us stop and a core reset in the
+    # blanking, which lasts 20 us. Frames 2 to 5 change nothing, so the only list after the
+    # reset is the full update, whichever frame takes it.
+    settings = stream(128, 16, 3, frame_blank=1000)
+    versions = sequence(6, base_versions(22), {1: [(1, 0, 0)]})
+    case = make_case("reset_core_pix_stopped", settings, 6, versions, scaled_grant(3000, period),
+                     events=[(1, IN_BLANK, EVENT_PIX_STOP, 10), (1, IN_BLANK, EVENT_CORE_RESET, 0)],
+                     pix_period_ps=20000)
+    return with_bench_events(case, [(1, IN_BLANK, EVENT_STOPPED_CORE_RESET, 5)])
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
-        reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile]
+        reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile,
+        reset_core_pix_stopped]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -797,6 +813,7 @@ PURPOSE = {
     "pix_stop_after_last": lambda run: run.status[0]["pending"] and len(run.lists) >= 2,
     "starved_tile": lambda run: all(line_cost(1, 1, RATE_MIN) <= s["line_budget"] < line_cost(2, 2, RATE_MIN)
                                     for s in run.selections),
+    "reset_core_pix_stopped": lambda run: run.selections[2]["full_update"] and len(run.lists) == 2,
 }
 
 
