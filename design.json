@@ -69,7 +69,7 @@
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",
       "+test=grant_change+both_halves_burst",
-      "+test=late_abandon+late_row_redo",
+      "+test=late_abandon+late_row_redo+cfg_reset_in_transfer",
       "+test=unfit_list+starved_tile",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",

@@ -597,10 +597,28 @@ def reset_core_pix_stopped(period):
     return with_bench_events(case, [(1, IN_BLANK, EVENT_STOPPED_CORE_RESET, 5)])
 
 
+def cfg_reset_in_transfer(period):
+    # A register reset strikes while a transfer is under way: to the pixel side after frame 0
+    # (WINDOW_X written), to the core after frame 1 (GRANT written). The core takes a word
+    # about 4 ns after the request rises, before the earliest edge of a register reset, so
+    # the second transfer goes to a core held in reset. The model sees a register reset after
+    # frame 0, a core reset and a register reset after frame 1, and every register is written
+    # back before the next frame.
+    settings = narrow(frame_blank=RESET_BLANK)
+    grant = scaled_grant(3000, period)
+    versions = sequence(4, base_versions(23), {2: [(0, 1, 0)]})
+    writes = rewrite(settings, grant, 1, IN_BLANK) + rewrite(settings, grant, 2, IN_BLANK)
+    case = make_case("cfg_reset_in_transfer", settings, 4, versions, grant, writes=writes,
+                     events=[(0, IN_BLANK, EVENT_CFG_RESET, 0), (1, IN_BLANK, EVENT_CORE_RESET, 0),
+                             (1, IN_BLANK, EVENT_CFG_RESET, 0)])
+    return with_bench_events(case, [(0, IN_BLANK, EVENT_CFG_RESET_IN_TRANSFER, 0),
+                                    (1, IN_BLANK, EVENT_CFG_RESET_IN_TRANSFER, 1)])
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
         reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile,
-        reset_core_pix_stopped]
+        reset_core_pix_stopped, cfg_reset_in_transfer]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -814,6 +832,7 @@ PURPOSE = {
     "starved_tile": lambda run: all(line_cost(1, 1, RATE_MIN) <= s["line_budget"] < line_cost(2, 2, RATE_MIN)
                                     for s in run.selections),
     "reset_core_pix_stopped": lambda run: run.selections[2]["full_update"] and len(run.lists) == 2,
+    "cfg_reset_in_transfer": lambda run: run.selections[1]["full_update"] and run.selections[2]["full_update"],
 }
 
 
