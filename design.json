@@ -65,15 +65,15 @@
       "+test=workload",
       "+test=basic",
       "+test=many_regions",
-      "+test=narrow_grant",
+      "+test=narrow_grant+pix_stop_after_last",
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",
-      "+test=grant_change",
-      "+test=late_abandon+late_row_redo",
-      "+test=unfit_list",
+      "+test=grant_change+both_halves_burst",
+      "+test=late_abandon+late_row_redo+cfg_reset_in_transfer",
+      "+test=unfit_list+starved_tile",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",
-      "+test=reset_random"
+      "+test=reset_random+reset_core_pix_stopped"
     ]
   },
   "spec": "doc/specification.rst",
