@@ -813,7 +813,7 @@ CI_FIGURE_THREADS := 2
 # (the simulations CI_FIGURE_THREADS), so that a run repeats exactly on any
 # machine. The mutant check in a sign-off run of its own was no faster,
 # because the bench and coverage checks already run beside it within one run.
-CI_BENCH_LANE := bench bench-950 test-model-period
+CI_BENCH_LANE := bench bench-950 test-model-period bench-probes bench-probes-950
 CI_FLOW_LANE := test-encoder-count test-gds-check place check-floorplan test-floorplan-check \
                 check-power-sources test-power-sources equiv early \
                 check-pin-order test-pin-order place-portrait check-floorplan-portrait \
@@ -845,28 +845,7 @@ bench-950:
 # adds the checks that need internal signals (the configuration links and the input FIFO's
 # pointers), and plays the runs of design.json at 850 MHz and of design_950.json at 950 MHz,
 # one at a time.
-PROBE_DIR := build/probes
-PROBE_THREADS := 3
-PROBE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PROBE_MODELS := models/fakeram7_256x256.v models/fakeram_256x128.v models/fakeregfile_64x64.v tb/clock_gate_model.sv
-PROBE_BENCH := tb/replay_compressor_tb.sv tb/replay_compressor_probes.sv
-probe_tests = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("$(1)"))["bench"]["plusargs"]))')
-
-# $(1) grade, $(2) design file, $(3) case folder, $(4) clk_core period in ns
-define probe_runs
-	@mkdir -p $(PROBE_DIR)/$(1)
-	verilator --binary --timing -j $(PROBE_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-	    --top-module replay_compressor_probe_tb --Mdir $(PROBE_DIR)/$(1)/obj -o sim '-DCASES_DIR="$(3)"' \
-	    $(PROBE_MODELS) $(PROBE_RTL) $(PROBE_BENCH) > $(PROBE_DIR)/$(1)/build.log 2>&1 \
-	    || { tail -20 $(PROBE_DIR)/$(1)/build.log; exit 1; }
-	@failed=0; for run in $(call probe_tests,$(2)); do \
-	    log=$(PROBE_DIR)/$(1)/$$run.log; \
-	    $(PROBE_DIR)/$(1)/obj/sim +verilator+seed+1 +test=$$run +period_ns=$(4) +verilator+error+limit+20 > $$log 2>&1; \
-	    if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "pass $$run"; \
-	    else echo "FAIL $$run"; grep -m 4 '%Error' $$log; failed=$$((failed + 1)); fi; \
-	done; echo "probe runs at $(1) MHz: $$failed failed"; [ $$failed -eq 0 ]
-endef
+include tools/probes.mk
 
 .PHONY: bench-probes bench-probes-950
 bench-probes:

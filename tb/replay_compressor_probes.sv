@@ -66,9 +66,11 @@ module replay_compressor_probe_tb;
   end
 
   // INPUT FIFO
-  // After a core or pixel reset, the read side may take only words that the write side wrote
-  // after the reset fell. The pointers are Gray coded, and a step is a move to the next code;
-  // a clear to zero is not a write.
+  // After a core or pixel reset, once the read side shows that it has caught the reset, it may
+  // take only words that the write side wrote after the reset fell. Until then it reads through
+  // its synchronizer as before the reset, and the core discards those words with the frame. The
+  // pointers are Gray coded, and a step is a move to the next code; a clear to zero is not a
+  // write.
   function automatic logic [3:0] binary(input logic [3:0] gray);
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
@@ -77,13 +79,17 @@ module replay_compressor_probe_tb;
   longint     writes_since = 0, reads_since = 0, reads_total = 0;
   int         fifo_resets = 0;
   bit         stale_reported = 1'b0;  // once for each reset
+  bit         caught_since = 1'b0;    // the read side caught the last reset
 
   always @(negedge bench.rst_core_n or negedge bench.rst_pix_n) begin
     writes_since = 0;
     reads_since = 0;
     stale_reported = 1'b0;
+    caught_since = 1'b0;
     fifo_resets++;
   end
+
+  always @(posedge bench.dut.u_input.u_fifo_read.caught) caught_since = 1'b1;
 
   always @(bench.dut.u_input.u_fifo_write.write_pointer) begin
     if (binary(bench.dut.u_input.u_fifo_write.write_pointer) == binary(write_before) + 4'd1) writes_since++;
@@ -91,7 +97,8 @@ module replay_compressor_probe_tb;
   end
 
   always @(bench.dut.u_input.u_fifo_read.read_pointer) begin
-    if (binary(bench.dut.u_input.u_fifo_read.read_pointer) == binary(read_before) + 4'd1) begin
+    if (binary(bench.dut.u_input.u_fifo_read.read_pointer) == binary(read_before) + 4'd1
+        && caught_since) begin
       reads_since++;
       reads_total++;
       fifo_no_stale_read: assert (!bench.checks_on || fifo_resets == 0 || stale_reported || reads_since <= writes_since)
