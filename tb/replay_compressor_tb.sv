@@ -1384,10 +1384,10 @@ module replay_compressor_tb;
 
 
   // SEND BOUND
-  // A tile found dirty in frame f must be sent within N + 1 frames, N being the tiles in the
-  // building list then, plus one frame for every late frame in between. No list holds more
-  // tiles than the window, so the bench takes N as the window's tile count, and a tile that is
-  // made dirty again starts a new wait. The bound is decidable from the ports only in a case
+  // A tile found dirty in frame f must be sent by frame f + T, T being the tiles in the window,
+  // plus one frame for every late frame in between, whether or not it is made dirty again while
+  // it waits, so a find of a tile that already waits keeps the earlier limit. A find after the
+  // tile was sent starts a new wait. The bound is decidable from the ports only in a case
   // without resets, tl_ready events or register writes after the first frame, and with a
   // B_line of at least one tile column and one segment (2,240 bits).
   localparam int BOUND_MIN_LINE_BITS = 2240;
@@ -1436,13 +1436,13 @@ module replay_compressor_tb;
     for (int row = 0; row < bound_rows; row++)
       for (int column = 0; column < 2 * bound_columns; column++)
         if (found_frame[row][column] >= 0 && found_limit[row][column] < frame) begin
-          fail($sformatf("tile (row %0d, global column %0d) found in frame %0d is not sent by frame %0d, N + 1 frames with N = %0d tiles",
+          fail($sformatf("tile (row %0d, global column %0d) found in frame %0d is not sent by frame %0d, T = %0d tiles",
                          row, column, found_frame[row][column], found_limit[row][column], bound_tiles));
           found_frame[row][column] = -1;
           bound_judged++;
         end
     found = late_frame(frame) ? frame + 1 : frame;
-    limit = found + bound_tiles + 1;
+    limit = found + bound_tiles;
     for (int later = found + 1; later <= limit; later++)
       if (late_frame(later)) limit++;
     for (int row = 0; row < bound_rows; row++)
@@ -1450,8 +1450,8 @@ module replay_compressor_tb;
         current_row  = versions[(64 * frame + row) * 2 + half];
         previous_row = versions[(64 * (frame > 0 ? frame - 1 : 0) + row) * 2 + half];
         for (int column = 0; column < bound_columns; column++)
-          if (frame == 0 || current_row[8 * column +: 8] != previous_row[8 * column +: 8]) begin
-            if (found_frame[row][half * bound_columns + column] >= 0) bound_judged++;
+          if ((frame == 0 || current_row[8 * column +: 8] != previous_row[8 * column +: 8])
+              && found_frame[row][half * bound_columns + column] < 0) begin
             found_frame[row][half * bound_columns + column] = found;
             found_limit[row][half * bound_columns + column] = limit;
           end
@@ -1490,7 +1490,7 @@ module replay_compressor_tb;
     for (int row = 0; row < bound_rows; row++)
       for (int column = 0; column < 2 * bound_columns; column++)
         if (found_frame[row][column] >= 0) bound_open++;
-    $display("%s: send bound of %0d + 1 frames, %0d finds judged, %0d past the last frame", test_name, bound_tiles,
+    $display("%s: send bound of %0d frames, %0d finds judged, %0d past the last frame", test_name, bound_tiles,
              bound_judged, bound_open);
   endtask
 
