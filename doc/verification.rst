@@ -32,7 +32,8 @@ basic                short frames of eight columns a half with a window offset, 
 many_regions         more than 8 dirty regions in one frame of 19 tile rows: merging, absorption and
                      disjointness, with rectangles below tile row 16
 narrow_grant         full-width rows at a grant below 15 Gbit/s (review R1) and a first frame after
-                     reset that does not fit at 8 bits per pixel (R3): split, oldest first, bound
+                     reset that does not fit at 8 bits per pixel (R3): split, oldest first, the
+                     send bound
 backpressure         ``tl_ready`` held low through an update of two rectangles (R2): signatures stay
                      right, abandoned rows are sent again, each rebuilt from its own columns
 pending_idle         ``clk_pix`` stops after a changed frame (R4): status, interrupt, one more frame
@@ -64,7 +65,32 @@ reset_redo           a pixel reset and a transport reset, each about 70 core cyc
 reset_between_pieces a pixel reset and a transport reset, each seen after the redo has inserted
                      the first of two abandoned pieces and before the second, so neither frame
                      leaves a list; shares a run with ``backpressure`` and ``reset_redo``
+both_halves_burst    the same four tile columns changed in both halves, 16 lines, so that both
+                     encoders end segments and write descriptors in the same cycles at the rate
+                     buffer's port; every segment must arrive whole; shares a run with
+                     ``grant_change``
+pix_stop_after_last  ``clk_pix`` stops at the falling edge after the edge that samples a frame's last
+                     kept pair, for 13 us; the frame must be counted and its selection reported
+                     while it is stopped, and the next frame counted as well; shares a run with
+                     ``narrow_grant``
+starved_tile         a window of one tile column a half and three tile rows with ``B_line`` of one
+                     tile and one segment, three tiles changed in every frame and three never again
+                     (review C1): the three must be sent within the send bound; shares a run with
+                     ``unfit_list``
+reset_core_pix_      ``clk_pix`` at 20 ns stops after two frames, a core reset comes 5 us into the
+stopped              stop, and the clock starts again with a frame start at its first edge: that
+                     frame is dropped whole or taken whole, with the right ``LINE_PERIOD``; shares
+                     a run with ``reset_random``
+cfg_reset_in_        a register-side reset whose first edge comes just before the pixel side copies a
+transfer             configuration word, and one that holds the core in reset across a transfer to it;
+                     shares a run with ``late_abandon`` and ``late_row_redo``
 ==================== ===============================================================================
+
+A case may give its own ``clk_pix`` period in word 16 of ``params.mem``
+(``both_halves_burst`` 2,597 ps, ``reset_core_pix_stopped`` 20 ns). Three event kinds are timed by the
+stream itself: a stop right after the last kept pair (15), a core reset during
+a stop with the next frame at the first edge (16), and a register-side reset
+inside a configuration transfer (17).
 
 Checks beyond the expected packets
 ----------------------------------
@@ -105,6 +131,38 @@ copy of the cases that was not kept. The released RTL failed
 below. The RTL with the ECO 1 changes passed all of them except
 ``workload``, whose status after frame 1 came late for the reason above. The
 check stays off in those cases, which keep to what they were written for.
+
+Send bound. In every case without resets, ``tl_ready`` events or register
+writes after the first frame, and with ``B_line`` of at least 2,240 bits,
+each tile found dirty in frame ``f`` must be sent by frame ``f + T`` (the
+window's tiles), plus one frame for each late frame in between
+(specification, Scheduler). A find of a tile that already waits keeps the
+earlier limit. The check reads the finds from the case's pixel versions and
+the sends from the packets' headers, not from the model's lists. It judges
+``workload``, ``many_regions``, ``narrow_grant``, ``pending_idle``,
+``late_row_redo``, ``both_halves_burst``, ``pix_stop_after_last`` and
+``starved_tile``. On release 3.1's RTL ``starved_tile`` failed it
+(``tile (row 0, global column 1) found in frame 0 is not sent by frame 7``,
+under the earlier limit of the window's tiles plus one).
+
+Internal probes. The sign-off's testbench may not look inside the design, so
+a wrapper, ``tb/replay_compressor_probes.sv``, adds two checks on internal
+signals and plays every run of both grades (``make bench-probes`` and
+``make bench-probes-950``, in CI):
+
+* From the rise of a configuration request until the far side can no longer
+  take the word (it has acknowledged, or the request has left both stages of
+  its synchronizer), the offered word must not change.
+* Once the input FIFO's read side shows that it caught a core or pixel
+  reset, it may take only words written after the reset fell.
+
+On release 3.1's RTL both failed, in ``cfg_reset_in_transfer`` (``pixel
+configuration word changed from 040000040000 to 21c0003c0000 while the pixel
+side could take it``) and in ``reset_core_pix_stopped`` (``the input FIFO's
+read side took 2 words since the last core or pixel reset, of which the
+write side wrote 1``). A zero-delay run cannot show the copy of a changing
+word, so ``cfg_reset_in_transfer`` passes in the sign-off's bench on either
+RTL.
 
 A packet must also not arrive before the frame that its list codes has
 started, because the encoders code each list from that frame's pixels. The
