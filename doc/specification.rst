@@ -605,6 +605,17 @@ Reset of one domain alone:
 * ``rst_cfg_n``: registers return to their reset values, and the core and
   pixel sides receive them by a configuration transfer.
 
+A pixel or transport reset asserted 12 to 14 core cycles after a frame's
+last kept word may find that frame still in progress (abandoned, not
+counted) or ended (counted). The last row is reported 15 to 16 core cycles
+after the last kept word, and the core sees a reset 2 to 3 cycles after it
+is asserted (verification plan, Redo timing). A reset asserted earlier finds
+the frame in progress, and one asserted later finds it counted and stops
+the end-of-frame work still running, so the frame's list is dropped unless
+its selection had finished. A pixel reset after the count may also stop the
+encoders in the frame's last line. Either way the next frame is a full
+update.
+
 Configuration and status transfers
 ----------------------------------
 
