@@ -251,9 +251,9 @@ reads its reset value and ``STATUS.list_pending`` is 0. Once all are
 released the configuration reaches both sides and the first frame is a full
 update. A side whose clock is stopped, such as the pixel side with
 ``clk_pix`` off, stays in its FIFO reset until its clock runs again, and the
-other side stays in reset and treats the FIFO as empty meanwhile. With the
-core side of the input FIFO in reset every core clock gate stays open, so a
-reset during panel self-refresh costs clock power until ``clk_pix`` runs. A
+other side stays in reset and treats the FIFO as empty meanwhile. The core
+clock gates close 16 core cycles after the core has seen the reset, so a
+reset during panel self-refresh does not keep the core clock running. A
 frame that starts in the first cycles after the clock runs again may be
 dropped whole (*Panel-replay compressor specification*, section Resets).
 

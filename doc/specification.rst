@@ -493,8 +493,8 @@ frame.
 Every gate enable is a register, reset to open, and holds for one cycle
 after its terms fall, so that a last pulse into the region is sampled:
 
-* root: FIFO not empty, or any region busy, or a configuration transfer or
-  FIFO reset in progress;
+* root: FIFO not empty, any region busy, a configuration transfer in
+  progress, or the 16 cycles below;
 * input: FIFO not empty or a word still in the read register or a copy, or
   a frame in progress (from ``sof`` to the report of its last row), or the
   signature unit busy;
@@ -505,7 +505,10 @@ after its terms fall, so that a last pulse into the region is sampled:
   (row reports, redo and selection, configuration and status transfers);
 * rate: either encoder busy, a queue not empty, or the output FIFO not
   empty;
-* every region: a FIFO reset in progress.
+* every region: the 16 cycles after either FIFO's reset level, as the core
+  sees it, changed, so that each region acts on the change. A FIFO reset
+  that stays in progress while ``clk_pix`` is stopped then lets the gates
+  close.
 
 With ``clk_pix`` stopped and no update in flight every region is idle and
 the root gate closes. A word written into the empty FIFO is seen by the

@@ -53,7 +53,32 @@ module core_clocking (
     // encoders also run while the rate region is busy, so that no queue credit
     // returned during a drain is lost.
     wire transfer    = core_config_request_synced != core_config_ack;
-    wire fifo_reset  = pix_reset_seen || tl_reset_seen;
+
+    // FIFO RESET WINDOW
+    // Every region runs for 16 cycles after either FIFO's reset level changes,
+    // long enough for each to act on the change. A level that stays set while
+    // clk_pix is stopped, as after a core reset during self-refresh, then
+    // lets the gates close.
+    localparam [4:0] RESET_WINDOW = 5'd16;
+
+    reg  [1:0] reset_levels;
+    reg  [4:0] reset_window;
+    wire       reset_changed = {pix_reset_seen, tl_reset_seen} != reset_levels;
+    wire       fifo_reset    = reset_changed || reset_window != 5'd0;
+
+    always @(posedge clk_aon) begin
+        if (core_reset) begin
+            reset_levels <= {pix_reset_seen, tl_reset_seen};
+            reset_window <= RESET_WINDOW;
+        end else begin
+            reset_levels <= {pix_reset_seen, tl_reset_seen};
+            if (reset_changed)
+                reset_window <= RESET_WINDOW;
+            else if (reset_window != 5'd0)
+                reset_window <= reset_window - 5'd1;
+        end
+    end
+
     wire input_work  = fifo_not_empty || input_busy;
     wire encoder_any = encoder_busy_0 || encoder_busy_1;
 

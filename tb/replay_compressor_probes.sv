@@ -111,7 +111,24 @@ module replay_compressor_probe_tb;
     read_before = bench.dut.u_input.u_fifo_read.read_pointer;
   end
 
-  final $display("probes: %0d pixel and %0d core configuration requests watched, %0d FIFO reads after %0d resets",
-                 pix_windows, core_windows, reads_total, fifo_resets);
+  // CLOCK GATES AFTER A RESET WITH clk_pix STOPPED
+  // A core reset while clk_pix is stopped must let the core clock gates close again, although
+  // the input FIFO's read side stays in its reset until clk_pix runs.
+  int stopped_resets = 0;
+
+  always @(posedge bench.rst_core_n) begin
+    if (bench.pix_stopped()) begin
+      #1000;
+      if (bench.pix_stopped() && !bench.tl_valid) begin
+        stopped_resets++;
+        gates_close: assert (bench.dut.u_clocking.root_enable === 1'b0)
+          else fail($sformatf("%s: the root clock gate is still open 1 us after a core reset with clk_pix stopped",
+                              bench.test_name));
+      end
+    end
+  end
+
+  final $display("probes: %0d pixel and %0d core configuration requests watched, %0d FIFO reads after %0d resets, %0d core resets with clk_pix stopped",
+                 pix_windows, core_windows, reads_total, fifo_resets, stopped_resets);
 
 endmodule
