@@ -63,8 +63,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=many_regions",
+      "+test=basic+scan_later_row",
+      "+test=many_regions+scan_three_rows",
       "+test=narrow_grant+pix_stop_after_last",
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",

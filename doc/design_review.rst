@@ -832,8 +832,20 @@ Selection change review (release 3.2)
 -------------------------------------
 
 The change of the selection in release 3.2 (specification, Scheduler) was
-worked through in the reference model as it was made, and no second
-reviewer has read it. The starving input, and a second one in which a
+worked through in the reference model as it was made (row C1). A second
+review, by a reviewer who had no part in the change and was given the
+requirements, the plan, the specification, the model and the RTL, then
+worked cases through the new rule to break it. It built three random cases
+from the model whose selections take the second visit, ran them on the RTL
+in the testbench, and ran a frame loop of the model's insertion and
+selection against the bound with both the specified and the RTL's update of
+the scan position. It found rows C2 to C4. It found the proof sound under
+its premises, the row cost and segment count of the second visit's first
+piece, the remainder's order and ages, the scan tile search (the model's and
+the RTL's agree on every branch, wrap-around included), the scan reset, and
+``list_pending`` and ``LIST_INFO``. It did not check a change of ``W`` or
+``H`` in the RTL (the model refuses one), a redo or a late frame together
+with a second visit, the end-of-frame duration, or any run at 950 MHz. The starving input, and a second one in which a
 run dirty in every frame holds back a younger rectangle in its row (W 1,024,
 H 128, ``B_line`` 7,000 bits), were run through the model before and after
 the change (never sent in 12 and 20 frames before, sent by frames 3 and 6
@@ -857,3 +869,18 @@ testbench compared the RTL with the model on every case and on that input.
      - W 128, H 192 and ``B_line`` 4,063 bits (one tile and one segment fit a row, two tiles do not). After the full update, tiles (row 1, column 1), (row 2, column 0) and (row 2, column 1) change in every frame. The changed run (column 1, row 1) extends the rest of row 0, absorption rebuilds the whole-window box with the older age, and step 3 admits (column 0, row 0) again in every frame. Tiles (row 0, column 1) and (row 1, column 0), never changed again, are not sent in 12 frames against a bound of 7. Row L2's narrowed bound covered them. The cause is general: an extension or least-area merge followed by absorption can cover admitted tiles and carry the older age, and a rectangle that stays dirty in every frame keeps its age and holds back a younger one in the same row.
      - A scan position over the window. The selection finds the first tile of the list at or after it and, when the oldest-first visit misses that tile, visits its rectangle from that tile first. The scan position then moves past it. A tile leaves the list only by being admitted, so every dirty tile, made dirty again or not, is sent within ``T`` frames (tiles in the window), late frames added. Alternatives considered: clipping each inserted run against the list, which still leaves least-area merges and absorption free to cover admitted tiles; a split that leaves one remainder piece (a column band over all rows), which cannot be rebuilt from its own pieces but can be by merges with new runs; a second rectangle or age per slot marking the part that carries the old age, which costs a rectangle and an age for each of the nine slots (234 flops) and cannot keep both marks when two slots of the same age merge. None of these gave a bound that could be proved for adversarial merges. The scan position needs 11 flops and a trial visit, and leaves the selection unchanged wherever the oldest-first visit admits the scan tile, which is every case of the testbench.
      - starved_tile; the testbench's cases at both grades (unchanged expected output); the randomized model run (longest wait 0.99 ``T``; the same run on the previous rule breaks ``T``), not kept as a run
+   * - C2
+     - high
+     - W 256, H 256, ``B_line`` 5,190 bits. The selection after frame 2 finds the scan tile (row 1, column 2) below the scan position (row 0, column 3). The specification moves the scan position to (row 1, column 3); the RTL moved only the column and kept row 0, so the next selection took (row 0, column 2) as its scan tile and coded another list than the model's (``half 1 packet 192: received header ...0400030008..., expected y 64``). In a frame loop of the model with the RTL's update, a tile waited 58 frames against ``T`` = 16.
+     - RTL at the cause: the scan position takes the scan tile's row as well as the next column.
+     - scan_later_row and scan_three_rows (both fail on the previous RTL at their first selection after such a move)
+   * - C3
+     - medium
+     - Row C1 named starved_tile before that case was in the testbench, and no case of the testbench took the second visit with the scan tile in a later row, so C2 was not reached.
+     - starved_tile is in the testbench, and two cases whose model runs must move the scan position to another row (the generator refuses them otherwise).
+     - starved_tile, scan_later_row, scan_three_rows
+   * - C4
+     - low
+     - W 128, H 192 (``T`` = 6). A tile found in frame 0 and still waiting when a pixel reset comes after frame 4 is found again by the full update of frame 5 and may be sent as late as frame 11, where the bound as written said frame 6. Its first proof fact, that a tile leaves the list only by being admitted, does not hold across a reset or a change of geometry.
+     - The specification states that the bound starts again from the full update that follows a core, pixel or transport reset or a change of ``W`` or ``H``. No change of logic.
+     - reasoning only; the testbench's send bound is judged only in cases without resets

@@ -252,7 +252,10 @@ frame in which it was found, where ``T`` is the number of tiles in the window
 whenever the whole list fits. The bound holds whether or not the tile is made
 dirty again while it waits. A tile of a row that an encoder abandoned counts
 as found in the frame that abandoned it, and a tile found in a late frame as
-found in the frame after it. Each late frame in between adds one frame.
+found in the frame after it. Each late frame in between adds one frame. A
+core, pixel or transport reset and a change of ``W`` or ``H`` empty the
+lists and make the next frame a full update, so the bound starts again from
+that frame.
 
 The proof rests on two facts:
 

@@ -582,6 +582,36 @@ def starved_tile(period):
     return make_case("starved_tile", settings, frames, versions, scaled_grant(2032, period))
 
 
+def scan_later_row(period):
+    # Two tile columns a half and four tile rows, with a budget of about two tiles a row. The
+    # selection after frame 2 finds the scan tile in the row below the scan position, so the
+    # scan position must move to that row, and the next selection takes its second visit
+    # from there (design review, row R1).
+    settings = stream(256, 256, 10)
+    changes = {1: [(1, 1, 0), (1, 2, 1), (1, 3, 1)],
+               2: [(0, 0, 0), (0, 0, 1), (0, 1, 1), (1, 1, 0), (1, 1, 1), (1, 3, 1)],
+               3: [(0, 0, 0), (0, 1, 0), (0, 2, 0), (0, 3, 0), (1, 3, 0)],
+               4: [(0, 0, 0), (0, 2, 0), (0, 3, 1), (1, 0, 1), (1, 1, 1), (1, 3, 1)],
+               5: [(0, 1, 0), (0, 2, 0), (0, 3, 0), (1, 0, 0), (1, 1, 0), (1, 1, 1)]}
+    versions = sequence(6, base_versions(84), changes)
+    return make_case("scan_later_row", settings, 6, versions, scaled_grant(1483, period))
+
+
+def scan_three_rows(period):
+    # The same with three tile rows: the selections after frames 3 and 6 find the scan tile
+    # in the next row.
+    settings = stream(256, 192, 10)
+    changes = {1: [(0, 0, 1), (0, 1, 1), (1, 1, 1)],
+               2: [(0, 0, 1), (0, 1, 1), (0, 2, 1), (1, 2, 0)],
+               3: [(0, 0, 0), (0, 1, 0), (0, 1, 1), (0, 2, 1), (1, 1, 0)],
+               4: [(0, 1, 1), (0, 2, 0), (1, 0, 0), (1, 0, 1), (1, 1, 0), (1, 2, 0)],
+               5: [(0, 0, 1), (0, 1, 1), (1, 0, 0), (1, 1, 0), (1, 1, 1), (1, 2, 1)],
+               6: [(0, 0, 0), (0, 0, 1), (0, 2, 0), (0, 2, 1), (1, 2, 0)],
+               7: [(0, 2, 1), (1, 0, 0), (1, 1, 1), (1, 2, 1)]}
+    versions = sequence(8, base_versions(119), changes)
+    return make_case("scan_three_rows", settings, 8, versions, scaled_grant(1429, period))
+
+
 def reset_core_pix_stopped(period):
     # clk_pix at 50 MHz, one tile a half of 16 lines, lines of 64 pairs and 3 blank cycles, so
     # that the FIFO pointers are zero after every line. clk_pix stops after frame 1, rst_core_n falls 5 us
@@ -618,10 +648,23 @@ def cfg_reset_in_transfer(period):
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
         reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile,
-        reset_core_pix_stopped, cfg_reset_in_transfer]
+        reset_core_pix_stopped, cfg_reset_in_transfer, scan_later_row, scan_three_rows]
 
 
 # WHAT EACH RUN MUST SHOW
+def scan_row_moves(run):
+    # Selections whose scan tile lies in another row than the scan position (a later one, or
+    # an earlier one past the wrap) and not in the last global column, so that the scan
+    # position moves to that row and the next column.
+    moves = 0
+    for selection in run.selections:
+        if selection.get("admitted") and "scan" in selection:
+            (row_before, _), (row_after, column_after) = selection["scan"]
+            if row_after != row_before and column_after > 0:
+                moves += 1
+    return moves
+
+
 def irq_frame_shown(run):
     # A core reset and a register reset must each come at an odd and at an even count.
     count = 0
@@ -833,6 +876,8 @@ PURPOSE = {
                                     for s in run.selections),
     "reset_core_pix_stopped": lambda run: run.selections[2]["full_update"] and len(run.lists) == 2,
     "cfg_reset_in_transfer": lambda run: run.selections[1]["full_update"] and run.selections[2]["full_update"],
+    "scan_later_row": lambda run: scan_row_moves(run) >= 1,
+    "scan_three_rows": lambda run: scan_row_moves(run) >= 2,
 }
 
 

@@ -1076,6 +1076,7 @@ class Run:
             late_period = self.frame_period(frame, frame + 1)
             if select(building, geometry, grant, line_period, late_period, self.scan)[2] != rate:
                 raise ModelError(f"the bit rate at frame {frame} depends on the late frame's start")
+        scan_before = self.scan
         self.scan = scan
         remainder_keys = [(r.key(), min(15, r.age + 1)) for r in remainder]
         building.clear()
@@ -1100,6 +1101,7 @@ class Run:
             "admitted": [r.key() for r in admitted], "remainder": remainder_keys, "rate": rate,
             "line_budget": line_budget, "frame_budget": frame_budget, "pending": pending,
             "number": number, "stats": {k: building.stats[k] - stats_before[k] for k in building.stats},
+            "scan": (scan_before, scan),
         })
         self.selections.append(record)
 

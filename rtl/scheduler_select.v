@@ -492,9 +492,10 @@ module scheduler_select (
                         end
                     end else if (pick_age == 4'd0) begin
                         if (count != 4'd0) begin
-                            if (!probe_row_end)
+                            if (!probe_row_end) begin
+                                scan_row <= probe_row;
                                 scan_col <= probe_col_next;
-                            else begin
+                            end else begin
                                 scan_col <= 5'd0;
                                 scan_row <= probe_last ? 6'd0 : probe_row + 6'd1;
                             end
