@@ -84,6 +84,12 @@ stopped              stop, and the clock starts again with a frame start at its 
 cfg_reset_in_        a register-side reset whose first edge comes just before the pixel side copies a
 transfer             configuration word, and one that holds the core in reset across a transfer to it;
                      shares a run with ``late_abandon`` and ``late_row_redo``
+scan_later_row       two tile columns a half and four tile rows at a budget of about two tiles a row:
+                     a selection finds the scan tile in the row below the scan position, and the
+                     next one takes its second visit from the moved position (review C2); shares a
+                     run with ``basic``
+scan_three_rows      the same with three tile rows, two such moves; shares a run with
+                     ``many_regions``
 ==================== ===============================================================================
 
 A case may give its own ``clk_pix`` period in word 16 of ``params.mem``
@@ -140,8 +146,8 @@ window's tiles), plus one frame for each late frame in between
 earlier limit. The check reads the finds from the case's pixel versions and
 the sends from the packets' headers, not from the model's lists. It judges
 ``workload``, ``many_regions``, ``narrow_grant``, ``pending_idle``,
-``late_row_redo``, ``both_halves_burst``, ``pix_stop_after_last`` and
-``starved_tile``. On release 3.1's RTL ``starved_tile`` failed it
+``late_row_redo``, ``both_halves_burst``, ``pix_stop_after_last``,
+``starved_tile``, ``scan_later_row`` and ``scan_three_rows``. On release 3.1's RTL ``starved_tile`` failed it
 (``tile (row 0, global column 1) found in frame 0 is not sent by frame 7``,
 under the earlier limit of the window's tiles plus one).
 
