@@ -849,8 +849,10 @@ layout therefore gives hold cells, in both stages, only to the ends that miss
 the margin: 1,541 on the global routes and 99 in the ECO stage (trial p5),
 with the same +15.1 ps of hold at FF in the flow. The ECO's ends are the
 ``pix_data`` inputs (25), whose hold falls by up to 8 ps between the global
-routes and the routed wires, and scan inputs (64). Release 3.0's layout keeps
-its own repair, so that it stays as signed off.
+routes and the routed wires, and scan inputs (64). Release 3.1's landscape
+layout kept release 3.0's repair, so that it stayed as signed off. Release
+3.2 lays both outlines out anew, and both give hold cells only to the ends
+that miss the margin.
 
 
 Floorplan
