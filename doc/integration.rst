@@ -7,6 +7,19 @@ DisplayPort tunnel. These notes give what the chip needs to place, supply,
 clock, time and test the block from its hand-off views alone. The port
 protocol and the register map are in the *Interface specification*.
 
+Release 3.2 (run r22, commit 52d7355) mends five faults of release 3.1's RTL
+and lays both outlines out again. The pins, pin order, outlines, power grids,
+feed points and macro places are release 3.1's, so both layouts drop into
+the same slots. The netlists, placements and clock trees are new. For the
+chip, the timing of ``clk_pix`` stops is looser (section Clocks), a frame
+that starts in the first 12 ``clk_pix`` cycles after the clock runs again
+following a reset is dropped whole (section Resets), and a configuration
+write reaches each side within the time that the *Interface specification*
+states (Registers). Run r22 signed both layouts off at both grades (README,
+Targets) but did not make their hand-off views, so the views and the
+figures below are release 3.1's until ``make handoff`` is run on release
+3.2's layouts.
+
 Every figure below names the run that made it. Run r19 is release 3.0's
 release run (commit 6bdb1a9): the final layout built from a clean clone, the
 sign-off of both grades on it and ``make handoff``. Release 3.1 (run r21)

@@ -224,6 +224,21 @@ at 1 on pipeline data           cycle                                      regis
                                                                            descriptor item uses the flag
 =============================== ========================================== ============================================
 
+Release 3.2's RTL (run r22) leaves the same five survivors, in the root
+enable at ``core_clocking.v`` line 104, and one more in the control draw:
+
+=============================== ========================================== ============================================
+survivor in run r22             what it changes                            disposition
+=============================== ========================================== ============================================
+``input_fifo_read.v`` line 59,  the catcher's clear no longer needs the    equivalent within the specified reset
+the read side's synchronized    catcher set: it clears a flop that is      lengths: while the reset that sets the flop
+catcher stuck at 1 in           already clear, or one whose reset is       is asserted its asynchronous set holds it,
+``catch_clear``                 still asserted                             and the synchronized copy is set two core
+                                                                           cycles later, well before the shortest
+                                                                           reset (8 ``clk_pix`` or 16 core cycles)
+                                                                           ends
+=============================== ========================================== ============================================
+
 Survivor 24 of run r4 (one bit of the status change compare stuck at 1)
 sends the same status snapshot again and again while ``list_pending`` is
 low. ``reset_cfg`` now catches it: after its quiet register reset the first
@@ -645,34 +660,37 @@ of the cases with one word of ``basic/params.mem`` changed (1 file differs).
 Results
 ~~~~~~~
 
-Both grades were run with ``--only lock,design,bench,coverage,mutants`` on
-this release's RTL and testbench, each grade on its own cases:
+Release 3.2's figures come from the sign-off runs of run r22, each grade on
+its own cases, with the testbench and cases of this release:
 
 ========= ======== ========= ==================== ================== ========== ==========
 grade     runs     run time  lines                branches           mutants    control
 ========= ======== ========= ==================== ================== ========== ==========
-850 MHz   12 of 12 37.8 s    98.3% (2,063 of      97.2% (939 of 966) 27 of 30   18 of 20
-                             2,099)
-950 MHz   12 of 12 43.8 s    98.3% (2,063 of      97.2% (939 of 966) 27 of 30   18 of 20
-                             2,099)
+850 MHz   12 of 12 51 to     98.9% (2,152 of      97.8% (972 of 994) 27 of 30   18 of 20
+                   56 s      2,176)
+950 MHz   12 of 12 60 to     98.9% (2,152 of      97.9% (973 of 994) 27 of 30   17 or 18
+                   63 s      2,176)                                             of 20
 ========= ======== ========= ==================== ================== ========== ==========
 
-Every run ends ``BENCH PASS``. The survivors are the five of the Mutants
-section at both grades, and one more mutant of the control draw was proved
-equivalent at each. The workload prints ``pixel_rate_mpps`` 1,900.2 and
-``max_wake_cycles`` 4 at both grades (at 950 MHz with the 1,912-pixel window,
-a run of lock, design, bench and coverage, 98.3% of lines and 97.2% of
-branches).
+Every run ends ``BENCH PASS``. The run times are those of the sign-off runs,
+two of which ran side by side, and the sign-off command noted them as over
+its 40 s. The same RTL gave 17 of 20 in the control draw of the landscape's
+950 MHz run and 18 of 20 in the portrait's. The survivors are those of the
+Mutants section, and two more mutants of the control draw were proved
+equivalent in each run. The workload prints ``pixel_rate_mpps`` 1,900.2 and
+``max_wake_cycles`` 4 at both grades.
 
-The 950 MHz runs took 43.8 s together in the run with mutants and 47.5 s in
-a run without them, and the sign-off command noted both as above its 40 s.
-An earlier run of the bench alone took 37.2 s. The 950 MHz runs simulate the
-same stream with 12% more core cycles.
+Release 3.1's figures, for comparison, were 98.3% of lines (2,063 of 2,099)
+and 97.2% of branches (939 of 966), 27 of 30 and 18 of 20 at both grades.
 
-The 950 MHz runs leave the same 27 branches unreached as the 850 MHz runs,
-and both grades list the same lines in ``coverage/uncovered.txt``. The two
-branches that 950 MHz missed before are reached again by the ``irq_frame``
-and ``reset_pix`` changes above:
+In run r22 the 850 MHz runs leave one branch more unreached than the
+950 MHz runs: ``rate_queues.v`` line 263, the length of an open line cut at
+the next descriptor. It looks like the branch at release 3.1's line 283 in
+the table below, which the clock phases of ``reset_pix`` decide, but we did
+not check which run reaches it at 950 MHz.
+In release 3.1 the two grades left the same 27 branches unreached, and the
+two branches that 950 MHz had missed before were reached again by the
+``irq_frame`` and ``reset_pix`` changes above:
 
 =========================== ======= ======= ==========================================
 run                         850 MHz 950 MHz branch

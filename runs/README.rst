@@ -5,7 +5,7 @@ One row for each run of the flow that decided something. Slack is the worst
 setup slack of ``clk_core`` at the slow corner, in ps; hold is the worst
 hold slack at the fast corner. Cells are those of the synthesized netlist
 for r1 and of the final layout after that. r2's, r4's, r7's to r10's, r12's to r15's and r19's slack is the sign-off
-command's (r19's at 950 MHz), r3's, r5's, r6's, r18's and r20's the flow's own (r18's trial c, r20's trial p5); r21's is the portrait layout's at 950 MHz (the landscape's is r19's). DRC counts the rule-deck markers that stock
+command's (r19's at 950 MHz), r3's, r5's, r6's, r18's and r20's the flow's own (r18's trial c, r20's trial p5); r21's and r22's are the portrait layout's at 950 MHz (r21's landscape's is r19's; r22's is +35.3 ps). DRC counts the rule-deck markers that stock
 blocks do not have (r2 ran no deck); the router's own markers were 0 in
 every routed run. A dash means the stage that gives the figure
 was not reached.
@@ -61,6 +61,11 @@ r20  fd6b2f0  portrait trials p1 to p5,    +29.3   0      +15.1  0        \-    
 r21  fd6b2f0  clean clones, both layouts   +41.4   0      +12.4  0        0     102,387    SIGNOFF PASS on all four
               at both grades, release bars                                                 levels, release 3.1,
                                                                                            record "Run r21"
+r22  52d7355  clean clones, both layouts   +34.5   0      +11.8  0        0     104,460    every check but lock passes
+              at both grades                                                               on all four levels (the
+                                                                                           testbench holds release
+                                                                                           3.2's tests), release 3.2,
+                                                                                           record "Run r22"
 ==== ======== ============================ ======= ====== ====== ======== ===== ========== ===========================
 
 The testbench runs that found design errors are recorded under "Testbench
