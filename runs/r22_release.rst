@@ -89,6 +89,21 @@ tests, final-equiv, and idle-to-load power at both grades. Each
 sign-off runs' lock alone, after 10,750 s (landscape) and 11,033 s
 (portrait).
 
+The portrait's 950 MHz run, from its log::
+
+    PASS  crossings    21 of 21 items passed, 283 s
+    PASS  coverage     3 of 3 items passed, 336 s
+    PASS  lvs          7 of 7 items passed, 705 s
+    PASS  slack        39 of 39 items passed, 1647 s
+    PASS  power        6 of 6 items passed, 1854 s
+    PASS  clocks       28 of 28 items passed, 2737 s
+    PASS  ir           2 of 2 items passed, 2888 s
+    PASS  drc          3 of 3 items passed, 3119 s
+    PASS  routing      6 of 6 items passed, 3362 s
+    PASS  mutants      2 of 2 items passed, 3437 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF FAIL replay_compressor_portrait_950 (not signed off): 27 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Figures
 -------
 
