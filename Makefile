@@ -840,19 +840,28 @@ bench:
 bench-950:
 	signoff run $(SIGNOFF_CONFIG_950) -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-bench-950
 
-# INTERNAL PROBES
-# The sign-off's testbench may not look inside the design. The probe testbench wraps it and
-# adds the checks that need internal signals (the configuration links and the input FIFO's
-# pointers), and plays the runs of design.json at 850 MHz and of design_950.json at 950 MHz,
-# one at a time.
+# REGRESSION TESTBENCH
+# The sign-off's testbench is the locked one, which plays the locked cases.
+# The regression testbench extends it with release 3.2's stream events, the
+# per-case pixel clock and the send bound, and a probe wrapper adds the checks
+# that need internal signals (the configuration links, the input FIFO's
+# pointers and the clock gates after a reset). It plays the sign-off's runs
+# with release 3.2's cases added, at 850 MHz on tests/cases and at 950 MHz on
+# tests/cases_950, one run at a time.
 include tools/probes.mk
+
+REGRESSION_RUNS := workload basic+scan_later_row many_regions+scan_three_rows \
+                   narrow_grant+pix_stop_after_last backpressure+reset_redo+reset_between_pieces \
+                   pending_idle+irq_frame grant_change+both_halves_burst \
+                   late_abandon+late_row_redo+cfg_reset_in_transfer unfit_list+starved_tile \
+                   reset_core+reset_pix reset_tl+reset_cfg reset_random+reset_core_pix_stopped
 
 .PHONY: bench-probes bench-probes-950
 bench-probes:
-	$(call probe_runs,850,design.json,tests/cases,1.176)
+	$(call probe_runs,850,$(REGRESSION_RUNS),tests/cases,1.176)
 
 bench-probes-950:
-	$(call probe_runs,950,design_950.json,tests/cases_950,1.0526)
+	$(call probe_runs,950,$(REGRESSION_RUNS),tests/cases_950,1.0526)
 
 # The placed design is judged against the constraints it is built for
 early: $(BUILD)/3_place.def

@@ -63,17 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic+scan_later_row",
-      "+test=many_regions+scan_three_rows",
-      "+test=narrow_grant+pix_stop_after_last",
+      "+test=basic",
+      "+test=many_regions",
+      "+test=narrow_grant",
       "+test=backpressure+reset_redo+reset_between_pieces",
       "+test=pending_idle+irq_frame",
-      "+test=grant_change+both_halves_burst",
-      "+test=late_abandon+late_row_redo+cfg_reset_in_transfer",
-      "+test=unfit_list+starved_tile",
+      "+test=grant_change",
+      "+test=late_abandon+late_row_redo",
+      "+test=unfit_list",
       "+test=reset_core+reset_pix",
       "+test=reset_tl+reset_cfg",
-      "+test=reset_random+reset_core_pix_stopped"
+      "+test=reset_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@
 
 module replay_compressor_probe_tb;
 
-  replay_compressor_tb bench ();
+  replay_compressor_regression_tb bench ();
 
   task automatic fail(input string text);
     bench.errors++;

@@ -44,9 +44,6 @@ module replay_compressor_tb;
   localparam int EVENT_FRAME_ENABLE = 12;
   localparam int EVENT_FRAME_CORE_RESET = 13;
   localparam int EVENT_FRAME_CFG_RESET = 14;
-  localparam int EVENT_STOP_AT_LAST_WORD = 15;
-  localparam int EVENT_STOPPED_CORE_RESET = 16;
-  localparam int EVENT_CFG_RESET_IN_TRANSFER = 17;
   localparam logic [15:0] BLANKING = 16'hFFFF;
 
   // PORTS
@@ -125,7 +122,7 @@ module replay_compressor_tb;
 `endif
   string        test_name;
   string        case_dir;
-  logic [31:0]  params [0:16];  // word 16, the clk_pix period in ps, is optional
+  logic [31:0]  params [0:15];
   logic [119:0] versions [0:128*MAX_FRAMES-1];
   logic [79:0]  writes [0:MAX_WRITES-1];
   logic [63:0]  events [0:MAX_EVENTS-1];
@@ -201,13 +198,6 @@ module replay_compressor_tb;
     for (int i = 0; i < 16; i++)
       if (params[i] === 32'hFFFF_FFFF || $isunknown(params[i]))
         fail($sformatf("params.mem has no word %0d", i));
-    pix_period_ps = DEFAULT_PIX_PERIOD_PS;
-    if (params[16] !== 32'hFFFF_FFFF) begin
-      if ($isunknown(params[16]) || params[16] < 2105 || params[16] > 100000)
-        fail($sformatf("params.mem gives a clk_pix period of %0d ps", params[16]));
-      else pix_period_ps = params[16];
-    end
-    pix_period_ns = pix_period_ps / 1000.0;
     frame_count       = params[0];
     active_width      = params[1];
     active_height     = params[2];
@@ -248,8 +238,6 @@ module replay_compressor_tb;
 
   // CLOCKS
   int  core_period_ps = 0;
-  localparam int DEFAULT_PIX_PERIOD_PS = 2105;
-  int  pix_period_ps = DEFAULT_PIX_PERIOD_PS;
   real pix_period_ns = 2.105;
   real pix_stop_until = 0.0;  // clk_pix is held low until this time
   bit  pix_halted = 1'b0;     // clk_pix is held low until cleared
@@ -296,9 +284,9 @@ module replay_compressor_tb;
     #(($urandom % 2105) / 1000.0);
     forever begin
       clk_pix = 1'b1;
-      #(half_ns(pix_period_ps, 1'b1));
+      #1.053;
       clk_pix = 1'b0;
-      #(half_ns(pix_period_ps, 1'b0));
+      #1.052;
       if (pix_stop_until > $realtime) #(pix_stop_until - $realtime);
       if (pix_halted) wait (!pix_halted);
     end
@@ -1268,7 +1256,6 @@ module replay_compressor_tb;
       return;
     end
     match_packet(half);
-    note_sent(header);
   endtask
 
   task automatic finish_expected();
@@ -1380,246 +1367,6 @@ module replay_compressor_tb;
       packet_open = 1'b0;
       packet_done();
     end
-  endtask
-
-
-  // SEND BOUND
-  // A tile found dirty in frame f must be sent by frame f + T, T being the tiles in the window,
-  // plus one frame for every late frame in between, whether or not it is made dirty again while
-  // it waits, so a find of a tile that already waits keeps the earlier limit. A find after the
-  // tile was sent starts a new wait. The bound is decidable from the ports only in a case
-  // without resets, tl_ready events or register writes after the first frame, and with a
-  // B_line of at least one tile column and one segment (2,240 bits).
-  localparam int BOUND_MIN_LINE_BITS = 2240;
-  bit bound_on = 1'b0;
-  int bound_tiles;
-  int bound_columns;
-  int bound_rows;
-  int found_frame [0:63][0:29];  // pending find of each (row, global column), or -1
-  int found_limit [0:63][0:29];  // last frame whose list may send it
-  int list_frame [int];          // frame in which each list's first header arrived
-  int bound_judged = 0;
-  int bound_open = 0;
-
-  function automatic bit late_frame(input int frame);
-    return frame > 0 && short_blank(frame - 1) >= 0;
-  endfunction
-
-  task automatic start_bound();
-    int kind;
-    longint grant;
-    bound_on = 1'b1;
-    grant = -1;
-    for (int i = 0; i < event_count; i++) begin
-      kind = events[i][31:16];
-      if (kind != EVENT_SHORT_BLANK && kind != EVENT_PIX_STOP && kind != EVENT_STOP_AT_LAST_WORD) bound_on = 1'b0;
-    end
-    for (int i = 0; i < write_count; i++) begin
-      if (writes[i][79:64] != 0 || writes[i][63:48] != BLANKING) bound_on = 1'b0;
-      else if (writes[i][41:32] == REG_GRANT) grant = writes[i][31:0];
-    end
-    if (grant * params[13] / 64 < BOUND_MIN_LINE_BITS) bound_on = 1'b0;
-    bound_columns = (active_width + 127) / 128;
-    bound_rows = (active_height + 63) / 64;
-    bound_tiles = 2 * bound_columns * bound_rows;
-    bound_judged = 0;
-    bound_open = 0;
-    list_frame.delete();
-    foreach (found_frame[row, column]) found_frame[row][column] = -1;
-  endtask
-
-  // Finds of the frame that starts now, after the finds whose limit has passed are judged
-  task automatic judge_bound(input int frame);
-    logic [119:0] current_row, previous_row;
-    int found, limit;
-    if (!bound_on) return;
-    for (int row = 0; row < bound_rows; row++)
-      for (int column = 0; column < 2 * bound_columns; column++)
-        if (found_frame[row][column] >= 0 && found_limit[row][column] < frame) begin
-          fail($sformatf("tile (row %0d, global column %0d) found in frame %0d is not sent by frame %0d, T = %0d tiles",
-                         row, column, found_frame[row][column], found_limit[row][column], bound_tiles));
-          found_frame[row][column] = -1;
-          bound_judged++;
-        end
-    found = late_frame(frame) ? frame + 1 : frame;
-    limit = found + bound_tiles;
-    for (int later = found + 1; later <= limit; later++)
-      if (late_frame(later)) limit++;
-    for (int row = 0; row < bound_rows; row++)
-      for (int half = 0; half < 2; half++) begin
-        current_row  = versions[(64 * frame + row) * 2 + half];
-        previous_row = versions[(64 * (frame > 0 ? frame - 1 : 0) + row) * 2 + half];
-        for (int column = 0; column < bound_columns; column++)
-          if ((frame == 0 || current_row[8 * column +: 8] != previous_row[8 * column +: 8])
-              && found_frame[row][half * bound_columns + column] < 0) begin
-            found_frame[row][half * bound_columns + column] = found;
-            found_limit[row][half * bound_columns + column] = limit;
-          end
-      end
-  endtask
-
-  // A packet sends its segment's tiles on the lines of their row. The list's coding frame is
-  // the frame in which its first header arrived. An abandoned packet is also a mismatch in a
-  // case without tl_ready events, which the comparison above has reported.
-  task automatic note_sent(input logic [127:0] header);
-    int list, coded, row, half, first, last;
-    if (!bound_on) return;
-    list = header[123:116];
-    if (!list_frame.exists(list)) list_frame[list] = header_frame;
-    coded = list_frame[list];
-    if (header[57]) begin
-      fail($sformatf("bound undecided: list %0d abandoned line %0d of half %0d", list, header[111:100], header[115]));
-      return;
-    end
-    row = header[111:106];
-    half = header[115];
-    first = header[99:89] / 128;
-    last = (header[99:89] + header[88:78] - 1) / 128;
-    for (int column = first; column <= last && column < bound_columns; column++)
-      if (row < bound_rows && found_frame[row][half * bound_columns + column] >= 0
-          && found_frame[row][half * bound_columns + column] < coded) begin
-        found_frame[row][half * bound_columns + column] = -1;
-        bound_judged++;
-      end
-  endtask
-
-  // Finds whose limit lies past the case's last frame stay undecided.
-  task automatic finish_bound();
-    if (!bound_on) return;
-    judge_bound(frame_count);
-    for (int row = 0; row < bound_rows; row++)
-      for (int column = 0; column < 2 * bound_columns; column++)
-        if (found_frame[row][column] >= 0) bound_open++;
-    $display("%s: send bound of %0d frames, %0d finds judged, %0d past the last frame", test_name, bound_tiles,
-             bound_judged, bound_open);
-  endtask
-
-  // CLOCK STOP AFTER THE LAST WORD
-  // clk_pix stops at the falling edge after the rising edge that samples the frame's last
-  // kept pair. The frame must end while it is stopped: counted, and its selection reported.
-  task automatic stop_at_last_word(input int frame, input int microseconds);
-    logic [31:0] count, info, status;
-    real stop_end;
-    @(posedge clk_pix);
-    stop_end = $realtime + microseconds * 1000.0;
-    pix_stop_until = stop_end;
-    #((microseconds - 2) * 1000.0);
-    if (!pix_stopped()) fail($sformatf("clk_pix runs again before the reads after frame %0d", frame));
-    reg_read(REG_FRAME_COUNT, count);
-    read_status(status);
-    reg_read(REG_LIST_INFO, info);
-    if (count != frame + 1)
-      fail($sformatf("after frame %0d, with clk_pix stopped for %0d us: FRAME_COUNT reads %0d, expected %0d", frame,
-                     microseconds - 2, count, frame + 1));
-    if (status[0] !== status_expected[frame][24])
-      fail($sformatf("after frame %0d, with clk_pix stopped for %0d us: STATUS.list_pending is %0b, expected %0b", frame,
-                     microseconds - 2, status[0], status_expected[frame][24]));
-    if (info[23:0] !== status_expected[frame][23:0])
-      fail($sformatf("after frame %0d, with clk_pix stopped for %0d us: LIST_INFO reads %s, expected %s", frame,
-                     microseconds - 2, list_info_text(info[23:0]), list_info_text(status_expected[frame][23:0])));
-  endtask
-
-  // CORE RESET WITH CLK_PIX STOPPED
-  // clk_pix stops, rst_core_n falls after the given time for its minimum length, and after
-  // the same time again the next frame's first cycle is put on the pins and clk_pix starts,
-  // so that its first rising edge samples it. The core may drop that frame whole or take it
-  // whole. Here the frame count, LINE_PERIOD and the packets are judged, and the probe
-  // testbench watches that the core reads no word written before the reset.
-  int stopped_frame_count = -1;  // frames counted after the reset, as read after the next frame
-
-  task automatic core_reset_pix_stopped(input int frame, input int microseconds);
-    @(negedge clk_pix);
-    idle_pixels();
-    pix_halted = 1'b1;
-    #(microseconds * 1000.0);
-    apply_reset(EVENT_CORE_RESET, 0);
-    #(microseconds * 1000.0);
-    start_frame_window();
-    pix_valid       = 1'b1;
-    pix_line_start  = 1'b1;
-    pix_frame_start = 1'b1;
-    pix_data        = pixel_word(frame + 1, 0, 0);
-    pix_halted = 1'b0;
-  endtask
-
-  task automatic check_after_stopped_reset(input int frame);
-    logic [31:0] count, line_period;
-    if ($realtime < frame_end_time + STATUS_SETTLE_NS) #(frame_end_time + STATUS_SETTLE_NS - $realtime);
-    reg_read(REG_FRAME_COUNT, count);
-    reg_read(REG_LINE_PERIOD, line_period);
-    stopped_frame_count = count;
-    if (count == 1 && line_period != params[13])
-      fail($sformatf("after frame %0d, the first after a core reset with clk_pix stopped: LINE_PERIOD reads %0d, expected %0d",
-                     frame, line_period, params[13]));
-    else if (count == 0 && line_period != 0)
-      fail($sformatf("after frame %0d, dropped after a core reset with clk_pix stopped: LINE_PERIOD reads %0d, expected 0",
-                     frame, line_period));
-    else if (count > 1)
-      fail($sformatf("after frame %0d, the first after a core reset with clk_pix stopped: FRAME_COUNT reads %0d", frame,
-                     count));
-    else
-      $display("%s: frame %0d after the core reset was %s (LINE_PERIOD %0d)", test_name, frame,
-               count == 1 ? "taken" : "dropped", line_period);
-  endtask
-
-  task automatic check_stopped_reset_count();
-    logic [31:0] count;
-    int reset_frame, expected;
-    reset_frame = -1;
-    for (int i = 0; i < event_count; i++)
-      if (events[i][31:16] == EVENT_STOPPED_CORE_RESET) reset_frame = events[i][63:48];
-    if (reset_frame < 0) return;
-    if (stopped_frame_count < 0) begin
-      fail("FRAME_COUNT was never read after the frame that followed the core reset");
-      return;
-    end
-    expected = frame_count - reset_frame - 1 - (stopped_frame_count == 0 ? 1 : 0);
-    reg_read(REG_FRAME_COUNT, count);
-    if (count != expected)
-      fail($sformatf("FRAME_COUNT is %0d after %0d frames since the core reset, expected %0d", count,
-                     frame_count - reset_frame - 1, expected));
-  endtask
-
-  // REGISTER RESET IN A TRANSFER
-  // A write starts a transfer whose request rises at the clk_cfg edge where the bench sees the
-  // write's acknowledge, and rst_cfg_n falls so that its first edge is the next one. For the
-  // pixel side clk_pix is held so that it samples the request 2 ns after it rises, which puts
-  // the reset's first edge between the synchronizer's first sample and the copy into the
-  // shadow. The core takes a word within about 4 ns, before that edge, so the core side's
-  // transfer goes to a core held in reset, which is released after the register reset.
-  localparam real PIX_SAMPLE_NS = 2.0;  // first clk_pix edge after the request
-
-  task automatic register_reset_in_transfer(input bit core_side);
-    logic [9:0] address;
-    #(STATUS_SETTLE_NS);
-    address = core_side ? REG_GRANT : REG_WINDOW_X;
-    take_port();
-    if (core_side) begin
-      @(negedge clk_core);
-      if (packet_open || tl_valid === 1'b1) closing_allowed = 1'b1;
-      header_list = -1;
-      rst_core_n = 1'b0;
-    end
-    @(negedge clk_cfg);
-    cfg_req   = 1'b1;
-    cfg_write = 1'b1;
-    cfg_addr  = address;
-    cfg_wdata = shadow[address[9:2]];
-    do @(posedge clk_cfg);
-    while (cfg_ack !== 1'b1);
-    if (!core_side) pix_stop_until = $realtime + PIX_SAMPLE_NS;
-    @(negedge clk_cfg);
-    cfg_req   = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr  = '0;
-    cfg_wdata = '0;
-    pulse_reset(EVENT_CFG_RESET, minimum_cycles(EVENT_CFG_RESET));
-    if (core_side) begin
-      @(negedge clk_core);
-      rst_core_n = 1'b1;
-    end
-    cfg_busy = 1'b0;
-    expect_register(REG_ID, ID_VALUE, "first access after the register reset in a transfer");
   endtask
 
   // PIXEL PATTERN
@@ -1828,8 +1575,6 @@ module replay_compressor_tb;
       EVENT_FRAME_ENABLE: frame_enable_step(entry[63:48], argument[14:0], argument[15]);
       EVENT_FRAME_CORE_RESET: frame_core_reset(entry[63:48]);
       EVENT_FRAME_CFG_RESET: frame_register_reset(entry[63:48], argument[9:0]);
-      EVENT_STOP_AT_LAST_WORD, EVENT_STOPPED_CORE_RESET: ;  // applied by the stream itself
-      EVENT_CFG_RESET_IN_TRANSFER: register_reset_in_transfer(argument != 0);
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
   endtask
@@ -1920,7 +1665,6 @@ module replay_compressor_tb;
     run_events(frame, BLANKING);
     run_writes(frame + 1, BLANKING);
     check_frame_status(frame);
-    if (frame > 0 && event_argument(frame - 1, EVENT_STOPPED_CORE_RESET) >= 0) check_after_stopped_reset(frame);
     if (pix_stopped()) watch_pending(frame);
     while (!blanking_closing) begin
       poll_status();
@@ -1940,20 +1684,14 @@ module replay_compressor_tb;
   // A short blanking starts right after the last valid cycle of the frame's
   // last window line, leaving out the lines below the window.
   function automatic int short_blank(input int frame);
-    return event_argument(frame, EVENT_SHORT_BLANK);
-  endfunction
-
-  function automatic int event_argument(input int frame, input int kind);
     for (int i = 0; i < event_count; i++)
-      if (events[i][63:48] == frame && events[i][31:16] == kind) return events[i][15:0];
+      if (events[i][63:48] == frame && events[i][31:16] == EVENT_SHORT_BLANK) return events[i][15:0];
     return -1;
   endfunction
 
   task automatic drive_stream();
-    int blank, last_line, stopped_reset;
+    int blank, last_line;
     bit cut_short;
-    bit first_on_pins;
-    first_on_pins = 1'b0;
     for (int frame = 0; frame < frame_count; frame++) begin
       start_frame_window();
       if (frame == 0 && (window_width != active_width || window_height != active_height
@@ -1969,29 +1707,19 @@ module replay_compressor_tb;
             @(negedge clk_pix);
             idle_pixels();
           end
-          if (first_on_pins) begin
-            first_on_pins = 1'b0;
-          end else begin
-            @(negedge clk_pix);
-            pix_valid       = 1'b1;
-            pix_line_start  = cycle == 0;
-            pix_frame_start = cycle == 0 && line == 0;
-            pix_data        = pixel_word(frame, line, cycle);
-          end
+          @(negedge clk_pix);
+          pix_valid       = 1'b1;
+          pix_line_start  = cycle == 0;
+          pix_frame_start = cycle == 0 && line == 0;
+          pix_data        = pixel_word(frame, line, cycle);
           if (cycle == 0 && line == 0) begin
             frame_started = frame;
             frame_first_valid[frame] = $realtime;
-            judge_bound(frame);
           end
           frame_last_valid[frame] = $realtime;
           if (word_kept(line, cycle)) frame_end_time = $realtime;
-          if (line == window_y + window_height - 1 && cycle == (window_x + window_width) / 2 - 1) begin
+          if (line == window_y + window_height - 1 && cycle == (window_x + window_width) / 2 - 1)
             last_kept_word(frame);
-            if (event_argument(frame, EVENT_STOP_AT_LAST_WORD) > 0)
-              fork
-                stop_at_last_word(frame, event_argument(frame, EVENT_STOP_AT_LAST_WORD));
-              join_none
-          end
           if (cycle == 0 && line_has_work(frame, line))
             fork
               line_job(frame, line);
@@ -2005,17 +1733,11 @@ module replay_compressor_tb;
       end
 
       // A blanking too short for register accesses runs its events alone.
-      stopped_reset = event_argument(frame, EVENT_STOPPED_CORE_RESET);
-      blanking_closing = blank < 200 || stopped_reset >= 0;
+      blanking_closing = blank < 200;
       blanking_done = 1'b0;
       fork
         blanking_job(frame);
       join_none
-      if (stopped_reset >= 0 && frame + 1 < frame_count) begin
-        core_reset_pix_stopped(frame, stopped_reset);
-        first_on_pins = 1'b1;
-        continue;
-      end
       for (int cycle = 0; cycle < blank; cycle++) begin
         @(negedge clk_pix);
         idle_pixels();
@@ -2165,7 +1887,7 @@ module replay_compressor_tb;
   task automatic check_counters();
     logic [31:0] value;
     for (int i = 0; i < event_count; i++)
-      if (events[i][31:16] != EVENT_SHORT_BLANK && events[i][31:16] != EVENT_STOP_AT_LAST_WORD) return;
+      if (events[i][31:16] != EVENT_SHORT_BLANK) return;
     if (lines_per_frame >= params[4] + params[2]) begin
       reg_read(REG_FRAME_COUNT, value);
       if (value != frame_count) fail($sformatf("FRAME_COUNT is %0d after %0d frames", value, frame_count));
@@ -2329,13 +2051,10 @@ module replay_compressor_tb;
     initial_reset();
     check_reset_values();
     run_writes(0, BLANKING);
-    start_bound();
     wait_configured();
     drive_stream();
     drain();
     finish_expected();
-    finish_bound();
-    check_stopped_reset_count();
     check_all_applied();
     check_counters();
     if (test_name == "workload") workload_figures();
