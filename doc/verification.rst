@@ -20,6 +20,16 @@ Each run of the testbench plays one or more cases (``+test=NAME`` or
 command takes at most twelve runs, so ``reset_core`` shares a run with
 ``reset_pix``, and ``reset_tl`` with ``reset_cfg``.
 
+The sign-off's testbench is the locked one, and it plays the eighteen
+locked cases. Release 3.2's seven cases (the last seven rows below) need
+stream events, a pixel clock per case and checks that the locked testbench
+does not have, so they run in the regression testbench,
+``tb/replay_compressor_regression_tb.sv``: the locked testbench with those
+additions, which plays every locked case the same way. ``make
+bench-probes`` and ``bench-probes-950`` (in CI) play it, inside the probe
+wrapper below, over the sign-off's twelve runs with each new case added to
+the run named in its row.
+
 ==================== ===============================================================================
 case                 what it shows
 ==================== ===============================================================================
@@ -77,11 +87,11 @@ starved_tile         a window of one tile column a half and three tile rows with
                      tile and one segment, three tiles changed in every frame and three never again
                      (review C1): the three must be sent within the send bound; shares a run with
                      ``unfit_list``
-reset_core_pix_      ``clk_pix`` at 20 ns stops after two frames, a core reset comes 5 us into the
+reset_core_pix\_     ``clk_pix`` at 20 ns stops after two frames, a core reset comes 5 us into the
 stopped              stop, and the clock starts again with a frame start at its first edge: that
                      frame is dropped whole or taken whole, with the right ``LINE_PERIOD``; shares
                      a run with ``reset_random``
-cfg_reset_in_        a register-side reset whose first edge comes just before the pixel side copies a
+cfg_reset_in\_       a register-side reset whose first edge comes just before the pixel side copies a
 transfer             configuration word, and one that holds the core in reset across a transfer to it;
                      shares a run with ``late_abandon`` and ``late_row_redo``
 scan_later_row       two tile columns a half and four tile rows at a budget of about two tiles a row:
@@ -92,7 +102,8 @@ scan_three_rows      the same with three tile rows, two such moves; shares a run
                      ``many_regions``
 ==================== ===============================================================================
 
-A case may give its own ``clk_pix`` period in word 16 of ``params.mem``
+In the regression testbench a case may give its own ``clk_pix`` period in
+word 16 of ``params.mem``
 (``both_halves_burst`` 2,597 ps, ``reset_core_pix_stopped`` 20 ns). Three event kinds are timed by the
 stream itself: a stop right after the last kept pair (15), a core reset during
 a stop with the next frame at the first edge (16), and a register-side reset
@@ -138,36 +149,42 @@ below. The RTL with the ECO 1 changes passed all of them except
 ``workload``, whose status after frame 1 came late for the reason above. The
 check stays off in those cases, which keep to what they were written for.
 
-Send bound. In every case without resets, ``tl_ready`` events or register
-writes after the first frame, and with ``B_line`` of at least 2,240 bits,
-each tile found dirty in frame ``f`` must be sent by frame ``f + T`` (the
-window's tiles), plus one frame for each late frame in between
+Send bound. The regression testbench checks, in every case without resets,
+``tl_ready`` events or register writes after the first frame, and with
+``B_line`` of at least 2,240 bits, that each tile found dirty in frame
+``f`` is sent by frame ``f + T`` (the window's tiles), plus one frame for
+each late frame in between
 (specification, Scheduler). A find of a tile that already waits keeps the
 earlier limit. The check reads the finds from the case's pixel versions and
 the sends from the packets' headers, not from the model's lists. It judges
 ``workload``, ``many_regions``, ``narrow_grant``, ``pending_idle``,
 ``late_row_redo``, ``both_halves_burst``, ``pix_stop_after_last``,
-``starved_tile``, ``scan_later_row`` and ``scan_three_rows``. On release 3.1's RTL ``starved_tile`` failed it
+``starved_tile``, ``scan_later_row`` and ``scan_three_rows``. On release
+3.1's RTL ``starved_tile`` failed it
 (``tile (row 0, global column 1) found in frame 0 is not sent by frame 7``,
 under the earlier limit of the window's tiles plus one).
 
 Internal probes. The sign-off's testbench may not look inside the design, so
-a wrapper, ``tb/replay_compressor_probes.sv``, adds two checks on internal
-signals and plays every run of both grades (``make bench-probes`` and
-``make bench-probes-950``, in CI):
+a wrapper, ``tb/replay_compressor_probes.sv``, adds checks on internal
+signals to the regression testbench and plays every regression run of both
+grades (``make bench-probes`` and ``make bench-probes-950``, in CI):
 
 * From the rise of a configuration request until the far side can no longer
   take the word (it has acknowledged, or the request has left both stages of
   its synchronizer), the offered word must not change.
 * Once the input FIFO's read side shows that it caught a core or pixel
   reset, it may take only words written after the reset fell.
+* One microsecond after a core reset made with ``clk_pix`` stopped, the
+  root clock gate is closed (``reset_core_pix_stopped``). It failed on the
+  core clocking that kept every gate open while a FIFO reset was in
+  progress.
 
 On release 3.1's RTL both failed, in ``cfg_reset_in_transfer`` (``pixel
 configuration word changed from 040000040000 to 21c0003c0000 while the pixel
 side could take it``) and in ``reset_core_pix_stopped`` (``the input FIFO's
 read side took 2 words since the last core or pixel reset, of which the
 write side wrote 1``). A zero-delay run cannot show the copy of a changing
-word, so ``cfg_reset_in_transfer`` passes in the sign-off's bench on either
+word, so ``cfg_reset_in_transfer`` passes without the wrapper on either
 RTL.
 
 A packet must also not arrive before the frame that its list codes has
@@ -660,8 +677,11 @@ of the cases with one word of ``basic/params.mem`` changed (1 file differs).
 Results
 ~~~~~~~
 
-Release 3.2's figures come from the sign-off runs of run r22, each grade on
-its own cases, with the testbench and cases of this release:
+The figures below come from the sign-off runs of run r22 at commit 52d7355,
+each grade on its own cases, when the sign-off's testbench was the
+regression testbench and played the seven new cases within its twelve runs.
+The run with the locked testbench on the locked cases (commit a6403bd) is
+given after the table.
 
 ========= ======== ========= ==================== ================== ========== ==========
 grade     runs     run time  lines                branches           mutants    control
@@ -679,6 +699,20 @@ its 40 s. The same RTL gave 17 of 20 in the control draw of the landscape's
 Mutants section, and two more mutants of the control draw were proved
 equivalent in each run. The workload prints ``pixel_rate_mpps`` 1,900.2 and
 ``max_wake_cycles`` 4 at both grades.
+
+With the locked testbench on the locked cases (commit a6403bd), CI's run of
+lock, design, bench, coverage and mutants at 850 MHz gave 12 of 12 runs,
+97.0% of lines (2,111 of 2,176), 96.4% of branches (958 of 994), and 26 of
+30 and 18 of 20 mutants; at 950 MHz the sign-off's run r22b gave
+12 of 12 runs, 97.0% of lines, 96.5% of branches (959 of 994), 26 of 30
+and 17 of 20 mutants, and gatesim 24 of 24. Of the 36 places that
+``coverage/uncovered.txt`` lists for the locked cases, 15 are in
+``scheduler_select.v`` and 6 in ``scheduler_list.v``, around the selection's
+second visit, which only release 3.2's cases reach, and one more mutant
+survives there: ``scheduler_select.v`` line 459, a bit of the
+split's column count stuck at 1 in the second visit. The sign-off's mutant
+check does not run the regression testbench, which plays the cases that
+reach it.
 
 Release 3.1's figures, for comparison, were 98.3% of lines (2,063 of 2,099)
 and 97.2% of branches (939 of 966), 27 of 30 and 18 of 20 at both grades.

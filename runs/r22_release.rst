@@ -1,7 +1,7 @@
 Run r22: release 3.2, both layouts at both grades
 =================================================
 
-Release 3.2 is commit 52d7355: five faults of release 3.1's RTL mended,
+The layouts of release 3.2 were built at commit 52d7355: five faults of release 3.1's RTL mended,
 the fault that the review of the selection change found (design review,
 row C2), and the core clock gates closing after a reset with ``clk_pix``
 stopped. The run laid both outlines out again and signed them off from two
@@ -103,6 +103,40 @@ The portrait's 950 MHz run, from its log::
     PASS  mutants      2 of 2 items passed, 3437 s
     PASS  goals        10 of 10 items passed, 0 s
     SIGNOFF FAIL replay_compressor_portrait_950 (not signed off): 27 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Locked testbench restored
+-------------------------
+
+Since the lock cannot stand as a pending row, commit a6403bd gives the
+sign-off back its locked testbench, byte for byte, on the locked cases, and
+moves release 3.2's tests to the regression testbench, which ``make
+bench-probes`` and ``bench-probes-950`` play in CI. No input of the layout
+changed: in the landscape clone pulled to a6403bd, ``make layout`` ran no
+tool and the final DEF kept its digest. There the checks that read the
+testbench ran again at 950 MHz (``signoff run
+signoff/replay_compressor_950.toml --only
+lock,design,bench,coverage,mutants,gatesim``, run r22b):
+
+=========== ===============================================================
+check       result
+=========== ===============================================================
+lock        PASS, 3 of 3 (261 locked files equal)
+design      PASS, 14 of 14
+bench       PASS, 18 of 18
+coverage    PASS, lines 97.0% (2,111 of 2,176), branches 96.5% (959 of 994)
+mutants     PASS, 26 of 30 and 17 of 20 caught (2 proved equivalent)
+gatesim     PASS, 24 of 24
+=========== ===============================================================
+
+The verdict was ``SIGNOFF PARTIAL replay_compressor_950: 6 passed``. One
+more survivor than r22 is in the selection's second visit
+(``scheduler_select.v`` line 459), which only the new cases reach. CI on a
+clean clone of a6403bd passed in 1,110 s beside this run; its bench step
+gave 97.0% and 96.4%, 26 of 30 and 18 of 20 at 850 MHz.
+
+Lock, design and bench passed at 850 MHz in the working tree on the same
+RTL (bench 18 of 18 at both grades), and the regression runs passed at both
+grades. A whole sign-off run with the locked testbench was not made.
 
 Figures
 -------
