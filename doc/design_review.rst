@@ -877,7 +877,7 @@ testbench compared the RTL with the model on every case and on that input.
    * - C3
      - medium
      - Row C1 named starved_tile before that case was in the testbench, and no case of the testbench took the second visit with the scan tile in a later row, so C2 was not reached.
-     - starved_tile is in the testbench, and two cases whose model runs must move the scan position to another row (the generator refuses them otherwise).
+     - starved_tile is in the regression testbench, with two cases whose model runs must move the scan position to another row (the generator refuses them otherwise). The sign-off's locked testbench plays none of the three.
      - starved_tile, scan_later_row, scan_three_rows
    * - C4
      - low
