@@ -27,9 +27,11 @@ module input_config (
     wire [12:0] window_height = data[47:35];
 
     // HANDSHAKE AND SHADOW
+    // The acknowledge is high in reset and falls once the request is seen low,
+    // so the word that is taken next is one offered after this side's reset.
     always @(posedge clk) begin
         if (reset) begin
-            ack            <= 1'b0;
+            ack            <= 1'b1;
             needs_config   <= 1'b1;
             shadow_x_first <= 10'd0;
             shadow_x_end   <= 11'd0;

@@ -49,10 +49,12 @@ module registers_config_link #(
         end
     end
 
-    // The far side is reset at power-up as well and then reports that it needs
-    // a configuration, which clears the unknown flag before the first offer.
+    // Only an acknowledge clears the flag, also during a reset, because a far
+    // side that reports no configuration may still be taking the word. Each
+    // far side holds its acknowledge high through its own reset, and so
+    // clears the unknown flag at power-up.
     always @(posedge clk) begin
-        if (ack_synced || (reset && needs_synced))
+        if (ack_synced)
             unanswered <= 1'b0;
         else if (offer && !reset)
             unanswered <= 1'b1;

@@ -30,9 +30,10 @@ module scheduler_config (
     assign transfer_busy = request_synced != config_ack;
 
     // HANDSHAKE
+    // High in reset, as on the pixel side, and low once the request is seen low
     always @(posedge clk) begin
         if (reset) begin
-            config_ack <= 1'b0;
+            config_ack <= 1'b1;
             needs_config <= 1'b1;
         end else if (take) begin
             config_ack <= 1'b1;
