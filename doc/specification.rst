@@ -632,9 +632,9 @@ The register port starts a transfer when a configuration register was written
 or reset since the last transfer, or when the destination reports that it
 holds no configuration. The destination copies the data into a shadow
 register and acknowledges at once, and applies the shadow at its next frame
-start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset on
-either end returns its half of the handshake to idle, which the other end
-follows, so no transfer is lost.
+start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset of
+the register side drops the request, a reset of a far side raises its
+acknowledge, and the other end follows, so no transfer is lost.
 
 The word is loaded only when a transfer starts, and a reset never changes it.
 A reset of the register side drops the request, but the far side may still
@@ -646,17 +646,17 @@ Where the far side took the word after the request fell, its acknowledge
 can be too short for the register side to see, and the far side then takes
 the same word twice.
 
-The state that calls for the word to be offered again is unknown at
-power-up. It is cleared during a reset of the register side in which the far
-side reports that it holds no configuration, as it does at power-up when
-every side is reset. A far side that was reset, was offered a word and has
-not yet taken it also reports this. Where the register side is reset in that
-window, it does not offer the word again, and it loads the reset values at
-least 10 ``clk_cfg`` cycles (50 ns) after the request fell (the minimum
-reset and the release of its synchronizer). The far side must then see the
-request fall within that time: the core takes it within a few core cycles,
-and the pixel side within three ``clk_pix`` cycles, which needs ``clk_pix``
-above 60 MHz.
+Only an acknowledge clears the call to offer the word again, also during a
+reset of the register side. Each far side holds its acknowledge high through
+its own reset and lowers it once it sees the request low, so a far side in
+reset counts as having answered. It takes only a word offered after its
+reset, and the register side offers nothing while the acknowledge is high.
+This also settles the call, which is unknown at power-up, once every side
+has been reset with its clock running. The word therefore stays stable while
+a far side may take it, at every clock frequency and in every order of the
+resets. After a far side's reset the register side offers the word once it
+sees the acknowledge fall, and the far side takes it within three of its
+own clock cycles.
 
 Status goes from the core to ``clk_cfg`` the same way, as a snapshot of the
 status registers and of the event flags collected since the last snapshot.
