@@ -21,9 +21,9 @@ command takes at most twelve runs, so ``reset_core`` shares a run with
 ``reset_pix``, and ``reset_tl`` with ``reset_cfg``.
 
 The sign-off's testbench is the locked one, and it plays the eighteen
-locked cases. Release 3.2's seven cases (the last seven rows below) need
-stream events, a pixel clock per case and checks that the locked testbench
-does not have, so they run in the regression testbench,
+locked cases. The cases from ``both_halves_burst`` on (release 3.2's seven
+and those added since) need stream events, a pixel clock per case and
+checks that the locked testbench does not have, so they run in the regression testbench,
 ``tb/replay_compressor_regression_tb.sv``: the locked testbench with those
 additions, which plays every locked case the same way. ``make
 bench-probes`` and ``bench-probes-950`` (in CI) play it, inside the probe
@@ -100,14 +100,21 @@ scan_later_row       two tile columns a half and four tile rows at a budget of a
                      run with ``basic``
 scan_three_rows      the same with three tile rows, two such moves; shares a run with
                      ``many_regions``
+cfg_reset_after\_    ``clk_pix`` at 30 ns: a pixel reset, then a register-side reset just after the
+pix_reset            first ``clk_pix`` edge that samples the pixel request, so the register side leaves
+                     its reset before the pixel side copies the word; the offered word must stand
+                     until the copy; shares a run with ``reset_tl`` and ``reset_cfg``
 ==================== ===============================================================================
 
 In the regression testbench a case may give its own ``clk_pix`` period in
 word 16 of ``params.mem``
-(``both_halves_burst`` 2,597 ps, ``reset_core_pix_stopped`` 20 ns). Three event kinds are timed by the
-stream itself: a stop right after the last kept pair (15), a core reset during
-a stop with the next frame at the first edge (16), and a register-side reset
-inside a configuration transfer (17).
+(``both_halves_burst`` 2,597 ps, ``reset_core_pix_stopped`` 20 ns,
+``cfg_reset_after_pix_reset`` 30 ns). Four event kinds are timed by the
+testbench itself: a stop right after the last kept pair (15), a core reset
+during a stop with the next frame at the first edge (16), a register-side
+reset inside a configuration transfer (17), and a pixel reset followed by a
+register-side reset that falls at the first ``clk_cfg`` falling edge after the
+first ``clk_pix`` edge that samples the pixel request (18).
 
 Checks beyond the expected packets
 ----------------------------------
@@ -186,6 +193,17 @@ read side took 2 words since the last core or pixel reset, of which the
 write side wrote 1``). A zero-delay run cannot show the copy of a changing
 word, so ``cfg_reset_in_transfer`` passes without the wrapper on either
 RTL.
+
+On the RTL of this commit ``cfg_reset_after_pix_reset`` fails the first
+probe at both grades, and its run,
+``reset_tl+reset_cfg+cfg_reset_after_pix_reset``, is a listed miss::
+
+    cfg_reset_after_pix_reset: pixel configuration word changed from 008000040000 to 21c0003c0000 while the pixel side could take it (before the clk_cfg edge: request 0, synchronizer 01, ack 0; rst_cfg_n 1)
+
+The register side's reset drops the request and clears its record of the
+unanswered word while the pixel side still reports that it needs a
+configuration, so the reset values are loaded about 55 ns after the first
+sample, before the copy at 60 ns. Every packet of the case still matches.
 
 A packet must also not arrive before the frame that its list codes has
 started, because the encoders code each list from that frame's pixels. The

@@ -47,6 +47,7 @@ module replay_compressor_regression_tb;
   localparam int EVENT_STOP_AT_LAST_WORD = 15;
   localparam int EVENT_STOPPED_CORE_RESET = 16;
   localparam int EVENT_CFG_RESET_IN_TRANSFER = 17;
+  localparam int EVENT_CFG_RESET_AFTER_PIX_RESET = 18;
   localparam logic [15:0] BLANKING = 16'hFFFF;
 
   // PORTS
@@ -1622,6 +1623,46 @@ module replay_compressor_regression_tb;
     expect_register(REG_ID, ID_VALUE, "first access after the register reset in a transfer");
   endtask
 
+  // REGISTER RESET AFTER A PIXEL RESET
+  // rst_pix_n is pulsed first, so the pixel side holds no configuration, and WINDOW_X is written
+  // again. Call P1 the first clk_pix edge that samples the pixel request high once rst_pix_n has
+  // risen. rst_cfg_n falls at the first falling edge of clk_cfg after P1 at which the write is
+  // done, and the pixel side copies the word two clk_pix edges after P1, so at a slow clk_pix the
+  // register reset ends before the copy. The write and the wait for P1 run side by side, because
+  // the request may already be high when rst_pix_n rises.
+  task automatic register_reset_after_pix_reset();
+    logic [9:0] address;
+    #(STATUS_SETTLE_NS);
+    address = REG_WINDOW_X;
+    @(negedge clk_pix);
+    pulse_reset(EVENT_PIX_RESET, minimum_cycles(EVENT_PIX_RESET));
+    take_port();
+    fork
+      begin
+        wait (dut.pix_config_request === 1'b1);
+        @(posedge clk_pix);
+        @(negedge clk_cfg);
+      end
+      begin
+        @(negedge clk_cfg);
+        cfg_req   = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr  = address;
+        cfg_wdata = shadow[address[9:2]];
+        do @(posedge clk_cfg);
+        while (cfg_ack !== 1'b1);
+        @(negedge clk_cfg);
+        cfg_req   = 1'b0;
+        cfg_write = 1'b0;
+        cfg_addr  = '0;
+        cfg_wdata = '0;
+      end
+    join
+    pulse_reset(EVENT_CFG_RESET, minimum_cycles(EVENT_CFG_RESET));
+    cfg_busy = 1'b0;
+    expect_register(REG_ID, ID_VALUE, "first access after the register reset after a pixel reset");
+  endtask
+
   // PIXEL PATTERN
   function automatic logic [29:0] pattern(input int unsigned x, input int unsigned y,
                                           input int unsigned version, input int unsigned seed);
@@ -1830,6 +1871,7 @@ module replay_compressor_regression_tb;
       EVENT_FRAME_CFG_RESET: frame_register_reset(entry[63:48], argument[9:0]);
       EVENT_STOP_AT_LAST_WORD, EVENT_STOPPED_CORE_RESET: ;  // applied by the stream itself
       EVENT_CFG_RESET_IN_TRANSFER: register_reset_in_transfer(argument != 0);
+      EVENT_CFG_RESET_AFTER_PIX_RESET: register_reset_after_pix_reset();
       default: fail($sformatf("events.mem line %0d has kind %0d", index, kind));
     endcase
   endtask
