@@ -187,7 +187,7 @@ a pixel or transport reset during an update               the update is abandone
                                                           update
 any reset during a configuration transfer                 the transfer restarts from the register file once
                                                           both ends are out of reset; after a register-side
-                                                          reset the word that was offered is offered again
+                                                          reset the word that was offered stays offered
                                                           until it is acknowledged, and the reset values
                                                           follow
 ========================================================= ===================================================

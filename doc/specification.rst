@@ -632,31 +632,24 @@ The register port starts a transfer when a configuration register was written
 or reset since the last transfer, or when the destination reports that it
 holds no configuration. The destination copies the data into a shadow
 register and acknowledges at once, and applies the shadow at its next frame
-start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset of
-the register side drops the request, a reset of a far side raises its
-acknowledge, and the other end follows, so no transfer is lost.
+start: the pixel side at ``pix_frame_start``, the core at ``sof``. A reset on
+either end lets a transfer in progress finish or fall cleanly, and the
+register port then starts a new one, so no transfer is lost.
 
 The word is loaded only when a transfer starts, and a reset never changes it.
-A reset of the register side drops the request, but the far side may still
-take the word through its synchronizer. Until an acknowledge shows that the
-word was taken, the register side offers the same word again once its reset
-is released, and the reset values follow in the next transfer. A word once
-offered therefore stays stable until the far side can no longer take it.
-Where the far side took the word after the request fell, its acknowledge
-can be too short for the register side to see, and the far side then takes
-the same word twice.
-
-Only an acknowledge clears the call to offer the word again, also during a
-reset of the register side. Each far side holds its acknowledge high through
-its own reset and lowers it once it sees the request low, so a far side in
-reset counts as having answered. It takes only a word offered after its
-reset, and the register side offers nothing while the acknowledge is high.
-This also settles the call, which is unknown at power-up, once every side
-has been reset with its clock running. The word therefore stays stable while
-a far side may take it, at every clock frequency and in every order of the
-resets. After a far side's reset the register side offers the word once it
-sees the acknowledge fall, and the far side takes it within three of its
-own clock cycles.
+A reset of the register side keeps a raised request until the far side
+acknowledges, because the far side may be taking the word through its
+synchronizer, and the reset values follow in the next transfer. Each far side
+holds its acknowledge high through its own reset and lowers it once it sees
+the request low. It therefore takes only a word offered after its reset, and
+a request raised to a far side in reset falls without a copy. The request
+falls only on an acknowledge, and a new word is loaded only once the
+acknowledge has fallen, so the word stays stable while a far side may take
+it, at every clock frequency and in every order of the resets, and each far
+side takes each word once. At power-up every side must be reset with its
+clock running, which clears the request before the first offer. After a far
+side's reset the register port offers the word once it sees the acknowledge
+fall, and the far side takes it within three of its own clock cycles.
 
 Status goes from the core to ``clk_cfg`` the same way, as a snapshot of the
 status registers and of the event flags collected since the last snapshot.

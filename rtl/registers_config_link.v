@@ -25,43 +25,30 @@ module registers_config_link #(
     );
 
     // OFFER
-    // A reset drops the request but leaves the word in place, because the far
-    // side may still take it through its synchronizer. Until an acknowledge
-    // shows that it was taken, the same word is offered again, and the reset
-    // values follow in the next transfer.
+    // A reset keeps a raised request until the acknowledge, because the far
+    // side may be taking the word through its synchronizer at any clock. The
+    // far side holds its acknowledge high through its own reset, so a far
+    // side in reset releases the request too, and at power-up this clears
+    // the request before the first offer.
     reg pending;       // a register was written or reset since the word was loaded
-    reg unanswered;    // the word was offered and no acknowledge seen since
 
-    wire offer = !request && !ack_synced && (pending || unanswered || needs_synced);
-
-    assign start = offer && !unanswered;
+    assign start = !reset && !request && !ack_synced && (pending || needs_synced);
 
     always @(posedge clk) begin
         if (reset) begin
-            request <= 1'b0;
+            request <= request && !ack_synced;
             pending <= 1'b1;
         end else begin
-            if (offer)
+            if (start)
                 request <= 1'b1;
-            else if (request && ack_synced)
+            else if (ack_synced)
                 request <= 1'b0;
             pending <= changed || (pending && !start);
         end
     end
 
-    // Only an acknowledge clears the flag, also during a reset, because a far
-    // side that reports no configuration may still be taking the word. Each
-    // far side holds its acknowledge high through its own reset, and so
-    // clears the unknown flag at power-up.
     always @(posedge clk) begin
-        if (ack_synced)
-            unanswered <= 1'b0;
-        else if (offer && !reset)
-            unanswered <= 1'b1;
-    end
-
-    always @(posedge clk) begin
-        if (start && !reset)
+        if (start)
             data <= value;
     end
 
