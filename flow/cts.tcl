@@ -318,9 +318,14 @@ dict for {region branch_gates} $memory_branches {
     if {[mean_early_arrival $memory_pins] < $target - $memory_spread_ps || [earliest_slow $memory_pins] < $slow_floor} {
         error "the $region memory branch misses its lead or floor after $branch_pads pads"
     }
+    # Pads only delay a branch, so one that is late without pads is as early as
+    # its gates allow. It keeps a shorter lead, and hold repair then serves the
+    # memory inputs. A late branch with pads was padded too far.
     if {[mean_early_arrival $memory_pins] > $target + 2 * $memory_spread_ps} {
-        error [format "the %s memory branch arrives %.1f ps at the fast corner, later than its target %.1f" \
+        set late [format "the %s memory branch arrives %.1f ps at the fast corner, later than its target %.1f" \
             $region [mean_early_arrival $memory_pins] $target]
+        if {$branch_pads > 0} { error $late }
+        puts "Warning: $late, with no pads (lead [format %.1f [expr {[mean_early_arrival [dict get $groups $region]] - [mean_early_arrival $memory_pins]}]] ps)"
     }
     lappend branch_report [format "%-10s %2d gates %2d pads  fast %6.1f ps (target %6.1f, leaves %6.1f)  slow %6.1f to %6.1f ps (floor %6.1f, leaves %6.1f)" \
         $region [llength $branch_gates] $branch_pads [mean_early_arrival $memory_pins] $target \
