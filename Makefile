@@ -853,7 +853,7 @@ include tools/probes.mk
 REGRESSION_RUNS := workload basic+scan_later_row many_regions+scan_three_rows \
                    narrow_grant+pix_stop_after_last backpressure+reset_redo+reset_between_pieces \
                    pending_idle+irq_frame grant_change+both_halves_burst \
-                   late_abandon+late_row_redo+cfg_reset_in_transfer unfit_list+starved_tile \
+                   late_abandon+late_row_redo+cfg_reset_in_transfer unfit_list+starved_tile+row_wipe \
                    reset_core+reset_pix reset_tl+reset_cfg+cfg_reset_after_pix_reset \
                    reset_random+reset_core_pix_stopped
 

@@ -104,6 +104,11 @@ cfg_reset_after\_    ``clk_pix`` at 30 ns: a pixel reset, then a register-side r
 pix_reset            first ``clk_pix`` edge that samples the pixel request, so the register side leaves
                      its reset before the pixel side copies the word; the offered word must stand
                      until the copy; shares a run with ``reset_tl`` and ``reset_cfg``
+row_wipe             one tile row of six tile columns a half (``T`` = 12) with ``B_line`` of one tile
+                     and one segment: after the full update, the last global column changes with
+                     column 0, and columns 1 to 10 change one a frame just ahead of the scan
+                     position, so the last column is sent exactly ``T`` frames after its find;
+                     shares a run with ``unfit_list`` and ``starved_tile``
 ==================== ===============================================================================
 
 In the regression testbench a case may give its own ``clk_pix`` period in
@@ -166,7 +171,7 @@ earlier limit. The check reads the finds from the case's pixel versions and
 the sends from the packets' headers, not from the model's lists. It judges
 ``workload``, ``many_regions``, ``narrow_grant``, ``pending_idle``,
 ``late_row_redo``, ``both_halves_burst``, ``pix_stop_after_last``,
-``starved_tile``, ``scan_later_row`` and ``scan_three_rows``. On release
+``starved_tile``, ``scan_later_row``, ``scan_three_rows`` and ``row_wipe``. On release
 3.1's RTL ``starved_tile`` failed it
 (``tile (row 0, global column 1) found in frame 0 is not sent by frame 7``,
 under the earlier limit of the window's tiles plus one).

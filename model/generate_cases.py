@@ -665,11 +665,31 @@ def cfg_reset_after_pix_reset(period):
     return with_bench_events(case, [(0, IN_BLANK, EVENT_CFG_RESET_AFTER_PIX_RESET, 0)])
 
 
+
+def row_wipe(period):
+    # One tile row of six tile columns a half (T = 12) with lines of 396 clk_pix cycles
+    # (P_line 704). GRANT 255 gives B_line 2,805 bits (2,736 at 950 MHz), which fits one tile
+    # and one segment in the row and not two tiles. The full update goes out one tile a frame,
+    # and the scan position is back at (0, 0) after frame 11. In frame 15 global columns 11 and
+    # 0 change, then column k in frame 15 + k for k = 1 to 10, each just ahead of the scan
+    # position, so that column 11 waits for the whole row and is sent in frame 27, T frames
+    # after its find.
+    settings = stream(768, 64, 12)
+    columns = 6
+    first = 2 * columns + 3
+    changes = {first: [(1, 0, columns - 1), (0, 0, 0)]}
+    for column in range(1, 2 * columns - 1):
+        changes[first + column] = global_tiles(columns, 0, column, column)
+    frames = first + 2 * columns + 1
+    versions = sequence(frames, base_versions(25), changes)
+    return make_case("row_wipe", settings, frames, versions, scaled_grant(255, period))
+
+
 RUNS = [workload, basic, many_regions, narrow_grant, backpressure, pending_idle, grant_change,
         late_abandon, unfit_list, reset_core, reset_pix, reset_tl, reset_cfg, reset_random, late_row_redo,
         reset_redo, reset_between_pieces, irq_frame, both_halves_burst, pix_stop_after_last, starved_tile,
         reset_core_pix_stopped, cfg_reset_in_transfer, scan_later_row, scan_three_rows,
-        cfg_reset_after_pix_reset]
+        cfg_reset_after_pix_reset, row_wipe]
 
 
 # WHAT EACH RUN MUST SHOW
@@ -684,6 +704,18 @@ def scan_row_moves(run):
             if row_after != row_before and column_after > 0:
                 moves += 1
     return moves
+
+
+def row_wipe_shown(run):
+    # The last global column, found with column 0 in the first frame of the wipe, is sent
+    # exactly T frames later, and every selection fits one tile of the row and not two.
+    columns = run.geometry.columns
+    first = 2 * columns + 3
+    last = (2 * columns - 1, 0)
+    sent = next((r["frame"] for r in run.lists if r["frame"] > first and last in list_tiles(r)), None)
+    return (sent == first + 2 * columns
+            and all(line_cost(1, 1, RATE_MIN) <= s["line_budget"] < line_cost(2, 1, RATE_MIN)
+                    for s in run.selections))
 
 
 def irq_frame_shown(run):
@@ -898,6 +930,7 @@ PURPOSE = {
     "reset_core_pix_stopped": lambda run: run.selections[2]["full_update"] and len(run.lists) == 2,
     "cfg_reset_in_transfer": lambda run: run.selections[1]["full_update"] and run.selections[2]["full_update"],
     "cfg_reset_after_pix_reset": lambda run: run.selections[1]["full_update"] and len(run.lists) >= 2,
+    "row_wipe": row_wipe_shown,
     "scan_later_row": lambda run: scan_row_moves(run) >= 1,
     "scan_three_rows": lambda run: scan_row_moves(run) >= 2,
 }
