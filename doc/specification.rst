@@ -257,6 +257,13 @@ core, pixel or transport reset and a change of ``W`` or ``H`` empty the
 lists and make the next frame a full update, so the bound starts again from
 that frame.
 
+A tile that is not made dirty again can also wait the whole bound, while
+tiles found after it come up as scan tiles. In one tile row with a ``B_line``
+that fits one tile and not two, a tile in the last global column that is
+found together with column 0, followed by one new column in each frame, is
+admitted only after the last of them, and is sent ``T`` frames after the
+frame in which it was found.
+
 The proof rests on two facts:
 
 * A tile leaves the building list only by being admitted. Insertion, merges

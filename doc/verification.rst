@@ -199,16 +199,16 @@ write side wrote 1``). A zero-delay run cannot show the copy of a changing
 word, so ``cfg_reset_in_transfer`` passes without the wrapper on either
 RTL.
 
-On the RTL of this commit ``cfg_reset_after_pix_reset`` fails the first
-probe at both grades, and its run,
-``reset_tl+reset_cfg+cfg_reset_after_pix_reset``, is a listed miss::
+On release 3.2's RTL ``cfg_reset_after_pix_reset`` fails the first probe at
+both grades::
 
     cfg_reset_after_pix_reset: pixel configuration word changed from 008000040000 to 21c0003c0000 while the pixel side could take it (before the clk_cfg edge: request 0, synchronizer 01, ack 0; rst_cfg_n 1)
 
-The register side's reset drops the request and clears its record of the
-unanswered word while the pixel side still reports that it needs a
-configuration, so the reset values are loaded about 55 ns after the first
-sample, before the copy at 60 ns. Every packet of the case still matches.
+There the register side's reset dropped the request and, with the pixel side
+reporting that it needed a configuration, loaded the reset values about 55 ns
+after the pixel side's first sample, before its copy at 60 ns. On the current
+RTL it passes at both grades, and with seeds 2 to 9 at 850 MHz. Every packet
+of the case matches on either RTL.
 
 A packet must also not arrive before the frame that its list codes has
 started, because the encoders code each list from that frame's pixels. The
