@@ -7,57 +7,52 @@ DisplayPort tunnel. These notes give what the chip needs to place, supply,
 clock, time and test the block from its hand-off views alone. The port
 protocol and the register map are in the *Interface specification*.
 
-Release 3.2 (run r22, commit 52d7355) mends five faults of release 3.1's RTL
-and lays both outlines out again. The pins, pin order, outlines, power grids,
-feed points and macro places are release 3.1's, so both layouts drop into
-the same slots. The netlists, placements and clock trees are new. For the
-chip, the timing of ``clk_pix`` stops is looser (section Clocks), a frame
-that starts in the first 12 ``clk_pix`` cycles after the clock runs again
-following a reset is dropped whole (section Resets), and a configuration
-write reaches each side within the time that the *Interface specification*
-states (Registers). Run r22 signed both layouts off at both grades (README,
-Targets) but did not make their hand-off views, so the views and the
-figures below are release 3.1's until ``make handoff`` is run on release
-3.2's layouts.
+Release 3.3 (run r23, commit 73a4331) mends release 3.2's configuration
+links and lays both outlines out again. The pins, pin order, outlines,
+power grids, feed points and macro places are release 3.1's, so both
+layouts drop into the same slots. The netlists, placements and clock trees
+are new. For the chip, the timing of ``clk_pix`` stops is looser than in
+release 3.1 (section Clocks), a frame that starts in the first 12
+``clk_pix`` cycles after the clock runs again following a reset is dropped
+whole (section Resets), a configuration write reaches each side within
+the time that the *Interface specification* states (Registers), and a
+register-side reset needs no relation to ``clk_pix``, since the offered
+word stays stable until the far side has taken it. Run r23 signed both layouts off at both
+grades and made their hand-off views (section Hand-off views).
 
-Every figure below names the run that made it. Run r19 is release 3.0's
-release run (commit 6bdb1a9): the final layout built from a clean clone, the
-sign-off of both grades on it and ``make handoff``. Release 3.1 (run r21)
-rebuilt the same landscape layout, byte for byte, signed it off again and
-added the portrait layout for the second tunnel, whose notes are in the
-section Portrait outline; everything else here is the landscape layout's. Release 3.0 is release
-2.2's function re-implemented in one layout against the 950 MHz grade, at the
-same outline, pins, pin order, power grid, feed points and macro places, so
-the block drops into the same slot. Nothing changed at the pins: no port was
-added, removed or moved (every pin stands where release 1.1 put it, which
-``make check-pins`` holds), and the port budgets and the register map are
-release 2.2's. What changed inside is the whole netlist and its placement,
-the clock tree, the spare tie cells (section Spare cells) and the frame
-interrupt, which is RTL logic on the scan chains in place of spare cells:
+Every figure below names the run that made it. Run r23 is release 3.3's
+release run (commit 73a4331): both layouts built from clean clones, the
+sign-off of both grades on each and the hand-off views of each grade. The
+portrait layout's notes are in the section Portrait outline, and everything
+else here is the landscape layout's. No port was added, removed or moved
+since release 1.1 (every pin stands where it put it, which ``make
+check-pins`` holds), and the port budgets and the register map are release
+2.2's. Against release 3.0's release run (r19, commit 6bdb1a9), the
+landscape layout's main figures are:
 
 ============================================= ============== ============== ==============
-figure                                        r17 (2.2)      r19 (3.0),     r19 (3.0),
-                                                             850 MHz        950 MHz
+figure                                        r19 (3.0),     r23 (3.3),     r23 (3.3),
+                                              950 MHz        850 MHz        950 MHz
 ============================================= ============== ============== ==============
-power at the workload (TT), stated power in   59.31 mW       59.78 mW       65.51 mW
-setup slack, every corner                     +59.7 ps       +150.2 ps       +30.5 ps
-hold slack, every corner                      +11.8 ps       +16.3 ps       +16.3 ps
-static IR drop, worst rail                    0.87%          1.03%          1.12%
-clk_core mean arrival, SS / TT / FF           292.0 / 217.8  276.3 / 206.6  276.3 / 206.6
-                                              / 176.6 ps     / 168.1 ps     / 168.1 ps
-placed cells, spares among them               103,665        106,490        106,490
-                                              (1,035)        (1,125)        (1,125)
-stand-alone SDC arrival, clk_core -max / -min 316.91 /       300.77 /       300.77 /
-                                              162.62 ps      154.54 ps      154.54 ps
-stand-alone SDC arrival, clk_pix -max / -min  127.25 /       112.35 /       112.35 /
-                                              64.85 ps       56.85 ps       56.85 ps
-stand-alone SDC arrival, clk_tl -max / -min   70.43 / 35.50  67.97 / 33.59  67.97 / 33.59
-stand-alone SDC arrival, clk_cfg -max / -min  187.51 /       144.46 /       144.46 /
-                                              102.00         77.73          77.73
+power at the workload (TT), stated power in   65.51 mW       59.75 mW       65.51 mW
+setup slack, every corner                     +30.5 ps       +165.8 ps      +46.1 ps
+hold slack, every corner                      +16.3 ps       +11.6 ps       +11.6 ps
+static IR drop, worst rail                    1.12%          0.95%          1.04%
+clk_core mean arrival, SS / TT / FF           276.3 / 206.6  272.8 / 203.8  272.8 / 203.8
+                                              / 168.1 ps     / 165.8 ps     / 165.8 ps
+placed cells, spares among them               106,490        105,275        105,275
+                                              (1,125)        (1,125)        (1,125)
+stand-alone SDC arrival, clk_core -max / -min 300.77 /       295.57 /       295.57 /
+                                              154.54 ps      152.30 ps      152.30 ps
+stand-alone SDC arrival, clk_pix -max / -min  112.35 /       117.00 /       117.00 /
+                                              56.85 ps       58.66 ps       58.66 ps
+stand-alone SDC arrival, clk_tl -max / -min   67.97 / 33.59  69.25 / 35.16  69.25 / 35.16
+stand-alone SDC arrival, clk_cfg -max / -min  144.46 /       164.70 /       164.70 /
+                                              77.73          88.83          88.83
 ============================================= ============== ============== ==============
 
 The layout and its parasitics are the same at both grades, so the arrivals
-are too. The tables below give r19's figures unless they name another run.
+are too. The tables below give r23's figures unless they name another run.
 
 Speed grades
 ------------
@@ -66,7 +61,8 @@ From release 3.0 one layout serves two speed grades of ``clk_core``,
 850 MHz (1,176 ps) and 950 MHz (1,052.6 ps), with every other clock, port and
 pin as before. The chip uses the views of its grade, in its own hand-off
 folder (``950`` or ``850``): the Liberty views and the stand-alone SDCs
-differ by grade, while the GDS, netlist, LEF and SPEF are the same files.
+differ by grade, while the GDS, netlist, LEF and SPEF are the same files
+(in run r23 the SPEF apart from its date line, section Hand-off views).
 The block does not report its grade. ``ID`` reads ``0x5052_0002`` at both,
 because the register map is release 2.2's, so software takes ``f_core`` from
 the router's clock configuration.
@@ -186,36 +182,36 @@ valid cycle.
 clock      func period  shift period mean arrival mean arrival  mean arrival
                                      SS (ps)      TT (ps)       FF (ps)
 ========== ============ ============ ============ ============= ============
-clk_core   1,176 ps or  10 ns        276.3        206.6         168.1
+clk_core   1,176 ps or  10 ns        272.8        203.8         165.8
            1,052.6 ps
-clk_pix    2,105 ps     10 ns        103.0        76.4          62.0
-clk_tl     1,600 ps     10 ns        62.3         45.8          36.6
-clk_cfg    5,000 ps     10 ns        134.3        101.6         84.1
+clk_pix    2,105 ps     10 ns        108.0        79.6          63.8
+clk_tl     1,600 ps     10 ns        63.4         47.1          38.3
+clk_cfg    5,000 ps     10 ns        153.5        116.0         95.6
 ========== ============ ============ ============ ============= ============
 
 The mean arrival is the sign-off run's mean clock latency at the block's
-registers (r19, the same at both grades), which the port budgets count from.
+registers (r23, the same at both grades), which the port budgets count from.
 The Liberty views carry the spread of the tree as clock tree paths. At the
-smallest input slew they read as follows (r19's ``func`` views at 950 MHz;
+smallest input slew they read as follows (r23's ``func`` views at 850 MHz;
 the lower end of ``clk_core`` is the memory clock pins, which lead the
 registers):
 
 ========== =================== =================== ===================
 clock      SS (ps)             TT (ps)             FF (ps)
 ========== =================== =================== ===================
-clk_core   225.6 to 282.9      168.3 to 215.0      135.0 to 177.4
-clk_pix    86.8 to 98.0        65.7 to 74.5        53.7 to 61.6
-clk_tl     49.6 to 55.3        37.5 to 41.8        30.4 to 34.2
-clk_cfg    108.9 to 119.9      86.9 to 95.6        73.4 to 81.6
+clk_core   225.1 to 287.7      166.4 to 217.5      133.0 to 178.0
+clk_pix    90.5 to 100.4       68.0 to 76.2        54.9 to 62.6
+clk_tl     51.2 to 56.8        39.1 to 43.4        32.2 to 36.0
+clk_cfg    126.7 to 139.4      99.9 to 111.5       84.2 to 94.8
 ========== =================== =================== ===================
 
 Inside the block each memory clock pin has a clock gate of its own, which
 passes an edge only in a cycle in which the memory is enabled and passes
 every edge while ``scan_en`` is high. The gates hang on branches from the
 region gates that reach the memory clock pins ahead of the registers. All
-core clock pins, memories included, span 50.2 ps at SS and 37.2 ps at FF in
-r19, within the block's 80 ps limit, and the latest is reached at 310.8 ps
-at SS (limit 350 ps). This changes no port and no figure the chip times
+core clock pins span 54.4 ps at SS and 39.4 ps at FF in r23, within the
+block's 80 ps limit, and the latest is reached at 314.8 ps at SS (limit
+350 ps). This changes no port and no figure the chip times
 against: the memories are internal, and the Liberty views time every path
 through them.
 
@@ -359,20 +355,20 @@ power, so they are estimates. They are taken at the typical corner (TT,
 0.70 V) on the testbench's workload.
 
 =================================================== ============ ============
-figure (r19)                                        850 MHz      950 MHz
+figure (r23)                                        850 MHz      950 MHz
 =================================================== ============ ============
-standard cells, sustained workload window           36.8 mW      40.0 mW
-macros (Liberty), sustained workload window         12.4 mW      12.4 mW
-standard cells, idle (``clk_pix`` stopped)          1.72 mW      1.75 mW
+standard cells, sustained workload window           36.68 mW     39.97 mW
+macros (Liberty), sustained workload window         12.39 mW     12.39 mW
+standard cells, idle (``clk_pix`` stopped)          1.64 mW      1.67 mW
 macros (Liberty), idle                              1.29 mW      1.29 mW
-idle-to-load standard-cell power (limit 15%)        4.67%        4.36%
-whole workload, sign-off: internal and switching    34.43 mW     37.30 mW
-whole workload, sign-off: leakage                   1.35 mW      1.35 mW
-whole workload, sign-off: macros, Liberty and       30.13 mW     33.01 mW
+idle-to-load standard-cell power (limit 15%)        4.46%        4.17%
+whole workload, sign-off: internal and switching    34.39 mW     37.28 mW
+whole workload, sign-off: leakage                   1.36 mW      1.36 mW
+whole workload, sign-off: macros, Liberty and       30.13 mW     33.00 mW
 stated
-whole workload, sign-off: total (limit)             59.78 mW     65.51 mW
+whole workload, sign-off: total (limit)             59.75 mW     65.51 mW
                                                     (72.0)       (80.0)
-placed cells, 1,125 spares among them               106,490      106,490
+placed cells, 1,125 spares among them               105,275      105,275
 =================================================== ============ ============
 
 The window figures are the project's own power measurement on the final
@@ -426,12 +422,12 @@ chip must budget it apart and keep its bumps where the points stand.
 ============ ======================= ======================= ========
 rail         worst drop, 850 MHz     worst drop, 950 MHz     limit
 ============ ======================= ======================= ========
-``VDD``      0.96% (6.7 mV)            1.06% (7.4 mV)          3%
-``VSS``      1.03% (7.2 mV)            1.12% (7.9 mV)          3%
+``VDD``      0.78% (5.5 mV)          0.86% (6.0 mV)          3%
+``VSS``      0.95% (6.7 mV)          1.04% (7.3 mV)          3%
 ============ ======================= ======================= ========
 
-At 950 MHz the worst points lie at clock buffers, at (109.2, 163.9) um on
-``VDD`` and (71.0, 18.9) um on ``VSS`` (r19). Release 2.2 dropped 0.87% and
+At 950 MHz the worst points lie at clock buffers, at (139.6, 173.6) um on
+``VDD`` and (71.2, 30.2) um on ``VSS`` (r23). Release 2.2 dropped 0.87% and
 0.86% at 850 MHz (r17). In release 1.x (run r5) the drop was 1.59% and 1.68%,
 at the register files themselves, which now draw far less because their
 clocks run only on access.
@@ -445,11 +441,11 @@ Each chain's ``scan_in`` and ``scan_out`` bit has the chain's number.
 ======= ========== ============== ========
 chains  clock      flops a chain  run
 ======= ========== ============== ========
-0 to 2  clk_core   1,524          r19
-3 to 11 clk_core   1,523          r19
-12, 13  clk_pix    616            r19
-14      clk_tl     144            r19
-15      clk_cfg    328            r19
+0 to 11 clk_core   1,551          r23
+12      clk_pix    557            r23
+13      clk_pix    556            r23
+14      clk_tl     144            r23
+15      clk_cfg    328            r23
 ======= ========== ============== ========
 
 Shift runs with these conditions:
@@ -457,16 +453,17 @@ Shift runs with these conditions:
 * ``scan_en`` high opens every clock gate through its test enable, the
   memories' gates included, and selects the scan inputs;
 * the tester's 10 ns clock drives all four clock ports, each chain on its
-  own clock, so the longest chain loads in 1,524 cycles (15.24 us);
+  own clock, so the longest chain loads in 1,551 cycles (15.51 us);
 * every reset is held inactive;
 * ``scan_en`` must settle before the first shift edge and hold while the
   chains shift, because no view checks it (it is held by case analysis in
   both modes).
 
 The scan flop gives only QN, so every stage inverts the data, and a chain of
-odd length (1,523) returns its input inverted. In functional mode
+odd length (1,551, 557) returns its input inverted. In functional mode
 ``scan_en`` must be held low. The project's scan shift simulation passes
-all 16 chains of the final netlist at these lengths (r19). No chain holds a
+all 16 chains of the final netlist at these lengths (r23, the same in both
+layouts). No chain holds a
 spare flop. The frame interrupt's two flops (``irq_status[2]`` and
 ``irq_enable[2]``) are on chain 15 from release 3.0, which therefore holds
 two flops more than in release 2.2, where they were spares off the chains.
@@ -504,12 +501,13 @@ uses keeps its name and is listed as used. Release 3.0 uses none: the frame
 interrupt that release 2.2 built from 16 spares is RTL logic now. The spares
 change nothing at the pins, in the abstract or in the port budgets.
 
-Portrait outline (release 3.1)
-------------------------------
+Portrait outline
+----------------
 
 The second tunnel's compressor is the portrait layout, release 3.0's outline
 turned by 90 degrees. Function, registers, ``ID`` (``0x5052_0002``), clocks,
-modes, resets, port budgets and the pin names are release 3.0's, so software
+modes, resets, port budgets and the pin names are the landscape layout's, from
+the same RTL, so software
 cannot tell the two compressors apart by ``ID``: it knows each instance by
 its address on the configuration bus. Everything in the sections above holds
 for the portrait layout except what this section gives. Its views are in
@@ -569,7 +567,7 @@ rows 25 um above the core's lower edge and every 50 um after, ``VDD`` from
 bump. That gives 20 ``VDD`` and 15 ``VSS`` points (24 and 20 in the landscape
 layout), listed in ``signoff/replay_compressor_portrait.power.toml``. The
 currents at 950 MHz, from the sign-off's drop analysis at the workload
-(``scripts/feed_currents.py``, run r21):
+(``scripts/feed_currents.py``, run r23):
 
 Currents in mA, at the feed point in um from the die origin, M9 strap
 centres in x:
@@ -577,50 +575,48 @@ centres in x:
 ======== ========== ========== ========== ========== ========== ========== ==========
 y (um)   VDD 16.7   VDD 65.3   VDD 113.9  VDD 162.5  VSS 41.0   VSS 89.6   VSS 138.2
 ======== ========== ========== ========== ========== ========== ========== ==========
-27.2     2.46       4.64       6.56       4.91       3.95       5.15       5.93
-77.2     3.93       5.74       5.90       6.18       6.46       7.15       8.17
-127.2    2.38       2.50       2.57       2.77       5.06       2.09       5.95
-177.2    4.20       4.53       5.50       5.64       7.33       3.68       9.89
-227.2    5.08       4.81       6.16       6.52       4.94       4.93       6.51
+27.2     2.46       4.69       6.55       4.90       3.95       5.15       5.96
+77.2     3.79       5.69       5.88       6.27       6.34       7.13       8.20
+127.2    2.45       2.56       2.61       2.86       5.13       2.12       6.08
+177.2    4.42       4.77       5.49       5.67       7.74       3.72       9.92
+227.2    5.09       4.81       6.07       6.65       4.96       4.88       6.56
 ======== ========== ========== ========== ========== ========== ========== ==========
 
-The points carry 93.0 mA on ``VDD`` and 87.2 mA on ``VSS`` in all, of the
-93.0 mA that the workload draws at 950 MHz. The script takes each point's
-current as that of the mesh segments leaving its 1.6 um feed square, and on
-``VSS`` that misses some of the current, so the figures are estimates. The
-largest are 6.56 mA on ``VDD`` and 9.89 mA on ``VSS``, at (113.9, 27.2) and
-(138.2, 177.2) um, under the 10.2 mA that each landing must carry (section
-Supply). The ``VSS`` points carry more than in the landscape layout (6.18 mA
-at most there) because there are fewer of them. The drop on the block's own
-grid is 1.14% on ``VDD`` and 1.47% on ``VSS`` at 950 MHz, and 1.03% and 1.34% at
-850 MHz (r21), both worst at a clock buffer beside encoder 1's cache copies
-at (104.5, 18.9) um.
+The points carry 93.7 mA on ``VDD`` and 87.9 mA on ``VSS`` in all, of the
+93.7 mA that the workload draws at 950 MHz (65.57 mW at 0.70 V). The script
+takes each point's current as that of the mesh segments leaving its 1.6 um
+feed square, and on ``VSS`` that misses some of the current, so the figures
+are estimates. The largest are 6.65 mA on ``VDD`` and 9.92 mA on ``VSS``, at
+(162.5, 227.2) and (138.2, 177.2) um, under the 10.2 mA that each landing
+must carry (section Supply). The ``VSS`` points carry more than in the
+landscape layout because there are fewer of them. The drop on the block's
+own grid is 1.13% on ``VDD`` and 1.43% on ``VSS`` at 950 MHz, and 1.02% and
+1.29% at 850 MHz (r23), both worst at a clock buffer at (131.4, 251.4) um.
 
 Clocks and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clocks, periods and modes are those of the section Clocks. The
-portrait layout's own tree gives these arrivals (r21, the same at both
+portrait layout's own tree gives these arrivals (r23, the same at both
 grades, since one layout and one extraction serve both):
 
 ========== ============ ============ ============ ========================
 clock      mean arrival mean arrival mean arrival stand-alone SDC arrival
            SS (ps)      TT (ps)      FF (ps)      -max / -min (ps)
 ========== ============ ============ ============ ========================
-clk_core   279.0        208.7        170.1        301.97 / 156.18
-clk_pix    97.8         72.4         58.6         106.69 / 53.72
-clk_tl     60.4         45.2         36.8         66.14 / 33.71
-clk_cfg    123.5        92.8         76.0         132.61 / 70.71
+clk_core   275.7        206.7        168.7        300.15 / 155.34
+clk_pix    108.7        79.7         63.9         118.23 / 58.83
+clk_tl     60.1         44.9         36.6         65.66 / 33.53
+clk_cfg    123.1        92.4         75.6         132.68 / 69.95
 ========== ============ ============ ============ ========================
 
-All core clock pins, memories included, span 58.5 ps at SS and 43.2 ps at FF,
-and the latest is reached at 315.0 ps at SS (own trunk report on the
-sign-off parasitics). Each grade has its own Liberty views and stand-alone
-SDCs in its folder (``portrait_950`` or ``portrait_850``), made at that
-grade's period from the portrait layout's parasitics. The GDS, netlist, LEF
-and SPEF are the same files in both folders. Every hand-off report passed at
-both grades (records "Run r21: hand-off reports of the portrait layout at
-950 MHz" and "at 850 MHz").
+All core clock pins span 50.9 ps at SS and 42.9 ps at FF, and the latest is reached at 308.3 ps at
+SS (own trunk report on the sign-off parasitics). Each grade has its own
+Liberty views and stand-alone SDCs in its folder (``portrait_950`` or
+``portrait_850``), made at that grade's period from the portrait layout's
+parasitics. The GDS, netlist, LEF and SPEF are the same files in both
+folders. Every hand-off report passed at both grades (records "Run r23:
+hand-off reports of the portrait layout at 950 MHz" and "at 850 MHz").
 
 Constraints outside the Liberty views
 -------------------------------------
@@ -721,7 +717,7 @@ The other reports are the project's own figures on the final layout, with
 the sign-off parasitics where they need wires:
 
 ======================= ===================================================== ====== ======
-report                  figure                                                 r19,   r19,
+report                  figure                                                 r23,   r23,
                                                                                850    950
 ======================= ===================================================== ====== ======
 ``trunk.rpt``           root and region gate arrivals, insertion and skew of  pass   pass
@@ -731,9 +727,13 @@ report                  figure                                                 r
 ``wake.rpt``            wake latency from the input FIFO (850 MHz only)       pass   \-
 ``scan.rpt``            shift through every chain of the final netlist        pass   pass
 ``design_figures.rpt``  outline, SLVT share, core flops behind the root gate  pass   pass
-                        (99.48%), spare cells by region and kind
+                        (99.44%), spare cells by region and kind
 ``signoff.rpt``         the sign-off run's checks, failures and main figures  PASS   PASS
 ======================= ===================================================== ====== ======
+
+The 850 MHz folders of run r23 were made with ``HANDOFF_SPEF_DIR`` set to
+the 850 MHz sign-off run's parasitics. They are the 950 MHz run's extraction
+of the same layout and differ from it only in the SPEF's date line.
 
 After the final run, ``make handoff-excerpts RUN=NAME GRADE=950`` (and
 ``GRADE=850``) writes short excerpts of one grade's reports to the runs

@@ -279,6 +279,23 @@ catcher stuck at 1 in           already clear, or one whose reset is       is as
                                                                            ends
 =============================== ========================================== ============================================
 
+Release 3.3's RTL leaves the same seven survivors in the landscape's draws
+at both grades (run r23):
+``scheduler_select.v`` line 459, ``core_clocking.v`` line 104,
+``input_config.v`` line 40 and ``signature_crc.v`` line 91 in the draw over
+all modules (26 of 30 caught), and ``encoder_group_former.v`` lines 332 and
+487 and ``input_fifo_read.v`` line 59 in the control draw (17 of 20). The
+portrait's control draw does not hold the mutant of line 487 and catches 18
+of 20. The
+pixel side's acknowledge that falls again while the request is held
+(``input_config.v`` line 40) now lets the register side load the next word
+while the request is still in the pixel side's synchronizer. The probes see
+that: on a copy of the RTL with the mutant written in, ``make bench-probes``
+fails ``cfg_reset_after_pix_reset`` and ``reset_core_pix_stopped`` (the
+configuration word changes while the pixel side could take it) and passes
+the other ten runs. The locked testbench has no probes, so the sign-off's
+draw keeps it as a survivor.
+
 Survivor 24 of run r4 (one bit of the status change compare stuck at 1)
 sends the same status snapshot again and again while ``list_pending`` is
 low. ``reset_cfg`` now catches it: after its quiet register reset the first
@@ -700,48 +717,43 @@ of the cases with one word of ``basic/params.mem`` changed (1 file differs).
 Results
 ~~~~~~~
 
-The figures below come from the sign-off runs of run r22 at commit 52d7355,
-each grade on its own cases, when the sign-off's testbench was the
-regression testbench and played the seven new cases within its twelve runs.
-The run with the locked testbench on the locked cases (commit a6403bd) is
-given after the table.
+The figures below come from the sign-off runs of run r23 at commit 73a4331,
+each grade on its own cases, with the locked testbench on the locked cases
+(twelve runs):
 
-========= ======== ========= ==================== ================== ========== ==========
-grade     runs     run time  lines                branches           mutants    control
-========= ======== ========= ==================== ================== ========== ==========
-850 MHz   12 of 12 51 to     98.9% (2,152 of      97.8% (972 of 994) 27 of 30   18 of 20
-                   56 s      2,176)
-950 MHz   12 of 12 60 to     98.9% (2,152 of      97.9% (973 of 994) 27 of 30   17 or 18
-                   63 s      2,176)                                             of 20
-========= ======== ========= ==================== ================== ========== ==========
+========= ======== ==================== ================== ========== ==========
+grade     runs     lines                branches           mutants    control
+========= ======== ==================== ================== ========== ==========
+850 MHz   12 of 12 97.0% (2,106 of      96.4% (955 of 991) 26 of 30   17 of 20
+                   2,171)                                             (18 in the
+                                                                      portrait's)
+950 MHz   12 of 12 97.0% (2,106 of      96.5% (956 of 991) 26 of 30   17 of 20
+                   2,171)                                             (18 in the
+                                                                      portrait's)
+========= ======== ==================== ================== ========== ==========
 
-Every run ends ``BENCH PASS``. The run times are those of the sign-off runs,
-two of which ran side by side, and the sign-off command noted them as over
-its 40 s. The same RTL gave 17 of 20 in the control draw of the landscape's
-950 MHz run and 18 of 20 in the portrait's. The survivors are those of the
-Mutants section, and two more mutants of the control draw were proved
-equivalent in each run. The workload prints ``pixel_rate_mpps`` 1,900.2 and
-``max_wake_cycles`` 4 at both grades.
+Every run ends ``BENCH PASS``, and the sign-off command noted no run time
+over its 40 s. The survivors are those of the Mutants section, and two more
+mutants of the control draw were proved equivalent in each run. The
+workload prints ``pixel_rate_mpps`` 1,900.2 and ``max_wake_cycles`` 4 at
+both grades. CI's bench step on a clean clone of 73a4331 gave the same
+850 MHz figures.
 
-With the locked testbench on the locked cases (commit a6403bd), CI's run of
-lock, design, bench, coverage and mutants at 850 MHz gave 12 of 12 runs,
-97.0% of lines (2,111 of 2,176), 96.4% of branches (958 of 994), and 26 of
-30 and 18 of 20 mutants; at 950 MHz the sign-off's run r22b gave
-12 of 12 runs, 97.0% of lines, 96.5% of branches (959 of 994), 26 of 30
-and 17 of 20 mutants, and gatesim 24 of 24. Of the 36 places that
-``coverage/uncovered.txt`` lists for the locked cases, 15 are in
-``scheduler_select.v`` and 6 in ``scheduler_list.v``, around the selection's
-second visit, which only release 3.2's cases reach, and one more mutant
-survives there: ``scheduler_select.v`` line 459, a bit of the
-split's column count stuck at 1 in the second visit. The sign-off's mutant
-check does not run the regression testbench, which plays the cases that
-reach it.
+Of the places that ``coverage/uncovered.txt`` lists for the locked cases,
+most lie in ``scheduler_select.v`` and ``scheduler_list.v`` around the
+selection's second visit, which only release 3.2's cases reach, and one
+mutant survives there: ``scheduler_select.v`` line 459, a bit of the split's
+column count stuck at 1 in the second visit. The sign-off's mutant check
+does not run the regression testbench, which plays the cases that reach it.
+With release 3.2's cases in the sign-off's testbench (run r22, release
+3.2's RTL) the figures were 98.9% of lines and 97.8% (850 MHz) or 97.9%
+(950 MHz) of branches, 27 of 30 and 17 or 18 of 20 mutants.
 
 Release 3.1's figures, for comparison, were 98.3% of lines (2,063 of 2,099)
 and 97.2% of branches (939 of 966), 27 of 30 and 18 of 20 at both grades.
 
-In run r22 the 850 MHz runs leave one branch more unreached than the
-950 MHz runs: ``rate_queues.v`` line 263, the length of an open line cut at
+The 850 MHz runs leave one branch more unreached than the 950 MHz runs (in
+run r22 and again in r23): ``rate_queues.v`` line 263, the length of an open line cut at
 the next descriptor. It looks like the branch at release 3.1's line 283 in
 the table below, which the clock phases of ``reset_pix`` decide, but we did
 not check which run reaches it at 950 MHz.
