@@ -146,11 +146,28 @@ own checks and 950 MHz hand-off). Its bench step gave 97.0% of lines and
 both probe lanes passed (161 s and 156 s), ``cfg_reset_after_pix_reset`` and
 ``row_wipe`` among their runs.
 
+Release bars
+------------
+
+After the record was committed (20e830d), both clones were pulled to
+f22f8b3 (documents only since 73a4331; ``make layout`` ran no tool) and two
+levels were started with ``--release``, side by side, each with its own
+``--out`` (run r23b)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS replay_compressor_portrait_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The landscape's 850 MHz release run, started in the same minute, was stopped
+by the out-of-memory killer eight minutes in (its Python process at 11.5 GB)
+with nothing else running, so two sign-off runs started together can exceed
+the machine's 47 GB in their first minutes. The first portrait 950 MHz run
+above may have died of the same and not of the stray checks alone.
+
 Not run
 -------
 
-The release bars (``--release``), which need a second whole run of each
-level against the record written here. A single uninterrupted ``make
+The release bars on ``replay_compressor``, ``replay_compressor_950`` and
+``replay_compressor_portrait``. A single uninterrupted ``make
 signoff`` of both outlines in one clone was not made; the two outlines ran
 in two clones of the same commit.
 
